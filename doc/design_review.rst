@@ -1,0 +1,201 @@
+=============
+Design review
+=============
+
+The plan of Chuncheonite-FLL was reviewed before design work by reviewers who
+had only the requirements and the plan. They worked normal operation, limits,
+errors and mode changes, and the area, timing and power budgets through
+concrete cases, and reported only faults they could show. Rows R1 to R19 come
+from that review. A second review of the revised plan added rows S1 to S4.
+All fixes are now part of the design specification and the interface
+specification.
+
+The last column names the testbench run or check that covers each row. The
+testbench runs and the model checks are written together with the RTL. Checks
+on layout and sign-off that do not exist yet are marked "not built yet".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R1
+     - serious
+     - A reset of one domain left the other side's FIFO pointer, so with
+       write pointer 11 and read pointer 9 a core reset made the intake read
+       9 stale entries again and a link reset gave 7 phantom frames.
+     - Both sides of each FIFO are cleared by either reset (see S2).
+       ``link_rx`` writes nothing while cleared and waits for ``in_valid``
+       low before it takes a header, so a release in mid-frame cannot take an
+       I beat as a header.
+     - ``reset_core``, ``reset_link``
+   * - R2
+     - serious
+     - A lost frame shifted the channel's code phase for good, and since the
+       L5 pilot code has zero lag-1 autocorrelation the carrier line vanished
+       and the peak moved by 12.8 bins or more without any report.
+     - The header carries the epoch modulo 20, and the intake uses bit
+       (code phase + epoch) modulo 20.
+     - ``errors``
+   * - R3
+     - serious
+     - An SPI read during a core reset returned a value that looked valid,
+       and a write could be performed after the reset had ended.
+     - Such a transfer is not performed and reads zero, the turnaround byte
+       flags the core reset, and the core's copy of the request follows the
+       synchronized request during the reset.
+     - ``reset_core``
+   * - R4
+     - serious
+     - March C- on both ports of a bank at once put them on the same word in
+       one cycle, which the macro does not arbitrate, and port A's equal write
+       hid a stuck bit in port B's write data.
+     - March C- on port A, then on port B of the banks with port A idle
+       (2,560 cycles more).
+     - ``mbist``, with a faulty memory model for a port-B data fault, on the
+       RTL and the final netlist
+   * - R5
+     - serious
+     - Pass 1 had no previous pass to scale from, so ``x[32]`` = 32767 +
+       j32767 times ``W^32`` gave 46,340 and wrapped, and stripping the code
+       from -32768 gave +32768.
+     - Pass 1 always shifts by one bit, and the intake saturates to 16 bits.
+     - ``errors`` with full-scale windows, and the model's overflow assertion
+   * - R6
+     - serious
+     - The power virus did not access every SRAM every cycle, since the
+       banks' read ports rest 149 and their write ports 88 of 600 cycles, so
+       the hot spot was 6.0 mW short.
+     - The sign-off power configuration adds full-rate access power per macro
+       (8.4 mW and 7.9 mW). The workload feeds epochs back to back and its
+       power window is the busy span.
+     - Sign-off power and IR drop on ``workload`` (not built yet)
+   * - R7
+     - serious
+     - 40 um halos on both macros of a ring pair filled the 70 um channel, so
+       no capture register could sit at the pins and ten read-data pins per
+       macro would carry more than 0.064 pF.
+     - Channels of at least 100 um, with 10 um halos on pin edges and 40 um
+       on the others.
+     - Floorplan check, and capacitance in sign-off's electrical check at
+       the first placement (not built yet)
+   * - R8
+     - serious
+     - The peak's neighbours were read during the next frame's pass 1, so a
+       lone channel waited a whole epoch and broke the 800-cycle bound.
+     - The read-back starts as soon as pass 8 ends, on a free bank read port.
+     - ``latency``
+   * - R9
+     - minor
+     - An all-zero window divided 0 by 0, and the loop integrated half a bin
+       at each update.
+     - Ties go to the lowest bin, a zero denominator gives zero, and the loop
+       holds its state and flags the result.
+     - ``errors``
+   * - R10
+     - minor
+     - A separately gated BIST clock would have been timed from the wrong pin,
+       because the macros' read arcs start at ``A_CLK`` and ``B_CLK``.
+     - Each BIST clock pin is on its port's clock net.
+     - Sign-off timing in the ``mbist`` mode (not built yet)
+   * - R11
+     - minor
+     - A BIST start during traffic sent March data through the engine and
+       left every loop state wrong.
+     - A start is refused unless the intake is disabled and the units are
+       idle (see S3), and the memory clear follows each run.
+     - ``mbist``
+   * - R12
+     - minor
+     - The read budget quoted the ring macro, but the banks give 5.26 to
+       5.57 ns at slow and leave about 1.1 ns after a scan flop's setup.
+     - Figures corrected, and each macro output is captured at the pin
+       edge.
+     - Sign-off timing at slow with scan flops, OCV and uncertainty (not
+       built yet)
+   * - R13
+     - minor
+     - The macro inputs need 0.85 to 1.0 ns of hold at slow, which costs
+       1,300 to 2,700 delay cells outside the cell estimate.
+     - Macros may be clocked up to 0.4 ns early within the skew target, and
+       the padding is counted on top of the estimate.
+     - Sign-off timing, hold at slow and fast, and cell counts per stage in
+       the run table (not built yet)
+   * - R14
+     - minor
+     - MISO launched on the falling edge left 4.77 ns against a path of 4.6
+       to 4.8 ns.
+     - MISO launches on the rising edge, which leaves 55 ns.
+     - ``spi``, and sign-off timing on ``spi_miso`` (not built yet)
+   * - R15
+     - minor
+     - The die size left out the bond pads and the seal ring offset, so
+       2.2 by 2.7 mm was planned where about 2.46 by 2.92 mm was needed.
+     - Die re-derived, 2.50 by 2.87 mm for the example core.
+     - Floorplan check (not built yet)
+   * - R16
+     - minor
+     - Sign-off's utilization figure divides by the whole core and reads about
+       48.6% where 52% is meant.
+     - Utilization is defined over the core less the keep-out and measured by
+       the project's floorplan check.
+     - Floorplan check (not built yet)
+   * - R17
+     - minor
+     - The common bank map (parity of all bits, parity of even bits) put
+       points 3 and 132 into one bank and points 4 and 131 into another when
+       pass 1 started at an odd ring position.
+     - Bank ``{parity(i[7:1]), i[0]}``, which gives four banks at both
+       parities of the window start.
+     - Exhaustive check in the model, and the bank-conflict assertion in
+       every testbench run
+   * - R18
+     - minor
+     - Pass 8 needs four squared magnitudes per cycle, that is eight 16 x 16
+       squarers that the estimate lacked.
+     - All twiddles of pass 8 are 1, so the lane multipliers compute the
+       squares.
+     - Cell count at the first synthesis (not built yet)
+   * - R19
+     - minor
+     - The update queue was not sized, and with no back-pressure on the input
+       link an epoch in which every channel closes at once needs one entry
+       per channel.
+     - A queue of ``NUM_CHANNELS`` entries.
+     - ``workload``
+   * - S1
+     - serious
+     - The ring and loop SRAMs were not initialized after power-up or a core
+       reset, so a channel's first windows and loop state came from random
+       contents.
+     - Memory clear of the ring and loop macros after each core reset and
+       each BIST run, with the input held off until it is done.
+     - ``reset_core``, ``mbist``
+   * - S2
+     - serious
+     - The asynchronous assertion of one domain's reset reached the FIFO side
+       of the other, running domain, which could then see its pointers change
+       at any point of its clock cycle.
+     - Each side is cleared asynchronously only by its own reset, and by the
+       other domain's reset through a two-stage synchronizer in its own
+       clock.
+     - ``reset_core``, ``reset_link``, and sign-off's clock-domain crossing
+       check
+   * - S3
+     - minor
+     - A BIST start was accepted while the last update still used the banks
+       and the loop SRAM.
+     - A start is accepted only with the intake disabled, the queue empty, and
+       the engine, discriminator and loop idle.
+     - ``mbist``
+   * - S4
+     - serious
+     - Chip fill was placed inside the northeast keep-out.
+     - Fill is excluded from the square on every layer, and the final GDS is
+       checked empty there.
+     - Floorplan check on the final GDS, in the first full layout pass (not
+       built yet)

@@ -1,0 +1,938 @@
+=====================================
+Chuncheonite-FLL design specification
+=====================================
+
+Chuncheonite-FLL closes the carrier loops of up to 72 GPS L5 pilot channels
+(64 in this design). Once per 1 ms epoch the correlator sends one prompt
+subsum per channel. The chip keeps the last 64 subsums of each channel,
+transforms each channel's window with a zero-padded 256-point FFT, finds the
+spectral peak, interpolates it into a frequency error and runs a second-order
+frequency loop. The loop's frequency and phase words go back to the
+correlator on a second link.
+
+The chip is an IHP SG13G2 die with a ring of 64 pads, 13 SRAM macros and about
+30,000 standard cells, clocked at 132.99 MHz. What is seen at the pins and
+registers is given in the interface specification (Chuncheonite-FLL
+interface). This page covers how the design does it, and the sizes, budgets
+and plans behind it.
+
+
+Level and names
+===============
+
+The chip is implemented as one flat level. The top module ``fll_chip`` holds
+the pad ring and ``fll_core``, which is an ordinary module and not a hardened
+partition. At 30,000 cells and 13 macros a flat layout takes minutes, and it
+avoids abstract views, the hold error of per-corner abstracts and antenna gaps
+at a partition edge. Because there is only one level, flat timing across a
+hierarchy does not apply, and the IR drop limit is not shared out between
+levels. The whole limit belongs to ``fll_chip``, whose sign-off configuration
+is ``signoff/fll_chip.toml``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Name
+   * - Size parameter
+     - ``NUM_CHANNELS``, 64 (legal 48, 56, 64, 72). The ring uses
+       ``RING_MACROS`` = ``NUM_CHANNELS``/8 macros.
+   * - Timing modes
+     - ``func``, ``mbist``, ``scan_shift``, ``scan_capture``
+   * - Clocks in the constraints
+     - ``core_clk`` (port ``clk``), ``link_clk`` (port ``link_clk``),
+       ``spi_clk`` (port ``spi_sclk``), ``scan_clk`` (port ``clk``, scan
+       modes only)
+   * - Port prefixes
+     - ``in_`` input link, ``out_`` output link, ``spi_`` SPI
+   * - Resets
+     - Active low and asynchronous, named ``*_rst_n``. Leaf modules have a
+       clock port ``clk`` (``wr_clk`` and ``rd_clk`` in ``cdc_fifo``).
+
+
+Data flow
+=========
+
+Subsums enter on the west side and results leave on the east side. A subsum
+passes through these steps.
+
+1. ``link_rx`` captures a 3-beat frame (header, I, Q) in the link domain,
+   checks its form and writes it into the input FIFO, a Gray-pointer FIFO of 8
+   entries of 46 bits (``{bad, channel[7:0], epoch[4:0], i[15:0], q[15:0]}``).
+2. ``intake`` takes the entry in the core domain, strips the secondary code,
+   writes the subsum into the channel's ring and queues the channel. The
+   queue is a FIFO of ``NUM_CHANNELS`` channel numbers with a pending bit per
+   channel, so an epoch in which every channel closes at once loses nothing.
+3. ``fft_engine`` pops a channel, reads its window from the ring and runs
+   eight radix-2 passes on two butterfly lanes in the four bank macros. In
+   the last pass the lanes' multipliers also give the squared magnitudes.
+4. ``discriminator`` finds the peak bin, reads the peak and its two
+   neighbours back from the banks, interpolates the frequency error and
+   computes the phase at the peak with a CORDIC.
+5. ``freq_loop`` reads the channel's loop state, updates it, writes it back
+   and writes a result into the output FIFO (4 entries of 61 bits,
+   ``{channel[7:0], z, exponent[3:0], freq[31:0], phase[15:0]}``).
+6. ``link_tx`` sends the result as a 4-beat frame in the link domain.
+
+``spi_slave`` and ``spi_regs`` hold the configuration, gains, code phases,
+counters and the clock-gate override. ``mbist`` tests the macros on request
+and clears the ring and loop memories after each core reset and BIST run.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 9 53 16
+
+   * - Module
+     - Domain
+     - Function
+     - Macros
+   * - ``fll_chip``
+     -
+     - Pad ring (44 signal pads, 20 supply pads) and ``fll_core``
+     -
+   * - ``fll_core``
+     - all
+     - Connects the units, the test clock muxes ``u_link_clk_mux`` and
+       ``u_spi_clk_mux``, the reset synchronizers and the scan-out mux
+     -
+   * - ``link_rx``
+     - link
+     - Frame capture and form check, input FIFO write, sticky overflow bit
+     -
+   * - ``link_tx``
+     - link
+     - Output FIFO read, 4-beat result frames
+     -
+   * - ``cdc_fifo``
+     - both
+     - Asynchronous FIFO with Gray pointers, used for both links
+     -
+   * - ``sync_cell``, ``reset_sync``
+     - any
+     - Two-flop synchronizer (``u_stage1``, ``u_stage2``, both
+       ``sg13g2_dfrbp_1``) and reset synchronizer
+     -
+   * - ``clock_gate``, ``clock_mux``
+     - any
+     - Wrappers of ``sg13g2_slgcp_1`` and ``sg13g2_mux2_2``
+     -
+   * - ``intake``
+     - core
+     - Code strip with saturation, ring write, update queue and pending bits,
+       coalescing, frame counters
+     -
+   * - ``ring_buffer``
+     - core
+     - Channel rings, read priority, registered 8:1 read mux
+     - 8 x 1P 256x64
+   * - ``fft_engine``
+     - core
+     - Pass sequencer, bank map, block floating point, read-back port
+     - 4 x 2P 256x32
+   * - ``fft_lane``
+     - core
+     - Radix-2 DIF butterfly with two-stage complex multiplier, used twice
+     -
+   * - ``fft_twiddle``
+     - core
+     - Twiddle table of 128 entries
+     -
+   * - ``fft_xbar``
+     - core
+     - Crossbar between the two lanes and the four banks
+     -
+   * - ``discriminator``
+     - core
+     - Peak search, three-bin interpolation divider, CORDIC phase
+     -
+   * - ``freq_loop``
+     - core
+     - Second-order loop, one 64-bit state word per channel
+     - 1 x 1P 256x64
+   * - ``spi_slave``
+     - SPI
+     - Mode 0 shift logic, request toggle, turnaround byte
+     -
+   * - ``spi_regs``
+     - core
+     - Register file, code phase file, counters, BIST control and status
+     -
+   * - ``mbist``
+     - core
+     - March C- sequencer and memory clear, through the macros' BIST pins
+     -
+   * - ``sram_sp_256x64``, ``sram_tp_256x32``
+     - core
+     - Macro wrappers with the read capture register and the BIST compare
+     -
+
+1P 256x64 stands for ``RM_IHPSG13_1P_256x64_c2_bm_bist`` and 2P 256x32 for
+``RM_IHPSG13_2P_256x32_c2_bm_bist``.
+
+
+Arithmetic
+==========
+
+Everything in this section is bit exact. The reference model implements
+exactly these steps. ``>>>`` is an arithmetic right shift, that is a floor
+division by a power of two. Complex samples are packed as ``{re[15:0],
+im[15:0]}`` in all 32-bit words (ring halves, bank words, FIFO), with ``re``
+in bits 31:16, two's complement.
+
+Intake
+------
+
+The L5 pilot secondary code is the 20-bit Neuman-Hofman code
+``NH20 = 0000 0100 1101 0100 1110``, with bit 0 first (leftmost). For a frame
+of channel ``c`` with header epoch ``e`` the code bit is::
+
+    bit = NH20[(CODE_PHASE[c] + e) mod 20]
+
+If the bit is 1, I and Q are negated with saturation, so -32768 becomes
++32767. If it is 0 they pass unchanged. Because the epoch travels in the
+header, a lost frame does not put the channel's code out of step.
+
+For example, channel 10 with ``CODE_PHASE`` 7 and epoch 12 uses bit 19, which
+is 0. At epoch 18 it uses bit 5, which is 1, and an I of -32768 is written as
++32767.
+
+Ring
+----
+
+Each channel has a write pointer ``wpos[c]`` of 6 bits, 0 after a core reset.
+A subsum is written at position ``wpos`` and the pointer then advances modulo
+64. The ring of channel ``c`` lies in macro ``m = c/8``::
+
+    word address = (c mod 8) * 32 + (pos >> 1)
+    pos even -> bits 31:0, pos odd -> bits 63:32 (write mask)
+
+For example, position 37 of channel 10 is bits 63:32 of word 82 in ring macro
+1.
+
+After each core reset and BIST run, ``mbist`` writes zero into all 256
+words of the ring macros and the loop macro before the intake takes any
+frame. A channel's first window is therefore 63 zeros and its newest subsum.
+
+When the engine pops channel ``c``, the window starts at ``start = wpos[c]``,
+the oldest subsum::
+
+    x[n] = ring[c][(start + n) mod 64]    n = 0..63
+    x[n] = 0                               n = 64..255
+
+With ``wpos`` = 37 at the pop, ``x[0]`` is position 37, ``x[26]`` is position
+63, ``x[27]`` is position 0 and ``x[63]`` is position 36.
+
+FFT
+---
+
+The transform is a 256-point radix-2 decimation-in-frequency FFT in 8 passes
+``s = 0..7`` with span ``h = 128 >> s``. A butterfly works on the points ``i``
+(bit 7-s of ``i`` is 0) and ``j = i + h``, with ``r = i mod h`` and twiddle
+index ``m = r << s``::
+
+    a' = (a >>> sh) + (b >>> sh)
+    d  = (a >>> sh) - (b >>> sh)                      17 bits
+    re(b') = (dr*wr - di*wi + 2^14) >>> 15
+    im(b') = (dr*wi + di*wr + 2^14) >>> 15
+
+``a'`` is stored at point ``i`` and ``b'`` at point ``j``, both as 16-bit
+values. The twiddles ``W[m] = (wr, wi)`` for ``m = 0..127`` are::
+
+    wr = round_half_away( 32767 * cos(2*pi*m/256))
+    wi = round_half_away(-32767 * sin(2*pi*m/256))
+
+For example ``W[0]`` = (32767, 0), ``W[1]`` = (32757, -804), ``W[32]`` =
+(23170, -23170) and ``W[64]`` = (0, -32767). In pass 8 (``s`` = 7) all
+twiddles are ``W[0]``, and ``b'`` is ``d`` exactly, without a multiply.
+
+Block floating point sets the input shift ``sh`` of each pass. Pass 1 always
+uses ``sh`` = 1, because its output ``x[n] W^n`` can reach 1.41 times full
+scale (``x[32]`` = 32767 + j32767 times ``W^32`` gives 46,340). For each of
+passes 2 to 8, ``M`` is the largest ``max(|re|, |im|)`` over all 256 outputs
+of the previous pass (with ``|-32768|`` = 32768), and::
+
+    sh = 0 if M < 8192
+    sh = 1 if M < 16384
+    sh = 2 otherwise
+
+The exponent ``E`` is the sum of the eight shifts (1 to 15). No pass can
+overflow with these shifts. The output bin ``X[k]`` (``k = 0..255``) is found
+at point ``i = bitrev8(k)``.
+
+Bank map
+--------
+
+Point ``i`` of a frame lives in bank ``{parity(i[7:1]), i[0]}`` (bank bit 1
+is the XOR of bits 7 to 1, bank bit 0 is bit 0) at word ``{slot[1:0],
+i[7:2]}``. The slot is the frame number modulo 4, with the frame counter
+cleared by a core reset, so the banks hold four frames. The four points that
+share ``i[7:2]`` fall into four different banks, so each word holds one point.
+
+In each cycle the two lanes take two butterflies whose top points differ in
+bit 0 (passes 1 to 7) or in bit 1 (pass 8). In passes 1 to 7 the bottom point
+differs from its top point in bit 7-s, one of bits 7 to 1, which flips bank
+bit 1. The two top points differ in bank bit 0. So the four points of a cycle
+always lie in four different banks. In pass 8 the roles of the two bank bits
+are swapped and the same holds.
+
+Pass 1 reads the window straight from the ring. Its first 32 cycles take the
+two subsums of one ring word, which are window points ``n`` and ``n + 1``
+whatever the parity of the start, and its last 32 cycles take the zero
+points ``n`` = 64 to 127 in pairs (2c, 2c + 1). At an odd start the pair from
+one ring word starts at an odd point. With ``start`` = 37, the ring word
+holding positions 40 and 41 gives ``n`` = 3 and 4, and the cycle writes
+points 3, 4, 131 and 132 (slot 0 shown):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Point
+     - Binary
+     - parity(i[7:1])
+     - i[0]
+     - Bank
+     - Word
+   * - 3
+     - 0000 0011
+     - 1
+     - 1
+     - 3
+     - 0
+   * - 4
+     - 0000 0100
+     - 1
+     - 0
+     - 2
+     - 1
+   * - 131
+     - 1000 0011
+     - 0
+     - 1
+     - 1
+     - 32
+   * - 132
+     - 1000 0100
+     - 0
+     - 0
+     - 0
+     - 33
+
+The common map built from the parity of all bits and the parity of the even
+bits puts points 3 and 132 into one bank and points 4 and 131 into another at
+this start, which is why it is not used.
+
+Reads use port A and writes port B. A pass starts reading only after the
+previous pass's last write of the same frame, so no read meets an earlier
+write of its word. Within a pass each point is read once and written once by
+the same butterfly, and two different points of one bank always lie in
+different words, so the two ports of a bank never address the same word in
+one cycle. The read-back of a finished frame uses its own slot, which the
+next frame does not write.
+
+In pass 8 the lane multipliers compute ``P = re^2 + im^2`` (unsigned 32-bit)
+from the stored 16-bit outputs, for all four outputs of each cycle, and pass
+them to the discriminator with their bin numbers.
+
+Discriminator
+-------------
+
+The peak ``k0`` is the bin with the largest ``P``. Ties go to the lowest bin.
+The discriminator then reads ``X[k0-1]``, ``X[k0]`` and ``X[k0+1]`` (bins
+modulo 256) back from the banks and recomputes ``P-``, ``P0`` and ``P+`` from
+them (``P0`` equals the peak's ``P``)::
+
+    num = P+ - P-
+    den = 2 * (2*P0 - P- - P+)                    >= 0
+    delta = 0                                     if den = 0
+    delta = sign(num) * floor(|num| * 256 / den)  otherwise, |delta| <= 128
+    ks = k0 if k0 < 128 else k0 - 256
+    e  = ks * 256 + delta                         18 bits signed
+
+The error ``e`` is in units of 2^-8 bin, where a bin is 1000/256 Hz.
+
+A window is all zero when ``P0`` = 0. The flag ``Z`` is then set, ``k0`` is 0
+(the lowest bin), ``delta`` and ``e`` are 0 and the phase is 0.
+
+The phase comes from a CORDIC in vectoring mode on ``(x, y) = X[k0]``, each
+extended to 20 bits signed::
+
+    if x < 0: x = -x, y = -y, z = 0x8000
+    else:     z = 0
+    for i = 0..13:
+        if y >= 0: x, y, z = x + (y >>> i), y - (x >>> i), z + T[i]
+        else:      x, y, z = x - (y >>> i), y + (x >>> i), z - T[i]
+    phase = z mod 2^16                            units of 2^-16 cycle
+
+The updates are simultaneous (old ``x`` and ``y`` on the right), and
+``T[i] = round_half_away(atan(2^-i) / (2*pi) * 65536)``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - i
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+   * - T[i]
+     - 8192
+     - 4836
+     - 2555
+     - 1297
+     - 651
+     - 326
+     - 163
+     - 81
+     - 41
+     - 20
+     - 10
+     - 5
+     - 3
+     - 1
+
+Frequency loop
+--------------
+
+Each channel has a 64-bit state word at loop macro address ``c``, with
+``freq`` in bits 31:0 and ``rate`` in bits 63:32, both signed 32-bit and zero
+after the memory clear. The gains ``kp`` and ``ki`` are the unsigned 16-bit
+registers ``KP`` and ``KI`` (64 and 4 after reset)::
+
+    rate' = rate + ((e * ki) >>> 12)
+    freq' = freq + rate' + ((e * kp) >>> 8)
+
+Both sums wrap modulo 2^32. The result carries ``freq'`` and the phase, and
+the state is written back. If ``Z`` is set the state is left unchanged, the
+result carries the old ``freq`` and the flag is set in its header. ``freq`` is
+in units of 2^-16 bin.
+
+
+Clocks, resets and modes
+========================
+
+The core clock comes from its own pad at 132.99 MHz (13 x 10.23 MHz, 7.519 ns)
+with no PLL. The link clock is 40.92 MHz (24.437 ns) for both links, and the
+SPI clock is at most 10 MHz. The three are asynchronous. The nominal ratio of
+the core and link clocks is 3.25, but the design does not rely on it.
+
+.. list-table:: Timing modes
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Mode
+     - Clocks
+     - Case analysis
+   * - ``func``
+     - ``core_clk`` 7.519 ns, ``link_clk`` 24.437 ns, ``spi_clk`` 100 ns,
+       asynchronous to each other
+     - ``test_mode`` = 0, ``scan_en`` = 0, BIST enables of the macro
+       wrappers = 0
+   * - ``mbist``
+     - As in ``func``
+     - BIST enables = 1, so the macros' BIST pins are timed at the core
+       clock
+   * - ``scan_shift``
+     - ``scan_clk`` 40 ns (25 MHz) on ``clk``. The link and SPI domains take
+       ``clk`` through ``u_link_clk_mux`` and ``u_spi_clk_mux``.
+     - ``test_mode`` = 1, ``scan_en`` = 1
+   * - ``scan_capture``
+     - ``scan_clk`` 40 ns, as in shift
+     - ``test_mode`` = 1, ``scan_en`` = 0
+
+Uncertainty is 0.23 ns for setup and 0.05 ns for hold on all clocks. Setup is
+signed off at the slow corner (1.08 V, 125 C) with 5% OCV, and hold at slow
+and fast. The core clock tree has a skew target of 0.6 ns and an insertion
+delay target of 3.5 ns.
+
+Resets
+------
+
+``rst_n`` resets the core domain and ``link_rst_n`` the link domain. Each is
+asserted asynchronously and released through ``reset_sync`` (two flops) in
+its own clock, giving ``core_rst_n`` and ``link_rst_n_sync``. The SPI clock
+runs only during a transfer, so ``spi_cs_n`` high clears the SPI shift logic
+directly, and its release is timed as a recovery check against ``spi_clk``.
+In ``test_mode`` each ``reset_sync`` passes ``rst_n`` straight through, and
+``rst_n`` also clears the SPI shift logic, so the tester controls all resets
+from one pin.
+
+The FIFOs between the core and link domains follow one rule on both sides.
+Each side is cleared asynchronously by its own domain's reset, and
+synchronously by the other domain's raw reset seen through a two-stage
+``sync_cell`` in its own clock (both assertion and release synchronous). A
+running domain therefore never sees an asynchronous change, and no pointer
+survives on one side only. ``link_rx`` writes nothing while its side is
+cleared, and after any clear waits for ``in_valid`` low before it takes a
+header. The core side of the input FIFO also stays cleared until the memory
+clear after a core reset has finished (``mem_ready``). Every reset must stay
+low for at least 8 cycles of ``link_clk``, so that each synchronized clear is
+seen.
+
+The SPI crossing is a request toggle with the held fields ``{rw, addr,
+wdata}``, synchronized into the core. ``spi_regs`` performs the access, holds
+the read data and returns an acknowledge toggle, synchronized into the SPI
+domain. While ``core_rst_n`` is low, the core's copy of the request toggle
+follows the synchronized request, so no request survives a core reset. The
+sticky input overflow bit crosses into the core through a ``sync_cell`` in
+``fll_core``. Multi-bit crossings use Gray pointers with one
+``sync_cell`` per bit.
+
+The effect of each reset alone, as seen at the pins, is given in the
+interface specification (section "Resets").
+
+Clock gating
+------------
+
+Clock gates are ``sg13g2_slgcp_1`` cells behind ``clock_gate``. They gate the
+FFT lanes and crossbar, the discriminator, the loop, the intake's channel
+state and the code phase file. Each gate's enable is ORed with
+``CTRL.cg_force``, which holds all gates open for the power-virus run, and
+``scan_en`` drives their test enables.
+
+
+Memories
+========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 16 30 26
+
+   * - Instance
+     - Wrapper
+     - Use
+     - Ports
+   * - ``u_ring.g_macro[i].u_ram``, i = 0..7
+     - ``sram_sp_256x64``
+     - Rings of channels 8i to 8i + 7, 32 words each
+     - One port, write mask per half
+   * - ``u_loop.u_state_ram``
+     - ``sram_sp_256x64``
+     - Loop state, one word per channel
+     - One port
+   * - ``u_fft.g_bank[b].u_bank``, b = 0..3
+     - ``sram_tp_256x32``
+     - FFT bank b, four frame slots of 64 words
+     - Port A read, port B write
+
+Inside each wrapper the kit macro is ``u_macro``. Each macro output goes into
+a capture register at the macro's pin edge, so a read requested in cycle t
+gives data in cycle t + 2. The ring adds a registered 8:1 mux, so ring data
+arrives 3 cycles after the request. The macros' ``A_DLY`` and ``B_DLY`` inputs
+are tied to 1, and each BIST clock pin is on its port's clock net, because the
+read arcs start at ``A_CLK`` and ``B_CLK``. The enables are active high.
+
+The BIST port of both wrappers takes the broadcast inputs ``bist_en``,
+``bist_port``, ``bist_we``, ``bist_re``, ``bist_addr[7:0]``, ``bist_data``
+(one bit, repeated over the word), ``bist_check`` and ``bist_clear``, and
+returns a sticky ``bist_fail``. The wrapper delays ``bist_check`` and
+``bist_data`` by two cycles to line up with its capture register and compares
+every bit of the read word. The macros' BIST masks are tied to all ones.
+
+The ring's single port is shared by the intake's writes and the engine's
+window reads. The engine has priority, and from a dispatch until the engine
+has read the window the intake writes nothing into that ring macro. The input
+FIFO holds 8 frames to cover the wait.
+
+
+Timing budgets
+==============
+
+The macros set the core timing. At the slow corner a bank gives read data
+5.26 to 5.57 ns after its clock, and a ring or loop macro 5.15 to 5.46 ns.
+For a bank read into a register::
+
+    7.519 - 0.23 - 1.05 x 5.57 = 1.44 ns
+
+is left for the wire and the capturing flop's setup, and about 1.1 ns after a
+scan flop's setup. The macro outputs are therefore captured by registers at
+the macro's pin edge with no logic in between. The crossbar, the ring's 8:1
+mux and the BIST compare all start from those registers. The registers that
+drive the macro inputs also sit at the pin edge.
+
+The macro inputs need 0.85 to 1.0 ns of hold at slow. The clock tree may
+clock the macros up to 0.4 ns ahead of the registers around them, inside the
+0.6 ns skew target. This gives the read path 0.4 ns more and takes 0.4 ns off
+the hold padding, at the cost of 0.4 ns on the short register-to-macro input
+paths. The remaining padding is one or two delay cells on up to 1,300 macro
+input nets, on top of the synthesized cell count.
+
+The 16 x 16 twiddle multipliers take two pipeline stages. Each pass depends on
+the previous pass's writes, so every stage added to the butterfly loop costs 8
+cycles of latency and throughput per update.
+
+.. list-table:: Port budgets
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Port
+     - Budget
+   * - ``in_data``, ``in_valid``
+     - 24.437 - 11 - 0.23 = 13.2 ns from the pin to the first flop. The
+       2 ns minimum input delay sets the hold budget. The ``link_clk`` pad
+       sits at the west end of the south edge, so its tree reaches the input
+       flops early and little padding is needed.
+   * - ``out_data``, ``out_valid``
+     - 24.437 - 12.4 - 0.23 = 11.8 ns for insertion delay, clock to output
+       and the 16 mA pad
+   * - ``spi_mosi``, ``spi_cs_n``
+     - 100 - 40 - 0.23 = 59.8 ns
+   * - ``spi_miso``
+     - Launched on the rising edge, so 100 - 45 - 0.23 = 54.8 ns. A falling
+       edge launch would leave 4.77 ns against a path of 4.6 to 4.8 ns.
+
+Latency
+-------
+
+The update latency runs from a channel's last input beat to its last output
+beat, without contention. It is measured by the ``latency`` run as defined in
+the interface specification (section "Measured figures").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Step
+     - Core cycles
+   * - Last input beat through the input FIFO into the intake
+     - 12
+   * - Ring write and dispatch
+     - 6
+   * - 8 passes of 64 butterfly cycles, plus at most 10 pipeline cycles each
+     - 592
+   * - Neighbour read-back, interpolation divide, CORDIC phase
+     - 30
+   * - Loop state read, update and write
+     - 12
+   * - Output FIFO, crossing and 4 beats at 40.92 MHz
+     - 30
+   * - Total, against 800
+     - 682
+
+The neighbours are read back as soon as pass 8 ends, on a free bank read port,
+so a lone channel never waits for the next frame.
+
+Throughput
+----------
+
+The engine is busy ``8 x 74 + 8`` = 600 cycles per update, against the 640
+allowed. 64 channels take 38,400 of the 132,990 cycles of an epoch, and 72
+channels 43,200. The engine can start the next frame's pass 1 while the
+discriminator still waits for its read-back, since pass 1 reads only the ring,
+but it must not start pass 2 before the read-back has been served. The figure
+is measured by the ``workload`` run.
+
+While the engine reads a channel's window the intake holds any new subsum for
+that ring macro, so a transform always sees 64 consecutive subsums.
+
+
+Floorplan
+=========
+
+Size
+----
+
+The core is sized from the synthesized cell area ``A_cells`` and the macro
+area, here for 64 channels (9 single-port and 4 two-port macros)::
+
+    A_macro = 9 x 93,181 + 4 x 96,267 = 1,223,697 um2
+
+The starting utilization of 52% is defined over the core less the keep-out,
+which takes one sixteenth of the core, so::
+
+    core area = (A_cells + A_macro) / (0.52 x 15/16)
+
+With ``A_cells`` near 0.60 mm2 (about 5,000 scan flops at 64 um2 and 25,000
+other cells at about 11 um2) the core is (0.60 + 1.224) / 0.4875 = 3.74 mm2,
+for example 1,760 um wide and 2,130 um tall. The keep-out square is then
+sqrt(3.749 mm2 / 16) = 484 um on a side. Sign-off's utilization figure divides
+by the whole core and reads about 48.6% for the same design. Our
+floorplan check measures the 52% as defined here.
+
+The width follows from the macro columns, which are placed with their long
+side horizontal. From west to east there are an 80 um channel for the ring's
+read bus, a ring macro (784.5 um), two 40 um halos, the loop macro (784.5 um)
+and about 30 um to the core edge, 1,760 um in all. The height is the sum of
+the rows in the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Row, from the north
+     - Height (um)
+   * - Four ring pairs, each 2 x 118.8 um of macro and a 100 um channel, with
+       20 um between pairs
+     - 1,410
+   * - Intake, link and loop logic
+     - 80
+   * - FFT strip, two rows of banks (137.0 um each) facing the lane strip,
+       with halos
+     - 580
+   * - Clock, reset, SPI and BIST logic
+     - 60
+   * - Core
+     - 2,130
+
+Each side of the die adds about 50 um of core ring, 180 um of pad cells, 70 um
+of bond pads and 70 um to the seal ring, 370 um in all. The example die is
+therefore 2,500 um wide and 2,870 um tall (1.15:1, taller than wide, against
+the 1.3:1 limit). The pads are not the limit. The west side has 21 pads of
+80 um (1,680 um) on a pad row of 2,870 - 2 x (140 + 180) = 2,230 um.
+
+The final core and die sizes are taken from the first synthesis with the same
+formula and are given in the run record of that floorplan.
+
+Placement
+---------
+
+::
+
+   north  +-----------------------------------+-------------+
+          | ring pair 4 (MX below R0)         |  keep-out   |
+          |   100 um shared channel           |  484 x 484  |
+          | ring pair 3                       +-------------+
+          | ring pair 2       loop SRAM (R0, pins down)     |
+          | ring pair 1       freq_loop, discriminator      |
+    west  | intake, link_rx   link_tx, output FIFO          | east
+          | bank B0 (R0)        bank B1 (R0)                |
+          | lanes, crossbar, twiddle table (open ends)      |
+          | bank B2 (MX)        bank B3 (MX)  SPI, registers|
+          | clock and reset logic             BIST sequencer|
+   south  +-------------------------------------------------+
+
+Data flows from west to east and from the ring down into the FFT. The ring is
+a column of four facing pairs along the west side, one macro mirrored (MX)
+below the other, pins toward the shared channel. Each channel is at least
+100 um wide and holds the pair's 128 capture registers, the write data, the
+hold padding and the BIST compare, and it opens onto the west pads. Macros
+keep a 10 um halo on their pin edge and 40 um on the other edges, so a channel
+keeps about 80 um of rows, and each read-data pin has its register within
+reach of the pin's 0.064 pF limit. Back-to-back macros stand 20 um apart under
+a placement blockage.
+
+The ring's read bus comes down an 80 um channel along the west core edge into
+the west end of the lane strip, so it crosses no bank. The four banks face the
+lane strip from above (R0) and below (MX). The discriminator and the loop sit
+east of the FFT and below the keep-out, next to the output pads. No macro is
+rotated, so their vertical Metal4 supply stripes are crossed by Metal5 straps
+in Metal5's own horizontal direction. The link-domain registers sit next to
+their pads, and the SPI logic sits in the south-east corner beside its pads.
+
+Keep-out
+--------
+
+The northeast square of the core, one sixteenth of its area, holds no cell,
+wire, via, fill or grid shape on any layer. It is reserved for the
+process-monitor oscillators and the ESD clamp that the production test
+program probes. A placement blockage and routing blockages on every layer from
+Metal1 to TopMetal2 enforce it, the grid is cut around it, and fill is
+excluded from it on every layer. The core ring runs outside the core, so the
+east and north supply pads beside the corner still feed it.
+
+Pads
+----
+
+The pad order is given in the interface specification (section "Ports and
+pads"). The input link is on the west side, the output link on the east side
+below the keep-out, and clocks, resets, SPI and test pins on the south side,
+with ``clk`` at the centre and ``link_clk`` at the west end. The six VDD and
+six VSS pads are spread over all four sides (two pairs west, two pairs east,
+one pair south, one pair north), and the four pairs of I/O supply pads sit on
+the north and south sides.
+
+
+Power grid and IR drop
+======================
+
+The grid is a core ring and straps on TopMetal1 (vertical) and TopMetal2
+(horizontal), with via stacks down to the Metal1 cell rails, and Metal5
+straps across the macro rows, tied to the macros' Metal4 pins and to
+TopMetal1. Signals use Metal1 to Metal5 only. The strap pitch is finer over
+the FFT strip, where the lanes, the multipliers and the clock buffers at the
+bank pins draw the densest current. The keep-out removes the grid nearest the
+northeast output pads, so the east pads facing the keep-out feed the ring
+there.
+
+The limit is 2% of 1.2 V per rail at 1.25 times the power-virus power. Static
+drop is linear in current, so the sign-off limit is 2% / 1.25 = 1.6% at the
+power-virus power itself, that is 19.2 mV per rail. We expect 150 to 190 mW,
+most of it in the macros, or up to 158 mA per rail.
+
+.. list-table:: First IR budget, per rail, at the power-virus power
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Part
+     - Budget (mV)
+   * - Pads and core ring
+     - 5
+   * - TopMetal1 and TopMetal2 mesh
+     - 6
+   * - Via stacks, Metal5 straps and macro pins
+     - 5
+   * - Metal1 rails
+     - 2
+   * - Margin
+     - 1.2
+   * - Total
+     - 19.2
+
+A uniformly loaded square mesh fed at its edge drops 0.074 x R x I at its
+centre. With straps 10 um wide every 100 um per rail on both top layers
+(0.021 and 0.0145 ohm per square), the mesh has about 0.17 ohm per square, so
+158 mA give 2.0 mV and the mesh budget allows hot spots of about three times
+the mean density. Via1 to Via4 have 20 ohm per cut, so the stacks over the FFT
+strip need several cuts on each level. A script of the project reports the
+worst drop per rail and each hot spot before and after each grid change.
+
+The power virus is the testbench run ``workload``. Every channel closes its
+epoch at once, transforms run back to back on full-scale pseudo-random
+subsums, ``CTRL.cg_force`` holds all clock gates open and both links toggle.
+The power window is the span between the figures ``power_from_ns`` and
+``power_to_ns``.
+
+The function cannot access every macro every cycle. The ring and loop macros
+are idle most of the time, and per update of 600 cycles the banks' read ports
+rest for 149 cycles (pass 1 reads the ring, and the pipeline drains) and
+their write ports for 88. The sign-off power configuration
+(``power.macro_mw``) therefore adds each macro's full-rate access power from
+its typical Liberty data on top of its simulated activity:
+
+- ``RM_IHPSG13_1P_256x64_c2_bm_bist``, one write (63.4 pJ) every cycle,
+  63.4 pJ x 132.99 MHz = 8.4 mW per macro.
+- ``RM_IHPSG13_2P_256x32_c2_bm_bist``, one read (26.0 pJ) and one write
+  (33.4 pJ) every cycle, 59.4 pJ x 132.99 MHz = 7.9 mW per macro.
+
+Together that is 9 x 8.4 + 4 x 7.9 = 107 mW. It counts the simulated share
+twice (about 6 mW for each bank), which errs on the safe side. These figures
+rest on the typical SRAM model and are estimates.
+
+
+Test
+====
+
+Scan
+----
+
+All flops are scan-replaced after the floorplan and stitched by location after
+global placement into 8 balanced chains of about 600 flops. Chain i runs from
+``in_data[i]`` to ``out_data[i]`` in ``test_mode``. All flops shift on
+``scan_clk``, so no lockup latch is needed. No chain ends on a synchronizer's
+first stage, because the scan-out path would load the net on which that stage
+settles. ``scan_en`` gets its own buffer tree. In the RTL the chain ends are
+tied low behind the scan-out mux, and the flow connects them when it stitches.
+A script of the project shifts a pattern through each chain of the final
+netlist.
+
+Memory BIST
+-----------
+
+``mbist`` runs March C-::
+
+    up/down(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up/down(r0)
+
+over the 256 words of all macros in parallel, one operation per cycle, 2,560
+cycles per port. A central sequencer broadcasts address and operation, and the
+compare sits in each wrapper. The run is made first on port A of all macros
+and then on port B of the four banks with port A idle. Running both ports of a
+bank at once would put them on the same word in one cycle, which the macro
+does not arbitrate, and a stuck bit in port B's write data would be hidden by
+port A's equal write. The second port costs 2,560 cycles.
+
+A start is accepted only while the intake is disabled, the update queue is
+empty with no ring write in flight, and the engine, the discriminator and the
+loop are idle. Otherwise March data would pass through a running update and
+leave its loop state wrong. The BIST runs at the core clock in the ``mbist``
+timing mode. A script of the project runs it on the final netlist.
+
+Memory clear
+------------
+
+After each core reset and BIST run, ``mbist`` writes zero into all 256
+words of the ring and loop macros through the BIST pins, 256 cycles. Without
+it the ring and loop memories would hold random contents after power-up.
+``mem_ready`` rises once the clear after a reset has finished, and stays low
+during a BIST run and its clear. The intake takes no input while it is low,
+and after a core reset the core side of the input FIFO stays cleared until it
+rises.
+
+
+Verification
+============
+
+The reference model is a bit-exact Python model of the intake, the FFT with
+block floating point, the discriminator and the loop, written from this
+specification before the RTL. It writes the configuration, the stimulus and
+the expected result frames of each run into the test case folder of that
+run, and the self-checking testbench reads them. The testbench is written from
+the interface specification by someone other than the RTL's author. It
+compares each channel's results in order, since results of different channels
+may interleave differently.
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Run
+     - What it covers
+   * - ``smoke``
+     - A few channels over a few epochs, configuration over SPI, results
+       against the model
+   * - ``latency``
+     - Single frames into an idle chip. Prints ``update_latency_cycles``
+       (limit 800).
+   * - ``workload``
+     - Every channel closes its epoch at once, full-scale pseudo-random
+       subsums, clock gates forced open, epochs back to back. Checks that no
+       update is lost or coalesced, prints ``update_interval_cycles`` (limit
+       640), ``power_from_ns`` and ``power_to_ns``, and gives the activity for
+       power and IR drop.
+   * - ``tracking``
+     - Carriers at several offsets and drifts. The loops follow them, and
+       each result matches the model.
+   * - ``spi``
+     - Each register's reset value and access, ignored writes, unlisted
+       addresses, code phases of 20 to 31, the MISO timing and the turnaround
+       byte
+   * - ``reset_core``
+     - Core reset alone in mid-traffic, SPI reads and writes during it and in
+       the first cycle after it, a frame in the first cycle after release, the
+       memory clear, and no duplicate, phantom or lost update against the
+       model
+   * - ``reset_link``
+     - Link reset alone in mid-traffic, on both links, with a frame in the
+       first cycle after release
+   * - ``reset_spi``
+     - ``spi_cs_n`` raised in the middle of reads and writes, and a transfer
+       right after
+   * - ``mbist``
+     - A start during traffic is refused, a clean run passes, a run with a
+       faulty memory model reports a port-B data fault on the right macro,
+       and the function resumes from cleared state
+   * - ``errors``
+     - Malformed runs (1, 2 and more than 3 beats, bad tag, epoch of 20 or
+       more), out-of-range channels, a lost frame followed by correct code
+       stripping, full-scale and all-zero windows, coalescing, a full input
+       and output FIFO
+
+All runs take under 40 s together in Verilator. The model checks the bank map
+exhaustively (four different banks per cycle in every pass and at both
+parities of the window start, no read and write of one word in a cycle, no
+read before the previous pass's last write), and the testbench asserts the
+same in the RTL. The model also asserts that no pass overflows.
+
+Besides the testbench, scripts of the project run a scan shift through
+each chain and the memory BIST on the final netlist, and a short four-state
+simulation in which no control output is unknown after reset. Sign-off runs
+the testbench on the RTL and the netlists, with coverage and mutants.
