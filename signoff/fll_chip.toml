@@ -1,0 +1,69 @@
+include = "signoff/fll_chip.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/fll_chip/synth.v"
+def = "build/fll_chip/final.def"
+gds = "build/fll_chip/final.gds"
+
+# corners, with the pad cells' Liberty beside the kit's standard cells
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "mbist"
+sdc = ["constraints/mbist.sdc"]
+
+[[mode]]
+name = "scan_shift"
+sdc = ["constraints/scan_shift.sdc"]
+
+[[mode]]
+name = "scan_capture"
+sdc = ["constraints/scan_capture.sdc"]
+
+# memories
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# power-virus workload
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+# Every macro is charged its full-rate access power on top of its simulated activity, because the
+# function cannot access every SRAM in every cycle: a write per cycle on the single-port macros,
+# a read and a write per cycle on the two-port banks (typical Liberty energies).
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 8.4
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 7.9
+
+# scan stitched by the layout flow
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "scan chains are stitched after global placement and run only in test mode"
