@@ -1,0 +1,107 @@
+# Floorplan: die and core from the cell area, pad ring, macros and the corner keep-out
+
+read_lef $::env(TECH_LEF)
+foreach lef $::env(LEFS) {
+    read_lef $lef
+}
+source flow/setup.tcl
+read_verilog $build/synth.v
+link_design fll_chip
+read_sdc constraints/func.sdc
+
+# cell area, counting every flop at the size of its scan twin
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    if {[$master getType] eq "BLOCK"} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[string match "CORE*" [$master getType]]} {
+        set twin [[ord::get_db] findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+        if {[$master isSequential] && $twin ne "NULL"} {
+            set area [expr {[$twin getWidth] * [$twin getHeight] / double($dbu * $dbu)}]
+        }
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+
+# core: 52% utilization over the core less the keep-out, one sixteenth of it
+set utilization 0.52
+set core_area [expr {($cell_area + $macro_area) / ($utilization * 15.0 / 16.0)}]
+
+# The core must hold a ring macro beside the ring column with a 100 um channel, and the ring
+# column above the FFT strip. The width is the larger of that and a 1.2:1 core.
+set ring_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+set ring_width [expr {[$ring_master getWidth] / double($dbu)}]
+set min_width [expr {80 + $ring_width + 100 + $ring_width}]
+set site_width 0.48
+set row_height 3.78
+set core_width [expr {max($min_width, sqrt($core_area / 1.2))}]
+set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+
+# The ring column (1,410 um), the band below it and the FFT strip (at least 580 um) set the least height.
+set min_height 2110.0
+if {$core_height < $min_height} {
+    puts [format "Note: core height %.0f um is raised to %.0f um to hold the macros" $core_height $min_height]
+    set core_height [expr {ceil($min_height / $row_height) * $row_height}]
+}
+
+# die: core ring 50 um, pads 180 um, bond pads 70 um and the seal-ring offset 70 um on each side
+set pad_ring 370.0
+set core_x0 [expr {ceil($pad_ring / $site_width) * $site_width}]
+set core_y0 [expr {ceil($pad_ring / $row_height) * $row_height}]
+set die_width [expr {$core_width + 2 * $core_x0}]
+set die_height [expr {$core_height + 2 * $core_y0}]
+set core_box [list $core_x0 $core_y0 [expr {$core_x0 + $core_width}] [expr {$core_y0 + $core_height}]]
+initialize_floorplan -site CoreSite -die_area [list 0 0 $die_width $die_height] -core_area $core_box
+puts [format "Floorplan: cells %.0f um2, macros %.0f um2, core %.1f x %.1f um, die %.1f x %.1f um (%.3f:1)" \
+    $cell_area $macro_area $core_width $core_height $die_width $die_height [expr {$die_height / $die_width}]]
+
+# tracks on the cells' grid
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+    make_tracks $layer -x_offset 0 -x_pitch 0.48 -y_offset 0 -y_pitch 0.42
+}
+make_tracks TopMetal1 -x_offset 1.64 -x_pitch 2.28 -y_offset 1.64 -y_pitch 2.28
+make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
+
+# signal layers; Metal1 carries cell pins only
+set_routing_layers -signal Metal2-Metal5
+
+# keep-out in the northeast corner of the core: no cell, wire, via or grid shape on any layer
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set keepout_side [expr {sqrt($core_width * $core_height / 16.0)}]
+set keepout [list [expr {$core_x1 - ceil($keepout_side / $site_width) * $site_width}] \
+    [expr {$core_y1 - ceil($keepout_side / $row_height) * $row_height}] $core_x1 $core_y1]
+lassign [lmap value $keepout { expr {round($value * $dbu)} }] kx0 ky0 kx1 ky1
+odb::dbBlockage_create $block $kx0 $ky0 $kx1 $ky1
+foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
+    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] $kx0 $ky0 $kx1 $ky1
+}
+puts [format "Keep-out: %.1f um square at %.1f %.1f" $keepout_side [lindex $keepout 0] [lindex $keepout 1]]
+
+source flow/pads.tcl
+source flow/macros.tcl
+
+# rows stop at macros and at the keep-out
+cut_rows
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box yMin] >= $ky0 && [$box yMin] < $ky1 && [$box xMax] > $kx0} {
+        set site [$row getSite]
+        set sites [expr {($kx0 - [$box xMin]) / [$site getWidth]}]
+        set name [$row getName]
+        set origin [$row getOrigin]
+        set orient [$row getOrient]
+        odb::dbRow_destroy $row
+        if {$sites > 0} {
+            odb::dbRow_create $block $name $site {*}$origin $orient HORIZONTAL $sites [$site getWidth]
+        }
+    }
+}
+
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

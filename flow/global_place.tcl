@@ -1,0 +1,14 @@
+# Global placement, then scan stitching by location
+
+read_db $::env(BUILD)/grid.odb
+source flow/setup.tcl
+read_sdc constraints/func.sdc
+set_routing_layers -signal Metal2-Metal5
+
+global_placement -timing_driven -density 0.55
+source flow/scan_stitch.tcl
+global_connect
+
+write_db $build/global.odb
+write_def $build/global.def
+write_verilog $build/global.v
