@@ -3,7 +3,7 @@
 import math
 from collections import deque
 
-NUM_CHANNELS = 64
+NUM_CHANNELS = 48
 RING_DEPTH = 64
 FFT_SIZE = 256
 

@@ -158,8 +158,8 @@ def check_directed():
     outcomes = [chip.receive_run(2, model.input_header(1, 0), 0, 0),
                 chip.receive_run(3, model.input_header(1, 20), 0, 0),
                 chip.receive_run(3, model.input_header(1, 0, 0b011), 0, 0),
-                chip.receive_run(3, model.input_header(64, 0), 0, 0),
-                chip.receive_run(3, model.input_header(63, 19), 0, 0)]
+                chip.receive_run(3, model.input_header(model.NUM_CHANNELS, 0), 0, 0),
+                chip.receive_run(3, model.input_header(model.NUM_CHANNELS - 1, 19), 0, 0)]
     expect(outcomes == ["bad", "bad", "bad", "range", "written"], "intake outcomes %s" % outcomes)
 
     # fresh channel: 63 zeros and the newest subsum

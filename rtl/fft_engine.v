@@ -17,7 +17,7 @@
 //   S6 lane results, write crossbar into the write data registers
 //   S7 bank write, block exponent flags
 module fft_engine #(
-    parameter NUM_CHANNELS = 64
+    parameter NUM_CHANNELS = 48
 ) (
     input  wire        clk,
     input  wire        rst_n,

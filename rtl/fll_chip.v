@@ -1,7 +1,7 @@
 // Chip top: pad ring around fll_core
 
 module fll_chip #(
-    parameter NUM_CHANNELS = 64
+    parameter NUM_CHANNELS = 48
 ) (
     input  wire        clk,
     input  wire        link_clk,

@@ -5,7 +5,7 @@
 // other domain's reset. In test mode the link and SPI logic run on clk and every reset is rst_n.
 
 module fll_core #(
-    parameter NUM_CHANNELS = 64
+    parameter NUM_CHANNELS = 48
 ) (
     input  wire        clk,
     input  wire        link_clk,

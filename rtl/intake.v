@@ -7,7 +7,7 @@
 // locked, and a write for it stalls the pipeline.
 
 module intake #(
-    parameter NUM_CHANNELS = 64
+    parameter NUM_CHANNELS = 48
 ) (
     input  wire        clk,
     input  wire        rst_n,

@@ -5,7 +5,7 @@
 // leaves a registered mux over the macros three cycles after the request.
 
 module ring_buffer #(
-    parameter NUM_CHANNELS = 64,
+    parameter NUM_CHANNELS = 48,
     parameter RING_MACROS = NUM_CHANNELS / 8
 ) (
     input  wire                   clk,

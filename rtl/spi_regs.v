@@ -4,7 +4,7 @@
 // The held request fields are sampled only in that cycle, and a read leaves its value in ack_data.
 // The code-phase file sits behind its own clock gate and has a combinational read port for intake.
 module spi_regs #(
-    parameter NUM_CHANNELS = 64
+    parameter NUM_CHANNELS = 48
 ) (
     input  wire        clk,
     input  wire        rst_n,

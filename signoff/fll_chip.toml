@@ -67,3 +67,39 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = []
 stage = "layout"
 reason = "scan chains are stitched after global placement and run only in test mode"
+
+# board: every input driven like a buffer of drive 4, every output loaded with 5 pF
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 5000
+
+# resets: asserted asynchronously, released through each domain's synchronizer, and timed at the
+# pin against their own domain's clock
+[[timing.port]]
+name = "rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+
+[[timing.port]]
+name = "link_rst_n"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.0]
+
+# tester in scan shift and capture: pins driven and strobed up to a quarter period after the test clock
+[[timing.port]]
+name = "*"
+modes = ["scan_shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+modes = ["scan_capture"]
+input_ns = [0.0, 1.88]
+output_ns = [0.0, 1.88]
+
+# the 5 pF board load lies beyond the output pads' own Liberty limits, but inside their tables
+[[timing.macro_pin]]
+name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_spi_miso/pad"]
+reason = "a 5 pF board load exceeds the output pads' Liberty limits but lies inside their delay tables"
