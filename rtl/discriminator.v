@@ -1,8 +1,10 @@
 // Frequency discriminator. While pass 8 streams out the squared magnitudes we
-// keep a running maximum of {P, ~bin}, so the peak k0 goes to the lowest bin on
-// a tie. After frame_done we read X[k0], X[k0-1] and X[k0+1] back from the
-// engine, start the CORDIC phase on X[k0] and square the two neighbours on one
-// shared squarer (P0 is the peak's own P), then divide for the interpolation.
+// register them, reduce each group of four to its largest {P, ~bin} over two
+// compare stages and keep a running maximum of the groups, so the peak k0 goes
+// to the lowest bin on a tie. After frame_done we read X[k0], X[k0-1] and
+// X[k0+1] back from the engine, start the CORDIC phase on X[k0] and square the
+// two neighbours on one shared squarer (P0 is the peak's own P), then divide
+// for the interpolation.
 
 module discriminator (
     input  wire        clk,
@@ -45,11 +47,20 @@ module discriminator (
 
     wire        gated_clk;
 
+    reg         input_valid;
+    reg  [39:0] input_key0;
+    reg  [39:0] input_key1;
+    reg  [39:0] input_key2;
+    reg  [39:0] input_key3;
+    reg         input_done;
     reg         pair_valid;
     reg  [39:0] pair_first;
     reg  [39:0] pair_second;
+    reg         pair_done;
+    reg         group_valid;
+    reg  [39:0] group_key;
+    reg         group_done;
     reg  [39:0] running_key;
-    reg         done_delayed;
     reg   [7:0] stream_channel;
 
     reg   [7:0] frame_channel_held;
@@ -91,7 +102,9 @@ module discriminator (
     wire [15:0] cordic_phase;
 
     // clock gate
-    assign disc_idle = !(pair_valid || done_delayed || disc_busy || computing || res_valid);
+    wire search_busy = input_valid || pair_valid || group_valid || input_done || pair_done || group_done;
+
+    assign disc_idle = !(search_busy || disc_busy || computing || res_valid);
 
     clock_gate u_clock_gate (
         .clk         (clk),
@@ -100,51 +113,69 @@ module discriminator (
         .gated_clk   (gated_clk)
     );
 
-    // peak search, pairs
-    wire [39:0] key0 = {sq_mag0, ~sq_bin0};
-    wire [39:0] key1 = {sq_mag1, ~sq_bin1};
-    wire [39:0] key2 = {sq_mag2, ~sq_bin2};
-    wire [39:0] key3 = {sq_mag3, ~sq_bin3};
+    // Peak search, input registers. They load in every cycle, so no enable
+    // sits on the long wires from the engine, and input_valid marks the keys
+    // that the pair stage takes.
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            input_valid <= 1'b0;
+            input_key0 <= KEY_EMPTY;
+            input_key1 <= KEY_EMPTY;
+            input_key2 <= KEY_EMPTY;
+            input_key3 <= KEY_EMPTY;
+        end else begin
+            input_valid <= sq_valid;
+            input_key0 <= {sq_mag0, ~sq_bin0};
+            input_key1 <= {sq_mag1, ~sq_bin1};
+            input_key2 <= {sq_mag2, ~sq_bin2};
+            input_key3 <= {sq_mag3, ~sq_bin3};
+        end
+    end
 
+    // peak search, pairs
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             pair_valid <= 1'b0;
             pair_first <= KEY_EMPTY;
             pair_second <= KEY_EMPTY;
         end else begin
-            pair_valid <= sq_valid;
-            if (sq_valid) begin
-                pair_first <= (key1 > key0) ? key1 : key0;
-                pair_second <= (key3 > key2) ? key3 : key2;
+            pair_valid <= input_valid;
+            if (input_valid) begin
+                pair_first <= (input_key1 > input_key0) ? input_key1 : input_key0;
+                pair_second <= (input_key3 > input_key2) ? input_key3 : input_key2;
             end
         end
     end
 
-    // Peak search, running maximum. frame_done travels one stage behind the
-    // pairs, so it may come with the last sq_valid but never before it.
-    wire first_over_second = pair_first > pair_second;
-    wire first_over_running = pair_first > running_key;
-    wire second_over_running = pair_second > running_key;
-
-    reg [39:0] best_key;
-
-    always @(*) begin
-        if (pair_valid && first_over_second && first_over_running) begin
-            best_key = pair_first;
-        end else if (pair_valid && !first_over_second && second_over_running) begin
-            best_key = pair_second;
+    // peak search, group of four
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            group_valid <= 1'b0;
+            group_key <= KEY_EMPTY;
         end else begin
-            best_key = running_key;
+            group_valid <= pair_valid;
+            if (pair_valid) begin
+                group_key <= (pair_second > pair_first) ? pair_second : pair_first;
+            end
         end
     end
 
+    // Peak search, running maximum. frame_done travels through the same three
+    // stages as the squares, so it may come with the last sq_valid but never
+    // before it.
+    wire [39:0] best_key = (group_valid && group_key > running_key) ? group_key : running_key;
+
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
+            input_done <= 1'b0;
+            pair_done <= 1'b0;
+            group_done <= 1'b0;
             running_key <= KEY_EMPTY;
-            done_delayed <= 1'b0;
         end else begin
-            done_delayed <= frame_done;
-            if (done_delayed) begin
+            input_done <= frame_done;
+            pair_done <= input_done;
+            group_done <= pair_done;
+            if (group_done) begin
                 running_key <= KEY_EMPTY;
             end else begin
                 running_key <= best_key;
@@ -179,7 +210,7 @@ module discriminator (
             rb_req <= 1'b0;
             rb_bin <= 8'd0;
             request_count <= 2'd0;
-        end else if (done_delayed) begin
+        end else if (group_done) begin
             peak_bin <= ~best_key[7:0];
             peak_power <= best_key[39:8];
             rb_req <= 1'b1;
@@ -252,7 +283,7 @@ module discriminator (
             square_ready <= 1'b0;
             square_ready_tag <= 2'd0;
         end else begin
-            if (done_delayed) begin
+            if (group_done) begin
                 have_minus <= 1'b0;
                 have_plus <= 1'b0;
                 square_step <= 3'd0;
@@ -354,7 +385,7 @@ module discriminator (
             res_zero <= 1'b0;
         end else begin
             res_valid <= 1'b0;
-            if (done_delayed) begin
+            if (group_done) begin
                 computing <= 1'b1;
             end
             if (plus_done) begin

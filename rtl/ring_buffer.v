@@ -1,8 +1,10 @@
 // Subsum ring: one single-port macro per eight channels.
 // The intake writes one 32-bit half of a word at a time and the engine reads
 // whole words. A read wins the macro over a write in the same cycle, which the
-// intake avoids by never writing a macro that the engine has locked. Read data
-// leaves a registered mux over the macros three cycles after the request.
+// intake avoids by never writing a macro that the engine has locked. Every
+// request is registered per macro before it reaches the macro pins, and read
+// data leaves an AND-OR mux over the capture registers three cycles after the
+// request.
 
 module ring_buffer #(
     parameter NUM_CHANNELS = 48,
@@ -20,7 +22,7 @@ module ring_buffer #(
     input  wire                   rd_en,
     input  wire [3:0]             rd_macro,
     input  wire [7:0]             rd_addr,
-    output reg  [63:0]            rd_data,
+    output wire [63:0]            rd_data,
 
     input  wire                   bist_en,
     input  wire                   bist_port,
@@ -37,13 +39,23 @@ module ring_buffer #(
     wire [63:0] write_data;
     wire [63:0] masked_rdata [0:RING_MACROS];
 
-    reg         read_d1;
-    reg         read_d2;
-    reg  [3:0]  macro_d1;
-    reg  [3:0]  macro_d2;
+    reg         write_high;
+    reg  [31:0] write_word;
 
-    assign write_mask = wr_high ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
-    assign write_data = {wr_data, wr_data};
+    // Writes are registered like reads, so every request reaches its macro
+    // one cycle late and the lock handshake with the intake still holds.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            write_high <= 1'b0;
+            write_word <= 32'd0;
+        end else if (wr_en) begin
+            write_high <= wr_high;
+            write_word <= wr_data;
+        end
+    end
+
+    assign write_mask = write_high ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+    assign write_data = {write_word, write_word};
 
     // macros
     genvar i;
@@ -55,14 +67,35 @@ module ring_buffer #(
             wire        write_sel;
             wire [63:0] ram_rdata;
 
+            reg         read_request;
+            reg         write_request;
+            reg  [7:0]  request_addr;
+            reg         read_d2;
+            reg         read_d3;
+
             assign read_sel = rd_en && (rd_macro == INDEX);
             assign write_sel = wr_en && (wr_macro == INDEX) && !read_sel;
 
+            // request registers
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    read_request <= 1'b0;
+                    write_request <= 1'b0;
+                    request_addr <= 8'd0;
+                end else begin
+                    read_request <= read_sel;
+                    write_request <= write_sel;
+                    if (read_sel || write_sel) begin
+                        request_addr <= read_sel ? rd_addr : wr_addr;
+                    end
+                end
+            end
+
             sram_sp_256x64 u_ram (
                 .clk        (clk),
-                .en         (read_sel | write_sel),
-                .we         (write_sel),
-                .addr       (read_sel ? rd_addr : wr_addr),
+                .en         (read_request | write_request),
+                .we         (write_request),
+                .addr       (request_addr),
                 .wmask      (write_mask),
                 .wdata      (write_data),
                 .rdata      (ram_rdata),
@@ -77,35 +110,25 @@ module ring_buffer #(
                 .bist_fail  (bist_fail[i])
             );
 
+            // read select follows the macro and its capture register
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    read_d2 <= 1'b0;
+                    read_d3 <= 1'b0;
+                end else begin
+                    read_d2 <= read_request;
+                    read_d3 <= read_d2;
+                end
+            end
+
             // AND-OR read mux from the capture registers
-            assign masked_rdata[i + 1] = masked_rdata[i] | ((macro_d2 == INDEX) ? ram_rdata : 64'd0);
+            assign masked_rdata[i + 1] = masked_rdata[i] | (read_d3 ? ram_rdata : 64'd0);
         end
     endgenerate
 
+    // The output mux is not registered, so rd_data is zero outside the cycle
+    // of a read and the engine must take it in exactly that cycle.
     assign masked_rdata[0] = 64'd0;
-
-    // read select follows the macro latency
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            read_d1 <= 1'b0;
-            read_d2 <= 1'b0;
-            macro_d1 <= 4'd0;
-            macro_d2 <= 4'd0;
-        end else begin
-            read_d1 <= rd_en;
-            read_d2 <= read_d1;
-            macro_d1 <= rd_macro;
-            macro_d2 <= macro_d1;
-        end
-    end
-
-    // output mux
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            rd_data <= 64'd0;
-        end else if (read_d2) begin
-            rd_data <= masked_rdata[RING_MACROS];
-        end
-    end
+    assign rd_data = masked_rdata[RING_MACROS];
 
 endmodule
