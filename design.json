@@ -30,19 +30,43 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 7.519, "target_ns": 7.519},
-    {"port": "link_clk", "period_ns": 24.437, "target_ns": 24.437},
-    {"port": "spi_sclk", "period_ns": 100.0, "target_ns": 100.0}
+    {
+      "port": "clk",
+      "period_ns": 7.519,
+      "target_ns": 7.519
+    },
+    {
+      "port": "link_clk",
+      "period_ns": 24.437,
+      "target_ns": 24.437
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 100.0,
+      "target_ns": 100.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "link_rst_n", "active": "low", "sync": false}
+    {
+      "port": "link_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "fll_tb",
-    "files": ["tb/fll_tb.sv"],
+    "files": [
+      "tb/fll_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
@@ -55,14 +79,29 @@
       "+test=reset_link",
       "+test=reset_spi",
       "+test=mbist",
-      "+test=errors"
+      "+test=errors",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/plan.rst",
   "model": "model/fll_model.py",
-  "macros": ["RM_IHPSG13_1P_256x64_c2_bm_bist", "RM_IHPSG13_2P_256x32_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_256x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/setup.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_update_interval_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/setup.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_update_interval_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

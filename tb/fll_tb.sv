@@ -119,7 +119,7 @@ module fll_tb;
   // Watchdog. A DRAIN that sees no progress for this long has hung; the
   // overall limit only catches a script that never ends.
   localparam real STALL_NS = 150000.0;
-  localparam real RUN_LIMIT_NS = 12.0e6;
+  localparam real RUN_LIMIT_NS = 5.0e6;
   real progress_ns = 0.0;
 
   initial begin
@@ -163,6 +163,9 @@ module fll_tb;
     logic [63:0] first;
 
     path = {"tests/cases/", test_name, "/", name};
+    if (test_name == "test_mode") begin
+      path = {"tests/cases/smoke/", name};
+    end
     if (!file_exists(path)) begin
       fail({"cannot read ", path});
       finish_run();
@@ -708,6 +711,7 @@ module fll_tb;
   localparam logic [7:0] REG_FRAMES_OK = 8'h08;
   localparam logic [7:0] REG_UPDATES = 8'h0B;
   localparam logic [7:0] REG_TX_DROPPED = 8'h0D;
+  localparam logic [7:0] REG_CHANNELS = 8'h0E;
 
   task automatic wait_cycles(input int cycles);
     repeat (cycles) begin
@@ -818,11 +822,14 @@ module fll_tb;
     spi_check(REG_BIST_FAIL, 16'hFFFF, 16'h0000, "after the BIST run");
   endtask
 
-  // Unlisted addresses and BIST_CTRL read 0
+  // Unlisted addresses and BIST_CTRL read 0. The script has already checked
+  // CHANNELS, which gives the end of the code phase file.
   task automatic unlisted_addresses();
+    logic [15:0] channels;
+    spi_read(REG_CHANNELS, channels);
     spi_check(REG_BIST_CTRL, 16'hFFFF, 16'h0000, "BIST_CTRL");
     for (int address = 'h0F; address < 'h100; address++) begin
-      if (address < REG_CODE_PHASE || address >= REG_CODE_PHASE + 64) begin
+      if (address < REG_CODE_PHASE || address >= int'(REG_CODE_PHASE) + int'(channels)) begin
         spi_check(8'(address), 16'hFFFF, 16'h0000, "unlisted address");
       end
     end
@@ -855,6 +862,71 @@ module fll_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Test mode
+  // ---------------------------------------------------------------------------
+
+  // In test mode every domain runs on clk and every reset comes from rst_n,
+  // so link_rst_n is held low throughout to show that it is unused. The SPI
+  // edge count is no longer cleared by spi_cs_n, which stays high, so the one
+  // transfer (CTRL = 1) starts at the first clock edge after the reset. The
+  // first smoke frame then gives a result whose phase does not depend on the
+  // loop gains. out_data[7:0] carry scan-out, so only bits 15:8 are compared.
+  task automatic test_mode_run();
+    logic [31:0] command;
+    logic [63:0] entry;
+    logic [63:0] expected;
+    logic [15:0] beat_data [0:3];
+    int waited;
+
+    entry = frame_words[1];
+    expected = expect_words[find_expect(int'(entry[47:40]), 1)];
+    command = {8'h00, REG_CTRL, 16'h0001};
+
+    repeat (40) @(negedge clk);
+    rst_n = 1'b1;
+    for (int k = 31; k >= 0; k--) begin
+      spi_mosi = command[k];
+      @(negedge clk);
+    end
+    spi_mosi = 1'b0;
+    repeat (400) @(negedge clk);
+
+    for (int k = 0; k < 3; k++) begin
+      in_valid = 1'b1;
+      in_data = (k == 0) ? entry[47:32] : (k == 1) ? entry[31:16] : entry[15:0];
+      @(negedge clk);
+    end
+    in_valid = 1'b0;
+    in_data = 16'h0000;
+
+    waited = 0;
+    while (out_valid !== 1'b1 && waited < 2000) begin
+      if (out_data[15:8] !== 8'h00 || out_valid !== 1'b0) begin
+        fail($sformatf("test mode: out_valid %b, out_data[15:8] %h between frames", out_valid,
+                       out_data[15:8]));
+      end
+      @(negedge clk);
+      waited++;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (out_valid !== 1'b1) begin
+        fail($sformatf("test mode: result frame of %0d beats", k));
+      end
+      beat_data[k] = out_data;
+      @(negedge clk);
+    end
+    if (out_valid !== 1'b0) begin
+      fail("test mode: result frame longer than 4 beats");
+    end
+    if (beat_data[0][15:8] !== expected[63:56] || beat_data[3][15:8] !== expected[15:8]) begin
+      fail($sformatf("test mode: channel %h phase[15:8] %h, expected %h and %h",
+                     beat_data[0][15:8], beat_data[3][15:8], expected[63:56], expected[15:8]));
+    end
+    $display("test_mode: result frame of channel %0d after %0d core cycles", beat_data[0][15:8],
+             waited);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Run
   // ---------------------------------------------------------------------------
 
@@ -870,6 +942,9 @@ module fll_tb;
   task automatic report_figures();
     if (test_name == "latency") begin
       $display("FIGURE update_latency_cycles %0d", latency_worst);
+      if (latency_worst == 0 || latency_worst > 800) begin
+        fail($sformatf("update latency %0d cycles, limit 800", latency_worst));
+      end
     end
     if (test_name == "workload") begin
       int interval;
@@ -888,6 +963,9 @@ module fll_tb;
         end
       end
       $display("FIGURE update_interval_cycles %0d", worst);
+      if (worst == 0 || worst > 640) begin
+        fail($sformatf("update interval %0d cycles, limit 640", worst));
+      end
       if (last_epoch >= 0) begin
         $display("FIGURE power_from_ns %0d", int'($floor(epoch_first[last_epoch])));
         $display("FIGURE power_to_ns %0d", int'($ceil(epoch_last[last_epoch])));
@@ -911,6 +989,12 @@ module fll_tb;
       load_tracking();
     end
     arm_expectations();
+
+    if (test_name == "test_mode") begin
+      test_mode = 1'b1;
+      test_mode_run();
+      finish_run();
+    end
 
     next_cycle();
     power_up();
