@@ -16,7 +16,16 @@ LEFS     = $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef $(PL
 SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 SLOW_MACRO_LIBS = $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-export PLATFORM TECH_LEF LEFS SLOW_LIBS SLOW_MACRO_LIBS BUILD THREADS
+FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+            $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
+FAST_MACRO_LIBS = $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
+TYP_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+           $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
+TYP_MACRO_LIBS = $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+GDS_FILES = $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+            $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
+export PLATFORM TECH_LEF LEFS SLOW_LIBS SLOW_MACRO_LIBS FAST_LIBS FAST_MACRO_LIBS TYP_LIBS TYP_MACRO_LIBS GDS_FILES \
+       BUILD THREADS
 
 SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 SYNTH_SDC = constraints/func.sdc
@@ -26,6 +35,7 @@ MODES     = func mbist scan_shift scan_capture
 synth: $(BUILD)/synth.v
 
 include tools/tools.mk
+include tools/own_checks.mk
 
 # A stage reruns only when the content of its inputs changes: each stage depends on a sum of its
 # inputs, which is rewritten only when it differs.
@@ -54,14 +64,95 @@ $(BUILD)/global.sum: $(BUILD)/grid.odb $(SDC_FILES) flow/setup.tcl flow/global_p
 $(BUILD)/global.odb: $(BUILD)/global.sum
 	$(call run_stage,flow/global_place.tcl,global_place)
 
-# detailed placement and its timing in the functional and memory BIST modes
+# detailed placement
 place: $(BUILD)/place.odb $(BUILD)/reports/place_func.rpt $(BUILD)/reports/place_mbist.rpt
 $(BUILD)/place.sum: $(BUILD)/global.odb $(SDC_FILES) flow/setup.tcl flow/detail_place.tcl
 $(BUILD)/place.odb: $(BUILD)/place.sum
 	$(call run_stage,flow/detail_place.tcl,detail_place)
-$(BUILD)/reports/place_%.rpt: $(BUILD)/place.odb flow/report_timing.tcl $(SDC_FILES)
-	MODE=$* STAGE=place REPORT=$@ $(call run_stage,flow/report_timing.tcl,timing_place_$*)
-	@grep -A20 "^Worst 500" $(BUILD)/logs/timing_place_$*.log
+
+# clock trees and their repairs
+.PHONY: cts route eco final gds signoff handoff check-keepout check-keepout-bad
+cts: $(BUILD)/cts.odb $(BUILD)/reports/cts_func.rpt
+$(BUILD)/cts.sum: $(BUILD)/place.odb $(SDC_FILES) flow/setup.tcl flow/clock.tcl
+$(BUILD)/cts.odb: $(BUILD)/cts.sum
+	$(call run_stage,flow/clock.tcl,clock)
+
+# global route with antenna repair, then fillers and detailed route
+$(BUILD)/grt.sum: $(BUILD)/cts.odb $(SDC_FILES) flow/setup.tcl flow/global_route.tcl
+$(BUILD)/grt.odb: $(BUILD)/grt.sum
+	$(call run_stage,flow/global_route.tcl,global_route)
+	@grep -E "GRT-0096|overflow|GRT-0012|ANT-" $(BUILD)/logs/global_route.log | tail -8 || true
+route: $(BUILD)/route.odb $(BUILD)/reports/route_func.rpt
+$(BUILD)/route.sum: $(BUILD)/grt.odb $(SDC_FILES) flow/setup.tcl flow/detail_route.tcl
+$(BUILD)/route.odb: $(BUILD)/route.sum
+	$(call run_stage,flow/detail_route.tcl,detail_route)
+
+# ECO on the routed layout, then the final database
+eco: $(BUILD)/eco.odb $(BUILD)/reports/eco_func.rpt
+$(BUILD)/eco.sum: $(BUILD)/route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl
+$(BUILD)/eco.odb: $(BUILD)/eco.sum
+	$(call run_stage,flow/eco.tcl,eco)
+$(BUILD)/final.sum: $(BUILD)/eco.odb flow/setup.tcl flow/final.tcl
+$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/final.sum
+	$(call run_stage,flow/final.tcl,final)
+
+# timing of a stage in one mode, at both corners
+define stage_timing
+$$(BUILD)/reports/$(1)_%.rpt: $$(BUILD)/$(1).odb flow/report_timing.tcl flow/setup.tcl $$(SDC_FILES)
+	MODE=$$* STAGE=$(1) REPORT=$$@ $$(call run_stage,flow/report_timing.tcl,timing_$(1)_$$*)
+	@grep -A16 "^Worst 500" $$(BUILD)/logs/timing_$(1)_$$*.log
+	@grep -E "^(Timing|Cells)" $$(BUILD)/logs/timing_$(1)_$$*.log
+endef
+$(foreach stage,place cts grt route eco final,$(eval $(call stage_timing,$(stage))))
+
+# GDS: the layouts of cells, pads and macros merged in, then the seal ring and the fill, and the
+# keep-out checked on the result
+KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
+final: $(BUILD)/final.gds $(BUILD)/reports/final_func.rpt
+gds: $(BUILD)/final.gds
+$(BUILD)/gds.sum: $(BUILD)/final.def flow/gds_merge.py flow/metal_fill.py flow/keepout.py flow/check_keepout.py
+$(BUILD)/final.gds: $(BUILD)/gds.sum
+	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final.def $(BUILD)/merged.gds > $(BUILD)/logs/gds_merge.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/gds_merge.log; exit 1)
+	size=$$(grep -m1 "^DIEAREA" $(BUILD)/final.def | awk '{print $$7 / 1000, $$8 / 1000}'); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
+	  -rd width=$${size% *} -rd height=$${size#* } -rd input=$(BUILD)/merged.gds -rd output=$(BUILD)/sealed.gds \
+	  > $(BUILD)/logs/sealring.log 2>&1 || (tail -20 $(BUILD)/logs/sealring.log; exit 1)
+	$(PYTHON_EXE) flow/metal_fill.py $(BUILD)/sealed.gds $(BUILD)/final.def $@.new > $(BUILD)/logs/fill.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/fill.log; exit 1)
+	@tail -10 $(BUILD)/logs/fill.log
+	$(PYTHON_EXE) flow/check_keepout.py $@.new $(BUILD)/final.def
+	mv $@.new $@
+
+# keep-out check of the final GDS, and the same check on a copy with one shape put into the square
+check-keepout: $(BUILD)/final.gds
+	$(PYTHON_EXE) flow/check_keepout.py $< $(BUILD)/final.def
+check-keepout-bad: $(BUILD)/final.gds
+	$(PYTHON_EXE) flow/spoil_keepout_gds.py $< $(BUILD)/final.def $(BUILD)/bad_keepout.gds
+	! $(PYTHON_EXE) flow/check_keepout.py $(BUILD)/bad_keepout.gds $(BUILD)/final.def
+	@echo "The check failed on a shape put into the keep-out, as it must."
+
+# sign-off from a clean build, then the project's own checks (OWN_CHECKS names their make targets)
+OWN_CHECKS ?=
+SIGNOFF_THREADS ?= 8
+signoff:
+	rm -rf $(BUILD)
+	$(MAKE) --no-print-directory gds final THREADS=$(SIGNOFF_THREADS)
+	status=0; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory $(OWN_CHECKS) || status=1;) \
+	exit $$status
+
+# hand-off views: each corner's Liberty and SPEF in a session of its own
+HANDOFF = build/handoff
+handoff: $(BUILD)/final.gds
+	mkdir -p $(HANDOFF)
+	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
+	cp $(BUILD)/final.v $(HANDOFF)/$(DESIGN).v
+	VIEW=lef CORNER=typ OUT=$(HANDOFF) $(call run_stage,flow/handoff.tcl,handoff_lef)
+	$(foreach corner,slow typ fast,VIEW=timing CORNER=$(corner) OUT=$(HANDOFF) $(call run_stage,flow/handoff.tcl,handoff_$(corner));)
+	$(foreach mode,$(MODES),VIEW=sdc CORNER=slow MODE=$(mode) OUT=$(HANDOFF) $(call run_stage,flow/handoff.tcl,handoff_sdc_$(mode));)
+	ls -l $(HANDOFF)
 
 # CI: the flow through global placement, its constraints in every mode and the floorplan check
 ci-flow: $(foreach mode,$(MODES),$(BUILD)/reports/constraints_$(mode).log)

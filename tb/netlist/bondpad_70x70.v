@@ -1,0 +1,5 @@
+// Bond pad of the layout netlist: metal only, no function
+module bondpad_70x70 (
+    inout wire pad
+);
+endmodule
