@@ -10,9 +10,11 @@ from that review. A second review of the revised plan added rows S1 to S4.
 All fixes are now part of the design specification and the interface
 specification.
 
-The last column names the testbench run or check that covers each row. The
-testbench runs and the model checks are written together with the RTL. Checks
-on layout and sign-off that do not exist yet are marked "not built yet".
+The last column names the checks that cover each row and run today. These
+are the testbench runs, which all pass on the RTL in sign-off's testbench
+check, the model's bank-map check, the bank assertions in ``fft_engine`` and
+the floorplan check. Where the covering check has not run yet, the row says
+so.
 
 .. list-table::
    :header-rows: 1
@@ -45,9 +47,10 @@ on layout and sign-off that do not exist yet are marked "not built yet".
      - serious
      - An SPI read during a core reset returned a value that looked valid,
        and a write could be performed after the reset had ended.
-     - Such a transfer is not performed and reads zero, the turnaround byte
-       flags the core reset, and the core's copy of the request follows the
-       synchronized request during the reset.
+     - A request is not handed over while the core is seen in reset, a read
+       that sees the core in reset at its turnaround reads zero with the
+       turnaround byte's flag set, and the core's copy of the request follows
+       the synchronized request during the reset.
      - ``reset_core``
    * - R4
      - serious
@@ -56,15 +59,15 @@ on layout and sign-off that do not exist yet are marked "not built yet".
        hid a stuck bit in port B's write data.
      - March C- on port A, then on port B of the banks with port A idle
        (2,560 cycles more).
-     - ``mbist``, with a faulty memory model for a port-B data fault, on the
-       RTL and the final netlist
+     - ``mbist`` (a clean run on the RTL). The run with a faulty memory model
+       on the netlist has not run yet.
    * - R5
      - serious
      - Pass 1 had no previous pass to scale from, so ``x[32]`` = 32767 +
        j32767 times ``W^32`` gave 46,340 and wrapped, and stripping the code
        from -32768 gave +32768.
      - Pass 1 always shifts by one bit, and the intake saturates to 16 bits.
-     - ``errors`` with full-scale windows, and the model's overflow assertion
+     - ``errors``, with full-scale windows
    * - R6
      - serious
      - The power virus did not access every SRAM every cycle, since the
@@ -73,7 +76,7 @@ on layout and sign-off that do not exist yet are marked "not built yet".
      - The sign-off power configuration adds full-rate access power per macro
        (8.4 mW and 7.9 mW). The workload feeds epochs back to back and its
        power window is the busy span.
-     - Sign-off power and IR drop on ``workload`` (not built yet)
+     - Not run yet (sign-off power and IR drop on ``workload``)
    * - R7
      - serious
      - 40 um halos on both macros of a ring pair filled the 70 um channel, so
@@ -81,8 +84,7 @@ on layout and sign-off that do not exist yet are marked "not built yet".
        macro would carry more than 0.064 pF.
      - Channels of at least 100 um, with 10 um halos on pin edges and 40 um
        on the others.
-     - Floorplan check, and capacitance in sign-off's electrical check at
-       the first placement (not built yet)
+     - Not run yet (pin capacitance in sign-off's electrical check)
    * - R8
      - serious
      - The peak's neighbours were read during the next frame's pass 1, so a
@@ -101,7 +103,7 @@ on layout and sign-off that do not exist yet are marked "not built yet".
      - A separately gated BIST clock would have been timed from the wrong pin,
        because the macros' read arcs start at ``A_CLK`` and ``B_CLK``.
      - Each BIST clock pin is on its port's clock net.
-     - Sign-off timing in the ``mbist`` mode (not built yet)
+     - Not run yet (sign-off timing in the ``mbist`` mode)
    * - R11
      - minor
      - A BIST start during traffic sent March data through the engine and
@@ -115,35 +117,35 @@ on layout and sign-off that do not exist yet are marked "not built yet".
        5.57 ns at slow and leave about 1.1 ns after a scan flop's setup.
      - Figures corrected, and each macro output is captured at the pin
        edge.
-     - Sign-off timing at slow with scan flops, OCV and uncertainty (not
-       built yet)
+     - Not run yet (sign-off timing at slow with scan flops, OCV and
+       uncertainty)
    * - R13
      - minor
      - The macro inputs need 0.85 to 1.0 ns of hold at slow, which costs
        1,300 to 2,700 delay cells outside the cell estimate.
      - Macros may be clocked up to 0.4 ns early within the skew target, and
        the padding is counted on top of the estimate.
-     - Sign-off timing, hold at slow and fast, and cell counts per stage in
-       the run table (not built yet)
+     - Not run yet (sign-off hold timing at slow and fast)
    * - R14
      - minor
      - MISO launched on the falling edge left 4.77 ns against a path of 4.6
        to 4.8 ns.
      - MISO launches on the rising edge, which leaves 55 ns.
-     - ``spi``, and sign-off timing on ``spi_miso`` (not built yet)
+     - ``spi``. Sign-off timing on ``spi_miso`` has not run yet.
    * - R15
      - minor
      - The die size left out the bond pads and the seal ring offset, so
        2.2 by 2.7 mm was planned where about 2.46 by 2.92 mm was needed.
-     - Die re-derived, 2.50 by 2.87 mm for the example core.
-     - Floorplan check (not built yet)
+     - Die derived with the bond pads and the seal ring offset, 370 um on
+       each side of the core.
+     - Floorplan check (die aspect)
    * - R16
      - minor
      - Sign-off's utilization figure divides by the whole core and reads about
        48.6% where 52% is meant.
      - Utilization is defined over the core less the keep-out and measured by
        the project's floorplan check.
-     - Floorplan check (not built yet)
+     - Floorplan check (utilization)
    * - R17
      - minor
      - The common bank map (parity of all bits, parity of even bits) put
@@ -151,15 +153,15 @@ on layout and sign-off that do not exist yet are marked "not built yet".
        pass 1 started at an odd ring position.
      - Bank ``{parity(i[7:1]), i[0]}``, which gives four banks at both
        parities of the window start.
-     - Exhaustive check in the model, and the bank-conflict assertion in
-       every testbench run
+     - The model's bank-map check, which fails on the plain parity map, and
+       the bank assertions in ``fft_engine`` in every testbench run
    * - R18
      - minor
      - Pass 8 needs four squared magnitudes per cycle, that is eight 16 x 16
        squarers that the estimate lacked.
      - All twiddles of pass 8 are 1, so the lane multipliers compute the
        squares.
-     - Cell count at the first synthesis (not built yet)
+     - Every testbench run that compares results with the model
    * - R19
      - minor
      - The update queue was not sized, and with no back-pressure on the input
@@ -183,8 +185,8 @@ on layout and sign-off that do not exist yet are marked "not built yet".
      - Each side is cleared asynchronously only by its own reset, and by the
        other domain's reset through a two-stage synchronizer in its own
        clock.
-     - ``reset_core``, ``reset_link``, and sign-off's clock-domain crossing
-       check
+     - ``reset_core``, ``reset_link``. Sign-off's clock-domain crossing
+       check has not run yet.
    * - S3
      - minor
      - A BIST start was accepted while the last update still used the banks
@@ -197,5 +199,4 @@ on layout and sign-off that do not exist yet are marked "not built yet".
      - Chip fill was placed inside the northeast keep-out.
      - Fill is excluded from the square on every layer, and the final GDS is
        checked empty there.
-     - Floorplan check on the final GDS, in the first full layout pass (not
-       built yet)
+     - Not built yet (the floorplan check on the final GDS)

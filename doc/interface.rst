@@ -10,7 +10,7 @@ page gives what is seen at the pins and registers of ``fll_chip``, in enough
 detail to verify the chip from it. The arithmetic behind the result words is
 given in the design specification (section "Arithmetic").
 
-The channel count is the parameter ``NUM_CHANNELS`` (64 in this design, legal
+The channel count is the parameter ``NUM_CHANNELS`` (48 in this design, legal
 values 48, 56, 64 and 72). Channel numbers are 8 bits wide everywhere, and
 values 0 to ``NUM_CHANNELS`` - 1 are valid.
 
@@ -215,8 +215,9 @@ either reset. Each side is cleared at once by its own domain's reset, and by
 the other domain's reset two cycles of its own clock later, through a
 synchronizer, so a running domain never sees an asynchronous change. After a
 core reset the core side of the input FIFO stays cleared until the memory
-clear has finished (``STATUS.mem_ready`` = 1), which takes 256 writes and
-ends no later than 300 core cycles after the release.
+clear has finished (``STATUS.mem_ready`` = 1). The clear takes 256 writes,
+and ``mem_ready`` rises at the 258th rising edge of ``clk`` after ``rst_n``
+rises.
 
 .. list-table:: Effect of a reset of one domain alone
    :header-rows: 1
@@ -227,9 +228,10 @@ ends no later than 300 core cycles after the release.
      - Link reset (``link_rst_n``)
      - SPI (``spi_cs_n`` high)
    * - Registers
-     - All registers take their reset values. The counters and BIST results
-       read 0, ``CTRL.intake_en`` = 0, so the intake discards frames until it
-       is enabled again.
+     - All registers take their reset values, except
+       ``STATUS.in_fifo_overflow``, which is kept. The counters and BIST
+       results read 0, ``CTRL.intake_en`` = 0, so the intake discards frames
+       until it is enabled again.
      - Unchanged, except ``STATUS.in_fifo_overflow``, which is cleared.
      - Unchanged
    * - Ring, loop state, queue
@@ -244,15 +246,15 @@ ends no later than 300 core cycles after the release.
      - Unchanged
    * - Output FIFO
      - Results waiting in it are lost.
-     - Results waiting in it are lost. Results that finish while its core side
-       is cleared are dropped and counted in ``TX_DROPPED``, and the loop
-       state is still updated.
+     - Results waiting in it are lost. Results that finish while its core
+       side is cleared are dropped and counted in ``TX_DROPPED`` (see "Where
+       requests meet").
      - Unchanged
    * - Input pins
-     - A frame that overlaps the reset is lost. After the release
-       ``link_rx`` waits for a beat with ``in_valid`` = 0 before it takes a
-       header.
-     - Same as for a core reset.
+     - Frames around the reset are lost, or reach the input FIFO and are
+       dropped by the intake (see "Where requests meet").
+     - Frames during the reset are lost. After the release ``link_rx`` waits
+       for an idle beat (see "Where requests meet").
      - Unchanged
    * - Output pins
      - A result frame already started is completed. A frame can still start
@@ -261,8 +263,7 @@ ends no later than 300 core cycles after the release.
        is cut short.
      - Unchanged
    * - SPI
-     - A transfer that meets the reset is not performed (see "SPI during a
-       core reset").
+     - See "SPI during a core reset".
      - Unchanged
      - The transfer ends. A write cut off before its 32nd rising edge is not
        performed. A read has no side effect.
@@ -308,15 +309,16 @@ malformed only.
 ``link_rx`` writes each frame, or a marker for a malformed run, into the input
 FIFO (8 entries) in the beat after the run ends. If the FIFO is full, the frame
 or marker is dropped without being counted, and the sticky bit
-``STATUS.in_fifo_overflow`` is set. It is cleared only by a link reset.
+``STATUS.in_fifo_overflow`` is set. It is cleared only by a link reset. When
+the FIFO can fill is given in "Where requests meet".
 
 The intake takes one entry at a time. With ``CTRL.intake_en`` = 1 and
 ``STATUS.mem_ready`` = 1, it strips the secondary code with the channel's
 ``CODE_PHASE`` and the header's epoch, writes the subsum into the channel's
 ring of 64 subsums, counts it in ``FRAMES_OK``, and queues the channel for an
-update. Otherwise it reads and discards the entries without counting them.
-Because the code bit comes from the header's epoch, a lost frame cannot put
-a channel's code out of step.
+update. Otherwise it reads every entry and drops it uncounted (see "Where
+requests meet"). Because the code bit comes from the header's epoch, a lost
+frame cannot put a channel's code out of step.
 
 A frame can follow the previous one with one idle beat, so the link carries at
 most one frame every 4 link cycles (13 core cycles).
@@ -360,15 +362,17 @@ whenever ``out_valid`` = 0. Both are launched from flops on the rising edge of
      - Phase at the peak bin, in units of 2^-16 cycle (0 when Z is set)
 
 The frequency word is signed, in units of 2^-16 bin, where a bin is
-1000/256 Hz. When Z is set it repeats the channel's previous frequency word.
+1000/256 Hz. When Z is set it repeats the channel's previous frequency word,
+the phase is 0 and the exponent is 1, because only pass 1 shifts an all-zero
+window.
 
 Results leave in the order in which their channels were dispatched, so each
 channel's results come out in order. Results of different channels follow the
 order of the update queue, which is the order in which channels entered it.
 
-The output FIFO holds 4 results. If it is full when a result is ready, the
-result is dropped and counted in ``TX_DROPPED``. The loop state is updated all
-the same. ``UPDATES`` counts the results written into the FIFO.
+The output FIFO holds 4 results. ``UPDATES`` counts the results written into
+it, and ``TX_DROPPED`` the results dropped because it counted as full, which
+happens only in a link reset (see "Where requests meet").
 
 
 SPI
@@ -432,31 +436,42 @@ between transfers.
 Request timing
 --------------
 
-The request of a read is handed to the core after the
-16th rising edge, and the register is read within 4 core cycles of that edge.
-The whole 16-bit value is taken in one core cycle. The request of a write is
-handed over after the 32nd rising edge, and the register holds the new value
-no later than 5 core cycles after that edge. A write cut short before its
-32nd rising edge is never performed.
+The request of a read is handed to the core at the 16th rising edge, and the
+register is read at the third or fourth rising edge of ``clk`` after it. The
+whole 16-bit value is taken in one core cycle. The request of a write is
+handed over at the 32nd rising edge, and the register takes the new value at
+the third or fourth rising edge of ``clk`` after it. A write cut short before
+its 32nd rising edge is never performed. A request is handed over only if the
+core has answered the one before, which at these clock rates it always
+has.
 
 SPI during a core reset
 -----------------------
 
-A transfer whose request meets the core in reset is
-not performed. A read then returns 0 and its turnaround byte carries
-``core_in_reset`` = 1. Otherwise the flag is 0. The flag is 1 exactly when the
-read was not performed. The outcome is fixed as follows, where the handover
-edge is the 16th rising edge of a read and the 32nd of a write:
+The SPI logic counts the core as in reset from the fall of ``rst_n`` until the
+third rising edge of ``clk`` after ``rst_n`` rises. It samples this state at
+every rising edge of ``spi_sclk`` through two flops, so a decision at edge k
+uses the sample taken at edge k - 2. A sample taken close to a change of
+``rst_n`` may show either state. The handover edge H is the 16th rising edge
+of a read and the 32nd of a write.
 
-- If ``rst_n`` is low at the handover edge and stays low for at least 4 more
-  core cycles, the transfer is not performed.
-- If ``rst_n`` has been high for at least 4 core cycles at the handover edge,
-  the transfer is performed.
-- In between, either outcome can occur, but never a partial one. No request
-  survives a core reset to be performed later.
+- If the sample taken at edge H - 2 shows the core in reset, the request is
+  not handed over. A write is not performed, and a read returns 0 with
+  ``core_in_reset`` = 1.
+- Otherwise the request is handed over and taken by the core at the third or
+  fourth rising edge of ``clk`` after edge H. If the core domain is in reset
+  at that edge, because ``rst_n`` is low or rose less than two ``clk`` cycles
+  before, a write is lost and a read takes the register's reset value.
+- The turnaround flag, launched at edge 23, uses the sample taken at edge 21.
+  If that sample shows the core in reset, the read returns 0 with
+  ``core_in_reset`` = 1. Otherwise the read returns the value taken by the
+  core, with the flag 0.
 
-Transfers during the memory clear and during a BIST run are performed
-normally.
+So a read returns either the register's value at the moment the core took it
+or 0 with the flag set, never a mix. For example, a core reset of 200 ns that
+begins just before edge 16 of a read of ``KP`` returns 0x0040, the reset value,
+with the flag 0. Transfers during the memory clear and during a BIST run are
+performed normally.
 
 
 Register map
@@ -519,7 +534,7 @@ only by a core reset.
      - R
      - 0
      - One bit per macro: bits 3:0 banks 3 to 0, bit 4 loop macro, bit 5 + m
-       ring macro m
+       ring macro m (bits 10:5 at 48 channels)
    * - 0x08
      - ``FRAMES_OK``
      - R
@@ -553,7 +568,7 @@ only by a core reset.
    * - 0x0E
      - ``CHANNELS``
      - R
-     - ``NUM_CHANNELS``
+     - ``NUM_CHANNELS`` (0x0030)
      -
    * - 0x80 + c
      - ``CODE_PHASE[c]``
@@ -562,8 +577,9 @@ only by a core reset.
      - Bits 4:0, code phase of channel c (0 to 19). A write of 20 to 31 is
        ignored and the register keeps its value.
 
-``CODE_PHASE[c]`` exists for c = 0 to ``NUM_CHANNELS`` - 1 (0x80 to 0xBF for
-64 channels). Bits of ``BIST_FAIL`` above the last ring macro read 0.
+``CODE_PHASE[c]`` exists for c = 0 to ``NUM_CHANNELS`` - 1 (0x80 to 0xAF for
+48 channels), and the addresses above it up to 0xFF are unlisted. Bits of
+``BIST_FAIL`` above the last ring macro (15:11 at 48 channels) read 0.
 
 ``STATUS`` bits are synchronized or registered in the core and follow their
 sources within 3 core cycles. ``engine_busy`` is 1 from a dispatch until the
@@ -578,31 +594,53 @@ update that uses it in the same few cycles may see either value.
 Memory BIST
 ===========
 
-The memory BIST tests all 13 macros through their BIST pins at the core
+The memory BIST tests all 11 macros through their BIST pins at the core
 clock. It runs March C- (``up/down(w0); up(r0,w1); up(r1,w0); down(r0,w1);
 down(r1,w0); up/down(r0)``) over the 256 words of all macros in parallel, one
 operation per cycle. It runs first on port A of all macros and then on port B
-of the four banks, with port A idle. Each run takes 2 x 2,560 cycles and is
-followed by a memory clear of the ring and loop macros (256 cycles), about
-5,400 core cycles or 41 us in all.
+of the four banks, with port A idle.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Core cycles
+   * - Start, from the edge at which the ``BIST_CTRL`` write takes effect
+     - 1
+   * - March C- on port A of all macros
+     - 2,560
+   * - Drain
+     - 16
+   * - March C- on port B of the four banks
+     - 2,560
+   * - Drain
+     - 16
+   * - Memory clear of the ring and loop macros
+     - 256
+   * - Total, about 40.7 us
+     - 5,409
 
 A start is requested by writing 1 to ``BIST_CTRL`` bit 0. It is accepted only
 if ``CTRL.intake_en`` = 0, the update queue is empty with no ring write in
 flight, the engine, discriminator and loop are idle, and no BIST run or memory
-clear is in progress. Otherwise it is refused. A refused start sets
-``BIST_STATUS.refused`` and leaves the other BIST results and any run in
-progress unchanged.
+clear is in progress (the clear after a core reset included). Otherwise it is
+refused. A refused start sets ``BIST_STATUS.refused`` and leaves ``done``,
+``fail``, ``BIST_FAIL`` and any run in progress unchanged.
 
-An accepted start clears ``BIST_STATUS`` and ``BIST_FAIL``, and sets
-``STATUS.bist_busy``. ``STATUS.mem_ready`` is 0 from the start until the clear
-that follows the run has finished. Then ``bist_busy`` falls, ``mem_ready``
-rises and ``BIST_STATUS.done`` is set. ``BIST_STATUS.fail`` is set if any bit
-of ``BIST_FAIL`` is set. A macro's bit is set by the first read whose data
-differs from the expected word in any bit, on either port.
+An accepted start clears ``BIST_STATUS`` (``refused`` included) and
+``BIST_FAIL``, and sets ``STATUS.bist_busy`` one core cycle after the write
+takes effect. ``STATUS.mem_ready`` is 0 from then until the clear that follows
+the run has finished. ``BIST_FAIL`` and ``BIST_STATUS.fail`` are loaded at the
+end of the second drain, 256 cycles before the end. At the end ``bist_busy``
+falls, ``mem_ready`` rises and ``BIST_STATUS.done`` is set, all at the same
+edge. ``BIST_STATUS.fail`` is set if any bit of ``BIST_FAIL`` is set. A
+macro's bit is set by the first read whose data differs from the expected
+word in any bit, on either port.
 
-While ``mem_ready`` is 0 the intake discards input entries whatever
-``CTRL.intake_en`` holds. After the run all rings and loop states are
-zero. Write pointers, code phases, gains and counters are kept.
+During a run the intake reads the input entries and drops them uncounted,
+whatever ``CTRL.intake_en`` holds. After the run all rings and loop states
+are zero. Write pointers, code phases, gains and counters are kept.
 
 
 Test mode
@@ -633,7 +671,7 @@ straight from ``rst_n``. The memory BIST does not use test mode.
      - 0
      - ``clk`` at 25 MHz for all flops
 
-Every flop is on one of eight scan chains of about 600 flops. Chain i (i = 0
+Every flop is on one of eight scan chains of about 700 flops. Chain i (i = 0
 to 7) is shifted in on ``in_data[i]`` and out on ``out_data[i]``. In test mode
 ``out_data[7:0]`` carry the chain outputs and ``out_data[15:8]`` and
 ``out_valid`` keep their functional source. Shifting is on the rising edge of
@@ -642,12 +680,25 @@ enable of the clock gates, so all gates are open during shift. The length and
 order of each chain are fixed by the stitching after placement and are listed
 in the run record of the first stitched netlist.
 
+With ``test_mode`` = 1 and ``scan_en`` = 0 the chip also works functionally,
+with every domain on ``clk``. Link beats are sampled and launched on the
+rising edge of ``clk``, and ``link_rst_n`` and ``spi_sclk`` have no effect.
+The SPI shift logic is cleared only by ``rst_n``, so ``spi_cs_n`` has no
+effect either. Its edge count starts at the first rising edge of ``clk``
+after ``rst_n`` rises, the command bit is sampled at that edge, and only one
+transfer can follow each reset because the count is not cleared between
+transfers. The memory clear runs after the reset as in functional mode.
+``out_data[7:0]`` carry the chain outputs, which are 0 in the RTL because the
+chains are stitched only in the layout.
+
 
 Where requests meet
 ===================
 
 The table gives the outcome wherever two requests can meet on one address or
-resource, or states that their order is free.
+resource, or states that their order is free. Edges are counted from 1 after
+the named change of a pin. A change of a reset pin close to a sampling edge
+may be seen one edge later.
 
 .. list-table::
    :header-rows: 1
@@ -676,37 +727,70 @@ resource, or states that their order is free.
    * - Update queue full
      - Cannot occur. The queue has ``NUM_CHANNELS`` entries and a channel is
        never queued twice.
+   * - Intake disabled (``CTRL.intake_en`` = 0), or ``mem_ready`` = 0 during
+       a BIST run
+     - The intake reads every entry and drops it. It counts none of them in
+       ``FRAMES_OK``, ``FRAMES_BAD``, ``FRAMES_RANGE`` or ``COALESCED``.
+       Channels already queued are still dispatched and give their results.
+   * - ``CTRL.intake_en`` cleared while channels are queued
+     - Queued updates complete. Later entries are dropped as in the row
+       above.
    * - Input FIFO full
-     - The frame is dropped and ``STATUS.in_fifo_overflow`` is set (sticky).
+     - Occurs only after a core reset. The core side stays cleared until
+       ``mem_ready`` rises, so the ninth run that arrives in that time finds
+       the FIFO full. Each run dropped for that reason sets
+       ``STATUS.in_fifo_overflow``. The bit stays set until a link reset, and
+       a core reset keeps it.
    * - Input FIFO empty
      - The intake waits.
+   * - Frames during a core reset
+     - A core reset clears the link side of the input FIFO from the second
+       rising edge of ``link_clk`` after ``rst_n`` falls up to, but not
+       including, the second rising edge after ``rst_n`` rises. The start of
+       the clear drops the run in progress, and from then on ``link_rx``
+       takes a header only after it has sampled a beat with ``in_valid`` = 0,
+       which may come during the clear. A run ends at its first beat sampled
+       with ``in_valid`` = 0. A run that ends while the clear is on is lost. A
+       run that ends later is written into the input FIFO, even if it began
+       while ``rst_n`` was low, and is treated as in the next row.
+   * - Frames after a core reset
+     - Frames wait in the input FIFO until ``mem_ready`` rises (up to 8, see
+       "Input FIFO full"). Then the intake reads them and drops them
+       uncounted, and all later frames too, until ``CTRL.intake_en`` is
+       written with 1.
+   * - Frames during a link reset
+     - Frames are lost. After the release ``link_rx`` ignores the beats
+       sampled at the first two rising edges of ``link_clk`` after
+       ``link_rst_n`` rises, and takes a header only after a beat with
+       ``in_valid`` = 0 sampled at the third edge or later. The earliest
+       header it can take is the beat sampled at the fourth edge.
    * - Output FIFO full
-     - The result is dropped and counted in ``TX_DROPPED``. The loop state is
-       updated.
+     - Cannot occur in operation, because an update takes at least 547 core
+       cycles and ``link_tx`` sends a result every 5 link cycles. A link
+       reset clears the FIFO's core side from the second rising edge of
+       ``clk`` after ``link_rst_n`` falls to the second after it rises, and
+       the side counts as full meanwhile. A result that finishes then is
+       dropped and counted in ``TX_DROPPED`` and not in ``UPDATES``, and the
+       loop state is updated all the same.
    * - Output FIFO empty
      - ``out_valid`` and ``out_data`` stay 0.
-   * - Frame during a core or link reset
-     - The frame is lost. After the release ``link_rx`` waits for
-       ``in_valid`` = 0 before it takes a header.
-   * - Frames after a core reset
-     - Frames that arrive during the memory clear wait in the input FIFO (up
-       to 8, the rest set the overflow bit). The intake discards them, and
-       all later frames, until ``CTRL.intake_en`` is written with 1.
    * - SPI access during a core reset
-     - Not performed. A read returns 0 with ``core_in_reset`` = 1.
+     - The outcome follows the rules in "SPI during a core reset". A request
+       is never performed in part, and none survives a core reset to be
+       performed later.
    * - SPI access during the memory clear or a BIST run
      - Performed normally.
-   * - BIST start during traffic
-     - Refused, with ``BIST_STATUS.refused`` set.
+   * - BIST start during traffic, a BIST run or a memory clear
+     - Refused, with ``BIST_STATUS.refused`` set. ``done``, ``fail``,
+       ``BIST_FAIL`` and any run in progress are kept.
    * - ``CODE_PHASE``, ``KP`` or ``KI`` write against a frame or update that
        uses it
      - The order is free. The frame or update sees the old or the new value.
-   * - ``CTRL.intake_en`` cleared while channels are queued
-     - Queued updates complete. Later entries are discarded.
    * - Memory clear against the intake and the loop
-     - The clear has the ring and loop macros to itself. The intake takes no
-       input entry while ``mem_ready`` = 0, and the loop is idle, because the
-       queue is empty after a core reset and a BIST start requires it.
+     - The clear has the ring and loop macros to itself. The intake writes
+       nothing into the ring while ``mem_ready`` = 0, and the loop is idle,
+       because the queue is empty after a core reset and a BIST start
+       requires it.
 
 
 Measured figures
@@ -744,8 +828,8 @@ The testbench prints the following figures as lines of the form
 
 In the ``workload`` run every channel closes its epoch at once, the subsums
 are full-scale pseudo-random values, ``CTRL.cg_force`` = 1, and epochs follow
-each other every ``NUM_CHANNELS`` x 640 core cycles (12,604 link cycles for 64
-channels, since a link cycle is nominally 3.25 core cycles). A design that
-meets the 640-cycle figure has dispatched all channels of an epoch before
-the next epoch arrives, so nothing is coalesced and each result is compared
-with the reference model.
+each other every ``NUM_CHANNELS`` x 640 core cycles, rounded up to whole link
+cycles (9,453 link cycles for 48 channels, since a link cycle is nominally
+3.25 core cycles). A design that meets the 640-cycle figure has dispatched all
+channels of an epoch before the next epoch arrives, so nothing is coalesced
+and each result is compared with the reference model.

@@ -3,15 +3,15 @@ Chuncheonite-FLL design specification
 =====================================
 
 Chuncheonite-FLL closes the carrier loops of up to 72 GPS L5 pilot channels
-(64 in this design). Once per 1 ms epoch the correlator sends one prompt
+(48 in this design). Once per 1 ms epoch the correlator sends one prompt
 subsum per channel. The chip keeps the last 64 subsums of each channel,
 transforms each channel's window with a zero-padded 256-point FFT, finds the
 spectral peak, interpolates it into a frequency error and runs a second-order
 frequency loop. The loop's frequency and phase words go back to the
 correlator on a second link.
 
-The chip is an IHP SG13G2 die with a ring of 64 pads, 13 SRAM macros and about
-30,000 standard cells, clocked at 132.99 MHz. What is seen at the pins and
+The chip is an IHP SG13G2 die with a ring of 64 pads, 11 SRAM macros and about
+37,000 cells at synthesis, clocked at 132.99 MHz. What is seen at the pins and
 registers is given in the interface specification (Chuncheonite-FLL
 interface). This page covers how the design does it, and the sizes, budgets
 and plans behind it.
@@ -22,12 +22,12 @@ Level and names
 
 The chip is implemented as one flat level. The top module ``fll_chip`` holds
 the pad ring and ``fll_core``, which is an ordinary module and not a hardened
-partition. At 30,000 cells and 13 macros a flat layout takes minutes, and it
+partition. At 37,000 cells and 11 macros a flat layout takes minutes, and it
 avoids abstract views, the hold error of per-corner abstracts and antenna gaps
 at a partition edge. Because there is only one level, flat timing across a
 hierarchy does not apply, and the IR drop limit is not shared out between
-levels. The whole limit belongs to ``fll_chip``, whose sign-off configuration
-is ``signoff/fll_chip.toml``.
+levels. The whole limit belongs to ``fll_chip`` and is set in its sign-off
+configuration.
 
 .. list-table::
    :header-rows: 1
@@ -36,8 +36,8 @@ is ``signoff/fll_chip.toml``.
    * - Item
      - Name
    * - Size parameter
-     - ``NUM_CHANNELS``, 64 (legal 48, 56, 64, 72). The ring uses
-       ``RING_MACROS`` = ``NUM_CHANNELS``/8 macros.
+     - ``NUM_CHANNELS``, 48 (legal 48, 56, 64, 72). The ring uses
+       ``RING_MACROS`` = ``NUM_CHANNELS``/8 macros, six at 48 channels.
    * - Timing modes
      - ``func``, ``mbist``, ``scan_shift``, ``scan_capture``
    * - Clocks in the constraints
@@ -49,6 +49,35 @@ is ``signoff/fll_chip.toml``.
    * - Resets
      - Active low and asynchronous, named ``*_rst_n``. Leaf modules have a
        clock port ``clk`` (``wr_clk`` and ``rd_clk`` in ``cdc_fifo``).
+
+The channel count was chosen by a trial synthesis of the whole chip at three
+settings (run record "Trial synthesis: choice of NUM_CHANNELS"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Channels
+     - Cells
+     - Ring macros
+     - SRAMs in all
+   * - 48
+     - 37,134
+     - 6
+     - 11
+   * - 64
+     - 39,186
+     - 8
+     - 13
+   * - 72
+     - 40,445
+     - 9
+     - 14
+
+The FFT engine alone is about 16,400 cells, so no legal setting comes near
+the 30,000 cells first planned. We took 48 channels, the smallest legal
+setting and the nearest to the plan. The ring then has six macros in three
+facing pairs.
 
 
 Data flow
@@ -124,8 +153,9 @@ and clears the ring and loop memories after each core reset and BIST run.
      -
    * - ``ring_buffer``
      - core
-     - Channel rings, read priority, registered 8:1 read mux
-     - 8 x 1P 256x64
+     - Channel rings, a request register per macro, read priority, AND-OR
+       read mux (6:1) after the capture registers
+     - 6 x 1P 256x64
    * - ``fft_engine``
      - core
      - Pass sequencer, bank map, block floating point, read-back port
@@ -144,7 +174,8 @@ and clears the ring and loop memories after each core reset and BIST run.
      -
    * - ``discriminator``
      - core
-     - Peak search, three-bin interpolation divider, CORDIC phase
+     - Peak search (registered squares, two-level compare tree, running
+       maximum), three-bin interpolation divider, CORDIC phase
      -
    * - ``freq_loop``
      - core
@@ -473,9 +504,14 @@ synchronously by the other domain's raw reset seen through a two-stage
 ``sync_cell`` in its own clock (both assertion and release synchronous). A
 running domain therefore never sees an asynchronous change, and no pointer
 survives on one side only. ``link_rx`` writes nothing while its side is
-cleared, and after any clear waits for ``in_valid`` low before it takes a
-header. The core side of the input FIFO also stays cleared until the memory
-clear after a core reset has finished (``mem_ready``). Every reset must stay
+cleared. The start of a clear drops the run in progress and disarms
+``link_rx``, and it takes a header only after it has sampled a beat with
+``in_valid`` low since then. That beat may come during the clear, so a frame
+whose run ends after the clear is taken. The valid input register of
+``link_rx`` resets to 1, so the value held in a link reset never counts as
+that beat. The core side of the input FIFO also stays cleared until the memory
+clear after a core reset has finished (``mem_ready``). During a BIST run it is
+not held, and the intake reads and drops the entries. Every reset must stay
 low for at least 8 cycles of ``link_clk``, so that each synchronized clear is
 seen.
 
@@ -512,7 +548,7 @@ Memories
      - Wrapper
      - Use
      - Ports
-   * - ``u_ring.g_macro[i].u_ram``, i = 0..7
+   * - ``u_ring.g_macro[i].u_ram``, i = 0..5
      - ``sram_sp_256x64``
      - Rings of channels 8i to 8i + 7, 32 words each
      - One port, write mask per half
@@ -526,11 +562,20 @@ Memories
      - Port A read, port B write
 
 Inside each wrapper the kit macro is ``u_macro``. Each macro output goes into
-a capture register at the macro's pin edge, so a read requested in cycle t
-gives data in cycle t + 2. The ring adds a registered 8:1 mux, so ring data
-arrives 3 cycles after the request. The macros' ``A_DLY`` and ``B_DLY`` inputs
-are tied to 1, and each BIST clock pin is on its port's clock net, because the
-read arcs start at ``A_CLK`` and ``B_CLK``. The enables are active high.
+a capture register at the macro's pin edge, so a read presented at a wrapper
+in cycle t gives data in cycle t + 2. The ring registers every request once
+more, in a register per macro that holds its enable, write enable and
+address. A write from the intake is registered in the same way, so writes and
+reads both reach the macro one cycle after the ring sees them. The read data
+then leave the capture registers through an AND-OR mux that is not
+registered. Each macro's term is enabled by its read request delayed to the
+capture cycle, so ``rd_data`` carries the word exactly 3 cycles after
+``rd_en`` and is zero in every other cycle. The engine takes it in that
+cycle.
+
+The macros' ``A_DLY`` and ``B_DLY`` inputs are tied to 1, and each BIST clock
+pin is on its port's clock net, because the read arcs start at ``A_CLK`` and
+``B_CLK``. The enables are active high.
 
 The BIST port of both wrappers takes the broadcast inputs ``bist_en``,
 ``bist_port``, ``bist_we``, ``bist_re``, ``bist_addr[7:0]``, ``bist_data``
@@ -556,9 +601,11 @@ For a bank read into a register::
 
 is left for the wire and the capturing flop's setup, and about 1.1 ns after a
 scan flop's setup. The macro outputs are therefore captured by registers at
-the macro's pin edge with no logic in between. The crossbar, the ring's 8:1
+the macro's pin edge with no logic in between. The crossbar, the ring's read
 mux and the BIST compare all start from those registers. The registers that
-drive the macro inputs also sit at the pin edge.
+drive the macro inputs also sit at the pin edge, and in the ring each macro
+has its own, so no macro select is decoded across the die in front of a macro
+pin.
 
 The macro inputs need 0.85 to 1.0 ns of hold at slow. The clock tree may
 clock the macros up to 0.4 ns ahead of the registers around them, inside the
@@ -568,8 +615,8 @@ paths. The remaining padding is one or two delay cells on up to 1,300 macro
 input nets, on top of the synthesized cell count.
 
 The 16 x 16 twiddle multipliers take two pipeline stages. Each pass depends on
-the previous pass's writes, so every stage added to the butterfly loop costs 8
-cycles of latency and throughput per update.
+the previous pass's writes, so every stage added to the butterfly loop costs 7
+cycles of throughput and 8 of latency per update.
 
 .. list-table:: Port budgets
    :header-rows: 1
@@ -596,7 +643,8 @@ Latency
 
 The update latency runs from a channel's last input beat to its last output
 beat, without contention. It is measured by the ``latency`` run as defined in
-the interface specification (section "Measured figures").
+the interface specification (section "Measured figures"). The run prints 628
+cycles. The table gives its worst frame step by step.
 
 .. list-table::
    :header-rows: 1
@@ -604,33 +652,43 @@ the interface specification (section "Measured figures").
 
    * - Step
      - Core cycles
-   * - Last input beat through the input FIFO into the intake
-     - 12
-   * - Ring write and dispatch
+   * - Last input beat through ``link_rx`` and the input FIFO into the intake
+     - 11
+   * - Code strip, ring write and dispatch
+     - 4
+   * - 8 passes of 64 issue cycles, a gap of 5 cycles between passes, and
+       the 8-stage group pipeline up to ``frame_done``
+     - 555
+   * - Peak search tail, neighbour read-back, interpolation divide, CORDIC
+       phase (``frame_done`` to the result)
+     - 26
+   * - Loop state read, update and write into the output FIFO
      - 6
-   * - 8 passes of 64 butterfly cycles, plus at most 10 pipeline cycles each
-     - 592
-   * - Neighbour read-back, interpolation divide, CORDIC phase
-     - 30
-   * - Loop state read, update and write
-     - 12
    * - Output FIFO, crossing and 4 beats at 40.92 MHz
-     - 30
+     - 26
    * - Total, against 800
-     - 682
+     - 628
 
 The neighbours are read back as soon as pass 8 ends, on a free bank read port,
-so a lone channel never waits for the next frame.
+so a lone channel never waits for the next frame. The discriminator registers
+the four squares of each cycle at its input, reduces them to one key in a
+two-level compare tree and keeps a running maximum, so the search ends three
+cycles after the last squares.
 
 Throughput
 ----------
 
-The engine is busy ``8 x 74 + 8`` = 600 cycles per update, against the 640
-allowed. 64 channels take 38,400 of the 132,990 cycles of an epoch, and 72
-channels 43,200. The engine can start the next frame's pass 1 while the
-discriminator still waits for its read-back, since pass 1 reads only the ring,
-but it must not start pass 2 before the read-back has been served. The figure
-is measured by the ``workload`` run.
+The engine issues one group of two butterflies per cycle into an eight-stage
+pipeline (S0 to S7). A pass reads the banks only after the previous pass's
+last group has been written in S7, so five idle issue cycles separate the
+passes. Back to back, the next frame's
+pass 1 follows pass 8 at once, so the engine is busy ``8 x 64 + 7 x 5`` = 547
+cycles per update, against the 640 allowed. The ``workload`` run measures 548
+(the figure is rounded up). 48 channels take 26,300 of the 132,990 cycles of
+an epoch, and 72 channels would take 39,500. The engine can start the next
+frame's pass 1 while the discriminator still waits for its read-back, since
+pass 1 reads only the ring, but it must not start pass 2 before the read-back
+has been served.
 
 While the engine reads a channel's window the intake holds any new subsum for
 that ring macro, so a transform always sees 64 consecutive subsums.
@@ -642,28 +700,35 @@ Floorplan
 Size
 ----
 
-The core is sized from the synthesized cell area ``A_cells`` and the macro
-area, here for 64 channels (9 single-port and 4 two-port macros)::
+The core is sized from the synthesized cell area ``A_cells``, with every flop
+counted at the size of its scan flop, and the macro area. At 48 channels there
+are 7 single-port macros (784.48 x 118.78 um) and 4 two-port macros
+(702.83 x 136.97 um)::
 
-    A_macro = 9 x 93,181 + 4 x 96,267 = 1,223,697 um2
+    A_macro = 7 x 93,181 + 4 x 96,267 = 1,037,335 um2
 
 The starting utilization of 52% is defined over the core less the keep-out,
 which takes one sixteenth of the core, so::
 
     core area = (A_cells + A_macro) / (0.52 x 15/16)
 
-With ``A_cells`` near 0.60 mm2 (about 5,000 scan flops at 64 um2 and 25,000
-other cells at about 11 um2) the core is (0.60 + 1.224) / 0.4875 = 3.74 mm2,
-for example 1,760 um wide and 2,130 um tall. The keep-out square is then
-sqrt(3.749 mm2 / 16) = 484 um on a side. Sign-off's utilization figure divides
-by the whole core and reads about 48.6% for the same design. Our
-floorplan check measures the 52% as defined here.
+For example, with ``A_cells`` near 0.65 mm2 (about 5,700 scan flops at 64 um2
+and 31,000 other cells at about 9 um2) the core is (0.65 + 1.037) / 0.4875 =
+3.46 mm2. Sign-off's utilization figure divides by the whole core and reads
+about 48.8% for the same design. Our floorplan check measures the 52% as
+defined here.
 
 The width follows from the macro columns, which are placed with their long
 side horizontal. From west to east there are an 80 um channel for the ring's
-read bus, a ring macro (784.5 um), two 40 um halos, the loop macro (784.5 um)
-and about 30 um to the core edge, 1,760 um in all. The height is the sum of
-the rows in the table.
+read bus, a ring macro (784.5 um), 100 um for the halos between the columns
+and the loop macro (784.5 um), 1,749 um in all. This is wider than a 1.2:1
+core of the same area, so it sets the width, and the height follows from the
+area, 3.46 mm2 / 1,749 um = 1,980 um in the example. The keep-out square is
+then sqrt(3.46 mm2 / 16) = 465 um on a side.
+
+The rows in the table set the least height, which the area must not go below.
+At 48 channels the area gives about 270 um more, and those rows hold standard
+cells.
 
 .. list-table::
    :header-rows: 1
@@ -671,27 +736,28 @@ the rows in the table.
 
    * - Row, from the north
      - Height (um)
-   * - Four ring pairs, each 2 x 118.8 um of macro and a 100 um channel, with
-       20 um between pairs
-     - 1,410
+   * - Three ring pairs, each 2 x 118.8 um of macro and a 100 um channel, with
+       20 um between pairs (offsets rounded up to whole rows of 3.78 um)
+     - 1,056
    * - Intake, link and loop logic
-     - 80
-   * - FFT strip, two rows of banks (137.0 um each) facing the lane strip,
-       with halos
-     - 580
+     - 120
+   * - FFT strip, two rows of banks (137.0 um each) facing a lane strip of at
+       least 200 um
+     - 474
    * - Clock, reset, SPI and BIST logic
      - 60
-   * - Core
-     - 2,130
+   * - Least core height
+     - 1,710
 
 Each side of the die adds about 50 um of core ring, 180 um of pad cells, 70 um
 of bond pads and 70 um to the seal ring, 370 um in all. The example die is
-therefore 2,500 um wide and 2,870 um tall (1.15:1, taller than wide, against
+therefore 2,489 um wide and 2,720 um tall (1.09:1, taller than wide, against
 the 1.3:1 limit). The pads are not the limit. The west side has 21 pads of
-80 um (1,680 um) on a pad row of 2,870 - 2 x (140 + 180) = 2,230 um.
+80 um (1,680 um) on a pad row of 2,720 - 2 x (140 + 180) = 2,080 um.
 
-The final core and die sizes are taken from the first synthesis with the same
-formula and are given in the run record of that floorplan.
+The floorplan is being laid out again at 48 channels. Its final core and die
+sizes come from the synthesized netlist by the same formula and are given in
+the run record of that floorplan.
 
 Placement
 ---------
@@ -699,11 +765,11 @@ Placement
 ::
 
    north  +-----------------------------------+-------------+
-          | ring pair 4 (MX below R0)         |  keep-out   |
-          |   100 um shared channel           |  484 x 484  |
-          | ring pair 3                       +-------------+
-          | ring pair 2       loop SRAM (R0, pins down)     |
-          | ring pair 1       freq_loop, discriminator      |
+          | ring pair 3 (MX below R0)         |  keep-out   |
+          |   100 um shared channel           |  465 x 465  |
+          | ring pair 2                       +-------------+
+          | ring pair 1       loop SRAM (R0, pins down)     |
+          |                   freq_loop, discriminator      |
     west  | intake, link_rx   link_tx, output FIFO          | east
           | bank B0 (R0)        bank B1 (R0)                |
           | lanes, crossbar, twiddle table (open ends)      |
@@ -712,7 +778,7 @@ Placement
    south  +-------------------------------------------------+
 
 Data flows from west to east and from the ring down into the FFT. The ring is
-a column of four facing pairs along the west side, one macro mirrored (MX)
+a column of three facing pairs along the west side, one macro mirrored (MX)
 below the other, pins toward the shared channel. Each channel is at least
 100 um wide and holds the pair's 128 capture registers, the write data, the
 hold padding and the BIST compare, and it opens onto the west pads. Macros
@@ -766,8 +832,10 @@ there.
 
 The limit is 2% of 1.2 V per rail at 1.25 times the power-virus power. Static
 drop is linear in current, so the sign-off limit is 2% / 1.25 = 1.6% at the
-power-virus power itself, that is 19.2 mV per rail. We expect 150 to 190 mW,
-most of it in the macros, or up to 158 mA per rail.
+power-virus power itself, that is 19.2 mV per rail. We expected 150 to 190 mW
+at 64 channels, most of it in the macros, or up to 158 mA per rail. The budget
+keeps that figure. The two ring macros that 48 channels drop took about 17 mW
+of full-rate access power, which now stays as margin.
 
 .. list-table:: First IR budget, per rail, at the power-virus power
    :header-rows: 1
@@ -803,9 +871,9 @@ The power window is the span between the figures ``power_from_ns`` and
 ``power_to_ns``.
 
 The function cannot access every macro every cycle. The ring and loop macros
-are idle most of the time, and per update of 600 cycles the banks' read ports
-rest for 149 cycles (pass 1 reads the ring, and the pipeline drains) and
-their write ports for 88. The sign-off power configuration
+are idle most of the time, and per update of 547 cycles the banks' read ports
+rest for about 98 cycles (pass 1 reads the ring, and the gaps between passes)
+and their write ports for 35 (the gaps). The sign-off power configuration
 (``power.macro_mw``) therefore adds each macro's full-rate access power from
 its typical Liberty data on top of its simulated activity:
 
@@ -814,7 +882,7 @@ its typical Liberty data on top of its simulated activity:
 - ``RM_IHPSG13_2P_256x32_c2_bm_bist``, one read (26.0 pJ) and one write
   (33.4 pJ) every cycle, 59.4 pJ x 132.99 MHz = 7.9 mW per macro.
 
-Together that is 9 x 8.4 + 4 x 7.9 = 107 mW. It counts the simulated share
+Together that is 7 x 8.4 + 4 x 7.9 = 90 mW. It counts the simulated share
 twice (about 6 mW for each bank), which errs on the safe side. These figures
 rest on the typical SRAM model and are estimates.
 
@@ -826,7 +894,7 @@ Scan
 ----
 
 All flops are scan-replaced after the floorplan and stitched by location after
-global placement into 8 balanced chains of about 600 flops. Chain i runs from
+global placement into 8 balanced chains of about 700 flops. Chain i runs from
 ``in_data[i]`` to ``out_data[i]`` in ``test_mode``. All flops shift on
 ``scan_clk``, so no lockup latch is needed. No chain ends on a synchronizer's
 first stage, because the scan-out path would load the net on which that stage
@@ -843,17 +911,21 @@ Memory BIST
     up/down(w0); up(r0,w1); up(r1,w0); down(r0,w1); down(r1,w0); up/down(r0)
 
 over the 256 words of all macros in parallel, one operation per cycle, 2,560
-cycles per port. A central sequencer broadcasts address and operation, and the
-compare sits in each wrapper. The run is made first on port A of all macros
+cycles per port. A central sequencer broadcasts address and operation on a
+registered bus, and the compare sits in each wrapper. The run is made first on port A of all macros
 and then on port B of the four banks with port A idle. Running both ports of a
 bank at once would put them on the same word in one cycle, which the macro
 does not arbitrate, and a stuck bit in port B's write data would be hidden by
-port A's equal write. The second port costs 2,560 cycles.
+port A's equal write. The second port costs 2,560 cycles. Each port's March
+is followed by a drain of 16 cycles, in which the last reads reach the
+wrappers' sticky fail bits. The fail bits are collected at the end of the
+second drain, and the memory clear follows, so a run takes
+2 x (2,560 + 16) + 256 = 5,408 cycles from the cycle after the start.
 
 A start is accepted only while the intake is disabled, the update queue is
-empty with no ring write in flight, and the engine, the discriminator and the
-loop are idle. Otherwise March data would pass through a running update and
-leave its loop state wrong. The BIST runs at the core clock in the ``mbist``
+empty with no ring write in flight, the engine, the discriminator and the
+loop are idle, and no run or memory clear is in progress. Otherwise March
+data would pass through a running update and leave its loop state wrong. The BIST runs at the core clock in the ``mbist``
 timing mode. A script of the project runs it on the final netlist.
 
 Memory clear
@@ -863,9 +935,10 @@ After each core reset and BIST run, ``mbist`` writes zero into all 256
 words of the ring and loop macros through the BIST pins, 256 cycles. Without
 it the ring and loop memories would hold random contents after power-up.
 ``mem_ready`` rises once the clear after a reset has finished, and stays low
-during a BIST run and its clear. The intake takes no input while it is low,
-and after a core reset the core side of the input FIFO stays cleared until it
-rises.
+during a BIST run and its clear. The intake writes nothing into the ring while
+it is low, and after a core reset the core side of the input FIFO stays
+cleared until it rises. It rises at the 258th rising edge of ``clk`` after
+``rst_n`` rises.
 
 
 Verification
@@ -909,30 +982,37 @@ may interleave differently.
      - Core reset alone in mid-traffic, SPI reads and writes during it and in
        the first cycle after it, a frame in the first cycle after release, the
        memory clear, and no duplicate, phantom or lost update against the
-       model
+       model. Then 24 frames during the memory clear set the input FIFO's
+       overflow bit, and a link reset clears it.
    * - ``reset_link``
      - Link reset alone in mid-traffic, on both links, with a frame in the
-       first cycle after release
+       first cycle after release. A result that finishes during a link reset
+       is counted in ``TX_DROPPED``, and a link reset cuts a result frame.
    * - ``reset_spi``
      - ``spi_cs_n`` raised in the middle of reads and writes, and a transfer
        right after
    * - ``mbist``
-     - A start during traffic is refused, a clean run passes, a run with a
-       faulty memory model reports a port-B data fault on the right macro,
+     - A start with the intake enabled and a start with the engine busy are
+       refused, a clean run passes, a second start during a run is refused,
        and the function resumes from cleared state
    * - ``errors``
      - Malformed runs (1, 2 and more than 3 beats, bad tag, epoch of 20 or
        more), out-of-range channels, a lost frame followed by correct code
-       stripping, full-scale and all-zero windows, coalescing, a full input
-       and output FIFO
+       stripping, full-scale and all-zero windows, coalescing
+   * - ``test_mode``
+     - ``test_mode`` = 1 with ``scan_en`` = 0, every domain on ``clk``. One
+       SPI write and one frame give a result frame of four beats.
 
-All runs take under 40 s together in Verilator. The model checks the bank map
-exhaustively (four different banks per cycle in every pass and at both
-parities of the window start, no read and write of one word in a cycle, no
-read before the previous pass's last write), and the testbench asserts the
-same in the RTL. The model also asserts that no pass overflows.
+All runs take under 40 s together in the simulator, and all pass on the RTL.
+The model checks the bank map exhaustively (four different banks per cycle in
+every pass and at both parities of the window start, no read and write of one
+word in a cycle, no read before the previous pass's last write), and the check
+fails on the plain parity map. ``fft_engine`` asserts the same rules in the
+RTL, so every testbench run checks them. The model also stops on any value of
+a pass that leaves 16 bits.
 
-Besides the testbench, scripts of the project run a scan shift through
-each chain and the memory BIST on the final netlist, and a short four-state
-simulation in which no control output is unknown after reset. Sign-off runs
-the testbench on the RTL and the netlists, with coverage and mutants.
+Besides the testbench, a netlist testbench will run a scan shift through each
+chain, the memory BIST with a faulty memory model for a port-B data fault,
+and a short four-state simulation in which no control output is unknown after
+reset, all on the final netlist. Sign-off runs the testbench on the RTL and
+the netlists, with coverage and mutants.
