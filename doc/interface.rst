@@ -746,13 +746,11 @@ may be seen one edge later.
    * - Frames during a core reset
      - A core reset clears the link side of the input FIFO from the second
        rising edge of ``link_clk`` after ``rst_n`` falls up to, but not
-       including, the second rising edge after ``rst_n`` rises. The start of
-       the clear drops the run in progress, and from then on ``link_rx``
-       takes a header only after it has sampled a beat with ``in_valid`` = 0,
-       which may come during the clear. A run ends at its first beat sampled
-       with ``in_valid`` = 0. A run that ends while the clear is on is lost. A
-       run that ends later is written into the input FIFO, even if it began
-       while ``rst_n`` was low, and is treated as in the next row.
+       including, the second rising edge after ``rst_n`` rises. While the
+       clear is on, ``link_rx`` ignores every beat and drops the run in
+       progress. After it ends, ``link_rx`` takes a header only after it has
+       sampled a beat with ``in_valid`` = 0, so a run that began during the
+       clear is lost whole.
    * - Frames after a core reset
      - Frames wait in the input FIFO until ``mem_ready`` rises (up to 8, see
        "Input FIFO full"). Then the intake reads them and drops them

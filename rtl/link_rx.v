@@ -1,8 +1,8 @@
 // Input link framer. We register the pins, then follow each run of in_valid beats and keep its
 // header, I and Q. In the beat after a run ends one entry goes to the input FIFO, marked bad unless
 // the run had exactly three beats, the tag 101 and an epoch below 20. A full FIFO drops the entry and
-// sets the sticky overflow bit. Nothing is written while the FIFO side is cleared, and after a reset
-// or the start of a clear no header is taken before in_valid has been seen low.
+// sets the sticky overflow bit. Nothing is taken or written while the FIFO side is cleared, and after
+// a reset or a clear no header is taken before in_valid has been seen low.
 module link_rx (
     input  wire        clk,
     input  wire        rst_n,
@@ -36,24 +36,14 @@ module link_rx (
     end
 
     // Arm on an idle beat
-    // A clear drops the run in progress and disarms us once, as it starts. Idle beats seen during
-    // the clear re-arm us, so a frame that ends after the clear is taken.
-    reg clear_seen;
+    // Beats are ignored while the FIFO side is cleared, and only an idle beat after the clear arms
+    // the header search, so no frame is taken while the logic behind the port is in reset.
     reg armed;
-    wire clear_start = wr_clear & ~clear_seen;
-
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            clear_seen <= 1'b0;
-        end else begin
-            clear_seen <= wr_clear;
-        end
-    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             armed <= 1'b0;
-        end else if (clear_start) begin
+        end else if (wr_clear) begin
             armed <= 1'b0;
         end else if (!beat_valid) begin
             armed <= 1'b1;
@@ -65,12 +55,12 @@ module link_rx (
     reg [15:0] header;
     reg [15:0] sample_i;
     reg [15:0] sample_q;
-    wire       take_beat = armed & beat_valid & ~clear_start;
+    wire       take_beat = armed & beat_valid & ~wr_clear;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             run_length <= 3'd0;
-        end else if (clear_start || !beat_valid) begin
+        end else if (wr_clear || !beat_valid) begin
             run_length <= 3'd0;
         end else if (take_beat && run_length != RUN_LONG) begin
             run_length <= run_length + 3'd1;
