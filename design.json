@@ -80,7 +80,8 @@
       "+test=reset_spi",
       "+test=mbist",
       "+test=errors",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=mbist_fault +bist_fail=0084 +sram_fault_a=u_ring.g_macro[2] +sram_fault_b=u_fft.g_bank[2] +sram_fault_bit=21"
     ]
   },
   "spec": "doc/plan.rst",

@@ -42,12 +42,15 @@ sdc = ["constraints/scan_shift.sdc"]
 name = "scan_capture"
 sdc = ["constraints/scan_capture.sdc"]
 
-# memories
+# memories, simulated by the project's own models, which can hold a stuck write-data bit for the
+# BIST fault run
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 # power-virus workload
 [power]

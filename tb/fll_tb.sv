@@ -166,6 +166,9 @@ module fll_tb;
     if (test_name == "test_mode") begin
       path = {"tests/cases/smoke/", name};
     end
+    if (test_name == "mbist_fault") begin
+      path = {"tests/cases/mbist/", name};
+    end
     if (!file_exists(path)) begin
       fail({"cannot read ", path});
       finish_run();
@@ -302,6 +305,7 @@ module fll_tb;
   // so that streams of different channels may interleave in any order.
   int next_expect [0:255];
   int results_seen [0:255];
+  int unchecked_seen [0:255];
   logic [31:0] last_frequency [0:255];
   real last_input_edge [0:255];
   int latency_worst = 0;
@@ -322,6 +326,7 @@ module fll_tb;
     for (int channel = 0; channel < 256; channel++) begin
       next_expect[channel] = find_expect(channel, 1);
       results_seen[channel] = 0;
+      unchecked_seen[channel] = 0;
       last_frequency[channel] = 32'h0;
     end
     for (int epoch = 0; epoch < MAX_EPOCHS; epoch++) begin
@@ -343,6 +348,7 @@ module fll_tb;
     end
     if (!checking) begin
       unchecked_received++;
+      unchecked_seen[channel]++;
       return;
     end
 
@@ -808,18 +814,92 @@ module fll_tb;
     spi_check(REG_UPDATES, 16'hFFFF, updates + 16'd1, "result cut by a link reset");
   endtask
 
+  // Both March C- runs and the clear take 2 x 2,560 + 256 core cycles, so
+  // mem_ready cannot return sooner after the start.
+  localparam int BIST_MIN_CYCLES = 2 * 2560 + 256;
+
+  task automatic check_bist_length(input real started, input string what);
+    int cycles;
+    cycles = int'($floor(($realtime - started) / core_period));
+    $display("%s: mem_ready seen %0d core cycles after the start", what, cycles);
+    if (cycles < BIST_MIN_CYCLES) begin
+      fail($sformatf("%s: mem_ready back after %0d core cycles, expected at least %0d", what,
+                     cycles, BIST_MIN_CYCLES));
+    end
+  endtask
+
   // A second start during a run is refused and leaves the run going
   task automatic bist_busy_and_refused();
+    real started;
     spi_write(REG_CTRL, 16'h0000);
     spi_write(REG_BIST_CTRL, 16'h0001);
+    started = $realtime;
     spi_check(REG_STATUS, 16'h001F, 16'h0010, "BIST running");
     spi_write(REG_BIST_CTRL, 16'h0001);
     spi_check(REG_BIST_STATUS, 16'hFFFF, 16'h0004, "start during a BIST run");
     spi_check(REG_STATUS, 16'h001F, 16'h0010, "BIST still running");
     wait_mem_ready("second BIST run");
+    check_bist_length(started, "second BIST run");
     spi_check(REG_STATUS, 16'h001F, 16'h0001, "after the BIST run");
     spi_check(REG_BIST_STATUS, 16'hFFFF, 16'h0005, "after the BIST run");
     spi_check(REG_BIST_FAIL, 16'hFFFF, 16'h0000, "after the BIST run");
+  endtask
+
+  // The memory models hold one write data bit of the macros that the
+  // +sram_fault plusargs name, and the run must report exactly the macros in
+  // +bist_fail. The function then resumes, but with a faulty memory its
+  // results are wrong, so only their count and channels are checked.
+  task automatic bist_with_faults();
+    logic [15:0] expected_fail = 16'h0000;
+    logic [15:0] frames_ok;
+    logic [15:0] updates;
+    logic [15:0] last_channel;
+    int channels [0:3];
+    int waited;
+    real started;
+
+    void'($value$plusargs("bist_fail=%h", expected_fail));
+    spi_read(REG_CHANNELS, last_channel);
+    last_channel = last_channel - 16'd1;
+    channels = '{1, 17, 30, int'(last_channel)};
+    checking = 1'b0;
+
+    spi_write(REG_CTRL, 16'h0000);
+    spi_read(REG_FRAMES_OK, frames_ok);
+    spi_read(REG_UPDATES, updates);
+    spi_write(REG_BIST_CTRL, 16'h0001);
+    started = $realtime;
+    spi_check(REG_STATUS, 16'h001F, 16'h0010, "BIST running");
+    wait_mem_ready("BIST run with faults");
+    check_bist_length(started, "BIST run with faults");
+    spi_check(REG_STATUS, 16'h001F, 16'h0001, "after the BIST run");
+    spi_check(REG_BIST_STATUS, 16'hFFFF, {14'd0, expected_fail != 16'h0000, 1'b1},
+              "BIST with faults");
+    spi_check(REG_BIST_FAIL, 16'hFFFF, expected_fail, "BIST with faults");
+
+    // resume
+    spi_write(REG_CTRL, 16'h0001);
+    foreach (channels[k]) begin
+      send_frame(good_frame(channels[k], 3));
+    end
+    waited = 0;
+    while (unchecked_received < 4 && waited < 4000) begin
+      drive_idle();
+      next_cycle();
+      waited++;
+    end
+    foreach (channels[k]) begin
+      if (unchecked_seen[channels[k]] != 1) begin
+        fail($sformatf("after the BIST run: %0d results for channel %0d, expected 1",
+                       unchecked_seen[channels[k]], channels[k]));
+      end
+    end
+    wait_cycles(100);
+    if (unchecked_received != 4) begin
+      fail($sformatf("after the BIST run: %0d results, expected 4", unchecked_received));
+    end
+    spi_check(REG_FRAMES_OK, 16'hFFFF, frames_ok + 16'd4, "frames after the BIST run");
+    spi_check(REG_UPDATES, 16'hFFFF, updates + 16'd4, "updates after the BIST run");
   endtask
 
   // Unlisted addresses and BIST_CTRL read 0. The script has already checked
@@ -1002,6 +1082,11 @@ module fll_tb;
     next_cycle();
     configure();
     next_cycle();
+
+    if (test_name == "mbist_fault") begin
+      bist_with_faults();
+      finish_run();
+    end
 
     for (int k = 1; k <= frame_count; k++) begin
       entry = frame_words[k];
