@@ -208,6 +208,7 @@ module fll_tb;
 
   logic spi_flag;
   logic spi_taken = 1'b0;
+  real spi_rise_ns = 0.0;
 
   // Mode 0. MOSI and CS_N change 30 ns after a rising edge. MISO is sampled
   // just before each rising edge, so it holds what the slave launched on the
@@ -236,6 +237,7 @@ module fll_tb;
     for (int edge_number = 1; edge_number <= last_edge; edge_number++) begin
       shift_in[40 - edge_number] = spi_miso;
       spi_sclk = 1'b1;
+      spi_rise_ns = $realtime;
       #(30.0);
       if (edge_number < 40) begin
         spi_mosi = shift_out[39 - edge_number];
@@ -309,6 +311,8 @@ module fll_tb;
   logic [31:0] last_frequency [0:255];
   real last_input_edge [0:255];
   int latency_worst = 0;
+  logic [63:0] latest_result = '0;
+  real latest_result_edge = 0.0;
   real epoch_first [0:MAX_EPOCHS - 1];
   real epoch_last [0:MAX_EPOCHS - 1];
   int epoch_results [0:MAX_EPOCHS - 1];
@@ -343,6 +347,8 @@ module fll_tb;
     int epoch;
 
     channel = int'(frame[63:56]);
+    latest_result = frame;
+    latest_result_edge = last_edge;
     if (frame[50:48] !== 3'b011) begin
       fail($sformatf("result frame %h has tag %b, expected 011", frame, frame[50:48]));
     end
@@ -845,6 +851,164 @@ module fll_tb;
     spi_check(REG_BIST_FAIL, 16'hFFFF, 16'h0000, "after the BIST run");
   endtask
 
+  // BIST start against the end of an update
+  //
+  // After the engine has gone idle, the discriminator and the loop still work
+  // on the update for about 30 core cycles, and the loop reads and writes its
+  // state memory then. We repeat one frame from the cleared state and request
+  // a BIST start a little later each time, across the end of the update. A
+  // refused start must leave the result as it was without the request. An
+  // accepted start can still meet the result in the output FIFO, which the
+  // BIST does not use, so its last beat must follow the 32nd SPI edge within
+  // the handover (4 core cycles) and the output path (26 core cycles).
+  localparam int WINDOW_CHANNEL = 21;
+  localparam int WINDOW_BEFORE = 80;
+  localparam int WINDOW_AFTER = 12;
+  localparam int OUTPUT_PATH_CYCLES = 4 + 26;
+
+  // 32nd rising edge of a write, and a whole write, as the SPI master times them
+  localparam real WRITE_EDGE_NS = SPI_PERIOD / 2.0 + 31.0 * SPI_PERIOD;
+  localparam real WRITE_NS = WRITE_EDGE_NS + SPI_PERIOD / 2.0 + 10.0 + SPI_PERIOD;
+
+  function automatic int outputs_seen();
+    return unchecked_received + checked_received;
+  endfunction
+
+  task automatic wait_outputs(input int count, input string what);
+    int waited = 0;
+    while (outputs_seen() < count && waited < 2000) begin
+      drive_idle();
+      next_cycle();
+      waited++;
+    end
+    if (outputs_seen() < count) begin
+      fail($sformatf("%s: no result frame", what));
+    end
+  endtask
+
+  task automatic bist_on_quiet_chip(input string what);
+    int outputs;
+    outputs = outputs_seen();
+    spi_write(REG_BIST_CTRL, 16'h0001);
+    spi_check(REG_STATUS, 16'h001F, 16'h0010, what);
+    wait_mem_ready(what);
+    spi_check(REG_BIST_STATUS, 16'hFFFF, 16'h0001, what);
+    if (outputs_seen() != outputs) begin
+      fail($sformatf("%s: %0d result frames during the BIST run", what, outputs_seen() - outputs));
+    end
+  endtask
+
+  task automatic bist_start_window();
+    logic [63:0] frame;
+    logic [63:0] reference;
+    logic [15:0] bist_status;
+    real last_beat;
+    real start_edge;
+    int latency;
+    int first_idle;
+    int last_idle;
+    int start_cycles;
+    int result_cycles;
+    int outputs;
+    int refused = 0;
+    int accepted = 0;
+    int first_start = 0;
+    int last_start = 0;
+    string outcome;
+
+    checking = 1'b0;
+    frame = good_frame(WINDOW_CHANNEL, 7);
+
+    // reference result from the cleared state
+    spi_write(REG_CTRL, 16'h0001);
+    outputs = outputs_seen();
+    send_frame(frame);
+    last_beat = last_input_edge[WINDOW_CHANNEL];
+    wait_outputs(outputs + 1, "BIST start window, reference");
+    reference = latest_result;
+    latency = int'($ceil((latest_result_edge - last_beat) / core_period));
+    wait_cycles(20);
+    spi_write(REG_CTRL, 16'h0000);
+    bist_on_quiet_chip("BIST start window, clear after the reference");
+    spi_write(REG_CTRL, 16'h0001);
+
+    // The BIST_CTRL write is handed over WRITE_NS + WRITE_EDGE_NS after the
+    // fork, and the frame's last beat is sampled idle + 4 link cycles after it.
+    first_idle = int'($floor((WRITE_NS + WRITE_EDGE_NS
+                              - real'(latency - WINDOW_BEFORE) * core_period) / LINK_PERIOD)) - 4;
+    last_idle = int'($ceil((WRITE_NS + WRITE_EDGE_NS
+                            - real'(latency + WINDOW_AFTER) * core_period) / LINK_PERIOD)) - 4;
+
+    for (int idle = first_idle; idle >= last_idle; idle--) begin
+      drive_idle();
+      next_cycle();
+      outputs = outputs_seen();
+      fork
+        begin
+          spi_write(REG_CTRL, 16'h0000);
+          spi_write(REG_BIST_CTRL, 16'h0001);
+          start_edge = spi_rise_ns;
+        end
+        begin
+          wait_cycles(idle);
+          send_frame(frame);
+          drive_idle();
+          next_cycle();
+        end
+      join
+      last_beat = last_input_edge[WINDOW_CHANNEL];
+      start_cycles = int'($floor((start_edge - last_beat) / core_period));
+      if (idle == first_idle) begin
+        first_start = start_cycles;
+      end
+      last_start = start_cycles;
+
+      spi_read(REG_BIST_STATUS, bist_status);
+      if (bist_status === 16'h0005) begin
+        refused++;
+        outcome = "refused";
+        wait_outputs(outputs + 1, $sformatf("BIST start %0d cycles after the frame", start_cycles));
+        wait_cycles(20);
+      end else if (bist_status === 16'h0000) begin
+        accepted++;
+        outcome = "accepted";
+        wait_mem_ready("BIST start window");
+        spi_check(REG_BIST_STATUS, 16'hFFFF, 16'h0001, "BIST start window, end of the run");
+      end else begin
+        outcome = "unknown";
+        fail($sformatf("BIST start %0d cycles after the frame: BIST_STATUS %04h", start_cycles,
+                       bist_status));
+        wait_mem_ready("BIST start window");
+      end
+
+      result_cycles = int'($floor((latest_result_edge - start_edge) / core_period));
+      $display("BIST start %0d cycles after the last input beat: %s, result %0d cycles after it",
+               start_cycles, outcome, result_cycles);
+      if (outputs_seen() != outputs + 1) begin
+        fail($sformatf("BIST start %0d cycles after the frame (%s): %0d result frames, expected 1",
+                       start_cycles, outcome, outputs_seen() - outputs));
+      end else if (latest_result !== reference) begin
+        fail($sformatf("BIST start %0d cycles after the frame (%s): result %h, expected %h",
+                       start_cycles, outcome, latest_result, reference));
+      end else if (outcome == "accepted" && result_cycles > OUTPUT_PATH_CYCLES) begin
+        fail($sformatf("BIST start %0d cycles after the frame accepted, result frame %0d cycles after the start",
+                       start_cycles, result_cycles));
+      end
+
+      if (outcome == "refused") begin
+        bist_on_quiet_chip("BIST start window, clear after a refused start");
+      end
+      spi_write(REG_CTRL, 16'h0001);
+    end
+
+    $display("BIST start window: %0d starts from %0d to %0d cycles after the last input beat (latency %0d), %0d refused, %0d accepted",
+             refused + accepted, first_start, last_start, latency, refused, accepted);
+    if (refused == 0 || accepted == 0) begin
+      fail($sformatf("BIST start window: %0d starts refused and %0d accepted, so the sweep missed the end of the update",
+                     refused, accepted));
+    end
+  endtask
+
   // The memory models hold one write data bit of the macros that the
   // +sram_fault plusargs name, and the run must report exactly the macros in
   // +bist_fail. The function then resumes, but with a faulty memory its
@@ -1115,7 +1279,10 @@ module fll_tb;
       "spi": unlisted_addresses();
       "reset_core": overflow_after_core_reset();
       "reset_link": link_reset_against_results();
-      "mbist": bist_busy_and_refused();
+      "mbist": begin
+        bist_busy_and_refused();
+        bist_start_window();
+      end
       default: ;
     endcase
     $display("%s: %0d checked and %0d unchecked result frames, %0d cut by link resets, %0.1f us",
