@@ -763,7 +763,7 @@ may be seen one edge later.
        ``in_valid`` = 0 sampled at the third edge or later. The earliest
        header it can take is the beat sampled at the fourth edge.
    * - Output FIFO full
-     - Cannot occur in operation, because an update takes at least 547 core
+     - Cannot occur in operation, because an update takes at least 549 core
        cycles and ``link_tx`` sends a result every 5 link cycles. A link
        reset clears the FIFO's core side from the second rising edge of
        ``clk`` after ``link_rst_n`` falls to the second after it rises, and

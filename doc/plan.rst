@@ -567,11 +567,13 @@ in cycle t gives data in cycle t + 2. The ring registers every request once
 more, in a register per macro that holds its enable, write enable and
 address. A write from the intake is registered in the same way, so writes and
 reads both reach the macro one cycle after the ring sees them. The read data
-then leave the capture registers through an AND-OR mux that is not
-registered. Each macro's term is enabled by its read request delayed to the
-capture cycle, so ``rd_data`` carries the word exactly 3 cycles after
-``rd_en`` and is zero in every other cycle. The engine takes it in that
-cycle.
+then leave the capture registers through an AND-OR mux into an output
+register. Each macro's term is enabled by its read request delayed to the
+capture cycle, so ``rd_data`` carries the word exactly 4 cycles after
+``rd_en`` and is zero in every other cycle. The engine registers the word
+once more where it enters the lane strip, because the ring column lies on the
+far side of the die, and its ring reads start two cycles ahead of the pass 1
+groups.
 
 The macros' ``A_DLY`` and ``B_DLY`` inputs are tied to 1, and each BIST clock
 pin is on its port's clock net, because the read arcs start at ``A_CLK`` and
@@ -682,9 +684,9 @@ The engine issues one group of two butterflies per cycle into an eight-stage
 pipeline (S0 to S7). A pass reads the banks only after the previous pass's
 last group has been written in S7, so five idle issue cycles separate the
 passes. Back to back, the next frame's
-pass 1 follows pass 8 at once, so the engine is busy ``8 x 64 + 7 x 5`` = 547
-cycles per update, against the 640 allowed. The ``workload`` run measures 548
-(the figure is rounded up). 48 channels take 26,300 of the 132,990 cycles of
+pass 1 follows pass 8 after two lead cycles for the ring reads, so the engine
+is busy ``8 x 64 + 7 x 5 + 2`` = 549 cycles per update, against the 640
+allowed. The ``workload`` run measures 550 (the figure is rounded up). 48 channels take 26,300 of the 132,990 cycles of
 an epoch, and 72 channels would take 39,500. The engine can start the next
 frame's pass 1 while the discriminator still waits for its read-back, since
 pass 1 reads only the ring, but it must not start pass 2 before the read-back
@@ -871,7 +873,7 @@ The power window is the span between the figures ``power_from_ns`` and
 ``power_to_ns``.
 
 The function cannot access every macro every cycle. The ring and loop macros
-are idle most of the time, and per update of 547 cycles the banks' read ports
+are idle most of the time, and per update of 549 cycles the banks' read ports
 rest for about 98 cycles (pass 1 reads the ring, and the gaps between passes)
 and their write ports for 35 (the gaps). The sign-off power configuration
 (``power.macro_mw``) therefore adds each macro's full-rate access power from

@@ -4,14 +4,16 @@
 // points) per cycle. Pass 1 reads the window from the ring and pads it with
 // zeros, passes 2 to 8 work in place on the frame's slot in the banks, and
 // pass 8 also streams the squared magnitudes to the discriminator. The next
-// frame's pass 1 follows pass 8 directly, and the finished frame is read back
-// while it runs.
+// frame's pass 1 follows pass 8 after two idle issue cycles, and the finished
+// frame is read back while it runs.
 //
 // Group pipeline:
-//   S0 issue, ring read request
+//   S-2 ring read request (pass 1)
+//   S0 issue
 //   S1 bank read addresses
 //   S2 bank read
-//   S3 macro output into the capture registers, twiddle index
+//   S3 macro output into the capture registers, twiddle index, ring word
+//      into the engine's input register
 //   S4 read crossbar, shift, sum and difference, twiddle lookup
 //   S5 partial products
 //   S6 lane results, write crossbar into the write data registers
@@ -85,6 +87,12 @@ module fft_engine #(
     // in S7, and the first read of the next pass (S2) must come after it.
     localparam [2:0] PASS_GAP = 3'd5;
 
+    // Idle issue cycles at the start of a frame. A ring word reaches the
+    // crossbar five cycles after its request (request, macro, capture, ring
+    // output and engine input registers), so the ring reads run two cycles
+    // ahead of the groups of pass 1.
+    localparam [2:0] RING_LEAD = 3'd2;
+
     // read select codes of the crossbar
     localparam [2:0] FROM_RING_LOW = 3'd4;
     localparam [2:0] FROM_RING_HIGH = 3'd5;
@@ -124,16 +132,20 @@ module fft_engine #(
             case (seq_state)
                 SEQ_IDLE: begin
                     if (disp_take) begin
-                        seq_state <= SEQ_ISSUE;
+                        seq_state <= SEQ_GAP;
                         seq_pass <= 3'd0;
                         seq_group <= 6'd0;
+                        gap_count <= RING_LEAD - 3'd1;
                     end
                 end
                 SEQ_ISSUE: begin
                     seq_group <= seq_group + 6'd1;
                     if (frame_last) begin
                         seq_pass <= 3'd0;
-                        if (!disp_take) begin
+                        if (disp_take) begin
+                            seq_state <= SEQ_GAP;
+                            gap_count <= RING_LEAD - 3'd1;
+                        end else begin
                             seq_state <= SEQ_IDLE;
                         end
                     end else if (pass_last) begin
@@ -222,12 +234,30 @@ module fft_engine #(
     wire [5:0] s7_group = stage7[8:3];
     wire [1:0] s7_slot = stage7[2:1];
 
-    // S0: ring read
+    // S-2: ring read
     // Group g takes ring word ceil(start / 2) + g, so with an odd start the
     // low half of the word is window position 2g + 1.
-    wire [4:0] ring_base = cur_start[5:1] + {4'd0, cur_start[0]};
-    wire       ring_read = issuing & (seq_pass == 3'd0) & ~seq_group[5];
+    reg        ring_read;
+    reg  [4:0] ring_word;
 
+    wire [4:0] ring_base = cur_start[5:1] + {4'd0, cur_start[0]};
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_read <= 1'b0;
+            ring_word <= 5'd0;
+        end else if (disp_take) begin
+            ring_read <= 1'b1;
+            ring_word <= 5'd0;
+        end else if (ring_read) begin
+            ring_word <= ring_word + 5'd1;
+            if (ring_word == 5'd31) begin
+                ring_read <= 1'b0;
+            end
+        end
+    end
+
+    // The macro is released in the cycle after the last read request.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             ring_rd_en <= 1'b0;
@@ -238,9 +268,9 @@ module fft_engine #(
             ring_rd_en <= ring_read;
             if (ring_read) begin
                 ring_rd_macro <= cur_channel[6:3];
-                ring_rd_addr <= {cur_channel[2:0], seq_group[4:0] + ring_base};
+                ring_rd_addr <= {cur_channel[2:0], ring_word + ring_base};
             end
-            ring_release <= s1_valid & (s1_pass == 3'd0) & (s1_group == 6'd31);
+            ring_release <= ring_rd_en & ~ring_read;
         end
     end
 
@@ -413,6 +443,17 @@ module fft_engine #(
         .gated_clk   (lane_clk)
     );
 
+    // S3: ring word into the engine
+    reg  [63:0] ring_data_s4;
+
+    always @(posedge lane_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            ring_data_s4 <= 64'd0;
+        end else begin
+            ring_data_s4 <= ring_rd_data;
+        end
+    end
+
     wire [15:0] w0_re;
     wire [15:0] w0_im;
     wire [15:0] w1_re;
@@ -439,7 +480,7 @@ module fft_engine #(
         .clk           (lane_clk),
         .rst_n         (rst_n),
         .bank_rdata    (bank_rdata),
-        .ring_data     (ring_rd_data),
+        .ring_data     (ring_data_s4),
         .read_select   (read_select_s4),
         .operand       (operand),
         .readback_bank (rb_bank_s4),

@@ -2,9 +2,9 @@
 // The intake writes one 32-bit half of a word at a time and the engine reads
 // whole words. A read wins the macro over a write in the same cycle, which the
 // intake avoids by never writing a macro that the engine has locked. Every
-// request is registered per macro before it reaches the macro pins, and read
-// data leaves an AND-OR mux over the capture registers three cycles after the
-// request.
+// request is registered per macro before it reaches the macro pins. Read data
+// passes an AND-OR mux over the capture registers into the output register,
+// four cycles after the request.
 
 module ring_buffer #(
     parameter NUM_CHANNELS = 48,
@@ -22,7 +22,7 @@ module ring_buffer #(
     input  wire                   rd_en,
     input  wire [3:0]             rd_macro,
     input  wire [7:0]             rd_addr,
-    output wire [63:0]            rd_data,
+    output reg  [63:0]            rd_data,
 
     input  wire                   bist_en,
     input  wire                   bist_port,
@@ -126,9 +126,16 @@ module ring_buffer #(
         end
     endgenerate
 
-    // The output mux is not registered, so rd_data is zero outside the cycle
-    // of a read and the engine must take it in exactly that cycle.
     assign masked_rdata[0] = 64'd0;
-    assign rd_data = masked_rdata[RING_MACROS];
+
+    // The output register loads every cycle, so rd_data is zero outside the
+    // cycle of a read and the engine must take it in exactly that cycle.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_data <= 64'd0;
+        end else begin
+            rd_data <= masked_rdata[RING_MACROS];
+        end
+    end
 
 endmodule
