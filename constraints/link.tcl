@@ -1,6 +1,8 @@
 # Link clock interface: input link on the west pads, output link on the east pads
 
-set link [at_mean_arrival link_clk]
+# The link ports sit on pads, where sign-off holds the budgets to the clock pin's edge, so the delays
+# count from the edge at the link_clk port and the tree's latency falls on the registers' side.
+set link [list -clock link_clk]
 
 # input link
 set link_inputs [get_ports {in_data[*] in_valid}]

@@ -18,7 +18,8 @@ source /opt/signoff/sdc.tcl
 
 # tester timing
 # The tester drives and strobes every pin up to a quarter period after the test clock edge.
-set tester [at_mean_arrival scan_clk]
+# At the pads the tester's budgets count from the edge at the clk port.
+set tester [list -clock scan_clk]
 set tester_inputs [get_ports {in_data[*] in_valid rst_n link_rst_n spi_cs_n spi_mosi}]
 set_input_delay {*}$tester -max [expr {0.25 * $scan_period}] $tester_inputs
 set_input_delay {*}$tester -min 0.0 $tester_inputs

@@ -1,6 +1,7 @@
 # SPI interface
 
-set spi [at_mean_arrival spi_clk]
+# At the pads the budgets count from the edge at the spi_sclk port, as for the links.
+set spi [list -clock spi_clk]
 
 # chip select and data in
 # spi_cs_n also clears the shift logic, so its release is timed as recovery against spi_clk.

@@ -686,7 +686,7 @@ last group has been written in S7, so five idle issue cycles separate the
 passes. Back to back, the next frame's
 pass 1 follows pass 8 after two lead cycles for the ring reads, so the engine
 is busy ``8 x 64 + 7 x 5 + 2`` = 549 cycles per update, against the 640
-allowed. The ``workload`` run measures 550 (the figure is rounded up). 48 channels take 26,300 of the 132,990 cycles of
+allowed. The ``workload`` run measures 550 (the figure is rounded up). 48 channels take 26,400 of the 132,990 cycles of
 an epoch, and 72 channels would take 39,500. The engine can start the next
 frame's pass 1 while the discriminator still waits for its read-back, since
 pass 1 reads only the ring, but it must not start pass 2 before the read-back

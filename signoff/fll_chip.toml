@@ -71,23 +71,24 @@ ports = []
 stage = "layout"
 reason = "scan chains are stitched after global placement and run only in test mode"
 
+# scan capture at the tester's 25 MHz, as the plan gives it; only shift is in the locked limits
+[[timing.clock]]
+name = "scan_clk"
+modes = ["scan_capture"]
+period_ns = 40.0
+
 # board: every input driven like a buffer of drive 4, every output loaded with 5 pF
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 5000
 
-# resets: asserted asynchronously, released through each domain's synchronizer, and timed at the
-# pin against their own domain's clock
-[[timing.port]]
-name = "rst_n"
+# resets: asynchronous inputs, asserted at once and released through each domain's synchronizer
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "link_rst_n"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
-
-[[timing.port]]
-name = "link_rst_n"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.0]
+reason = "outside reset pins, released through two-stage synchronizers in their own domains"
 
 # tester in scan shift and capture: pins driven and strobed up to a quarter period after the test clock
 [[timing.port]]
@@ -99,8 +100,8 @@ output_ns = [0.0, 10.0]
 [[timing.port]]
 name = "*"
 modes = ["scan_capture"]
-input_ns = [0.0, 1.88]
-output_ns = [0.0, 1.88]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
 
 # the 5 pF board load lies beyond the output pads' own Liberty limits, but inside their tables
 [[timing.macro_pin]]
