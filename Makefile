@@ -96,6 +96,11 @@ $(BUILD)/final.sum: $(BUILD)/eco.odb flow/setup.tcl flow/final.tcl
 $(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/final.sum
 	$(call run_stage,flow/final.tcl,final)
 
+# The layout tool's database can't be read by OpenROAD, so sign-off gets one written from the DEF.
+$(BUILD)/final_or.odb: $(BUILD)/final.def flow/export_openroad.tcl
+	$(OPENROAD) -exit flow/export_openroad.tcl > $(BUILD)/logs/export_openroad.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/export_openroad.log; exit 1)
+
 # timing of a stage in one mode, at both corners
 define stage_timing
 $$(BUILD)/reports/$(1)_%.rpt: $$(BUILD)/$(1).odb flow/report_timing.tcl flow/setup.tcl $$(SDC_FILES)
@@ -108,7 +113,7 @@ $(foreach stage,place cts grt route eco final,$(eval $(call stage_timing,$(stage
 # GDS: the layouts of cells, pads and macros merged in, then the seal ring and the fill, and the
 # keep-out checked on the result
 KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-final: $(BUILD)/final.gds $(BUILD)/reports/final_func.rpt
+final: $(BUILD)/final.gds $(BUILD)/final_or.odb $(BUILD)/reports/final_func.rpt
 gds: $(BUILD)/final.gds
 $(BUILD)/gds.sum: $(BUILD)/final.def flow/gds_merge.py flow/metal_fill.py flow/keepout.py flow/check_keepout.py
 $(BUILD)/final.gds: $(BUILD)/gds.sum
@@ -118,11 +123,11 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
 	  -rd width=$${size% *} -rd height=$${size#* } -rd input=$(BUILD)/merged.gds -rd output=$(BUILD)/sealed.gds \
 	  > $(BUILD)/logs/sealring.log 2>&1 || (tail -20 $(BUILD)/logs/sealring.log; exit 1)
-	$(PYTHON_EXE) flow/metal_fill.py $(BUILD)/sealed.gds $(BUILD)/final.def $@.new > $(BUILD)/logs/fill.log 2>&1 \
+	$(PYTHON_EXE) flow/metal_fill.py $(BUILD)/sealed.gds $(BUILD)/final.def $(BUILD)/filled.gds > $(BUILD)/logs/fill.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/fill.log; exit 1)
 	@tail -10 $(BUILD)/logs/fill.log
-	$(PYTHON_EXE) flow/check_keepout.py $@.new $(BUILD)/final.def
-	mv $@.new $@
+	$(PYTHON_EXE) flow/check_keepout.py $(BUILD)/filled.gds $(BUILD)/final.def
+	mv $(BUILD)/filled.gds $@
 
 # keep-out check of the final GDS, and the same check on a copy with one shape put into the square
 check-keepout: $(BUILD)/final.gds
@@ -181,9 +186,17 @@ early: $(EARLY_DEF)
 
 # picture of the placed layout
 PICTURE_DEF ?= $(BUILD)/place.def
+PICTURE ?= $(BUILD)/$(notdir $(basename $(PICTURE_DEF))).png
+PICTURE_RESOLUTION ?= 2.0
 picture: $(PICTURE_DEF)
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=$(BUILD)/$(notdir $(basename $(PICTURE_DEF))).png \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/logs/picture.log; exit 1)
+
+# pictures of the routed layout: full size in the build folder, a small one for the run records
+.PHONY: route-picture
+route-picture: $(BUILD)/final.def
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(BUILD)/final.def
+	$(MAKE) --no-print-directory picture PICTURE_DEF=$(BUILD)/final.def PICTURE=runs/route-2-layout.png PICTURE_RESOLUTION=8.0
 
 # reference model: its own checks, the bank map, and the bank-map check failing on a planted map
 .PHONY: model-check

@@ -20,9 +20,14 @@ source /opt/signoff/sdc.tcl
 # The tester drives and strobes every pin up to a quarter period after the test clock edge.
 # At the pads the tester's budgets count from the edge at the clk port.
 set tester [list -clock scan_clk]
-set tester_inputs [get_ports {in_data[*] in_valid rst_n link_rst_n spi_cs_n spi_mosi}]
+set tester_inputs [get_ports {in_data[*] in_valid spi_cs_n spi_mosi}]
 set_input_delay {*}$tester -max [expr {0.25 * $scan_period}] $tester_inputs
 set_input_delay {*}$tester -min 0.0 $tester_inputs
 set tester_outputs [get_ports {out_data[*] out_valid spi_miso}]
 set_output_delay {*}$tester -max [expr {0.25 * $scan_period}] $tester_outputs
 set_output_delay {*}$tester -min 0.0 $tester_outputs
+
+# resets
+# The tester changes rst_n and link_rst_n only between patterns, with the test clock stopped, so
+# they keep the asynchronous bound of the functional modes.
+source constraints/resets.tcl

@@ -176,7 +176,9 @@ so.
        contents.
      - Memory clear of the ring and loop macros after each core reset and
        each BIST run, with the input held off until it is done.
-     - ``reset_core``, ``mbist``
+     - ``reset_core`` and ``mbist`` (traffic after a reset or a BIST run
+       matches the model from cleared memories), and sign-off's gate
+       simulations, which start every memory from random contents.
    * - S2
      - serious
      - The asynchronous assertion of one domain's reset reached the FIFO side
@@ -193,10 +195,13 @@ so.
        and the loop SRAM.
      - A start is accepted only with the intake disabled, the queue empty, and
        the engine, discriminator and loop idle.
-     - ``mbist``
+     - ``mbist``: 28 starts swept from 547 to 635 cycles after a frame's last
+       beat are refused or leave the result equal to a reference; with the
+       older condition seven results came out wrong.
    * - S4
      - serious
      - Chip fill was placed inside the northeast keep-out.
      - Fill is excluded from the square on every layer, and the final GDS is
        checked empty there.
-     - Not built yet (the floorplan check on the final GDS)
+     - The keep-out check of the final GDS (every layer, Activ and GatPoly
+       included), which fails on a GDS with one shape put into the square.

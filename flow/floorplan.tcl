@@ -35,20 +35,54 @@ set core_area [expr {($cell_area + $macro_area) / ($utilization * 15.0 / 16.0)}]
 # The core must hold a ring macro beside the ring column with a 100 um channel, and the ring
 # column above the FFT strip. The width is the larger of that and a 1.2:1 core.
 set ring_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
+set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set ring_width [expr {[$ring_master getWidth] / double($dbu)}]
-set min_width [expr {80 + $ring_width + 100 + $ring_width}]
+set ring_height [expr {[$ring_master getHeight] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
+set read_bus_channel 80.0
+set pair_channel 100.0
+set min_width [expr {$read_bus_channel + $ring_width + $pair_channel + $ring_width}]
 set site_width 0.48
 set row_height 3.78
 set core_width [expr {max($min_width, sqrt($core_area / 1.2))}]
 set core_width [expr {ceil($core_width / $site_width) * $site_width}]
 set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
 
-# The ring column (1,410 um), the band below it and the FFT strip (at least 580 um) set the least height.
-set min_height 2110.0
+# ring macros, one per eight channels, in facing pairs
+proc find_macros {pattern} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK" && [regexp $pattern [$inst getName] -> index]} {
+            lappend found [list $index $inst]
+        }
+    }
+    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
+}
+set ring [find_macros {^u_core\.u_ring\.g_macro\\?\[(\d+)\\?\]\.}]
+if {[llength $ring] < 2 || [llength $ring] % 2} {
+    error "ring macros must come in facing pairs, found [llength $ring]"
+}
+set ring_pairs [expr {[llength $ring] / 2}]
+
+# The ring column, the band below it and the FFT strip set the least height. Offsets between macros
+# are whole rows, so no channel comes out narrower than planned.
+proc whole_rows {length} {
+    global row_height
+    expr {ceil($length / $row_height - 1e-6) * $row_height}
+}
+set back_to_back 20.0
+set upper_offset [whole_rows [expr {$ring_height + $pair_channel}]]
+set pair_pitch [whole_rows [expr {$upper_offset + $ring_height + $back_to_back}]]
+set column_height [expr {($ring_pairs - 1) * $pair_pitch + $upper_offset + $ring_height}]
+set south_band 60.0
+set middle_band 120.0
+set least_lane_strip 200.0
+set min_height [expr {$column_height + $middle_band + 2 * $bank_height + $least_lane_strip + $south_band}]
 if {$core_height < $min_height} {
     puts [format "Note: core height %.0f um is raised to %.0f um to hold the macros" $core_height $min_height]
     set core_height [expr {ceil($min_height / $row_height) * $row_height}]
 }
+puts [format "Ring: %d macros in %d pairs, column %.1f um high" [llength $ring] $ring_pairs $column_height]
 
 # die: core ring 50 um, pads 180 um, bond pads 70 um and the seal-ring offset 70 um on each side
 set pad_ring 370.0

@@ -5,7 +5,7 @@ source flow/setup.tcl
 read_sdc constraints/func.sdc
 set_routing_layers -signal Metal2-Metal5
 
-global_placement -timing_driven -density 0.55
+global_placement -timing_driven -routability_driven -density 0.55 -routability_max_density 0.75
 source flow/scan_stitch.tcl
 global_connect
 

@@ -2,33 +2,17 @@
 # the south, the loop macro east below the keep-out. Pins are on each macro's bottom edge, so R0 faces
 # them down and MX up; no macro is rotated.
 
-# macros by instance name, in the order of their index (the database escapes the brackets)
-proc find_macros {pattern} {
-    set found {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getType] eq "BLOCK" && [regexp $pattern [$inst getName] -> index]} {
-            lappend found [list $index $inst]
-        }
-    }
-    return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
-}
-set ring [find_macros {^u_core\.u_ring\.g_macro\\?\[(\d+)\\?\]\.}]
+# banks and loop macro by instance name, in the order of their index (the database escapes the
+# brackets); the ring macros were found with the core size
 set banks [find_macros {^u_core\.u_fft\.g_bank\\?\[(\d+)\\?\]\.}]
 set loop [find_macros {^u_core\.u_loop\.()}]
-if {[llength $ring] != 8 || [llength $banks] != 4 || [llength $loop] != 1} {
-    error "expected 8 ring macros, 4 banks and 1 loop macro, found [llength $ring], [llength $banks], [llength $loop]"
+if {[llength $banks] != 4 || [llength $loop] != 1} {
+    error "expected 4 banks and 1 loop macro, found [llength $banks], [llength $loop]"
 }
 
-proc size_um {inst} {
-    set master [$inst getMaster]
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    list [expr {[$master getWidth] / double($dbu)}] [expr {[$master getHeight] / double($dbu)}]
-}
-lassign [size_um [lindex $ring 0]] ring_width ring_height
-lassign [size_um [lindex $banks 0]] bank_width bank_height
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
 
-# Macro origins stay on the site and row grid of the core, so that rows are cut cleanly. Offsets
-# between macros are rounded up to whole rows, so no channel comes out narrower than planned.
+# Macro origins stay on the site and row grid of the core, so that rows are cut cleanly.
 proc place_on_grid {inst x y orient} {
     global core_x0 core_y0 site_width row_height
     set x [expr {$core_x0 + floor(($x - $core_x0) / $site_width + 1e-6) * $site_width}]
@@ -36,21 +20,11 @@ proc place_on_grid {inst x y orient} {
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
     $inst setPlacementStatus FIRM
 }
-proc whole_rows {length} {
-    global row_height
-    expr {ceil($length / $row_height - 1e-6) * $row_height}
-}
 
-# ring: four facing pairs, MX below R0 around a 100 um channel, pairs 20 um apart back to back
-set read_bus_channel 80.0
-set pair_channel 100.0
-set back_to_back 20.0
-set upper_offset [whole_rows [expr {$ring_height + $pair_channel}]]
-set pair_pitch [whole_rows [expr {$upper_offset + $ring_height + $back_to_back}]]
-set column_height [expr {3 * $pair_pitch + $upper_offset + $ring_height}]
+# ring: facing pairs, MX below R0 around a 100 um channel, pairs 20 um apart back to back
 set column_x [expr {$core_x0 + $read_bus_channel}]
 set column_y [expr {$core_y1 - $column_height}]
-for {set pair 0} {$pair < 4} {incr pair} {
+for {set pair 0} {$pair < $ring_pairs} {incr pair} {
     set y [expr {$column_y + $pair * $pair_pitch}]
     place_on_grid [lindex $ring [expr {2 * $pair}]] $column_x $y MX
     place_on_grid [lindex $ring [expr {2 * $pair + 1}]] $column_x [expr {$y + $upper_offset}] R0
@@ -58,22 +32,40 @@ for {set pair 0} {$pair < 4} {incr pair} {
 
 # FFT strip: banks 0 and 1 above the lanes facing down, banks 2 and 3 below facing up. The strip
 # starts east of the read-bus channel and leaves a band at the south edge for clock and reset logic.
-set south_band 60.0
-set middle_band 120.0
 set lane_strip [expr {min(300.0, $column_y - $middle_band - 2 * $bank_height - $south_band - $core_y0)}]
-if {$lane_strip < 200.0} {
+if {$lane_strip < $least_lane_strip} {
     puts "Warning: lane strip only [format %.0f $lane_strip] um high"
 }
 set lower_y [expr {$core_y0 + [whole_rows $south_band]}]
 set upper_y [expr {$lower_y + [whole_rows [expr {$bank_height + $lane_strip}]]}]
 set east_x [expr {$column_x + ceil(($bank_width + $back_to_back) / $site_width) * $site_width}]
+
+# No vertical layer crosses a bank, so the lane strip reaches the logic north of it only past the
+# banks' ends. The upper banks stand apart by a corridor for those wires, in the middle of the strip.
+set corridor 200.0
+set upper_east_x [expr {min($column_x + ceil(($bank_width + $corridor) / $site_width) * $site_width,
+    $core_x1 - $bank_width - 40.0)}]
+# The east banks keep the west column's phase to the 60 um TopMetal1 straps. Where a strap covered a
+# bank's west edge by its last half micron, the grid's vias beside the edge broke TopVia1 spacing.
+proc strap_phase {x} {
+    global column_x
+    expr {$column_x + floor(($x - $column_x) / 60.0 + 1e-6) * 60.0}
+}
 place_on_grid [lindex $banks 0] $column_x $upper_y R0
-place_on_grid [lindex $banks 1] $east_x $upper_y R0
+place_on_grid [lindex $banks 1] [strap_phase $upper_east_x] $upper_y R0
 place_on_grid [lindex $banks 2] $column_x $lower_y MX
-place_on_grid [lindex $banks 3] $east_x $lower_y MX
+place_on_grid [lindex $banks 3] [strap_phase [expr {$east_x + 60.0}]] $lower_y MX
 
 # loop macro: flush with the east edge, 20 um below the keep-out, pins down
 place_on_grid $loop [expr {$core_x1 - $ring_width}] [expr {[lindex $keepout 1] - [whole_rows [expr {$back_to_back + $ring_height}]]}] R0
+
+# The pocket north of the loop macro, between the ring column and the keep-out, reaches the rest of
+# the core only through the channel beside the ring column, since no vertical layer crosses a macro.
+# Logic placed there crowded that channel at global route, so the pocket takes no cells.
+set loop_box [$loop getBBox]
+set pocket_x0 [expr {round(($column_x + $ring_width) * $dbu)}]
+odb::dbBlockage_create $block $pocket_x0 [$loop_box yMax] [expr {round([lindex $keepout 0] * $dbu)}] \
+    [expr {round($core_y1 * $dbu)}]
 
 # halos: 10 um on the pin edge, 40 um on the others, as placement blockages clipped to the core
 foreach inst [concat $ring $banks $loop] {

@@ -13,4 +13,6 @@ foreach net [[ord::get_db_block] getNets] {
         odb::dbSWire_destroy $swire
     }
 }
-save_image -resolution 2.0 $::env(PICTURE)
+# microns per pixel
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 2.0}]
+save_image -resolution $resolution $::env(PICTURE)

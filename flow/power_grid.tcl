@@ -48,9 +48,9 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # macro grid
 # Metal5 straps cross the macros' upright Metal4 supply pins (VDD!, VDDARRAY!, VSS!) and reach up to
-# the TopMetal1 straps.
+# the TopMetal1 straps. Metal5 is the only signal layer over a macro, so the straps take a fifth of it.
 define_pdn_grid -name macro_grid -macro -cells {RM_IHPSG13_.*} -grid_over_boundary -voltage_domains CORE
-add_pdn_stripe -grid macro_grid -layer Metal5 -width 2.0 -pitch 10.0 -offset 2.0
+add_pdn_stripe -grid macro_grid -layer Metal5 -width 2.0 -pitch 20.0 -offset 2.0
 add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
 

@@ -40,7 +40,6 @@ foreach inst [$block getInsts] {
         lappend flops $inst
     }
 }
-set ordered [serpentine $flops [expr {round(40.0 * $dbu)}]]
 
 # flops of the link domain: their clock comes from the link clock mux
 set link_flops {}
@@ -52,16 +51,20 @@ foreach flop $flops {
     }
 }
 
+proc pad_of {port} {
+    foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
+        if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
+            return [$iterm getInst]
+        }
+    }
+    error "no pad on port $port"
+}
+
 # Each chain starts on the link-domain flop nearest its input pad, so that in the functional modes the
 # path from in_data[i] into the chain stays inside the input link's budget.
 set starts {}
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set scan_in [pad_core_net "in_data\[$chain\]" p2c]
-    foreach iterm [$scan_in getITerms] {
-        if {[$iterm isOutputSignal]} {
-            lassign [centre [$iterm getInst]] pad_x pad_y
-        }
-    }
+    lassign [centre [pad_of "in_data\[$chain\]"]] pad_x pad_y
     set nearest ""
     set distance inf
     foreach flop $link_flops {
@@ -74,16 +77,35 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
     lappend starts $nearest
 }
-set ordered [lmap flop $ordered {
+
+# Chain i takes the i-th of eight horizontal bands of equal flop count, counted from the south, as its
+# pads are on both sides. Inside its band a chain runs in rings of 40 um around its output pad, from the
+# farthest ring to the nearest and back and forth within a ring, so that it ends beside out_data[i].
+set rest [lmap flop $flops {
     if {$flop in $starts} continue
-    set flop
+    list [lindex [centre $flop] 1] $flop
 }]
+set rest [lmap entry [lsort -integer -index 0 $rest] { lindex $entry 1 }]
+set ring_width [expr {round(40.0 * $dbu)}]
+set chain_members {}
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set first [expr {$chain * [llength $rest] / $chains}]
+    set last [expr {($chain + 1) * [llength $rest] / $chains - 1}]
+    lassign [centre [pad_of "out_data\[$chain\]"]] pad_x pad_y
+    set keyed {}
+    foreach flop [lrange $rest $first $last] {
+        lassign [centre $flop] x y
+        set ring [expr {int(hypot($x - $pad_x, $y - $pad_y) / $ring_width)}]
+        lappend keyed [list $ring [expr {$ring % 2 ? -$y : $y}] $flop]
+    }
+    set keyed [lsort -integer -decreasing -index 0 [lsort -integer -index 1 $keyed]]
+    lappend chain_members [linsert [lmap entry $keyed { lindex $entry 2 }] 0 [lindex $starts $chain]]
+}
+
 set test_mode [pad_core_net test_mode p2c]
 set mux_master [[ord::get_db] findMaster sg13g2_mux2_1]
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set first [expr {$chain * [llength $ordered] / $chains}]
-    set last [expr {($chain + 1) * [llength $ordered] / $chains - 1}]
-    set members [linsert [lrange $ordered $first $last] 0 [lindex $starts $chain]]
+    set members [lindex $chain_members $chain]
 
     # A chain never ends on a synchronizer's first stage: such a flop moves one place up.
     while {[string match *u_stage1 [[lindex $members end] getName]]} {
@@ -130,7 +152,8 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # scan enable tree
 # Every scan enable pin hangs on a tree of buffers with at most eight loads each, built bottom up
 # from clusters of neighbouring loads. The tree is kept out of the timing repairs, which see scan_en
-# as a constant in the functional modes and would merge its branches.
+# as a constant in the functional modes and would merge its branches. Cells and nets of the tree
+# get different names, since the netlist must not use one name for both.
 set scan_en [pad_core_net scan_en p2c]
 foreach flop $flops {
     [$flop findITerm SCE] connect $scan_en
@@ -150,9 +173,9 @@ while {[llength $loads] > 8} {
     set next {}
     for {set start 0} {$start < [llength $ordered]} {incr start 8} {
         set group [lrange $ordered $start [expr {$start + 7}]]
-        set name "scan_en_tree${level}_[expr {$start / 8}]"
-        set buffer [odb::dbInst_create $block $buffer_master $name]
-        set net [odb::dbNet_create $block $name]
+        set index "${level}_[expr {$start / 8}]"
+        set buffer [odb::dbInst_create $block $buffer_master "scan_en_buf$index"]
+        set net [odb::dbNet_create $block "scan_en_net$index"]
         set sum_x 0
         set sum_y 0
         foreach inst $group {
@@ -177,6 +200,20 @@ while {[llength $loads] > 8} {
     set loads $next
     incr level
 }
+
+# The pad's core output is weak: a strong buffer at the core edge beside the pad drives the root.
+set root_net [odb::dbNet_create $block scan_en_root]
+foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $root_net
+}
+set root [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] scan_en_pad_buf]
+[$root findITerm A] connect $scan_en
+[$root findITerm X] connect $root_net
+lassign [centre [pad_of scan_en]] x y
+$root setLocation [expr {min(max($x, [$core xMin]), [$core xMax] - 20 * $dbu)}] [$core yMin]
+$root setPlacementStatus PLACED
+lappend tree $root $root_net
 foreach object $tree {
     $object setDoNotTouch 1
 }

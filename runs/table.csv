@@ -5,3 +5,11 @@ place-3,2026-12-22,first elaborating RTL,detailed placement,,,,-1.172,-1.834,-1.
 place-4,2026-12-22,first elaborating RTL,detailed placement,,,,0.956,0.000,0.956,,,,place-3-repair.rst
 place-5,2026-12-22,first elaborating RTL,detailed placement,,773256,54.5,0.638,0.000,0.638,,,,place-3-repair.rst
 place-6,2026-12-22,current RTL,detailed placement,48907,771795,54.5,1.030,0.000,1.030,,,,place-3-repair.rst
+place-7,2026-12-22,48 channels,detailed placement,46576,736839,54.4,-0.004,-0.004,-0.004,,,,place-7-48-channels.rst
+cts-1,2026-12-22,48 channels,clock tree and repair,48268,760538,,0.264,0.000,0.264,0.101,,,route-1-congestion.rst
+grt-1,2026-12-22,48 channels,global route (congested 15% of die),49387,772323,,-0.644,-35.623,,0.029,15% of die over capacity,,route-1-congestion.rst
+route-1,2026-12-22,48 channels,detailed route (not closed),49387,772323,,-3.147,-761.104,,0.082,,92642,route-1-congestion.rst
+eco-1,2026-12-22,48 channels,routed ECO and final,50181,785036,,-2.973,,,0.105,,85209,route-1-congestion.rst
+route-1,2026-12-22,48 channels,detailed route,133411,785036,52.6,-0.640,,,,24587,92642,route-1-congestion.rst
+route-2,2026-12-22,ring read register added,detailed route,,741948,51.6,0.208,0.000,,-0.006,0,12,route-2-congestion.rst
+route-3,2026-12-22,ring read register added,final,133333,749980,51.8,0.028,0.000,,0.080,0,0,route-2-congestion.rst

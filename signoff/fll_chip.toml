@@ -3,8 +3,11 @@ design = "design.json"
 
 [files]
 synth = "build/fll_chip/synth.v"
-def = "build/fll_chip/final.def"
+odb = "build/fll_chip/final_or.odb"
 gds = "build/fll_chip/final.gds"
+
+[decks]
+extra_rules = false
 
 # corners, with the pad cells' Liberty beside the kit's standard cells
 [[corner]]

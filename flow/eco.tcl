@@ -1,0 +1,35 @@
+# ECO on the routed layout: repair the setup and hold misses that extraction shows, then route the
+# touched nets again
+
+read_db $::env(BUILD)/route.odb
+source flow/setup.tcl
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules -for_timing
+
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+puts [format "ECO: before, setup %.3f ns, hold %.3f ns" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
+
+if {$setup_slack < 0 || $hold_slack < 0} {
+    # The fillers make way for the new cells and are placed again once these stand.
+    remove_fillers
+    global_route -start_incremental
+    repair_design -slew_margin 60
+    repair_timing -setup
+    repair_timing -hold -hold_margin 0.05
+    detailed_placement
+    filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+    global_connect
+    global_route -end_incremental -allow_congestion
+    detailed_route -output_drc $build/reports/eco_drc.rpt -bottom_routing_layer Metal2 -top_routing_layer Metal5 \
+        -droute_time_limit 900
+    extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules -for_timing
+    puts [format "ECO: after, setup %.3f ns, hold %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] \
+        [expr {[sta::worst_slack_cmd min] * 1e9}]]
+}
+check_antennas -report_file $build/reports/eco_antenna.rpt
+
+write_db $build/eco.odb
+write_def $build/eco.def
