@@ -206,10 +206,10 @@ model-check:
 	! python3 model/check_banks.py --plant-parity-map > $(BUILD)/logs/bank_map_planted.log 2>&1
 	@echo "The bank-map check failed on the plain parity map, as it must."
 
-# sign-off of the function: sources, bench and mutants
+# sign-off of the function: sources, bench, coverage and mutants
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,mutants --out build/signoff-function
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # CI: model, function, the flow through global placement, equivalence, early sign-off, floorplan check
 .PHONY: ci

@@ -1018,3 +1018,13 @@ chain, the memory BIST with a faulty memory model for a port-B data fault,
 and a short four-state simulation in which no control output is unknown after
 reset, all on the final netlist. Sign-off runs the testbench on the RTL and
 the netlists, with coverage and mutants.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 1c5dddf, after the first full layout pass asked for one more register
+on the ring read path. At that commit the bench's twelve runs, coverage (99.7% of lines, 99.6% of
+branches) and the mutants (27 of 30, 18 of 20 in control logic) pass. A later change to the RTL
+needs a reason from a report, a review or a failing test. From the frozen design's synthesis the
+floorplan gives a core of 3,477,740 um2 and a die of 6,793,643 um2, as sign-off counts them.

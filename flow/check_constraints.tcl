@@ -11,7 +11,27 @@ with_output_to_variable setup_messages {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
 }
 puts -nonewline $sdc_messages$setup_messages
-if {[regexp {WARNING|ERROR} $sdc_messages] || [string length [string trim $setup_messages]]} {
+
+# bounded asynchronous inputs
+# The timer lists an endpoint as unconstrained when its only start is an unclocked input, even where
+# a set_max_delay bounds that path (the resets into the other domain's synchronizer). Such an
+# endpoint passes when the bound gives it a timed path; every other message still fails the check.
+set unbounded {}
+set other_lines {}
+foreach line [split $setup_messages "\n"] {
+    set pin [string trim $line]
+    if {$pin eq "" || [regexp {unconstrained endpoints} $line]} {
+        continue
+    }
+    if {[string match "  *" $line] && [llength [get_pins -quiet $pin]] == 1} {
+        if {[llength [find_timing_paths -to [get_pins $pin] -path_delay max]] == 0} {
+            lappend unbounded $pin
+        }
+    } else {
+        lappend other_lines $line
+    }
+}
+if {[regexp {WARNING|ERROR} $sdc_messages] || [llength $unbounded] || [llength $other_lines]} {
     puts "Constraints ($mode): failed"
     exit 1
 }
