@@ -44,7 +44,9 @@ Open, each with its figure in `signoff/pending`: the whole sign-off on route 3 (
 failed on an unclosed route and an unreadable netlist, both since fixed in the flow), DRC density
 of the fill, clock-pin slew at the registers behind the clock gates, hold in the scan modes (the
 flow repairs hold in the functional mode only), the crossing list, power and IR drop, and the
-hand-off views, which `make handoff` builds but which have not been built from route 3.
+hand-off views, which `make handoff` builds but which have not been built from route 3. The
+equivalence of the CI netlist with the RTL ended inconclusive after its hour; CI still runs it and
+reports it as a listed miss.
 
 
 ## Building and testing
