@@ -31,10 +31,10 @@ modes = ["func", "mbist"]
 period_ns = 100.0
 uncertainty_ns = [0.05, 0.23]
 
-# scan shift at 25 MHz
+# scan shift and capture at 25 MHz
 [[timing.clock]]
 name = "scan_clk"
-modes = ["scan_shift"]
+modes = ["scan_shift", "scan_capture"]
 period_ns = 40.0
 uncertainty_ns = [0.05, 0.23]
 
@@ -79,3 +79,8 @@ max = 640
 [[goal]]
 figure = "bench_update_latency_cycles"
 max = 800
+
+# outline at RTL freeze: 52% starting utilization gives a 2,489 x 2,729 um die
+[[goal]]
+figure = "die_area_um2"
+max = 6800000

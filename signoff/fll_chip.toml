@@ -74,12 +74,6 @@ ports = []
 stage = "layout"
 reason = "scan chains are stitched after global placement and run only in test mode"
 
-# scan capture at the tester's 25 MHz, as the plan gives it; only shift is in the locked limits
-[[timing.clock]]
-name = "scan_clk"
-modes = ["scan_capture"]
-period_ns = 40.0
-
 # board: every input driven like a buffer of drive 4, every output loaded with 5 pF
 [[timing.port]]
 name = "*"
