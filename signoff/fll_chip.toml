@@ -1,10 +1,14 @@
 include = "signoff/fll_chip.limits.toml"
 design = "design.json"
 
+# the flow's build folder; a run on another layout sets it with -D flow=FOLDER
+[vars]
+flow = "build/fll_chip"
+
 [files]
-synth = "build/fll_chip/synth.v"
-odb = "build/fll_chip/final_or.odb"
-gds = "build/fll_chip/final.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final_or.odb"
+gds = "$flow/final.gds"
 
 [decks]
 extra_rules = false
