@@ -17,7 +17,6 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 source constraints/environment.tcl
-source /opt/signoff/sdc.tcl
 source constraints/link.tcl
 source constraints/spi.tcl
 source constraints/resets.tcl

@@ -14,7 +14,6 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports test_mode]
 
 source constraints/environment.tcl
-source /opt/signoff/sdc.tcl
 
 # tester timing
 # The tester drives and strobes every pin up to a quarter period after the test clock edge.
