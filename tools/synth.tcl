@@ -16,7 +16,7 @@ set_keep_registers
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
 read_rtl -top fll_chip {*}$::env(RTL)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+read_sdc $::env(SYNTH_SDC)
 
 synthesize -stages $::env(SYNTH_STAGES)
 report_results
