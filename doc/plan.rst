@@ -527,6 +527,121 @@ sticky input overflow bit crosses into the core through a ``sync_cell`` in
 The effect of each reset alone, as seen at the pins, is given in the
 interface specification (section "Resets").
 
+Crossings
+---------
+
+The table lists every crossing that sign-off checks, with the instance of
+its first synchronizer stage inside ``fll_core`` (``u_core`` in the chip).
+Each synchronizer is a ``sync_cell``, and its first stage is ``u_stage1``.
+Every row applies in the ``func`` and ``mbist`` modes. In the scan modes all
+domains run on ``scan_clk``, so only the test-mode reset row is left.
+
+.. list-table:: Clock-domain crossings
+   :header-rows: 1
+   :widths: 22 11 31 24 12
+
+   * - Signal
+     - Direction
+     - Source
+     - Synchronizer
+     - Scheme
+   * - Input FIFO write pointer, 4 bits
+     - link to core
+     - ``u_in_fifo.wr_gray``
+     - ``u_in_fifo.g_sync[i].u_wr_to_rd``
+     - ``synchroniser``
+   * - Input FIFO read pointer, 4 bits
+     - core to link
+     - ``u_in_fifo.rd_gray``
+     - ``u_in_fifo.g_sync[i].u_rd_to_wr``
+     - ``synchroniser``
+   * - Output FIFO write pointer, 3 bits
+     - core to link
+     - ``u_out_fifo.wr_gray``
+     - ``u_out_fifo.g_sync[i].u_wr_to_rd``
+     - ``synchroniser``
+   * - Output FIFO read pointer, 3 bits
+     - link to core
+     - ``u_out_fifo.rd_gray``
+     - ``u_out_fifo.g_sync[i].u_rd_to_wr``
+     - ``synchroniser``
+   * - FIFO entries
+     - both
+     - ``u_in_fifo.entry``, ``u_out_fifo.entry``
+     - none, read only behind the synchronized write pointer
+     - ``qualified``
+   * - SPI request toggle
+     - SPI to core
+     - ``u_spi_slave.req_toggle``
+     - ``u_spi_regs.u_req_sync``
+     - ``synchroniser``
+   * - Request fields ``{rw, addr, wdata}``
+     - SPI to core
+     - ``u_spi_slave.req_read``, ``req_addr``, ``req_wdata``
+     - none, sampled only in the cycle in which the synchronized toggle changes
+     - ``qualified``
+   * - Acknowledge toggle
+     - core to SPI
+     - ``u_spi_regs.ack_toggle``
+     - ``u_spi_slave.u_ack_sync``
+     - ``synchroniser``
+   * - Read data
+     - core to SPI
+     - ``u_spi_regs.ack_data``
+     - none, taken only once the acknowledge is seen
+     - ``qualified``
+   * - Core out of reset
+     - core to SPI
+     - ``u_spi_regs.request_released``
+     - ``u_spi_slave.u_core_sync``
+     - ``synchroniser``
+   * - Clear of the held request
+     - core to SPI
+     - ``u_spi_regs.request_released``
+     - none, a direct clear of the request fields and toggle
+     - ``other``
+   * - Sticky input overflow bit
+     - link to core
+     - ``u_link_rx.overflow``
+     - ``u_overflow_sync``
+     - ``synchroniser``
+   * - ``rst_n``
+     - pin to core
+     - pad
+     - ``u_core_reset_sync.u_sync``
+     - ``reset``
+   * - ``rst_n``
+     - pin to link
+     - pad
+     - ``u_core_reset_to_link``
+     - ``reset``
+   * - ``link_rst_n``
+     - pin to link
+     - pad
+     - ``u_link_reset_sync.u_sync``
+     - ``reset``
+   * - ``link_rst_n``
+     - pin to core
+     - pad
+     - ``u_link_reset_to_core``
+     - ``reset``
+   * - ``spi_cs_n``
+     - pin to SPI
+     - pad
+     - none, a direct clear with its release timed as recovery
+     - ``other``
+   * - ``rst_n`` and ``link_rst_n`` in the scan modes
+     - pin to all
+     - pad
+     - none, every ``reset_sync`` is bypassed
+     - ``other``
+
+The held request is cleared directly by ``request_released`` only while
+``spi_cs_n`` also holds the SPI shift logic in reset, and the SPI clock is
+stopped then. In the scan modes the tester changes ``rst_n`` only between
+patterns with the test clock stopped, and ``link_rst_n`` is deselected.
+Sign-off takes the rows of scheme ``other`` on their reason alone.
+
 Clock gating
 ------------
 

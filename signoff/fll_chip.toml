@@ -84,12 +84,122 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 5000
 
-# resets: asynchronous inputs, asserted at once and released through each domain's synchronizer
+# resets: asynchronous inputs, asserted at once and released through each domain's synchronizer, and
+# seen by the other domain through a sync_cell that clears its side of both FIFOs
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "link_rst_n"]
+to = ["u_core.u_core_reset_sync.u_sync.u_stage*", "u_core.u_link_reset_sync.u_sync.u_stage*",
+      "u_core.u_core_reset_to_link.u_stage1", "u_core.u_link_reset_to_core.u_stage1"]
 modes = ["func", "mbist"]
-reason = "outside reset pins, released through two-stage synchronizers in their own domains"
+reason = "outside reset pins, released through two-stage synchronizers in their own domains and passed to the other domain through a sync_cell"
+
+# test modes: every reset synchronizer is bypassed
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "link_rst_n"]
+modes = ["scan_shift", "scan_capture"]
+reason = "in test mode rst_n clears every flop directly and link_rst_n is deselected. The tester changes rst_n only between patterns, with the test clock stopped"
+
+# SPI chip select
+[[crossing]]
+scheme = "other"
+from = ["spi_cs_n"]
+modes = ["func", "mbist"]
+reason = "spi_cs_n high clears the SPI shift logic directly while spi_sclk is stopped, and its release is timed as recovery against spi_clk"
+
+# FIFO pointers
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_in_fifo.wr_gray"]
+to = ["u_core.u_in_fifo.g_sync[*].u_wr_to_rd.u_stage1"]
+modes = ["func", "mbist"]
+reason = "Gray write pointer of the input FIFO, link_clk to core_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_in_fifo.rd_gray"]
+to = ["u_core.u_in_fifo.g_sync[*].u_rd_to_wr.u_stage1"]
+modes = ["func", "mbist"]
+reason = "Gray read pointer of the input FIFO, core_clk to link_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_out_fifo.wr_gray"]
+to = ["u_core.u_out_fifo.g_sync[*].u_wr_to_rd.u_stage1"]
+modes = ["func", "mbist"]
+reason = "Gray write pointer of the output FIFO, core_clk to link_clk"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_out_fifo.rd_gray"]
+to = ["u_core.u_out_fifo.g_sync[*].u_rd_to_wr.u_stage1"]
+modes = ["func", "mbist"]
+reason = "Gray read pointer of the output FIFO, link_clk to core_clk"
+
+# FIFO words
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_in_fifo.entry"]
+modes = ["func", "mbist"]
+reason = "input FIFO entries, read only while the synchronized write pointer shows them written"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_out_fifo.entry"]
+modes = ["func", "mbist"]
+reason = "output FIFO entries, read only while the synchronized write pointer shows them written"
+
+# SPI request and acknowledge
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.req_toggle"]
+to = ["u_core.u_spi_regs.u_req_sync.u_stage1"]
+modes = ["func", "mbist"]
+reason = "request toggle, spi_clk to core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.req_read", "u_core.u_spi_slave.req_addr", "u_core.u_spi_slave.req_wdata"]
+modes = ["func", "mbist"]
+reason = "request fields, held from the toggle until the acknowledge and sampled only in the cycle where the synchronized toggle differs from the core's copy"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.ack_toggle"]
+to = ["u_core.u_spi_slave.u_ack_sync.u_stage1"]
+modes = ["func", "mbist"]
+reason = "acknowledge toggle, core_clk to spi_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_regs.ack_data"]
+modes = ["func", "mbist"]
+reason = "read data, held from the acknowledge and taken only while the synchronized acknowledge matches the request toggle"
+
+# core reset state into the SPI domain
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_regs.request_released"]
+to = ["u_core.u_spi_slave.u_core_sync.u_stage1"]
+modes = ["func", "mbist"]
+reason = "core out of reset, core_clk to spi_clk, so that the slave refuses a transfer while the core is in reset"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_spi_regs.request_released"]
+to = ["u_core.u_spi_slave.req_toggle", "u_core.u_spi_slave.req_read", "u_core.u_spi_slave.req_addr",
+      "u_core.u_spi_slave.req_wdata"]
+modes = ["func", "mbist"]
+reason = "clears the held request asynchronously only while spi_cs_n also holds the shift logic in reset, when spi_sclk is stopped"
+
+# sticky flags
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_link_rx.overflow"]
+to = ["u_core.u_overflow_sync.u_stage1"]
+modes = ["func", "mbist"]
+reason = "sticky input overflow bit, link_clk to core_clk"
 
 # tester in scan shift and capture: pins driven and strobed up to a quarter period after the test clock
 [[timing.port]]
