@@ -63,8 +63,14 @@ def next_stops(netlist, net, test_mode):
     return stops
 
 
+def port_bit(port):
+    return int(port[port.index("[") + 1:-1])
+
+
 def trace(netlist, chain, test_mode):
-    net = netlist.pad_net(f"in_data[{chain}]", "p2c")
+    """Flops of the chain from scan-in to scan-out, whether it inverts, and the two ports"""
+    scan_in = f"in_data[{chain}]"
+    net = netlist.pad_net(scan_in, "p2c")
     members = []
     inversions = 0
     in_mux = False
@@ -95,7 +101,7 @@ def trace(netlist, chain, test_mode):
             port = netlist.pins[name]["pad"]
             if port != f"out_data[{chain}]":
                 raise ValueError(f"chain {chain} ends on {port}")
-            return members, inversions % 2
+            return members, inversions % 2, scan_in, port
 
 
 def main():
@@ -115,7 +121,7 @@ def main():
 
     misses = []
     owner = {}
-    for chain, (members, _) in enumerate(chains):
+    for chain, (members, *_) in enumerate(chains):
         for name in members:
             if name in owner:
                 misses.append(f"{name} is on chains {owner[name]} and {chain}")
@@ -126,9 +132,9 @@ def main():
     if not scan_flops:
         misses.append("no scan flops")
 
-    for chain, (members, inverted) in enumerate(chains):
-        print(f"chain {chain}: {len(members)} flops{', inverted' if inverted else ''}, "
-              f"{members[0] if members else '-'} to {members[-1] if members else '-'}")
+    for chain, (members, inverted, scan_in, scan_out) in enumerate(chains):
+        print(f"chain {chain}: {len(members)} flops{', inverted' if inverted else ''}, scan-in {scan_in}, "
+              f"scan-out {scan_out}, {members[0] if members else '-'} to {members[-1] if members else '-'}")
     if misses:
         for miss in misses:
             print(f"MISS {miss}")
@@ -136,8 +142,9 @@ def main():
         return 1
 
     with open(options.plusargs, "w") as plusargs:
-        for chain, (members, inverted) in enumerate(chains):
-            plusargs.write(f"+chain{chain}_length={len(members)} +chain{chain}_inverted={inverted}\n")
+        for chain, (members, inverted, scan_in, scan_out) in enumerate(chains):
+            plusargs.write(f"+chain{chain}_length={len(members)} +chain{chain}_inverted={inverted} "
+                           f"+chain{chain}_in={port_bit(scan_in)} +chain{chain}_out={port_bit(scan_out)}\n")
     print(f"Scan chains: PASS ({len(owner)} of {len(scan_flops)} scan flops on {CHAINS} chains)")
     return 0
 

@@ -44,7 +44,7 @@ def main():
     # A link in the middle of the chain is cut (scan data left open), or two neighbours take each
     # other's scan data, so that one flop shifts into itself and drops out of the chain.
     if options.fault in ("cut-scan", "swap-scan"):
-        members, _ = trace(netlist, options.chain, netlist.pad_net("test_mode", "p2c"))
+        members, *_ = trace(netlist, options.chain, netlist.pad_net("test_mode", "p2c"))
         middle = len(members) // 2
         first, second = members[middle], members[middle + 1]
         if options.fault == "cut-scan":

@@ -128,12 +128,29 @@ module chip_tb;
     $display("STATUS = %04h, %s after %0.0f ns", status, what, $realtime - start);
   endtask
 
+  // BIST_FAIL bits by macro
+  function automatic string macro_names(input logic [15:0] fail_bits);
+    string names;
+    names = "";
+    for (int bit_number = 0; bit_number < 16; bit_number++) begin
+      if (fail_bits[bit_number] !== 1'b0) begin
+        if (names.len() > 0) names = {names, ", "};
+        if (bit_number < 4) names = {names, $sformatf("bank %0d", bit_number)};
+        else if (bit_number == 4) names = {names, "loop"};
+        else names = {names, $sformatf("ring %0d", bit_number - 5)};
+      end
+    end
+    return names.len() > 0 ? names : "none";
+  endfunction
+
   string test;
   int fault_bank;
+  int fault_ring;
 
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "xprop";
     if (!$value$plusargs("fault_bank=%d", fault_bank)) fault_bank = -1;
+    if (!$value$plusargs("fault_ring=%d", fault_ring)) fault_ring = -1;
 
     // Both resets are held for 12 link cycles, against the 8 that the interface asks for. spi_cs_n
     // is high from the start.
@@ -158,12 +175,22 @@ module chip_tb;
       repeat (64) @(posedge link_clk);
     end else if (test == "bist") begin
       logic [15:0] expected_fail;
-      expected_fail = fault_bank < 0 ? 16'h0000 : 16'h0001 << fault_bank;
+      logic [15:0] fail_bits;
+      expected_fail = 16'h0000;
+      if (fault_bank >= 0) expected_fail[fault_bank] = 1'b1;
+      if ($test$plusargs("fault_loop")) expected_fail[4] = 1'b1;
+      if (fault_ring >= 0) expected_fail[5 + fault_ring] = 1'b1;
+      if (fault_bank > 3 || fault_ring > 10) fail($sformatf("no macro bank %0d or ring %0d", fault_bank, fault_ring));
       spi_write(ADDR_BIST_CTRL, 16'h0001);
       wait_status(4, 1'b1, 10000.0, "bist_busy high");
       wait_status(4, 1'b0, 200000.0, "bist_busy low");
-      expect_register(ADDR_BIST_STATUS, fault_bank < 0 ? 16'h0001 : 16'h0003, "BIST_STATUS");
-      expect_register(ADDR_BIST_FAIL, expected_fail, "BIST_FAIL");
+      expect_register(ADDR_BIST_STATUS, expected_fail == 16'h0000 ? 16'h0001 : 16'h0003, "BIST_STATUS");
+      spi_read(ADDR_BIST_FAIL, fail_bits);
+      $display("BIST_FAIL = %04h, failing: %s", fail_bits, macro_names(fail_bits));
+      if (fail_bits !== expected_fail) begin
+        fail($sformatf("BIST_FAIL reads %04h (%s), expected %04h (%s)", fail_bits, macro_names(fail_bits),
+                       expected_fail, macro_names(expected_fail)));
+      end
       expect_register(ADDR_STATUS, 16'h0001, "STATUS");
     end else begin
       fail($sformatf("unknown test %s", test));
