@@ -1,4 +1,4 @@
-# Floorplan: die and core from the cell area, pad ring, macros and the corner keep-out
+# Floorplan: the frozen outline, pad ring, macros and the corner keep-out
 
 read_lef $::env(TECH_LEF)
 foreach lef $::env(LEFS) {
@@ -7,7 +7,7 @@ foreach lef $::env(LEFS) {
 source flow/setup.tcl
 read_verilog $build/synth.v
 link_design fll_chip
-read_sdc constraints/func.sdc
+read_modes $::all_modes
 
 # cell area, counting every flop at the size of its scan twin
 set block [ord::get_db_block]
@@ -28,12 +28,19 @@ foreach inst [$block getInsts] {
     }
 }
 
-# core: 52% utilization over the core less the keep-out, one sixteenth of it
-set utilization 0.52
-set core_area [expr {($cell_area + $macro_area) / ($utilization * 15.0 / 16.0)}]
+# outline
+# The outline was fixed at RTL freeze from the frozen synthesis at 52% starting utilization (see the
+# floorplan section of the specification). It stays fixed, so that a change of synthesis or repair
+# settings cannot move it; the utilization that results is reported instead.
+set site_width 0.48
+set row_height 3.78
+set core_width 1749.12
+set core_height 1988.28
+set core_area [expr {$core_width * $core_height}]
+puts [format "Utilization at the floorplan: %.1f%% of the core less the keep-out" \
+    [expr {100.0 * ($cell_area + $macro_area) / ($core_area * 15.0 / 16.0)}]]
 
-# The core must hold a ring macro beside the ring column with a 100 um channel, and the ring
-# column above the FFT strip. The width is the larger of that and a 1.2:1 core.
+# The core must hold a ring macro beside the ring column with a 100 um channel.
 set ring_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]
 set ring_width [expr {[$ring_master getWidth] / double($dbu)}]
@@ -42,11 +49,9 @@ set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set read_bus_channel 80.0
 set pair_channel 100.0
 set min_width [expr {$read_bus_channel + $ring_width + $pair_channel + $ring_width}]
-set site_width 0.48
-set row_height 3.78
-set core_width [expr {max($min_width, sqrt($core_area / 1.2))}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set core_height [expr {ceil($core_area / $core_width / $row_height) * $row_height}]
+if {$core_width < $min_width} {
+    error [format "core width %.1f um cannot hold the ring column and its channel (%.1f um)" $core_width $min_width]
+}
 
 # ring macros, one per eight channels, in facing pairs
 proc find_macros {pattern} {
@@ -79,8 +84,7 @@ set middle_band 120.0
 set least_lane_strip 200.0
 set min_height [expr {$column_height + $middle_band + 2 * $bank_height + $least_lane_strip + $south_band}]
 if {$core_height < $min_height} {
-    puts [format "Note: core height %.0f um is raised to %.0f um to hold the macros" $core_height $min_height]
-    set core_height [expr {ceil($min_height / $row_height) * $row_height}]
+    error [format "core height %.1f um cannot hold the macros (%.1f um)" $core_height $min_height]
 }
 puts [format "Ring: %d macros in %d pairs, column %.1f um high" [llength $ring] $ring_pairs $column_height]
 
