@@ -1,27 +1,32 @@
-# Clock trees, then setup and hold repair against the propagated clocks
+# Clock trees, then setup and hold repair against the propagated clocks in every mode
 
 read_db $::env(BUILD)/place.odb
 source flow/setup.tcl
-read_sdc constraints/func.sdc
+read_modes $::all_modes
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement
 
 # trees of core_clk, link_clk and spi_clk
 # The kit's fanout limit of 8 binds clock nets too, so no buffer of the tree drives more than eight
-# sinks. The macros may run up to 0.4 ns ahead of their registers, which the read paths need, inside
-# the 0.6 ns skew target.
+# sinks. Sign-off allows 150 ps of clock-pin slew at the typical corner, about 0.7 of the slow
+# corner's, so the leaves aim at 160 ps at slow with a limit of 200 ps. The skew limit of 0.45 ns
+# leaves 0.15 ns of the 0.6 ns target to routing, and up to 0.3 ns of it may be spent on paths,
+# mainly to clock the macros ahead of their capture registers.
 set_cts_config -sink_clustering_size 8 -apply_ndr none
-clock_tree_synthesis -max_skew 0.6 -useful_skew 0.4 -max_slew 0.5
-report_clock_skew -corner slow
-report_clock_latency -corner slow
+clock_tree_synthesis -max_skew 0.45 -useful_skew 0.3 -max_slew 0.16 -max_sink_slew 0.2
+report_clock_skew -scenes func_slow
+report_clock_latency -scenes func_slow
 
 # Port budgets count from the mean arrival at the registers once the tree stands, so the
 # constraints are read again with the tree built.
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+foreach mode $::all_modes {
+    read_sdc -mode $mode constraints/$mode.sdc
+}
+set_mode func
 estimate_parasitics -placement
 
-# setup first, then hold at both corners with 0.1 ns in hand, which the macro inputs need
+# setup first, then hold in every scene with 0.1 ns in hand, which the macro inputs need
 repair_design -slew_margin 60
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1

@@ -2,7 +2,7 @@
 
 read_db $::env(BUILD)/global.odb
 source flow/setup.tcl
-read_sdc constraints/func.sdc
+read_modes $::all_modes
 set_routing_layers -signal Metal2-Metal5
 
 # Repairs aim at 40% of each slew limit: the cells' own limit of 2.5 ns leaves edges slow enough

@@ -3,7 +3,7 @@
 read_db $::env(BUILD)/grt.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_modes $::all_modes
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # Plain fill only: the decap cells break the kit's Metal1 spacing rule (M1.b) beside some cells.

@@ -4,7 +4,7 @@
 read_db $::env(BUILD)/route.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_modes $::all_modes
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules -for_timing
 
@@ -16,9 +16,11 @@ if {$setup_slack < 0 || $hold_slack < 0} {
     # The fillers make way for the new cells and are placed again once these stand.
     remove_fillers
     global_route -start_incremental
+    # Hold first: once repair_design has sharpened the edges into the macros, their address and
+    # data nets take no delay cells, and the hold misses there stay.
+    repair_timing -hold -hold_margin 0.05
     repair_design -slew_margin 60
     repair_timing -setup
-    repair_timing -hold -hold_margin 0.05
     detailed_placement
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect

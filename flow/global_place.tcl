@@ -2,7 +2,7 @@
 
 read_db $::env(BUILD)/grid.odb
 source flow/setup.tcl
-read_sdc constraints/func.sdc
+read_modes $::all_modes
 set_routing_layers -signal Metal2-Metal5
 
 global_placement -timing_driven -routability_driven -density 0.55 -routability_max_density 0.75

@@ -3,7 +3,7 @@
 read_db $::env(BUILD)/cts.odb
 source flow/setup.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_modes $::all_modes
 set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
 
 # capacity
@@ -17,7 +17,7 @@ set_global_routing_layer_adjustment Metal4-Metal5 0.15
 global_route -congestion_report_file $build/reports/congestion.rpt -allow_congestion
 estimate_parasitics -global_routing
 
-# repairs on the routed estimates, hold with 0.1 ns in hand at both corners
+# repairs on the routed estimates, hold with 0.1 ns in hand in every mode at both corners
 repair_design -slew_margin 60
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1

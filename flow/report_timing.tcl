@@ -10,7 +10,7 @@ source flow/setup.tcl
 if {$stage ni {global place}} {
     set ::clock_tree_built 1
 }
-read_sdc constraints/$mode.sdc
+read_modes [list $mode]
 set_routing_layers -signal Metal2-Metal5
 if {$stage in {route eco final}} {
     extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules -for_timing
@@ -23,11 +23,11 @@ if {$stage in {route eco final}} {
 
 set report $::env(REPORT)
 report_checks -path_delay max -group_path_count 10 -fields {fanout cap slew} -digits 3 > $report
-report_checks -path_delay min -corner fast -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
+report_checks -path_delay min -scenes ${mode}_fast -group_path_count 10 -fields {fanout cap slew} -digits 3 >> $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
 if {$stage ni {global place}} {
-    report_clock_skew -corner slow >> $report
-    report_clock_latency -corner slow >> $report
+    report_clock_skew -scenes ${mode}_slow >> $report
+    report_clock_latency -scenes ${mode}_slow >> $report
 }
 
 # the worst endpoints by module: the instance path without its last level
@@ -52,7 +52,7 @@ foreach line [lrange [lsort -real -index 0 $lines] 0 14] {
     puts [format "  %-48s %4d  worst %7.3f ns" $module $count [expr {$slack * 1e9}]]
 }
 foreach corner {slow fast} {
-    set scene [sta::find_scene $corner]
+    set scene [sta::find_scene ${mode}_$corner]
     puts [format "Timing ($stage, $mode, $corner): setup WNS %.3f ns, TNS %.3f ns; hold WNS %.3f ns, TNS %.3f ns" \
         [expr {[sta::worst_slack_scene $scene max] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene max] * 1e9}] \
         [expr {[sta::worst_slack_scene $scene min] * 1e9}] [expr {[sta::total_negative_slack_scene_cmd $scene min] * 1e9}]]
