@@ -30,7 +30,7 @@ proc serpentine {insts band} {
         set row [expr {int($y / $band)}]
         lappend keyed [list $row [expr {$row % 2 ? -$x : $x}] $inst]
     }
-    lmap entry [lsort -integer -index 1 [lsort -integer -index 0 [lsort -integer -index 1 $keyed]]] { lindex $entry 2 }
+    lmap entry [lsort -integer -index 0 [lsort -integer -index 1 $keyed]] { lindex $entry 2 }
 }
 
 # chains
@@ -170,10 +170,29 @@ while {[llength $loads] > 8} {
     set band [expr {round(sqrt([$core dx] * double([$core dy]) * 8 / [llength $loads]))}]
     set insts [lsort -unique [lmap iterm $loads { $iterm getInst }]]
     set ordered [serpentine $insts $band]
+
+    # A group closes at eight loads, or where the next load lies more than two bands away, as at
+    # the end of a band or across a macro. One leaf that spanned a bank broke the slew limit.
+    set groups {}
+    set group {}
+    foreach inst $ordered {
+        lassign [centre $inst] x y
+        if {[llength $group] > 0} {
+            lassign [centre [lindex $group 0]] first_x first_y
+            if {[llength $group] == 8 || abs($x - $first_x) + abs($y - $first_y) > 2 * $band} {
+                lappend groups $group
+                set group {}
+            }
+        }
+        lappend group $inst
+    }
+    lappend groups $group
+
     set next {}
-    for {set start 0} {$start < [llength $ordered]} {incr start 8} {
-        set group [lrange $ordered $start [expr {$start + 7}]]
-        set index "${level}_[expr {$start / 8}]"
+    set count 0
+    foreach group $groups {
+        set index "${level}_$count"
+        incr count
         set buffer [odb::dbInst_create $block $buffer_master "scan_en_buf$index"]
         set net [odb::dbNet_create $block "scan_en_net$index"]
         set sum_x 0
@@ -195,6 +214,9 @@ while {[llength $loads] > 8} {
         $buffer setPlacementStatus PLACED
         lappend tree $buffer $net
         lappend next [$buffer findITerm A]
+    }
+    if {[llength $next] >= [llength $loads]} {
+        error "scan enable tree level $level does not gather its [llength $loads] loads"
     }
     puts "Scan enable tree level $level: [llength $next] buffers"
     set loads $next
