@@ -5,6 +5,7 @@
     "rtl/reset_sync.v",
     "rtl/clock_gate.v",
     "rtl/clock_mux.v",
+    "rtl/reset_mux.v",
     "rtl/cdc_fifo.v",
     "rtl/link_rx.v",
     "rtl/link_tx.v",

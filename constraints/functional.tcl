@@ -19,5 +19,7 @@ set_case_analysis 0 [get_ports scan_en]
 source constraints/environment.tcl
 source constraints/link.tcl
 source constraints/spi.tcl
+# One core period from the reset pads to the synchronizers.
+set reset_bound 7.519
 source constraints/resets.tcl
 source constraints/crossings.tcl

@@ -27,6 +27,8 @@ set_output_delay {*}$tester -max [expr {0.25 * $scan_period}] $tester_outputs
 set_output_delay {*}$tester -min 0.0 $tester_outputs
 
 # resets
-# The tester changes rst_n and link_rst_n only between patterns, with the test clock stopped, so
-# they keep the asynchronous bound of the functional modes.
+# The synchronizers are bypassed, so rst_n reaches every register of the chip. The tester changes
+# rst_n and link_rst_n only between patterns, with the test clock stopped, so the bound from the
+# pads is one test clock period.
+set reset_bound $scan_period
 source constraints/resets.tcl

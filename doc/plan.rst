@@ -142,9 +142,10 @@ and clears the ring and loop memories after each core reset and BIST run.
      - Two-flop synchronizer (``u_stage1``, ``u_stage2``, both
        ``sg13g2_dfrbp_1``) and reset synchronizer
      -
-   * - ``clock_gate``, ``clock_mux``
+   * - ``clock_gate``, ``clock_mux``, ``reset_mux``
      - any
-     - Wrappers of ``sg13g2_slgcp_1`` and ``sg13g2_mux2_2``
+     - Wrappers of ``sg13g2_slgcp_1`` and ``sg13g2_mux2_2`` (test clock
+       and test reset selects)
      -
    * - ``intake``
      - core
@@ -496,7 +497,11 @@ runs only during a transfer, so ``spi_cs_n`` high clears the SPI shift logic
 directly, and its release is timed as a recovery check against ``spi_clk``.
 In ``test_mode`` each ``reset_sync`` passes ``rst_n`` straight through, and
 ``rst_n`` also clears the SPI shift logic, so the tester controls all resets
-from one pin.
+from one pin. Every such select is a ``reset_mux``, a kit mux cell, so that
+synthesis cannot fold the pin's reset into the functional reset logic. With
+plain logic it added a redundant term of ``rst_n`` to each select, which case
+analysis on ``test_mode`` cannot cut, and the crossing check then found
+``rst_n`` at 4,226 registers of all three domains in the functional modes.
 
 The FIFOs between the core and link domains follow one rule on both sides.
 Each side is cleared asynchronously by its own domain's reset, and
@@ -630,10 +635,10 @@ domains run on ``scan_clk``, so only the test-mode reset row is left.
      - pad
      - none, a direct clear with its release timed as recovery
      - ``other``
-   * - ``rst_n`` and ``link_rst_n`` in the scan modes
+   * - ``rst_n`` in the scan modes
      - pin to all
      - pad
-     - none, every ``reset_sync`` is bypassed
+     - none, every ``reset_sync`` is bypassed by its ``reset_mux``
      - ``other``
 
 The held request is cleared directly by ``request_released`` only while

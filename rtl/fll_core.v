@@ -50,8 +50,21 @@ module fll_core #(
     wire link_rst_n_sync;
     wire spi_rst_n;
 
-    assign link_reset_in = test_mode ? rst_n : link_rst_n;
-    assign spi_rst_n = test_mode ? rst_n : ~spi_cs_n;
+    wire spi_select_rst_n = ~spi_cs_n;
+
+    reset_mux u_link_reset_mux (
+        .functional_rst_n (link_rst_n),
+        .test_rst_n       (rst_n),
+        .select           (test_mode),
+        .rst_n_out        (link_reset_in)
+    );
+
+    reset_mux u_spi_reset_mux (
+        .functional_rst_n (spi_select_rst_n),
+        .test_rst_n       (rst_n),
+        .select           (test_mode),
+        .rst_n_out        (spi_rst_n)
+    );
 
     reset_sync u_core_reset_sync (
         .clk       (clk),

@@ -15,6 +15,11 @@ module reset_sync (
         .q     (released)
     );
 
-    assign rst_n_out = test_mode ? arst_n : released;
+    reset_mux u_bypass (
+        .functional_rst_n (released),
+        .test_rst_n       (arst_n),
+        .select           (test_mode),
+        .rst_n_out        (rst_n_out)
+    );
 
 endmodule

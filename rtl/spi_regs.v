@@ -98,7 +98,12 @@ module spi_regs #(
         end
     end
 
-    assign req_rst_n = test_mode ? rst_n : request_released;
+    reset_mux u_request_reset_mux (
+        .functional_rst_n (request_released),
+        .test_rst_n       (rst_n),
+        .select           (test_mode),
+        .rst_n_out        (req_rst_n)
+    );
 
     wire strobe = req_synced ^ ack_toggle;
     wire write_strobe = strobe & ~req_read;

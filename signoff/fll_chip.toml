@@ -97,9 +97,9 @@ reason = "outside reset pins, released through two-stage synchronizers in their 
 # test modes: every reset synchronizer is bypassed
 [[crossing]]
 scheme = "other"
-from = ["rst_n", "link_rst_n"]
+from = ["rst_n"]
 modes = ["scan_shift", "scan_capture"]
-reason = "in test mode rst_n clears every flop directly and link_rst_n is deselected. The tester changes rst_n only between patterns, with the test clock stopped"
+reason = "in test mode rst_n clears every flop directly through the reset muxes, which deselect link_rst_n. The tester changes rst_n only between patterns, with the test clock stopped"
 
 # SPI chip select
 [[crossing]]
