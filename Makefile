@@ -115,14 +115,17 @@ $(foreach stage,place cts grt route eco final,$(eval $(call stage_timing,$(stage
 KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 final: $(BUILD)/final.gds $(BUILD)/final_or.odb $(BUILD)/reports/final_func.rpt
 gds: $(BUILD)/final.gds
-$(BUILD)/gds.sum: $(BUILD)/final.def flow/gds_merge.py flow/metal_fill.py flow/keepout.py flow/check_keepout.py
+$(BUILD)/gds.sum: $(BUILD)/final.def flow/gds_merge.py flow/metal_fill.py flow/keepout.py flow/check_keepout.py flow/check_sealring.py
 $(BUILD)/final.gds: $(BUILD)/gds.sum
 	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final.def $(BUILD)/merged.gds > $(BUILD)/logs/gds_merge.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/gds_merge.log; exit 1)
+	@# The kit's seal-ring script draws its width along y and its height along x, so the die's
+	@# sides go in the other way round; the check after it holds the ring to the die.
 	size=$$(grep -m1 "^DIEAREA" $(BUILD)/final.def | awk '{print $$7 / 1000, $$8 / 1000}'); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(KLAYOUT_KIT) klayout -n sg13g2 -zz -r $(KLAYOUT_KIT)/tech/scripts/sealring.py \
-	  -rd width=$${size% *} -rd height=$${size#* } -rd input=$(BUILD)/merged.gds -rd output=$(BUILD)/sealed.gds \
+	  -rd width=$${size#* } -rd height=$${size% *} -rd input=$(BUILD)/merged.gds -rd output=$(BUILD)/sealed.gds \
 	  > $(BUILD)/logs/sealring.log 2>&1 || (tail -20 $(BUILD)/logs/sealring.log; exit 1)
+	$(PYTHON_EXE) flow/check_sealring.py $(BUILD)/sealed.gds $(BUILD)/final.def
 	$(PYTHON_EXE) flow/metal_fill.py $(BUILD)/sealed.gds $(BUILD)/final.def $(BUILD)/filled.gds > $(BUILD)/logs/fill.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/fill.log; exit 1)
 	@tail -10 $(BUILD)/logs/fill.log
