@@ -151,16 +151,57 @@ signoff:
 	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory $(OWN_CHECKS) || status=1;) \
 	exit $$status
 
-# hand-off views: each corner's Liberty and SPEF in a session of its own
-HANDOFF = build/handoff
-handoff: $(BUILD)/final.gds
-	mkdir -p $(HANDOFF)
+# Hand-off views, rebuilt from the final files. The target has no prerequisites, so it never starts
+# the flow, and it stops if a final file is missing.
+HANDOFF ?= build/handoff
+HANDOFF_FROM = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
+# Sign-off times the standard cells with the platform's copy of their Liberty, an older revision than
+# the kit's that the flow reads, so the views and their check take the platform's too.
+handoff: SLOW_LIBS := $(subst $(KIT)/sg13g2_stdcell/lib,$(PLATFORM)/lib,$(SLOW_LIBS))
+handoff: TYP_LIBS := $(subst $(KIT)/sg13g2_stdcell/lib,$(PLATFORM)/lib,$(TYP_LIBS))
+handoff: FAST_LIBS := $(subst $(KIT)/sg13g2_stdcell/lib,$(PLATFORM)/lib,$(FAST_LIBS))
+# usage: $(call handoff_view,tool,settings,log)
+handoff_view = FINAL_ODB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def OUT=$(HANDOFF) $(2) $(1) flow/handoff.tcl \
+	> $(HANDOFF)/logs/$(3).log 2>&1 || (tail -20 $(HANDOFF)/logs/$(3).log; exit 1)
+handoff:
+	@for file in $(HANDOFF_FROM); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/logs
 	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(BUILD)/final.v $(HANDOFF)/$(DESIGN).v
-	VIEW=lef CORNER=typ OUT=$(HANDOFF) $(call run_stage,flow/handoff.tcl,handoff_lef)
-	$(foreach corner,slow typ fast,VIEW=timing CORNER=$(corner) OUT=$(HANDOFF) $(call run_stage,flow/handoff.tcl,handoff_$(corner));)
-	$(foreach mode,$(MODES),VIEW=sdc CORNER=slow MODE=$(mode) OUT=$(HANDOFF) $(call run_stage,flow/handoff.tcl,handoff_sdc_$(mode));)
+	sha256sum $(HANDOFF_FROM) > $(HANDOFF)/logs/from.sha256
+	echo $(SLOW_LIBS) $(SLOW_MACRO_LIBS) > $(HANDOFF)/logs/libraries_slow.txt
+	echo $(TYP_LIBS) $(TYP_MACRO_LIBS) > $(HANDOFF)/logs/libraries_typ.txt
+	echo $(FAST_LIBS) $(FAST_MACRO_LIBS) > $(HANDOFF)/logs/libraries_fast.txt
+	$(call handoff_view,$(PNR),VIEW=lef CORNER=typ,lef)
+	$(foreach mode,$(MODES),$(call handoff_view,$(PNR),VIEW=sdc CORNER=slow MODE=$(mode),sdc_$(mode));)
+	$(foreach corner,slow typ fast,$(call handoff_view,$(OPENROAD) -threads $(THREADS) -exit,VIEW=spef CORNER=$(corner),spef_$(corner));)
+	$(foreach corner,slow typ fast,$(call handoff_view,$(PNR),VIEW=timing CORNER=$(corner),timing_$(corner));)
 	ls -l $(HANDOFF)
+
+# cross-check of the hand-off views, and the same check on an abstract with one pin taken out
+HANDOFF_CHECK ?= build/handoff-check
+SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
+STA ?= sta
+check_handoff = HANDOFF=$(HANDOFF) CHECK=$(HANDOFF_CHECK) FINAL_DEF=$(BUILD)/final.def SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(1) \
+	$(STA) -no_splash -threads $(THREADS) -exit flow/check_handoff.tcl
+.PHONY: check-handoff check-handoff-bad
+check-handoff:
+	rm -rf $(HANDOFF_CHECK)
+	mkdir -p $(HANDOFF_CHECK)
+	$(foreach mode,$(MODES),MODE=$(mode) STAGE=final REPORT=$(HANDOFF_CHECK)/flow_$(mode).rpt $(PNR) flow/report_timing.tcl \
+	  > $(HANDOFF_CHECK)/flow_$(mode).log 2>&1 || echo "The flow's timing of $(mode) did not run; see $(HANDOFF_CHECK)/flow_$(mode).log";)
+	$(foreach mode,$(MODES),$(foreach corner,slow fast,$(call check_handoff,STEP=time MODE=$(mode) CORNER=$(corner)) \
+	  > $(HANDOFF_CHECK)/time_$(mode)_$(corner).log 2>&1 || (grep -v "^Warning" $(HANDOFF_CHECK)/time_$(mode)_$(corner).log | tail -20; exit 1);))
+	@grep -h "^Hand-off timing" $(HANDOFF_CHECK)/time_*.log
+	$(call check_handoff,STEP=compare HANDOFF_LEF=$(HANDOFF)/$(DESIGN).lef) > $(HANDOFF_CHECK)/compare.log 2>&1; \
+	  status=$$?; cat $(HANDOFF_CHECK)/compare.log; exit $$status
+check-handoff-bad:
+	sed '/^  PIN spi_miso$$/,/^  END spi_miso$$/d' $(HANDOFF)/$(DESIGN).lef > $(HANDOFF_CHECK)/bad.lef
+	! $(call check_handoff,STEP=compare HANDOFF_LEF=$(HANDOFF_CHECK)/bad.lef) > $(HANDOFF_CHECK)/bad.log 2>&1
+	grep "^MISS" $(HANDOFF_CHECK)/bad.log
+	grep -q "^MISS: pin spi_miso of the DEF is missing from the abstract" $(HANDOFF_CHECK)/bad.log
+	@echo "The check failed on an abstract without the pin spi_miso, as it must."
 
 # CI: the flow through global placement, its constraints in every mode and the floorplan check
 ci-flow: $(foreach mode,$(MODES),$(BUILD)/reports/constraints_$(mode).log)
