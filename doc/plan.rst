@@ -736,6 +736,25 @@ the hold padding, at the cost of 0.4 ns on the short register-to-macro input
 paths. The remaining padding is one or two delay cells on up to 1,300 macro
 input nets, on top of the synthesized cell count.
 
+Clock tree
+----------
+
+The tree's targets follow from sign-off's limits. The clock pins may see at
+most 150 ps of slew at the typical corner. The tree builder works at the slow
+corner, where the same edges are about 1.4 times slower (159 ps at slow gave
+112 ps at typical on the placed tree), so the leaves aim at 160 ps at slow and
+may reach 200 ps. The skew target of 0.6 ns covers every sink of ``core_clk``,
+the macros' clock pins included. The tree is built to 0.45 ns, which leaves
+0.15 ns for routing, and up to 0.3 ns of that may be spent on purpose, mainly
+to clock a macro ahead of the registers that capture its read data. The
+insertion delay must stay under 3.5 ns. The tree's own figure is 2.2 to 2.3 ns
+at slow, and sign-off reads about 2.7 ns with the clock pad and derates.
+
+The five clock gates (FFT, discriminator, intake state, loop and the SPI
+register file) drive 240 to 920 registers each. Each gate cell drives the top
+of a tree of its own, which the tree builder balances against the ungated
+branches. No leaf buffer drives more than eight sinks, the kit's fanout limit.
+
 The 16 x 16 twiddle multipliers take two pipeline stages. Each pass depends on
 the previous pass's writes, so every stage added to the butterfly loop costs 7
 cycles of throughput and 8 of latency per update.
@@ -759,6 +778,18 @@ cycles of throughput and 8 of latency per update.
    * - ``spi_miso``
      - Launched on the rising edge, so 100 - 45 - 0.23 = 54.8 ns. A falling
        edge launch would leave 4.77 ns against a path of 4.6 to 4.8 ns.
+
+Every output pad drives a board load of 5 pF. The outputs go to the
+correlator chip on the same board, and the load is the correlator's input pin
+(package pin, bond wire, pad and ESD structure, about 3 pF) and a trace of
+about 20 mm (about 2 pF). That lies above the output pads' own Liberty
+capacitance limits (about 2.1 pF for the 16 mA pad and 0.7 pF for the 4 mA
+pad) but inside their delay tables, which the sign-off configuration lists as
+an outside pin. We keep the 5 pF because it is the load that the board puts on
+the pins. A smaller load chosen to fit the Liberty limit would understate the
+output delay (about 2.8 ns of pad delay at 16 mA into 5 pF at slow, which the
+11.8 ns output budget holds). The SPI output uses the 4 mA pad, whose 9.5 ns
+edge into 5 pF fits the 54.8 ns budget of a 10 MHz SPI clock.
 
 Latency
 -------
@@ -877,9 +908,22 @@ therefore 2,489 um wide and 2,720 um tall (1.09:1, taller than wide, against
 the 1.3:1 limit). The pads are not the limit. The west side has 21 pads of
 80 um (1,680 um) on a pad row of 2,720 - 2 x (140 + 180) = 2,080 um.
 
-The floorplan is being laid out again at 48 channels. Its final core and die
-sizes come from the synthesized netlist by the same formula and are given in
-the run record of that floorplan.
+The outline was fixed at RTL freeze from the frozen synthesis, whose cell
+area with every flop at scan size was about 0.658 mm2::
+
+    core area = (0.658 + 1.037) mm2 / 0.4875 = 3.478 mm2
+    core      = 1,749.12 um (3,644 sites of 0.48 um) x 1,988.28 um (526 rows of 3.78 um)
+    die       = (1,749.12 + 2 x 370.08) x (1,988.28 + 2 x 370.44) = 2,489.28 x 2,729.16 um
+
+The die is 6,793,643 um2 and 1.096:1. The pad ring's 370 um are rounded up to
+whole sites (370.08 um) and whole rows (370.44 um). The keep-out is
+sqrt(3.478 mm2 / 16) = 466.2 um on a side, rounded up to 466.56 x 468.72 um on
+the site and row grid, at (1,652.64, 1,890.00) to (2,119.20, 2,358.72) um.
+
+The floorplan script holds the core and die as constants, so that a later
+change of synthesis or repair settings cannot move a frozen outline, and it
+reports the utilization that the netlist at hand gives. The netlist rebuilt
+with the reset muxes reads 52.2% at the floorplan.
 
 Placement
 ---------

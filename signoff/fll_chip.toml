@@ -214,7 +214,7 @@ modes = ["scan_capture"]
 input_ns = [0.0, 10.0]
 output_ns = [0.0, 10.0]
 
-# the 5 pF board load lies beyond the output pads' own Liberty limits, but inside their tables
+# the board's 5 pF lies beyond the output pads' own Liberty limits, but inside their tables
 [[timing.macro_pin]]
 name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_spi_miso/pad"]
-reason = "a 5 pF board load exceeds the output pads' Liberty limits but lies inside their delay tables"
+reason = "every output drives the correlator's input pin (about 3 pF with package, pad and ESD) over about 20 mm of board trace (about 2 pF); the 5 pF exceed the pads' Liberty capacitance limits but lie inside their delay tables"
