@@ -11,12 +11,3 @@ foreach {launch capture} {core_clk link_clk link_clk core_clk core_clk spi_clk s
     set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
 }
 
-# The link and SPI domains share no functional path, but the scan chains, stitched by location,
-# step between their flops. Those scan data pins keep the same bound and no hold check, because
-# the step is only shifted in the scan modes, where scan_clk clocks both sides.
-foreach {launch capture} {link_clk spi_clk spi_clk link_clk} {
-    # Scan chain step between the link and SPI domains.
-    set_max_delay -ignore_clock_latency 7.519 -from [get_clocks $launch] -to [get_clocks $capture]
-    # Hold of the step is checked in the scan modes.
-    set_false_path -hold -from [get_clocks $launch] -to [get_clocks $capture]
-}
