@@ -24,24 +24,54 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 # usage: $(call run_stage,script,log)
 run_stage = $(PNR) $(1) > $(BUILD)/logs/$(2).log 2>&1 || (tail -40 $(BUILD)/logs/$(2).log; exit 1)
 
-# equivalence of the last netlist of the CI flow (scan stitched) with the RTL, in functional mode:
-# scan_en and test_mode are held low. The checker refuses paths through links, so it runs in the
-# build folder's real path, with its inputs one folder below. The pads get logic models, so that the
-# constants reach the core, and the bond pads, which only the layout has, leave the netlist's copy.
+# Equivalence in two steps: the RTL against the synthesized netlist, with the synthesis stages as
+# hints, then the synthesized netlist against the CI netlist, register by register. The checker
+# refuses paths through links, so each step runs in the real path of its folder, with its inputs one
+# folder below. The bond pads, which only the layout has, leave the CI netlist's copy.
 EQ_NETLIST ?= $(BUILD)/global.v
-EQ_LIBS = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)) $(SLOW_MACRO_LIBS)
+EQ_DIR = $(BUILD)/eqcheck
+EQ_LAYOUT_DIR ?= $(EQ_DIR)/layout
 empty :=
 space := $(empty) $(empty)
 comma := ,
-.PHONY: equivalence
-equivalence: $(EQ_NETLIST) $(BUILD)/synth.v
-	rm -rf $(BUILD)/eqcheck
-	mkdir -p $(BUILD)/eqcheck/in
+
+# a job from tools/, run in its folder; the status is kept for the run on a bad netlist
+# usage: $(call eq_run,job,folder,libraries)
+eq_run = sed -e "s|LIBERTY|$(subst $(space),$(comma) ,$(strip $(3)))|" -e "s|THREADS|$(THREADS)|" \
+	  tools/eqcheck_$(1).yaml > $(2)/job.yaml; \
+	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; echo $$status > status; \
+	grep -E "diagnosis|Verdict" run.log | cut -c1-600 || tail -5 run.log; exit $$status
+
+.PHONY: equivalence equivalence-synth equivalence-layout equivalence-bad
+equivalence: equivalence-synth equivalence-layout
+
+equivalence-synth: $(BUILD)/synth.v
+	rm -rf $(EQ_DIR)/synth
+	mkdir -p $(EQ_DIR)/synth/in $(BUILD)/logs
 	$(GATESYN) ref --top fll_chip $(foreach lib,$(SLOW_LIBS) $(SLOW_MACRO_LIBS),--lib $(lib)) \
-	  -o $(BUILD)/eqcheck/in/ref.v --findings $(BUILD)/eqcheck/in/findings.txt $(RTL) > $(BUILD)/logs/eqcheck_ref.log 2>&1
-	grep -v "^ *bondpad_70x70 " $(EQ_NETLIST) > $(BUILD)/eqcheck/in/net.v
-	cp tools/eqcheck_pads.v $(BUILD)/eqcheck/in/pads.v
-	cp -r $(BUILD)/synth_stages $(BUILD)/eqcheck/in/st
-	sed -e "s|LIBERTY|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|" -e "s|THREADS|$(THREADS)|" \
-	  tools/eqcheck.yaml > $(BUILD)/eqcheck/job.yaml
-	cd $$(realpath $(BUILD)/eqcheck) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
+	  -o $(EQ_DIR)/synth/in/ref.v --findings $(EQ_DIR)/synth/in/findings.txt $(RTL) \
+	  > $(BUILD)/logs/eqcheck_ref.log 2>&1 || (tail -20 $(BUILD)/logs/eqcheck_ref.log; exit 1)
+	cp $(BUILD)/synth.v $(EQ_DIR)/synth/in/net.v
+	cp -r $(BUILD)/synth_stages $(EQ_DIR)/synth/in/st
+	$(call eq_run,synth,$(EQ_DIR)/synth,$(SLOW_LIBS) $(SLOW_MACRO_LIBS))
+
+# The pads get logic models here, so that the held scan inputs reach the core.
+EQ_LIBS = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)) $(SLOW_MACRO_LIBS)
+equivalence-layout: $(EQ_NETLIST) $(BUILD)/synth.v
+	rm -rf $(EQ_LAYOUT_DIR)
+	mkdir -p $(EQ_LAYOUT_DIR)/in
+	cp $(BUILD)/synth.v $(EQ_LAYOUT_DIR)/in/synth.v
+	grep -v "^ *bondpad_70x70 " $(EQ_NETLIST) > $(EQ_LAYOUT_DIR)/in/net.v
+	cp tools/eqcheck_pads.v $(EQ_LAYOUT_DIR)/in/pads.v
+	$(call eq_run,layout,$(EQ_LAYOUT_DIR),$(EQ_LIBS))
+
+# The layout step on a copy of the CI netlist in which the first two-input AND on the frequency
+# loop's product is made an OR. Only a difference found (exit 1) counts, since a refused job or a
+# spent budget would also end non-zero.
+equivalence-bad: $(EQ_NETLIST) $(BUILD)/synth.v
+	mkdir -p $(EQ_DIR)
+	sed '0,/^\( *\)sg13g2_and2_1\( .*u_core\.u_loop\.product\)/s//\1sg13g2_or2_1\2/' $(EQ_NETLIST) > $(EQ_DIR)/bad.v
+	! cmp -s $(EQ_NETLIST) $(EQ_DIR)/bad.v
+	-$(MAKE) --no-print-directory equivalence-layout EQ_NETLIST=$(EQ_DIR)/bad.v EQ_LAYOUT_DIR=$(EQ_DIR)/bad
+	test "$$(cat $(EQ_DIR)/bad/status)" = 1
+	@echo "The layout step found the changed gate, as it must."
