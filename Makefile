@@ -255,14 +255,15 @@ model-check:
 signoff-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
-# CI: model, function, the flow through global placement, equivalence, early sign-off, floorplan check
+# CI: model, function, the flow through global placement, equivalence and its run on a changed gate,
+# early sign-off, floorplan check
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/logs
 	$(MAKE) --no-print-directory model-check
 	$(MAKE) --no-print-directory signoff-function
 	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory equivalence || { grep -q "^equivalence " signoff/pending \
-	  && echo "LISTED MISS: equivalence did not pass; signoff/pending gives the figure and cause"; } || exit 1
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory equivalence-bad
 	$(MAKE) --no-print-directory early EARLY_DEF=$(BUILD)/global.def
 	$(MAKE) --no-print-directory check-floorplan-bad CHECK_DEF=$(BUILD)/global.def CHECK_GRID_ONLY=1

@@ -38,15 +38,14 @@ die"); later RTL changes need a reason from a report, a review or a failing test
 The design is **not signed off**. Closed: the specification, the reference model, the RTL at 48
 channels (frozen), the bench with 12 runs, coverage and mutants, the constraints of all four modes
 (sign-off's early checks pass on the placed layout), the flow from synthesis to a filled GDS with
-seal ring and an empty keep-out, and a clean detailed route with met setup and functional hold.
+seal ring and an empty keep-out, a clean detailed route with met setup and functional hold, and
+the equivalence of the CI netlist with the RTL (run record "Equivalence of the CI netlist").
 
 Open, each with its figure in `signoff/pending`: the whole sign-off on route 3 (the first full pass
 failed on an unclosed route and an unreadable netlist, both since fixed in the flow), DRC density
 of the fill, clock-pin slew at the registers behind the clock gates, hold in the scan modes (the
 flow repairs hold in the functional mode only), the crossing list, power and IR drop, and the
-hand-off views, which `make handoff` builds but which have not been built from route 3. The
-equivalence of the CI netlist with the RTL ended inconclusive after its hour; CI still runs it and
-reports it as a listed miss.
+hand-off views, which `make handoff` builds but which have not been built from route 3.
 
 
 ## Building and testing
@@ -57,10 +56,12 @@ The test command is
 
 which runs the reference model's checks, sign-off's function checks (sources, bench, coverage,
 mutants), the flow through global placement with its constraint checks in every mode, the
-equivalence of that netlist with the RTL, sign-off's early checks on the placed layout, and the
-floorplan check together with its run on a spoiled layout. `.ci/run` installs what is missing and
-calls it. `make signoff` rebuilds every stage from an empty build folder to the filled GDS and runs
-the whole sign-off and the project's own checks (`make own-checks`); it runs outside CI.
+equivalence of that netlist with the RTL (in two steps through the synthesized netlist, about 15 s)
+together with its run on a netlist with one gate changed, sign-off's early checks on the placed
+layout, and the floorplan check together with its run on a spoiled layout. `.ci/run` installs what
+is missing and calls it. `make signoff` rebuilds every stage from an empty build folder to the
+filled GDS and runs the whole sign-off and the project's own checks (`make own-checks`); it runs
+outside CI.
 
 The project needs the machine's `signoff` command (the sign-off of this design; only its SIGNOFF
 PASS counts as signed off), the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD with its flow
