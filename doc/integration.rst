@@ -1,0 +1,978 @@
+============================
+Chuncheonite-FLL integration
+============================
+
+Chuncheonite-FLL is a frequency-tracking processor for 48 GPS L5 pilot channels on one IHP SG13G2
+die. It takes one prompt subsum per channel and epoch from the correlator on a 16-bit input link,
+and returns one frequency and phase result per channel update on a 16-bit output link. It is set up
+over an SPI slave. The die carries its own ring of 64 pads with bond pads, a seal ring and metal
+fill, so it is bonded as it is. What the pins and registers do is given in the interface
+specification (Chuncheonite-FLL interface), and how the design works in the design specification
+(Chuncheonite-FLL design specification). This page collects what is needed to put the die into a
+package and onto a board.
+
+The tables marked as generated are written by ``doc/integration_tables.py`` from the final layout
+and the cross-check of the hand-off views, and each names the run it was read from. The die outline
+is being fixed at 2489.28 x 2729.16 um (core 1749.12 x 1988.28 um at 370.08, 370.44 um). The layout
+can still change in detail, so the tables are refreshed with::
+
+    python3 doc/integration_tables.py --layout-run "route N" --check-run "hand-off N"
+
+after ``make handoff check-handoff``.
+
+
+Die and keep-out
+================
+
+Coordinates are in um from the lower left corner of the die, with north up, as in the GDS and the
+LEF abstract.
+
+.. generated outline
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Area
+     - Lower left (um)
+     - Upper right (um)
+     - Size (um)
+   * - Die
+     - 0, 0
+     - 2489.28, 2736.72
+     - 2489.28 x 2736.72
+   * - Core
+     - 370.08, 370.44
+     - 2119.20, 2366.28
+     - 1749.12 x 1995.84
+   * - Keep-out
+     - 1651.68, 1897.56
+     - 2119.20, 2366.28
+     - 467.52 x 468.72
+
+Read from the final DEF of route 3.
+
+.. end of generated outline
+
+The northeast square of the core is a keep-out. It is reserved for the process-monitor oscillators
+and the ESD clamp that the production test program probes, and it holds nothing of this design: no
+cell, wire, via, supply strap or fill on any layer from Metal1 to TopMetal2. The core ring runs
+outside the core, so the supply pads beside the corner still feed the core. Every GDS built by the
+flow is checked for shapes inside the square, and the GDS of route 3 had none on any layer.
+
+
+Pads
+====
+
+Every signal port has one pad cell named ``u_pad_<port>`` (``u_pad_in_data_<i>`` for bus bits), and
+every pad has a 70 x 70 um bond pad on TopMetal2 at the die edge. Inputs use ``sg13g2_IOPadIn``, the
+output link ``sg13g2_IOPadOut16mA`` and ``spi_miso`` ``sg13g2_IOPadOut4mA``. Pads are numbered from
+the southwest corner, the south and north rows from west to east, and the west and east columns from
+south to north. The input link is on the west side, the output link on the east side below the
+keep-out, and the clocks, resets, SPI and test pins on the south side, with ``clk`` near the centre
+and ``link_clk`` at the west end.
+
+.. generated pads
+
+.. list-table:: South side, 16 pads
+   :header-rows: 1
+   :widths: 6 18 10 24 24 18
+
+   * - No.
+     - Signal
+     - Direction
+     - Pad cell
+     - Instance
+     - Bond pad centre (um)
+   * - 1
+     - ``link_clk``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_link_clk``
+     - 378.0, 105.0
+   * - 2
+     - ``link_rst_n``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_link_rst_n``
+     - 493.0, 105.0
+   * - 3
+     - ``IOVDD``
+     - supply
+     - ``sg13g2_IOPadIOVdd``
+     - ``u_pad_iovdd_south0``
+     - 609.0, 105.0
+   * - 4
+     - ``IOVSS``
+     - supply
+     - ``sg13g2_IOPadIOVss``
+     - ``u_pad_iovss_south0``
+     - 725.0, 105.0
+   * - 5
+     - ``test_mode``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_test_mode``
+     - 840.0, 105.0
+   * - 6
+     - ``scan_en``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_scan_en``
+     - 956.0, 105.0
+   * - 7
+     - ``VDD``
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - ``u_pad_vdd_south0``
+     - 1071.0, 105.0
+   * - 8
+     - ``clk``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_clk``
+     - 1187.0, 105.0
+   * - 9
+     - ``VSS``
+     - supply
+     - ``sg13g2_IOPadVss``
+     - ``u_pad_vss_south0``
+     - 1302.0, 105.0
+   * - 10
+     - ``rst_n``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_rst_n``
+     - 1418.0, 105.0
+   * - 11
+     - ``IOVSS``
+     - supply
+     - ``sg13g2_IOPadIOVss``
+     - ``u_pad_iovss_south1``
+     - 1534.0, 105.0
+   * - 12
+     - ``IOVDD``
+     - supply
+     - ``sg13g2_IOPadIOVdd``
+     - ``u_pad_iovdd_south1``
+     - 1649.0, 105.0
+   * - 13
+     - ``spi_cs_n``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_spi_cs_n``
+     - 1765.0, 105.0
+   * - 14
+     - ``spi_sclk``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_spi_sclk``
+     - 1880.0, 105.0
+   * - 15
+     - ``spi_mosi``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_spi_mosi``
+     - 1996.0, 105.0
+   * - 16
+     - ``spi_miso``
+     - output
+     - ``sg13g2_IOPadOut4mA``
+     - ``u_pad_spi_miso``
+     - 2111.0, 105.0
+
+.. list-table:: East side, 21 pads
+   :header-rows: 1
+   :widths: 6 18 10 24 24 18
+
+   * - No.
+     - Signal
+     - Direction
+     - Pad cell
+     - Instance
+     - Bond pad centre (um)
+   * - 1
+     - ``out_data[0]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_0``
+     - 2384.0, 362.0
+   * - 2
+     - ``out_data[1]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_1``
+     - 2384.0, 445.0
+   * - 3
+     - ``out_data[2]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_2``
+     - 2384.0, 528.0
+   * - 4
+     - ``out_data[3]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_3``
+     - 2384.0, 611.0
+   * - 5
+     - ``out_data[4]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_4``
+     - 2384.0, 694.0
+   * - 6
+     - ``out_data[5]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_5``
+     - 2384.0, 777.0
+   * - 7
+     - ``out_data[6]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_6``
+     - 2384.0, 860.0
+   * - 8
+     - ``out_data[7]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_7``
+     - 2384.0, 943.0
+   * - 9
+     - ``VDD``
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - ``u_pad_vdd_east0``
+     - 2384.0, 1026.0
+   * - 10
+     - ``VSS``
+     - supply
+     - ``sg13g2_IOPadVss``
+     - ``u_pad_vss_east0``
+     - 2384.0, 1109.0
+   * - 11
+     - ``out_data[8]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_8``
+     - 2384.0, 1192.0
+   * - 12
+     - ``out_data[9]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_9``
+     - 2384.0, 1275.0
+   * - 13
+     - ``out_data[10]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_10``
+     - 2384.0, 1358.0
+   * - 14
+     - ``out_data[11]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_11``
+     - 2384.0, 1441.0
+   * - 15
+     - ``out_data[12]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_12``
+     - 2384.0, 1524.0
+   * - 16
+     - ``out_data[13]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_13``
+     - 2384.0, 1607.0
+   * - 17
+     - ``out_data[14]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_14``
+     - 2384.0, 1690.0
+   * - 18
+     - ``out_data[15]``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_data_15``
+     - 2384.0, 1773.0
+   * - 19
+     - ``out_valid``
+     - output
+     - ``sg13g2_IOPadOut16mA``
+     - ``u_pad_out_valid``
+     - 2384.0, 1856.0
+   * - 20
+     - ``VDD``
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - ``u_pad_vdd_east1``
+     - 2384.0, 2087.0
+   * - 21
+     - ``VSS``
+     - supply
+     - ``sg13g2_IOPadVss``
+     - ``u_pad_vss_east1``
+     - 2384.0, 2177.0
+
+.. list-table:: North side, 6 pads
+   :header-rows: 1
+   :widths: 6 18 10 24 24 18
+
+   * - No.
+     - Signal
+     - Direction
+     - Pad cell
+     - Instance
+     - Bond pad centre (um)
+   * - 1
+     - ``IOVDD``
+     - supply
+     - ``sg13g2_IOPadIOVdd``
+     - ``u_pad_iovdd_north0``
+     - 474.0, 2631.0
+   * - 2
+     - ``IOVSS``
+     - supply
+     - ``sg13g2_IOPadIOVss``
+     - ``u_pad_iovss_north0``
+     - 782.0, 2631.0
+   * - 3
+     - ``VDD``
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - ``u_pad_vdd_north0``
+     - 1091.0, 2631.0
+   * - 4
+     - ``VSS``
+     - supply
+     - ``sg13g2_IOPadVss``
+     - ``u_pad_vss_north0``
+     - 1399.0, 2631.0
+   * - 5
+     - ``IOVSS``
+     - supply
+     - ``sg13g2_IOPadIOVss``
+     - ``u_pad_iovss_north1``
+     - 1707.0, 2631.0
+   * - 6
+     - ``IOVDD``
+     - supply
+     - ``sg13g2_IOPadIOVdd``
+     - ``u_pad_iovdd_north1``
+     - 2015.0, 2631.0
+
+.. list-table:: West side, 21 pads
+   :header-rows: 1
+   :widths: 6 18 10 24 24 18
+
+   * - No.
+     - Signal
+     - Direction
+     - Pad cell
+     - Instance
+     - Bond pad centre (um)
+   * - 1
+     - ``VSS``
+     - supply
+     - ``sg13g2_IOPadVss``
+     - ``u_pad_vss_west0``
+     - 105.0, 370.0
+   * - 2
+     - ``VDD``
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - ``u_pad_vdd_west0``
+     - 105.0, 470.0
+   * - 3
+     - ``VSS``
+     - supply
+     - ``sg13g2_IOPadVss``
+     - ``u_pad_vss_west1``
+     - 105.0, 570.0
+   * - 4
+     - ``VDD``
+     - supply
+     - ``sg13g2_IOPadVdd``
+     - ``u_pad_vdd_west1``
+     - 105.0, 669.0
+   * - 5
+     - ``in_data[0]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_0``
+     - 105.0, 769.0
+   * - 6
+     - ``in_data[1]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_1``
+     - 105.0, 869.0
+   * - 7
+     - ``in_data[2]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_2``
+     - 105.0, 969.0
+   * - 8
+     - ``in_data[3]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_3``
+     - 105.0, 1069.0
+   * - 9
+     - ``in_data[4]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_4``
+     - 105.0, 1169.0
+   * - 10
+     - ``in_data[5]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_5``
+     - 105.0, 1269.0
+   * - 11
+     - ``in_data[6]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_6``
+     - 105.0, 1368.0
+   * - 12
+     - ``in_data[7]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_7``
+     - 105.0, 1468.0
+   * - 13
+     - ``in_data[8]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_8``
+     - 105.0, 1568.0
+   * - 14
+     - ``in_data[9]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_9``
+     - 105.0, 1668.0
+   * - 15
+     - ``in_data[10]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_10``
+     - 105.0, 1768.0
+   * - 16
+     - ``in_data[11]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_11``
+     - 105.0, 1868.0
+   * - 17
+     - ``in_data[12]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_12``
+     - 105.0, 1967.0
+   * - 18
+     - ``in_data[13]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_13``
+     - 105.0, 2067.0
+   * - 19
+     - ``in_data[14]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_14``
+     - 105.0, 2167.0
+   * - 20
+     - ``in_data[15]``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_data_15``
+     - 105.0, 2267.0
+   * - 21
+     - ``in_valid``
+     - input
+     - ``sg13g2_IOPadIn``
+     - ``u_pad_in_valid``
+     - 105.0, 2367.0
+
+Read from the final DEF of route 3: 64 pads, 26 inputs, 18 outputs and 20 supply pads.
+
+.. end of generated pads
+
+
+Supplies
+========
+
+The core and the I/O ring have separate supplies.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 22 50
+
+   * - Net
+     - Pads
+     - Nominal
+     - Timed over
+   * - ``VDD``
+     - 6
+     - 1.2 V
+     - 1.08 V (slow corner) to 1.32 V (fast corner)
+   * - ``VSS``
+     - 6
+     - 0 V
+     -
+   * - ``IOVDD``
+     - 4
+     - 3.3 V
+     - 3.0 V to 3.6 V, the kit's pad corners
+   * - ``IOVSS``
+     - 4
+     - 0 V
+     -
+
+The six ``VDD`` and ``VSS`` pairs are spread over all four sides. The drop budget and sign-off's
+drop analysis feed each rail at all six of its pads, so every supply pad must be bonded. The grid is cut around the keep-out, so the east pair that
+faces it feeds the core ring there. The slow corner is at 125 C and the fast corner at -40 C (the
+SRAM macros' fast views are at -55 C).
+
+
+Clocks
+======
+
+All three clocks come from the board through their own pads. There is no PLL, and the clocks are
+asynchronous to each other.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 16 12 58
+
+   * - Pin
+     - Rate
+     - Period
+     - Source and use
+   * - ``clk``
+     - 132.99 MHz
+     - 7.519 ns
+     - 13 x 10.23 MHz, so one 1 ms epoch is exactly 132,990 cycles. Clocks the core, and every
+       flop in test mode.
+   * - ``link_clk``
+     - 40.92 MHz
+     - 24.437 ns
+     - Clocks both links. The correlator drives the input link from it and samples the output link
+       on it.
+   * - ``spi_sclk``
+     - 10 MHz at most
+     - 100 ns
+     - Runs only while ``spi_cs_n`` is low, and is low while idle.
+
+The design does not rely on the ratio of ``clk`` to ``link_clk``. In test mode ``link_clk`` and
+``spi_sclk`` are not used.
+
+
+Resets and bring-up
+===================
+
+``rst_n`` resets the core domain and ``link_rst_n`` the link domain. Both are active low, asserted
+at once and released through a two-flop synchronizer in their own clock. The SPI shift logic has no
+reset pin and is cleared while ``spi_cs_n`` is high. The reset behaviour is specified in the
+interface specification (section "Resets") and the design specification (section "Clocks, resets and
+modes", subsection "Resets"). A bring-up runs in this order:
+
+1. Apply the supplies and start ``clk`` and ``link_clk``, with ``test_mode`` and ``scan_en`` low and
+   ``spi_cs_n`` high.
+2. Hold ``rst_n`` and ``link_rst_n`` low together for at least 8 cycles of ``link_clk`` (196 ns).
+   Both must be pulsed after power-up before the first frame or SPI transfer. The interface
+   specification sets no order between the two releases.
+3. After ``rst_n`` rises, the memory BIST sequencer writes zeros into the ring and loop memories.
+   ``STATUS.mem_ready`` rises at the 258th rising edge of ``clk``. Frames that arrive before then
+   wait in the input FIFO and are then dropped.
+4. Write ``KP``, ``KI`` and ``CODE_PHASE[c]`` as needed, then set ``CTRL.intake_en``. From then on
+   each valid frame updates its channel.
+
+Each reset can also be used alone in operation, for example to recover one link:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Reset
+     - Effect on its own
+   * - ``rst_n``
+     - Core registers go to their reset values, except the sticky ``STATUS.in_fifo_overflow``. The
+       counters read 0 and ``CTRL.intake_en`` is cleared, so the intake must be enabled again.
+       Queued updates and results waiting in either FIFO are lost, and the ring and loop memories
+       are cleared after the release. A result frame already started on the output link is
+       completed.
+   * - ``link_rst_n``
+     - The link logic is reset, ``out_valid`` and ``out_data`` go to 0 at once, and frames in flight
+       on either link are lost. Core registers are kept, except that ``STATUS.in_fifo_overflow`` is
+       cleared. Updates in progress complete, and a result that finishes during the reset is counted
+       in ``TX_DROPPED``.
+   * - ``spi_cs_n`` high
+     - Ends the SPI transfer. A write cut off before its 32nd rising edge of ``spi_sclk`` is not
+       performed, and a read has no side effect.
+
+An SPI access during a core reset either completes with the register's value or reads 0 with the
+``core_in_reset`` flag of the turnaround byte set, as the interface specification describes in
+section "SPI during a core reset".
+
+
+SPI and registers
+=================
+
+The SPI slave works in mode 0, MSB first, with 16-bit registers at 8-bit addresses. A write is 32
+clock cycles (command, address, two data bytes), and a read is 40 (command, address, turnaround
+byte, two data bytes). Unlike most mode 0 slaves, ``spi_miso`` is launched on the rising edge of
+``spi_sclk``, so the master must sample each bit at the next rising edge. The transfer format is given in the interface specification
+(section "SPI") and the register map in section "Register map". Reading ``ID`` at address 0x00
+returns 0xF11C, and ``CHANNELS`` at 0x0E returns 0x0030, which makes a quick first check of the
+board's SPI wiring.
+
+
+Test
+====
+
+Test mode
+---------
+
+``test_mode`` = 1 selects test mode. The link and SPI domains are then clocked from ``clk`` through
+test clock muxes, both reset synchronizers are bypassed, and ``rst_n`` resets every domain. In
+functional and BIST operation ``test_mode`` and ``scan_en`` must be held low on the board.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 14 14 46
+
+   * - Mode
+     - ``test_mode``
+     - ``scan_en``
+     - Clocking
+   * - Functional and BIST
+     - 0
+     - 0
+     - ``clk``, ``link_clk`` and ``spi_sclk``
+   * - Scan shift
+     - 1
+     - 1
+     - ``clk`` at 25 MHz for every flop
+   * - Scan capture
+     - 1
+     - 0
+     - ``clk`` at 25 MHz for every flop
+
+Scan chains
+-----------
+
+Every flop is on one of eight scan chains. Chain *i* is shifted in on ``in_data[i]`` and out on
+``out_data[i]`` on the rising edge of ``clk``, with no lockup latches. ``out_data[15:8]`` and
+``out_valid`` keep their functional source in test mode. ``scan_en`` also holds every clock gate open
+during shift. The chains are stitched by placement, so their order and length follow the layout.
+
+.. generated chains
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 22 22
+
+   * - Chain
+     - Scan-in
+     - Scan-out
+     - Flops
+     - Inverted
+   * - 0
+     - ``in_data[0]``
+     - ``out_data[0]``
+     - 725
+     - no
+   * - 1
+     - ``in_data[1]``
+     - ``out_data[1]``
+     - 725
+     - no
+   * - 2
+     - ``in_data[2]``
+     - ``out_data[2]``
+     - 725
+     - no
+   * - 3
+     - ``in_data[3]``
+     - ``out_data[3]``
+     - 725
+     - no
+   * - 4
+     - ``in_data[4]``
+     - ``out_data[4]``
+     - 725
+     - no
+   * - 5
+     - ``in_data[5]``
+     - ``out_data[5]``
+     - 725
+     - no
+   * - 6
+     - ``in_data[6]``
+     - ``out_data[6]``
+     - 725
+     - no
+   * - 7
+     - ``in_data[7]``
+     - ``out_data[7]``
+     - 725
+     - no
+
+Traced in the final netlist of route 3, 5,800 flops in all.
+
+.. end of generated chains
+
+Memory BIST
+-----------
+
+The memory BIST runs March C- on all 11 SRAM macros at the core clock, in functional mode
+(``test_mode`` = 0). The interface specification gives its steps and registers (section "Memory
+BIST"). A run from the board goes as follows:
+
+1. Clear ``CTRL.intake_en`` and wait until ``STATUS.engine_busy`` and ``STATUS.queue_nonempty`` read
+   0 and ``STATUS.mem_ready`` reads 1. A start is refused while the chip is busy, and can then be
+   requested again.
+2. Write 1 to ``BIST_CTRL`` bit 0. ``STATUS.bist_busy`` is set one core cycle later.
+3. Wait at least 5,409 core cycles (about 40.7 us), or poll until ``BIST_STATUS.done`` is 1. A start
+   that was refused sets ``BIST_STATUS.refused`` instead.
+4. ``BIST_STATUS.fail`` = 1 marks a failing macro, and ``BIST_FAIL`` names it (bits 3:0 the FFT
+   banks, bit 4 the loop memory, bits 10:5 the ring memories).
+
+After the run every ring and loop memory is zero, and the chip resumes once ``CTRL.intake_en`` is
+set again. Code phases, gains and counters are kept.
+
+
+Timing at the pins
+==================
+
+The interface timing is given at the pins in the interface specification (section "Clocks"). The
+input link changes 2 ns to 11 ns after a rising edge of ``link_clk`` and the output link must be
+stable 12.4 ns before the next one. SPI inputs change at most 40 ns after a rising edge of
+``spi_sclk``, and ``spi_miso`` must be stable 45 ns before the next one. The chip was timed against
+these budgets with every input driven by a buffer like ``sg13g2_buf_4``, every output loaded with
+5 pF, 0.23 ns of setup and 0.05 ns of hold uncertainty, and 5% on-chip variation. The board load must
+stay within 5 pF. That is above the output pads' own Liberty limits (2.1 pF at 16 mA and 2.6 pF at
+4 mA) but inside their delay tables.
+
+Positive slack is margin beyond the budget. ``rst_n`` and ``link_rst_n`` are asynchronous and carry
+only a bound of one core period from the pad to their synchronizers.
+
+.. generated pin timing
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 20 13 13 13 13
+
+   * - Ports
+     - Against
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``in_data``, ``in_valid``
+     - ``link_clk``
+     - +12.17
+     - +1.46
+     - +12.83
+     - +1.69
+   * - ``out_data``, ``out_valid``
+     - ``link_clk``
+     - +4.37
+     - +5.26
+     - +8.79
+     - +1.96
+   * - ``spi_cs_n``, ``spi_mosi``
+     - ``spi_sclk``
+     - +54.35
+     - +3.76
+     - +57.59
+     - +1.49
+   * - ``spi_miso``
+     - ``spi_sclk``
+     - +45.98
+     - +7.50
+     - +51.18
+     - +2.91
+   * - ``rst_n``, ``link_rst_n``
+     - bound of 7.519 ns
+     - +2.01
+     - none
+     - +5.10
+     - none
+
+Slack in ns in the ``func`` mode, from the views of hand-off 1 (netlist, SPEF at the corner's RC,
+SDC). None means that no path is timed, because hold is not checked on the resets.
+
+.. end of generated pin timing
+
+The worst slack of each mode over all paths is given below at the slow corner with maximum RC and
+at the fast corner with minimum RC. Negative figures are open items (see below).
+
+.. generated mode timing
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 19 19 19 19
+
+   * - Mode
+     - Setup, slow
+     - Hold, slow
+     - Setup, fast
+     - Hold, fast
+   * - ``func``
+     - +0.603
+     - +0.283
+     - +4.624
+     - +0.092
+   * - ``mbist``
+     - +0.603
+     - +0.283
+     - +4.624
+     - +0.092
+   * - ``scan_shift``
+     - +19.657
+     - -1.369
+     - +25.693
+     - -0.579
+   * - ``scan_capture``
+     - +19.657
+     - -1.369
+     - +25.693
+     - -0.579
+
+Worst slack in ns over all paths, from the views of hand-off 1.
+
+.. end of generated mode timing
+
+
+Power and IR drop
+=================
+
+The limit is a static drop of 2% of 1.2 V per rail at 1.25 times the power-virus power, that is
+19.2 mV at the power-virus power itself. The power virus is the bench's ``workload`` run, with every
+channel updating back to back and every clock gate held open (design specification, section "Power
+grid and IR drop"). The plan expected 150 to 190 mW at 64 channels, and the SRAM macros' full-rate
+access power alone is about 90 mW at 48 channels. Sign-off measures the power over the power-virus
+window of the bench and the static drop on each rail with the supplies at the pads.
+
+.. generated power
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Power at the power-virus workload
+     - 163 mW
+   * - Worst static drop, share of the supply
+     - 0.774%
+   * - Worst static drop
+     - 9.29 mV
+
+From sign-off 2.
+
+.. end of generated power
+
+
+Hand-off views
+==============
+
+``make handoff`` builds every view from the final routed database into ``build/handoff``, and ``make
+check-handoff`` cross-checks them. Each timing view was written in a layout session with only its
+own corner's libraries loaded.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - File
+     - Contents
+   * - ``fll_chip.gds``
+     - The die with pad ring, bond pads, seal ring and fill
+   * - ``fll_chip.lef``
+     - Abstract with the die outline and the bond pads as pins, every layer blocked over the die
+       except around the pins
+   * - ``fll_chip.v``
+     - Final netlist, without filler cells
+   * - ``fll_chip_slow.lib``, ``_typ.lib``, ``_fast.lib``
+     - Timing models at 1.08 V and 125 C, 1.2 V and 25 C, 1.32 V and -40 C, in the ``func`` mode
+   * - ``fll_chip_slow.spef``, ``_typ.spef``, ``_fast.spef``
+     - Parasitics of the final layout at maximum, nominal and minimum RC
+   * - ``fll_chip_func.sdc``, ``_mbist.sdc``, ``_scan_shift.sdc``, ``_scan_capture.sdc``
+     - Constraints of each mode, written out flat
+
+The views are timed exactly as sign-off times the die. The SPEF comes from OpenROAD's extraction of
+the final layout with the platform's rules, and since those rules hold one nominal model, the slow
+SPEF carries 12% more capacitance and the fast SPEF 12% less. The nets from each port through its
+bond pad to its pad cell are joined by abutment and have no wire, so they carry no parasitics. The
+timing models use the standard-cell Liberty that sign-off reads, the platform's copy of the kit's
+cells. They leave out the board's driving cell, so that it is not counted twice, and the bounds and
+false hold paths between the three clocks, so their arcs between clocks are tighter than the design
+needs. The SDC files name the board's driving cell without a library, so each corner takes its
+own.
+
+
+Open items
+==========
+
+The design is not signed off. Each open item is listed with its latest figure and the run that gave
+it. Sign-off 2 read route 3, and several of its faults are already mended in the flow but not yet
+measured on a new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 50 22
+
+   * - Item
+     - Figure
+     - Run
+   * - Hold in the scan modes
+     - -1.369 ns at slow, -0.861 ns at typical and -0.579 ns at fast, on 25 input link registers
+       that the tester drives with 0 ns of minimum input delay. The flow now repairs hold in every
+       mode.
+     - sign-off 2
+   * - Recovery of the test-mode reset
+     - -0.062 ns at slow against a bound of one core period. The constraints now give it one test
+       clock period, and the views read +19.66 ns of setup in the scan modes with that bound.
+     - sign-off 2, hand-off 1
+   * - Clock-pin slew at the typical corner
+     - 233 ps on 1,234 of 5,800 register clock pins, against 150 ps, below the clock gates
+     - sign-off 2
+   * - Slew on the scan-enable tree
+     - 2.566 ns at one scan enable pin at slow, against 2.507 ns
+     - sign-off 2
+   * - Crossing list
+     - 4,150 crossings without an entry, and ``rst_n`` reaching a clock gate's enable
+     - sign-off 2
+   * - DRC
+     - Global density of GatPoly 13.84% (at least 15%), Metal1 34.14% and Metal2 27.81% (at
+       least 35%), and 800 um windows under 25% on six layers. Spacing and seal-ring markers at
+       the north corners come from a seal ring drawn rotated, which the flow now draws the right
+       way round.
+     - sign-off 2
+   * - LVS
+     - Wires touching the Metal1 of the north pad row, and a short of ``VDD``, ``VSS`` and
+       ``IOVDD``, both from the rotated seal ring
+     - sign-off 2
+   * - Die area
+     - 6,812,462 um2 against a goal of 6,800,000 um2. The outline is being fixed at 2489.28 x
+       2729.16 um.
+     - sign-off 2
+   * - Signal nets above Metal5
+     - 44, the port nets at the bond pads on TopMetal2, which the pad cells' own layout puts there
+     - sign-off 2
+   * - Hand-off views against sign-off
+     - The views agree with sign-off 2 to the last reported digit with the constraints it read.
+       The current constraints change the scan modes' setup figures, so the check passes again
+       only after a sign-off run on them.
+     - hand-off 1
