@@ -45,7 +45,11 @@ Open, each with its figure in `signoff/pending`: the whole sign-off on route 3 (
 failed on an unclosed route and an unreadable netlist, both since fixed in the flow), DRC density
 of the fill, clock-pin slew at the registers behind the clock gates, hold in the scan modes (the
 flow repairs hold in the functional mode only), the crossing list, power and IR drop, and the
-hand-off views, which `make handoff` builds but which have not been built from route 3.
+hand-off views. `make handoff` builds them from the final files, and `make check-handoff` found
+them equal to sign-off 2 on route 3 under the constraints it read. The scan modes' constraints
+have changed since, so the check waits for the next sign-off run (run record "Hand-off 1: views of
+route 3 and their cross-check"). What the customer needs to package and bond the die is collected in the
+integration notes (Chuncheonite-FLL integration).
 
 
 ## Building and testing
@@ -78,6 +82,6 @@ use the team's tools, which `tools/` names with their versions and the step each
 | `constraints/` | SDC by mode (`func`, `mbist`, `scan_shift`, `scan_capture`) |
 | `flow/` | the layout flow, one script per stage, and the floorplan and keep-out checks |
 | `signoff/` | the sign-off configuration, its locked limits and the project's own check scripts |
-| `doc/` | specification, interface, review table |
+| `doc/` | specification, interface, review table, integration notes and the script of their tables |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `tools/` | everything that names the team's tools |
