@@ -222,6 +222,12 @@ check-floorplan-bad: $(CHECK_DEF)
 	CHECK_DEF=$(CHECK_DEF) BAD_DEF=$(BUILD)/bad_keepout.def $(PNR) flow/spoil_keepout.tcl > $(BUILD)/logs/spoil.log 2>&1
 	! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/bad_keepout.def
 	@echo "The check failed on a cell moved into the keep-out, as it must."
+	@# on a routed layout, one signal wire moved up to TopMetal1
+	if grep -q " ROUTED Metal4 " $(CHECK_DEF); then \
+	  sed '0,/ ROUTED Metal4 /s// ROUTED TopMetal1 /' $(CHECK_DEF) > $(BUILD)/bad_layer.def; \
+	  ! $(MAKE) --no-print-directory check-floorplan CHECK_DEF=$(BUILD)/bad_layer.def || exit 1; \
+	  echo "The check failed on a signal wire on TopMetal1, as it must."; \
+	fi
 
 # sign-off's early checks of the constraints on the placed layout
 EARLY_DEF ?= $(BUILD)/place.def

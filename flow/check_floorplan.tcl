@@ -10,6 +10,19 @@ read_def $::env(CHECK_DEF)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set misses 0
+# the shapes of a routed wire, each a box with its layer
+proc wire_shapes {wire} {
+    set shapes {}
+    set itr [odb::dbWireShapeItr]
+    $itr begin $wire
+    while {1} {
+        set shape [odb::dbShape]
+        if {![$itr next $shape]} break
+        lappend shapes $shape
+    }
+    return $shapes
+}
+
 proc miss {text} {
     global misses
     incr misses
@@ -105,7 +118,7 @@ foreach net [$block getNets] {
     if {$wire ne "NULL"} {
         set box [$wire getBBox]
         if {$box ne "NULL" && [overlap $box $kx0 $ky0 $kx1 $ky1]} {
-            foreach shape [$wire getShapes] {
+            foreach shape [wire_shapes $wire] {
                 if {[overlap $shape $kx0 $ky0 $kx1 $ky1]} {
                     miss "wire of [$net getName] in the keep-out"
                     break
@@ -375,7 +388,7 @@ foreach line [split $settings \n] {
 set allowed {Metal1 Metal2 Metal3 Metal4 Metal5}
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
-    foreach shape [[$net getWire] getShapes] {
+    foreach shape [wire_shapes [$net getWire]] {
         if {![$shape isVia] && [[$shape getTechLayer] getName] ni $allowed} {
             miss "signal net [$net getName] has a wire on [[$shape getTechLayer] getName]"
             break
