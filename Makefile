@@ -140,16 +140,34 @@ check-keepout-bad: $(BUILD)/final.gds
 	! $(PYTHON_EXE) flow/check_keepout.py $(BUILD)/bad_keepout.gds $(BUILD)/final.def
 	@echo "The check failed on a shape put into the keep-out, as it must."
 
-# sign-off from a clean build, then the project's own checks (OWN_CHECKS names their make targets)
-OWN_CHECKS ?=
+# Sign-off from a clean build, then the project's own checks on the final netlist, DEF and GDS, each
+# with its bad-input run, and the IR report. OWN_CHECKS names their make targets.
+OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad ir-report
 SIGNOFF_THREADS ?= 8
 signoff:
-	rm -rf $(BUILD)
+	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory gds final THREADS=$(SIGNOFF_THREADS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN) || status=1; \
-	$(if $(strip $(OWN_CHECKS)),$(MAKE) --no-print-directory $(OWN_CHECKS) || status=1;) \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check OWN_NETLIST=$(BUILD)/final.v CHECK_DEF=$(BUILD)/final.def \
+	    SIGNOFF_OUT=build/signoff/$(DESIGN) || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
+	done; \
 	exit $$status
+
+# IR report of a sign-off run: worst drop and hot spots per rail at 1.25 times the power-virus power,
+# and a drop map of each rail
+IR_REPORT ?= build/ir-report
+.PHONY: ir-report
+ir-report:
+	rm -rf $(IR_REPORT)
+	mkdir -p $(IR_REPORT)
+	python3 -B signoff/own/ir_report.py $(SIGNOFF_OUT)/ir | tee $(IR_REPORT)/ir.txt
+	size=$$(grep -m1 "^DIEAREA" $(SIGNOFF_OUT)/layout/final.def | awk '{print $$7 / 1000, $$8 / 1000}'); \
+	for rail in VDD VSS; do \
+	  python3 -B signoff/own/ir_map.py $(SIGNOFF_OUT)/ir/$$rail.voltage.csv $(IR_REPORT)/$$rail.png --die $$size \
+	    --pixel-um 8 --top-pct 2.0 || exit 1; \
+	done
 
 # Hand-off views, rebuilt from the final files. The target has no prerequisites, so it never starts
 # the flow, and it stops if a final file is missing.
