@@ -12,13 +12,16 @@ set setup_slack [sta::worst_slack_cmd max]
 set hold_slack [sta::worst_slack_cmd min]
 puts [format "ECO: before, setup %.3f ns, hold %.3f ns" [expr {$setup_slack * 1e9}] [expr {$hold_slack * 1e9}]]
 
-if {$setup_slack < 0 || $hold_slack < 0} {
+# Sign-off read hold 0.012 ns better and 0.019 ns worse than this extraction on two layouts, so
+# the ECO keeps 0.08 ns of hold in hand and runs whenever less is left.
+set hold_margin 0.08e-9
+if {$setup_slack < 0 || $hold_slack < $hold_margin} {
     # The fillers make way for the new cells and are placed again once these stand.
     remove_fillers
     global_route -start_incremental
     # Hold first: once repair_design has sharpened the edges into the macros, their address and
     # data nets take no delay cells, and the hold misses there stay.
-    repair_timing -hold -hold_margin 0.05
+    repair_timing -hold -hold_margin 0.08
     repair_design -slew_margin 60
     repair_timing -setup
     detailed_placement
