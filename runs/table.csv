@@ -1,15 +1,19 @@
-run,date,rtl,stage,cells,cell_area_um2,utilization_pct,wns_func_ns,tns_func_ns,wns_mbist_ns,hold_ns,overflow,drc,record
-place-1,2026-12-22,first elaborating RTL,detailed placement,,,,-6.041,-45.941,-6.041,,,,place-1-scan-entry.rst
-place-2,2026-12-22,first elaborating RTL,detailed placement,,,,-2.301,-53.613,-2.301,,,,place-2-slew.rst
-place-3,2026-12-22,first elaborating RTL,detailed placement,,,,-1.172,-1.834,-1.172,,,,place-3-repair.rst
-place-4,2026-12-22,first elaborating RTL,detailed placement,,,,0.956,0.000,0.956,,,,place-3-repair.rst
-place-5,2026-12-22,first elaborating RTL,detailed placement,,773256,54.5,0.638,0.000,0.638,,,,place-3-repair.rst
-place-6,2026-12-22,current RTL,detailed placement,48907,771795,54.5,1.030,0.000,1.030,,,,place-3-repair.rst
-place-7,2026-12-22,48 channels,detailed placement,46576,736839,54.4,-0.004,-0.004,-0.004,,,,place-7-48-channels.rst
-cts-1,2026-12-22,48 channels,clock tree and repair,48268,760538,,0.264,0.000,0.264,0.101,,,route-1-congestion.rst
-grt-1,2026-12-22,48 channels,global route (congested 15% of die),49387,772323,,-0.644,-35.623,,0.029,15% of die over capacity,,route-1-congestion.rst
-route-1,2026-12-22,48 channels,detailed route (not closed),49387,772323,,-3.147,-761.104,,0.082,,92642,route-1-congestion.rst
-eco-1,2026-12-22,48 channels,routed ECO and final,50181,785036,,-2.973,,,0.105,,85209,route-1-congestion.rst
-route-1,2026-12-22,48 channels,detailed route,133411,785036,52.6,-0.640,,,,24587,92642,route-1-congestion.rst
-route-2,2026-12-22,ring read register added,detailed route,,741948,51.6,0.208,0.000,,-0.006,0,12,route-2-congestion.rst
-route-3,2026-12-22,ring read register added,final,133333,749980,51.8,0.028,0.000,,0.080,0,0,route-2-congestion.rst
+run,date,rtl,stage,cells,cell_area_um2,utilization_pct,wns_func_ns,tns_func_ns,wns_mbist_ns,hold_ns,overflow,drc,wns_scan_ns,hold_func_fast_ns,hold_scan_fast_ns,figures_from,record
+place-1,2026-12-22,first elaborating RTL,detailed placement,,,,-6.041,-45.941,-6.041,,,,,,,flow,place-1-scan-entry.rst
+place-2,2026-12-22,first elaborating RTL,detailed placement,,,,-2.301,-53.613,-2.301,,,,,,,flow,place-2-slew.rst
+place-3,2026-12-22,first elaborating RTL,detailed placement,,,,-1.172,-1.834,-1.172,,,,,,,flow,place-3-repair.rst
+place-4,2026-12-22,first elaborating RTL,detailed placement,,,,0.956,0.000,0.956,,,,,,,flow,place-3-repair.rst
+place-5,2026-12-22,first elaborating RTL,detailed placement,,773256,54.5,0.638,0.000,0.638,,,,,,,flow,place-3-repair.rst
+place-6,2026-12-22,current RTL,detailed placement,48907,771795,54.5,1.030,0.000,1.030,,,,,,,flow,place-3-repair.rst
+place-7,2026-12-22,48 channels,detailed placement,46576,736839,54.4,-0.004,-0.004,-0.004,,,,,,,flow,place-7-48-channels.rst
+cts-1,2026-12-22,48 channels,clock tree and repair,48268,760538,,0.264,0.000,0.264,0.101,,,,,,flow,route-1-congestion.rst
+grt-1,2026-12-22,48 channels,global route (congested 15% of die),49387,772323,,-0.644,-35.623,,0.029,15% of die over capacity,,,,,flow,route-1-congestion.rst
+route-1,2026-12-22,48 channels,detailed route (not closed),49387,772323,,-3.147,-761.104,,0.082,,92642,,,,flow,route-1-congestion.rst
+eco-1,2026-12-22,48 channels,routed ECO and final,50181,785036,,-2.973,,,0.105,,85209,,,,flow,route-1-congestion.rst
+route-1,2026-12-22,48 channels,detailed route,133411,785036,52.6,-0.640,,,,24587,92642,,,,flow,route-1-congestion.rst
+route-2,2026-12-22,ring read register added,detailed route,,741948,51.6,0.208,0.000,,-0.006,0,12,,,,flow,route-2-congestion.rst
+route-3,2026-12-22,ring read register added,final,133333,749980,51.8,0.028,0.000,,0.080,0,0,,,,flow,route-2-congestion.rst
+signoff-2,2026-12-22,route 3 rebuilt at 7c05b68,"sign-off, whole",46642,749991,51.2,0.603,0.000,0.603,0.283,0,89,-0.062,0.092,-0.579,sign-off,signoff-2.rst
+route-4,2026-12-22,reset muxes (482906e),final,130998,741730,54.6,0.737,0.000,0.737,0.140,0,0,18.440,0.054,0.054,flow,signoff-3.rst
+signoff-3,2026-12-22,reset muxes (482906e),"sign-off, whole",45698,741736,51.2,1.047,0.000,1.047,0.223,0,37,21.332,0.035,0.035,sign-off,signoff-3.rst
+route-4-eco,2026-12-22,reset muxes (482906e),"final, ECO to 0.08 ns hold",131223,743590,54.7,0.737,0.000,0.737,0.281,0,0,,0.100,,flow,signoff-3.rst
