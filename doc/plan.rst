@@ -1030,11 +1030,34 @@ the mean density. Via1 to Via4 have 20 ohm per cut, so the stacks over the FFT
 strip need several cuts on each level. A script of the project reports the
 worst drop per rail and each hot spot before and after each grid change.
 
-The power virus is the testbench run ``workload``. Every channel closes its
-epoch at once, transforms run back to back on full-scale pseudo-random
-subsums, ``CTRL.cg_force`` holds all clock gates open and both links toggle.
-The power window is the span between the figures ``power_from_ns`` and
-``power_to_ns``.
+The power virus is the testbench run ``workload``, simulated by sign-off on the
+final netlist with extracted parasitics. The power window is the span between
+the figures ``power_from_ns`` and ``power_to_ns``, the last epoch's busy span.
+The table shows how the run meets each condition of the power-virus workload.
+
+.. list-table:: Power-virus conditions
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Condition
+     - How the ``workload`` run meets it
+   * - Every channel closes its epoch at once
+     - All 48 channels' frames of an epoch arrive back to back at the
+       epoch's start, three epochs in a row.
+   * - Transforms back to back on full-scale pseudo-random subsums
+     - The subsums are full-scale pseudo-random values. Inside the window
+       the queue never runs empty, so the engine starts each transform as
+       the previous one ends (550 cycles an update).
+   * - Every SRAM accessed every cycle
+     - Not by the function, which leaves the ring and loop macros idle most
+       of the time and rests the banks' ports in pass 1 and between passes.
+       The power adds each macro's full-rate access power (below).
+   * - Clock gates open, both links toggle
+     - ``CTRL.cg_force`` = 1 holds every gate open. The output link sends a
+       result frame every update. The input link carries the epoch's 144
+       beats at its start and is quiet for the rest of the window, so its
+       pads add little. Pad power is 0.4 mW in all, and sign-off leaves the
+       pads' own current out of the drop.
 
 The function cannot access every macro every cycle. The ring and loop macros
 are idle most of the time, and per update of 549 cycles the banks' read ports
@@ -1050,7 +1073,7 @@ its typical Liberty data on top of its simulated activity:
 
 Together that is 7 x 8.4 + 4 x 7.9 = 90 mW. It counts the simulated share
 twice (about 6 mW for each bank), which errs on the safe side. These figures
-rest on the typical SRAM model and are estimates.
+rest on the memories' typical Liberty data and are estimates.
 
 
 Test
