@@ -260,6 +260,13 @@ picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/logs/picture.log; exit 1)
 
+# overview of the final layout for the README: macros, cells, keep-out and the top straps
+.PHONY: overview-picture
+overview-picture: $(BUILD)/final.def
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=runs/layout.png PICTURE_RESOLUTION=6.0 \
+	  $(OPENROAD) -threads $(THREADS) -exit flow/overview_picture.tcl > $(BUILD)/logs/overview_picture.log 2>&1 \
+	  || (tail -20 $(BUILD)/logs/overview_picture.log; exit 1)
+
 # pictures of the routed layout: full size in the build folder, a small one for the run records
 .PHONY: route-picture
 route-picture: $(BUILD)/final.def
