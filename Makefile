@@ -144,11 +144,13 @@ check-keepout-bad: $(BUILD)/final.gds
 # with its bad-input run, and the IR report. OWN_CHECKS names their make targets.
 OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad ir-report
 SIGNOFF_THREADS ?= 8
+# A release run adds --record, which rewrites runs/signoff.csv from its figures.
+SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory gds final THREADS=$(SIGNOFF_THREADS)
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN) || status=1; \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
 	  $(MAKE) --no-print-directory $$check OWN_NETLIST=$(BUILD)/final.v CHECK_DEF=$(BUILD)/final.def \
 	    SIGNOFF_OUT=build/signoff/$(DESIGN) || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
