@@ -17,3 +17,4 @@ signoff-2,2026-12-22,route 3 rebuilt at 7c05b68,"sign-off, whole",46642,749991,5
 route-4,2026-12-22,reset muxes (482906e),final,130998,741730,54.6,0.737,0.000,0.737,0.140,0,0,18.440,0.054,0.054,flow,signoff-3.rst
 signoff-3,2026-12-22,reset muxes (482906e),"sign-off, whole",45698,741736,51.2,1.047,0.000,1.047,0.223,0,37,21.332,0.035,0.035,sign-off,signoff-3.rst
 route-4-eco,2026-12-22,reset muxes (482906e),"final, ECO to 0.08 ns hold",131223,743590,54.7,0.737,0.000,0.737,0.281,0,0,,0.100,,flow,signoff-3.rst
+signoff-4,2026-12-22,reset muxes (482906e) and dense fill (afbe02a),"sign-off, whole",45951,743596,51.2,1.051,0.000,1.051,0.322,0,0,21.332,0.066,0.066,sign-off,signoff-4.rst
