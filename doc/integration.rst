@@ -39,18 +39,18 @@ LEF abstract.
      - Size (um)
    * - Die
      - 0, 0
-     - 2489.28, 2736.72
-     - 2489.28 x 2736.72
+     - 2489.28, 2729.16
+     - 2489.28 x 2729.16
    * - Core
      - 370.08, 370.44
-     - 2119.20, 2366.28
-     - 1749.12 x 1995.84
+     - 2119.20, 2358.72
+     - 1749.12 x 1988.28
    * - Keep-out
-     - 1651.68, 1897.56
-     - 2119.20, 2366.28
-     - 467.52 x 468.72
+     - 1652.64, 1890.00
+     - 2119.20, 2358.72
+     - 466.56 x 468.72
 
-Read from the final DEF of route 3.
+Read from the final DEF of the release run.
 
 .. end of generated outline
 
@@ -58,7 +58,7 @@ The northeast square of the core is a keep-out. It is reserved for the process-m
 and the ESD clamp that the production test program probes, and it holds nothing of this design: no
 cell, wire, via, supply strap or fill on any layer from Metal1 to TopMetal2. The core ring runs
 outside the core, so the supply pads beside the corner still feed the core. Every GDS built by the
-flow is checked for shapes inside the square, and the GDS of route 3 had none on any layer.
+flow is checked for shapes inside the square, and the GDS of the release run had none on any layer.
 
 
 Pads
@@ -196,127 +196,127 @@ and ``link_clk`` at the west end.
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_0``
-     - 2384.0, 362.0
+     - 2384.0, 361.0
    * - 2
      - ``out_data[1]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_1``
-     - 2384.0, 445.0
+     - 2384.0, 444.0
    * - 3
      - ``out_data[2]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_2``
-     - 2384.0, 528.0
+     - 2384.0, 527.0
    * - 4
      - ``out_data[3]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_3``
-     - 2384.0, 611.0
+     - 2384.0, 609.0
    * - 5
      - ``out_data[4]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_4``
-     - 2384.0, 694.0
+     - 2384.0, 692.0
    * - 6
      - ``out_data[5]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_5``
-     - 2384.0, 777.0
+     - 2384.0, 774.0
    * - 7
      - ``out_data[6]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_6``
-     - 2384.0, 860.0
+     - 2384.0, 857.0
    * - 8
      - ``out_data[7]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_7``
-     - 2384.0, 943.0
+     - 2384.0, 940.0
    * - 9
      - ``VDD``
      - supply
      - ``sg13g2_IOPadVdd``
      - ``u_pad_vdd_east0``
-     - 2384.0, 1026.0
+     - 2384.0, 1022.0
    * - 10
      - ``VSS``
      - supply
      - ``sg13g2_IOPadVss``
      - ``u_pad_vss_east0``
-     - 2384.0, 1109.0
+     - 2384.0, 1105.0
    * - 11
      - ``out_data[8]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_8``
-     - 2384.0, 1192.0
+     - 2384.0, 1188.0
    * - 12
      - ``out_data[9]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_9``
-     - 2384.0, 1275.0
+     - 2384.0, 1270.0
    * - 13
      - ``out_data[10]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_10``
-     - 2384.0, 1358.0
+     - 2384.0, 1353.0
    * - 14
      - ``out_data[11]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_11``
-     - 2384.0, 1441.0
+     - 2384.0, 1436.0
    * - 15
      - ``out_data[12]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_12``
-     - 2384.0, 1524.0
+     - 2384.0, 1518.0
    * - 16
      - ``out_data[13]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_13``
-     - 2384.0, 1607.0
+     - 2384.0, 1601.0
    * - 17
      - ``out_data[14]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_14``
-     - 2384.0, 1690.0
+     - 2384.0, 1683.0
    * - 18
      - ``out_data[15]``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_data_15``
-     - 2384.0, 1773.0
+     - 2384.0, 1766.0
    * - 19
      - ``out_valid``
      - output
      - ``sg13g2_IOPadOut16mA``
      - ``u_pad_out_valid``
-     - 2384.0, 1856.0
+     - 2384.0, 1849.0
    * - 20
      - ``VDD``
      - supply
      - ``sg13g2_IOPadVdd``
      - ``u_pad_vdd_east1``
-     - 2384.0, 2087.0
+     - 2384.0, 2079.0
    * - 21
      - ``VSS``
      - supply
      - ``sg13g2_IOPadVss``
      - ``u_pad_vss_east1``
-     - 2384.0, 2177.0
+     - 2384.0, 2169.0
 
 .. list-table:: North side, 6 pads
    :header-rows: 1
@@ -333,37 +333,37 @@ and ``link_clk`` at the west end.
      - supply
      - ``sg13g2_IOPadIOVdd``
      - ``u_pad_iovdd_north0``
-     - 474.0, 2631.0
+     - 474.0, 2624.0
    * - 2
      - ``IOVSS``
      - supply
      - ``sg13g2_IOPadIOVss``
      - ``u_pad_iovss_north0``
-     - 782.0, 2631.0
+     - 782.0, 2624.0
    * - 3
      - ``VDD``
      - supply
      - ``sg13g2_IOPadVdd``
      - ``u_pad_vdd_north0``
-     - 1091.0, 2631.0
+     - 1091.0, 2624.0
    * - 4
      - ``VSS``
      - supply
      - ``sg13g2_IOPadVss``
      - ``u_pad_vss_north0``
-     - 1399.0, 2631.0
+     - 1399.0, 2624.0
    * - 5
      - ``IOVSS``
      - supply
      - ``sg13g2_IOPadIOVss``
      - ``u_pad_iovss_north1``
-     - 1707.0, 2631.0
+     - 1707.0, 2624.0
    * - 6
      - ``IOVDD``
      - supply
      - ``sg13g2_IOPadIOVdd``
      - ``u_pad_iovdd_north1``
-     - 2015.0, 2631.0
+     - 2015.0, 2624.0
 
 .. list-table:: West side, 21 pads
    :header-rows: 1
@@ -386,123 +386,123 @@ and ``link_clk`` at the west end.
      - supply
      - ``sg13g2_IOPadVdd``
      - ``u_pad_vdd_west0``
-     - 105.0, 470.0
+     - 105.0, 469.0
    * - 3
      - ``VSS``
      - supply
      - ``sg13g2_IOPadVss``
      - ``u_pad_vss_west1``
-     - 105.0, 570.0
+     - 105.0, 569.0
    * - 4
      - ``VDD``
      - supply
      - ``sg13g2_IOPadVdd``
      - ``u_pad_vdd_west1``
-     - 105.0, 669.0
+     - 105.0, 668.0
    * - 5
      - ``in_data[0]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_0``
-     - 105.0, 769.0
+     - 105.0, 768.0
    * - 6
      - ``in_data[1]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_1``
-     - 105.0, 869.0
+     - 105.0, 867.0
    * - 7
      - ``in_data[2]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_2``
-     - 105.0, 969.0
+     - 105.0, 967.0
    * - 8
      - ``in_data[3]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_3``
-     - 105.0, 1069.0
+     - 105.0, 1066.0
    * - 9
      - ``in_data[4]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_4``
-     - 105.0, 1169.0
+     - 105.0, 1166.0
    * - 10
      - ``in_data[5]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_5``
-     - 105.0, 1269.0
+     - 105.0, 1265.0
    * - 11
      - ``in_data[6]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_6``
-     - 105.0, 1368.0
+     - 105.0, 1365.0
    * - 12
      - ``in_data[7]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_7``
-     - 105.0, 1468.0
+     - 105.0, 1464.0
    * - 13
      - ``in_data[8]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_8``
-     - 105.0, 1568.0
+     - 105.0, 1564.0
    * - 14
      - ``in_data[9]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_9``
-     - 105.0, 1668.0
+     - 105.0, 1663.0
    * - 15
      - ``in_data[10]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_10``
-     - 105.0, 1768.0
+     - 105.0, 1763.0
    * - 16
      - ``in_data[11]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_11``
-     - 105.0, 1868.0
+     - 105.0, 1862.0
    * - 17
      - ``in_data[12]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_12``
-     - 105.0, 1967.0
+     - 105.0, 1961.0
    * - 18
      - ``in_data[13]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_13``
-     - 105.0, 2067.0
+     - 105.0, 2061.0
    * - 19
      - ``in_data[14]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_14``
-     - 105.0, 2167.0
+     - 105.0, 2160.0
    * - 20
      - ``in_data[15]``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_data_15``
-     - 105.0, 2267.0
+     - 105.0, 2260.0
    * - 21
      - ``in_valid``
      - input
      - ``sg13g2_IOPadIn``
      - ``u_pad_in_valid``
-     - 105.0, 2367.0
+     - 105.0, 2359.0
 
-Read from the final DEF of route 3: 64 pads, 26 inputs, 18 outputs and 20 supply pads.
+Read from the final DEF of the release run: 64 pads, 26 inputs, 18 outputs and 20 supply pads.
 
 .. end of generated pads
 
@@ -727,7 +727,7 @@ during shift. The chains are stitched by placement, so their order and length fo
      - 725
      - no
 
-Traced in the final netlist of route 3, 5,800 flops in all.
+Traced in the final netlist of the release run, 5,800 flops in all.
 
 .. end of generated chains
 
@@ -780,37 +780,37 @@ only a bound of one core period from the pad to their synchronizers.
      - Hold, fast
    * - ``in_data``, ``in_valid``
      - ``link_clk``
-     - +12.17
-     - +1.46
-     - +12.83
-     - +1.69
+     - +9.90
+     - +3.11
+     - +11.88
+     - +2.42
    * - ``out_data``, ``out_valid``
      - ``link_clk``
-     - +4.37
-     - +5.26
-     - +8.79
-     - +1.96
+     - +4.71
+     - +5.10
+     - +8.91
+     - +1.90
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
-     - +54.35
-     - +3.76
-     - +57.59
-     - +1.49
+     - +55.67
+     - +2.42
+     - +58.15
+     - +0.93
    * - ``spi_miso``
      - ``spi_sclk``
-     - +45.98
-     - +7.50
-     - +51.18
-     - +2.91
+     - +46.91
+     - +6.95
+     - +51.47
+     - +2.73
    * - ``rst_n``, ``link_rst_n``
      - bound of 7.519 ns
-     - +2.01
+     - +3.78
      - none
-     - +5.10
+     - +5.99
      - none
 
-Slack in ns in the ``func`` mode, from the views of hand-off 1 (netlist, SPEF at the corner's RC,
-SDC). None means that no path is timed, because hold is not checked on the resets.
+Slack in ns in the ``func`` mode, from the views of the release hand-off check (netlist, SPEF at the
+corner's RC, SDC). None means that no path is timed, because hold is not checked on the resets.
 
 .. end of generated pin timing
 
@@ -829,27 +829,27 @@ at the fast corner with minimum RC. Negative figures are open items (see below).
      - Setup, fast
      - Hold, fast
    * - ``func``
-     - +0.603
-     - +0.283
-     - +4.624
-     - +0.092
+     - +1.051
+     - +0.322
+     - +4.803
+     - +0.066
    * - ``mbist``
-     - +0.603
-     - +0.283
-     - +4.624
-     - +0.092
+     - +1.051
+     - +0.322
+     - +4.803
+     - +0.066
    * - ``scan_shift``
-     - +19.657
-     - -1.369
-     - +25.693
-     - -0.579
+     - +21.332
+     - +0.322
+     - +26.209
+     - +0.066
    * - ``scan_capture``
-     - +19.657
-     - -1.369
-     - +25.693
-     - -0.579
+     - +21.332
+     - +0.322
+     - +26.209
+     - +0.066
 
-Worst slack in ns over all paths, from the views of hand-off 1.
+Worst slack in ns over all paths, from the views of the release hand-off check.
 
 .. end of generated mode timing
 
@@ -873,13 +873,13 @@ window of the bench and the static drop on each rail with the supplies at the pa
    * - Figure
      - Value
    * - Power at the power-virus workload
-     - 163 mW
+     - 164 mW
    * - Worst static drop, share of the supply
-     - 0.774%
+     - 0.766%
    * - Worst static drop
-     - 9.29 mV
+     - 9.19 mV
 
-From sign-off 2.
+From the release run.
 
 .. end of generated power
 
@@ -925,9 +925,8 @@ own.
 Open items
 ==========
 
-The design is not signed off. Each open item is listed with its latest figure and the run that gave
-it. Sign-off 2 read route 3, and several of its faults are already mended in the flow but not yet
-measured on a new layout.
+The design is not signed off. The release run (``make signoff`` at commit afbe02a) gave SIGNOFF
+OPEN: every check passed but one item, which stays open with its figure.
 
 .. list-table::
    :header-rows: 1
@@ -936,43 +935,13 @@ measured on a new layout.
    * - Item
      - Figure
      - Run
-   * - Hold in the scan modes
-     - -1.369 ns at slow, -0.861 ns at typical and -0.579 ns at fast, on 25 input link registers
-       that the tester drives with 0 ns of minimum input delay. The flow now repairs hold in every
-       mode.
-     - sign-off 2
-   * - Recovery of the test-mode reset
-     - -0.062 ns at slow against a bound of one core period. The constraints now give it one test
-       clock period, and the views read +19.66 ns of setup in the scan modes with that bound.
-     - sign-off 2, hand-off 1
-   * - Clock-pin slew at the typical corner
-     - 233 ps on 1,234 of 5,800 register clock pins, against 150 ps, below the clock gates
-     - sign-off 2
-   * - Slew on the scan-enable tree
-     - 2.566 ns at one scan enable pin at slow, against 2.507 ns
-     - sign-off 2
-   * - Crossing list
-     - 4,150 crossings without an entry, and ``rst_n`` reaching a clock gate's enable
-     - sign-off 2
-   * - DRC
-     - Global density of GatPoly 13.84% (at least 15%), Metal1 34.14% and Metal2 27.81% (at
-       least 35%), and 800 um windows under 25% on six layers. Spacing and seal-ring markers at
-       the north corners come from a seal ring drawn rotated, which the flow now draws the right
-       way round.
-     - sign-off 2
-   * - LVS
-     - Wires touching the Metal1 of the north pad row, and a short of ``VDD``, ``VSS`` and
-       ``IOVDD``, both from the rotated seal ring
-     - sign-off 2
-   * - Die area
-     - 6,812,462 um2 against a goal of 6,800,000 um2. The outline is being fixed at 2489.28 x
-       2729.16 um.
-     - sign-off 2
    * - Signal nets above Metal5
-     - 44, the port nets at the bond pads on TopMetal2, which the pad cells' own layout puts there
-     - sign-off 2
-   * - Hand-off views against sign-off
-     - The views agree with sign-off 2 to the last reported digit with the constraints it read.
-       The current constraints change the scan modes' setup figures, so the check passes again
-       only after a sign-off run on them.
-     - hand-off 1
+     - 44, the port nets at the bond pads on TopMetal2, which the pad cells' own layout puts there.
+       Sign-off's top-layer item counts the ports, so a chip whose ports are bond pads cannot meet
+       it. No router wire of a signal net lies above Metal5, which the floorplan check of the
+       final DEF holds.
+     - the release run
+
+Known limitations, each unchecked rather than failing: the metal fill is not part of the extracted
+parasitics, the kit's extra DRC rules ran on four cut-outs of the die only, current density on the
+grid is not judged, and the memories' power rests on their typical Liberty data.
