@@ -24,7 +24,7 @@ Netlist checks                  never ran on a readable netlist    gatesim 24/24
                                 before; they passed once it was    structure pass
 Equivalence in CI               x from out-of-range table reads    both steps equivalent in
                                 could not pair; two steps, x as    about 12 s (run record
-                                don't-care                         "Equivalence in CI")
+                                don't-care                         "Equivalence of the CI netlist")
 Crossings                       no list; synthesis folded rst_n    22 of 22 items
                                 into the reset selects; kit mux
                                 cells and a list by scheme
