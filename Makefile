@@ -13,15 +13,19 @@ TECH_LEF = $(PLATFORM)/lef/sg13g2_tech.lef
 MACROS   = RM_IHPSG13_1P_256x64_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist
 LEFS     = $(PLATFORM)/lef/sg13g2_stdcell.lef $(PLATFORM)/lef/sg13g2_io.lef $(PLATFORM)/lef/bondpad_70x70.lef \
            $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lef/$(m).lef)
-SLOW_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+# Timing views as sign-off takes them: the platform's copy of the standard cells' Liberty, each
+# memory's from the platform where it has one and from the kit otherwise, and the kit's pad views
+LIBS = $(PLATFORM)/lib
+macro_libs = $(foreach m,$(MACROS),$(firstword $(wildcard $(LIBS)/$(m)_$(1).lib $(KIT)/sg13g2_sram/lib/$(m)_$(1).lib)))
+SLOW_LIBS = $(LIBS)/sg13g2_stdcell_slow_1p08V_125C.lib \
             $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
-SLOW_MACRO_LIBS = $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_slow_1p08V_125C.lib)
-FAST_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+SLOW_MACRO_LIBS = $(call macro_libs,slow_1p08V_125C)
+FAST_LIBS = $(LIBS)/sg13g2_stdcell_fast_1p32V_m40C.lib \
             $(KIT)/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib
-FAST_MACRO_LIBS = $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_fast_1p32V_m55C.lib)
-TYP_LIBS = $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+FAST_MACRO_LIBS = $(call macro_libs,fast_1p32V_m55C)
+TYP_LIBS = $(LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
            $(KIT)/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
-TYP_MACRO_LIBS = $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/lib/$(m)_typ_1p20V_25C.lib)
+TYP_MACRO_LIBS = $(call macro_libs,typ_1p20V_25C)
 GDS_FILES = $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
             $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 export PLATFORM TECH_LEF LEFS SLOW_LIBS SLOW_MACRO_LIBS FAST_LIBS FAST_MACRO_LIBS TYP_LIBS TYP_MACRO_LIBS GDS_FILES \
@@ -38,8 +42,9 @@ include tools/tools.mk
 include tools/own_checks.mk
 
 # A stage reruns only when the content of its inputs changes: each stage depends on a sum of its
-# inputs, which is rewritten only when it differs.
-$(BUILD)/%.sum: FORCE
+# inputs, which is rewritten only when it differs. Every stage reads the timing views.
+LIB_FILES = $(SLOW_LIBS) $(SLOW_MACRO_LIBS) $(FAST_LIBS) $(FAST_MACRO_LIBS)
+$(BUILD)/%.sum: $(LIB_FILES) FORCE
 	@mkdir -p $(BUILD)/logs $(BUILD)/reports
 	@sha256sum $(filter-out FORCE,$^) > $@.new
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
@@ -175,11 +180,6 @@ ir-report:
 # the flow, and it stops if a final file is missing.
 HANDOFF ?= build/handoff
 HANDOFF_FROM = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
-# Sign-off times the standard cells with the platform's copy of their Liberty, an older revision than
-# the kit's that the flow reads, so the views and their check take the platform's too.
-handoff: SLOW_LIBS := $(subst $(KIT)/sg13g2_stdcell/lib,$(PLATFORM)/lib,$(SLOW_LIBS))
-handoff: TYP_LIBS := $(subst $(KIT)/sg13g2_stdcell/lib,$(PLATFORM)/lib,$(TYP_LIBS))
-handoff: FAST_LIBS := $(subst $(KIT)/sg13g2_stdcell/lib,$(PLATFORM)/lib,$(FAST_LIBS))
 # usage: $(call handoff_view,tool,settings,log)
 handoff_view = FINAL_ODB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def OUT=$(HANDOFF) $(2) $(1) flow/handoff.tcl \
 	> $(HANDOFF)/logs/$(3).log 2>&1 || (tail -20 $(HANDOFF)/logs/$(3).log; exit 1)
