@@ -1,4 +1,4 @@
-# Global placement, then scan stitching by location
+# Global placement, then scan stitching by location and the spare cells
 
 read_db $::env(BUILD)/grid.odb
 source flow/setup.tcl
@@ -7,6 +7,7 @@ set_routing_layers -signal Metal2-Metal5
 
 global_placement -timing_driven -routability_driven -density 0.55 -routability_max_density 0.75
 source flow/scan_stitch.tcl
+source flow/spare_cells.tcl
 global_connect
 
 write_db $build/global.odb
