@@ -145,7 +145,7 @@ check-keepout-bad: $(BUILD)/final.gds
 	! $(PYTHON_EXE) flow/check_keepout.py $(BUILD)/bad_keepout.gds $(BUILD)/final.def
 	@echo "The check failed on a shape put into the keep-out, as it must."
 
-# Sign-off from a clean build, then the project's own checks on the final netlist, DEF and GDS, each
+# Sign-off from a clean build and its hand-off views, then the project's own checks on the final netlist, DEF and GDS, each
 # with its bad-input run, and the IR report. OWN_CHECKS names their make targets.
 OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad ir-report
 SIGNOFF_THREADS ?= 8
@@ -154,6 +154,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory gds final THREADS=$(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory handoff THREADS=$(SIGNOFF_THREADS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -206,6 +207,13 @@ STA ?= sta
 check_handoff = HANDOFF=$(HANDOFF) CHECK=$(HANDOFF_CHECK) FINAL_DEF=$(BUILD)/final.def SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(1) \
 	$(STA) -no_splash -threads $(THREADS) -exit flow/check_handoff.tcl
 .PHONY: check-handoff check-handoff-bad
+# Committed hand-off views: the abstract, the timing models and the constraints of a hand-off
+# build, copied into views/. Sign-off holds each equal to the view that make signoff has just built.
+VIEWS = $(DESIGN).lef $(foreach corner,fast slow typ,$(DESIGN)_$(corner).lib) $(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc)
+.PHONY: views
+views:
+	for view in $(VIEWS); do cp $(HANDOFF)/$$view views/$$view || exit 1; done
+
 check-handoff:
 	rm -rf $(HANDOFF_CHECK)
 	mkdir -p $(HANDOFF_CHECK)

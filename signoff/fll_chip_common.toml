@@ -215,3 +215,16 @@ output_ns = [0.0, 10.0]
 [[timing.macro_pin]]
 name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_spi_miso/pad"]
 reason = "every output drives the correlator's input pin (about 3 pF with package, pad and ESD) over about 20 mm of board trace (about 2 pF); the 5 pF exceed the pads' Liberty capacitance limits but lie inside their delay tables"
+
+# hand-off views, committed in views/ and rebuilt by make handoff
+[[rebuilt]]
+committed = "views/fll_chip.lef"
+built = "build/handoff/fll_chip.lef"
+
+[[rebuilt]]
+committed = "views/fll_chip_*.lib"
+built = "build/handoff/fll_chip_*.lib"
+
+[[rebuilt]]
+committed = "views/fll_chip_*.sdc"
+built = "build/handoff/fll_chip_*.sdc"
