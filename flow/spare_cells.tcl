@@ -107,7 +107,7 @@ for {set column 0} {$column < $columns} {incr column} {
         foreach inst $cells {
             foreach iterm [$inst getITerms] {
                 set mterm [$iterm getMTerm]
-                if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ne "SIGNAL"} {
+                if {[$mterm getIoType] ne "INPUT" || [$mterm getSigType] ni {SIGNAL CLOCK}} {
                     continue
                 }
                 if {$loads == $tie_fanout} {
@@ -115,7 +115,7 @@ for {set column 0} {$column < $columns} {incr column} {
                     $tie setLocation $cursor $y
                     $tie setPlacementStatus PLACED
                     set cursor [expr {$cursor + [$tie_master getWidth]}]
-                    set net [odb::dbNet_create $block ${prefix}_tie$tie_count]
+                    set net [odb::dbNet_create $block ${prefix}_low$tie_count]
                     [$tie findITerm L_LO] connect $net
                     lappend ties $tie $net
                     incr tie_count
