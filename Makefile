@@ -163,6 +163,12 @@ signoff:
 	done; \
 	exit $$status
 
+# The kit's extra DRC rules over the whole final GDS, which sign-off leaves out of a release of this
+# size. The run takes over an hour on two threads and keeps its own folder.
+.PHONY: drc-extra-rules
+drc-extra-rules:
+	signoff run signoff/$(DESIGN)_extra_rules.toml --only drc -j 2 --out build/signoff/$(DESIGN)-extra_rules
+
 # IR report of a sign-off run: worst drop and hot spots per rail at 1.25 times the power-virus power,
 # and a drop map of each rail
 IR_REPORT ?= build/ir-report
