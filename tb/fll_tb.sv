@@ -9,6 +9,7 @@ module fll_tb;
   localparam int MAX_ENTRIES = 4096;
   localparam int MAX_EPOCHS = 64;
 
+  localparam logic [7:0] REG_CTRL = 8'h01;
   localparam logic [7:0] REG_STATUS = 8'h04;
   localparam logic [7:0] REG_CODE_PHASE = 8'h80;
 
@@ -95,6 +96,21 @@ module fll_tb;
     end
   end
 
+  // What the checks inside the chip read and count (inside_checks.sv)
+  real clk_rise_ns = -1.0;
+  real link_clk_rise_ns = -1.0;
+  real spi_sclk_rise_ns = -1.0;
+  logic chip_idle = 1'b0;
+  logic gates_forced = 1'b0;
+  int synchronizer_stages = 0;
+  int reset_releases = 0;
+  int clock_gates = 0;
+  int rtl_synchronizers = 0;
+
+  always @(posedge clk) clk_rise_ns = $realtime;
+  always @(posedge link_clk) link_clk_rise_ns = $realtime;
+  always @(posedge spi_sclk) spi_sclk_rise_ns = $realtime;
+
   // Error reporting
   int errors = 0;
 
@@ -107,7 +123,27 @@ module fll_tb;
     end
   endtask
 
+  // Either every check inside the chip came up, or none did because the chip is a netlist
+  task automatic inside_census();
+    if (synchronizer_stages == 0 && reset_releases == 0 && clock_gates == 0
+        && rtl_synchronizers == 0) begin
+      $display("inside checks: none, no kit cell of the RTL is instantiated (a netlist)");
+    end else if (synchronizer_stages == 0 || reset_releases != 2 || clock_gates != 5) begin
+      fail($sformatf("inside checks: %0d synchronizer stages, %0d reset releases and %0d clock gates, expected 2 releases and 5 gates",
+                     synchronizer_stages, reset_releases, clock_gates));
+    end else begin
+      $display("inside checks: %0d synchronizer stages, %0d reset releases, %0d clock gates",
+               synchronizer_stages, reset_releases, clock_gates);
+      if (gates_forced) begin
+        $display("inside checks: CTRL.cg_force set, so the clock gates were not judged");
+      end
+    end
+  endtask
+
   task automatic finish_run();
+`ifdef INSIDE_CHECKS
+    inside_census();
+`endif
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -231,6 +267,9 @@ module fll_tb;
       #(SPI_PERIOD);
     end
     spi_taken = 1'b1;
+    if (!read && address == REG_CTRL && last_edge == 32 && write_data[1]) begin
+      gates_forced = 1'b1;
+    end
     spi_mosi = shift_out[39];
     spi_cs_n = 1'b0;
     #(SPI_PERIOD / 2.0);
@@ -716,7 +755,6 @@ module fll_tb;
   // Checks of the bench's own, after the script
   // ---------------------------------------------------------------------------
 
-  localparam logic [7:0] REG_CTRL = 8'h01;
   localparam logic [7:0] REG_BIST_CTRL = 8'h05;
   localparam logic [7:0] REG_BIST_STATUS = 8'h06;
   localparam logic [7:0] REG_BIST_FAIL = 8'h07;
@@ -772,6 +810,40 @@ module fll_tb;
     if (unchecked_received + checked_received != outputs) begin
       fail("result frame with the intake disabled");
     end
+  endtask
+
+  // The memory clear ends with mem_ready rising at the 258th rising edge of clk after rst_n rises
+  // (interface specification, section "Resets"): two edges in the reset synchronizer and 256
+  // writes. The core takes a STATUS read when the read's request toggle, launched at SPI edge 16,
+  // has passed the two flops of the request synchronizer, and it reads STATUS as it stands after
+  // that second flop's edge. A read whose edge 16 falls in the middle of the cycle before edge n
+  // of clk therefore shows mem_ready as it stands after edge n.
+  localparam int MEM_READY_EDGE = 258;
+  localparam real READ_HANDOVER_NS = SPI_PERIOD / 2.0 + 15.0 * SPI_PERIOD;
+
+  task automatic mem_ready_after_reset(input int edge_number);
+    logic [15:0] status;
+    real first_edge;
+    real period;
+    int lead;
+
+    rst_n = 1'b0;
+    wait_cycles(12);
+    @(negedge clk);
+    rst_n = 1'b1;
+    @(posedge clk);
+    first_edge = $realtime;
+    @(posedge clk);
+    period = $realtime - first_edge;
+    lead = int'($ceil((READ_HANDOVER_NS + period / 2.0) / period));
+    repeat (edge_number - 3 - lead) @(posedge clk);
+    #(real'(lead) * period - period / 2.0 - READ_HANDOVER_NS);
+    spi_read(REG_STATUS, status);
+    if (status[0] !== (edge_number >= MEM_READY_EDGE)) begin
+      fail($sformatf("STATUS.mem_ready %b after edge %0d of clk since rst_n rose, expected to rise at edge %0d",
+                     status[0], edge_number, MEM_READY_EDGE));
+    end
+    wait_mem_ready("after the reset");
   endtask
 
   // A result that finishes while a link reset holds the output FIFO cleared
@@ -1261,11 +1333,18 @@ module fll_tb;
       end
     end
 
-    // Any result frame after the last DRAIN is a phantom
-    repeat (1000) begin
+    // Any result frame after the last DRAIN is a phantom. From 400 link cycles on, every unit is
+    // idle, which the clock gate check inside the chip holds.
+    repeat (400) begin
       drive_idle();
       next_cycle();
     end
+    chip_idle = 1'b1;
+    repeat (600) begin
+      drive_idle();
+      next_cycle();
+    end
+    chip_idle = 1'b0;
     if (beat != 0 && beat != 4) begin
       fail("run ends inside a result frame");
     end
@@ -1277,7 +1356,11 @@ module fll_tb;
 
     case (test_name)
       "spi": unlisted_addresses();
-      "reset_core": overflow_after_core_reset();
+      "reset_core": begin
+        overflow_after_core_reset();
+        mem_ready_after_reset(MEM_READY_EDGE - 1);
+        mem_ready_after_reset(MEM_READY_EDGE);
+      end
       "reset_link": link_reset_against_results();
       "mbist": begin
         bist_busy_and_refused();
