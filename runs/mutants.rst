@@ -66,7 +66,10 @@ These lines are not yet in the sign-off configuration, so run C is what a plain 
 gives today. The checkers are bound to the kit cells that the RTL instantiates. Sign-off gives a
 netlist run no define of its own, but it simulates a netlist as one flat module of Liberty
 functions in which none of these cells is instantiated, so the checks drop out there. The
-testbench notes describe the checks and the count of checkers that each run prints.
+testbench notes describe the checks and the count of checkers that each run prints. That count
+was seen to fail once, on a copy of ``tb/inside_checks.sv`` without the bind to the clock gate
+cell: "BENCH FAIL latency: inside checks: 44 synchronizer stages, 2 reset releases and 0 clock
+gates, expected 2 releases and 5 gates".
 
 Survivors and their answers
 ---------------------------
