@@ -52,11 +52,21 @@ FORCE:
 
 $(BUILD)/synth.sum: $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
 
+# Run-time copies of the memories' LEF for the layout stages. The kit gives each input's gate area
+# on Metal3, where the macro's own wiring reaches the gate, so the router's antenna check leaves the
+# Metal2 wire below out, while sign-off counts it. Without the layer the router counts it too.
+ANTENNA_LEFS = $(foreach m,$(MACROS),$(BUILD)/lef/$(m).lef)
+$(BUILD)/lef/%.lef: $(KIT)/sg13g2_sram/lef/%.lef
+	@mkdir -p $(@D)
+	sed -E 's/(ANTENNAGATEAREA [0-9.]+) LAYER [A-Za-z0-9]+ ;/\1 ;/' $< > $@
+LAYOUT_LEFS = $(filter-out $(KIT)/sg13g2_sram/lef/%,$(LEFS)) $(ANTENNA_LEFS)
+
 # floorplan, scan replacement and power grid
 floorplan: $(BUILD)/grid.odb
-$(BUILD)/floorplan.sum: $(BUILD)/synth.v $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl
+$(BUILD)/floorplan.sum: $(BUILD)/synth.v $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
+                        $(ANTENNA_LEFS)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
-	$(call run_stage,flow/floorplan.tcl,floorplan)
+	LEFS="$(LAYOUT_LEFS)" $(call run_stage,flow/floorplan.tcl,floorplan)
 $(BUILD)/scan.sum: $(BUILD)/floorplan.odb flow/setup.tcl flow/scan_insert.tcl
 $(BUILD)/scan.odb: $(BUILD)/scan.sum
 	$(call run_stage,flow/scan_insert.tcl,scan_insert)
