@@ -46,6 +46,15 @@ sdc = ["constraints/scan_shift.sdc"]
 name = "scan_capture"
 sdc = ["constraints/scan_capture.sdc"]
 
+# The bench again with checks inside the chip (synchronizer edges, reset release, idle clock gates),
+# which the design's own bench may not reach. It counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "fll_tb"
+files = ["tb/fll_tb.sv", "tb/inside_checks.sv"]
+defines = ["INSIDE_CHECKS"]
+timescale = "1ns/1ps"
+plusargs = ["+test=smoke", "+test=reset_core", "+test=reset_link", "+test=test_mode"]
+
 # memories, simulated by the project's own models, which can hold a stuck write-data bit for the
 # BIST fault run
 [[macro]]
