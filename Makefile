@@ -158,7 +158,8 @@ check-keepout-bad: $(BUILD)/final.gds
 
 # Sign-off from a clean build and its hand-off views, then the project's own checks on the final netlist, DEF and GDS, each
 # with its bad-input run, and the IR report. OWN_CHECKS names their make targets.
-OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad ir-report
+OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad \
+              pad-antenna pad-antenna-bad mutant-runs mutant-proof mutant-proof-bad ir-report
 SIGNOFF_THREADS ?= 8
 # A release run adds --record, which rewrites runs/signoff.csv from its figures.
 SIGNOFF_FLAGS ?=
@@ -179,6 +180,28 @@ signoff:
 .PHONY: drc-extra-rules
 drc-extra-rules:
 	signoff run signoff/$(DESIGN)_extra_rules.toml --only drc -j 2 --out build/signoff/$(DESIGN)-extra_rules
+
+# Antenna ratios of the nets at the output pads' core-side inputs and at the bond pads, which
+# sign-off's antenna check leaves out for want of gate areas in the pads' LEF
+PAD_ANTENNA = $(PYTHON_EXE) -B signoff/own/pad_antenna.py --lef $(TECH_LEF) $(LEFS) \
+              --gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
+              --cdl $(KIT)/sg13g2_io/cdl/sg13g2_io.cdl \
+              --rules $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks/sg13g2_tech_default.json
+.PHONY: pad-antenna pad-antenna-bad
+pad-antenna:
+	@mkdir -p $(OWN_BUILD)
+	$(PAD_ANTENNA) $(OWN_DEF) --report $(OWN_BUILD)/pad_antenna_nets.txt > $(OWN_BUILD)/pad_antenna.log; \
+	  status=$$?; cat $(OWN_BUILD)/pad_antenna.log; test $$status -eq 0 && grep -q "^Pad antenna: PASS$$" $(OWN_BUILD)/pad_antenna.log
+
+# Only a miss counts (exit 1 with a MISS line), since a file that can't be read also fails.
+pad-antenna-bad:
+	@mkdir -p $(OWN_BUILD)
+	python3 -B signoff/own/spoil_pad_antenna.py $(OWN_DEF) $(OWN_BUILD)/pad_antenna_long.def
+	$(PAD_ANTENNA) $(OWN_BUILD)/pad_antenna_long.def > $(OWN_BUILD)/pad_antenna_long.log; \
+	  test $$? -eq 1 && grep "^MISS" $(OWN_BUILD)/pad_antenna_long.log && grep -q "^Pad antenna: FAIL$$" $(OWN_BUILD)/pad_antenna_long.log
+	$(PAD_ANTENNA) $(OWN_DEF) --gate-area sg13g2_IOPadOut16mA/c2p=0.01 > $(OWN_BUILD)/pad_antenna_gate.log; \
+	  test $$? -eq 1 && grep -c "^MISS" $(OWN_BUILD)/pad_antenna_gate.log && grep -q "^Pad antenna: FAIL$$" $(OWN_BUILD)/pad_antenna_gate.log
+	@echo "The pad antenna check failed on a long wire at a c2p pin and on a tiny gate area, as it must."
 
 # IR report of a sign-off run: worst drop and hot spots per rail at 1.25 times the power-virus power,
 # and a drop map of each rail
