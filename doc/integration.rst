@@ -644,7 +644,10 @@ Test mode
 
 ``test_mode`` = 1 selects test mode. The link and SPI domains are then clocked from ``clk`` through
 test clock muxes, both reset synchronizers are bypassed, and ``rst_n`` resets every domain. In
-functional and BIST operation ``test_mode`` and ``scan_en`` must be held low on the board.
+functional and BIST operation ``test_mode`` and ``scan_en`` must be held low on the board. In the
+scan modes the tester changes ``rst_n`` only between patterns, with ``clk`` stopped, because the
+reset then reaches every flop without a synchronizer. ``link_rst_n`` and ``spi_cs_n`` are
+deselected in test mode and may stay at any level.
 
 .. list-table::
    :header-rows: 1
@@ -749,6 +752,22 @@ BIST"). A run from the board goes as follows:
 
 After the run every ring and loop memory is zero, and the chip resumes once ``CTRL.intake_en`` is
 set again. Code phases, gains and counters are kept.
+
+Spare cells
+-----------
+
+Groups of spare cells are spread over the core on a grid of about 200 um, so that a later fix can
+be made in the metal layers alone. Each group holds two inverters (``inv_1``, ``inv_4``), two buffers
+(``buf_1``, ``buf_4``), two NAND2 and two NOR2 gates, a ``mux2_1``, two ``dfrbp_1`` flops with reset,
+one ``dfrbpq_1`` and a ``slgcp_1`` clock gate. The kit has no flop without a reset pin, so a fix that
+needs one ties the ``dfrbpq_1``'s ``RESET_B`` high. Every input, clock pins included, is tied low
+through ``tielo`` cells with at most eight loads each, and the outputs are open. The groups are
+``dont_touch``, so no repair of the flow resizes or removes them. A group stands within 100 um of its
+grid point, outside the macros, their halos and the keep-out.
+
+.. generated spares
+
+.. end of generated spares
 
 
 Timing at the pins

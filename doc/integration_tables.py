@@ -226,6 +226,41 @@ def power_block(report_file, gds_file, signoff_run):
     return list_table(["Figure", "Value"], rows, [60, 40]) + ["", source]
 
 
+def spares_block(def_file, layout_run):
+    """Spare-cell groups with their place and contents, from the final DEF"""
+    groups = {}
+    units = None
+    section = None
+    with open(def_file) as lines:
+        for line in lines:
+            line = line.strip()
+            if match := re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line):
+                units = int(match.group(1))
+            elif re.match(r"COMPONENTS \d+ ;", line):
+                section = "COMPONENTS"
+            elif line == "END COMPONENTS":
+                break
+            elif section and (match := re.match(r"- (spare_(\d+)_(\d+))_\w+ (sg13g2_\w+) \+ (?:PLACED|FIXED) \( (\d+) (\d+) \)", line)):
+                name, column, row, master, x, y = match.groups()
+                group = groups.setdefault(name, {"grid": (int(column), int(row)), "cells": [], "places": []})
+                group["cells"].append(master.removeprefix("sg13g2_"))
+                group["places"].append((int(x), int(y)))
+    if not groups or not units:
+        fail(f"no spare-cell groups in {def_file}")
+    rows = []
+    for name, group in sorted(groups.items(), key=lambda item: item[1]["grid"]):
+        xs = [x for x, _ in group["places"]]
+        ys = [y for _, y in group["places"]]
+        counts = {master: group["cells"].count(master) for master in sorted(set(group["cells"]))}
+        contents = ", ".join(f"{count} {master}" if count > 1 else master for master, count in counts.items())
+        rows.append([f"``{name}``", f"{min(xs) / units:.1f}, {min(ys) / units:.1f}",
+                     f"{max(xs) / units:.1f}, {max(ys) / units:.1f}", str(len(group["cells"])), contents])
+    total = sum(int(row[3]) for row in rows)
+    return list_table(["Group", "Lowest cell origin (um)", "Highest cell origin (um)", "Cells", "Contents"], rows,
+                      [18, 18, 18, 8, 38]) + [""] + prose(
+        f"Read from the final DEF of {layout_run}: {len(rows)} groups, {total} cells with their tie cells.")
+
+
 def replace_block(text, name, lines):
     pattern = re.compile(rf"(\.\. generated {name}\n)(.*?)(\n\.\. end of generated {name}\n)", re.S)
     if not pattern.search(text):
@@ -253,6 +288,7 @@ def main():
         "outline": outline_block(die, core, keepout, options.layout_run),
         "pads": pads_block(pads, options.layout_run),
         "chains": chains_block(os.path.join(options.build, "final.v"), options.layout_run),
+        "spares": spares_block(final_def, options.layout_run),
         "pin timing": pin_timing_block(options.check, options.check_run),
         "mode timing": mode_timing_block(options.check, options.check_run),
         "power": power_block(options.signoff, os.path.join(options.build, "final.gds"), options.signoff_run),
