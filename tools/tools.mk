@@ -42,7 +42,7 @@ eq_run = sed -e "s|LIBERTY|$(subst $(space),$(comma) ,$(strip $(3)))|" -e "s|THR
 	cd $$(realpath $(2)) && $(EQCHECK) --config job.yaml > run.log 2>&1; status=$$?; echo $$status > status; \
 	grep -E "diagnosis|Verdict" run.log | cut -c1-600 || tail -5 run.log; exit $$status
 
-.PHONY: equivalence equivalence-synth equivalence-layout equivalence-bad
+.PHONY: equivalence equivalence-synth equivalence-layout equivalence-bad equivalence-final equivalence-final-bad
 equivalence: equivalence-synth equivalence-layout
 
 equivalence-synth: $(BUILD)/synth.v
@@ -75,3 +75,10 @@ equivalence-bad: $(EQ_NETLIST) $(BUILD)/synth.v
 	-$(MAKE) --no-print-directory equivalence-layout EQ_NETLIST=$(EQ_DIR)/bad.v EQ_LAYOUT_DIR=$(EQ_DIR)/bad
 	test "$$(cat $(EQ_DIR)/bad/status)" = 1
 	@echo "The layout step found the changed gate, as it must."
+
+# The layout step on the final routed netlist, and on a copy of it with the changed gate, for make
+# signoff. The spare cells drive nothing and stay unpaired.
+equivalence-final: $(BUILD)/final.v $(BUILD)/synth.v
+	$(MAKE) --no-print-directory equivalence-layout EQ_NETLIST=$(BUILD)/final.v EQ_LAYOUT_DIR=$(EQ_DIR)/final
+equivalence-final-bad: $(BUILD)/final.v $(BUILD)/synth.v
+	$(MAKE) --no-print-directory equivalence-bad EQ_NETLIST=$(BUILD)/final.v
