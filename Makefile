@@ -159,7 +159,8 @@ check-keepout-bad: $(BUILD)/final.gds
 # Sign-off from a clean build and its hand-off views, then the project's own checks on the final netlist, DEF and GDS, each
 # with its bad-input run, and the IR report. OWN_CHECKS names their make targets.
 OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad \
-              pad-antenna pad-antenna-bad mutant-runs mutant-proof mutant-proof-bad ir-report
+              pad-antenna pad-antenna-bad mutant-runs mutant-proof mutant-proof-bad \
+              equivalence-synth equivalence-final equivalence-final-bad ir-report
 SIGNOFF_THREADS ?= 8
 # A release run adds --record, which rewrites runs/signoff.csv from its figures.
 SIGNOFF_FLAGS ?=
