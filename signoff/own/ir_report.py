@@ -6,6 +6,8 @@ import math
 import sys
 from pathlib import Path
 
+import grid_current
+
 
 # The pad ring's cells have lower-case supply pins. Their own current is not part of the analysis,
 # so their nodes are left out, as sign-off does.
@@ -112,8 +114,28 @@ def main():
         if len(clusters) > options.listed:
             print(f"  and {len(clusters) - options.listed} more")
 
+    # current density on the grid
     print()
-    print(f"IR report: PASS (rails {', '.join(rails)} read in full; the limit itself is judged by sign-off's ir check)")
+    folder = Path(options.ir_folder)
+    if not any((folder / f"{rail}.current.csv").exists() for rail in rails):
+        density = "no current files, so no current density"
+        print(f"Current density: not reported, since {folder} holds no current files")
+    else:
+        try:
+            result = grid_current.judge(folder, nets=list(rails), scale=options.scale)
+        except (OSError, grid_current.CheckError, KeyError, ValueError, IndexError, TypeError) as error:
+            print(f"IR report: FAIL (current density: {type(error).__name__}: {error})")
+            return 1
+        grid_current.print_worst(result, parts=("grid",))
+        over = len(result["misses"]) + len(result["unread"]) + len(result["errors"])
+        print(f"Limits of the SG13G2 Process Specification, Rev. 1.2, section 2.15 (11 years at 105 C); "
+              f"{over} segments or arrays over them or unread")
+        density = (f"current density of {sum(result['judged'].values())} segments and via arrays read, "
+                   f"the limits judged by the grid current check")
+
+    print()
+    print(f"IR report: PASS (rails {', '.join(rails)} read in full; the limit itself is judged by sign-off's ir check; "
+          f"{density})")
     return 0
 
 
