@@ -156,11 +156,12 @@ check-keepout-bad: $(BUILD)/final.gds
 	! $(PYTHON_EXE) flow/check_keepout.py $(BUILD)/bad_keepout.gds $(BUILD)/final.def
 	@echo "The check failed on a shape put into the keep-out, as it must."
 
-# Sign-off from a clean build and its hand-off views, then the project's own checks on the final netlist, DEF and GDS, each
-# with its bad-input run, and the IR report. OWN_CHECKS names their make targets.
+# Sign-off from a clean build and its hand-off views, then the project's own checks on the final
+# netlist, DEF and GDS, each with its bad-input run, and the IR report. OWN_CHECKS names their make
+# targets.
 OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad \
               pad-antenna pad-antenna-bad mutant-runs mutant-proof mutant-proof-bad \
-              equivalence-synth equivalence-final equivalence-final-bad ir-report
+              equivalence-synth equivalence-final equivalence-final-bad grid-current grid-current-bad ir-report
 SIGNOFF_THREADS ?= 8
 # A release run adds --record, which rewrites runs/signoff.csv from its figures.
 SIGNOFF_FLAGS ?=
@@ -203,6 +204,25 @@ pad-antenna-bad:
 	$(PAD_ANTENNA) $(OWN_DEF) --gate-area sg13g2_IOPadOut16mA/c2p=0.01 > $(OWN_BUILD)/pad_antenna_gate.log; \
 	  test $$? -eq 1 && grep -c "^MISS" $(OWN_BUILD)/pad_antenna_gate.log && grep -q "^Pad antenna: FAIL$$" $(OWN_BUILD)/pad_antenna_gate.log
 	@echo "The pad antenna check failed on a long wire at a c2p pin and on a tiny gate area, as it must."
+
+# Current density of the supply grid at 1.25 times the power-virus power, and the same check on a
+# copy of the run's DEF with the TopMetal2 strap that carries the highest current cut to a tenth of
+# its width
+GRID_CURRENT ?= build/grid-current
+.PHONY: grid-current grid-current-bad
+grid-current:
+	@mkdir -p $(GRID_CURRENT)
+	python3 -B signoff/own/grid_current.py $(SIGNOFF_OUT)/ir > $(GRID_CURRENT)/grid_current.log; status=$$?; \
+	  cat $(GRID_CURRENT)/grid_current.log; test $$status -eq 0 && grep -q "^Grid current: PASS" $(GRID_CURRENT)/grid_current.log
+
+grid-current-bad:
+	@mkdir -p $(GRID_CURRENT)
+	python3 -B signoff/own/spoil_strap.py $(SIGNOFF_OUT)/layout/final.def $(SIGNOFF_OUT)/ir $(GRID_CURRENT)/narrow_strap.def
+	python3 -B signoff/own/grid_current.py $(SIGNOFF_OUT)/ir --def $(GRID_CURRENT)/narrow_strap.def \
+	  > $(GRID_CURRENT)/narrow_strap.log; test $$? -eq 1
+	grep -E "^(MISS|UNREAD|ERROR|Grid current)" $(GRID_CURRENT)/narrow_strap.log | tail -6
+	grep -q "^MISS TopMetal2" $(GRID_CURRENT)/narrow_strap.log && grep -q "^Grid current: FAIL" $(GRID_CURRENT)/narrow_strap.log && \
+	  echo "The check failed on the narrowed strap, as it must."
 
 # IR report of a sign-off run: worst drop and hot spots per rail at 1.25 times the power-virus power,
 # and a drop map of each rail
