@@ -43,7 +43,7 @@ The record check compares with the release 1.0 figures, and the new release reco
 Figure                      Release 1.0           Sign-off 5
 =========================== ===================== =====================
 Setup, slow, func and mbist +1.051 ns             +0.702 ns
-Setup, slow, scan modes     +21.33 ns             +25.47 ns
+Setup, slow, scan modes     +21.33 ns             +20.46 ns
 Hold, slow / fast           +0.322 / +0.066 ns    +0.276 / +0.110 ns
 Cell area                   743,596 um2           769,060 um2
 Signal wire                 2.89 m                3.07 m
