@@ -41,8 +41,9 @@ if {[catch {
         if {$name in $ports} {
             continue
         }
+        # An open output, such as a spare cell's, has no net, which the timer gives as NULL.
         set net [get_nets -quiet -of_objects [get_pins $name]]
-        if {$net ne "" && [get_full_name $net] ni $ports && [llength [get_pins -of_objects $net]] > 1} {
+        if {$net ni {"" NULL} && [get_full_name $net] ni $ports && [llength [get_pins -of_objects $net]] > 1} {
             lappend bare $name
         }
     }
