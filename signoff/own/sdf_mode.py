@@ -10,6 +10,12 @@ import sys
 # scan shift the same holds for D.
 UNSELECTED = {"functional": "SCD", "shift": "D"}
 CELLTYPE = re.compile(r'^\s*\(CELLTYPE "([^"]+)"\)')
+INSTANCE = re.compile(r"^\s*\(INSTANCE (\S*)\)")
+
+# The first stage of every synchronizer (u_stage1 of sync_cell) samples a signal of another clock,
+# so its setup and hold checks on D fail now and then by design. The notifier would then put an x
+# into the chip that the second stage never passes on in silicon, so those checks are left out.
+SYNC_D_CHECK = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD) \((posedge|negedge) D\) ")
 
 # The kit's memory Liberty has no arc from the BIST clock to the read data, so the model's own
 # 1 ns would stand in BIST runs. Both clock pins are tied to clk in the wrappers, so the functional
@@ -26,6 +32,8 @@ def main():
 
     check = re.compile(r"^\s*\((SETUP|HOLD|SETUPHOLD) \((posedge|negedge) " + UNSELECTED[options.mode] + r"\) ")
     cell = ""
+    instance = ""
+    synchronizers = 0
     dropped = 0
     kept = 0
     added = 0
@@ -34,8 +42,14 @@ def main():
             match = CELLTYPE.match(line)
             if match:
                 cell = match.group(1)
+            match = INSTANCE.match(line)
+            if match:
+                instance = match.group(1).replace("\\", "")
             if cell.startswith("sg13g2_sdf") and check.match(line):
                 dropped += 1
+                continue
+            if cell.startswith("sg13g2_sdf") and instance.endswith(".u_stage1") and SYNC_D_CHECK.match(line):
+                synchronizers += 1
                 continue
             if "(SETUP " in line or "(HOLD " in line or "(SETUPHOLD " in line:
                 kept += 1
@@ -47,11 +61,15 @@ def main():
     if dropped == 0:
         print(f"SDF {options.mode}: FAIL (no {UNSELECTED[options.mode]} check of a scan flop in {options.sdf})")
         return 1
+    if options.mode == "functional" and synchronizers == 0:
+        print(f"SDF {options.mode}: FAIL (no synchronizer first stage in {options.sdf})")
+        return 1
     if added == 0:
         print(f"SDF {options.mode}: FAIL (no memory read path in {options.sdf})")
         return 1
     print(f"SDF {options.mode}: {dropped} checks on {UNSELECTED[options.mode]} of the scan flops left out, "
-          f"{kept} setup and hold checks kept, {added} BIST read paths added")
+          f"{synchronizers} on D of the synchronizers' first stages, {kept} setup and hold checks kept, "
+          f"{added} BIST read paths added")
     return 0
 
 
