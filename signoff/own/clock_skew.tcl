@@ -67,6 +67,10 @@ if {[catch {
     foreach pin $pins {
         set clocks [lmap clock [get_property $pin clocks] { get_name $clock }]
         if {$clocks eq {}} {
+            # A tied clock pin, as a spare flop's, is no sink of the tree.
+            if {[sta::pin_sim_logic_value $pin] in {0 1}} {
+                continue
+            }
             lappend unclocked [get_full_name $pin]
         } elseif {"core_clk" in $clocks} {
             set arrival [get_property $pin arrival_max_rise]
