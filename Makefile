@@ -161,7 +161,8 @@ check-keepout-bad: $(BUILD)/final.gds
 # targets.
 OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad \
               pad-antenna pad-antenna-bad mutant-runs mutant-proof mutant-proof-bad \
-              equivalence-synth equivalence-final equivalence-final-bad grid-current grid-current-bad ir-report
+              equivalence-synth equivalence-final equivalence-final-bad grid-current grid-current-bad \
+              fill-timing fill-timing-bad ir-report
 SIGNOFF_THREADS ?= 8
 # A release run adds --record, which rewrites runs/signoff.csv from its figures.
 SIGNOFF_FLAGS ?=
@@ -223,6 +224,81 @@ grid-current-bad:
 	grep -E "^(MISS|UNREAD|ERROR|Grid current)" $(GRID_CURRENT)/narrow_strap.log | tail -6
 	grep -q "^MISS TopMetal2" $(GRID_CURRENT)/narrow_strap.log && grep -q "^Grid current: FAIL" $(GRID_CURRENT)/narrow_strap.log && \
 	  echo "The check failed on the narrowed strap, as it must."
+
+# Timing with the metal fill, which neither the flow's nor sign-off's extraction holds: a bound on
+# the fill's load from its density beside the wires, and an extraction with the fill as grounded
+# shapes, each timed in every mode at slow and fast after sign-off's own SPEF. The target has no
+# prerequisites, so it never starts the flow, and it stops if an input is missing.
+FILL_OUT   ?= build/fill-timing
+FILL_BAD   ?= build/fill-timing-bad
+FILL_GDS   ?= $(BUILD)/final.gds
+FILL_RULES  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+FILL_SPEFS  = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
+FILL_JOBS   = 4
+FILL_TOLERANCE_PS = 5
+FILL_BAD_SCALE = 20
+FILL_RUNS   = $(foreach label,signoff density extracted,$(foreach corner,slow fast,$(foreach mode,$(MODES),\
+              $(FILL_OUT)/logs/$(label).$(corner).$(mode).log)))
+fill_corner_slow = slow_1p08V_125C
+fill_corner_fast = fast_1p32V_m40C
+fill_libs_slow = $(SLOW_LIBS) $(SLOW_MACRO_LIBS)
+fill_libs_fast = $(FAST_LIBS) $(FAST_MACRO_LIBS)
+fill_spefs_signoff = $(SIGNOFF_OUT)/parasitics
+fill_spefs_density = $(FILL_OUT)/density
+fill_spefs_extracted = $(FILL_OUT)/extracted
+fill_reference_signoff = $(SIGNOFF_OUT)/report.json
+# usage: $(call fill_timing,label,corner,mode,SPEF folder,sign-off report or nothing,log)
+fill_timing = FILL_LABEL=$(1) FILL_CORNER=$(2) FILL_MODE=$(3) FILL_SPEF=$(4)/$(fill_corner_$(2)).spef \
+	FILL_REFERENCE=$(5) FILL_TOLERANCE_PS=$(FILL_TOLERANCE_PS) FILL_LIBS="$(fill_libs_$(2))" \
+	FILL_REPORTS=$(dir $(6))reports SIGNOFF_OUT=$(SIGNOFF_OUT) \
+	$(OPENROAD) -no_splash -threads 1 -exit signoff/own/fill_timing.tcl > $(6) 2>&1
+fill_run = $(word $(1),$(subst ., ,$(notdir $*)))
+
+.PHONY: fill-timing fill-timing-bad
+fill-timing:
+	@for file in $(FILL_GDS) $(SIGNOFF_OUT)/report.json $(SIGNOFF_OUT)/layout/final.odb \
+	  $(SIGNOFF_OUT)/layout/final.def $(FILL_SPEFS); do test -f $$file || { echo "missing $$file"; exit 1; }; done
+	rm -rf $(FILL_OUT)
+	mkdir -p $(FILL_OUT)/logs
+	$(PYTHON_EXE) -B signoff/own/fill_bound.py density --gds $(FILL_GDS) --def $(SIGNOFF_OUT)/layout/final.def \
+	  --rules $(FILL_RULES) --out $(FILL_OUT)/density --boxes $(FILL_OUT)/fill_boxes.txt $(FILL_SPEFS) \
+	  > $(FILL_OUT)/logs/density.log 2>&1; status=$$?; cat $(FILL_OUT)/logs/density.log; exit $$status
+	for fill in plain filled; do \
+	  FILL_BOXES=$$(test $$fill = filled && echo $(FILL_OUT)/fill_boxes.txt) FILL_SPEF=$(FILL_OUT)/$$fill.spef \
+	    FILL_RULES=$(FILL_RULES) SIGNOFF_OUT=$(SIGNOFF_OUT) $(OPENROAD) -no_splash -threads 1 -exit \
+	    signoff/own/fill_extract.tcl > $(FILL_OUT)/logs/extract_$$fill.log 2>&1 \
+	    || { tail -20 $(FILL_OUT)/logs/extract_$$fill.log; exit 1; }; \
+	done
+	$(PYTHON_EXE) -B signoff/own/fill_bound.py extracted --plain $(FILL_OUT)/plain.spef --filled $(FILL_OUT)/filled.spef \
+	  --out $(FILL_OUT)/extracted --density $(FILL_OUT)/density $(FILL_SPEFS) \
+	  > $(FILL_OUT)/logs/extracted.log 2>&1; status=$$?; cat $(FILL_OUT)/logs/extracted.log; exit $$status
+	status=0; $(MAKE) --no-print-directory -k -j $(FILL_JOBS) $(FILL_RUNS) > $(FILL_OUT)/logs/runs.log 2>&1 || status=1; \
+	  for log in $(FILL_RUNS); do grep -h "^Fill timing" $$log || { echo "no result in $$log"; status=1; }; done; \
+	  test $$status -eq 0 && echo "Fill timing: PASS, every slack positive in $(words $(FILL_RUNS)) runs" \
+	  || echo "Fill timing: FAIL"; exit $$status
+
+# one run, named LABEL.CORNER.MODE; the run on sign-off's own SPEF must give sign-off's slacks
+$(FILL_OUT)/logs/%.log:
+	$(call fill_timing,$(call fill_run,1),$(call fill_run,2),$(call fill_run,3),$(fill_spefs_$(call fill_run,1)),$(fill_reference_$(call fill_run,1)),$@); \
+	  status=$$?; test $$status -eq 0 && grep -q ": PASS$$" $@
+
+# The density bound taken FILL_BAD_SCALE times must fail setup in the functional mode at slow, and
+# the same SPEF given as sign-off's must fail the comparison with sign-off's report.
+fill-timing-bad:
+	rm -rf $(FILL_BAD)
+	mkdir -p $(FILL_BAD)
+	$(PYTHON_EXE) -B signoff/own/fill_bound.py density --scale $(FILL_BAD_SCALE) --gds $(FILL_GDS) \
+	  --def $(SIGNOFF_OUT)/layout/final.def --rules $(FILL_RULES) --out $(FILL_BAD) \
+	  $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef > $(FILL_BAD)/density.log 2>&1 || { cat $(FILL_BAD)/density.log; exit 1; }
+	grep "added" $(FILL_BAD)/density.log
+	! $(call fill_timing,bad,slow,func,$(FILL_BAD),,$(FILL_BAD)/bad.slow.func.log)
+	grep "^Fill timing" $(FILL_BAD)/bad.slow.func.log
+	grep -q "^Fill timing func slow bad: FAIL (setup slack" $(FILL_BAD)/bad.slow.func.log
+	@echo "The timing check failed on the fill's load taken $(FILL_BAD_SCALE) times, as it must."
+	! $(call fill_timing,claimed,slow,func,$(FILL_BAD),$(SIGNOFF_OUT)/report.json,$(FILL_BAD)/claimed.slow.func.log)
+	grep "^Fill timing" $(FILL_BAD)/claimed.slow.func.log
+	grep -q "^Fill timing func slow claimed: FAIL (setup differs from sign-off" $(FILL_BAD)/claimed.slow.func.log
+	@echo "The comparison with sign-off failed on a SPEF that is not sign-off's, as it must."
 
 # IR report of a sign-off run: worst drop and hot spots per rail at 1.25 times the power-virus power,
 # and a drop map of each rail
