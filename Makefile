@@ -164,7 +164,8 @@ OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad chec
               equivalence-synth equivalence-final equivalence-final-bad grid-current grid-current-bad \
               fill-timing fill-timing-bad ir-report
 SIGNOFF_THREADS ?= 8
-# A release run adds --record, which rewrites runs/signoff.csv from its figures.
+# SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run's figures. Sign-off refuses it
+# together with --release, so the release bars run afterwards on the same build (signoff-release).
 SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
@@ -177,6 +178,11 @@ signoff:
 	    SIGNOFF_OUT=build/signoff/$(DESIGN) || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# Sign-off with the release bars on the build that make signoff has just made
+.PHONY: signoff-release
+signoff-release:
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --release --out build/signoff/$(DESIGN)-release
 
 # The kit's extra DRC rules over the whole final GDS, which sign-off leaves out of a release of this
 # size. The run takes over an hour on two threads and keeps its own folder.
