@@ -3,16 +3,16 @@ fll_chip,bench_power_from_ns,644166
 fll_chip,bench_power_to_ns,838205
 fll_chip,bench_update_interval_cycles,550
 fll_chip,bench_update_latency_cycles,628
-fll_chip,cell_area_um2,743596
+fll_chip,cell_area_um2,769055
 fll_chip,core_area_um2,3.47774e+06
 fll_chip,die_area_um2,6.79364e+06
-fll_chip,excepted_endpoints,19672
+fll_chip,excepted_endpoints,19956
 fll_chip,exceptions,11
-fll_chip,hold_slack_ns,0.066171
+fll_chip,hold_slack_ns,0.109831
 fll_chip,max_delays_ns,47.519
 fll_chip,period_ns,7.519
-fll_chip,power_mw,163.544
-fll_chip,setup_slack_ns,1.05121
-fll_chip,synth_cells,37570
+fll_chip,power_mw,165.02
+fll_chip,setup_slack_ns,0.702079
+fll_chip,synth_cells,37398
 fll_chip,timed_endpoints,71346
-fll_chip,wire_length_um,2.89083e+06
+fll_chip,wire_length_um,3.0708e+06
