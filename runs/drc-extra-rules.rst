@@ -1,0 +1,60 @@
+The kit's extra DRC rules over the whole die
+============================================
+
+Sign-off's drc check runs the kit's main deck, and on a die of over 10,000 cells it leaves the
+kit's extra rules (``sg13g2_maximal.drc``) out, also at a release. Release 1.0 had run them on four
+cut-outs of route 3 only (record "Fill to the kit's density rules"). For release 1.1 they ran over
+the whole final GDS in the sign-off variant ``fll_chip-extra_rules``
+(``signoff/fll_chip_extra_rules.toml``: the chip's configuration with ``extra_rules = true`` and
+four times the patience), as ``signoff run signoff/fll_chip_extra_rules.toml --only drc -j 2`` on
+its own output folder. ``make drc-extra-rules`` holds that command.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 16 24
+
+   * - Run
+     - Layout
+     - Wall time
+     - Verdict
+   * - Before
+     - ``build/s1``, commit ec5aa17 (sign-off 5)
+     - 75 min
+     - PASS, 3 of 3 items
+   * - After
+     - ``build/s2``, commit 765b15a (sign-off 6), whose GDS equals the release run's record for record
+       apart from time stamps (``flow/gds_equal.py``)
+     - 66 min
+     - PASS, 3 of 3 items
+
+The deck checked 272 rule categories in each run, and its log ends the same way in both (the run
+after took 3,689 s for the deck, the run before 4,216 s)::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 3689.39 seconds
+
+Markers by rule
+---------------
+
+============================================= ========== =========
+Rule group                                    Before     After
+============================================= ========== =========
+Extra rules, all 272 categories               0          0
+Main deck, front end (41 categories)          0          0
+Main deck, back end (541 categories)          0 counted  0 counted
+Density (7 categories)                        0          0
+Wells (9 categories)                          0          0
+============================================= ========== =========
+
+The back end found 813 markers in both runs, all of the recommended rule Pad.fR (463 on Metal2, 94
+on TopMetal2 and 64 on each of Metal3, Metal4, Metal5 and TopMetal1), where the kit's bond pad
+meets the kit's own I/O cell. Sign-off counts none of them, because they lie inside black boxes,
+and we have no fix for them short of another pad cell.
+
+No marker had to be fixed. The seven Pad.d1R markers that the cut-out run of release 1.0 found on
+the south pad row's own Activ do not appear here, since sign-off reads the kit's pad cells as
+black boxes. The layout changed between the two runs only in the routing of the antenna-repaired
+nets at the memory inputs (765b15a), so the run after is the one that stands for the release.
