@@ -18,3 +18,6 @@ route-4,2026-12-22,reset muxes (482906e),final,130998,741730,54.6,0.737,0.000,0.
 signoff-3,2026-12-22,reset muxes (482906e),"sign-off, whole",45698,741736,51.2,1.047,0.000,1.047,0.223,0,37,21.332,0.035,0.035,sign-off,signoff-3.rst
 route-4-eco,2026-12-22,reset muxes (482906e),"final, ECO to 0.08 ns hold",131223,743590,54.7,0.737,0.000,0.737,0.281,0,0,,0.100,,flow,signoff-3.rst
 signoff-4,2026-12-22,reset muxes (482906e) and dense fill (afbe02a),"sign-off, whole",45951,743596,51.2,1.051,0.000,1.051,0.322,0,0,21.332,0.066,0.066,sign-off,signoff-4.rst
+signoff-5,2026-12-22,spare cells and one Liberty (ec5aa17),"sign-off, whole",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.457,0.110,0.110,sign-off,signoff-5.rst
+signoff-6,2026-12-23,antenna-aware memory LEF (765b15a),"sign-off, whole, recorded",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.457,0.110,0.110,sign-off,release-1.1.rst
+release-1.1,2026-12-23,release 1.1 (b1ae8ed),"make signoff and signoff-release, clean clone",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,release-1.1.rst
