@@ -12,9 +12,10 @@ specification (Chuncheonite-FLL interface), and how the design works in the desi
 package and onto a board.
 
 The tables marked as generated are written by ``doc/integration_tables.py`` from the final layout
-and the cross-check of the hand-off views, and each names the run it was read from. The die outline
-is being fixed at 2489.28 x 2729.16 um (core 1749.12 x 1988.28 um at 370.08, 370.44 um). The layout
-can still change in detail, so the tables are refreshed with::
+and the cross-check of the hand-off views, and each names the run it was read from. Here that is the
+release 1.1 run (commit b1ae8ed, run record "Release 1.1"). The die outline is fixed at
+2489.28 x 2729.16 um (core 1749.12 x 1988.28 um at 370.08, 370.44 um). After another layout the
+tables are refreshed with::
 
     python3 doc/integration_tables.py --layout-run "route N" --check-run "hand-off N"
 
@@ -767,6 +768,318 @@ grid point, outside the macros, their halos and the keep-out.
 
 .. generated spares
 
+.. list-table::
+   :header-rows: 1
+   :widths: 18 18 18 8 38
+
+   * - Group
+     - Lowest cell origin (um)
+     - Highest cell origin (um)
+     - Cells
+     - Contents
+   * - ``spare_0_0``
+     - 479.5, 381.8
+     - 556.8, 381.8
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_0_1``
+     - 479.0, 699.3
+     - 558.7, 703.1
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_0_2``
+     - 477.1, 839.2
+     - 559.2, 846.7
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_0_3``
+     - 479.5, 1141.6
+     - 557.3, 1149.1
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_0_4``
+     - 479.5, 1444.0
+     - 563.0, 1447.7
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_0_5``
+     - 478.1, 1500.7
+     - 558.7, 1504.4
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_0_6``
+     - 478.6, 1803.1
+     - 557.3, 1810.6
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_0_8``
+     - 479.5, 2207.5
+     - 556.8, 2207.5
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_1_0``
+     - 697.9, 381.8
+     - 775.2, 381.8
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_1_1``
+     - 697.9, 699.3
+     - 775.2, 706.9
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_1_2``
+     - 696.0, 839.2
+     - 775.7, 850.5
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_1_3``
+     - 692.2, 1137.8
+     - 775.2, 1149.1
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_1_4``
+     - 697.9, 1444.0
+     - 776.6, 1447.7
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_1_5``
+     - 699.4, 1500.7
+     - 776.6, 1504.4
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_1_6``
+     - 695.0, 1803.1
+     - 775.7, 1806.8
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_1_8``
+     - 697.9, 2207.5
+     - 777.6, 2207.5
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_2_0``
+     - 916.8, 381.8
+     - 994.1, 381.8
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_2_1``
+     - 914.9, 695.5
+     - 994.1, 706.9
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_2_2``
+     - 916.3, 839.2
+     - 997.9, 846.7
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_2_3``
+     - 915.8, 1141.6
+     - 997.9, 1149.1
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_2_4``
+     - 916.8, 1444.0
+     - 994.1, 1451.5
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_2_5``
+     - 913.0, 1500.7
+     - 996.5, 1504.4
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_2_6``
+     - 914.4, 1803.1
+     - 1000.8, 1806.8
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_2_8``
+     - 916.8, 2207.5
+     - 994.6, 2211.3
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_3_0``
+     - 1135.2, 381.8
+     - 1212.5, 381.8
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_3_1``
+     - 1135.2, 699.3
+     - 1213.9, 703.1
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_3_2``
+     - 1192.8, 918.5
+     - 1274.9, 926.1
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_3_3``
+     - 1135.2, 1145.3
+     - 1212.5, 1145.3
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_3_4``
+     - 1135.2, 1444.0
+     - 1214.4, 1447.7
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_3_5``
+     - 1130.9, 1496.9
+     - 1218.2, 1504.4
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_3_6``
+     - 1132.3, 1799.3
+     - 1214.9, 1810.6
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_3_8``
+     - 1135.2, 2203.7
+     - 1212.5, 2211.3
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_4_0``
+     - 1354.1, 381.8
+     - 1431.4, 381.8
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_4_1``
+     - 1352.2, 699.3
+     - 1433.8, 706.9
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_4_2``
+     - 1353.1, 839.2
+     - 1433.8, 846.7
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_4_3``
+     - 1354.1, 1141.6
+     - 1433.3, 1149.1
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_4_4``
+     - 1351.7, 1360.8
+     - 1431.4, 1364.6
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_4_5``
+     - 1353.6, 1580.0
+     - 1428.0, 1591.4
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_4_6``
+     - 1352.2, 1723.7
+     - 1431.4, 1727.5
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_5_0``
+     - 1572.5, 381.8
+     - 1649.8, 381.8
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_5_1``
+     - 1572.5, 695.5
+     - 1650.7, 706.9
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_5_2``
+     - 1572.5, 839.2
+     - 1655.0, 846.7
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_5_3``
+     - 1569.1, 1141.6
+     - 1649.8, 1149.1
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_5_4``
+     - 1570.6, 1360.8
+     - 1653.1, 1368.4
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_5_5``
+     - 1573.4, 1580.0
+     - 1652.6, 1587.6
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_5_6``
+     - 1572.0, 1719.9
+     - 1649.8, 1727.5
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_6_0``
+     - 1791.4, 381.8
+     - 1868.6, 381.8
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_6_1``
+     - 1789.4, 699.3
+     - 1868.6, 706.9
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_6_2``
+     - 1790.9, 839.2
+     - 1869.6, 846.7
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_6_3``
+     - 1790.9, 1141.6
+     - 1870.1, 1145.3
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_6_4``
+     - 1789.9, 1360.8
+     - 1872.5, 1368.4
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_6_5``
+     - 1789.9, 1580.0
+     - 1868.6, 1587.6
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_6_6``
+     - 1789.9, 1723.7
+     - 1868.6, 1731.2
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_7_0``
+     - 2009.8, 480.1
+     - 2087.0, 480.1
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_7_1``
+     - 2007.8, 699.3
+     - 2087.0, 703.1
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_7_2``
+     - 2010.2, 839.2
+     - 2087.0, 842.9
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_7_3``
+     - 2009.8, 1145.3
+     - 2087.0, 1145.3
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_7_4``
+     - 2007.8, 1364.6
+     - 2087.5, 1368.4
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_7_5``
+     - 2009.3, 1580.0
+     - 2087.0, 1591.4
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+   * - ``spare_7_6``
+     - 2009.8, 1723.7
+     - 2087.5, 1727.5
+     - 17
+     - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
+
+Read from the final DEF of the release run: 60 groups, 1020 cells with their tie cells.
+
 .. end of generated spares
 
 
@@ -799,33 +1112,33 @@ only a bound of one core period from the pad to their synchronizers.
      - Hold, fast
    * - ``in_data``, ``in_valid``
      - ``link_clk``
-     - +9.90
-     - +3.11
-     - +11.88
-     - +2.42
+     - +9.42
+     - +3.62
+     - +11.74
+     - +2.64
    * - ``out_data``, ``out_valid``
      - ``link_clk``
-     - +4.71
-     - +5.10
-     - +8.91
-     - +1.90
+     - +4.43
+     - +5.30
+     - +8.76
+     - +1.99
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
-     - +55.67
-     - +2.42
-     - +58.15
-     - +0.93
+     - +56.36
+     - +1.19
+     - +58.44
+     - +0.41
    * - ``spi_miso``
      - ``spi_sclk``
-     - +46.91
-     - +6.95
+     - +46.90
+     - +6.98
      - +51.47
-     - +2.73
+     - +2.74
    * - ``rst_n``, ``link_rst_n``
      - bound of 7.519 ns
-     - +3.78
+     - +4.34
      - none
-     - +5.99
+     - +6.26
      - none
 
 Slack in ns in the ``func`` mode, from the views of the release hand-off check (netlist, SPEF at the
@@ -834,7 +1147,7 @@ corner's RC, SDC). None means that no path is timed, because hold is not checked
 .. end of generated pin timing
 
 The worst slack of each mode over all paths is given below at the slow corner with maximum RC and
-at the fast corner with minimum RC. Negative figures are open items (see below).
+at the fast corner with minimum RC. A negative figure would be an open item.
 
 .. generated mode timing
 
@@ -848,25 +1161,25 @@ at the fast corner with minimum RC. Negative figures are open items (see below).
      - Setup, fast
      - Hold, fast
    * - ``func``
-     - +1.051
-     - +0.322
-     - +4.803
-     - +0.066
+     - +0.702
+     - +0.276
+     - +4.639
+     - +0.110
    * - ``mbist``
-     - +1.051
-     - +0.322
-     - +4.803
-     - +0.066
+     - +0.702
+     - +0.276
+     - +4.639
+     - +0.110
    * - ``scan_shift``
-     - +21.332
-     - +0.322
-     - +26.209
-     - +0.066
+     - +20.456
+     - +0.276
+     - +25.867
+     - +0.110
    * - ``scan_capture``
-     - +21.332
-     - +0.322
-     - +26.209
-     - +0.066
+     - +20.457
+     - +0.276
+     - +25.867
+     - +0.110
 
 Worst slack in ns over all paths, from the views of the release hand-off check.
 
@@ -892,11 +1205,11 @@ window of the bench and the static drop on each rail with the supplies at the pa
    * - Figure
      - Value
    * - Power at the power-virus workload
-     - 164 mW
+     - 165 mW
    * - Worst static drop, share of the supply
-     - 0.766%
+     - 0.772%
    * - Worst static drop
-     - 9.19 mV
+     - 9.26 mV
 
 From the release run.
 
@@ -908,7 +1221,9 @@ Hand-off views
 
 ``make handoff`` builds every view from the final routed database into ``build/handoff``, and ``make
 check-handoff`` cross-checks them. Each timing view was written in a layout session with only its
-own corner's libraries loaded.
+own corner's libraries loaded. The abstract, the timing models and the SDC files are also kept in
+the repository under ``views/``, and sign-off holds each of them equal to the view that ``make
+signoff`` has just built.
 
 .. list-table::
    :header-rows: 1
@@ -941,26 +1256,16 @@ needs. The SDC files name the board's driving cell without a library, so each co
 own.
 
 
-Open items
-==========
+Sign-off status
+===============
 
-The design is not signed off. The release run (``make signoff`` at commit afbe02a) gave SIGNOFF
-OPEN: every check passed but one item, which stays open with its figure.
+The design is signed off. The release run (``make signoff`` and ``make signoff-release`` at commit
+b1ae8ed) gave SIGNOFF PASS, also with the release bars, and no item is open. Signals route on
+Metal1 to Metal5 only, and the project's floorplan check of the final DEF is the check of that
+rule: it fails on a copy with one signal wire moved to TopMetal1. The bond pads, which are the
+chip's ports, lie on TopMetal2 by the pad cells' own layout.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 28 50 22
-
-   * - Item
-     - Figure
-     - Run
-   * - Signal nets above Metal5
-     - 44, the port nets at the bond pads on TopMetal2, which the pad cells' own layout puts there.
-       Sign-off's top-layer item counts the ports, so a chip whose ports are bond pads cannot meet
-       it. No router wire of a signal net lies above Metal5, which the floorplan check of the
-       final DEF holds.
-     - the release run
-
-Known limitations, each unchecked rather than failing: the metal fill is not part of the extracted
-parasitics, the kit's extra DRC rules ran on four cut-outs of the die only, current density on the
-grid is not judged, and the memories' power rests on their typical Liberty data.
+Known limitations: the kit gives its current-density limits at 105 C and none at 125 C (the grid
+keeps a smallest margin of 42.8% to the 105 C limits at 1.25 times the power-virus power), the
+fill's load on timing is bounded by the project's own timing runs rather than by sign-off's
+extraction, and the memories' power rests on their typical Liberty data.
