@@ -1,6 +1,153 @@
 ==============================
-Chuncheonite-FLL release 1.0
+Chuncheonite-FLL release notes
 ==============================
+
+Release 1.1
+===========
+
+Release 1.1 is the same 48-channel chip as release 1.0, with the same RTL, outline, pad ring and
+macro placement. It was built from commit b1ae8ed by ``make signoff`` and ``make signoff-release``
+from a clean checkout, and its hand-off views were built and checked by ``make handoff
+check-handoff`` (run record "Release 1.1").
+
+Verdict
+-------
+
+``make signoff`` gave SIGNOFF PASS, with every own check passing and each of their bad-input runs
+failing as it must, and the run with the release bars (``signoff run signoff/fll_chip.toml
+--release``) passed with nothing open. The design is signed off, and no pending list is left.
+
+Changes since release 1.0
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - Locked limits copied again
+     - The limits no longer hold a ``[routing]`` table. The top-layer item of release 1.0 counted
+       the bond pads, which are the chip's ports, as signal wires above Metal5, and its pending row
+       is gone. The floorplan check of the final DEF is the one check of the rule that signals route
+       on Metal1 to Metal5 only, and ``make signoff`` runs it with its bad-input run (a signal wire
+       moved to TopMetal1).
+   * - One Liberty for the flow and sign-off
+     - Every stage now times with the platform's standard-cell Liberty and each memory's view as
+       sign-off takes it. The flow had timed with the kit's newer standard-cell Liberty, which reads
+       the same paths about 0.3 ns slower, so its repairs left that margin unseen. Setup at slow
+       went from +1.051 ns to +0.702 ns. The flow now reads setup 0.08 ns better and hold within
+       8 ps of sign-off in the functional modes. The rest of the difference is the parasitics
+       (run record "Release 1.1").
+   * - Spare-cell groups
+     - 60 groups of 17 cells (1,020 in all, 2.1% of the placed cells) on a 200 um grid, placed after
+       global placement, with every input tied low and ``dont_touch``, so that a later fix can be
+       made in metal alone. The integration notes list them from the final DEF.
+   * - Antenna repair at the memory inputs
+     - The kit's memory LEF gives each input's gate area on Metal3, so the router's antenna check
+       left the Metal2 wire below the pin out, while sign-off counts it. The layout stages read a
+       run-time copy without that layer (run record "Sign-off 5: spare cells and one Liberty").
+   * - Hand-off views in the repository
+     - ``views/`` holds the LEF abstract, the Liberty at slow, typical and fast and the SDC of the
+       four modes, each headed with its generator. Sign-off's rebuilt check holds each equal to the
+       view that ``make signoff`` has just built.
+   * - New own checks in ``make signoff``
+     - Current density of the grid, timing with the metal fill, antennas at the pads, equivalence
+       of the final routed netlist, and the mutant runs and proof, each with a bad-input run.
+   * - Better tests for the surviving mutants
+     - The reset test checks ``mem_ready`` at the 258th edge after ``rst_n``, a second build of the
+       bench checks synchronizer edges, reset release and idle clock gates inside the chip, and the
+       one equivalent mutant has a proof (run record "Mutants and coverage on the RTL").
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Target
+     - Limit
+     - Release 1.1
+   * - Setup at slow with OCV, functional and BIST
+     - 0 ns
+     - +0.702 ns
+   * - Setup at slow, scan modes
+     - 0 ns
+     - +20.46 ns
+   * - Hold at slow and fast, every mode
+     - 0 ns
+     - +0.276 / +0.110 ns
+   * - Setup and hold with the metal fill's load
+     - 0 ns
+     - 0.638 / 0.108 ns (worst of both bounds)
+   * - Update interval / latency
+     - 640 / 800 cycles
+     - 550 / 628 cycles
+   * - Core clock skew / insertion delay
+     - 0.6 / 3.5 ns
+     - 0.268 / 2.95 ns at slow (own script)
+   * - Clock-pin slew at typical
+     - 150 ps
+     - 98 ps
+   * - Static drop at 1.25 x power-virus power
+     - 2% per rail
+     - VDD 0.965%, VSS 0.859%
+   * - Current density at 1.25 x power-virus power
+     - the kit's limits
+     - smallest margin 42.8% (Metal1 rail)
+   * - Power-virus power
+     -
+     - 165.0 mW, 115.5 mW of it in the memories (estimate)
+   * - DRC / LVS
+     - clean
+     - 0 markers, 0 with the extra rules over the whole die / 26 of 26 items
+   * - Mutants, all / control, design's own bench
+     - 85% / 70%
+     - 93.3% / 90.0%
+
+What sign-off's notes leave out
+-------------------------------
+
+Sign-off passes some checks with a note of what it left out. The run record "Sign-off notes on the
+spare-cell layout" goes through every note. The three that matter most:
+
+- The rtl check leaves 580 of 20,624 compare points (FFT, loop and discriminator arithmetic, and
+  13 intake registers) to 20,000 random cycles. The project's equivalence now also runs on the
+  final routed netlist in ``make signoff``. It proves every register of the routed netlist equal to
+  the synthesized one, and the synthesized netlist equal to the RTL at every output and every
+  memory and pad pin after a reset. For the 13 intake registers that proof holds only with the
+  RTL's undefined values above channel 47 taken as any value. Each of the 580 registers' next state
+  against the RTL, one by one, still rests on simulation.
+- Sign-off does not check antennas at the output pads' ``c2p`` inputs and at the bond pads, since
+  their LEF has no gate area. The project's pad antenna check takes the gate area from the kit's
+  pad netlist and holds each net to section 7.1 of the SG13G2 Layout Rules. The worst net keeps a
+  2.06x margin. The supply pads' bond pads are judged by nothing.
+- Three crossings are listed with a reason and not verified. Bench runs on the RTL and on the
+  routed netlist cover ``rst_n`` in test mode (``test_mode``), the ``spi_cs_n`` clear
+  (``reset_spi``, with its release timed as recovery) and the clear of the held SPI request
+  (``reset_core``). Open: the tester's rule that ``rst_n`` changes only between patterns with the
+  clock stopped (now stated in the integration notes), and a core reset during an SPI transfer.
+
+Known limitations
+-----------------
+
+- The kit states its current-density limits for 11 years at 105 C and gives none for 125 C. The
+  grid holds the 105 C limits with a smallest margin of 42.8%, so it holds at 125 C as long as
+  the 125 C limit is at least 57.2% of the 105 C one (run record "Current density on the supply
+  grid"). The LEF's via figures are read per via, as the process specification states them.
+- The fill's effect on timing is bounded, not signed off: sign-off's own extraction still leaves
+  the fill out (run record "Timing with the metal fill").
+- The memories' power rests on their typical Liberty data, and the power adds each macro's
+  full-rate access power to its simulated activity.
+- Scan capture beyond one frame is not simulated, and the timed netlist simulations ran at slow and
+  fast only.
+- Three of the five mutants that survived release 1.0 are caught only by the bench build with the
+  checks inside the chip, which sign-off counts as an extra bench and not at a release.
+
+
+Release 1.0
+===========
 
 Release 1.0 is the first complete layout of Chuncheonite-FLL: the 48-channel FFT frequency-tracking
 processor on an IHP SG13G2 die of 2489.28 x 2729.16 um with 64 pads, 11 SRAM macros and 37,570
@@ -8,7 +155,7 @@ synthesized cells, clocked at 132.99 MHz. It was built from commit afbe02a by ``
 ``make handoff`` from a clean checkout (run record "Release 1.0").
 
 Verdict
-=======
+-------
 
 The sign-off command gave SIGNOFF OPEN: 28 checks passed and one item is open, so the design is not
 signed off. The open item is the top-layer rule of routing, which counts the bond pads of the 44
@@ -18,7 +165,7 @@ DEF holds that in its place. The item's pending reason starts with 'tool:', sinc
 ports are bond pads cannot meet it.
 
 Contents
-========
+--------
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +188,7 @@ Contents
      - Chuncheonite-FLL integration, with its layout tables from the release run
 
 Results
-=======
+-------
 
 .. list-table::
    :header-rows: 1
@@ -76,7 +223,7 @@ Results
      - 0 markers / 26 of 26 items
 
 Known limitations
-=================
+-----------------
 
 - The metal fill is not in the extracted parasitics of the flow or of sign-off. It stands 0.5 um
   from the signal wires on Metal1 to Metal5, so the routed nets carry some capacitance that no
