@@ -12,28 +12,33 @@ macros and about 37,000 synthesized cells, clocked at 132.99 MHz.
 
 ## Targets and results
 
-Every figure comes from the release run, `make signoff` from a clean checkout at commit afbe02a
-(run record "Release 1.0"), unless the table names another run. Sign-off is the machine's
-`signoff` command; its verdict on that run is SIGNOFF OPEN: 28 checks pass and one item is open,
-so the design is **not signed off** (see Status). The RTL froze at 1c5dddf; the one later RTL
-change (482906e, the reset selects on kit mux cells) came from sign-off's crossing report.
+Every figure comes from the release run, `make signoff` and `make signoff-release` from a clean
+checkout at commit b1ae8ed (run record "Release 1.1"), unless the table names another run. Sign-off
+is the machine's `signoff` command. Its verdict on that run is **SIGNOFF PASS**, and the run with
+the release bars passed with nothing open, so the design is signed off. The RTL froze at 1c5dddf.
+The one later RTL change (482906e, the reset selects on kit mux cells) came from sign-off's
+crossing report.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup at slow with 5% OCV, every mode | 132.99 MHz (7.519 ns) | +1.051 ns (func and mbist), +21.33 ns (scan modes, 40 ns) |
-| Hold, slow and fast, every mode | 0 ns with 50 ps uncertainty | +0.322 ns slow, +0.066 ns fast (worst of all modes) |
+| Core clock, setup at slow with 5% OCV, every mode | 132.99 MHz (7.519 ns) | +0.702 ns (func and mbist), +20.46 ns (scan modes, 40 ns) |
+| Hold, slow and fast, every mode | 0 ns with 50 ps uncertainty | +0.276 ns slow, +0.110 ns fast (worst of all modes) |
+| Setup and hold with the metal fill's load | 0 ns | +0.638 ns and +0.108 ns (own fill timing, worst of two bounds) |
 | Update interval | at most 640 cycles | 550 cycles (bench `workload`) |
 | Update latency | at most 800 cycles | 628 cycles (bench `latency`) |
-| Core clock skew, macros included | 0.6 ns | 0.399 ns slow, 0.182 ns fast (own skew script) |
-| Insertion delay | 3.5 ns | 2.13 ns at slow (own skew script); sign-off's latency 1.96 ns |
-| Clock-pin slew at typical | 150 ps | 102 ps |
-| Starting utilization | 52% | 52.2% at the floorplan, 54.6% placed (plan's definition); sign-off 51.2% |
+| Core clock skew, macros included | 0.6 ns | 0.268 ns slow, 0.166 ns fast (own skew script) |
+| Insertion delay | 3.5 ns | 2.95 ns at slow (own skew script); sign-off's latency 2.75 ns |
+| Clock-pin slew at typical | 150 ps | 98 ps |
+| Starting utilization | 52% | 52.1% at the floorplan, 55.4% in the final layout (plan's definition); sign-off 51.9% |
 | Die | at most 6,800,000 um2, at most 1.3:1 | 2489.28 x 2729.16 um, 6,793,643 um2, 1.096:1 |
-| Static IR drop at 1.25 x power virus | 2% per rail | VDD 0.957%, VSS 0.855% (163.5 mW at 1x) |
-| DRC and LVS | no marker | 0 DRC markers, 26 of 26 LVS items |
-| Mutants, all / control | 85% / 70% | 90% / 90% |
+| Static IR drop at 1.25 x power virus | 2% per rail | VDD 0.965%, VSS 0.859% (165.0 mW at 1x) |
+| Current density at 1.25 x power virus | the kit's limits | smallest margin 42.8%, a Metal1 rail (own grid current check) |
+| DRC and LVS | no marker | 0 DRC markers, 0 with the kit's extra rules over the whole die, 26 of 26 LVS items |
+| Antennas at the pads (own check) | the kit's ratios | worst margin 2.06x |
+| Mutants, all / control | 85% / 70% | 93.3% / 90.0% with the release bars (design's own bench); 100% / 95% in `make signoff`, with the bench's checks inside the chip |
 | Coverage, lines / branches | 90% / 90% | 99.7% / 99.6% |
-| Synthesized cells | 30,000 planned, at most 60,000 | 37,570 |
+| Synthesized cells | 30,000 planned, at most 60,000 | 37,398 |
+| Spare cells | 1 to 2% of the cells | 60 groups, 1,020 cells, 2.1% of the 47,520 placed cells |
 | Scan and memory BIST on the final netlist | pass | 8 chains of 725 flops shifted through; BIST clean and each of 11 faulty macros found alone |
 
 The memories' power and the drop rest on their typical Liberty data and are estimates (run record
@@ -42,25 +47,29 @@ The memories' power and the drop rest on their typical Liberty data and are esti
 
 ## Status
 
-Open, in `signoff/pending`: sign-off's top-layer item counts the bond pads of the 44 signal pads,
-which are the chip's ports and lie on TopMetal2 in the pad cells' own layout, as signal nets above
-Metal5. No router wire of a signal net lies above Metal5; the floorplan check of the final DEF
-holds that and stands in for the item. The row's reason starts with 'tool:', because the item
-cannot be met by a chip whose ports are bond pads. This one item keeps the verdict at OPEN.
+Signed off: the release run gave SIGNOFF PASS, the run with the release bars passed, and every own
+check of `make signoff` passed with each bad-input run failing as it must. No pending list is
+left. The signal-layer rule (signals on Metal1 to Metal5 only) is held by the project's floorplan
+check of the final DEF, which `make signoff` runs together with its run on a copy with one signal
+wire moved to TopMetal1.
 
-Known limitations: the fill is not part of the extracted parasitics in the flow or in sign-off; the
-kit's extra DRC rules ran on four cut-outs of the die, not the whole die (sign-off leaves them out
-above 10,000 cells); current density on the grid is written by sign-off but judged by no check;
-the flow times with the kit's newer standard-cell Liberty and reads setup about 0.3 ns worse than
-sign-off, which times with the platform's copy.
+Known limitations:
 
-Closed: the specification, the reference model, the RTL and its bench, coverage and mutants, the
-constraints of all four modes, equivalence in CI (two steps, about 12 s), the clock trees, timing
-in every mode and corner, electrical rules, crossings, routing, antennas, DRC, LVS, power and IR
-drop, the netlist simulations, and the hand-off views, which agree with sign-off to the picosecond
-in every mode and corner. The integration notes (Chuncheonite-FLL integration) collect what the
-customer needs to package the die, and the release notes (Chuncheonite-FLL release 1.0) list the
-contents of the release.
+- The kit gives its current-density limits for 11 years at 105 C and none for 125 C. The grid holds
+  the 105 C limits with a smallest margin of 42.8% (run record "Current density on the supply
+  grid").
+- The fill's effect on timing is bounded by our own timing runs, not by sign-off's extraction (run
+  record "Timing with the metal fill").
+- Sign-off's rtl check leaves 580 compare points to random cycles. Our equivalence chain proves the
+  routed netlist equal to the synthesized one register by register and the synthesized one equal
+  to the RTL at the pins, so only the registers' own next state against the RTL rests on
+  simulation (run record "Sign-off notes on the spare-cell layout").
+- Scan capture beyond one frame is not simulated, and the timed netlist simulations ran at slow and
+  fast only. Dynamic drop is not analysed.
+
+The release notes (Chuncheonite-FLL release notes) list what changed since release 1.0 and why, and
+what each note of sign-off leaves out. The integration notes (Chuncheonite-FLL integration)
+collect what the customer needs to package the die, the spare cells included.
 
 
 ## Building and testing
@@ -74,10 +83,18 @@ mutants), the flow through global placement with its constraint checks in every 
 equivalence of that netlist with the RTL (in two steps through the synthesized netlist, about 15 s)
 together with its run on a netlist with one gate changed, sign-off's early checks on the placed
 layout, and the floorplan check together with its run on a spoiled layout. `.ci/run` installs what
-is missing and calls it. `make signoff` rebuilds every stage from an empty build folder to the
-filled GDS and runs the whole sign-off and the project's own checks on the final netlist, DEF and
-GDS, each with its bad-input run, and writes the IR report (about 25 minutes on 8 threads); it runs
-outside CI. `make handoff check-handoff` then builds and cross-checks the hand-off views.
+is missing and calls it.
+
+`make signoff` rebuilds every stage from an empty build folder to the filled GDS, builds the
+hand-off views, runs the whole sign-off and then the project's own checks, each with its bad-input
+run: scan, four-state, BIST and timed simulations of the final netlist, clock skew, the floorplan
+and keep-out checks, antennas at the pads, the mutant runs and proof, equivalence of the final
+netlist, current density on the grid, timing with the metal fill, and the IR report (about 45
+minutes on 8 threads). `make signoff-release` then applies the release bars to the same build,
+since sign-off records figures (`SIGNOFF_FLAGS=--record`) only in a run without them. `make handoff
+check-handoff` builds and cross-checks the hand-off views, `make views` copies them into `views/`,
+and `make drc-extra-rules` runs the kit's extra DRC rules over the whole GDS (over an hour). None of
+these runs in CI.
 
 The project needs the machine's `signoff` command (the sign-off of this design; only its SIGNOFF
 PASS counts as signed off), the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD with its flow
@@ -96,4 +113,5 @@ use the team's tools, which `tools/` names with their versions and the step each
 | `signoff/` | the sign-off configuration, its locked limits and the project's own check scripts |
 | `doc/` | specification, interface, review table, integration notes and the script of their tables |
 | `runs/` | the table of runs and a record of each run that decided something |
+| `views/` | the committed hand-off views (LEF, Liberty, SDC), generated by `make handoff` |
 | `tools/` | everything that names the team's tools |
