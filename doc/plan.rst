@@ -961,6 +961,21 @@ rotated, so their vertical Metal4 supply stripes are crossed by Metal5 straps
 in Metal5's own horizontal direction. The link-domain registers sit next to
 their pads, and the SPI logic sits in the south-east corner beside its pads.
 
+Spare cells
+-----------
+
+A later fix should need new metal only, so groups of spare cells are placed
+after global placement on a grid of about 200 um (eight columns and nine rows
+over the core). A grid point that falls into a macro, a halo or the keep-out
+moves to the nearest free place within 100 um, and a point with no such place
+gets no group, which leaves 60 groups. Each group holds two inverters, two
+buffers, two NAND2, two NOR2, a mux, two flops with reset and one with a reset
+pin to tie high (the kit has no flop without one), and a clock gate, with
+every input tied low through tie cells of at most eight loads. That is 1,020
+cells, about 2% of the placed cells. The groups are ``dont_touch``, so no
+repair resizes or removes them, and the tied clock pins make the spare flops
+no sinks of any clock tree.
+
 Keep-out
 --------
 
