@@ -89,7 +89,7 @@ is missing and calls it.
 hand-off views, runs the whole sign-off and then the project's own checks, each with its bad-input
 run: scan, four-state, BIST and timed simulations of the final netlist, clock skew, the floorplan
 and keep-out checks, antennas at the pads, the mutant runs and proof, equivalence of the final
-netlist, current density on the grid, timing with the metal fill, and the IR report (about 45
+netlist, current density on the grid, timing with the metal fill, and the IR report (about 30
 minutes on 8 threads). `make signoff-release` then applies the release bars to the same build,
 since sign-off records figures (`SIGNOFF_FLAGS=--record`) only in a run without them. `make handoff
 check-handoff` builds and cross-checks the hand-off views, `make views` copies them into `views/`,
