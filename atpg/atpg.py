@@ -1,0 +1,445 @@
+#!/usr/bin/env python3
+# Scan test patterns for the capture model: random fill, SAT on the rest, classes, pattern file
+import argparse
+import json
+import os
+import random
+import subprocess
+import sys
+import time
+from collections import Counter
+
+from pysat.solvers import Solver
+
+SRC, XSRC, C0, C1, BUF, NOT, AND, OR, XOR = range(9)
+SHIFT_CYCLES = 725
+PERIOD_NS = 40.0
+
+
+def read_model(path):
+    types, inputs = [], []
+    with open(path) as source:
+        count = int(source.readline().split()[1])
+        for _ in range(count):
+            fields = list(map(int, source.readline().split()))
+            types.append(fields[0])
+            inputs.append(fields[2:2 + fields[1]])
+        size = int(source.readline().split()[1])
+        sources = [int(source.readline()) for _ in range(size)]
+        size = int(source.readline().split()[1])
+        observe = [int(source.readline()) for _ in range(size)]
+    return types, inputs, sources, observe
+
+
+def read_status(path):
+    with open(path) as source:
+        return [-1 if word == "-" else int(word[1:]) for word in source.read().split()]
+
+
+def write_status(path, status):
+    with open(path, "w") as out:
+        out.write("".join("-\n" if value < 0 else f"D{value}\n" for value in status))
+
+
+class Cone:
+    """CNF of one fault in three-valued dual-rail form, the same algebra as the simulator"""
+
+    def __init__(self, types, inputs, fanout, observed, node, stuck, three_valued):
+        self.types, self.inputs = types, inputs
+        self.clauses = []
+        self.next_var = 1
+        self.three_valued = three_valued
+
+        forward = {node}
+        stack = [node]
+        while stack:
+            for load in fanout[stack.pop()]:
+                if load not in forward:
+                    forward.add(load)
+                    stack.append(load)
+        self.outputs = [point for point in forward if point in observed]
+        backward = set()
+        stack = list(forward)
+        while stack:
+            for source in inputs[stack.pop()]:
+                if source not in backward and source not in forward:
+                    backward.add(source)
+                    stack.append(source)
+        backward |= forward
+        self.good = {}
+        self.sources = {}
+        for member in sorted(backward):
+            self.good[member] = self.gate(member, lambda source: self.good[source])
+        self.faulty = {}
+        for member in sorted(forward):
+            if member == node:
+                self.faulty[member] = self.constant(stuck)
+            else:
+                self.faulty[member] = self.gate(member, lambda source: self.faulty.get(source, self.good[source]))
+        one, zero = self.good[node]
+        self.clauses.append([zero if stuck else one])
+        flags = []
+        for point in self.outputs:
+            (good_one, good_zero), (bad_one, bad_zero) = self.good[point], self.faulty[point]
+            first, second = self.new(), self.new()
+            self.clauses += [[-first, good_one], [-first, bad_zero], [-second, good_zero], [-second, bad_one]]
+            flags += [first, second]
+        self.clauses.append(flags)
+
+    def new(self):
+        self.next_var += 1
+        return self.next_var - 1
+
+    def constant(self, value):
+        if not hasattr(self, "true"):
+            self.true = self.new()
+            self.clauses.append([self.true])
+        return (self.true, -self.true) if value else (-self.true, self.true)
+
+    def conjunction(self, literals):
+        out = self.new()
+        for literal in literals:
+            self.clauses.append([-out, literal])
+        self.clauses.append([out] + [-literal for literal in literals])
+        return out
+
+    def disjunction(self, literals):
+        return -self.conjunction([-literal for literal in literals])
+
+    def gate(self, node, rail):
+        kind = self.types[node]
+        if kind == SRC:
+            one = self.new()
+            self.sources[node] = one
+            return (one, -one)
+        if kind == XSRC:
+            if self.three_valued:
+                return self.constant(0)[0], self.constant(0)[0]
+            one = self.new()
+            return (one, -one)
+        if kind in (C0, C1):
+            return self.constant(kind == C1)
+        values = [rail(source) for source in self.inputs[node]]
+        if kind == BUF:
+            return values[0]
+        if kind == NOT:
+            return (values[0][1], values[0][0])
+        if kind == AND:
+            return (self.conjunction([v[0] for v in values]), self.disjunction([v[1] for v in values]))
+        if kind == OR:
+            return (self.disjunction([v[0] for v in values]), self.conjunction([v[1] for v in values]))
+        if kind == XOR:
+            result = values[0]
+            for value in values[1:]:
+                one = self.disjunction([self.conjunction([result[0], value[1]]), self.conjunction([result[1], value[0]])])
+                zero = self.disjunction([self.conjunction([result[0], value[0]]), self.conjunction([result[1], value[1]])])
+                result = (one, zero)
+            return result
+        raise ValueError(f"node {node} of kind {kind}")
+
+
+def solve(cone, budget):
+    with Solver(name="g4", bootstrap_with=cone.clauses) as solver:
+        solver.conf_budget(budget)
+        answer = solver.solve_limited()
+        return answer, (solver.get_model() if answer else None)
+
+
+def run(command, log):
+    started = time.time()
+    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+    log.write(result.stdout)
+    if result.returncode:
+        sys.stdout.write(result.stdout)
+        raise SystemExit(f"atpg: {' '.join(command)} exited {result.returncode}")
+    return time.time() - started
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--fsim", required=True)
+    parser.add_argument("--random-limit", type=int, default=16384)
+    parser.add_argument("--random-stop", type=float, default=0.05)
+    parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--conflicts", type=int, default=20000)
+    parser.add_argument("--sat-seconds", type=float, default=1200)
+    parser.add_argument("--check", type=int, default=20)
+    options = parser.parse_args()
+    work = options.work
+    path = lambda name: os.path.join(work, name)  # noqa: E731
+    random.seed(options.seed)
+    log = open(path("atpg.log"), "w")
+    times = {}
+
+    types, inputs, sources, observe = read_model(path("model.txt"))
+    info = json.load(open(path("model.json")))
+    classes = info["classes"]
+    fanout = [[] for _ in types]
+    for node, sinks in enumerate(inputs):
+        for source in sinks:
+            fanout[source].append(node)
+    observed = set(observe)
+    shadow_reach = set()
+    stack = list(info["shadow"])
+    while stack:
+        node = stack.pop()
+        if node not in shadow_reach:
+            shadow_reach.add(node)
+            stack.extend(inputs[node])
+
+    # random fill
+    times["random"] = run([options.fsim, "random", path("model.txt"), path("faults.txt"), "-", path("status.txt"),
+                           path("patterns.random.txt"), str(options.random_limit), str(options.seed),
+                           str(options.random_stop)], log)
+    with open(path("patterns.random.txt")) as source:
+        patterns = [line.strip() for line in source if line.strip()]
+    status = read_status(path("status.txt"))
+    random_count = len(patterns)
+    random_detected = sum(1 for value in status if value >= 0)
+    conflicts = [index for index, fault in enumerate(classes) if fault["class"] and status[index] >= 0]
+    if conflicts:
+        raise SystemExit(f"atpg: {len(conflicts)} faults of a structural class were detected, first {classes[conflicts[0]]}")
+
+    # deterministic search
+    started = time.time()
+    verdict = {}
+    cubes = []
+    targeted = []
+
+    def flush():
+        nonlocal status
+        if not cubes:
+            return
+        lines = []
+        for cube in cubes:
+            bits = [random.choice("01") for _ in sources]
+            for position, bit in cube.items():
+                bits[position] = bit
+            lines.append("".join(bits))
+        with open(path("patterns.sat.txt"), "w") as out:
+            out.write("".join(line + "\n" for line in lines))
+        write_status(path("status.txt"), status)
+        run([options.fsim, "simulate", path("model.txt"), path("faults.txt"), path("status.txt"), path("status.txt"),
+             path("patterns.sat.txt"), str(len(patterns)), path("patterns.kept.txt")], log)
+        with open(path("patterns.kept.txt")) as source:
+            patterns.extend(line.strip() for line in source if line.strip())
+        status = read_status(path("status.txt"))
+        for index in targeted:
+            if status[index] < 0:
+                verdict[index] = "aborted: simulation disagrees with the solver"
+        cubes.clear()
+        targeted.clear()
+
+    # Each solver answer fixes only the sources of its cone, so compatible answers share a pattern.
+    def place(cube):
+        for other in cubes:
+            small, large = (cube, other) if len(cube) < len(other) else (other, cube)
+            if all(large.get(position, bit) == bit for position, bit in small.items()):
+                other.update(cube)
+                return
+        cubes.append(cube)
+
+    source_position = {node: position for position, node in enumerate(sources)}
+    # A first pass with a small conflict budget, then the aborted faults again with the full one.
+    open_faults = [index for index, fault in enumerate(classes) if not fault["class"] and status[index] < 0]
+    timing = Counter()
+    for budget in (options.conflicts // 10, options.conflicts):
+        for index in open_faults:
+            if status[index] >= 0 or (index in verdict and verdict[index] != "aborted: conflict limit"):
+                continue
+            if time.time() - started > options.sat_seconds:
+                verdict[index] = "aborted: time limit"
+                continue
+            fault = classes[index]
+            mark = time.time()
+            cone = Cone(types, inputs, fanout, observed, fault["node"], fault["stuck"], True)
+            timing["cone"] += time.time() - mark
+            mark = time.time()
+            answer, model = solve(cone, budget)
+            timing["solve"] += time.time() - mark
+            if answer:
+                verdict.pop(index, None)
+                assignment = set(literal for literal in model if literal > 0)
+                mark = time.time()
+                place({source_position[node]: "1" if variable in assignment else "0"
+                       for node, variable in cone.sources.items()})
+                timing["merge"] += time.time() - mark
+                targeted.append(index)
+                if len(cubes) == 64 or len(targeted) == 128:
+                    flush()
+                continue
+            if answer is None:
+                verdict[index] = "aborted: conflict limit"
+                continue
+            free = Cone(types, inputs, fanout, observed, fault["node"], fault["stuck"], False)
+            answer, _ = solve(free, budget)
+            if answer:
+                verdict[index] = "shadow"
+            elif answer is None:
+                verdict[index] = "aborted: conflict limit"
+            else:
+                verdict[index] = "shadow" if fault["node"] in shadow_reach else "redundant"
+        flush()
+    print("solver time: " + ", ".join(f"{name} {seconds:.1f} s" for name, seconds in timing.items()))
+    flush()
+    times["sat"] = time.time() - started
+    sat_count = len(patterns) - random_count
+
+    # Simulating the set backwards from scratch keeps only the patterns that still find a fault.
+    started = time.time()
+    with open(path("patterns.reverse.txt"), "w") as out:
+        out.write("".join(line + "\n" for line in reversed(patterns)))
+    run([options.fsim, "simulate", path("model.txt"), path("faults.txt"), "-", path("status.compact.txt"),
+         path("patterns.reverse.txt"), "0", path("patterns.compact.txt")], log)
+    compact_status = read_status(path("status.compact.txt"))
+    if sum(1 for value in compact_status if value >= 0) != sum(1 for value in status if value >= 0):
+        raise SystemExit("atpg: the compacted set detects a different number of faults")
+    before_compaction = len(patterns)
+    with open(path("patterns.compact.txt")) as source:
+        patterns = [line.strip() for line in source if line.strip()]
+    status = compact_status
+    times["compaction"] = time.time() - started
+
+    # classes
+    names = {"tied": "untestable: tied", "blocked": "untestable: blocked by the test-mode constants",
+             "shadow": "untestable: macro or non-scan flop shadow", "unused": "untestable: unused output",
+             "redundant": "untestable: redundant"}
+    final = []
+    for index, fault in enumerate(classes):
+        if status[index] >= 0:
+            final.append("detected")
+        elif fault["class"]:
+            final.append(names[fault["class"]])
+        elif index in verdict:
+            final.append(names.get(verdict[index], verdict[index]))
+        else:
+            final.append("aborted: not targeted")
+    counts = Counter(final)
+    weighted = Counter()
+    for index, fault in enumerate(classes):
+        weighted[final[index]] += fault["members"]
+    clock = info["uncollapsed_clock"]
+
+    def coverage(table, extra_undetected=0):
+        total = sum(table.values()) + extra_undetected
+        untestable = sum(count for name, count in table.items() if name.startswith("untestable"))
+        detected = table["detected"]
+        return 100.0 * detected / (total - untestable), 100.0 * detected / total
+
+    test_collapsed, fault_collapsed = coverage(counts)
+    test_full, fault_full = coverage(weighted, clock)
+
+    # spot check of detections against a plain full evaluation
+    checked = 0
+    detected_indices = [index for index, name in enumerate(final) if name == "detected"]
+    for index in random.sample(detected_indices, min(options.check, len(detected_indices))):
+        fault = classes[index]
+        pattern = patterns[status[index]]
+        good = evaluate(types, inputs, sources, pattern, None, None)
+        bad = evaluate(types, inputs, sources, pattern, fault["node"], fault["stuck"])
+        if not any(good[point] is not None and bad[point] is not None and good[point] != bad[point]
+                   for point in observe):
+            raise SystemExit(f"atpg: pattern {status[index]} does not detect fault {fault} on a full evaluation")
+        checked += 1
+
+    with open(path("patterns.all.txt"), "w") as out:
+        out.write("".join(line + "\n" for line in patterns))
+    times["responses"] = run([options.fsim, "respond", path("model.txt"), path("patterns.all.txt"),
+                              path("responses.txt")], log)
+    write_patterns(path("patterns.txt"), info, sources, observe, patterns, path("responses.txt"))
+
+    cycles = (len(patterns) + 1) * SHIFT_CYCLES + len(patterns)
+    summary = {
+        "faults_uncollapsed": info["uncollapsed"], "faults_clock": clock, "classes": len(classes),
+        "random_patterns": random_count, "random_detected": random_detected, "sat_patterns": sat_count,
+        "before_compaction": before_compaction, "patterns": len(patterns),
+        "counts": dict(counts), "uncollapsed_counts": dict(weighted),
+        "test_coverage": test_collapsed, "fault_coverage": fault_collapsed,
+        "test_coverage_uncollapsed": test_full, "fault_coverage_uncollapsed": fault_full,
+        "cycles": cycles, "test_time_ms": cycles * PERIOD_NS * 1e-6, "checked": checked,
+        "seconds": times,
+    }
+    json.dump(summary, open(path("summary.json"), "w"), indent=1)
+    print(f"faults: {info['uncollapsed']} uncollapsed ({clock} on the clock network), {len(classes)} collapsed")
+    print(f"random: {random_count} patterns kept, {random_detected} detected")
+    for name, count in sorted(counts.items()):
+        print(f"  {name}: {count} ({weighted[name]} uncollapsed)")
+    print(f"  clock network, not in the capture model: {clock} uncollapsed")
+    print(f"test coverage {test_collapsed:.2f}%, fault coverage {fault_collapsed:.2f}% (collapsed)")
+    print(f"test coverage {test_full:.2f}%, fault coverage {fault_full:.2f}% (uncollapsed, clock faults undetected)")
+    print(f"patterns: {random_count} random, {sat_count} from the solver, {len(patterns)} of {before_compaction} "
+          f"kept by reverse-order simulation")
+    print(f"patterns {len(patterns)}, {cycles} cycles, {cycles * PERIOD_NS * 1e-6:.3f} ms at 25 MHz")
+    print(f"spot check: {checked} detections confirmed by full evaluation")
+    print("run times: " + ", ".join(f"{name} {seconds:.1f} s" for name, seconds in times.items()))
+    return 0
+
+
+def evaluate(types, inputs, sources, pattern, forced, stuck):
+    value = [None] * len(types)
+    for position, node in enumerate(sources):
+        value[node] = int(pattern[position])
+    for node, kind in enumerate(types):
+        if node == forced:
+            value[node] = stuck
+            continue
+        if kind in (SRC, XSRC):
+            continue
+        values = [value[source] for source in inputs[node]]
+        if kind == C0 or kind == C1:
+            value[node] = int(kind == C1)
+        elif kind == BUF:
+            value[node] = values[0]
+        elif kind == NOT:
+            value[node] = None if values[0] is None else 1 - values[0]
+        elif kind == AND:
+            value[node] = 0 if 0 in values else (None if None in values else 1)
+        elif kind == OR:
+            value[node] = 1 if 1 in values else (None if None in values else 0)
+        elif kind == XOR:
+            value[node] = None if None in values else sum(values) % 2
+    return value
+
+
+def write_patterns(path, info, sources, observe, patterns, responses_path):
+    chains = info["chains"]
+    source_of = {name: position for position, (_, kind, name) in enumerate(info["sources"])}
+    observe_of = {name: position for position, (_, kind, name) in enumerate(info["observe"])}
+    inputs = [name for _, kind, name in info["sources"] if kind == "pi"]
+    outputs = [name for _, kind, name in info["observe"] if kind == "po"]
+    with open(responses_path) as source:
+        responses = [line.strip() for line in source if line.strip()]
+    with open(path, "w") as out:
+        out.write("# Scan test patterns of fll_chip, written by the test pattern generator (atpg/atpg.py)\n"
+                  "# test_mode=1 throughout; scan_en=1 for the shift of every load and unload, scan_en=0 for capture;\n"
+                  "# rst_n=1; clk pulses once per shift cycle and once for capture.\n"
+                  "# chain N IN OUT LENGTH: a scan chain and its pins.\n"
+                  "# inputs / outputs: the primary pins set and strobed in capture, in the order of I and O lines.\n"
+                  "# pattern K, then L N BITS: value driven on chain N's scan-in pin, one per shift cycle, first\n"
+                  "# character first; I BITS: primary inputs during capture; O BITS: primary outputs strobed\n"
+                  "# before the capture edge; U N BITS: value expected on chain N's scan-out pin, one per shift\n"
+                  "# cycle of the next unload, first character at the first cycle. X is unknown, never compared.\n")
+        for index, chain in enumerate(chains):
+            out.write(f"chain {index} {chain['scan_in']} {chain['scan_out']} {len(chain['flops'])}\n")
+        out.write("inputs " + " ".join(inputs) + "\n")
+        out.write("outputs " + " ".join(outputs) + "\n")
+        for number, (pattern, response) in enumerate(zip(patterns, responses)):
+            out.write(f"pattern {number}\n")
+            for index, chain in enumerate(chains):
+                bits = []
+                for flop, parity in zip(reversed(chain["flops"]), reversed(chain["parity"])):
+                    bits.append(str(int(pattern[source_of[flop]]) ^ parity))
+                out.write(f"L {index} {''.join(bits)}\n")
+            out.write("I " + "".join(pattern[source_of[name]] for name in inputs) + "\n")
+            out.write("O " + "".join(response[observe_of[name]] for name in outputs) + "\n")
+            for index, chain in enumerate(chains):
+                bits = []
+                for flop, parity in zip(reversed(chain["flops"]), reversed(chain["parity"])):
+                    value = response[observe_of[flop]]
+                    bits.append(value if value == "X" else str(int(value) ^ (chain["inverted"] - parity) % 2))
+                out.write(f"U {index} {''.join(bits)}\n")
+
+
+if __name__ == "__main__":
+    sys.exit(main())
