@@ -59,8 +59,9 @@ Test coverage is detected over all faults less the proved untestable ones. The u
 counts the clock-network faults as undetected, because the capture model leaves them out. Most of
 them will stop a shift, so the chain test should find them, but that was not simulated. The 6,816
 shadow faults include 2,895 that the solver could detect only with chosen macro output values.
-They need memory-aware patterns to be covered. The blocked class is mostly the scan path itself
-(``SCD`` pins, ``SCE`` stuck-at 0, scan-out buffers), which capture can't see and the chain test covers.
+They need memory-aware patterns to be covered. Of the 23,446 blocked classes, 16,778 sit on ``SCD``
+and ``SCE`` pins, the scan path that capture can't see and the chain test covers, and 4,233 on
+``RESET_B`` pins, whose stuck-at 1 only a pattern that pulses ``rst_n`` can find.
 
 Run times of the make run (4 threads, 4 min 36 s wall clock in all): model 15 s, random patterns
 2.4 s, solver 172 s, compaction 1.5 s, responses 0.3 s, and the netlist bench about 73 s.
@@ -70,8 +71,9 @@ Checks
 
 - 20 detected faults, picked at random, were confirmed by a full evaluation of good and faulty
   model in Python on their recorded pattern.
-- Every fault with a structural untestable class stayed undetected in simulation (the run
-  stops if one is detected). The compacted set detects the same number of faults as the full one.
+- Every fault with a structural untestable class stayed undetected by the random patterns (the
+  run stops if one is detected). The compacted set detects the same number of faults as the full
+  one.
 - The first 40 patterns were applied to the final netlist by ``capture_tb`` in the simulator,
   four-state from X, without timing, with the kit's cell, pad and memory models::
 
