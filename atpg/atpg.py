@@ -300,6 +300,9 @@ def main():
         patterns = [line.strip() for line in source if line.strip()]
     status = compact_status
     times["compaction"] = time.time() - started
+    conflicts = [index for index, fault in enumerate(classes) if fault["class"] and status[index] >= 0]
+    if conflicts:
+        raise SystemExit(f"atpg: {len(conflicts)} faults of a structural class were detected, first {classes[conflicts[0]]}")
 
     # classes
     names = {"tied": "untestable: tied", "blocked": "untestable: blocked by the test-mode constants",

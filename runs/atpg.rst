@@ -71,9 +71,9 @@ Checks
 
 - 20 detected faults, picked at random, were confirmed by a full evaluation of good and faulty
   model in Python on their recorded pattern.
-- Every fault with a structural untestable class stayed undetected by the random patterns (the
-  run stops if one is detected). The compacted set detects the same number of faults as the full
-  one.
+- Every fault with a structural untestable class stayed undetected by the random patterns and by
+  the final set (the run stops if one is detected). The compacted set detects the same number of
+  faults as the full one. A rerun of ``atpg`` with this final check added gave the same figures.
 - The first 40 patterns were applied to the final netlist by ``capture_tb`` in the simulator,
   four-state from X, without timing, with the kit's cell, pad and memory models::
 
