@@ -41,6 +41,7 @@ synth: $(BUILD)/synth.v
 include tools/tools.mk
 include tools/own_checks.mk
 include tools/mutants.mk
+include atpg/atpg.mk
 
 # A stage reruns only when the content of its inputs changes: each stage depends on a sum of its
 # inputs, which is rewritten only when it differs. Every stage reads the timing views.
