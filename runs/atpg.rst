@@ -3,7 +3,7 @@ Scan test patterns: fault list, pattern generation and coverage
 
 We generated stuck-at patterns for scan capture on the release 1.1 final netlist (the release
 run's ``final.v``, byte-identical to ``build/fll_chip/final.v``) with the fragment ``atpg/atpg.mk``.
-The fragment is not yet included in the Makefile, so it ran as
+The fragment was not yet included in the Makefile then, so it ran as
 ``make -f Makefile -f atpg/atpg.mk -o build/fll_chip/final.v atpg-capture``, which makes the
 patterns (target ``atpg``) and then applies the first 40 to the netlist. An earlier run of
 ``atpg`` alone with ``THREADS=6`` gave the same counts, coverage and patterns. The capture model,

@@ -67,6 +67,12 @@ Known limitations:
 - Scan capture beyond one frame is not simulated, and the timed netlist simulations ran at slow and
   fast only. Dynamic drop is not analysed.
 
+Work after release 1.1: `make atpg` generates stuck-at patterns for scan capture from the final
+netlist (99.98% test coverage of the collapsed faults, 2,506 patterns, run record "Scan test
+patterns: fault list, pattern generation and coverage"). The STIL view, the timed simulation of
+every pattern on the final netlist and a CI test of the fault simulator are not done yet, and only
+the first 40 patterns have been simulated on the netlist.
+
 The release notes (Chuncheonite-FLL release notes) list what changed since release 1.0 and why, and
 what each note of sign-off leaves out. The integration notes (Chuncheonite-FLL integration)
 collect what the customer needs to package the die, the spare cells included.
