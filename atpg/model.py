@@ -404,6 +404,8 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--liberty", required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--chains", type=int, default=scan_chains.CHAINS,
+                        help="scan chains, from in_data[i] to out_data[i] (the chip has 8)")
     options = parser.parse_args()
 
     netlist, model, sites, site_class, observe, shadow_nodes, sources, problems = build(options.netlist, options.liberty)
@@ -428,7 +430,7 @@ def main():
     # chains
     test_mode = netlist.pad_net("test_mode", "p2c")
     chains = []
-    for chain in range(scan_chains.CHAINS):
+    for chain in range(options.chains):
         try:
             members, inverted, scan_in, scan_out = scan_chains.trace(netlist, chain, test_mode)
         except ValueError as error:
