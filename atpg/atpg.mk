@@ -3,9 +3,11 @@ ATPG_BUILD = build/atpg
 ATPG_THREADS ?= $(THREADS)
 ATPG_SAT_SECONDS ?= 900
 ATPG_PYTHON = $(ATPG_BUILD)/venv/bin/python
+ATPG_STIL = $(ATPG_BUILD)/$(DESIGN).stil
 
-.PHONY: atpg
-atpg: $(ATPG_BUILD)/summary.json
+.PHONY: atpg atpg-patterns atpg-sim atpg-sim-bad
+atpg: atpg-sim atpg-sim-bad
+atpg-patterns: $(ATPG_STIL)
 
 $(ATPG_PYTHON):
 	mkdir -p $(ATPG_BUILD)
@@ -27,12 +29,73 @@ $(ATPG_BUILD)/summary.json: $(ATPG_BUILD)/model.txt $(ATPG_BUILD)/fsim $(ATPG_PY
 	  --sat-seconds $(ATPG_SAT_SECONDS) > $(ATPG_BUILD)/atpg.out 2>&1 || { cat $(ATPG_BUILD)/atpg.out; exit 1; }
 	cat $(ATPG_BUILD)/atpg.out
 
-# the first patterns applied to the final netlist, four-state and without timing
-ATPG_CAPTURE_PATTERNS ?= 40
-.PHONY: atpg-capture
-atpg-capture: $(ATPG_BUILD)/summary.json
-	$(ATPG_PYTHON) -B atpg/bench_vectors.py $(ATPG_BUILD)/patterns.txt --count $(ATPG_CAPTURE_PATTERNS) \
-	  --out $(ATPG_BUILD)/vectors.txt
-	$(call own_sim,capture_tb,$(KIT_MEMORIES) $(BUILD)/final.v tb/netlist/bondpad_70x70.v atpg/capture_tb.sv \
-	  +vectors=$(ATPG_BUILD)/vectors.txt,$(ATPG_BUILD)/capture.log); \
-	  $(call own_pass,$(ATPG_BUILD)/capture.log,Capture)
+$(ATPG_STIL): $(ATPG_BUILD)/summary.json atpg/stil.py
+	python3 -B atpg/stil.py $(ATPG_BUILD)/patterns.txt --model $(ATPG_BUILD)/model.json --out $@ \
+	  > $(ATPG_BUILD)/stil.out 2>&1; status=$$?; cat $(ATPG_BUILD)/stil.out; exit $$status
+
+# Parasitics of the final layout from sign-off's extraction alone, in a folder of their own, so that
+# the pattern runs need no whole sign-off run. The SDF at each corner comes from them as for the
+# other timed netlist runs.
+ATPG_SIGNOFF = build/signoff/$(DESIGN)-parasitics
+ATPG_SDF = $(ATPG_BUILD)/sdf
+$(ATPG_SIGNOFF)/extracted: $(BUILD)/final.def $(BUILD)/final.v
+	signoff run signoff/$(DESIGN).toml --only parasitics -j $(ATPG_THREADS) --out $(ATPG_SIGNOFF) \
+	  > $(ATPG_BUILD)/parasitics.log 2>&1; status=$$?; tail -3 $(ATPG_BUILD)/parasitics.log; test $$status -eq 0
+	test -s $(ATPG_SIGNOFF)/parasitics/slow_1p08V_125C.spef && test -s $(ATPG_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
+	touch $@
+
+$(ATPG_SDF)/written: $(ATPG_SIGNOFF)/extracted
+	$(MAKE) --no-print-directory OWN_BUILD=$(ATPG_SDF) SIGNOFF_OUT=$(ATPG_SIGNOFF) $(ATPG_SDF)/slow.sdf $(ATPG_SDF)/fast.sdf
+	touch $@
+
+# Every pattern at slow and fast from the STIL file. The patterns are split into runs of consecutive
+# loads that go side by side, each with its own first load and the unload after its last one, so
+# that every unload is compared once.
+ATPG_RUNS ?= 7
+ATPG_CORNERS = slow fast
+ATPG_SIM_FILES = $(KIT_MEMORIES) $(BUILD)/final.v tb/netlist/bondpad_70x70.v atpg/stil_tb.sv
+
+atpg-sim: OWN_THREADS = 1
+atpg-sim: $(ATPG_STIL) $(ATPG_SDF)/written
+	rm -f $(ATPG_BUILD)/sim-*
+	loads=$$(grep -c 'Call "load_unload"' $(ATPG_STIL)); \
+	per_run=$$(( (loads - 1 + $(ATPG_RUNS) - 1) / $(ATPG_RUNS) )); \
+	$(foreach corner,$(ATPG_CORNERS),for run in $$(seq 0 $$(( $(ATPG_RUNS) - 1 ))); do \
+	  first=$$(( run * per_run )); last=$$(( first + per_run - 1 )); \
+	  if [ $$last -gt $$(( loads - 2 )) ]; then last=$$(( loads - 2 )); fi; \
+	  if [ $$first -le $$last ]; then \
+	    ( $(call own_sim_timed,stil_tb,$(corner),$(ATPG_SDF)/$(corner).sdf,$(ATPG_SIM_FILES) +stil=$(ATPG_STIL) \
+	      +first_load=$$first +last_load=$$last,$(ATPG_BUILD)/sim-$(corner)-$$run) ) & \
+	  fi; \
+	done;) wait
+	status=0; \
+	$(foreach corner,$(ATPG_CORNERS), \
+	  for log in $(ATPG_BUILD)/sim-$(corner)-*.log; do \
+	    $(call own_timing,$${log%.log},$$(basename $${log%.log}),0) > $${log%.log}.judged || status=1; \
+	    grep -E "^(MISS|Scan patterns)" $$log | tail -3 | sed "s|^|$$(basename $$log): |"; \
+	    cat $${log%.log}.judged; \
+	  done; \
+	  python3 -B atpg/sim_report.py $(ATPG_BUILD)/sim-$(corner)-*.log --stil $(ATPG_STIL) --name $(corner) \
+	    || status=1;) \
+	exit $$status
+
+# Two planted faults on the first pattern at slow: one expected unload bit flipped in a copy of the
+# STIL file, and one inverter that pattern 0 tests made a buffer in a copy of the netlist. Each run
+# must fail with a miss.
+atpg-sim-bad: OWN_THREADS = 1
+atpg-sim-bad: $(ATPG_STIL) $(ATPG_SDF)/written
+	python3 -B atpg/spoil.py flip-bit $(ATPG_STIL) $(ATPG_BUILD)/flipped.stil
+	python3 -B atpg/spoil.py change-gate $(BUILD)/final.v $(ATPG_BUILD)/changed.v \
+	  --model $(ATPG_BUILD)/model.json --status $(ATPG_BUILD)/status.compact.txt
+	( $(call own_sim_timed,stil_tb,slow,$(ATPG_SDF)/slow.sdf,$(ATPG_SIM_FILES) +stil=$(ATPG_BUILD)/flipped.stil \
+	    +first_load=0 +last_load=1,$(ATPG_BUILD)/bad-flipped) ) & \
+	( $(call own_sim_timed,stil_tb,slow,$(ATPG_SDF)/slow.sdf,$(KIT_MEMORIES) $(ATPG_BUILD)/changed.v \
+	    tb/netlist/bondpad_70x70.v atpg/stil_tb.sv +stil=$(ATPG_STIL) +first_load=0 +last_load=1, \
+	    $(ATPG_BUILD)/bad-changed) ) & \
+	wait
+	status=0; for run in flipped changed; do \
+	  log=$(ATPG_BUILD)/bad-$$run.log; grep -E "^MISS|Scan patterns" $$log | head -3; \
+	  if grep -q "^MISS pattern 0" $$log && grep -q "Scan patterns: FAIL" $$log; then \
+	    echo "Pattern simulation failed on the $$run run, as it must."; \
+	  else echo "Pattern simulation bad input: FAIL (the $$run run did not fail on pattern 0)"; status=1; fi; \
+	done; exit $$status
