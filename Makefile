@@ -42,6 +42,7 @@ include tools/tools.mk
 include tools/own_checks.mk
 include tools/mutants.mk
 include atpg/atpg.mk
+include atpg/selftest.mk
 
 # A stage reruns only when the content of its inputs changes: each stage depends on a sum of its
 # inputs, which is rewritten only when it differs. Every stage reads the timing views.
@@ -441,11 +442,13 @@ signoff-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
 
 # CI: model, function, the flow through global placement, equivalence and its run on a changed gate,
-# early sign-off, floorplan check
+# early sign-off, floorplan check, and the pattern generator on its hand-counted circuit
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/logs
 	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory atpg-selftest
+	$(MAKE) --no-print-directory atpg-selftest-bad
 	$(MAKE) --no-print-directory signoff-function
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
