@@ -110,8 +110,13 @@ class Cone:
         kind = self.types[node]
         if kind == SRC:
             one = self.new()
-            self.sources[node] = one
-            return (one, -one)
+            if not self.three_valued:
+                return (one, -one)
+            # a scan source may be left X
+            zero = self.new()
+            self.clauses.append([-one, -zero])
+            self.sources[node] = (one, zero)
+            return (one, zero)
         if kind == XSRC:
             if self.three_valued:
                 return self.constant(0)[0], self.constant(0)[0]
@@ -160,10 +165,14 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--fsim", required=True)
     parser.add_argument("--random-limit", type=int, default=16384)
-    parser.add_argument("--random-stop", type=float, default=0.05)
+    parser.add_argument("--random-stop", type=float, default=64)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--conflicts", type=int, default=20000)
     parser.add_argument("--sat-seconds", type=float, default=1200)
+    parser.add_argument("--window", type=int, default=128)
+    parser.add_argument("--merge-tries", type=int, default=16)
+    parser.add_argument("--merge-conflicts", type=int, default=200)
+    parser.add_argument("--compaction-passes", type=int, default=8)
     parser.add_argument("--check", type=int, default=20)
     options = parser.parse_args()
     work = options.work
@@ -231,19 +240,50 @@ def main():
         cubes.clear()
         targeted.clear()
 
-    # Each solver answer fixes only the sources of its cone, so compatible answers share a pattern.
-    def place(cube):
-        for other in cubes:
-            small, large = (cube, other) if len(cube) < len(other) else (other, cube)
-            if all(large.get(position, bit) == bit for position, bit in small.items()):
+    source_position = {node: position for position, node in enumerate(sources)}
+
+    def read_cube(cone, model):
+        cube = {}
+        for node, (one, zero) in cone.sources.items():
+            if model[one - 1] > 0:
+                cube[source_position[node]] = "1"
+            elif model[zero - 1] > 0:
+                cube[source_position[node]] = "0"
+        return cube
+
+    def clashes(cube, other):
+        small, large = (cube, other) if len(cube) < len(other) else (other, cube)
+        return sum(1 for position, bit in small.items() if large.get(position, bit) != bit)
+
+    # A fault that clashes with every open cube is solved again under the bits of the closest few, and
+    # opens a cube of its own only when none of them allows a detection.
+    def place(cone, solver, cube):
+        ranked = sorted((clashes(cube, other), number) for number, other in enumerate(cubes))
+        for count, number in ranked[:options.merge_tries]:
+            other = cubes[number]
+            if count == 0:
                 other.update(cube)
+                merges["compatible"] += 1
+                return
+            assumptions = []
+            for node, (one, zero) in cone.sources.items():
+                bit = other.get(source_position[node])
+                if bit is not None:
+                    assumptions.append(one if bit == "1" else zero)
+            solver.conf_budget(options.merge_conflicts)
+            if solver.solve_limited(assumptions=assumptions):
+                other.update(read_cube(cone, solver.get_model()))
+                merges["by the solver"] += 1
                 return
         cubes.append(cube)
+        merges["new cube"] += 1
 
-    source_position = {node: position for position, node in enumerate(sources)}
     # A first pass with a small conflict budget, then the aborted faults again with the full one.
     open_faults = [index for index, fault in enumerate(classes) if not fault["class"] and status[index] < 0]
+    # Neighbouring faults share sources and rarely fit one pattern, so we take them in random order.
+    random.Random(options.seed).shuffle(open_faults)
     timing = Counter()
+    merges = Counter()
     for budget in (options.conflicts // 10, options.conflicts):
         for index in open_faults:
             if status[index] >= 0 or (index in verdict and verdict[index] != "aborted: conflict limit"):
@@ -256,49 +296,60 @@ def main():
             cone = Cone(types, inputs, fanout, observed, fault["node"], fault["stuck"], True)
             timing["cone"] += time.time() - mark
             mark = time.time()
-            answer, model = solve(cone, budget)
-            timing["solve"] += time.time() - mark
-            if answer:
-                verdict.pop(index, None)
-                assignment = set(literal for literal in model if literal > 0)
-                mark = time.time()
-                place({source_position[node]: "1" if variable in assignment else "0"
-                       for node, variable in cone.sources.items()})
-                timing["merge"] += time.time() - mark
-                targeted.append(index)
-                if len(cubes) == 64 or len(targeted) == 128:
-                    flush()
-                continue
-            if answer is None:
-                verdict[index] = "aborted: conflict limit"
-                continue
+            with Solver(name="g4", bootstrap_with=cone.clauses) as solver:
+                # Rails are decided 0 first, which leaves a node X unless the detection needs its value.
+                solver.set_phases([-rail for table in (cone.good, cone.faulty) for pair in table.values() for rail in pair])
+                solver.conf_budget(budget)
+                answer = solver.solve_limited()
+                timing["solve"] += time.time() - mark
+                if answer:
+                    verdict.pop(index, None)
+                    mark = time.time()
+                    place(cone, solver, read_cube(cone, solver.get_model()))
+                    timing["merge"] += time.time() - mark
+                    targeted.append(index)
+                    if len(cubes) >= options.window:
+                        flush()
+                    continue
+            # The two-valued model with free X sources allows more than the three-valued one, so no solution
+            # there proves the fault untestable even when the three-valued search was aborted.
             free = Cone(types, inputs, fanout, observed, fault["node"], fault["stuck"], False)
-            answer, _ = solve(free, budget)
-            if answer:
-                verdict[index] = "shadow"
-            elif answer is None:
+            found, _ = solve(free, budget)
+            if found is False:
+                verdict[index] = "shadow" if fault["node"] in shadow_reach else "redundant"
+            elif answer is None or found is None:
                 verdict[index] = "aborted: conflict limit"
             else:
-                verdict[index] = "shadow" if fault["node"] in shadow_reach else "redundant"
+                verdict[index] = "shadow"
         flush()
     print("solver time: " + ", ".join(f"{name} {seconds:.1f} s" for name, seconds in timing.items()))
+    print("solver answers: " + ", ".join(f"{name} {count}" for name, count in merges.items()))
     flush()
     times["sat"] = time.time() - started
     sat_count = len(patterns) - random_count
 
-    # Simulating the set backwards from scratch keeps only the patterns that still find a fault.
+    # Simulating the set backwards from scratch keeps only the patterns that still find a fault. Each pass
+    # turns the order round, so we repeat it while it still drops patterns.
     started = time.time()
-    with open(path("patterns.reverse.txt"), "w") as out:
-        out.write("".join(line + "\n" for line in reversed(patterns)))
-    run([options.fsim, "simulate", path("model.txt"), path("faults.txt"), "-", path("status.compact.txt"),
-         path("patterns.reverse.txt"), "0", path("patterns.compact.txt")], log)
-    compact_status = read_status(path("status.compact.txt"))
-    if sum(1 for value in compact_status if value >= 0) != sum(1 for value in status if value >= 0):
-        raise SystemExit("atpg: the compacted set detects a different number of faults")
     before_compaction = len(patterns)
-    with open(path("patterns.compact.txt")) as source:
-        patterns = [line.strip() for line in source if line.strip()]
-    status = compact_status
+    detected = sum(1 for value in status if value >= 0)
+    passes = 0
+    while passes < options.compaction_passes:
+        with open(path("patterns.reverse.txt"), "w") as out:
+            out.write("".join(line + "\n" for line in reversed(patterns)))
+        run([options.fsim, "simulate", path("model.txt"), path("faults.txt"), "-", path("status.compact.txt"),
+             path("patterns.reverse.txt"), "0", path("patterns.compact.txt")], log)
+        status = read_status(path("status.compact.txt"))
+        if sum(1 for value in status if value >= 0) != detected:
+            raise SystemExit("atpg: the compacted set detects a different number of faults")
+        with open(path("patterns.compact.txt")) as source:
+            kept = [line.strip() for line in source if line.strip()]
+        passes += 1
+        print(f"compaction pass {passes}: {len(kept)} of {len(patterns)} kept")
+        done = len(kept) == len(patterns)
+        patterns = kept
+        if done:
+            break
     times["compaction"] = time.time() - started
     conflicts = [index for index, fault in enumerate(classes) if fault["class"] and status[index] >= 0]
     if conflicts:
