@@ -12,8 +12,6 @@ from collections import Counter
 from pysat.solvers import Solver
 
 SRC, XSRC, C0, C1, BUF, NOT, AND, OR, XOR = range(9)
-SHIFT_CYCLES = 725
-PERIOD_NS = 40.0
 
 
 def read_model(path):
@@ -403,7 +401,6 @@ def main():
                               path("responses.txt")], log)
     write_patterns(path("patterns.txt"), info, sources, observe, patterns, path("responses.txt"))
 
-    cycles = (len(patterns) + 1) * SHIFT_CYCLES + len(patterns)
     summary = {
         "faults_uncollapsed": info["uncollapsed"], "faults_clock": clock, "classes": len(classes),
         "random_patterns": random_count, "random_detected": random_detected, "sat_patterns": sat_count,
@@ -411,7 +408,7 @@ def main():
         "counts": dict(counts), "uncollapsed_counts": dict(weighted),
         "test_coverage": test_collapsed, "fault_coverage": fault_collapsed,
         "test_coverage_uncollapsed": test_full, "fault_coverage_uncollapsed": fault_full,
-        "cycles": cycles, "test_time_ms": cycles * PERIOD_NS * 1e-6, "checked": checked,
+        "checked": checked,
         "seconds": times,
     }
     json.dump(summary, open(path("summary.json"), "w"), indent=1)
@@ -424,7 +421,6 @@ def main():
     print(f"test coverage {test_full:.2f}%, fault coverage {fault_full:.2f}% (uncollapsed, clock faults undetected)")
     print(f"patterns: {random_count} random, {sat_count} from the solver, {len(patterns)} of {before_compaction} "
           f"kept by reverse-order simulation")
-    print(f"patterns {len(patterns)}, {cycles} cycles, {cycles * PERIOD_NS * 1e-6:.3f} ms at 25 MHz")
     print(f"spot check: {checked} detections confirmed by full evaluation")
     print("run times: " + ", ".join(f"{name} {seconds:.1f} s" for name, seconds in times.items()))
     return 0
