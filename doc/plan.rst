@@ -1107,6 +1107,18 @@ tied low behind the scan-out mux, and the flow connects them when it stitches.
 A script of the project shifts a pattern through each chain of the final
 netlist.
 
+Production test uses stuck-at patterns for ``scan_capture``, aimed at 95% test
+coverage (detected faults over all faults less those proved untestable). The
+tester view is a STIL file with one waveform table, whose times follow the
+tester budgets of the scan constraints. There the tester drives inputs 0 to
+10 ns after the rising edge of ``clk`` and needs outputs valid 10 ns before
+the next one. In each 40 ns cycle the inputs change at 0 ns, the outputs are
+strobed at 30 ns and ``clk`` rises at 35 ns and falls at 39 ns. An input then
+changes 5 ns after the edge before it, and an output is strobed 35 ns after
+the edge that launched it, so both budgets hold with 5 ns to spare. Each load
+is one cycle that raises ``scan_en`` and 725 shift cycles, and each capture is
+one cycle with ``scan_en`` low.
+
 Memory BIST
 -----------
 
