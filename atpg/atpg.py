@@ -412,6 +412,13 @@ def main():
         "seconds": times,
     }
     json.dump(summary, open(path("summary.json"), "w"), indent=1)
+
+    # one line per collapsed fault: site, stuck value, faults in its class, class, detecting pattern
+    with open(path("classes.txt"), "w") as out:
+        out.write("# site stuck members class (pattern for a detected fault)\n")
+        for index, fault in enumerate(classes):
+            where = f" pattern {status[index]}" if final[index] == "detected" else ""
+            out.write(f"{info['names'][fault['node']]} {fault['stuck']} {fault['members']} {final[index]}{where}\n")
     print(f"faults: {info['uncollapsed']} uncollapsed ({clock} on the clock network), {len(classes)} collapsed")
     print(f"random: {random_count} patterns kept, {random_detected} detected")
     for name, count in sorted(counts.items()):
