@@ -735,6 +735,39 @@ Traced in the final netlist of the release run, 5,800 flops in all.
 
 .. end of generated chains
 
+Scan test patterns
+------------------
+
+The production test patterns are in ``fll_chip.stil`` (IEEE 1450-1999), which ``make atpg`` writes
+to ``build/atpg`` from the final netlist. The file holds the signals, the eight chains, one
+waveform table, the ``load_unload`` and ``capture`` procedures and the ``test_setup`` macro, then a
+chain test and the stuck-at patterns. Every cycle is 40 ns (25 MHz). Inputs change at 0 ns,
+outputs are strobed at 30 ns, and ``clk`` is high from 35 to 39 ns. ``test_setup`` holds
+``test_mode`` and ``rst_n`` high and ``link_clk`` and ``spi_sclk`` low for the whole test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - Stuck-at faults, before and after collapsing
+     - 330,026 and 198,133
+   * - Test coverage (detected over all less the proved untestable)
+     - 99.99% collapsed, 94.13% uncollapsed
+   * - Fault coverage
+     - 81.56% collapsed, 79.89% uncollapsed
+   * - Patterns
+     - 553 and the chain test
+   * - Cycles and test time per die at 25 MHz
+     - 403,484 cycles, 16.14 ms
+
+The uncollapsed figures count the 16,372 faults on the clock network as undetected. Every pattern
+was simulated from the STIL file on the final netlist with its SDF at slow and fast, and every
+unload bit with a known value was compared (run record "Scan test patterns: fault list, pattern
+generation, STIL and simulation"). Flops that capture a memory output expect X, and 5,114 of the
+5,800 bits of each unload are compared.
+
 Memory BIST
 -----------
 
@@ -1259,8 +1292,9 @@ own.
 Sign-off status
 ===============
 
-The design is signed off. The release run (``make signoff`` and ``make signoff-release`` at commit
-b1ae8ed) gave SIGNOFF PASS, also with the release bars, and no item is open. Signals route on
+The design is signed off. The release 1.2 run (``make signoff`` and ``make atpg`` at commit
+3c792ad) gave SIGNOFF PASS on the same final layout as release 1.1, whose run at commit b1ae8ed
+also passed the release bars, and no item is open. Signals route on
 Metal1 to Metal5 only, and the project's floorplan check of the final DEF is the check of that
 rule: it fails on a copy with one signal wire moved to TopMetal1. The bond pads, which are the
 chip's ports, lie on TopMetal2 by the pad cells' own layout.

@@ -2,6 +2,56 @@
 Chuncheonite-FLL release notes
 ==============================
 
+Release 1.2
+===========
+
+Release 1.2 adds production test patterns for the scan chains to the release 1.1 chip. The RTL,
+constraints, layout scripts and final layout are those of release 1.1. It was built from commit
+3c792ad by ``make signoff`` and then ``make atpg`` from a clean checkout (run record "Release
+1.2").
+
+Verdict
+-------
+
+``make signoff`` gave SIGNOFF PASS, with every own check passing and each of their bad-input runs
+failing as it must, so the design stays signed off. ``make atpg`` classed every fault, reached
+99.99% test coverage against the aim of 95%, and the chain test and all 553 patterns passed from
+the STIL file on the final netlist at slow and fast. Both planted-fault runs failed as they must.
+
+Changes since release 1.1
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - Stuck-at patterns for scan capture
+     - ``make atpg`` builds the capture model and the collapsed fault list of the final netlist,
+       makes random and solver patterns with dynamic compaction, and classes every fault. 161,602
+       of 198,133 fault classes are detected, 36,507 are proved untestable and 24 are aborted
+       (run record "Scan test patterns: fault list, pattern generation, STIL and simulation").
+   * - Tester view in STIL
+     - ``build/atpg/fll_chip.stil`` holds the chain test and 553 patterns in a 40 ns waveform table
+       whose times follow the scan constraints' tester budgets. The test takes 16.14 ms per die at
+       25 MHz. The integration notes give its figures.
+   * - Pattern simulation on the final netlist
+     - The testbench reads the STIL file itself and applies every load, capture and unload to the
+       final netlist with the SDF at slow and fast, with X on any timing-check violation. A flipped
+       expected bit and an inverter made a buffer each fail on pattern 0.
+   * - CI test of the pattern generator
+     - ``make ci`` runs the capture model, fault simulator and solver on a small circuit counted by
+       hand, and a copy of the expected figures with one count changed must fail.
+
+Known limitations
+-----------------
+
+The shift is not fault simulated, so faults that only the chain test finds (the scan path and most
+of the clock network) are not counted as detected. No pattern pulses ``rst_n``. The macros' shadow
+(6,816 classes) needs observation flops or a test-mode bypass at the macros, which we propose for
+a later release. Only stuck-at faults are targeted.
+
 Release 1.1
 ===========
 

@@ -12,10 +12,11 @@ macros and about 37,000 synthesized cells, clocked at 132.99 MHz.
 
 ## Targets and results
 
-Every figure comes from the release run, `make signoff` and `make signoff-release` from a clean
-checkout at commit b1ae8ed (run record "Release 1.1"), unless the table names another run. Sign-off
-is the machine's `signoff` command. Its verdict on that run is **SIGNOFF PASS**, and the run with
-the release bars passed with nothing open, so the design is signed off. The RTL froze at 1c5dddf.
+Every figure comes from the release 1.2 run, `make signoff` and then `make atpg` from a clean
+checkout at commit 3c792ad (run record "Release 1.2"), unless the table names another run. Sign-off
+is the machine's `signoff` command. Its verdict on that run is **SIGNOFF PASS**, so the design is
+signed off. The run with the release bars passed with nothing open at commit b1ae8ed (release 1.1),
+whose final layout the release 1.2 run rebuilt byte for byte. The RTL froze at 1c5dddf.
 The one later RTL change (482906e, the reset selects on kit mux cells) came from sign-off's
 crossing report.
 
@@ -40,6 +41,8 @@ crossing report.
 | Synthesized cells | 30,000 planned, at most 60,000 | 37,398 |
 | Spare cells | 1 to 2% of the cells | 60 groups, 1,020 cells, 2.1% of the 47,520 placed cells |
 | Scan and memory BIST on the final netlist | pass | 8 chains of 725 flops shifted through; BIST clean and each of 11 faulty macros found alone |
+| Stuck-at test coverage in scan capture | 95% | 99.99% of the collapsed faults (fault coverage 81.56%), 553 patterns, 16.14 ms per die at 25 MHz (`make atpg`) |
+| Scan patterns on the final netlist | pass | chain test and 553 patterns from the STIL file pass at slow and fast with SDF, no timing-check violation |
 
 The memories' power and the drop rest on their typical Liberty data and are estimates (run record
 "IR drop under the power-virus workload").
@@ -47,8 +50,9 @@ The memories' power and the drop rest on their typical Liberty data and are esti
 
 ## Status
 
-Signed off: the release run gave SIGNOFF PASS, the run with the release bars passed, and every own
-check of `make signoff` passed with each bad-input run failing as it must. No pending list is
+Signed off: the release 1.2 run gave SIGNOFF PASS, the run with the release bars passed on the same
+layout at b1ae8ed, and every own check of `make signoff` passed with each bad-input run failing as
+it must. No pending list is
 left. The signal-layer rule (signals on Metal1 to Metal5 only) is held by the project's floorplan
 check of the final DEF, which `make signoff` runs together with its run on a copy with one signal
 wire moved to TopMetal1.
@@ -67,11 +71,12 @@ Known limitations:
 - Scan capture beyond one frame is not simulated, and the timed netlist simulations ran at slow and
   fast only. Dynamic drop is not analysed.
 
-Work after release 1.1: `make atpg` generates stuck-at patterns for scan capture from the final
-netlist (99.98% test coverage of the collapsed faults, 2,506 patterns, run record "Scan test
-patterns: fault list, pattern generation and coverage"). The STIL view, the timed simulation of
-every pattern on the final netlist and a CI test of the fault simulator are not done yet, and only
-the first 40 patterns have been simulated on the netlist.
+Test patterns (release 1.2): `make atpg` classes every stuck-at fault of the final netlist,
+writes the patterns as a STIL file for the tester, and simulates that file on the final netlist at
+slow and fast (run record "Scan test patterns: fault list, pattern generation, STIL and
+simulation"). The shift is not fault simulated, so the chain test's detections are not counted, no
+pattern pulses `rst_n`, and the macros' shadow (6,816 fault classes) needs a design change that we
+propose for a later release.
 
 The release notes (Chuncheonite-FLL release notes) list what changed since release 1.0 and why, and
 what each note of sign-off leaves out. The integration notes (Chuncheonite-FLL integration)
@@ -84,7 +89,8 @@ The test command is
 
     make ci
 
-which runs the reference model's checks, sign-off's function checks (sources, bench, coverage,
+which runs the reference model's checks, the pattern generator on a small circuit counted by hand
+together with its run on a wrong count, sign-off's function checks (sources, bench, coverage,
 mutants), the flow through global placement with its constraint checks in every mode, the
 equivalence of that netlist with the RTL (in two steps through the synthesized netlist, about 15 s)
 together with its run on a netlist with one gate changed, sign-off's early checks on the placed
@@ -99,13 +105,15 @@ netlist, current density on the grid, timing with the metal fill, and the IR rep
 minutes on 8 threads). `make signoff-release` then applies the release bars to the same build,
 since sign-off records figures (`SIGNOFF_FLAGS=--record`) only in a run without them. `make handoff
 check-handoff` builds and cross-checks the hand-off views, `make views` copies them into `views/`,
-and `make drc-extra-rules` runs the kit's extra DRC rules over the whole GDS (over an hour). None of
-these runs in CI.
+and `make drc-extra-rules` runs the kit's extra DRC rules over the whole GDS (over an hour). `make
+atpg` makes the scan test patterns and the STIL file from the final netlist and simulates them at
+slow and fast (about 30 minutes, 14 simulations side by side). None of these runs in CI.
 
 The project needs the machine's `signoff` command (the sign-off of this design; only its SIGNOFF
 PASS counts as signed off), the IHP SG13G2 kit under `$PDK_ROOT`, OpenROAD with its flow
 scripts' IHP platform under `$FLOW_HOME`, Yosys, Verilator, KLayout with its Python module
-(`$PYTHON_EXE`), Python 3 and GNU make. Synthesis, layout, four-state simulation and equivalence
+(`$PYTHON_EXE`), Python 3 with venv, g++ and GNU make. The pattern generator installs python-sat
+from PyPI into a venv under `build/atpg`. Synthesis, layout, four-state simulation and equivalence
 use the team's tools, which `tools/` names with their versions and the step each runs.
 
 | Folder | Contents |
@@ -113,11 +121,12 @@ use the team's tools, which `tools/` names with their versions and the step each
 | `rtl/` | Verilog, one module per file; `fll_chip` is the top with its pad ring |
 | `tb/` | the self-checking chip bench, own SRAM models, netlist benches |
 | `model/` | the bit-exact reference model, the bank-map check and the vector generator |
-| `tests/cases/` | generated bench vectors and their format note |
+| `tests/cases/` | generated bench vectors and their format note, and the hand-counted circuit of the pattern generator's self-test |
 | `constraints/` | SDC by mode (`func`, `mbist`, `scan_shift`, `scan_capture`) |
 | `flow/` | the layout flow, one script per stage, and the floorplan and keep-out checks |
 | `signoff/` | the sign-off configuration, its locked limits and the project's own check scripts |
 | `doc/` | specification, interface, review table, integration notes and the script of their tables |
+| `atpg/` | the scan test pattern generator, the STIL writer and the testbench that reads the STIL file |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `views/` | the committed hand-off views (LEF, Liberty, SDC), generated by `make handoff` |
 | `tools/` | everything that names the team's tools |
