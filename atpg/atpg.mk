@@ -18,9 +18,10 @@ $(ATPG_BUILD)/fsim: atpg/fsim.cpp
 	mkdir -p $(ATPG_BUILD)
 	g++ -O2 -std=c++17 -pthread -Wall -o $@ $<
 
-$(ATPG_BUILD)/model.txt: $(BUILD)/final.v atpg/model.py signoff/own/netlist.py signoff/own/scan_chains.py
+# The final stage writes final.v beside final.def, which is the target that make knows.
+$(ATPG_BUILD)/model.txt: $(BUILD)/final.def atpg/model.py signoff/own/netlist.py signoff/own/scan_chains.py
 	mkdir -p $(ATPG_BUILD)
-	python3 -B atpg/model.py $< --liberty $(LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib --out $(ATPG_BUILD) \
+	python3 -B atpg/model.py $(BUILD)/final.v --liberty $(LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib --out $(ATPG_BUILD) \
 	  > $(ATPG_BUILD)/model.out 2>&1 || { cat $(ATPG_BUILD)/model.out; exit 1; }
 	cat $(ATPG_BUILD)/model.out
 
@@ -38,7 +39,7 @@ $(ATPG_STIL): $(ATPG_BUILD)/summary.json atpg/stil.py
 # other timed netlist runs.
 ATPG_SIGNOFF = build/signoff/$(DESIGN)-parasitics
 ATPG_SDF = $(ATPG_BUILD)/sdf
-$(ATPG_SIGNOFF)/extracted: $(BUILD)/final.def $(BUILD)/final.v
+$(ATPG_SIGNOFF)/extracted: $(BUILD)/final_or.odb $(BUILD)/final.gds $(BUILD)/synth.v
 	signoff run signoff/$(DESIGN).toml --only parasitics -j $(ATPG_THREADS) --out $(ATPG_SIGNOFF) \
 	  > $(ATPG_BUILD)/parasitics.log 2>&1; status=$$?; tail -3 $(ATPG_BUILD)/parasitics.log; test $$status -eq 0
 	test -s $(ATPG_SIGNOFF)/parasitics/slow_1p08V_125C.spef && test -s $(ATPG_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
