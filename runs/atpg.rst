@@ -3,8 +3,8 @@ Scan test patterns: fault list, pattern generation, STIL and simulation
 
 We generated stuck-at patterns for scan capture on the final netlist, wrote them as a STIL file and
 simulated that file on the final netlist at slow and fast. The figures below come from the release
-1.2 run, ``make atpg`` from a clean checkout at commit 3c792ad after ``make signoff`` there (run
-record "Release 1.2"), whose final netlist is byte for byte that of release 1.1. Capture follows
+1.2 run, ``make atpg`` alone from a clean checkout of commit 166f300 (run record "Release 1.2"),
+whose final netlist is byte for byte that of release 1.1. Capture follows
 the scan capture constraints (``test_mode`` = 1, ``scan_en`` = 0, ``rst_n`` = 1). The capture model,
 the fault classes, the STIL view and its testbench are described in the scripts' README (Scan test
 patterns).
@@ -134,18 +134,19 @@ Checks of the generator
 Run times
 ---------
 
-============================================ ============
+============================================ =====================
 Step (4 threads, runs side by side)          Wall time
-============================================ ============
-Capture model and fault list                 16 s
-Venv, random patterns, solver, compaction    4.7 min (solver 267 s)
-STIL file                                    2 s
-Extraction of the final layout (sign-off)    2.5 min
-SDF at slow and fast                         2 s
-Simulation, 14 runs side by side             18.7 min
-Two planted-fault runs side by side          1.4 min
-``make atpg`` in all                         27.7 min
-============================================ ============
+============================================ =====================
+Flow to the final layout                     3.4 min
+Capture model and fault list                 18 s
+Venv, random patterns, solver, compaction    5.0 min (solver 281 s)
+STIL file                                    1 s
+GDS, fill and extraction (sign-off)          4.8 min
+SDF at slow and fast                         1 s
+Simulation, 14 runs side by side             19.5 min
+Two planted-fault runs side by side          1.2 min
+``make atpg`` in all, from a clean checkout  34.3 min
+============================================ =====================
 
 The pattern generator gave the same patterns in the release run as in the run at commit 81226e6,
 byte for byte, and the STIL file is equal too.

@@ -1,25 +1,27 @@
 Release 1.2
 ===========
 
-The release was built once from a clean clone of commit 3c792ad into an empty build folder, with
-``make signoff`` and then ``make atpg`` on the same build. Nothing of the working tree's build
-folder was used. The routed DEF and the final netlist came out byte for byte equal to those of
-release 1.1, so the layout did not change and the release 1.1 runs that this release did not
-repeat (``make signoff-release``, the hand-off check and the whole-die run of the kit's extra DRC
-rules) stand for the same layout.
+The release was built from commit 166f300 in two clean clones, each into an empty build folder:
+one ran ``make signoff`` and the other ``make atpg`` alone, which builds the flow it needs by
+itself. The second started ten minutes after the first, so that the pattern simulations ran
+mostly beside the own checks rather than beside sign-off. Nothing of the working tree's build
+folder was used. In both clones the routed DEF and the final netlist came out byte for byte equal
+to those of release 1.1, so the layout did not change. The release 1.1 runs that this release did
+not repeat (``make signoff-release``, the hand-off check and the whole-die run of the kit's extra
+DRC rules) stand for the same layout.
 
 =================================== ============ =================================================
 Step                                Wall time    Result
 =================================== ============ =================================================
-Flow, synthesis to filled GDS       2.9 min      DEF and netlist equal to release 1.1's
-Hand-off views                      1.7 min      built before sign-off, for its rebuilt check
-Sign-off, whole, 8 threads          18.4 min     SIGNOFF PASS, 30 passed
-Own checks with bad-input runs      11.7 min     all pass, and every bad-input run failed as it
+Flow, synthesis to filled GDS       3.2 min      DEF and netlist equal to release 1.1's
+Hand-off views                      1.8 min      built before sign-off, for its rebuilt check
+Sign-off, whole, 8 threads          18.9 min     SIGNOFF PASS, 30 passed
+Own checks with bad-input runs      15.4 min     all pass, and every bad-input run failed as it
                                                  must
-``make signoff`` in all             34.7 min     exit 0
-``make atpg``                       27.7 min     every fault classed, 99.99% test coverage, 553
-                                                 patterns pass from the STIL file at slow and
-                                                 fast, both planted faults fail
+``make signoff`` in all             39.7 min     exit 0
+``make atpg`` alone, clean clone    34.3 min     exit 0: flow 3.4 min, patterns 5.0 min, GDS and
+                                                 extraction 4.8 min, simulations 19.5 min,
+                                                 planted faults 1.2 min
 =================================== ============ =================================================
 
 Sign-off's last line, and its record check against the figures of sign-off 6::
@@ -43,6 +45,16 @@ generation, STIL and simulation" gives the counts by class)::
     Pattern simulation failed on the flipped run, as it must.
     Pattern simulation failed on the changed run, as it must.
 
-Not repeated in this release: ``make signoff-release``, the hand-off check and the kit's extra DRC
-rules over the whole die. Their release 1.1 results stand because the layout is the same byte for
-byte.
+First attempt
+-------------
+
+The first release build, from commit 3c792ad, ran ``make atpg`` after ``make signoff`` in the same
+clone and passed with the same figures and a byte-equal STIL file. A dry run of ``make atpg`` in a
+checkout without a build then stopped at once::
+
+    make: *** No rule to make target 'build/fll_chip/final.v', needed by 'build/atpg/model.txt'.  Stop.
+
+The final stage writes ``final.v`` beside ``final.def``, but only ``final.def`` is a target of the
+Makefile. Commit 166f300 makes the capture model depend on ``final.def`` and the extraction on the
+database, GDS and synthesized netlist that sign-off reads, and the release was built again from
+it.

@@ -21,4 +21,4 @@ signoff-4,2026-12-22,reset muxes (482906e) and dense fill (afbe02a),"sign-off, w
 signoff-5,2026-12-22,spare cells and one Liberty (ec5aa17),"sign-off, whole",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.457,0.110,0.110,sign-off,signoff-5.rst
 signoff-6,2026-12-23,antenna-aware memory LEF (765b15a),"sign-off, whole, recorded",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.457,0.110,0.110,sign-off,release-1.1.rst
 release-1.1,2026-12-23,release 1.1 (b1ae8ed),"make signoff and signoff-release, clean clone",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,release-1.1.rst
-release-1.2,2026-12-23,release 1.2 (3c792ad),"make signoff and make atpg, clean clone",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,release-1.2.rst
+release-1.2,2026-12-23,release 1.2 (166f300),"make signoff and make atpg, clean clones",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,release-1.2.rst
