@@ -1292,8 +1292,8 @@ own.
 Sign-off status
 ===============
 
-The design is signed off. The release 1.2 run (``make signoff`` and ``make atpg`` at commit
-3c792ad) gave SIGNOFF PASS on the same final layout as release 1.1, whose run at commit b1ae8ed
+The design is signed off. The release 1.2 runs (``make signoff`` and ``make atpg`` at commit
+166f300) gave SIGNOFF PASS on the same final layout as release 1.1, whose run at commit b1ae8ed
 also passed the release bars, and no item is open. Signals route on
 Metal1 to Metal5 only, and the project's floorplan check of the final DEF is the check of that
 rule: it fails on a copy with one signal wire moved to TopMetal1. The bond pads, which are the

@@ -7,8 +7,8 @@ Release 1.2
 
 Release 1.2 adds production test patterns for the scan chains to the release 1.1 chip. The RTL,
 constraints, layout scripts and final layout are those of release 1.1. It was built from commit
-3c792ad by ``make signoff`` and then ``make atpg`` from a clean checkout (run record "Release
-1.2").
+166f300 by ``make signoff`` and by ``make atpg``, each from its own clean checkout (run record
+"Release 1.2").
 
 Verdict
 -------
