@@ -13,10 +13,10 @@ macros and about 37,000 synthesized cells, clocked at 132.99 MHz.
 ## Targets and results
 
 Every figure comes from the release 1.2 runs, `make signoff` and `make atpg`, each from its own
-clean checkout of commit 166f300 (run record "Release 1.2"), unless the table names another run. Sign-off
-is the machine's `signoff` command. Its verdict on that run is **SIGNOFF PASS**, so the design is
-signed off. The run with the release bars passed with nothing open at commit b1ae8ed (release 1.1),
-whose final layout the release 1.2 run rebuilt byte for byte. The RTL froze at 1c5dddf.
+clean checkout of commit 166f300 (run record "Release 1.2"), unless the table names another run.
+Sign-off is the machine's `signoff` command. Its verdict on that run is **SIGNOFF PASS**, so the
+design is signed off. The run with the release bars passed with nothing open at commit b1ae8ed
+(release 1.1), whose final layout the release 1.2 runs rebuilt byte for byte. The RTL froze at 1c5dddf.
 The one later RTL change (482906e, the reset selects on kit mux cells) came from sign-off's
 crossing report.
 
