@@ -30,6 +30,9 @@
     "rtl/fll_chip.v"
   ],
   "inc": [],
+  "defines": {
+    "NUM_CHANNELS": 48
+  },
   "clocks": [
     {
       "port": "clk",
@@ -65,6 +68,9 @@
       "tb/fll_tb.sv"
     ],
     "inc": [],
+    "defines": {
+      "NUM_CHANNELS": 48
+    },
     "data": [
       "tests/cases"
     ],

@@ -1,7 +1,12 @@
 // Chip top: pad ring around fll_core
 
+// channel count, set by the design file
+`ifndef NUM_CHANNELS
+`define NUM_CHANNELS 48
+`endif
+
 module fll_chip #(
-    parameter NUM_CHANNELS = 48
+    parameter NUM_CHANNELS = `NUM_CHANNELS
 ) (
     input  wire        clk,
     input  wire        link_clk,

@@ -1,9 +1,5 @@
-include = "signoff/fll_chip.limits.toml"
-design = "design.json"
-
-# the flow's build folder; a run on another layout sets it with -D flow=FOLDER
-[vars]
-flow = "build/fll_chip"
+# Settings that both configurations share (fll_chip at 48 channels, fll_chip64 at 64). Each
+# configuration's own file names its limits, design file, build folder ($flow) and view names ($config).
 
 [files]
 synth = "$flow/synth.v"
@@ -227,13 +223,13 @@ reason = "every output drives the correlator's input pin (about 3 pF with packag
 
 # hand-off views, committed in views/ and rebuilt by make handoff
 [[rebuilt]]
-committed = "views/fll_chip.lef"
-built = "build/handoff/fll_chip.lef"
+committed = "views/$config.lef"
+built = "build/handoff/$config.lef"
 
 [[rebuilt]]
-committed = "views/fll_chip_*.lib"
-built = "build/handoff/fll_chip_*.lib"
+committed = "views/${config}_*.lib"
+built = "build/handoff/${config}_*.lib"
 
 [[rebuilt]]
-committed = "views/fll_chip_*.sdc"
-built = "build/handoff/fll_chip_*.sdc"
+committed = "views/${config}_*.sdc"
+built = "build/handoff/${config}_*.sdc"
