@@ -1,7 +1,14 @@
 // Chuncheonite-FLL chip testbench
 `timescale 1ns/1ps
 
+// channel count, set by the design file as for the chip
+`ifndef NUM_CHANNELS
+`define NUM_CHANNELS 48
+`endif
+
 module fll_tb;
+
+  localparam int NUM_CHANNELS = `NUM_CHANNELS;
 
   localparam real LINK_PERIOD = 24.437;
   localparam real SPI_PERIOD = 100.0;
@@ -194,17 +201,28 @@ module fll_tb;
   localparam int SINE_FILE = 3;
   localparam int CHANNELS_FILE = 4;
 
+  // The 48-channel vectors stand in tests/cases itself, those of another channel count in
+  // tests/cases/channels<N>.
+  function automatic string cases_folder();
+    if (NUM_CHANNELS == 48) begin
+      return "tests/cases/";
+    end
+    return $sformatf("tests/cases/channels%0d/", NUM_CHANNELS);
+  endfunction
+
   task automatic read_vectors(input string name, input int kind, output int count);
     string path;
+    string run;
     logic [63:0] first;
 
-    path = {"tests/cases/", test_name, "/", name};
+    run = test_name;
     if (test_name == "test_mode") begin
-      path = {"tests/cases/smoke/", name};
+      run = "smoke";
     end
     if (test_name == "mbist_fault") begin
-      path = {"tests/cases/mbist/", name};
+      run = "mbist";
     end
+    path = {cases_folder(), run, "/", name};
     if (!file_exists(path)) begin
       fail({"cannot read ", path});
       finish_run();
@@ -759,7 +777,10 @@ module fll_tb;
   localparam logic [7:0] REG_BIST_STATUS = 8'h06;
   localparam logic [7:0] REG_BIST_FAIL = 8'h07;
   localparam logic [7:0] REG_FRAMES_OK = 8'h08;
+  localparam logic [7:0] REG_FRAMES_BAD = 8'h09;
+  localparam logic [7:0] REG_FRAMES_RANGE = 8'h0A;
   localparam logic [7:0] REG_UPDATES = 8'h0B;
+  localparam logic [7:0] REG_COALESCED = 8'h0C;
   localparam logic [7:0] REG_TX_DROPPED = 8'h0D;
   localparam logic [7:0] REG_CHANNELS = 8'h0E;
 
@@ -1089,15 +1110,13 @@ module fll_tb;
     logic [15:0] expected_fail = 16'h0000;
     logic [15:0] frames_ok;
     logic [15:0] updates;
-    logic [15:0] last_channel;
     int channels [0:3];
     int waited;
     real started;
 
     void'($value$plusargs("bist_fail=%h", expected_fail));
-    spi_read(REG_CHANNELS, last_channel);
-    last_channel = last_channel - 16'd1;
-    channels = '{1, 17, 30, int'(last_channel)};
+    spi_check(REG_CHANNELS, 16'hFFFF, 16'(NUM_CHANNELS), "CHANNELS");
+    channels = '{1, 17, 30, NUM_CHANNELS - 1};
     checking = 1'b0;
 
     spi_write(REG_CTRL, 16'h0000);
@@ -1138,17 +1157,75 @@ module fll_tb;
     spi_check(REG_UPDATES, 16'hFFFF, updates + 16'd4, "updates after the BIST run");
   endtask
 
-  // Unlisted addresses and BIST_CTRL read 0. The script has already checked
-  // CHANNELS, which gives the end of the code phase file.
+  // Unlisted addresses and BIST_CTRL read 0. The code phase file ends at
+  // 0x80 + NUM_CHANNELS - 1.
   task automatic unlisted_addresses();
-    logic [15:0] channels;
-    spi_read(REG_CHANNELS, channels);
+    spi_check(REG_CHANNELS, 16'hFFFF, 16'(NUM_CHANNELS), "CHANNELS");
     spi_check(REG_BIST_CTRL, 16'hFFFF, 16'h0000, "BIST_CTRL");
     for (int address = 'h0F; address < 'h100; address++) begin
-      if (address < REG_CODE_PHASE || address >= int'(REG_CODE_PHASE) + int'(channels)) begin
+      if (address < REG_CODE_PHASE || address >= int'(REG_CODE_PHASE) + NUM_CHANNELS) begin
         spi_check(8'(address), 16'hFFFF, 16'h0000, "unlisted address");
       end
     end
+  endtask
+
+  // Every channel number once, 0 to 255. The vectors' out-of-range channels pass a range check
+  // on the low 7 bits alone, which would take 128 to 191 as a low channel.
+  task automatic channel_sweep();
+    logic [15:0] frames_ok;
+    logic [15:0] frames_bad;
+    logic [15:0] frames_range;
+    logic [15:0] updates;
+    logic [15:0] coalesced;
+    int seen [0:255];
+    int outputs;
+    int waited;
+    int wrong = 0;
+
+    checking = 1'b0;
+    spi_read(REG_FRAMES_OK, frames_ok);
+    spi_read(REG_FRAMES_BAD, frames_bad);
+    spi_read(REG_FRAMES_RANGE, frames_range);
+    spi_read(REG_UPDATES, updates);
+    spi_read(REG_COALESCED, coalesced);
+    outputs = outputs_seen();
+    for (int channel = 0; channel < 256; channel++) begin
+      seen[channel] = unchecked_seen[channel];
+    end
+
+    for (int channel = 0; channel < 256; channel++) begin
+      send_frame(good_frame(channel, 4));
+    end
+    waited = 0;
+    while (outputs_seen() < outputs + NUM_CHANNELS && waited < 300 * NUM_CHANNELS) begin
+      drive_idle();
+      next_cycle();
+      waited++;
+    end
+    wait_cycles(400);
+
+    for (int channel = 0; channel < 256; channel++) begin
+      if (unchecked_seen[channel] - seen[channel] != (channel < NUM_CHANNELS ? 1 : 0)) begin
+        wrong++;
+        if (wrong <= 4) begin
+          fail($sformatf("channel sweep: %0d result frames for channel %0d, expected %0d",
+                         unchecked_seen[channel] - seen[channel], channel,
+                         channel < NUM_CHANNELS ? 1 : 0));
+        end
+      end
+    end
+    if (outputs_seen() - outputs != NUM_CHANNELS) begin
+      fail($sformatf("channel sweep: %0d result frames, expected %0d", outputs_seen() - outputs,
+                     NUM_CHANNELS));
+    end
+    spi_check(REG_FRAMES_OK, 16'hFFFF, frames_ok + 16'(NUM_CHANNELS), "channel sweep");
+    spi_check(REG_FRAMES_RANGE, 16'hFFFF, frames_range + 16'(256 - NUM_CHANNELS),
+              "channel sweep");
+    spi_check(REG_FRAMES_BAD, 16'hFFFF, frames_bad, "channel sweep");
+    spi_check(REG_UPDATES, 16'hFFFF, updates + 16'(NUM_CHANNELS), "channel sweep");
+    spi_check(REG_COALESCED, 16'hFFFF, coalesced, "channel sweep");
+    spi_check(REG_STATUS, 16'h001F, 16'h0001, "after the channel sweep");
+    spi_check(REG_CHANNELS, 16'hFFFF, 16'(NUM_CHANNELS), "CHANNELS");
   endtask
 
   // While the engine works through an epoch, STATUS shows it busy with a
@@ -1362,6 +1439,7 @@ module fll_tb;
         mem_ready_after_reset(MEM_READY_EDGE);
       end
       "reset_link": link_reset_against_results();
+      "errors": channel_sweep();
       "mbist": begin
         bist_busy_and_refused();
         bist_start_window();
