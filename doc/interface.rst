@@ -12,7 +12,9 @@ given in the design specification (section "Arithmetic").
 
 The channel count is the parameter ``NUM_CHANNELS`` (48 in this design, legal
 values 48, 56, 64 and 72). Channel numbers are 8 bits wide everywhere, and
-values 0 to ``NUM_CHANNELS`` - 1 are valid.
+values 0 to ``NUM_CHANNELS`` - 1 are valid. A second configuration,
+``fll_chip64``, builds the same design at 64 channels. This page describes the
+48-channel chip, and section "64-channel configuration" lists what differs.
 
 
 Ports and pads
@@ -789,6 +791,60 @@ may be seen one edge later.
        nothing into the ring while ``mem_ready`` = 0, and the loop is idle,
        because the queue is empty after a core reset and a BIST start
        requires it.
+
+
+64-channel configuration
+========================
+
+``fll_chip64`` is the same design built with ``NUM_CHANNELS`` = 64. Its ports,
+clocks, resets, link frames and SPI protocol are those of the 48-channel chip,
+and so is its register map up to the end of the code phase file. What a user
+sees differently is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Item
+     - 48 channels
+     - 64 channels
+   * - Channels accepted on the input link
+     - 0 to 47
+     - 0 to 63
+   * - Header with a higher channel number
+     - 48 to 255 dropped, counted in ``FRAMES_RANGE``
+     - 64 to 255 dropped, counted in ``FRAMES_RANGE``
+   * - ``CHANNELS`` (0x0E)
+     - 0x0030
+     - 0x0040
+   * - ``CODE_PHASE[c]``
+     - 0x80 to 0xAF, unlisted from 0xB0
+     - 0x80 to 0xBF, unlisted from 0xC0
+   * - Ring macros
+     - 6
+     - 8
+   * - Macros tested by the memory BIST
+     - 11
+     - 13
+   * - ``BIST_FAIL`` ring macro bits
+     - 10:5, bits 15:11 read 0
+     - 12:5, bits 15:13 read 0
+   * - Update queue
+     - 48 entries
+     - 64 entries
+   * - Epoch spacing of the ``workload`` run
+     - 9,453 link cycles
+     - 12,604 link cycles
+
+A proper frame whose channel is 64 or more is dropped and counted in
+``FRAMES_RANGE``, and a run that is also malformed counts in ``FRAMES_BAD``
+only, as at 48 channels. The whole 8-bit field is compared, so a number of 128
+or more is never taken for a low channel. A dropped frame changes no ring,
+queue or other counter and gives no result. The BIST takes the same 5,409 core
+cycles, because it tests all macros in parallel. The update interval and
+latency limits are the same, and so is their definition in "Measured
+figures". The scan chains use the same pins, and their lengths follow the
+stitching of the 64-channel layout.
 
 
 Measured figures
