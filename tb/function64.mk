@@ -1,0 +1,29 @@
+# Vectors and function checks of the 64-channel configuration (fll_chip64)
+
+THREADS ?= 4
+CASES64       = tests/cases/channels64
+CASES64_CHECK ?= build/cases64-check
+FUNCTION64_OUT ?= build/signoff/fll_chip64-function
+BENCH64_OUT    ?= build/signoff/fll_chip64-bench
+
+.PHONY: cases64 cases64-check bench64 function64
+
+# vectors from the reference model
+cases64:
+	python3 model/gen_cases.py --channels 64 --out $(CASES64)
+
+# The committed vectors must equal a fresh run of the generator.
+cases64-check:
+	rm -rf $(CASES64_CHECK)
+	python3 model/gen_cases.py --channels 64 --out $(CASES64_CHECK) > /dev/null
+	diff -r $(CASES64_CHECK) $(CASES64)
+	@echo "The vectors in $(CASES64) equal the generator's output."
+
+# sources and bench alone, for quick work on the bench
+bench64: cases64-check
+	signoff run signoff/fll_chip64.toml -j $(THREADS) --only design,bench --out $(BENCH64_OUT)
+
+# sign-off's function checks: sources, bench, coverage and mutants
+function64: cases64-check
+	signoff run signoff/fll_chip64.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out $(FUNCTION64_OUT)
