@@ -151,3 +151,63 @@ from all ones on both the synthesized and the final netlist. The bench built wit
 ``INSIDE_CHECKS`` printed "inside checks: none, no kit cell of the RTL is instantiated (a
 netlist)" on the final netlist and passed. Both builds of the bench also passed all 12 runs on the
 RTL in the four-state simulator.
+
+At 64 channels
+--------------
+
+The 64-channel configuration builds the same RTL with ``NUM_CHANNELS`` = 64 (8 ring macros). Its
+bench reads the vectors in ``tests/cases/channels64`` and sweeps every channel number in the
+``errors`` run. Both configurations were run at commit c455d36, with the extra bench of the checks
+inside the chip, which the shared sign-off settings now hold:
+
+=== ====================================================================================
+Run Command
+=== ====================================================================================
+E   ``signoff run signoff/fll_chip64.toml --only lock,design,bench,coverage,mutants -j 3``
+    ``--out build/signoff/fll_chip64-function`` (again through ``make function64``)
+F   the same on ``signoff/fll_chip.toml``, ``--out build/signoff/fll_chip-function48``
+=== ====================================================================================
+
+============================== ================= ================= ========
+Figure                         48 channels (F)   64 channels (E)   Bar
+============================== ================= ================= ========
+Mutants, all modules           30 of 30, 100%    30 of 30, 100%    85%
+Mutants, control logic         19 of 20, 95%     19 of 20, 95%     70%
+Design's own bench alone       93.3% and 90.0%   93.3% and 90.0%
+Proved equivalent by sign-off  20, 29, 91, 95    20, 29, 91, 95
+Set aside by sign-off's rule   10, 104, 106      10, 104, 111
+Coverage, lines                99.695%           99.695%           90%
+Coverage, branches             99.552%           99.552%           90%
+Bench runs on the RTL, total   2.7 s             3.4 to 4.9 s      40 s
+``update_interval_cycles``     550               550               640
+``update_latency_cycles``      628               628               800
+============================== ================= ================= ========
+
+All five checks passed in both runs. The draw follows the RTL's text, so both sizes draw the same
+30 mutants over all modules. In control logic one mutant differs: at 64 channels the write select
+of ``g_code_phase[61]`` stuck at 1 (number 112, caught by ``errors``) takes the place of the MISO
+window mutant of ``spi_slave`` (number 113 at 48 channels, caught by ``latency``), which shifts
+the numbers from 98 on. Set-aside 111 at 64 channels is the same mutant as 104 at 48, and 104 at
+64 the same as 106 at 48.
+
+Number 97, the ``mbist`` element at a start, is again the only survivor, and again sign-off leaves
+it undecided. It is answered by the same proof as at 48 channels. The 64-channel ``mbist`` has
+``RING_MACROS`` = 8, while the proof rule in ``tools/mutants.mk`` elaborates 6, so the rule's job
+was run by hand with 8 for the reference and for the lowered copy, on 3 threads. It gave the pass
+verdict with exit 0, and the same job on the stepped-element copy (number 101 at 48 channels,
+caught by the bench) found the difference and exited 1. No bench test was added for a mutant.
+
+The bench was also run at both sizes in the four-state simulator with the kit's cell models, as
+``tools/mutants.mk`` builds it (on 3 threads), with ``-DNUM_CHANNELS=64`` and without it. All 12 runs passed at
+both sizes, and so did the four runs of the extra bench at 64 channels ("inside checks: 44
+synchronizer stages, 2 reset releases, 5 clock gates").
+
+The channel sweep of the ``errors`` run is not among the drawn mutants' catches. On a copy of
+``rtl/intake.v`` whose range check compares the low 7 bits of the channel alone, the vectors'
+part of the run passed and the sweep failed at 64 channels::
+
+    BENCH FAIL errors: channel sweep: 2 result frames for channel 0, expected 1 (889062.1 ns)
+    BENCH FAIL errors: channel sweep: register 0a reads 0083, expected 00c3 (mask ffff) (897282.1 ns)
+
+Not run: the gate-level simulation of sign-off at 64 channels, because no 64-channel netlist was
+built for it. The hand proof of number 97 at 8 ring macros is not repeated by any make rule yet.
