@@ -198,9 +198,9 @@ verdict with exit 0, and the same job on the stepped-element copy (number 101 at
 caught by the bench) found the difference and exited 1. No bench test was added for a mutant.
 
 The bench was also run at both sizes in the four-state simulator with the kit's cell models, as
-``tools/mutants.mk`` builds it (on 3 threads), with ``-DNUM_CHANNELS=64`` and without it. All 12 runs passed at
-both sizes, and so did the four runs of the extra bench at 64 channels ("inside checks: 44
-synchronizer stages, 2 reset releases, 5 clock gates").
+``tools/mutants.mk`` builds it (on 3 threads), with ``-DNUM_CHANNELS=64`` and without it. All 12
+runs passed at both sizes, and so did the four runs of the extra bench at 64 channels ("inside
+checks: 44 synchronizer stages, 2 reset releases, 5 clock gates").
 
 The channel sweep of the ``errors`` run is not among the drawn mutants' catches. On a copy of
 ``rtl/intake.v`` whose range check compares the low 7 bits of the channel alone, the vectors'
