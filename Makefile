@@ -1,6 +1,7 @@
 # Chuncheonite-FLL implementation flow
 
-DESIGN   = fll_chip
+CONFIG  ?= fll_chip
+DESIGN   = $(CONFIG)
 BUILD   ?= build/$(DESIGN)
 THREADS ?= 4
 RTL     ?= $(sort $(wildcard rtl/*.v))
@@ -29,7 +30,20 @@ TYP_MACRO_LIBS = $(call macro_libs,typ_1p20V_25C)
 GDS_FILES = $(PLATFORM)/gds/sg13g2_stdcell.gds $(PLATFORM)/gds/sg13g2_io.gds $(PLATFORM)/gds/bondpad_70x70.gds \
             $(foreach m,$(MACROS),$(KIT)/sg13g2_sram/gds/$(m).gds)
 export PLATFORM TECH_LEF LEFS SLOW_LIBS SLOW_MACRO_LIBS FAST_LIBS FAST_MACRO_LIBS TYP_LIBS TYP_MACRO_LIBS GDS_FILES \
-       BUILD THREADS
+       BUILD THREADS CONFIG
+
+# configuration: the design file that its sign-off file names gives the defines, and the layout
+# scripts read its settings
+DESIGN_FILE := $(shell sed -n 's/^design *= *"\(.*\)"/\1/p' signoff/$(CONFIG).toml)
+DEFINES := $(shell python3 -c 'import json, sys; print(" ".join(f"{name}={value}" for name, value in \
+             json.load(open(sys.argv[1]))["defines"].items()))' $(DESIGN_FILE))
+CHANNELS = $(patsubst NUM_CHANNELS=%,%,$(filter NUM_CHANNELS=%,$(DEFINES)))
+ifeq ($(CHANNELS),)
+$(error no channel count for configuration $(CONFIG): signoff/$(CONFIG).toml, design file '$(DESIGN_FILE)')
+endif
+LAYOUT_SETTINGS = flow/config/$(CONFIG).tcl
+# Folders of checks outside the build folder carry the configuration's name, but for fll_chip.
+CHECK_SUFFIX = $(if $(filter fll_chip,$(CONFIG)),,-$(CONFIG))
 
 SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
 SYNTH_SDC = constraints/func.sdc
@@ -53,7 +67,13 @@ $(BUILD)/%.sum: $(LIB_FILES) FORCE
 	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 FORCE:
 
-$(BUILD)/synth.sum: $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk
+$(BUILD)/synth.sum: $(RTL) $(SDC_FILES) tools/synth.tcl tools/tools.mk $(BUILD)/defines.txt
+
+# the configuration's defines, rewritten only when they change
+$(BUILD)/defines.txt: FORCE
+	@mkdir -p $(BUILD)
+	@echo $(DEFINES) > $@.new
+	@cmp -s $@.new $@ && rm $@.new || mv $@.new $@
 
 # Run-time copies of the memories' LEF for the layout stages. The kit gives each input's gate area
 # on Metal3, where the macro's own wiring reaches the gate, so the router's antenna check leaves the
@@ -67,7 +87,7 @@ LAYOUT_LEFS = $(filter-out $(KIT)/sg13g2_sram/lef/%,$(LEFS)) $(ANTENNA_LEFS)
 # floorplan, scan replacement and power grid
 floorplan: $(BUILD)/grid.odb
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
-                        $(ANTENNA_LEFS)
+                        $(LAYOUT_SETTINGS) $(ANTENNA_LEFS)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	LEFS="$(LAYOUT_LEFS)" $(call run_stage,flow/floorplan.tcl,floorplan)
 $(BUILD)/scan.sum: $(BUILD)/floorplan.odb flow/setup.tcl flow/scan_insert.tcl
@@ -160,9 +180,12 @@ check-keepout-bad: $(BUILD)/final.gds
 
 # Sign-off from a clean build and its hand-off views, then the project's own checks on the final
 # netlist, DEF and GDS, each with its bad-input run, and the IR report. OWN_CHECKS names their make
-# targets.
+# targets. The mutant runs answer the surviving mutants of sign-off's run at 48 channels, so only
+# fll_chip runs them. The hand-off views are built for fll_chip alone as yet.
+MUTANT_CHECKS = $(if $(CHECK_SUFFIX),,mutant-runs mutant-proof mutant-proof-bad)
+HANDOFF_STEP = $(if $(CHECK_SUFFIX),,handoff)
 OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad \
-              pad-antenna pad-antenna-bad mutant-runs mutant-proof mutant-proof-bad \
+              pad-antenna pad-antenna-bad $(MUTANT_CHECKS) \
               equivalence-synth equivalence-final equivalence-final-bad grid-current grid-current-bad \
               fill-timing fill-timing-bad ir-report
 SIGNOFF_THREADS ?= 8
@@ -172,7 +195,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory gds final THREADS=$(SIGNOFF_THREADS)
-	$(MAKE) --no-print-directory handoff THREADS=$(SIGNOFF_THREADS)
+	$(if $(HANDOFF_STEP),$(MAKE) --no-print-directory $(HANDOFF_STEP) THREADS=$(SIGNOFF_THREADS))
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -217,7 +240,7 @@ pad-antenna-bad:
 # Current density of the supply grid at 1.25 times the power-virus power, and the same check on a
 # copy of the run's DEF with the TopMetal2 strap that carries the highest current cut to a tenth of
 # its width
-GRID_CURRENT ?= build/grid-current
+GRID_CURRENT ?= build/grid-current$(CHECK_SUFFIX)
 .PHONY: grid-current grid-current-bad
 grid-current:
 	@mkdir -p $(GRID_CURRENT)
@@ -237,8 +260,8 @@ grid-current-bad:
 # the fill's load from its density beside the wires, and an extraction with the fill as grounded
 # shapes, each timed in every mode at slow and fast after sign-off's own SPEF. The target has no
 # prerequisites, so it never starts the flow, and it stops if an input is missing.
-FILL_OUT   ?= build/fill-timing
-FILL_BAD   ?= build/fill-timing-bad
+FILL_OUT   ?= build/fill-timing$(CHECK_SUFFIX)
+FILL_BAD   ?= build/fill-timing-bad$(CHECK_SUFFIX)
 FILL_GDS   ?= $(BUILD)/final.gds
 FILL_RULES  = $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 FILL_SPEFS  = $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef $(SIGNOFF_OUT)/parasitics/fast_1p32V_m40C.spef
@@ -310,7 +333,7 @@ fill-timing-bad:
 
 # IR report of a sign-off run: worst drop and hot spots per rail at 1.25 times the power-virus power,
 # and a drop map of each rail
-IR_REPORT ?= build/ir-report
+IR_REPORT ?= build/ir-report$(CHECK_SUFFIX)
 .PHONY: ir-report
 ir-report:
 	rm -rf $(IR_REPORT)
@@ -405,7 +428,7 @@ check-floorplan-bad: $(CHECK_DEF)
 # sign-off's early checks of the constraints on the placed layout
 EARLY_DEF ?= $(BUILD)/place.def
 early: $(EARLY_DEF)
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(EARLY_DEF) --out build/signoff-early
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --early $(EARLY_DEF) --out build/signoff-early$(CHECK_SUFFIX)
 
 # picture of the placed layout
 PICTURE_DEF ?= $(BUILD)/place.def
@@ -439,7 +462,8 @@ model-check:
 # sign-off of the function: sources, bench, coverage and mutants
 .PHONY: signoff-function
 signoff-function:
-	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants --out build/signoff-function
+	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
+	  --out build/signoff-function$(CHECK_SUFFIX)
 
 # CI: model, function, the flow through global placement, equivalence and its run on a changed gate,
 # early sign-off, floorplan check, and the pattern generator on its hand-counted circuit

@@ -35,8 +35,9 @@ proc overlap {box x0 y0 x1 y1} {
     expr {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0}
 }
 
-# targets
+# targets, and the configuration's outline and ring
 set utilization_start 52.0
+source flow/config/$::env(CONFIG).tcl
 set utilization_max 60.0
 set chains 8
 set chain_spread 0.02
@@ -137,8 +138,21 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# die: taller than wide, at most 1.3:1
+# outline: the configuration's core, inside a pad ring of 370 um rounded up to whole sites and rows
+set core_x0 [expr {round(ceil(370.0 / 0.48) * 0.48 * $dbu)}]
+set core_y0 [expr {round(ceil(370.0 / 3.78) * 3.78 * $dbu)}]
+set want [list $core_x0 $core_y0 [expr {$core_x0 + round($core_width * $dbu)}] [expr {$core_y0 + round($core_height * $dbu)}]]
+set got [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
+if {$got ne $want} {
+    miss "core ([join [lmap value $got { um $value }] { }]) is not the outline of $::env(CONFIG) ([join [lmap value $want { um $value }] { }])"
+}
 set die [$block getDieArea]
+set want_die [list 0 0 [expr {[lindex $want 2] + $core_x0}] [expr {[lindex $want 3] + $core_y0}]]
+if {[list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] ne $want_die} {
+    miss "die [um [$die dx]] x [um [$die dy]] um is not the outline of $::env(CONFIG)"
+}
+
+# die: taller than wide, at most 1.3:1
 set aspect [expr {[$die dy] / double([$die dx])}]
 puts [format "Die: %.1f x %.1f um (%.3f:1)" [um [$die dx]] [um [$die dy]] $aspect]
 if {$aspect < 1.0 || $aspect > 1.3} {
@@ -266,7 +280,12 @@ foreach first $macros {
         }
     }
 }
-puts "Macros: [llength $macros]"
+set ring_masters [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] RM_IHPSG13_1P_256x64_c2_bm_bist]]
+set bank_masters [llength [lsearch -all [lmap inst $macros { [$inst getMaster] getName }] RM_IHPSG13_2P_256x32_c2_bm_bist]]
+if {$ring_masters != 2 * $ring_pairs + 1 || $bank_masters != 4} {
+    miss "$ring_masters single-port and $bank_masters two-port macros, not [expr {2 * $ring_pairs + 1}] and 4"
+}
+puts "Macros: [llength $macros] ($ring_pairs ring pairs)"
 
 # scan chains: from in_data[i] through the scan data pins to the scan-out mux of out_data[i]
 # Repairs may put buffers, inverter pairs or delay cells into any of these nets, so a net is followed

@@ -29,13 +29,12 @@ foreach inst [$block getInsts] {
 }
 
 # outline
-# The outline was fixed at RTL freeze from the frozen synthesis at 52% starting utilization (see the
-# floorplan section of the specification). It stays fixed, so that a change of synthesis or repair
-# settings cannot move it; the utilization that results is reported instead.
+# Each configuration's outline is fixed in its settings from its synthesis at 52% starting
+# utilization (see the floorplan section of the specification). It stays fixed, so that a change of
+# synthesis or repair settings cannot move it; the utilization that results is reported instead.
 set site_width 0.48
 set row_height 3.78
-set core_width 1749.12
-set core_height 1988.28
+source flow/config/$::env(CONFIG).tcl
 set core_area [expr {$core_width * $core_height}]
 puts [format "Utilization at the floorplan: %.1f%% of the core less the keep-out" \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_area * 15.0 / 16.0)}]]
@@ -64,10 +63,9 @@ proc find_macros {pattern} {
     return [lmap entry [lsort -dictionary -index 0 $found] { lindex $entry 1 }]
 }
 set ring [find_macros {^u_core\.u_ring\.g_macro\\?\[(\d+)\\?\]\.}]
-if {[llength $ring] < 2 || [llength $ring] % 2} {
-    error "ring macros must come in facing pairs, found [llength $ring]"
+if {[llength $ring] != 2 * $ring_pairs} {
+    error "expected $ring_pairs facing pairs of ring macros, found [llength $ring] macros"
 }
-set ring_pairs [expr {[llength $ring] / 2}]
 
 # The ring column, the band below it and the FFT strip set the least height. Offsets between macros
 # are whole rows, so no channel comes out narrower than planned.

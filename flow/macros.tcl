@@ -61,11 +61,13 @@ place_on_grid $loop [expr {$core_x1 - $ring_width}] [expr {[lindex $keepout 1] -
 
 # The pocket north of the loop macro, between the ring column and the keep-out, reaches the rest of
 # the core only through the channel beside the ring column, since no vertical layer crosses a macro.
-# Logic placed there crowded that channel at global route, so the pocket takes no cells.
-set loop_box [$loop getBBox]
-set pocket_x0 [expr {round(($column_x + $ring_width) * $dbu)}]
-odb::dbBlockage_create $block $pocket_x0 [$loop_box yMax] [expr {round([lindex $keepout 0] * $dbu)}] \
-    [expr {round($core_y1 * $dbu)}]
+# Where the settings say so, it takes no cells.
+if {$loop_pocket_blocked} {
+    set loop_box [$loop getBBox]
+    set pocket_x0 [expr {round(($column_x + $ring_width) * $dbu)}]
+    odb::dbBlockage_create $block $pocket_x0 [$loop_box yMax] [expr {round([lindex $keepout 0] * $dbu)}] \
+        [expr {round($core_y1 * $dbu)}]
+}
 
 # halos: 10 um on the pin edge, 40 um on the others, as placement blockages clipped to the core
 foreach inst [concat $ring $banks $loop] {

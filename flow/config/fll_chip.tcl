@@ -1,0 +1,12 @@
+# Layout settings of fll_chip, 48 channels
+
+# outline, fixed at RTL freeze from the frozen synthesis at 52% starting utilization
+set core_width 1749.12
+set core_height 1988.28
+
+# ring macros
+set ring_pairs 3
+
+# Logic in the pocket north of the loop macro crowded the channel beside the ring column at global
+# route, so the pocket takes no cells.
+set loop_pocket_blocked 1
