@@ -1,6 +1,6 @@
 # Own sign-off checks, and for each a bad-input run that must catch its planted fault
 
-OWN_BUILD   ?= build/own
+OWN_BUILD   ?= build/own$(CHECK_SUFFIX)
 OWN_THREADS  = 4
 POPPY       ?= poppy
 
@@ -77,7 +77,7 @@ own-xprop-bad: $(OWN_NETLIST)
 
 # memory BIST: a clean run on the kit's models, then a stuck write-data bit in each macro in turn
 # (port B of a bank, the only port of a ring or loop macro), which BIST_FAIL must name alone
-OWN_RING_MACROS = 0 1 2 3 4 5
+OWN_RING_MACROS = $(shell seq 0 $$(($(CHANNELS) / 8 - 1)))
 own-bist: $(OWN_NETLIST)
 	@mkdir -p $(OWN_BUILD)
 	$(call own_sim,chip_tb,$(KIT_MEMORIES) $(OWN_DESIGN) tb/netlist/chip_tb.sv +test=bist,$(OWN_BUILD)/bist.log); \

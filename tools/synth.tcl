@@ -15,7 +15,12 @@ set_keep_registers
 # every constant pin gets its own tie cell, so that no tie net is shared across the die
 set_tie_cells -high {sg13g2_tiehi L_HI} -low {sg13g2_tielo L_LO} -per_port
 
-read_rtl -top fll_chip {*}$::env(RTL)
+# the configuration's defines, such as NUM_CHANNELS
+set defines {}
+foreach define $::env(SYNTH_DEFINES) {
+    lappend defines -define $define
+}
+read_rtl -top fll_chip {*}$defines {*}$::env(RTL)
 read_sdc $::env(SYNTH_SDC)
 
 synthesize -stages $::env(SYNTH_STAGES)

@@ -14,7 +14,7 @@ SYNTH_DONT_USE = sg13g2_IOPad* sg13g2_sdf* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_s
 $(BUILD)/synth.v: $(BUILD)/synth.sum
 	@mkdir -p $(BUILD)/logs
 	rm -rf $(BUILD)/synth_stages
-	THREADS=$(THREADS) RTL="$(RTL)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
+	THREADS=$(THREADS) RTL="$(RTL)" SYNTH_DEFINES="$(DEFINES)" SYNTH_SDC=$(SYNTH_SDC) SYNTH_DONT_USE="$(SYNTH_DONT_USE)" \
 	SLOW_LIBS="$(SLOW_LIBS)" SLOW_MACRO_LIBS="$(SLOW_MACRO_LIBS)" TECH_LEF=$(TECH_LEF) \
 	SYNTH_STAGES=$(BUILD)/synth_stages SYNTH_NETLIST=$@ \
 	  $(GATESYN) tools/synth.tcl > $(BUILD)/logs/synth.log 2>&1 || (tail -30 $(BUILD)/logs/synth.log; exit 1)
@@ -48,7 +48,7 @@ equivalence: equivalence-synth equivalence-layout
 equivalence-synth: $(BUILD)/synth.v
 	rm -rf $(EQ_DIR)/synth
 	mkdir -p $(EQ_DIR)/synth/in $(BUILD)/logs
-	$(GATESYN) ref --top fll_chip $(foreach lib,$(SLOW_LIBS) $(SLOW_MACRO_LIBS),--lib $(lib)) \
+	$(GATESYN) ref --top fll_chip $(foreach define,$(DEFINES),-D $(define)) $(foreach lib,$(SLOW_LIBS) $(SLOW_MACRO_LIBS),--lib $(lib)) \
 	  -o $(EQ_DIR)/synth/in/ref.v --findings $(EQ_DIR)/synth/in/findings.txt $(RTL) \
 	  > $(BUILD)/logs/eqcheck_ref.log 2>&1 || (tail -20 $(BUILD)/logs/eqcheck_ref.log; exit 1)
 	cp $(BUILD)/synth.v $(EQ_DIR)/synth/in/net.v
