@@ -51,6 +51,43 @@ foreach flop $flops {
     }
 }
 
+# flops of the SPI domain, whose clock comes from the SPI clock mux
+set spi_flops {}
+foreach flop $flops {
+    foreach iterm [[[$flop findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal] && [string match *u_spi_clk_mux* [[$iterm getInst] getName]]} {
+            lappend spi_flops $flop
+        }
+    }
+}
+set domain [dict create]
+foreach flop $link_flops {
+    dict set domain $flop link
+}
+foreach flop $spi_flops {
+    dict set domain $flop spi
+}
+
+# The link and SPI clocks have no common period, so a scan step between their flops would be timed at
+# their closest edges in the functional modes. Where a chain steps from one to the other, the next
+# core flop down the chain moves in between, since both crossings with the core are bounded.
+proc separate_link_spi {members} {
+    global domain
+    set kind [lmap flop $members { expr {[dict exists $domain $flop] ? [dict get $domain $flop] : "core"} }]
+    set moved 0
+    for {set index 0} {$index < [llength $members] - 1} {incr index} {
+        if {[lsort [lrange $kind $index $index+1]] ne {link spi}} continue
+        set core [lsearch -start [expr {$index + 2}] $kind core]
+        if {$core < 0} {
+            error "no core flop to put between [[lindex $members $index] getName] and [[lindex $members $index+1] getName]"
+        }
+        set members [linsert [lreplace $members $core $core] [expr {$index + 1}] [lindex $members $core]]
+        set kind [linsert [lreplace $kind $core $core] [expr {$index + 1}] core]
+        incr moved
+    }
+    list $members $moved
+}
+
 proc pad_of {port} {
     foreach iterm [[[[ord::get_db_block] findBTerm $port] getNet] getITerms] {
         if {[string match sg13g2_IOPad* [[[$iterm getInst] getMaster] getName]]} {
@@ -105,7 +142,10 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 set test_mode [pad_core_net test_mode p2c]
 set mux_master [[ord::get_db] findMaster sg13g2_mux2_1]
 for {set chain 0} {$chain < $chains} {incr chain} {
-    set members [lindex $chain_members $chain]
+    lassign [separate_link_spi [lindex $chain_members $chain]] members moved
+    if {$moved} {
+        puts "Scan chain $chain: $moved steps between the link and SPI domains taken apart"
+    }
 
     # A chain never ends on a synchronizer's first stage: such a flop moves one place up.
     while {[string match *u_stage1 [[lindex $members end] getName]]} {
