@@ -1242,3 +1242,104 @@ on the ring read path. At that commit the bench's twelve runs, coverage (99.7% o
 branches) and the mutants (27 of 30, 18 of 20 in control logic) pass. A later change to the RTL
 needs a reason from a report, a review or a failing test. From the frozen design's synthesis the
 floorplan gives a core of 3,477,740 um2 and a die of 6,793,643 um2, as sign-off counts them.
+
+
+Derivative at 64 channels
+=========================
+
+The derivative ``fll_chip64`` is the same design with ``NUM_CHANNELS`` = 64. Its ring holds eight
+macros in four facing pairs, so the chip has 13 SRAMs (eight ring macros, four banks and the loop
+macro) in the same ring of 64 pads. The RTL is shared, and each configuration's design file sets
+the channel count. The timing budgets, modes and pads above hold unchanged.
+
+Size
+----
+
+The trial synthesis at 64 channels (run record "Trial synthesis at 64 channels") gives:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 25 25
+
+   * - Figure
+     - 48 channels
+     - 64 channels
+   * - Standard cells
+     - 37,354
+     - 39,314
+   * - Flops
+     - 5,800
+     - 6,250
+   * - Cell area, every flop at scan size
+     - 662,764 um2
+     - 704,366 um2
+   * - Single-port and two-port macros
+     - 7 and 4
+     - 9 and 4
+
+The 16 added channels cost about 28 flops each in the intake and the code phase file. The engine,
+the discriminator and the loop do not grow. The core follows from the rule of the floorplan
+section::
+
+    A_macro   = 9 x 93,181 + 4 x 96,267 = 1,223,697 um2
+    core area = (0.704 + 1.224) mm2 / 0.4875 = 3.955 mm2
+
+The width stays 1,749.12 um, since the macro columns set it as at 48 channels. A 1.2:1 core of this
+area would be 1,815 um wide, but the floorplan has no use for the extra 66 um, and the die keeps
+within 1.3:1 without it. The height is 3.955 mm2 / 1,749.12 um = 2,261.1 um, or 598.2 rows, which
+is taken as 598 rows::
+
+    core = 1,749.12 um (3,644 sites) x 2,260.44 um (598 rows)
+    die  = (1,749.12 + 2 x 370.08) x (2,260.44 + 2 x 370.44) = 2,489.28 x 3,001.32 um
+
+The die is 7,471,126 um2 and 1.206:1, and the starting utilization is 52.0%. Four ring pairs set
+a least height of 1,410 um of column (1,415 um with the offsets in whole rows), 120 um for the
+intake band, 474 um for the FFT strip and 60 um at the south edge, 2,069 um in all. The area gives
+191 um more, which goes to the lane strip (300 um, the most that the macro script gives it) and to
+the band between the ring column and the upper banks. The west pad row is 3,001.32 - 2 x (140 +
+180) = 2,361 um long for its 21 pads.
+
+The keep-out is sqrt(3.954 mm2 / 16) = 497.1 um on a side, rounded up to 497.28 x 498.96 um on the
+site and row grid, at (1,621.92, 2,131.92) to (2,119.20, 2,630.88) um.
+
+Floorplan
+---------
+
+The floorplan is that of the 48-channel chip with one more ring pair, and the same scripts build
+it from each configuration's settings. The ring column of four pairs stands 1,415 um tall from the
+north edge of the core, and each pair's shared channel opens onto the west pads and eastwards.
+The read bus leaves the column down the 80 um channel along the west core edge into the west end
+of the lane strip. From the northern pair it runs about 2 mm, in three registered legs (the
+capture register at the macro, the read mux's output register and the register at the lane
+strip). The loop macro sits flush with the east edge, 20 um below the keep-out, with the
+discriminator, the loop logic and the output link below it.
+
+The pocket north of the loop macro takes no cells, as at 48 channels. With the pocket open the
+placer filled it with the input link, the input FIFO and the intake, and their nets crowded the
+channel between the ring column and the loop macro, through which all vertical wiring of the
+pocket must pass.
+
+Scan
+----
+
+The 6,250 flops are stitched into 8 chains of 781 or 782 flops, so a load takes 782 shift cycles.
+The placement puts link and SPI flops side by side, and their clocks have no common period in the
+functional modes. Where a chain would step between the two domains, the stitching puts a core flop
+in between, so that every step across domains is a bounded crossing with the core.
+
+Clock tree
+----------
+
+The clock pad stays at the centre of the south side. The farthest sinks are the capture registers
+of the northern pair, about 270 um farther north than at 48 channels, about 2.2 mm above the pad
+and 0.8 mm west of it. The tree's targets are those of the clock tree section, and its insertion
+delay must still stay under 3.5 ns.
+
+Power
+-----
+
+We expect about 185 mW at the power-virus workload. The 48-channel chip drew 165.0 mW. The two
+added ring macros add 2 x 8.4 mW of full-rate access power, and the added channel state, idle and
+gated for most of an update, adds about 3 mW. Each rail then carries about 154 mA (193 mA at 1.25
+times the power), and the mesh's share of the drop at the centre is about 1.9 mV, inside the budget
+of the power grid section.
