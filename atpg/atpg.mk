@@ -1,12 +1,15 @@
 # Scan test patterns of the final netlist
-ATPG_BUILD = build/atpg
+ATPG_BUILD ?= build/atpg
 ATPG_THREADS ?= $(THREADS)
 ATPG_SAT_SECONDS ?= 900
+# the faults still aborted after the search are tried once more at this budget
+ATPG_RETRY_CONFLICTS ?= 200000
+ATPG_RETRY_SECONDS ?= 900
 ATPG_PYTHON = $(ATPG_BUILD)/venv/bin/python
 ATPG_STIL = $(ATPG_BUILD)/$(DESIGN).stil
 
-.PHONY: atpg atpg-patterns atpg-sim atpg-sim-bad
-atpg: atpg-sim atpg-sim-bad
+.PHONY: atpg atpg-patterns atpg-sim atpg-sim-bad atpg-compaction-bad atpg-chain-bad
+atpg: atpg-sim atpg-sim-bad atpg-compaction-bad atpg-chain-bad
 atpg-patterns: $(ATPG_STIL)
 
 $(ATPG_PYTHON):
@@ -25,13 +28,33 @@ $(ATPG_BUILD)/model.txt: $(BUILD)/final.def atpg/model.py signoff/own/netlist.py
 	  > $(ATPG_BUILD)/model.out 2>&1 || { cat $(ATPG_BUILD)/model.out; exit 1; }
 	cat $(ATPG_BUILD)/model.out
 
-$(ATPG_BUILD)/summary.json: $(ATPG_BUILD)/model.txt $(ATPG_BUILD)/fsim $(ATPG_PYTHON) atpg/atpg.py
+$(ATPG_BUILD)/summary.json: $(ATPG_BUILD)/model.txt $(ATPG_BUILD)/fsim $(ATPG_PYTHON) atpg/atpg.py atpg/sequence.py
 	ATPG_THREADS=$(ATPG_THREADS) $(ATPG_PYTHON) -B atpg/atpg.py --work $(ATPG_BUILD) --fsim $(ATPG_BUILD)/fsim \
-	  --sat-seconds $(ATPG_SAT_SECONDS) > $(ATPG_BUILD)/atpg.out 2>&1 || { cat $(ATPG_BUILD)/atpg.out; exit 1; }
+	  --sat-seconds $(ATPG_SAT_SECONDS) --retry-conflicts $(ATPG_RETRY_CONFLICTS) --retry-seconds $(ATPG_RETRY_SECONDS) \
+	  > $(ATPG_BUILD)/atpg.out 2>&1 || { cat $(ATPG_BUILD)/atpg.out; exit 1; }
 	cat $(ATPG_BUILD)/atpg.out
 
-$(ATPG_STIL): $(ATPG_BUILD)/summary.json atpg/stil.py
-	python3 -B atpg/stil.py $(ATPG_BUILD)/patterns.txt --model $(ATPG_BUILD)/model.json --out $@ \
+# The functional pattern (test_mode low, one input frame and its result frame) takes its expected
+# outputs from a recording run on the RTL, with the kit's memory models.
+ATPG_FUNCTIONAL = $(ATPG_BUILD)/functional
+$(ATPG_FUNCTIONAL)/stimulus.txt: atpg/functional.py
+	mkdir -p $(ATPG_FUNCTIONAL)
+	python3 -B atpg/functional.py stimulus --out $@
+
+$(ATPG_FUNCTIONAL)/probe.stil: $(ATPG_FUNCTIONAL)/stimulus.txt atpg/stil.py
+	python3 -B atpg/stil.py --functional $< --out $@
+
+$(ATPG_FUNCTIONAL)/record.txt: $(ATPG_FUNCTIONAL)/probe.stil $(RTL) atpg/stil_tb.sv
+	rm -f $@
+	$(call own_sim,stil_tb,$(KIT_MEMORIES) $(RTL) atpg/stil_tb.sv +stil=$< +pattern=functional_link \
+	  +record=$@.new,$(ATPG_FUNCTIONAL)/record.log); status=$$?; tail -2 $(ATPG_FUNCTIONAL)/record.log; \
+	  test $$status -eq 0 && grep -q "^Pattern functional_link: recorded" $(ATPG_FUNCTIONAL)/record.log
+	python3 -B atpg/functional.py check --record $@.new
+	mv $@.new $@
+
+$(ATPG_STIL): $(ATPG_BUILD)/summary.json $(ATPG_FUNCTIONAL)/record.txt atpg/stil.py
+	python3 -B atpg/stil.py $(ATPG_BUILD)/patterns.txt --model $(ATPG_BUILD)/model.json \
+	  --functional $(ATPG_FUNCTIONAL)/stimulus.txt --functional-record $(ATPG_FUNCTIONAL)/record.txt --out $@ \
 	  > $(ATPG_BUILD)/stil.out 2>&1; status=$$?; cat $(ATPG_BUILD)/stil.out; exit $$status
 
 # Parasitics of the final layout from sign-off's extraction alone, in a folder of their own, so that
@@ -46,13 +69,16 @@ $(ATPG_SIGNOFF)/extracted: $(BUILD)/final_or.odb $(BUILD)/final.gds $(BUILD)/syn
 	touch $@
 
 $(ATPG_SDF)/written: $(ATPG_SIGNOFF)/extracted
-	$(MAKE) --no-print-directory OWN_BUILD=$(ATPG_SDF) SIGNOFF_OUT=$(ATPG_SIGNOFF) $(ATPG_SDF)/slow.sdf $(ATPG_SDF)/fast.sdf
+	$(MAKE) --no-print-directory OWN_BUILD=$(ATPG_SDF) SIGNOFF_OUT=$(ATPG_SIGNOFF) $(ATPG_SDF)/slow.sdf $(ATPG_SDF)/fast.sdf \
+	  $(ATPG_SDF)/slow_functional.sdf $(ATPG_SDF)/fast_functional.sdf
 	touch $@
 
 # Every pattern at slow and fast from the STIL file. The patterns are split into runs of consecutive
 # loads that go side by side, each with its own first load and the unload after its last one, so
 # that every unload is compared once.
 ATPG_RUNS ?= 7
+# timing checks before the functional pattern releases its resets are only counted
+ATPG_FUNCTIONAL_FROM_NS = 200
 ATPG_CORNERS = slow fast
 ATPG_SIM_FILES = $(KIT_MEMORIES) $(BUILD)/final.v tb/netlist/bondpad_70x70.v atpg/stil_tb.sv
 
@@ -68,9 +94,15 @@ atpg-sim: $(ATPG_STIL) $(ATPG_SDF)/written
 	    ( $(call own_sim_timed,stil_tb,$(corner),$(ATPG_SDF)/$(corner).sdf,$(ATPG_SIM_FILES) +stil=$(ATPG_STIL) \
 	      +first_load=$$first +last_load=$$last,$(ATPG_BUILD)/sim-$(corner)-$$run) ) & \
 	  fi; \
+	  ( $(call own_sim_timed,stil_tb,$(corner),$(ATPG_SDF)/$(corner)_functional.sdf,$(ATPG_SIM_FILES) \
+	    +stil=$(ATPG_STIL) +pattern=functional_link,$(ATPG_BUILD)/functional-$(corner)) ) & \
 	done;) wait
 	status=0; \
 	$(foreach corner,$(ATPG_CORNERS), \
+	  log=$(ATPG_BUILD)/functional-$(corner); \
+	  $(call own_timing,$$log,functional-$(corner),$(ATPG_FUNCTIONAL_FROM_NS)) > $$log.judged || status=1; \
+	  grep -E "^(MISS|Pattern functional_link)" $$log.log | tail -3 | sed "s|^|functional-$(corner): |"; \
+	  cat $$log.judged; grep -q "^Pattern functional_link: PASS" $$log.log || status=1; \
 	  for log in $(ATPG_BUILD)/sim-$(corner)-*.log; do \
 	    $(call own_timing,$${log%.log},$$(basename $${log%.log}),0) > $${log%.log}.judged || status=1; \
 	    grep -E "^(MISS|Scan patterns)" $$log | tail -3 | sed "s|^|$$(basename $$log): |"; \
@@ -80,12 +112,13 @@ atpg-sim: $(ATPG_STIL) $(ATPG_SDF)/written
 	    || status=1;) \
 	exit $$status
 
-# Two planted faults on the first pattern at slow: one expected unload bit flipped in a copy of the
-# STIL file, and one inverter that pattern 0 tests made a buffer in a copy of the netlist. Each run
-# must fail with a miss.
+# Planted faults at slow: one expected unload bit of pattern 0 flipped in a copy of the STIL file,
+# one inverter that pattern 0 tests made a buffer in a copy of the netlist, and out_valid of the
+# functional pattern's first result beat flipped. Each run must fail with a miss.
 atpg-sim-bad: OWN_THREADS = 1
 atpg-sim-bad: $(ATPG_STIL) $(ATPG_SDF)/written
 	python3 -B atpg/spoil.py flip-bit $(ATPG_STIL) $(ATPG_BUILD)/flipped.stil
+	python3 -B atpg/spoil.py flip-functional $(ATPG_STIL) $(ATPG_BUILD)/flipped-functional.stil
 	python3 -B atpg/spoil.py change-gate $(BUILD)/final.v $(ATPG_BUILD)/changed.v \
 	  --model $(ATPG_BUILD)/model.json --status $(ATPG_BUILD)/status.compact.txt
 	( $(call own_sim_timed,stil_tb,slow,$(ATPG_SDF)/slow.sdf,$(ATPG_SIM_FILES) +stil=$(ATPG_BUILD)/flipped.stil \
@@ -93,10 +126,42 @@ atpg-sim-bad: $(ATPG_STIL) $(ATPG_SDF)/written
 	( $(call own_sim_timed,stil_tb,slow,$(ATPG_SDF)/slow.sdf,$(KIT_MEMORIES) $(ATPG_BUILD)/changed.v \
 	    tb/netlist/bondpad_70x70.v atpg/stil_tb.sv +stil=$(ATPG_STIL) +first_load=0 +last_load=1, \
 	    $(ATPG_BUILD)/bad-changed) ) & \
+	( $(call own_sim_timed,stil_tb,slow,$(ATPG_SDF)/slow_functional.sdf,$(ATPG_SIM_FILES) \
+	    +stil=$(ATPG_BUILD)/flipped-functional.stil +pattern=functional_link,$(ATPG_BUILD)/bad-functional) ) & \
 	wait
 	status=0; for run in flipped changed; do \
 	  log=$(ATPG_BUILD)/bad-$$run.log; grep -E "^MISS|Scan patterns" $$log | head -3; \
 	  if grep -q "^MISS pattern 0" $$log && grep -q "Scan patterns: FAIL" $$log; then \
 	    echo "Pattern simulation failed on the $$run run, as it must."; \
 	  else echo "Pattern simulation bad input: FAIL (the $$run run did not fail on pattern 0)"; status=1; fi; \
-	done; exit $$status
+	done; \
+	log=$(ATPG_BUILD)/bad-functional.log; grep -E "^MISS|Pattern functional_link" $$log | head -3; \
+	if grep -q "^MISS functional_link" $$log && grep -q "Pattern functional_link: FAIL" $$log; then \
+	  echo "Functional pattern simulation failed on the flipped result beat, as it must."; \
+	else echo "Functional pattern bad input: FAIL (the run did not fail)"; status=1; fi; \
+	exit $$status
+
+# The generator's own checks on bad inputs: the compacted set less its last pattern must miss a
+# fault of the full set, and the chain test without chain 3's scan-out strobes must leave that
+# chain's scan data faults undetected.
+atpg-compaction-bad: $(ATPG_BUILD)/summary.json
+	$(ATPG_PYTHON) -B atpg/atpg.py --work $(ATPG_BUILD) --fsim $(ATPG_BUILD)/fsim --check-compaction \
+	  --drop-before-check -1 > $(ATPG_BUILD)/compaction-bad.out 2>&1; status=$$?; cat $(ATPG_BUILD)/compaction-bad.out; \
+	if test $$status -ne 0 && grep -q "^compaction check: FAIL" $(ATPG_BUILD)/compaction-bad.out; then \
+	  echo "Compaction check failed on the shortened set, as it must."; \
+	else echo "Compaction check bad input: FAIL (the shortened set passed)"; exit 1; fi
+
+atpg-chain-bad: $(ATPG_BUILD)/summary.json
+	ATPG_THREADS=$(ATPG_THREADS) $(ATPG_PYTHON) -B atpg/atpg.py --work $(ATPG_BUILD) --fsim $(ATPG_BUILD)/fsim \
+	  --mask-chain 3 > $(ATPG_BUILD)/chain-bad.out 2>&1; status=$$?; cat $(ATPG_BUILD)/chain-bad.out; \
+	if test $$status -ne 0 && grep -q "^chain test check: FAIL" $(ATPG_BUILD)/chain-bad.out; then \
+	  echo "Chain test check failed without chain 3's strobes, as it must."; \
+	else echo "Chain test check bad input: FAIL (the masked chain passed)"; exit 1; fi
+
+# Slack and drivers at the macros' functional inputs, for the cost of observing them in test
+.PHONY: atpg-macro-inputs
+atpg-macro-inputs: $(ATPG_SIGNOFF)/extracted
+	MACRO_DEF=$(ATPG_SIGNOFF)/layout/final.def MACRO_SPEF=$(ATPG_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
+	  $(LAYPNR) -threads $(ATPG_THREADS) -exit atpg/macro_inputs.tcl > $(ATPG_BUILD)/macro_inputs.log 2>&1; \
+	  status=$$?; grep -E "^(macros|setup|driver|Macro inputs)" $(ATPG_BUILD)/macro_inputs.log; \
+	  test $$status -eq 0 && grep -q "^Macro inputs: PASS" $(ATPG_BUILD)/macro_inputs.log

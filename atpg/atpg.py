@@ -11,6 +11,8 @@ from collections import Counter
 
 from pysat.solvers import Solver
 
+import sequence
+
 SRC, XSRC, C0, C1, BUF, NOT, AND, OR, XOR = range(9)
 
 
@@ -172,9 +174,35 @@ def main():
     parser.add_argument("--merge-conflicts", type=int, default=200)
     parser.add_argument("--compaction-passes", type=int, default=8)
     parser.add_argument("--check", type=int, default=20)
+    parser.add_argument("--retry-conflicts", type=int, default=2_000_000)
+    parser.add_argument("--retry-seconds", type=float, default=1200)
+    parser.add_argument("--reset-patterns", type=int, default=2)
+    parser.add_argument("--drop-before-check", type=int, default=None,
+                        help="bad input for the compaction check: drop this pattern of the compacted set first")
+    parser.add_argument("--resume", action="store_true", help="start again after the compaction of an earlier run")
+    parser.add_argument("--check-compaction", action="store_true",
+                        help="only check an earlier run's compacted set against its full set")
+    parser.add_argument("--mask-chain", type=int, default=None,
+                        help="bad input for the chain test check: simulate the chain test again on this chain's "
+                             "scan data faults without its scan-out strobes")
     options = parser.parse_args()
     work = options.work
     path = lambda name: os.path.join(work, name)  # noqa: E731
+    if options.check_compaction:
+        with open(path("compaction-check.log"), "w") as log:
+            check_compaction(options, path, log)
+        return 0
+    if options.mask_chain is not None:
+        info = json.load(open(path("model.json")))
+        status = read_status(path("status.chain_in.txt"))
+        candidates = [index for index in scan_data_classes(info, {options.mask_chain}) if status[index] < 0]
+        print(f"chain test: chain {options.mask_chain}'s scan-out strobes dropped, {len(candidates)} of its scan "
+              f"data classes simulated")
+        with open(path("chain-check.log"), "w") as log:
+            status = chain_test(sequence.Sequences(work, info, options.fsim, log), info, path, candidates,
+                                options.mask_chain)
+        check_chain_test(info, status, {options.mask_chain})
+        return 0
     random.seed(options.seed)
     log = open(path("atpg.log"), "w")
     times = {}
@@ -187,179 +215,253 @@ def main():
         for source in sinks:
             fanout[source].append(node)
     observed = set(observe)
-    shadow_reach = set()
-    stack = list(info["shadow"])
-    while stack:
-        node = stack.pop()
-        if node not in shadow_reach:
-            shadow_reach.add(node)
-            stack.extend(inputs[node])
 
-    # random fill
-    times["random"] = run([options.fsim, "random", path("model.txt"), path("faults.txt"), "-", path("status.txt"),
-                           path("patterns.random.txt"), str(options.random_limit), str(options.seed),
-                           str(options.random_stop)], log)
-    with open(path("patterns.random.txt")) as source:
-        patterns = [line.strip() for line in source if line.strip()]
-    status = read_status(path("status.txt"))
-    random_count = len(patterns)
-    random_detected = sum(1 for value in status if value >= 0)
-    conflicts = [index for index, fault in enumerate(classes) if fault["class"] and status[index] >= 0]
-    if conflicts:
-        raise SystemExit(f"atpg: {len(conflicts)} faults of a structural class were detected, first {classes[conflicts[0]]}")
+    def reach(starts):
+        found = set()
+        stack = list(starts)
+        while stack:
+            node = stack.pop()
+            if node not in found:
+                found.add(node)
+                stack.extend(inputs[node])
+        return found
 
-    # deterministic search
-    started = time.time()
-    verdict = {}
-    cubes = []
-    targeted = []
+    macro_reach = reach(info["macro_inputs"])
+    spare_reach = reach(info["spare_inputs"])
 
-    def flush():
-        nonlocal status
-        if not cubes:
-            return
-        lines = []
-        for cube in cubes:
-            bits = [random.choice("01") for _ in sources]
-            for position, bit in cube.items():
-                bits[position] = bit
-            lines.append("".join(bits))
-        with open(path("patterns.sat.txt"), "w") as out:
-            out.write("".join(line + "\n" for line in lines))
-        write_status(path("status.txt"), status)
-        run([options.fsim, "simulate", path("model.txt"), path("faults.txt"), path("status.txt"), path("status.txt"),
-             path("patterns.sat.txt"), str(len(patterns)), path("patterns.kept.txt")], log)
-        with open(path("patterns.kept.txt")) as source:
-            patterns.extend(line.strip() for line in source if line.strip())
+    # A run can start again after the compaction from its saved state, to redo only the sequences.
+    if options.resume:
+        with open(path("state.json")) as source:
+            state = json.load(source)
+        verdict = {int(index): value for index, value in state["verdict"].items()}
+        limits = {int(index): value for index, value in state["limits"].items()}
+        status, times = state["status"], state["times"]
+        random_count, random_detected = state["random_count"], state["random_detected"]
+        sat_count, before_compaction = state["sat_count"], state["before_compaction"]
+        with open(path("patterns.all.txt")) as source:
+            patterns = [line.strip() for line in source if line.strip()]
+    else:
+        # random fill
+        times["random"] = run([options.fsim, "random", path("model.txt"), path("faults.txt"), "-", path("status.txt"),
+                               path("patterns.random.txt"), str(options.random_limit), str(options.seed),
+                               str(options.random_stop)], log)
+        with open(path("patterns.random.txt")) as source:
+            patterns = [line.strip() for line in source if line.strip()]
         status = read_status(path("status.txt"))
-        for index in targeted:
-            if status[index] < 0:
-                verdict[index] = "aborted: simulation disagrees with the solver"
-        cubes.clear()
-        targeted.clear()
+        random_count = len(patterns)
+        random_detected = sum(1 for value in status if value >= 0)
+        conflicts = [index for index, fault in enumerate(classes) if fault["class"] and status[index] >= 0]
+        if conflicts:
+            raise SystemExit(f"atpg: {len(conflicts)} faults of a structural class were detected, first {classes[conflicts[0]]}")
 
-    source_position = {node: position for position, node in enumerate(sources)}
+        # deterministic search
+        started = time.time()
+        verdict = {}
+        cubes = []
+        targeted = []
 
-    def read_cube(cone, model):
-        cube = {}
-        for node, (one, zero) in cone.sources.items():
-            if model[one - 1] > 0:
-                cube[source_position[node]] = "1"
-            elif model[zero - 1] > 0:
-                cube[source_position[node]] = "0"
-        return cube
-
-    def clashes(cube, other):
-        small, large = (cube, other) if len(cube) < len(other) else (other, cube)
-        return sum(1 for position, bit in small.items() if large.get(position, bit) != bit)
-
-    # A fault that clashes with every open cube is solved again under the bits of the closest few, and
-    # opens a cube of its own only when none of them allows a detection.
-    def place(cone, solver, cube):
-        ranked = sorted((clashes(cube, other), number) for number, other in enumerate(cubes))
-        for count, number in ranked[:options.merge_tries]:
-            other = cubes[number]
-            if count == 0:
-                other.update(cube)
-                merges["compatible"] += 1
+        def flush():
+            nonlocal status
+            if not cubes:
                 return
-            assumptions = []
+            lines = []
+            for cube in cubes:
+                bits = [random.choice("01") for _ in sources]
+                for position, bit in cube.items():
+                    bits[position] = bit
+                lines.append("".join(bits))
+            with open(path("patterns.sat.txt"), "w") as out:
+                out.write("".join(line + "\n" for line in lines))
+            write_status(path("status.txt"), status)
+            run([options.fsim, "simulate", path("model.txt"), path("faults.txt"), path("status.txt"), path("status.txt"),
+                 path("patterns.sat.txt"), str(len(patterns)), path("patterns.kept.txt")], log)
+            with open(path("patterns.kept.txt")) as source:
+                patterns.extend(line.strip() for line in source if line.strip())
+            status = read_status(path("status.txt"))
+            for index in targeted:
+                if status[index] < 0:
+                    verdict[index] = "aborted: simulation disagrees with the solver"
+            cubes.clear()
+            targeted.clear()
+
+        source_position = {node: position for position, node in enumerate(sources)}
+
+        def read_cube(cone, model):
+            cube = {}
             for node, (one, zero) in cone.sources.items():
-                bit = other.get(source_position[node])
-                if bit is not None:
-                    assumptions.append(one if bit == "1" else zero)
-            solver.conf_budget(options.merge_conflicts)
-            if solver.solve_limited(assumptions=assumptions):
-                other.update(read_cube(cone, solver.get_model()))
-                merges["by the solver"] += 1
-                return
-        cubes.append(cube)
-        merges["new cube"] += 1
+                if model[one - 1] > 0:
+                    cube[source_position[node]] = "1"
+                elif model[zero - 1] > 0:
+                    cube[source_position[node]] = "0"
+            return cube
 
-    # A first pass with a small conflict budget, then the aborted faults again with the full one.
-    open_faults = [index for index, fault in enumerate(classes) if not fault["class"] and status[index] < 0]
-    # Neighbouring faults share sources and rarely fit one pattern, so we take them in random order.
-    random.Random(options.seed).shuffle(open_faults)
-    timing = Counter()
-    merges = Counter()
-    for budget in (options.conflicts // 10, options.conflicts):
-        for index in open_faults:
-            if status[index] >= 0 or (index in verdict and verdict[index] != "aborted: conflict limit"):
-                continue
-            if time.time() - started > options.sat_seconds:
-                verdict[index] = "aborted: time limit"
-                continue
-            fault = classes[index]
-            mark = time.time()
-            cone = Cone(types, inputs, fanout, observed, fault["node"], fault["stuck"], True)
-            timing["cone"] += time.time() - mark
-            mark = time.time()
-            with Solver(name="g4", bootstrap_with=cone.clauses) as solver:
-                # Rails are decided 0 first, which leaves a node X unless the detection needs its value.
-                solver.set_phases([-rail for table in (cone.good, cone.faulty) for pair in table.values() for rail in pair])
-                solver.conf_budget(budget)
-                answer = solver.solve_limited()
-                timing["solve"] += time.time() - mark
-                if answer:
-                    verdict.pop(index, None)
-                    mark = time.time()
-                    place(cone, solver, read_cube(cone, solver.get_model()))
-                    timing["merge"] += time.time() - mark
-                    targeted.append(index)
-                    if len(cubes) >= options.window:
-                        flush()
+        def clashes(cube, other):
+            small, large = (cube, other) if len(cube) < len(other) else (other, cube)
+            return sum(1 for position, bit in small.items() if large.get(position, bit) != bit)
+
+        # A fault that clashes with every open cube is solved again under the bits of the closest few, and
+        # opens a cube of its own only when none of them allows a detection.
+        def place(cone, solver, cube):
+            ranked = sorted((clashes(cube, other), number) for number, other in enumerate(cubes))
+            for count, number in ranked[:options.merge_tries]:
+                other = cubes[number]
+                if count == 0:
+                    other.update(cube)
+                    merges["compatible"] += 1
+                    return
+                assumptions = []
+                for node, (one, zero) in cone.sources.items():
+                    bit = other.get(source_position[node])
+                    if bit is not None:
+                        assumptions.append(one if bit == "1" else zero)
+                solver.conf_budget(options.merge_conflicts)
+                if solver.solve_limited(assumptions=assumptions):
+                    other.update(read_cube(cone, solver.get_model()))
+                    merges["by the solver"] += 1
+                    return
+            cubes.append(cube)
+            merges["new cube"] += 1
+
+        # A first pass with a small conflict budget, then the aborted faults again with the full one.
+        open_faults = [index for index, fault in enumerate(classes) if not fault["class"] and status[index] < 0]
+        # Neighbouring faults share sources and rarely fit one pattern, so we take them in random order.
+        random.Random(options.seed).shuffle(open_faults)
+        timing = Counter()
+        merges = Counter()
+        limits = {}
+        # The faults still aborted get a last pass with a much larger budget, each with its own time.
+        for budget in (options.conflicts // 10, options.conflicts, options.retry_conflicts):
+            if budget == options.retry_conflicts:
+                flush()
+                retry_started = time.time()
+                print(f"retry of {sum(1 for value in verdict.values() if value == 'aborted: conflict limit')} aborted "
+                      f"faults at {budget} conflicts")
+            for index in open_faults:
+                if status[index] >= 0 or (index in verdict and verdict[index] != "aborted: conflict limit"):
                     continue
-            # The two-valued model with free X sources allows more than the three-valued one, so no solution
-            # there proves the fault untestable even when the three-valued search was aborted.
-            free = Cone(types, inputs, fanout, observed, fault["node"], fault["stuck"], False)
-            found, _ = solve(free, budget)
-            if found is False:
-                verdict[index] = "shadow" if fault["node"] in shadow_reach else "redundant"
-            elif answer is None or found is None:
-                verdict[index] = "aborted: conflict limit"
-            else:
-                verdict[index] = "shadow"
+                if budget == options.retry_conflicts and time.time() - retry_started > options.retry_seconds:
+                    verdict[index] = "aborted: time limit"
+                    continue
+                if budget != options.retry_conflicts and time.time() - started > options.sat_seconds:
+                    verdict[index] = "aborted: time limit"
+                    continue
+                fault = classes[index]
+                mark = time.time()
+                cone = Cone(types, inputs, fanout, observed, fault["node"], fault["stuck"], True)
+                timing["cone"] += time.time() - mark
+                mark = time.time()
+                with Solver(name="g4", bootstrap_with=cone.clauses) as solver:
+                    # Rails are decided 0 first, which leaves a node X unless the detection needs its value.
+                    solver.set_phases([-rail for table in (cone.good, cone.faulty) for pair in table.values() for rail in pair])
+                    solver.conf_budget(budget)
+                    answer = solver.solve_limited()
+                    timing["solve"] += time.time() - mark
+                    if answer:
+                        verdict.pop(index, None)
+                        mark = time.time()
+                        place(cone, solver, read_cube(cone, solver.get_model()))
+                        timing["merge"] += time.time() - mark
+                        targeted.append(index)
+                        if len(cubes) >= options.window:
+                            flush()
+                        continue
+                # The two-valued model with free X sources allows more than the three-valued one, so no solution
+                # there proves the fault untestable even when the three-valued search was aborted.
+                free = Cone(types, inputs, fanout, observed, fault["node"], fault["stuck"], False)
+                found, _ = solve(free, budget)
+                if found is False:
+                    if fault["node"] in macro_reach:
+                        verdict[index] = "macro"
+                    else:
+                        verdict[index] = "spare" if fault["node"] in spare_reach else "redundant"
+                elif answer is None or found is None:
+                    verdict[index] = "aborted: conflict limit"
+                    limits[index] = budget
+                else:
+                    # detectable only with chosen values on unknown sources, the macros' outputs
+                    verdict[index] = "macro"
+            flush()
+        print("solver time: " + ", ".join(f"{name} {seconds:.1f} s" for name, seconds in timing.items()))
+        print("solver answers: " + ", ".join(f"{name} {count}" for name, count in merges.items()))
         flush()
-    print("solver time: " + ", ".join(f"{name} {seconds:.1f} s" for name, seconds in timing.items()))
-    print("solver answers: " + ", ".join(f"{name} {count}" for name, count in merges.items()))
-    flush()
-    times["sat"] = time.time() - started
-    sat_count = len(patterns) - random_count
+        times["sat"] = time.time() - started
+        sat_count = len(patterns) - random_count
 
-    # Simulating the set backwards from scratch keeps only the patterns that still find a fault. Each pass
-    # turns the order round, so we repeat it while it still drops patterns.
-    started = time.time()
-    before_compaction = len(patterns)
-    detected = sum(1 for value in status if value >= 0)
-    passes = 0
-    while passes < options.compaction_passes:
-        with open(path("patterns.reverse.txt"), "w") as out:
-            out.write("".join(line + "\n" for line in reversed(patterns)))
-        run([options.fsim, "simulate", path("model.txt"), path("faults.txt"), "-", path("status.compact.txt"),
-             path("patterns.reverse.txt"), "0", path("patterns.compact.txt")], log)
-        status = read_status(path("status.compact.txt"))
-        if sum(1 for value in status if value >= 0) != detected:
-            raise SystemExit("atpg: the compacted set detects a different number of faults")
-        with open(path("patterns.compact.txt")) as source:
-            kept = [line.strip() for line in source if line.strip()]
-        passes += 1
-        print(f"compaction pass {passes}: {len(kept)} of {len(patterns)} kept")
-        done = len(kept) == len(patterns)
-        patterns = kept
-        if done:
-            break
-    times["compaction"] = time.time() - started
+        # Simulating the set backwards from scratch keeps only the patterns that still find a fault. Each pass
+        # turns the order round, so we repeat it while it still drops patterns.
+        started = time.time()
+        before_compaction = len(patterns)
+        write_status(path("status.full.txt"), status)
+        detected = sum(1 for value in status if value >= 0)
+        passes = 0
+        while passes < options.compaction_passes:
+            with open(path("patterns.reverse.txt"), "w") as out:
+                out.write("".join(line + "\n" for line in reversed(patterns)))
+            run([options.fsim, "simulate", path("model.txt"), path("faults.txt"), "-", path("status.compact.txt"),
+                 path("patterns.reverse.txt"), "0", path("patterns.compact.txt")], log)
+            status = read_status(path("status.compact.txt"))
+            with open(path("patterns.compact.txt")) as source:
+                kept = [line.strip() for line in source if line.strip()]
+            passes += 1
+            print(f"compaction pass {passes}: {len(kept)} of {len(patterns)} kept")
+            done = len(kept) == len(patterns)
+            patterns = kept
+            if done:
+                break
+        times["compaction"] = time.time() - started
+        with open(path("patterns.all.txt"), "w") as out:
+            out.write("".join(line + "\n" for line in patterns))
+        check_compaction(options, path, log)
+        with open(path("state.json"), "w") as out:
+            json.dump({"verdict": verdict, "limits": limits, "status": status, "times": times,
+                       "random_count": random_count, "random_detected": random_detected, "sat_count": sat_count,
+                       "before_compaction": before_compaction}, out)
     conflicts = [index for index, fault in enumerate(classes) if fault["class"] and status[index] >= 0]
     if conflicts:
         raise SystemExit(f"atpg: {len(conflicts)} faults of a structural class were detected, first {classes[conflicts[0]]}")
+
+    # reset patterns: every reset of a flop that rst_n clears, with the test clock stopped
+    started = time.time()
+    cycles = sequence.Sequences(work, info, options.fsim, log)
+    candidates = [index for index, value in enumerate(status) if value < 0 and info["modes"]["reset"]["reach"][index]]
+    loads = cycles.reset_patterns(info["chains"], options.reset_patterns, options.seed)
+    good = [bits for kind, bits in cycles.run(cycles.reset_steps(loads), "-", path("status.reset_good.txt"), [],
+                                              "reset_good") if kind == "unload"]
+    write_status(path("status.reset_in.txt"), status)
+    cycles.run(cycles.reset_steps(loads, good), path("status.reset_in.txt"), path("status.reset.txt"), candidates,
+               "reset")
+    status = read_status(path("status.reset.txt"))
+    reset_detected = Counter(value - sequence.RESET_NUMBER for value in status if value >= sequence.RESET_NUMBER)
+    reset_patterns = [(load, unload) for number, (load, unload) in enumerate(zip(loads, good)) if reset_detected[number]]
+    # numbers of the kept reset patterns after the capture patterns
+    renumbered = {number: len(patterns) + position for position, number in
+                  enumerate(number for number in range(len(loads)) if reset_detected[number])}
+    status = [renumbered[value - sequence.RESET_NUMBER] if value >= sequence.RESET_NUMBER else value for value in status]
+    print(f"reset patterns: {len(reset_patterns)} of {len(loads)} kept, "
+          f"{sum(reset_detected.values())} classes detected")
+
+    # chain test: the shift of a known sequence through every chain, strobed at the scan-out pins
+    candidates = [index for index, value in enumerate(status) if value < 0 and info["modes"]["shift"]["reach"][index]]
+    write_status(path("status.chain_in.txt"), status)
+    status = chain_test(cycles, info, path, candidates, None)
+    chain_detected = sum(1 for value in status if value == sequence.CHAIN_TEST_NUMBER)
+    times["sequences"] = time.time() - started
+    print(f"chain test: {chain_detected} classes detected of {len(candidates)} simulated")
+    check_chain_test(info, status)
+    write_status(path("status.final.txt"), status)
 
     # classes
     names = {"tied": "untestable: tied", "blocked": "untestable: blocked by the test-mode constants",
-             "shadow": "untestable: macro or non-scan flop shadow", "unused": "untestable: unused output",
-             "redundant": "untestable: redundant"}
+             "unused": "untestable: unused output", "redundant": "untestable: redundant",
+             "spare": "unobservable: spare flops",
+             "macro": "ATPG-untestable: macro shadow"}
     final = []
     for index, fault in enumerate(classes):
-        if status[index] >= 0:
+        if status[index] == sequence.CHAIN_TEST_NUMBER:
+            final.append("detected: chain test")
+        elif status[index] >= len(patterns):
+            final.append("detected: reset pattern")
+        elif status[index] >= 0:
             final.append("detected")
         elif fault["class"]:
             final.append(names[fault["class"]])
@@ -373,14 +475,16 @@ def main():
         weighted[final[index]] += fault["members"]
     clock = info["uncollapsed_clock"]
 
-    def coverage(table, extra_undetected=0):
-        total = sum(table.values()) + extra_undetected
-        untestable = sum(count for name, count in table.items() if name.startswith("untestable"))
-        detected = table["detected"]
-        return 100.0 * detected / (total - untestable), 100.0 * detected / total
+    # Test coverage leaves out only what no pattern can detect by structure: tied, unused, blocked by
+    # the test-mode constants, proved redundant, and the spare flops' faults, which are on no chain.
+    def coverage(table):
+        total = sum(table.values())
+        excluded = sum(count for name, count in table.items() if name.startswith(("untestable", "unobservable")))
+        detected = sum(count for name, count in table.items() if name.startswith("detected"))
+        return 100.0 * detected / (total - excluded), 100.0 * detected / total
 
     test_collapsed, fault_collapsed = coverage(counts)
-    test_full, fault_full = coverage(weighted, clock)
+    test_full, fault_full = coverage(weighted)
 
     # spot check of detections against a plain full evaluation
     checked = 0
@@ -395,16 +499,14 @@ def main():
             raise SystemExit(f"atpg: pattern {status[index]} does not detect fault {fault} on a full evaluation")
         checked += 1
 
-    with open(path("patterns.all.txt"), "w") as out:
-        out.write("".join(line + "\n" for line in patterns))
     times["responses"] = run([options.fsim, "respond", path("model.txt"), path("patterns.all.txt"),
                               path("responses.txt")], log)
-    write_patterns(path("patterns.txt"), info, sources, observe, patterns, path("responses.txt"))
+    write_patterns(path("patterns.txt"), info, sources, observe, patterns, path("responses.txt"), reset_patterns)
 
     summary = {
         "faults_uncollapsed": info["uncollapsed"], "faults_clock": clock, "classes": len(classes),
         "random_patterns": random_count, "random_detected": random_detected, "sat_patterns": sat_count,
-        "before_compaction": before_compaction, "patterns": len(patterns),
+        "before_compaction": before_compaction, "patterns": len(patterns), "reset_patterns": len(reset_patterns),
         "counts": dict(counts), "uncollapsed_counts": dict(weighted),
         "test_coverage": test_collapsed, "fault_coverage": fault_collapsed,
         "test_coverage_uncollapsed": test_full, "fault_coverage_uncollapsed": fault_full,
@@ -415,22 +517,96 @@ def main():
 
     # one line per collapsed fault: site, stuck value, faults in its class, class, detecting pattern
     with open(path("classes.txt"), "w") as out:
-        out.write("# site stuck members class (pattern for a detected fault)\n")
+        out.write("# site stuck members class (pattern for a detected fault, budget for an aborted one)\n")
         for index, fault in enumerate(classes):
-            where = f" pattern {status[index]}" if final[index] == "detected" else ""
+            if final[index] in ("detected", "detected: reset pattern"):
+                where = f" pattern {status[index]}"
+            elif final[index] == "aborted: conflict limit":
+                where = f" at {limits[index]} conflicts"
+            else:
+                where = ""
             out.write(f"{info['names'][fault['node']]} {fault['stuck']} {fault['members']} {final[index]}{where}\n")
     print(f"faults: {info['uncollapsed']} uncollapsed ({clock} on the clock network), {len(classes)} collapsed")
     print(f"random: {random_count} patterns kept, {random_detected} detected")
     for name, count in sorted(counts.items()):
         print(f"  {name}: {count} ({weighted[name]} uncollapsed)")
-    print(f"  clock network, not in the capture model: {clock} uncollapsed")
     print(f"test coverage {test_collapsed:.2f}%, fault coverage {fault_collapsed:.2f}% (collapsed)")
-    print(f"test coverage {test_full:.2f}%, fault coverage {fault_full:.2f}% (uncollapsed, clock faults undetected)")
+    print(f"test coverage {test_full:.2f}%, fault coverage {fault_full:.2f}% (uncollapsed)")
+    blocked = "untestable: blocked by the test-mode constants"
+    print(f"blocked by the test-mode constants: {counts[blocked]} collapsed, {weighted[blocked]} uncollapsed")
     print(f"patterns: {random_count} random, {sat_count} from the solver, {len(patterns)} of {before_compaction} "
-          f"kept by reverse-order simulation")
+          f"kept by reverse-order simulation, {len(reset_patterns)} reset patterns")
+    for index in sorted(limits):
+        if final[index] == "aborted: conflict limit":
+            print(f"aborted at {limits[index]} conflicts: {info['names'][classes[index]['node']]} "
+                  f"stuck-at-{classes[index]['stuck']}")
     print(f"spot check: {checked} detections confirmed by full evaluation")
     print("run times: " + ", ".join(f"{name} {seconds:.1f} s" for name, seconds in times.items()))
     return 0
+
+
+def chain_loads(info, pattern):
+    """A pattern's load as the bits of each chain's scan-in pin, first shift cycle first"""
+    source_of = {name: position for position, (_, kind, name) in enumerate(info["sources"])}
+    return ["".join(str(int(pattern[source_of[flop]]) ^ parity)
+                    for flop, parity in zip(reversed(chain["flops"]), reversed(chain["parity"])))
+            for chain in info["chains"]]
+
+
+def chain_test(cycles, info, path, candidates, masked_chain):
+    """Status after the chain test, from the status before it; a masked chain's strobes are dropped"""
+    with open(path("patterns.all.txt")) as source:
+        first = source.readline().strip()
+    first_load = chain_loads(info, first) if first else ["0" * len(chain["flops"]) for chain in info["chains"]]
+    steps, _ = cycles.chain_test(info["chains"], first_load)
+    if masked_chain is not None:
+        position = cycles.pos["shift"].index(info["chains"][masked_chain]["scan_out"])
+        for number, step in enumerate(steps):
+            if step.startswith("frame shift "):
+                kind, mode, driven, expected = step.split()
+                steps[number] = " ".join([kind, mode, driven, expected[:position] + "X" + expected[position + 1:]])
+    name = "chain_test" if masked_chain is None else f"chain_test_masked{masked_chain}"
+    cycles.run(steps, path("status.chain_in.txt"), path(f"status.{name}.txt"), candidates, name)
+    return read_status(path(f"status.{name}.txt"))
+
+
+def scan_data_classes(info, chains=None):
+    """Classes whose representative is the scan data pin of a chain flop"""
+    flops = {flop for number, chain in enumerate(info["chains"]) if chains is None or number in chains
+             for flop in chain["flops"]}
+    return [index for index, fault in enumerate(info["classes"])
+            if fault["site"][1] == "SCD" and fault["site"][0] in flops]
+
+
+def check_chain_test(info, status, chains=None):
+    """Every stuck-at fault on a chain's scan data pins breaks the chain, so it must be detected"""
+    targets = scan_data_classes(info, chains)
+    missed = [index for index in targets if status[index] < 0]
+    if not targets or missed:
+        first = info["classes"][missed[0]]["site"] if missed else None
+        raise SystemExit(f"chain test check: FAIL ({len(missed)} of {len(targets)} scan data classes undetected, "
+                         f"first {first})")
+    print(f"chain test check: PASS (all {len(targets)} scan data classes detected)")
+
+
+def check_compaction(options, path, log):
+    """The compacted set, simulated from scratch, must detect exactly the faults that the full set detected"""
+    with open(path("patterns.all.txt")) as source:
+        patterns = [line.strip() for line in source if line.strip()]
+    if options.drop_before_check is not None:
+        dropped = patterns.pop(options.drop_before_check)
+        print(f"compaction check: pattern {options.drop_before_check % (len(patterns) + 1)} of {len(patterns) + 1} dropped as a bad input "
+              f"({dropped[:16]}...)")
+    with open(path("patterns.check.txt"), "w") as out:
+        out.write("".join(line + "\n" for line in patterns))
+    run([options.fsim, "simulate", path("model.txt"), path("faults.txt"), "-", path("status.check.txt"),
+         path("patterns.check.txt"), "0", path("patterns.check.kept.txt")], log)
+    full = {index for index, value in enumerate(read_status(path("status.full.txt"))) if value >= 0}
+    compact = {index for index, value in enumerate(read_status(path("status.check.txt"))) if value >= 0}
+    if full != compact:
+        raise SystemExit(f"compaction check: FAIL ({len(full - compact)} faults of the full set undetected, "
+                         f"{len(compact - full)} detected only by the compacted set)")
+    print(f"compaction check: PASS ({len(patterns)} patterns detect the {len(full)} classes of the full set)")
 
 
 def evaluate(types, inputs, sources, pattern, forced, stuck):
@@ -459,7 +635,7 @@ def evaluate(types, inputs, sources, pattern, forced, stuck):
     return value
 
 
-def write_patterns(path, info, sources, observe, patterns, responses_path):
+def write_patterns(path, info, sources, observe, patterns, responses_path, reset_patterns):
     chains = info["chains"]
     source_of = {name: position for position, (_, kind, name) in enumerate(info["sources"])}
     observe_of = {name: position for position, (_, kind, name) in enumerate(info["observe"])}
@@ -476,7 +652,9 @@ def write_patterns(path, info, sources, observe, patterns, responses_path):
                   "# pattern K, then L N BITS: value driven on chain N's scan-in pin, one per shift cycle, first\n"
                   "# character first; I BITS: primary inputs during capture; O BITS: primary outputs strobed\n"
                   "# before the capture edge; U N BITS: value expected on chain N's scan-out pin, one per shift\n"
-                  "# cycle of the next unload, first character at the first cycle. X is unknown, never compared.\n")
+                  "# cycle of the next unload, first character at the first cycle. X is unknown, never compared.\n"
+                  "# reset: a reset pattern, in which rst_n is pulsed low with the test clock stopped in place of\n"
+                  "# the capture; it has no I and O lines.\n")
         for index, chain in enumerate(chains):
             out.write(f"chain {index} {chain['scan_in']} {chain['scan_out']} {len(chain['flops'])}\n")
         out.write("inputs " + " ".join(inputs) + "\n")
@@ -494,6 +672,19 @@ def write_patterns(path, info, sources, observe, patterns, responses_path):
                 bits = []
                 for flop, parity in zip(reversed(chain["flops"]), reversed(chain["parity"])):
                     value = response[observe_of[flop]]
+                    bits.append(value if value == "X" else str(int(value) ^ (chain["inverted"] - parity) % 2))
+                out.write(f"U {index} {''.join(bits)}\n")
+        flops = [name for _, kind, name in info["sources"] if kind == "flop"]
+        for number, (load, unload) in enumerate(reset_patterns, len(patterns)):
+            out.write(f"pattern {number}\nreset\n")
+            after = dict(zip(flops, unload))
+            for index, chain in enumerate(chains):
+                bits = [str(int(load[flop]) ^ parity) for flop, parity in zip(reversed(chain["flops"]), reversed(chain["parity"]))]
+                out.write(f"L {index} {''.join(bits)}\n")
+            for index, chain in enumerate(chains):
+                bits = []
+                for flop, parity in zip(reversed(chain["flops"]), reversed(chain["parity"])):
+                    value = after[flop]
                     bits.append(value if value == "X" else str(int(value) ^ (chain["inverted"] - parity) % 2))
                 out.write(f"U {index} {''.join(bits)}\n")
 

@@ -11,6 +11,9 @@
 #include <string>
 #include <thread>
 #include <vector>
+#include <algorithm>
+#include <atomic>
+#include <mutex>
 
 enum { SRC, XSRC, C0, C1, BUF, NOT, AND, OR, XOR };
 
@@ -283,10 +286,239 @@ static void renumber(std::vector<long> &status, uint64_t useful, long &next, Kee
         if (s >= TEMPORARY) s = place[s - TEMPORARY];
 }
 
+// Sequences of cycles over several models of the same sites (capture, shift, reset), simulated with
+// one fault a bit: bit 0 is the good machine and bits 1 to 63 carry a fault each.
+struct Step {
+    char kind;        // 'f' frame, 'l' load, 'u' unload, 's' start of a sequence
+    int model;        // frame: model number
+    std::string bits; // frame: primary inputs; load: flops
+    std::string expect; // frame: outputs before the edge; unload: flops; X is not compared
+    long number;      // start: the number that a detection in this sequence is credited to
+    std::string name;
+};
+
+struct Injection {
+    int node;
+    uint64_t one, zero;
+};
+
+static void sequence_mode(int argc, char **argv, int threads) {
+    // fsim sequence SEQUENCE STATUS_IN STATUS_OUT CANDIDATES RESPONSES_OUT
+    if (argc != 7) fail("usage: fsim sequence SEQUENCE STATUS_IN STATUS_OUT CANDIDATES RESPONSES_OUT");
+    std::ifstream in(argv[2]);
+    if (!in) fail(std::string("cannot read ") + argv[2]);
+    std::vector<Model> models;
+    std::vector<std::vector<Fault>> model_faults;
+    std::vector<std::vector<int>> pi_of, po_of, flop_source, flop_observe;
+    std::vector<std::string> model_names;
+    std::vector<Step> steps;
+    std::string line;
+    while (std::getline(in, line)) {
+        if (line.empty() || line[0] == '#') continue;
+        std::istringstream fields(line);
+        std::string word;
+        fields >> word;
+        if (word == "model") {
+            // model NAME MODEL_FILE FAULT_FILE PI_COUNT FLOP_COUNT PO_COUNT, then one line of source kinds
+            // (p or f) and one of observe kinds (p, f or m)
+            std::string name, model_file, fault_file;
+            fields >> name >> model_file >> fault_file;
+            models.push_back(read_model(model_file.c_str()));
+            model_faults.push_back(read_faults(fault_file.c_str()));
+            model_names.push_back(name);
+            std::string source_kinds, observe_kinds;
+            if (!std::getline(in, source_kinds) || !std::getline(in, observe_kinds)) fail("truncated model kinds");
+            const Model &model = models.back();
+            if (source_kinds.size() != model.sources.size() || observe_kinds.size() != model.observe.size())
+                fail("model kinds do not match the model " + name);
+            std::vector<int> pis, pos, flop_in, flop_out;
+            for (size_t k = 0; k < source_kinds.size(); k++) (source_kinds[k] == 'p' ? pis : flop_in).push_back(model.sources[k]);
+            for (size_t k = 0; k < observe_kinds.size(); k++) {
+                if (observe_kinds[k] == 'p') pos.push_back(model.observe[k]);
+                else if (observe_kinds[k] == 'f') flop_out.push_back(model.observe[k]);
+            }
+            if (flop_in.size() != flop_out.size()) fail("flop sources and observe points differ in " + name);
+            if (!flop_source.empty() && flop_in.size() != flop_source[0].size()) fail("models with different flops");
+            if (model_faults.back().size() != model_faults[0].size()) fail("fault lists of different length");
+            pi_of.push_back(pis);
+            po_of.push_back(pos);
+            flop_source.push_back(flop_in);
+            flop_observe.push_back(flop_out);
+            continue;
+        }
+        Step step;
+        step.kind = 0;
+        step.model = -1;
+        step.number = -1;
+        if (word == "sequence") {
+            step.kind = 's';
+            fields >> step.number >> step.name;
+        } else if (word == "load") {
+            step.kind = 'l';
+            fields >> step.bits;
+            if (step.bits.size() != flop_source[0].size()) fail("load of the wrong length");
+        } else if (word == "unload") {
+            step.kind = 'u';
+            fields >> step.expect;
+            if (step.expect.size() != flop_source[0].size()) fail("unload of the wrong length");
+        } else if (word == "frame") {
+            std::string name;
+            fields >> name >> step.bits >> step.expect;
+            step.kind = 'f';
+            for (size_t m = 0; m < model_names.size(); m++)
+                if (model_names[m] == name) step.model = m;
+            if (step.model < 0) fail("frame of an unknown model " + name);
+            if (step.bits.size() != pi_of[step.model].size() || step.expect.size() != po_of[step.model].size())
+                fail("frame of the wrong width: " + line.substr(0, 80));
+        } else {
+            fail("unparsed sequence line: " + line.substr(0, 80));
+        }
+        if (!fields) fail("truncated sequence line: " + line.substr(0, 80));
+        steps.push_back(step);
+    }
+    if (models.empty() || steps.empty() || steps[0].kind != 's') fail("a sequence file starts with its models and a sequence");
+
+    size_t fault_count = model_faults[0].size();
+    auto status = read_status(argv[3], fault_count);
+    std::vector<size_t> candidates;
+    {
+        std::ifstream list(argv[5]);
+        if (!list) fail(std::string("cannot read ") + argv[5]);
+        size_t index;
+        while (list >> index) {
+            if (index >= fault_count) fail("candidate out of range");
+            candidates.push_back(index);
+        }
+    }
+    size_t flops = flop_source[0].size();
+    size_t groups = (candidates.size() + 62) / 63;
+    if (groups == 0) groups = 1;
+    std::vector<std::string> responses;
+    std::string mismatch;
+    std::mutex lock;
+    std::atomic<size_t> next_group(0);
+
+    auto work = [&]() {
+        std::vector<std::vector<Value>> values(models.size());
+        for (size_t m = 0; m < models.size(); m++) values[m].resize(models[m].count);
+        std::vector<Value> state(flops), next(flops);
+        for (;;) {
+            size_t group = next_group++;
+            if (group >= groups) break;
+            size_t first = group * 63;
+            std::vector<size_t> lanes;
+            for (size_t k = first; k < first + 63 && k < candidates.size(); k++) lanes.push_back(candidates[k]);
+            // injections per model, in node order
+            std::vector<std::vector<Injection>> inject(models.size());
+            for (size_t m = 0; m < models.size(); m++) {
+                std::vector<Injection> list;
+                for (size_t lane = 0; lane < lanes.size(); lane++) {
+                    const Fault &fault = model_faults[m][lanes[lane]];
+                    uint64_t bit = 1ULL << (lane + 1);
+                    list.push_back({fault.node, fault.stuck ? bit : 0, fault.stuck ? 0 : bit});
+                }
+                std::sort(list.begin(), list.end(), [](const Injection &a, const Injection &b) { return a.node < b.node; });
+                std::vector<Injection> merged;
+                for (auto &item : list) {
+                    if (!merged.empty() && merged.back().node == item.node) { merged.back().one |= item.one; merged.back().zero |= item.zero; }
+                    else merged.push_back(item);
+                }
+                inject[m] = merged;
+            }
+            uint64_t live = 0;
+            for (size_t lane = 0; lane < lanes.size(); lane++) live |= 1ULL << (lane + 1);
+            uint64_t found = 0;
+            std::vector<long> credit(lanes.size(), -1);
+            long number = -1;
+            bool record = group == 0;
+            auto judge = [&](const Value &v, char expected, const std::string &where) {
+                bool good_one = v.one & 1, good_zero = v.zero & 1;
+                if (expected != 'X') {
+                    if (!((expected == '1' && good_one) || (expected == '0' && good_zero))) {
+                        std::lock_guard<std::mutex> guard(lock);
+                        if (mismatch.empty()) mismatch = where + ": expected " + expected + ", good machine " +
+                                                          (good_one ? "1" : good_zero ? "0" : "X");
+                    }
+                    uint64_t g1 = good_one ? ALL : 0, g0 = good_zero ? ALL : 0;
+                    uint64_t hit = ((g1 & v.zero) | (g0 & v.one)) & live & ~found;
+                    if (hit) {
+                        for (size_t lane = 0; lane < lanes.size(); lane++)
+                            if (hit >> (lane + 1) & 1) credit[lane] = number;
+                        found |= hit;
+                    }
+                }
+                return good_one ? '1' : good_zero ? '0' : 'X';
+            };
+            for (size_t s = 0; s < steps.size(); s++) {
+                const Step &step = steps[s];
+                if (step.kind == 's') {
+                    if (!record && found == live) break;
+                    number = step.number;
+                    for (auto &v : state) v = {0, 0};
+                    continue;
+                }
+                if (step.kind == 'l') {
+                    for (size_t k = 0; k < flops; k++)
+                        state[k] = step.bits[k] == '1' ? Value{ALL, 0} : step.bits[k] == '0' ? Value{0, ALL} : Value{0, 0};
+                    continue;
+                }
+                if (step.kind == 'u') {
+                    std::string seen(flops, 'X');
+                    for (size_t k = 0; k < flops; k++)
+                        seen[k] = judge(state[k], step.expect[k], "unload of " + std::to_string(number) + " flop " + std::to_string(k));
+                    if (record) responses.push_back("unload " + seen);
+                    continue;
+                }
+                int m = step.model;
+                const Model &model = models[m];
+                std::vector<Value> &v = values[m];
+                for (int node = 0; node < model.count; node++) v[node] = {0, 0};
+                for (size_t k = 0; k < pi_of[m].size(); k++) {
+                    char c = step.bits[k];
+                    v[pi_of[m][k]] = c == '1' ? Value{ALL, 0} : c == '0' ? Value{0, ALL} : Value{0, 0};
+                }
+                for (size_t k = 0; k < flops; k++) v[flop_source[m][k]] = state[k];
+                size_t position = 0;
+                const std::vector<Injection> &list = inject[m];
+                for (int node = 0; node < model.count; node++) {
+                    int kind = model.type[node];
+                    if (kind != SRC && kind != XSRC) v[node] = evaluate(model, node, v.data());
+                    if (position < list.size() && list[position].node == node) {
+                        const Injection &item = list[position++];
+                        uint64_t forced = item.one | item.zero;
+                        v[node].one = (v[node].one & ~forced) | item.one;
+                        v[node].zero = (v[node].zero & ~forced) | item.zero;
+                    }
+                }
+                std::string seen(po_of[m].size(), 'X');
+                for (size_t k = 0; k < po_of[m].size(); k++)
+                    seen[k] = judge(v[po_of[m][k]], step.expect[k], "frame " + std::to_string(s) + " output " + std::to_string(k));
+                if (record) responses.push_back("frame " + seen);
+                for (size_t k = 0; k < flops; k++) state[k] = v[flop_observe[m][k]];
+            }
+            std::lock_guard<std::mutex> guard(lock);
+            for (size_t lane = 0; lane < lanes.size(); lane++)
+                if (credit[lane] >= 0 && status[lanes[lane]] < 0) status[lanes[lane]] = credit[lane];
+        }
+    };
+    std::vector<std::thread> workers;
+    for (int t = 0; t < threads; t++) workers.emplace_back(work);
+    for (auto &worker : workers) worker.join();
+    if (!mismatch.empty()) fail("the good machine disagrees with the expected values: " + mismatch);
+    write_status(argv[4], status);
+    std::ofstream out(argv[6]);
+    for (auto &response : responses) out << response << "\n";
+}
+
 int main(int argc, char **argv) {
     if (argc < 2) fail("usage: fsim random|simulate|respond ...");
     std::string mode = argv[1];
     int threads = std::getenv("ATPG_THREADS") ? std::atoi(std::getenv("ATPG_THREADS")) : 4;
+
+    if (mode == "sequence") {
+        sequence_mode(argc, argv, threads);
+        return 0;
+    }
 
     if (mode == "respond") {
         // fsim respond MODEL PATTERNS RESPONSES

@@ -14,8 +14,13 @@ import scan_chains  # noqa: E402
 SRC, XSRC, C0, C1, BUF, NOT, AND, OR, XOR = range(9)
 TYPE_NAMES = ["SRC", "X", "C0", "C1", "BUF", "NOT", "AND", "OR", "XOR"]
 
-# Pins that hold a constant in capture. The clocks are pulsed, never sampled as data.
-CAPTURE_CONSTANTS = {"test_mode": 1, "scan_en": 0, "rst_n": 1, "clk": 0, "link_clk": 0, "spi_sclk": 0}
+# Pins that hold a constant in each kind of cycle. The clocks are pulsed, never sampled as data.
+MODE_CONSTANTS = {
+    "capture": {"test_mode": 1, "scan_en": 0, "rst_n": 1},
+    "shift": {"test_mode": 1, "scan_en": 1, "rst_n": 1},
+    "reset": {"test_mode": 1, "scan_en": 0, "rst_n": 0},
+}
+CLOCK_PORTS = ("clk", "link_clk", "spi_sclk")
 
 IGNORED = ("sg13g2_Filler", "sg13g2_Corner", "sg13g2_IOPadVdd", "sg13g2_IOPadVss", "sg13g2_IOPadIOVdd",
            "sg13g2_IOPadIOVss", "bondpad", "sg13g2_antenna", "sg13g2_fill", "sg13g2_decap")
@@ -121,7 +126,8 @@ def bus_nets(value):
     return [value] if value else []
 
 
-def build(netlist_path, liberty_path):
+def build(netlist_path, liberty_path, mode="capture", observe_macro_inputs=False):
+    constants_of = MODE_CONSTANTS[mode]
     netlist = Netlist(netlist_path)
     library = liberty_functions(liberty_path)
     model = Model()
@@ -130,27 +136,14 @@ def build(netlist_path, liberty_path):
     sites = []
     site_class = {}
     observe = []
-    shadow_nodes = []
+    macro_inputs = []
+    spare_inputs = []
+    macro_outputs = set()
     sources = []
     problems = []
 
-    # ports and pads
-    port_node = {}
-    for name, cell in netlist.cells.items():
-        if cell.startswith("sg13g2_IOPadIn"):
-            port = netlist.pins[name]["pad"]
-            base = port.split("[")[0]
-            if base in CAPTURE_CONSTANTS:
-                node = model.add(C1 if CAPTURE_CONSTANTS[base] else C0, name=port)
-            else:
-                node = model.add(SRC, name=port)
-                sources.append((node, "pi", port))
-            port_node[port] = node
-            p2c = model.add(BUF, [node], f"{name}/p2c")
-            driver_node[netlist.pins[name]["p2c"]] = p2c
-            sites.append((p2c, name, "p2c"))
-
     # clock network, traced back from every clock pin
+    clock_sites = set()
     clock_cells = set()
     clock_nets = set()
     stack = []
@@ -180,9 +173,32 @@ def build(netlist_path, liberty_path):
     if data_loads:
         problems.append(f"{data_loads} data loads on clock-tree nets")
 
+    # ports and pads. A net of the clock network carries whether clock edges arrive rather than a
+    # level: clk pulses in capture and shift, the other clock pins are held low in test mode, and no
+    # clock pulses while rst_n is low.
+    port_node = {}
+    for name, cell in netlist.cells.items():
+        if cell.startswith("sg13g2_IOPadIn"):
+            port = netlist.pins[name]["pad"]
+            base = port.split("[")[0]
+            if netlist.pins[name]["p2c"] in clock_nets:
+                pulsed = base == "clk" and mode != "reset"
+                node = model.add(C1 if pulsed else C0, name=port)
+                clock_sites.add((name, "p2c"))
+            elif base in constants_of:
+                node = model.add(C1 if constants_of[base] else C0, name=port)
+            elif base in CLOCK_PORTS:
+                raise ValueError(f"clock pin {port} drives no clock pin")
+            else:
+                node = model.add(SRC, name=port)
+                sources.append((node, "pi", port))
+            port_node[port] = node
+            p2c = model.add(BUF, [node], f"{name}/p2c")
+            driver_node[netlist.pins[name]["p2c"]] = p2c
+            sites.append((p2c, name, "p2c"))
+
     # standard cells
     flop_next = {}
-    clock_gate_enable = {}
     for name, cell in netlist.cells.items():
         pins = netlist.pins[name]
         if cell.startswith(IGNORED) or cell.startswith("sg13g2_IOPad"):
@@ -198,23 +214,25 @@ def build(netlist_path, liberty_path):
                 if pin in MACRO_OUTPUTS:
                     for bit, net in enumerate(nets):
                         driver_node[net] = model.add(XSRC, name=f"{name}/{pin}[{bit}]")
+                        macro_outputs.add(driver_node[net])
                 elif not (pin == "CLK" or pin.endswith("_CLK")):
-                    for net in nets:
-                        shadow = model.add(BUF, [], f"{name}/{pin}")
-                        pending.append((shadow, net))
-                        shadow_nodes.append(shadow)
+                    for bit, net in enumerate(nets):
+                        sink = model.add(BUF, [], f"{name}/{pin}" + (f"[{len(nets) - 1 - bit}]" if len(nets) > 1 else ""))
+                        pending.append((sink, net))
+                        macro_inputs.append(sink)
             continue
 
-        def pin_node(pin):
+        def pin_node(pin, clock=False):
             node = model.add(BUF, [], f"{name}/{pin}")
             pending.append((node, pins.get(pin)))
             sites.append((node, name, pin))
+            if clock:
+                clock_sites.add((name, pin))
             return node
 
         if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
             scan = bool(SCAN_FLOP.match(cell))
-            sites.append((None, name, "CLK"))
-            site_class[(name, "CLK")] = "clock"
+            clock = pin_node("CLK", clock=True)
             if scan:
                 q = model.add(SRC, name=f"{name}/Q")
                 sources.append((q, "flop", name))
@@ -236,27 +254,34 @@ def build(netlist_path, liberty_path):
                 functional = model.add(AND, [model.add(NOT, [sce]), d])
                 shifted = model.add(AND, [sce, scd])
                 selected = model.add(OR, [functional, shifted])
-                flop_next[name] = (model.add(AND, [reset, selected], f"{name}/next"), q)
+                flop_next[name] = (model.add(AND, [reset, selected], f"{name}/next"), q, clock, reset)
             else:
-                shadow_nodes.extend([d, reset])
+                spare_inputs.extend([d, reset, clock])
             continue
         if CLOCK_GATE.match(cell):
-            clock_gate_enable[name] = model.add(OR, [pin_node("GATE"), pin_node("SCE")], f"{name}/enable")
-            for pin in ("CLK", "GCLK"):
-                sites.append((None, name, pin))
-                site_class[(name, pin)] = "clock"
+            enable = model.add(OR, [pin_node("GATE"), pin_node("SCE")], f"{name}/enable")
+            gated = model.add(AND, [pin_node("CLK", clock=True), enable], f"{name}/GCLK")
+            sites.append((gated, name, "GCLK"))
+            clock_sites.add((name, "GCLK"))
+            if pins.get("GCLK"):
+                driver_node[pins["GCLK"]] = gated
             continue
         if cell not in library:
             problems.append(f"no Liberty cell {cell} for {name}")
             continue
         outputs = [(pin, function) for pin, (direction, function) in library[cell].items() if direction == "output"]
         inputs = [pin for pin, (direction, _) in library[cell].items() if direction == "input"]
-        if name in clock_cells:
-            for pin in inputs + [pin for pin, _ in outputs]:
-                sites.append((None, name, pin))
-                site_class[(name, pin)] = "clock"
+        if name in clock_cells and not cell.startswith("sg13g2_mux2"):
+            # buffers, inverters and delay cells pass the edges on
+            out_pin = outputs[0][0]
+            out = model.add(BUF, [pin_node("A", clock=True)], f"{name}/{out_pin}")
+            sites.append((out, name, out_pin))
+            clock_sites.add((name, out_pin))
+            if pins.get(out_pin):
+                driver_node[pins[out_pin]] = out
             continue
-        nodes = {pin: pin_node(pin) for pin in inputs}
+        clock_pins = ("A0", "A1", "X") if name in clock_cells else ()
+        nodes = {pin: pin_node(pin, clock=pin in clock_pins) for pin in inputs}
 
         def emit(tree):
             kind = tree[0]
@@ -276,11 +301,13 @@ def build(netlist_path, liberty_path):
                     out = model.add(BUF, [out])
                 model.names[out] = f"{name}/{pin}"
             sites.append((out, name, pin))
+            if pin in clock_pins:
+                clock_sites.add((name, pin))
             if pins.get(pin):
                 driver_node[pins[pin]] = out
 
-    # clock enables of the scan flops
-    def enable_of(net, depth=0):
+    # every scan flop's clock must come from clk through the test clock muxes
+    def from_clk(net, depth=0):
         if depth > 64:
             raise ValueError(f"clock path too deep at {net}")
         if net not in netlist.driver:
@@ -289,32 +316,35 @@ def build(netlist_path, liberty_path):
         cell = netlist.cells[name]
         pins = netlist.pins[name]
         if cell.startswith("sg13g2_IOPadIn"):
-            return [] if pins["pad"] == "clk" else None
+            return pins["pad"] == "clk"
         if cell.startswith(("sg13g2_buf", "sg13g2_inv", "sg13g2_dlygate")):
-            return enable_of(pins["A"], depth + 1)
+            return from_clk(pins["A"], depth + 1)
         if cell.startswith("sg13g2_mux2"):
             if not scan_chains.driven_by_port(netlist, pins["S"], netlist.pad_net("test_mode", "p2c")):
                 raise ValueError(f"clock mux {name} is not selected by test_mode")
-            return enable_of(pins["A1"], depth + 1)
+            return from_clk(pins["A1"], depth + 1)
         if CLOCK_GATE.match(cell):
-            upstream = enable_of(pins["CLK"], depth + 1)
-            return None if upstream is None else upstream + [clock_gate_enable[name]]
+            return from_clk(pins["CLK"], depth + 1)
         raise ValueError(f"clock net {net} driven by {cell} {name}")
 
+    # A flop holds its Q unless edges reach its CLK pin. In a reset cycle no clock pulses, and a low
+    # RESET_B clears the flop.
     unclocked = 0
-    for name, (next_node, q) in flop_next.items():
-        enables = enable_of(netlist.pins[name]["CLK"])
-        if enables is None:
+    for name, (next_node, q, clock, reset) in flop_next.items():
+        if not from_clk(netlist.pins[name]["CLK"]):
             unclocked += 1
-            enables = [model.add(C0)]
-        if enables:
-            enable = enables[0] if len(enables) == 1 else model.add(AND, enables)
-            hold = model.add(AND, [model.add(NOT, [enable]), q])
-            take = model.add(AND, [enable, next_node])
+        if mode == "reset":
+            next_node = model.add(AND, [reset, q], f"{name}/cleared")
+        else:
+            hold = model.add(AND, [model.add(NOT, [clock]), q])
+            take = model.add(AND, [clock, next_node])
             next_node = model.add(OR, [hold, take], f"{name}/capture")
         observe.append((next_node, "flop", name))
     if unclocked:
         problems.append(f"{unclocked} scan flops without clk in test mode")
+    if observe_macro_inputs:
+        observe.extend((node, "macro", model.names[node]) for node in macro_inputs
+                       if observe_macro_inputs == "all" or "BIST" not in model.names[node])
 
     # nets
     undriven = 0
@@ -326,7 +356,7 @@ def build(netlist_path, liberty_path):
             undriven += 1
     if undriven:
         print(f"model: {undriven} cell inputs on undriven nets taken as unknown")
-    return netlist, model, sites, site_class, observe, shadow_nodes, sources, problems
+    return netlist, model, sites, clock_sites, observe, macro_inputs, spare_inputs, macro_outputs, sources, problems
 
 
 def topological(model):
@@ -399,6 +429,29 @@ class Union:
         self.parent[self.find(a)] = self.find(b)
 
 
+def renumber(model, sites, observe, sources, node_lists):
+    order = topological(model)
+    index = {node: position for position, node in enumerate(order)}
+    model.types = [model.types[node] for node in order]
+    model.inputs = [[index[source] for source in model.inputs[node]] for node in order]
+    model.names = [model.names[node] for node in order]
+    sites = [(index[node], cell, pin) for node, cell, pin in sites]
+    observe = [(index[node], kind, name) for node, kind, name in observe]
+    sources = [(index[node], kind, name) for node, kind, name in sources]
+    return sites, observe, sources, [[index[node] for node in nodes] for nodes in node_lists]
+
+
+def write_model(path, model, sources, observe):
+    with open(path, "w") as out:
+        out.write(f"nodes {len(model.types)}\n")
+        for kind, inputs in zip(model.types, model.inputs):
+            out.write(f"{kind} {len(inputs)} {' '.join(map(str, inputs))}\n".replace("  ", " "))
+        out.write(f"sources {len(sources)}\n")
+        out.write("".join(f"{node}\n" for node, _, _ in sources))
+        out.write(f"observe {len(observe)}\n")
+        out.write("".join(f"{node}\n" for node, _, _ in observe))
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("netlist")
@@ -406,26 +459,27 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--chains", type=int, default=scan_chains.CHAINS,
                         help="scan chains, from in_data[i] to out_data[i] (the chip has 8)")
+    parser.add_argument("--observe-macro-inputs", choices=["all", "functional"],
+                        help="take the macro inputs (all, or the functional ones without the BIST pins) as "
+                             "observe points, to price an observation change")
     options = parser.parse_args()
 
-    netlist, model, sites, site_class, observe, shadow_nodes, sources, problems = build(options.netlist, options.liberty)
+    try:
+        built = build(options.netlist, options.liberty, "capture", options.observe_macro_inputs)
+    except ValueError as error:
+        print(f"model: {error}")
+        print("Capture model: FAIL")
+        return 1
+    netlist, model, sites, clock_sites, observe, macro_inputs, spare_inputs, macro_outputs, sources, problems = built
     if problems:
         for problem in problems:
             print(f"model: {problem}")
         print("Capture model: FAIL")
         return 1
-    order = topological(model)
-
-    # renumber in topological order
-    index = {node: position for position, node in enumerate(order)}
-    model.types = [model.types[node] for node in order]
-    model.inputs = [[index[source] for source in model.inputs[node]] for node in order]
-    model.names = [model.names[node] for node in order]
-    sites = [(None if node is None else index[node], cell, pin) for node, cell, pin in sites]
-    observe = [(index[node], kind, name) for node, kind, name in observe]
-    shadow_nodes = [index[node] for node in shadow_nodes]
-    sources = [(index[node], kind, name) for node, kind, name in sources]
-    order = list(range(len(order)))
+    sites, observe, sources, (macro_inputs, spare_inputs, macro_outputs) = renumber(
+        model, sites, observe, sources, (macro_inputs, spare_inputs, sorted(macro_outputs)))
+    macro_outputs = set(macro_outputs)
+    order = list(range(len(model.types)))
 
     # chains
     test_mode = netlist.pad_net("test_mode", "p2c")
@@ -453,7 +507,7 @@ def main():
     for inputs in model.inputs:
         for source in inputs:
             fanout[source] += 1
-    for node in shadow_nodes:
+    for node in macro_inputs + spare_inputs:
         for source in model.inputs[node]:
             fanout[source] += 1
     observed = {node for node, _, _ in observe}
@@ -472,11 +526,15 @@ def main():
             elif kind in controlling:
                 value, result = controlling[kind]
                 union.join((source, value), (node, result))
+    # A clock pin stuck at either value stops the edges, so both faults of a clock site are one.
+    presence = {node for node, cell, pin in sites if (cell, pin) in clock_sites}
+    for node in presence:
+        union.join((node, 1), (node, 0))
 
     # structural classes
     is_tie = [False] * len(model.types)
     for node, cell, pin in sites:
-        if node is not None and pin in ("L_HI", "L_LO"):
+        if pin in ("L_HI", "L_LO"):
             is_tie[node] = True
     tie_value = constants(model, order, lambda node: is_tie[node])
     all_value = constants(model, order, lambda node: True)
@@ -484,18 +542,23 @@ def main():
     free_seen = observable(model, order, [None] * len(model.types), targets)
     tie_seen = observable(model, order, tie_value, targets)
     all_seen = observable(model, order, all_value, targets)
-    shadow_seen = observable(model, order, [None] * len(model.types), shadow_nodes)
+    macro_seen = observable(model, order, [None] * len(model.types), macro_inputs)
+    spare_seen = observable(model, order, [None] * len(model.types), spare_inputs)
 
+    # "macro": seen or set only through a macro, so untestable while the patterns take the macros as
+    # unknown; "spare": only behind the spare flops, which are on no chain
     def structural(node, stuck):
         if model.types[node] == XSRC:
-            return "shadow"
+            return "macro" if node in macro_outputs else "spare"
         if tie_value[node] == stuck:
             return "tied"
         if all_value[node] == stuck:
             return "blocked"
         if not all_seen[node]:
             if not free_seen[node]:
-                return "shadow" if shadow_seen[node] else "unused"
+                if macro_seen[node]:
+                    return "macro"
+                return "spare" if spare_seen[node] else "unused"
             return "tied" if not tie_seen[node] else "blocked"
         return None
 
@@ -503,44 +566,70 @@ def main():
     faults = []
     for node, cell, pin in sites:
         for stuck in (0, 1):
-            if node is None:
-                faults.append((cell, pin, stuck, site_class[(cell, pin)]))
-                continue
             root = union.find((node, stuck))
             if root not in classes:
-                classes[root] = {"node": node, "stuck": stuck, "members": 0, "class": structural(node, stuck)}
-            classes[root]["members"] += 1
+                classes[root] = {"node": node, "stuck": stuck, "site": [cell, pin], "members": 0, "clock": 0}
+            fault = classes[root]
+            fault["members"] += 1
+            if node in presence:
+                fault["clock"] += 1
+                if fault["node"] not in presence:
+                    fault.update(node=node, stuck=0, site=[cell, pin])
             faults.append((cell, pin, stuck, root))
+    representatives = list(classes.values())
+    for fault in representatives:
+        fault["class"] = structural(fault["node"], fault["stuck"])
 
     os.makedirs(options.out, exist_ok=True)
-    with open(os.path.join(options.out, "model.txt"), "w") as out:
-        out.write(f"nodes {len(model.types)}\n")
-        for kind, inputs in zip(model.types, model.inputs):
-            out.write(f"{kind} {len(inputs)} {' '.join(map(str, inputs))}\n".replace("  ", " "))
-        out.write(f"sources {len(sources)}\n")
-        out.write("".join(f"{node}\n" for node, _, _ in sources))
-        out.write(f"observe {len(observe)}\n")
-        out.write("".join(f"{node}\n" for node, _, _ in observe))
-    representatives = list(classes.values())
+    write_model(os.path.join(options.out, "model.txt"), model, sources, observe)
     with open(os.path.join(options.out, "faults.txt"), "w") as out:
         out.write(f"faults {len(representatives)}\n")
         for fault in representatives:
             out.write(f"{fault['node']} {fault['stuck']}\n")
+
+    # The shift and reset cycles get models of their own over the same sites and flops, for the
+    # sequence simulation of the chain test and the reset patterns.
+    modes = {}
+    for mode in ("shift", "reset"):
+        other = build(options.netlist, options.liberty, mode)
+        other_model, other_sites, other_observe, other_sources = other[1], other[2], other[4], other[8]
+        other_sites, other_observe, other_sources, _ = renumber(other_model, other_sites, other_observe,
+                                                                other_sources, ())
+        if [name for _, kind, name in other_observe if kind == "flop"] != \
+           [name for _, kind, name in observe if kind == "flop"]:
+            print(f"model: the {mode} model's flops differ from the capture model's")
+            print("Capture model: FAIL")
+            return 1
+        site_node = {(cell, pin): node for node, cell, pin in other_sites}
+        write_model(os.path.join(options.out, f"model_{mode}.txt"), other_model, other_sources, other_observe)
+        with open(os.path.join(options.out, f"faults_{mode}.txt"), "w") as out:
+            out.write(f"faults {len(representatives)}\n")
+            for fault in representatives:
+                out.write(f"{site_node[tuple(fault['site'])]} {fault['stuck']}\n")
+        # faults that can reach a flop or an output in this cycle at all
+        value = constants(other_model, range(len(other_model.types)), lambda node: True)
+        seen = observable(other_model, range(len(other_model.types)), value, [node for node, _, _ in other_observe])
+        modes[mode] = {"sources": other_sources, "observe": other_observe,
+                       "reach": [int(seen[site_node[tuple(fault["site"])]]) for fault in representatives]}
+
     with open(os.path.join(options.out, "model.json"), "w") as out:
-        json.dump({"names": model.names, "sources": sources, "observe": observe, "shadow": shadow_nodes,
-                   "chains": chains, "classes": representatives,
+        json.dump({"names": model.names, "sources": sources, "observe": observe,
+                   "macro_inputs": macro_inputs, "spare_inputs": spare_inputs,
+                   "chains": chains, "classes": representatives, "modes": modes,
                    "uncollapsed": len(faults),
-                   "uncollapsed_clock": sum(1 for fault in faults if fault[3] == "clock")}, out)
+                   "uncollapsed_clock": sum(1 for node, _, _ in sites if node in presence) * 2}, out)
 
     kinds = defaultdict(int)
     for fault in representatives:
         kinds[fault["class"] or "open"] += 1
-    clock = sum(1 for fault in faults if fault[3] == "clock")
+    clock = sum(fault["clock"] for fault in representatives)
     print(f"model: {len(model.types)} nodes, {len(sources)} sources, {len(observe)} observe points, "
-          f"{len(shadow_nodes)} macro and non-scan inputs")
+          f"{len(macro_inputs)} macro inputs, {len(spare_inputs)} spare flop inputs")
     print(f"faults: {len(faults)} before collapsing ({clock} on the clock network), "
           f"{len(representatives)} classes after collapsing")
     print("structural: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
+    for mode, data in modes.items():
+        print(f"{mode} model: {sum(data['reach'])} classes can reach a flop or an output")
     for chain, data in enumerate(chains):
         print(f"chain {chain}: {len(data['flops'])} flops, {data['scan_in']} to {data['scan_out']}, "
               f"{sum(data['parity'])} flops loaded inverted")

@@ -13,17 +13,20 @@ HERE = os.path.dirname(os.path.abspath(__file__))
 # expected name -> class name in summary.json (None: a top-level figure)
 CLASSES = {
     "detected": "detected",
+    "chain_test": "detected: chain test",
+    "reset": "detected: reset pattern",
     "tied": "untestable: tied",
     "blocked": "untestable: blocked by the test-mode constants",
     "unused": "untestable: unused output",
-    "shadow": "untestable: macro or non-scan flop shadow",
     "redundant": "untestable: redundant",
+    "spare": "unobservable: spare flops",
+    "macro": "ATPG-untestable: macro shadow",
     "aborted": "aborted",
 }
 FIGURES = (["faults_uncollapsed", "faults_clock", "classes"] + list(CLASSES)
            + [f"{name}_uncollapsed" for name in CLASSES]
            + ["test_coverage", "fault_coverage", "test_coverage_uncollapsed", "fault_coverage_uncollapsed",
-              "chain_flops"])
+              "chain_flops", "reset_patterns"])
 COVERAGES = {"test_coverage", "fault_coverage", "test_coverage_uncollapsed", "fault_coverage_uncollapsed"}
 
 
@@ -73,7 +76,7 @@ RUNS = {"random": [], "solver": ["--random-limit", "0"]}
 
 def figures(work, netlist, liberty, fsim, chains, extra):
     os.makedirs(work, exist_ok=True)
-    for name in ("model.txt", "model.json", "faults.txt", "summary.json"):
+    for name in ("model.txt", "model.json", "faults.txt", "summary.json", "state.json"):
         if os.path.exists(os.path.join(work, name)):
             os.remove(os.path.join(work, name))
     env = dict(os.environ, ATPG_THREADS=os.environ.get("ATPG_THREADS", "2"))
@@ -92,6 +95,7 @@ def figures(work, netlist, liberty, fsim, chains, extra):
     for name in COVERAGES:
         got[name] = summary[name]
     got["chain_flops"] = sum(len(chain["flops"]) for chain in chains)
+    got["reset_patterns"] = summary["reset_patterns"]
     return got, summary
 
 

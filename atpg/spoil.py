@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-# Planted faults for the pattern simulation: one expected bit flipped in the STIL file, or one
-# inverter of the final netlist made a buffer where the first pattern tests it
+# Planted faults for the pattern simulation: one expected bit flipped in the STIL file's scan or
+# functional pattern, or one inverter of the final netlist made a buffer where the first pattern tests it
 import argparse
 import json
 import re
@@ -25,6 +25,21 @@ def flip_bit(source, target):
         print(f"flipped unload bit {position} of pattern 0 on line {index + 1}: {data[position]} to {flipped}")
         return 0
     print("spoil: FAIL (no known unload bit of pattern 0)")
+    return 1
+
+
+def flip_functional(source, target):
+    lines = open(source).read().split("\n")
+    start = next(index for index, line in enumerate(lines) if line.startswith('Pattern "functional_link"'))
+    for index in range(start + 1, len(lines)):
+        match = re.match(r'^(\s*V \{ .*"all_outputs" = )([LHX]+)(; \})$', lines[index])
+        if match and match.group(2)[0] == "H":
+            data = match.group(2)
+            lines[index] = match.group(1) + "L" + data[1:] + match.group(3)
+            open(target, "w").write("\n".join(lines))
+            print(f"flipped out_valid of the first result beat of the functional pattern on line {index + 1}")
+            return 0
+    print("spoil: FAIL (no result beat in the functional pattern)")
     return 1
 
 
@@ -70,7 +85,7 @@ def change_gate(source, target, model_path, status_path):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["flip-bit", "change-gate"])
+    parser.add_argument("kind", choices=["flip-bit", "flip-functional", "change-gate"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--model")
@@ -78,6 +93,8 @@ def main():
     options = parser.parse_args()
     if options.kind == "flip-bit":
         return flip_bit(options.source, options.target)
+    if options.kind == "flip-functional":
+        return flip_functional(options.source, options.target)
     return change_gate(options.source, options.target, options.model, options.status)
 
 

@@ -4,8 +4,10 @@
 module stil_tb;
 
   // The testbench reads the subset of STIL (IEEE 1450-1999) that the tester view uses: signals and
-  // groups, scan chains, one waveform table, procedures with V and Shift, macros, and a pattern of
-  // Call, Macro and V statements. Anything else in the file stops the run as a failure.
+  // groups, scan chains, waveform tables, procedures with V and Shift, macros, and patterns of W,
+  // Call, Macro and V statements. Anything else in the file stops the run as a failure. It runs the
+  // pattern that +pattern names (scan_patterns by default) and skips the others. With +record it
+  // writes the outputs at every strobe instead of comparing them.
 
   localparam int INPUT_PORTS = 26;
   localparam int OUTPUT_PORTS = 18;
@@ -60,13 +62,19 @@ module stil_tb;
   bit is_output [int];
   string groups [string][$];
   int scan_lengths [$];
-  string waveform_table;
-  real period_ns;
+  // Waveform tables by number. Event times are shared by every table; per table, signal and
+  // waveform character, actions holds the event at each time, or "." for none.
+  int table_of [string];
+  real period_of [int];
+  int table_count = 0;
+  int current_table = -1;
   real event_times [$];
   int slot_order [$];
-  // per signal and waveform character: the event at each event time, or "." for none
   string actions [int];
   byte state [int];
+  string selected;
+  int record_fd = 0;
+  bit selected_run = 1'b0;
 
   // run state
   int fd;
@@ -281,7 +289,7 @@ module stil_tb;
     events = trim(text.substr(open_at + 1, close_at - 1));
     foreach (list[member]) begin
       for (int character = 0; character < characters.len(); character++) begin
-        int key = list[member] * 256 + characters[character];
+        int key = (current_table * 64 + list[member]) * 256 + characters[character];
         string remaining = events;
         string row = "";
         foreach (event_times[slot]) row = {row, "."};
@@ -296,7 +304,7 @@ module stil_tb;
           if (space_at >= end_at) fail($sformatf("unparsed events %s", events));
           when = nanoseconds(remaining.substr(0, space_at - 1));
           event_codes = trim(remaining.substr(space_at + 1, end_at - 1));
-          if (when < 0.0 || when >= period_ns) fail($sformatf("event time outside the period in %s", events));
+          if (when < 0.0 || when >= period_of[current_table]) fail($sformatf("event time outside the period in %s", events));
           if (event_codes.len() == 1) code = event_codes[0];
           else if (event_codes.len() == 2 * characters.len() - 1) code = event_codes[2 * character];
           else fail($sformatf("events %s do not match %s", event_codes, characters));
@@ -319,32 +327,46 @@ module stil_tb;
 
   task automatic read_timing();
     bit found;
-    next_line(found);
-    if (!found || !starts(line, "WaveformTable ")) fail("Timing holds no WaveformTable");
-    begin
-      int position = 0;
-      waveform_table = quoted(line, position);
-    end
-    next_line(found);
-    if (!starts(line, "Period ")) fail("WaveformTable has no Period first");
-    period_ns = nanoseconds(trim(line.substr(7, line.len() - 2)));
-    if (period_ns <= 0.0) fail($sformatf("unparsed period %s", line));
-    next_line(found);
-    if (line != "Waveforms {") fail("WaveformTable has no Waveforms");
     forever begin
       next_line(found);
-      if (!found) fail("end of file in Waveforms");
+      if (!found) fail("end of file in Timing");
       if (line == "}") break;
-      read_waveform(line);
+      if (!starts(line, "WaveformTable ")) fail($sformatf("unparsed line in Timing %s", line));
+      begin
+        int position = 0;
+        string name = quoted(line, position);
+        if (table_of.exists(name)) fail($sformatf("waveform table %s defined twice", name));
+        current_table = table_count++;
+        table_of[name] = current_table;
+      end
+      next_line(found);
+      if (!starts(line, "Period ")) fail("WaveformTable has no Period first");
+      period_of[current_table] = nanoseconds(trim(line.substr(7, line.len() - 2)));
+      if (period_of[current_table] <= 0.0) fail($sformatf("unparsed period %s", line));
+      next_line(found);
+      if (line != "Waveforms {") fail("WaveformTable has no Waveforms");
+      forever begin
+        next_line(found);
+        if (!found) fail("end of file in Waveforms");
+        if (line == "}") break;
+        read_waveform(line);
+      end
+      next_line(found);
+      if (line != "}") fail("unparsed end of a WaveformTable");
     end
-    next_line(found);
-    if (line != "}") fail("a second waveform table");
-    next_line(found);
-    if (line != "}") fail("unparsed end of Timing");
+    if (table_count == 0) fail("Timing holds no WaveformTable");
+    current_table = -1;
 
     // event slots in time order
     foreach (event_times[slot]) slot_order.push_back(slot);
     slot_order.sort() with (event_times[item]);
+  endtask
+
+  task automatic select_table(string text);
+    int position = 0;
+    string name = quoted(text, position);
+    if (position < 0 || !table_of.exists(name)) fail($sformatf("unknown waveform table in %s", text));
+    current_table = table_of[name];
   endtask
 
   task automatic skip_block();
@@ -377,7 +399,10 @@ module stil_tb;
         if (line == "}") break;
         if (starts(line, "W ")) begin
           int where = 0;
-          if (quoted(line, where) != waveform_table) fail($sformatf("unknown waveform table in %s", line));
+          string table_name = quoted(line, where);
+          if (!table_of.exists(table_name)) fail($sformatf("unknown waveform table in %s", line));
+          if (is_macro) macros[name].push_back({"W ", line});
+          else procedures[name].push_back({"W ", line});
         end else if (starts(line, "V {")) begin
           if (is_macro) macros[name].push_back({"V ", line});
           else procedures[name].push_back({"V ", line});
@@ -396,8 +421,12 @@ module stil_tb;
 
   task automatic apply_vector();
     real now = 0.0;
+    string strobes;
+    bit strobed = 1'b0;
     cycles++;
     if (!applying) return;
+    if (current_table < 0) fail("a vector before any W statement");
+    strobes = {OUTPUT_PORTS{"X"}};
     foreach (slot_order[rank]) begin
       int slot = slot_order[rank];
       if (event_times[slot] > now) begin
@@ -405,7 +434,7 @@ module stil_tb;
         now = event_times[slot];
       end
       foreach (signal_names[signal]) begin
-        int key = signal * 256 + state[signal];
+        int key = (current_table * 64 + signal) * 256 + state[signal];
         byte code;
         if (!actions.exists(key)) fail($sformatf("no waveform %c for %s", state[signal], signal_names[signal]));
         code = actions[key][slot];
@@ -414,7 +443,9 @@ module stil_tb;
           "U": pins[port_of[signal]] = 1'b1;
           "L", "H": begin
             logic actual = outs[port_of[signal]];
-            if (!comparing) begin
+            strobed = 1'b1;
+            strobes[port_of[signal]] = actual === 1'b1 ? "1" : actual === 1'b0 ? "0" : "X";
+            if (!comparing || record_fd != 0) begin
             end else if (actual === (code == "H")) begin
               compared++;
             end else begin
@@ -429,7 +460,8 @@ module stil_tb;
         endcase
       end
     end
-    #(period_ns - now);
+    if (record_fd != 0 && strobed) $fdisplay(record_fd, "strobe %s", strobes);
+    #(period_of[current_table] - now);
   endtask
 
   // assignments of one V statement; '#' takes the next character of the call's data for the
@@ -483,7 +515,9 @@ module stil_tb;
     foreach (statements[index]) begin
       bit any_data;
       string statement = statements[index];
-      if (starts(statement, "V ")) begin
+      if (starts(statement, "W ")) begin
+        select_table(statement.substr(2, statement.len() - 1));
+      end else if (starts(statement, "V ")) begin
         run_vector(statement.substr(2, statement.len() - 1), data, used, any_data);
       end else begin
         // Shift repeats its vector until the scan data is used up.
@@ -532,8 +566,7 @@ module stil_tb;
         statement = trim(statement.substr(position + 1, statement.len() - 1));
       end
       if (starts(statement, "W ")) begin
-        int position = 0;
-        if (quoted(statement, position) != waveform_table) fail($sformatf("unknown waveform table in %s", statement));
+        select_table(statement);
       end else if (starts(statement, "Macro ")) begin
         int position = 0;
         string name = quoted(statement, position);
@@ -557,6 +590,9 @@ module stil_tb;
           comparing = applying;
           if (applying) patterns_applied++;
           unload_label = label;
+        end else if (name == "reset") begin
+          if (applying) patterns_applied++;
+          unload_label = label;
         end
         if (applying) run_body(procedures[name], data, used);
         else begin
@@ -564,7 +600,7 @@ module stil_tb;
           string statements [$] = procedures[name];
           foreach (statements[index])
             if (starts(statements[index], "V ")) cycles++;
-            else cycles += scan_lengths[0];
+            else if (starts(statements[index], "S ")) cycles += scan_lengths[0];
         end
         if (name == "load_unload") unload_label = label;
         if (load_count > last_load) begin
@@ -589,6 +625,17 @@ module stil_tb;
     end
     if (!$value$plusargs("first_load=%d", first_load)) first_load = 0;
     if (!$value$plusargs("last_load=%d", last_load)) last_load = 1 << 30;
+    if (!$value$plusargs("pattern=%s", selected)) selected = "scan_patterns";
+    begin
+      string record_path;
+      if ($value$plusargs("record=%s", record_path)) begin
+        record_fd = $fopen(record_path, "w");
+        if (record_fd == 0) begin
+          $display("Scan patterns: FAIL (cannot write %s)", record_path);
+          $fatal(1);
+        end
+      end
+    end
     fd = $fopen(path, "r");
     if (fd == 0) begin
       $display("Scan patterns: FAIL (cannot read %s)", path);
@@ -608,18 +655,44 @@ module stil_tb;
       else if (line == "Procedures {") read_bodies(1'b0);
       else if (line == "MacroDefs {") read_bodies(1'b1);
       else if (starts(line, "Pattern ")) begin
-        if (!procedures.exists("load_unload") || !procedures.exists("capture")) fail("no load_unload or capture procedure");
-        if (scan_lengths.size() == 0) fail("no scan chain");
-        foreach (scan_lengths[index]) if (scan_lengths[index] != scan_lengths[0]) fail("chains of unequal length");
-        applying = 1'b1;
-        run_pattern();
-        if (finished) break;
+        int position;
+        string name;
+        position = 0;
+        name = quoted(line, position);
+        if (position < 0) fail($sformatf("unparsed line %s", line));
+        if (name != selected) begin
+          skip_block();
+        end else begin
+          if (name == "scan_patterns") begin
+            if (!procedures.exists("load_unload") || !procedures.exists("capture")) fail("no load_unload or capture procedure");
+            if (scan_lengths.size() == 0) fail("no scan chain");
+            foreach (scan_lengths[index]) if (scan_lengths[index] != scan_lengths[0]) fail("chains of unequal length");
+          end
+          applying = 1'b1;
+          comparing = 1'b1;
+          selected_run = 1'b1;
+          if (name != "scan_patterns") unload_label = name;
+          run_pattern();
+          if (finished) break;
+        end
       end else fail($sformatf("unparsed line %s", line));
+    end
+    if (!selected_run) fail($sformatf("no pattern %s", selected));
+
+    if (selected != "scan_patterns") begin
+      if (record_fd != 0) begin
+        $fclose(record_fd);
+        $display("Pattern %s: recorded (%0d cycles)", selected, cycles);
+      end else if (wrong == 0 && compared > 0)
+        $display("Pattern %s: PASS (%0d bits compared, %0d cycles)", selected, compared, cycles);
+      else
+        $error("Pattern %s: FAIL (%0d of %0d bits wrong)", selected, wrong, compared);
+      $finish;
     end
     if (load_count < 0) fail("no pattern applied");
 
     if (wrong == 0 && compared > 0)
-      $display("Scan patterns: PASS (loads %0d to %0d, %0d captures, %0d bits compared, %0d cycles)",
+      $display("Scan patterns: PASS (loads %0d to %0d, %0d captures and resets, %0d bits compared, %0d cycles)",
                first_load, load_count > last_load ? last_load : load_count, patterns_applied, compared, cycles);
     else
       $error("Scan patterns: FAIL (%0d of %0d bits wrong, loads %0d to %0d)", wrong, compared, first_load,
