@@ -52,17 +52,19 @@ mutant-runs:
 # The element mutant of the memory BIST, proved against the original module from a reset. The
 # golden is the reference writer's print of rtl/mbist.v. The copy is lowered to Yosys's gate cells
 # with no optimisation, and its x (the decode's unused defaults, as in the golden) are set to 0,
-# which golden_x: dont_care allows. RING_MACROS is the chip's (48 channels, 6 ring macros).
+# which golden_x: dont_care allows. RING_MACROS follows the configuration's channel count (8 channels a ring macro).
 # usage: $(call mutant_proof,copy,folder)
 mutant_proof = rm -rf $(2) && mkdir -p $(2)/in && dir=$$(realpath $(2)) && \
-	$(GATESYN) ref --top mbist -G RING_MACROS=6 -o $$dir/in/golden.v --findings $$dir/in/golden.findings rtl/mbist.v \
+	$(GATESYN) ref --top mbist -G RING_MACROS=$(MUTANT_RING_MACROS) -o $$dir/in/golden.v --findings $$dir/in/golden.findings rtl/mbist.v \
 	  > $$dir/ref.log 2>&1 && \
-	TMPDIR=/tmp $(YOSYS) -q -p "read_verilog -sv $(1)/rtl/mbist.v; chparam -set RING_MACROS 6 mbist; hierarchy -top mbist; \
+	TMPDIR=/tmp $(YOSYS) -q -p "read_verilog -sv $(1)/rtl/mbist.v; chparam -set RING_MACROS $(MUTANT_RING_MACROS) mbist; hierarchy -top mbist; \
 	  proc; flatten; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $$dir/in/mutant.v" \
 	  > $$dir/lower.log 2>&1 && \
 	cp tools/eqcheck_mutant_mbist.yaml $$dir/job.yaml && \
 	(cd $$dir && $(EQCHECK) --config job.yaml > run.log 2>&1; echo $$? > status); \
 	grep -E "diagnosis: points|Verdict" $$dir/run.log | cut -c1-600 || tail -5 $$dir/run.log
+
+MUTANT_RING_MACROS = $$(( $(CHANNELS) / 8 ))
 
 # Only exit 0 with its EQUIVALENT verdict is a proof.
 mutant-proof:
