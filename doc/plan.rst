@@ -1108,16 +1108,50 @@ A script of the project shifts a pattern through each chain of the final
 netlist.
 
 Production test uses stuck-at patterns for ``scan_capture``, aimed at 95% test
-coverage (detected faults over all faults less those proved untestable). The
-tester view is a STIL file with one waveform table, whose times follow the
+coverage. Test coverage follows the usual definition: detected faults over all
+faults less those that no pattern can detect by structure, which are the
+faults held by a tie cell, those on outputs with no load, those blocked by the
+test-mode constants, those proved redundant, and those behind the spare flops,
+which sit on no chain. A fault that can only be observed through a macro's
+inputs or set up through its outputs is ATPG-untestable while the patterns
+take the macros as unknown, and it stays in the denominator. The faults blocked
+by the test-mode constants are reported on their own line beside the coverage.
+
+The pattern set has four parts:
+
+- the chain test, which shifts ``0011...`` through every chain and out again.
+  It is fault simulated on a model of the shift cycle, so faults on the scan
+  path (``SCD``, ``SCE``, the ``scan_en`` tree and the clock network) that
+  change a strobed scan-out bit count as detected by it;
+- single-capture patterns, the bulk of the set;
+- reset patterns, which load every flop with 1 and pulse ``rst_n`` low for one
+  cycle with the test clock stopped, as the scan capture constraints allow
+  between patterns. They find a ``RESET_B`` stuck at 1;
+- one functional pattern with ``test_mode`` = 0, which resets the chip, writes
+  ``CTRL.intake_en`` over SPI, sends one input frame at the west pads and
+  strobes its result frame at the east pads. It runs ``link_clk`` through its
+  test clock mux and the link domain through its reset synchronizer, which
+  ``test_mode`` = 1 bypasses.
+
+The tester view is a STIL file with two waveform tables, whose times follow the
 tester budgets of the scan constraints. There the tester drives inputs 0 to
 10 ns after the rising edge of ``clk`` and needs outputs valid 10 ns before
-the next one. In each 40 ns cycle the inputs change at 0 ns, the outputs are
-strobed at 30 ns and ``clk`` rises at 35 ns and falls at 39 ns. An input then
-changes 5 ns after the edge before it, and an output is strobed 35 ns after
-the edge that launched it, so both budgets hold with 5 ns to spare. Each load
-is one cycle that raises ``scan_en`` and 725 shift cycles, and each capture is
-one cycle with ``scan_en`` low.
+the next one. In each 40 ns cycle of the scan table the inputs change at 0 ns,
+the outputs are strobed at 30 ns and ``clk`` rises at 35 ns and falls at
+39 ns. An input then changes 5 ns after the edge before it, and an output is
+strobed 35 ns after the edge that launched it, so both budgets hold with 5 ns
+to spare. Each load is one cycle that raises ``scan_en`` and 725 shift cycles,
+each capture is one cycle with ``scan_en`` low, and each reset is one cycle
+with ``rst_n`` low and one to release it. The functional table runs both
+clocks at 25 MHz, ``link_clk`` rising at 15 ns and ``clk`` at 35 ns, so every
+crossing has 20 ns, and strobes the outputs at 38 ns, 23 ns after the link
+clock launched them.
+
+The memory BIST reaches the macros through their BIST pins only, and a
+single-capture pattern can't observe a macro input, so the macros' functional
+inputs (address, data, mask and enables) are tested by no pattern. Observation
+flops on the macro inputs would cover them (see the scan test pattern record
+for the cost and the gain).
 
 Memory BIST
 -----------
