@@ -204,6 +204,17 @@ signoff:
 	done; \
 	exit $$status
 
+# The 48-channel layout rebuilt into a folder of its own, whose final DEF and netlist must equal the
+# released build's byte for byte
+RECHECK ?= build/fll_chip-recheck
+.PHONY: recheck-release
+recheck-release:
+	rm -rf $(RECHECK)
+	$(MAKE) --no-print-directory final CONFIG=fll_chip BUILD=$(RECHECK) THREADS=$(SIGNOFF_THREADS)
+	cmp build/fll_chip/final.def $(RECHECK)/final.def
+	cmp build/fll_chip/final.v $(RECHECK)/final.v
+	@echo "The rebuilt final DEF and netlist equal those of build/fll_chip byte for byte."
+
 # Sign-off with the release bars on the build that make signoff has just made
 .PHONY: signoff-release
 signoff-release:
@@ -439,9 +450,10 @@ picture: $(PICTURE_DEF)
 	  $(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/logs/picture.log; exit 1)
 
 # overview of the final layout for the README: macros, cells, keep-out and the top straps
+OVERVIEW_PICTURE ?= runs/$(if $(CHECK_SUFFIX),$(CONFIG)-)layout.png
 .PHONY: overview-picture
 overview-picture: $(BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=runs/layout.png PICTURE_RESOLUTION=6.0 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$(OVERVIEW_PICTURE) PICTURE_RESOLUTION=6.0 \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/overview_picture.tcl > $(BUILD)/logs/overview_picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/overview_picture.log; exit 1)
 
@@ -464,6 +476,15 @@ model-check:
 signoff-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-function$(CHECK_SUFFIX)
+
+# CI of a configuration's layout: the flow through global placement with its constraint checks and
+# the floorplan check, sign-off's early checks of the placed layout, and the floorplan check on a
+# spoiled layout (make ci-layout CONFIG=fll_chip64)
+.PHONY: ci-layout
+ci-layout:
+	$(MAKE) --no-print-directory ci-flow
+	$(MAKE) --no-print-directory early EARLY_DEF=$(BUILD)/global.def
+	$(MAKE) --no-print-directory check-floorplan-bad CHECK_DEF=$(BUILD)/global.def CHECK_GRID_ONLY=1
 
 # CI: model, function, the flow through global placement, equivalence and its run on a changed gate,
 # early sign-off, floorplan check, and the pattern generator on its hand-counted circuit
