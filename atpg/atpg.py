@@ -455,9 +455,15 @@ def main():
              "unused": "untestable: unused output", "redundant": "untestable: redundant",
              "spare": "unobservable: spare flops",
              "macro": "ATPG-untestable: macro shadow"}
+    # A fault that the capture constants block but that a shift or reset cycle can reach is blocked
+    # only in capture. Where the sequences did not detect it, it stays in the denominator.
+    exercised = [info["modes"]["shift"]["reach"][index] or info["modes"]["reset"]["reach"][index]
+                 for index in range(len(classes))]
     final = []
     for index, fault in enumerate(classes):
-        if status[index] == sequence.CHAIN_TEST_NUMBER:
+        if status[index] < 0 and fault["class"] == "blocked" and exercised[index]:
+            final.append("undetected: blocked in capture, not detected by the chain test or reset pattern")
+        elif status[index] == sequence.CHAIN_TEST_NUMBER:
             final.append("detected: chain test")
         elif status[index] >= len(patterns):
             final.append("detected: reset pattern")

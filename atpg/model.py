@@ -606,11 +606,15 @@ def main():
             out.write(f"faults {len(representatives)}\n")
             for fault in representatives:
                 out.write(f"{site_node[tuple(fault['site'])]} {fault['stuck']}\n")
-        # faults that can reach a flop or an output in this cycle at all
+        # faults that can reach a flop or an output in this cycle at all, and whose site is not held
+        # at the stuck value by the cycle's constants
         value = constants(other_model, range(len(other_model.types)), lambda node: True)
         seen = observable(other_model, range(len(other_model.types)), value, [node for node, _, _ in other_observe])
-        modes[mode] = {"sources": other_sources, "observe": other_observe,
-                       "reach": [int(seen[site_node[tuple(fault["site"])]]) for fault in representatives]}
+        reach = []
+        for fault in representatives:
+            node = site_node[tuple(fault["site"])]
+            reach.append(int(seen[node] and value[node] != fault["stuck"]))
+        modes[mode] = {"sources": other_sources, "observe": other_observe, "reach": reach}
 
     with open(os.path.join(options.out, "model.json"), "w") as out:
         json.dump({"names": model.names, "sources": sources, "observe": observe,

@@ -21,6 +21,7 @@ CLASSES = {
     "redundant": "untestable: redundant",
     "spare": "unobservable: spare flops",
     "macro": "ATPG-untestable: macro shadow",
+    "shift_undetected": "undetected: blocked in capture, not detected by the chain test or reset pattern",
     "aborted": "aborted",
 }
 FIGURES = (["faults_uncollapsed", "faults_clock", "classes"] + list(CLASSES)
