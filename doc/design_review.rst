@@ -205,3 +205,98 @@ so.
        checked empty there.
      - The keep-out check of the final GDS (every layer, Activ and GatPoly
        included), which fails on a GDS with one shape put into the square.
+
+Review of the 64-channel derivative and of the scan test accounting
+-------------------------------------------------------------------
+
+The plan's sections on the derivative at 64 channels and on the scan test
+patterns were reviewed once, before that work, by one reviewer who had only
+the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - D1
+     - serious
+     - The memory BIST drives the macros through their BIST pins and the
+       patterns take the macros as unknown, so no test reaches the macros'
+       functional inputs. Address bit 0 of a ring macro stuck at 0 leaves
+       its eight channels with half of every window wrong, and every test
+       passes.
+     - The faults observable only through a macro stay in the test coverage
+       denominator as ATPG-untestable. Patterns with two or more captures
+       through the functional port were not made. Observation flops on the
+       macro inputs are proposed with their cost and gain.
+     - Scan test pattern record: the macro shadow class (5,704 classes), and
+       the what-if run with the macro inputs observed. Not covered by any
+       test.
+   * - D2
+     - serious
+     - A second design, or a second level whose outline comes only after
+       its synthesis, would make the first ``make signoff`` fail at a level
+       and leave the repository not signed off although the 48-channel chip
+       is unchanged.
+     - The derivative is a second configuration of the one design
+       (``CONFIG=fll_chip64``), not a level. ``make signoff`` keeps building
+       the released configuration, and the README gives each
+       configuration's status apart.
+     - ``make signoff`` from a clean checkout on the released configuration
+       (run record "Release 1.3"), and ``make signoff CONFIG=fll_chip64``
+       for the derivative's own status (run record "First full pass at 64
+       channels").
+   * - D3
+     - minor
+     - A register stage on the ring's read bus in shared RTL would add 64
+       flops and one cycle per update to the 48-channel chip, whose rebuild
+       would then no longer match its release.
+     - The stage may only sit behind a parameter that is 0 at 48 channels.
+       The placed and routed read bus from the northern pair meets timing
+       with 2.9 ns to spare, so no stage was added and the RTL is shared
+       unchanged.
+     - The 48-channel final DEF and netlist rebuilt byte for byte equal to
+       release 1.2's, which is stronger than an equivalence run. Bench
+       ``latency`` and ``workload`` give 628 and 550 cycles at both sizes.
+   * - D4
+     - minor
+     - The plan quoted 35,200 busy cycles per epoch from the measured 550
+       cycles per update while the budget gives 600 (38,400).
+     - Both figures are given, and the bench's figures are held to 640 and
+       800.
+     - Bench runs ``workload`` (550 cycles) and ``latency`` (628 cycles) at
+       64 channels, in sign-off's bench check of ``fll_chip64``.
+   * - D5
+     - minor
+     - The flop count and the cell area came from different bases, so the
+       derived die could be 2,489 x 3,105 um as well as 2,489 x 2,997 um.
+     - The cell area, the flop count and the outline are all taken from the
+       64-channel synthesis, with every flop at its scan size.
+     - Trial synthesis record at 64 channels (6,250 registers, 704,366 um2),
+       and the floorplan script, which derives the outline (2,489.28 x
+       3,001.32 um).
+   * - D6
+     - minor
+     - The floorplan section gave the FFT strip as 580 um and the derivative
+       474 um. With 580 um a core below about 2,170 um would be too short.
+     - One figure, 474 um as built, and the floorplan script checks the
+       derived height against the least height.
+     - The floorplan script's least-height check of the 64-channel core, in
+       every flow run of the derivative.
+   * - D7
+     - minor
+     - With ``test_mode`` = 1 the link domain runs on ``clk`` and its reset
+       synchronizer is bypassed, so an open ``link_clk`` path passes the
+       chain test, the patterns and the BIST, and the coverage figure does
+       not show it.
+     - A functional pattern with ``test_mode`` = 0 (an input frame at the
+       west pads and its result frame at the east pads) is part of the STIL
+       file. The faults blocked by the test-mode constants are reported on
+       their own line.
+     - ``functional_link`` in the STIL file, simulated on the final netlist
+       at slow and fast with SDF in ``make atpg``. It is not fault
+       simulated, so its detections are not counted.
