@@ -98,7 +98,8 @@ $(BUILD)/grid.odb: $(BUILD)/grid.sum
 	$(call run_stage,flow/power_grid.tcl,power_grid)
 
 # global placement and scan stitching
-$(BUILD)/global.sum: $(BUILD)/grid.odb $(SDC_FILES) flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl
+$(BUILD)/global.sum: $(BUILD)/grid.odb $(SDC_FILES) flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
+                     $(LAYOUT_SETTINGS)
 $(BUILD)/global.odb: $(BUILD)/global.sum
 	$(call run_stage,flow/global_place.tcl,global_place)
 

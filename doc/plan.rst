@@ -1353,6 +1353,13 @@ placer filled it with the input link, the input FIFO and the intake, and their n
 channel between the ring column and the loop macro, through which all vertical wiring of the
 pocket must pass.
 
+Spare cells
+-----------
+
+The spare-cell grid is coarser than at 48 channels, seven columns and nine rows (a pitch of 240 um,
+about 250 um between points), which leaves 53 groups of 17 cells, 901 cells in all and about 1.8%
+of the placed cells. The 200 um grid would give 72 groups and 2.7% on the taller core.
+
 Scan
 ----
 

@@ -1,9 +1,9 @@
-# Spare-cell groups on a 200 um grid over the core, for later fixes in metal alone. Sourced after
-# global placement; detailed placement legalizes them with the rest.
+# Spare-cell groups on a grid over the core (the settings give its pitch), for later fixes in metal
+# alone. Sourced after global placement; detailed placement legalizes them with the rest.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set spare_pitch 200.0
+source flow/config/$::env(CONFIG).tcl
 
 # group contents
 # The kit has no flop without a reset pin, so a fix that needs one takes the dfrbpq and ties its

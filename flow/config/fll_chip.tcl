@@ -10,3 +10,6 @@ set ring_pairs 3
 # Logic in the pocket north of the loop macro crowded the channel beside the ring column at global
 # route, so the pocket takes no cells.
 set loop_pocket_blocked 1
+
+# spare-cell grid, 8 columns and 9 rows over the core
+set spare_pitch 200.0

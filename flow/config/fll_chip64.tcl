@@ -12,3 +12,7 @@ set ring_pairs 4
 # (208 congestion markers there at global route, 109 with the pocket blocked, 5 at 48 channels). The
 # pocket takes no cells.
 set loop_pocket_blocked 1
+
+# The spare-cell grid is coarser than at 48 channels, so that the groups stay under 2% of the cells on
+# the taller core: 7 columns and 9 rows give 53 groups, where 200 um gave 72 groups and 2.7%.
+set spare_pitch 240.0
