@@ -182,9 +182,8 @@ check-keepout-bad: $(BUILD)/final.gds
 # Sign-off from a clean build and its hand-off views, then the project's own checks on the final
 # netlist, DEF and GDS, each with its bad-input run, and the IR report. OWN_CHECKS names their make
 # targets. The mutant runs answer the surviving mutants of sign-off's run at 48 channels, so only
-# fll_chip runs them. The hand-off views are built for fll_chip alone as yet.
+# fll_chip runs them.
 MUTANT_CHECKS = $(if $(CHECK_SUFFIX),,mutant-runs mutant-proof mutant-proof-bad)
-HANDOFF_STEP = $(if $(CHECK_SUFFIX),,handoff)
 OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad \
               pad-antenna pad-antenna-bad $(MUTANT_CHECKS) \
               equivalence-synth equivalence-final equivalence-final-bad grid-current grid-current-bad \
@@ -196,7 +195,7 @@ SIGNOFF_FLAGS ?=
 signoff:
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory gds final THREADS=$(SIGNOFF_THREADS)
-	$(if $(HANDOFF_STEP),$(MAKE) --no-print-directory $(HANDOFF_STEP) THREADS=$(SIGNOFF_THREADS))
+	$(MAKE) --no-print-directory handoff THREADS=$(SIGNOFF_THREADS)
 	status=0; \
 	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_THREADS) --out build/signoff/$(DESIGN) $(SIGNOFF_FLAGS) || status=1; \
 	for check in $(OWN_CHECKS); do \
@@ -359,33 +358,38 @@ ir-report:
 
 # Hand-off views, rebuilt from the final files. The target has no prerequisites, so it never starts
 # the flow, and it stops if a final file is missing.
+# Every configuration's views lie side by side in one folder, named after it, with a log folder of
+# its own, so a build of one leaves the other's views in place.
 HANDOFF ?= build/handoff
+HANDOFF_LOGS = $(HANDOFF)/logs$(CHECK_SUFFIX)
 HANDOFF_FROM = $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
+HANDOFF_FILES = $(DESIGN).gds $(DESIGN).v $(DESIGN).lef $(foreach mode,$(MODES),$(DESIGN)_$(mode).sdc) \
+                $(foreach corner,slow typ fast,$(DESIGN)_$(corner).spef $(DESIGN)_$(corner).lib)
 # usage: $(call handoff_view,tool,settings,log)
-handoff_view = FINAL_ODB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def OUT=$(HANDOFF) $(2) $(1) flow/handoff.tcl \
-	> $(HANDOFF)/logs/$(3).log 2>&1 || (tail -20 $(HANDOFF)/logs/$(3).log; exit 1)
+handoff_view = FINAL_ODB=$(BUILD)/final.odb FINAL_DEF=$(BUILD)/final.def OUT=$(HANDOFF) VIEW_NAME=$(DESIGN) $(2) $(1) \
+	flow/handoff.tcl > $(HANDOFF_LOGS)/$(3).log 2>&1 || (tail -20 $(HANDOFF_LOGS)/$(3).log; exit 1)
 handoff:
 	@for file in $(HANDOFF_FROM); do test -f $$file || { echo "missing $$file"; exit 1; }; done
-	rm -rf $(HANDOFF)
-	mkdir -p $(HANDOFF)/logs
+	rm -rf $(HANDOFF_LOGS) $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
+	mkdir -p $(HANDOFF_LOGS)
 	cp $(BUILD)/final.gds $(HANDOFF)/$(DESIGN).gds
 	cp $(BUILD)/final.v $(HANDOFF)/$(DESIGN).v
-	sha256sum $(HANDOFF_FROM) > $(HANDOFF)/logs/from.sha256
-	echo $(SLOW_LIBS) $(SLOW_MACRO_LIBS) > $(HANDOFF)/logs/libraries_slow.txt
-	echo $(TYP_LIBS) $(TYP_MACRO_LIBS) > $(HANDOFF)/logs/libraries_typ.txt
-	echo $(FAST_LIBS) $(FAST_MACRO_LIBS) > $(HANDOFF)/logs/libraries_fast.txt
+	sha256sum $(HANDOFF_FROM) > $(HANDOFF_LOGS)/from.sha256
+	echo $(SLOW_LIBS) $(SLOW_MACRO_LIBS) > $(HANDOFF_LOGS)/libraries_slow.txt
+	echo $(TYP_LIBS) $(TYP_MACRO_LIBS) > $(HANDOFF_LOGS)/libraries_typ.txt
+	echo $(FAST_LIBS) $(FAST_MACRO_LIBS) > $(HANDOFF_LOGS)/libraries_fast.txt
 	$(call handoff_view,$(PNR),VIEW=lef CORNER=typ,lef)
 	$(foreach mode,$(MODES),$(call handoff_view,$(PNR),VIEW=sdc CORNER=slow MODE=$(mode),sdc_$(mode));)
 	$(foreach corner,slow typ fast,$(call handoff_view,$(OPENROAD) -threads $(THREADS) -exit,VIEW=spef CORNER=$(corner),spef_$(corner));)
 	$(foreach corner,slow typ fast,$(call handoff_view,$(PNR),VIEW=timing CORNER=$(corner),timing_$(corner));)
-	ls -l $(HANDOFF)
+	ls -l $(addprefix $(HANDOFF)/,$(HANDOFF_FILES))
 
 # cross-check of the hand-off views, and the same check on an abstract with one pin taken out
-HANDOFF_CHECK ?= build/handoff-check
+HANDOFF_CHECK ?= build/handoff-check$(CHECK_SUFFIX)
 SIGNOFF_REPORT ?= build/signoff/$(DESIGN)/report.json
 STA ?= sta
-check_handoff = HANDOFF=$(HANDOFF) CHECK=$(HANDOFF_CHECK) FINAL_DEF=$(BUILD)/final.def SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(1) \
-	$(STA) -no_splash -threads $(THREADS) -exit flow/check_handoff.tcl
+check_handoff = HANDOFF=$(HANDOFF) HANDOFF_LOGS=$(HANDOFF_LOGS) VIEW_NAME=$(DESIGN) CHECK=$(HANDOFF_CHECK) \
+	FINAL_DEF=$(BUILD)/final.def SIGNOFF_REPORT=$(SIGNOFF_REPORT) $(1) $(STA) -no_splash -threads $(THREADS) -exit flow/check_handoff.tcl
 .PHONY: check-handoff check-handoff-bad
 # Committed hand-off views: the abstract, the timing models and the constraints of a hand-off
 # build, copied into views/. Sign-off holds each equal to the view that make signoff has just built.

@@ -2,6 +2,9 @@
 
 set handoff $::env(HANDOFF)
 set check $::env(CHECK)
+# views and logs of the configuration; the chip's cell is fll_chip in every one
+set view_name $::env(VIEW_NAME)
+set logs $::env(HANDOFF_LOGS)
 set modes {func mbist scan_shift scan_capture}
 set corners {slow fast}
 
@@ -45,22 +48,22 @@ if {$::env(STEP) eq "time"} {
     set mode $::env(MODE)
     set corner $::env(CORNER)
     # the libraries that the corner's views were written with
-    set channel [open $handoff/logs/libraries_$corner.txt r]
+    set channel [open $logs/libraries_$corner.txt r]
     foreach lib [read $channel] {
         read_liberty $lib
     }
     close $channel
-    read_verilog $handoff/fll_chip.v
+    read_verilog $handoff/$view_name.v
     link_design fll_chip
 
     # Every object the mode's SDC names must exist in the netlist.
-    read_spef $handoff/fll_chip_$corner.spef
+    read_spef $handoff/${view_name}_$corner.spef
     sta::redirect_string_begin
-    read_sdc $handoff/fll_chip_$mode.sdc
+    read_sdc $handoff/${view_name}_$mode.sdc
     set messages [string trim [sta::redirect_string_end]]
     if {$messages ne ""} {
         puts $messages
-        fail "fll_chip_$mode.sdc does not read cleanly"
+        fail "${view_name}_$mode.sdc does not read cleanly"
     }
 
     # Every net with a load carries parasitics. Two kinds of net have none: the synchronizers' unused
@@ -104,7 +107,7 @@ if {$::env(STEP) eq "time"} {
     }
 
     # the same netlist at nominal RC, for the flow's figures
-    read_spef $handoff/fll_chip_typ.spef
+    read_spef $handoff/${view_name}_typ.spef
     dict set results nominal_setup [worst_slack max]
     dict set results nominal_hold [worst_slack min]
 
@@ -124,7 +127,7 @@ if {$::env(STEP) eq "time"} {
 }
 
 # the views must come from the final files as they are now
-set sums [open $handoff/logs/from.sha256 r]
+set sums [open $logs/from.sha256 r]
 foreach line [split [string trim [read $sums]] \n] {
     lassign $line sum path
     dict set source_sums $path $sum
@@ -357,9 +360,9 @@ puts "Abstract: [join [lmap value $lef_size { expr {$value / 1000.0} }] { x }] u
     [llength $signal_pins] signal and [llength $supply_pins] supply pins"
 
 foreach corner {slow typ fast} {
-    read_liberty $handoff/fll_chip_$corner.lib
-    set names [lmap pin [get_lib_pins fll_chip_$corner/fll_chip/*] { get_full_name $pin }]
-    set model_pins [lsort -dictionary [lmap pin [get_lib_pins fll_chip_$corner/fll_chip/*] {
+    read_liberty $handoff/${view_name}_$corner.lib
+    set names [lmap pin [get_lib_pins ${view_name}_$corner/fll_chip/*] { get_full_name $pin }]
+    set model_pins [lsort -dictionary [lmap pin [get_lib_pins ${view_name}_$corner/fll_chip/*] {
         set name [get_full_name $pin]
         if {[lsearch -glob $names "$name\\\[*"] >= 0} continue
         list $name [get_property $pin direction]

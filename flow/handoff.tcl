@@ -2,6 +2,8 @@
 
 set view $::env(VIEW)
 set out $::env(OUT)
+# file and library names carry the configuration's name; the cell is the chip's top, fll_chip
+set view_name $::env(VIEW_NAME)
 
 # The parasitics come from OpenROAD's extraction of the final DEF, as sign-off's do. The layout
 # tool's own extraction read 7% more capacitance on the median net and 1.5 pF on each pad's port
@@ -78,7 +80,7 @@ proc subtract {box holes} {
 }
 
 if {$view eq "lef"} {
-    set abstract $out/fll_chip.lef
+    set abstract $out/$view_name.lef
     write_abstract_lef -bloat_occupied_layers $abstract
 
     # The bond pads are pins and also metal of their own cells, so the abstract's TopMetal2
@@ -129,8 +131,8 @@ if {$view eq "lef"} {
 } elseif {$view eq "sdc"} {
     set mode $::env(MODE)
     read_sdc constraints/$mode.sdc
-    write_sdc $out/fll_chip_$mode.sdc
-    stamp $out/fll_chip_$mode.sdc # ""
+    write_sdc $out/${view_name}_$mode.sdc
+    stamp $out/${view_name}_$mode.sdc # ""
 
 } elseif {$view eq "spef"} {
     # The platform's rules hold one nominal model. Sign-off times the slow corner with 12% more
@@ -142,7 +144,7 @@ if {$view eq "lef"} {
     write_spef $nominal
 
     set source [open $nominal r]
-    set target [open $out/fll_chip_$corner.spef w]
+    set target [open $out/${view_name}_$corner.spef w]
     set scaled 0
     while {[gets $source line] >= 0} {
         if {[regexp {^\*C_UNIT 1 PF$} $line]} {
@@ -163,7 +165,7 @@ if {$view eq "lef"} {
 } elseif {$view eq "timing"} {
     # The board's driving cell would be counted into every arc of the model, so the model is written
     # from the functional constraints without it.
-    set source [open $out/fll_chip_func.sdc r]
+    set source [open $out/${view_name}_func.sdc r]
     set constraints [file tempfile model_sdc .sdc]
     foreach line [split [read $source] \n] {
         if {![string match set_driving_cell* $line]} {
@@ -174,9 +176,9 @@ if {$view eq "lef"} {
     close $constraints
     read_sdc $model_sdc
     file delete $model_sdc
-    read_spef $out/fll_chip_$corner.spef
-    write_timing_model -library_name fll_chip_$corner $out/fll_chip_$corner.lib
-    stamp $out/fll_chip_$corner.lib /* */
+    read_spef $out/${view_name}_$corner.spef
+    write_timing_model -library_name ${view_name}_$corner $out/${view_name}_$corner.lib
+    stamp $out/${view_name}_$corner.lib /* */
 
 } else {
     error "unknown view $view"
