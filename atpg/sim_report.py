@@ -4,7 +4,7 @@ import argparse
 import re
 import sys
 
-PASS_LINE = re.compile(r"^Scan patterns: PASS \(loads (\d+) to (\d+), (\d+) captures, (\d+) bits compared, (\d+) cycles\)$")
+PASS_LINE = re.compile(r"^Scan patterns: PASS \(loads (\d+) to (\d+), (\d+) captures and resets, (\d+) bits compared, (\d+) cycles\)$")
 
 
 def main():
@@ -16,7 +16,7 @@ def main():
 
     with open(options.stil) as stil:
         text = stil.read()
-    captures = text.count('Call "capture"')
+    captures = text.count('Call "capture"') + text.count('Call "reset"')
     loads = text.count('Call "load_unload"')
 
     segments = []
