@@ -150,12 +150,64 @@ Every own check passed, and every bad-input run failed as it must::
 The mutant runs and proof were not run. They answer the surviving mutants of sign-off's run at 48
 channels, and sign-off's own mutant check passed on this run (100% of all, 95% of control).
 
-Misses and open points
-----------------------
+Rerun with hand-off views and recorded figures
+----------------------------------------------
 
-- ``fll_chip64:rebuilt`` and ``fll_chip64:record``, both in the pending list.
-- Spare cells are 2.7% of the cells, above the 1 to 2% of the 48-channel target, because the
-  200 um grid gives 72 free points on the taller core.
-- The own clock skew (0.482 ns) leaves 0.12 ns of the 0.6 ns target.
+Two bookkeeping items and one target were closed, and the pass was run again, again with ``make
+signoff CONFIG=fll_chip64`` from an empty build folder, at commit 78e1300 with
+``SIGNOFF_FLAGS=--record`` (35.5 min):
+
+- ``make handoff`` names each configuration's views after it and keeps them side by side in
+  ``build/handoff``. The derivative's views were built from this layout and copied into
+  ``views/`` with ``make views CONFIG=fll_chip64``, and sign-off's rebuilt check found all eight
+  equal to the ones that the run rebuilt.
+- The run wrote the derivative's figures into ``runs/signoff.csv``, and the pending list is empty
+  again.
+- The spare-cell grid is a layout setting. At 240 um (seven columns and nine rows) it gives 53
+  groups, 901 cells, 1.8% of the placed cells.
+
+Sign-off's last line::
+
+    SIGNOFF PASS fll_chip64: 30 passed; not applicable: frozen, levels, faults, record
+
+The record check is not applicable in the run that writes the figures. Every own check passed
+again, and every bad-input run failed as it must. The picture above is of this layout.
+
+==================================== ================== ==================
+Figure                               First pass         Rerun
+==================================== ================== ==================
+Setup, func and mbist, slow          +0.709 ns          +0.806 ns
+Setup, scan modes, slow              +20.897 ns         +20.824 ns
+Hold, every mode, fast               +0.094 ns          +0.102 ns
+Placed cells                         50,725             51,105
+Standard-cell area (um2)             820,738            821,865
+Spare cells                          72 groups, 2.7%    53 groups, 1.8%
+Power at the power virus             184.4 mW           184.4 mW
+IR drop at 1.25x, VDD / VSS          1.080% / 0.958%    1.074% / 0.947%
+Grid current, smallest margin        38.4%              38.2%
+Clock skew, own check, slow / fast   0.482 / 0.266 ns   0.559 / 0.274 ns
+Insertion delay, own check, slow     2.443 ns           2.623 ns
+Sign-off's clock latency / skew      2.294 / 0.223 ns   2.392 / 0.359 ns
+Fill timing, func slow setup         +0.612 ns          +0.735 ns
+Northern pair capture to rd_data     +2.901 ns          +2.803 ns
+Engine's request to macro 7          +2.923 ns          +2.360 ns
+==================================== ================== ==================
+
+The worst paths of the rerun at slow are ``u_disc.power_minus[4]`` to
+``u_disc.twice_peak_less_minus[32]`` in the functional modes and the ``spi_miso`` output in the
+scan modes. Hold binds at ``u_ring.g_macro[1].write_request`` into the macro's ``A_REN``. VDD's
+worst drop, 12.89 mV at (733.0, 2067.7) um, lies over the ring column again.
+
+Open points
+-----------
+
+- The own clock skew at slow rose to 0.559 ns with the new placement, 41 ps inside the 0.6 ns
+  target. The earliest sink is a bank's BIST clock (2.064 ns) and the latest a lane-strip
+  register of the ring bus (2.623 ns). The tree's own bound is 0.45 ns, so the rest comes from
+  routing and sign-off's extraction.
 - The derivative's limits hold no goal on the die area yet.
 - The timed netlist runs covered slow and fast only, as at 48 channels.
+
+``make check-handoff check-handoff-bad CONFIG=fll_chip64`` on the rerun's views passed, with 16 of
+16 mode and corner pairs equal to sign-off (func at slow +0.806 ns, +0.873 ns at nominal RC), and
+the abstract without ``spi_miso`` failed as it must.
