@@ -57,6 +57,7 @@ include tools/own_checks.mk
 include tools/mutants.mk
 include atpg/atpg.mk
 include atpg/selftest.mk
+include tb/function64.mk
 
 # A stage reruns only when the content of its inputs changes: each stage depends on a sum of its
 # inputs, which is rewritten only when it differs. Every stage reads the timing views.
@@ -492,7 +493,9 @@ ci-layout:
 	$(MAKE) --no-print-directory check-floorplan-bad CHECK_DEF=$(BUILD)/global.def CHECK_GRID_ONLY=1
 
 # CI: model, function, the flow through global placement, equivalence and its run on a changed gate,
-# early sign-off, floorplan check, and the pattern generator on its hand-counted circuit
+# early sign-off, floorplan check, and the pattern generator on its hand-counted circuit; then the
+# 64-channel configuration's vectors and function checks, and its flow through global placement
+# with its constraint, early and floorplan checks
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/logs
@@ -505,3 +508,5 @@ ci:
 	$(MAKE) --no-print-directory equivalence-bad
 	$(MAKE) --no-print-directory early EARLY_DEF=$(BUILD)/global.def
 	$(MAKE) --no-print-directory check-floorplan-bad CHECK_DEF=$(BUILD)/global.def CHECK_GRID_ONLY=1
+	$(MAKE) --no-print-directory function64
+	$(MAKE) --no-print-directory ci-layout CONFIG=fll_chip64
