@@ -739,11 +739,26 @@ Scan test patterns
 ------------------
 
 The production test patterns are in ``fll_chip.stil`` (IEEE 1450-1999), which ``make atpg`` writes
-to ``build/atpg`` from the final netlist. The file holds the signals, the eight chains, one
-waveform table, the ``load_unload`` and ``capture`` procedures and the ``test_setup`` macro, then a
-chain test and the stuck-at patterns. Every cycle is 40 ns (25 MHz). Inputs change at 0 ns,
-outputs are strobed at 30 ns, and ``clk`` is high from 35 to 39 ns. ``test_setup`` holds
-``test_mode`` and ``rst_n`` high and ``link_clk`` and ``spi_sclk`` low for the whole test.
+to ``build/atpg`` from the final netlist. The file holds the signals, the eight chains, two
+waveform tables, the ``load_unload``, ``capture`` and ``reset`` procedures and the ``test_setup``
+macro, then two patterns. ``scan_patterns`` holds the chain test, the stuck-at capture patterns
+and a reset pattern. ``functional_link`` holds one functional pattern with ``test_mode`` low. Every
+cycle is 40 ns (25 MHz).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Table
+     - Timing in each 40 ns cycle
+   * - ``scan_40ns``
+     - Inputs change at 0 ns, outputs are strobed at 30 ns, ``clk`` is high from 35 to 39 ns.
+       ``test_setup`` holds ``test_mode`` high and ``link_clk`` and ``spi_sclk`` low for the whole
+       pattern, and pulses ``rst_n`` low once. The reset pattern pulses ``rst_n`` low for one cycle
+       with ``clk`` stopped.
+   * - ``functional_40ns``
+     - Inputs change at 0 ns, ``link_clk`` is high from 15 to 27 ns, ``clk`` from 35 to 39 ns, and
+       outputs are strobed at 38 ns. ``test_mode`` and ``scan_en`` stay low.
 
 .. list-table::
    :header-rows: 1
@@ -752,21 +767,24 @@ outputs are strobed at 30 ns, and ``clk`` is high from 35 to 39 ns. ``test_setup
    * - Figure
      - Value
    * - Stuck-at faults, before and after collapsing
-     - 330,026 and 198,133
-   * - Test coverage (detected over all less the proved untestable)
-     - 99.99% collapsed, 94.13% uncollapsed
+     - 330,026 and 205,245
+   * - Test coverage (detected over all less the faults untestable by structure)
+     - 95.83% collapsed, 94.62% uncollapsed
    * - Fault coverage
-     - 81.56% collapsed, 79.89% uncollapsed
+     - 92.36% collapsed, 91.84% uncollapsed
+   * - Blocked by the test-mode constants in every cycle
+     - 76 collapsed, 298 uncollapsed
    * - Patterns
-     - 553 and the chain test
+     - the chain test, 582 capture patterns, 1 reset pattern, 1 functional pattern
    * - Cycles and test time per die at 25 MHz
-     - 403,484 cycles, 16.14 ms
+     - 425,297 scan and 1,459 functional cycles, 17.07 ms
 
-The uncollapsed figures count the 16,372 faults on the clock network as undetected. Every pattern
-was simulated from the STIL file on the final netlist with its SDF at slow and fast, and every
-unload bit with a known value was compared (run record "Scan test patterns: fault list, pattern
-generation, STIL and simulation"). Flops that capture a memory output expect X, and 5,114 of the
-5,800 bits of each unload are compared.
+Faults that only a memory macro can observe or set up count as undetected, and the macros'
+functional inputs are tested by no pattern. Every pattern was simulated from the STIL file on the
+final netlist with its SDF at slow and fast, and every strobe with a known value was compared (run
+record "Scan test patterns: fault classes, chain test, reset and functional patterns"). Flops that
+capture a memory output expect X, and 5,096 of the 5,800 bits of each capture pattern's unload are
+compared.
 
 Memory BIST
 -----------
@@ -1292,9 +1310,11 @@ own.
 Sign-off status
 ===============
 
-The design is signed off. The release 1.2 runs (``make signoff`` and ``make atpg`` at commit
-166f300) gave SIGNOFF PASS on the same final layout as release 1.1, whose run at commit b1ae8ed
-also passed the release bars, and no item is open. Signals route on
+The design is signed off. The release 1.3 runs (``make signoff`` and ``make atpg`` at commit
+bc327d8) gave SIGNOFF PASS on the same final layout as releases 1.1 and 1.2, whose run at commit
+b1ae8ed also passed the release bars, and no item is open. The production test reaches 95.83% test
+coverage of the collapsed faults and 94.62% of the uncollapsed ones, short of the 95% aim, and the
+memories' functional inputs are tested by no pattern (section "Scan test patterns"). Signals route on
 Metal1 to Metal5 only, and the project's floorplan check of the final DEF is the check of that
 rule: it fails on a copy with one signal wire moved to TopMetal1. The bond pads, which are the
 chip's ports, lie on TopMetal2 by the pad cells' own layout.

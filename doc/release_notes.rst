@@ -2,6 +2,69 @@
 Chuncheonite-FLL release notes
 ==============================
 
+Release 1.3
+===========
+
+Release 1.3 corrects the stuck-at test coverage of release 1.2 to the usual definition and adds to
+the test program: the chain test and a reset pattern are fault simulated, and a functional pattern
+with ``test_mode`` low reaches the link clock path and the link reset synchronizer. The RTL,
+constraints, layout scripts and final layout of the 48-channel chip are those of release 1.2. It
+was built from commit bc327d8 by ``make atpg`` and by ``make signoff``, each from its own clean
+checkout (run record "Release 1.3"). The repository also holds the 64-channel derivative
+``fll_chip64`` after its first full pass, which is not part of this release.
+
+Verdict
+-------
+
+``make atpg`` classed every fault by the usual definition: 95.83% test coverage of the collapsed
+faults against the aim of 95%, and 94.62% of the uncollapsed faults, which misses the aim by 0.38
+points. The chain test, the 582 capture patterns, the reset pattern and the functional pattern
+passed from the STIL file on the final netlist at slow and fast, and every planted fault failed.
+The layout is byte for byte that of release 1.2, and ``make signoff`` gave SIGNOFF PASS on it.
+
+Changes since release 1.2
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - Test coverage by the usual definition
+     - Release 1.2 left the macros' shadow out of the denominator. It now stays in as
+       ATPG-untestable (5,704 classes), the spare flops' faults (840) are listed apart as
+       unobservable, and a fault blocked by the capture constants counts as untestable only if no
+       shift or reset cycle reaches it (76 classes). By this definition release 1.2 had 95.9%.
+   * - Clock network in the fault model
+     - The 16,374 clock-network faults are simulated like any other, since a flop without clock
+       edges keeps its loaded value.
+   * - Chain test fault simulated
+     - A shift model of the chip credits a fault to the chain test only where it changes a strobed
+       scan-out bit of the STIL file: 16,358 classes. Every fault on a chain's scan data pins is
+       detected, which the generator checks.
+   * - Reset pattern
+     - One pattern loads every flop with 1 and pulses ``rst_n`` with the test clock stopped. It
+       detects 5,517 classes, mostly ``RESET_B`` stuck at 1.
+   * - Functional pattern
+     - ``functional_link`` resets the chip with ``test_mode`` low, enables the intake over SPI,
+       sends one input frame and strobes its result frame, with both clocks. Its expected outputs
+       come from the RTL with the kit's memory models.
+   * - Aborted faults retried
+     - A last search at 200,000 conflicts leaves 10 of 48 aborted.
+   * - Own checks on bad inputs
+     - The compaction check fails on the set without its last pattern, the chain test check fails
+       without chain 3's strobes, and the functional pattern fails with one result bit flipped.
+
+Known limitations
+-----------------
+
+No pattern writes and reads a macro through its functional port, so the macros' functional inputs
+are tested by nothing. Observation flops on the macro inputs would cost about 1,100 to 2,000 cells
+and lift test coverage by about 1.6 points collapsed and 2.8 uncollapsed (run record "Scan test
+patterns: fault classes, chain test, reset and functional patterns"). The functional pattern is not
+fault simulated, ten faults stay aborted, and only stuck-at faults are targeted.
+
 Release 1.2
 ===========
 
@@ -14,9 +77,11 @@ Verdict
 -------
 
 ``make signoff`` gave SIGNOFF PASS, with every own check passing and each of their bad-input runs
-failing as it must, so the design stays signed off. ``make atpg`` classed every fault, reached
-99.99% test coverage against the aim of 95%, and the chain test and all 553 patterns passed from
-the STIL file on the final netlist at slow and fast. Both planted-fault runs failed as they must.
+failing as it must, so the design stays signed off. ``make atpg`` classed every fault and the chain
+test and all 553 patterns passed from the STIL file on the final netlist at slow and fast. Both
+planted-fault runs failed as they must. By the usual definition its counts give 95.9% test
+coverage against the aim of 95%. The figure that the release stated left the macros' shadow out of
+the denominator, and release 1.3 corrects it.
 
 Changes since release 1.1
 -------------------------
@@ -30,7 +95,8 @@ Changes since release 1.1
    * - Stuck-at patterns for scan capture
      - ``make atpg`` builds the capture model and the collapsed fault list of the final netlist,
        makes random and solver patterns with dynamic compaction, and classes every fault. 161,602
-       of 198,133 fault classes are detected, 36,507 are proved untestable and 24 are aborted
+       of 198,133 fault classes are detected, 29,691 are untestable by structure, 6,816 lie in a macro's
+       or spare flop's shadow and 24 are aborted
        (run record "Scan test patterns: fault list, pattern generation, STIL and simulation").
    * - Tester view in STIL
      - ``build/atpg/fll_chip.stil`` holds the chain test and 553 patterns in a 40 ns waveform table

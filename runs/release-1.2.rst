@@ -35,15 +35,19 @@ N/A there. The own checks gave the same lines as in release 1.1 (setup +0.702 ns
 run without a timing-check violation).
 
 The lines of ``make atpg`` that decide it (run record "Scan test patterns: fault list, pattern
-generation, STIL and simulation" gives the counts by class)::
+generation, STIL and simulation" gave the counts by class)::
 
-    test coverage 99.99%, fault coverage 81.56% (collapsed)
     STIL: build/atpg/fll_chip.stil, 8 chains of 725, chain test and 553 patterns, 403484 cycles, 16.139 ms per die at 25 MHz
     Pattern simulation slow: PASS (chain test and 553 patterns in 7 runs, 2833842 bits compared, 403484 cycles)
     Pattern simulation fast: PASS (chain test and 553 patterns in 7 runs, 2833842 bits compared, 403484 cycles)
     Timing checks sim-slow-0 to sim-slow-6 and sim-fast-0 to sim-fast-6: PASS (no violation)
     Pattern simulation failed on the flipped run, as it must.
     Pattern simulation failed on the changed run, as it must.
+
+The run's line of test coverage is left out here. It divided by all faults less the macro shadow,
+which belongs in the denominator, so by the usual definition the run's counts give 95.9% test
+coverage (run record "Scan test patterns: fault classes, chain test, reset and functional
+patterns").
 
 First attempt
 -------------

@@ -25,3 +25,4 @@ release-1.2,2026-12-23,release 1.2 (166f300),"make signoff and make atpg, clean 
 synth-64,2026-12-23,64 channels (ff8e180),trial synthesis (area with flops at scan size),39391,704366,52.0,-0.580,,,,,,,,,synthesis estimate,synth-64-channels.rst
 fll_chip64-1,2026-12-23,64 channels (8a262ba),"make signoff CONFIG=fll_chip64, whole",50725,820738,51.7,0.709,0.000,0.709,0.297,0,0,20.897,0.094,0.094,sign-off,fll_chip64-first-pass.rst
 fll_chip64-2,2026-12-23,64 channels (78e1300),"make signoff CONFIG=fll_chip64, whole, recorded",51105,821865,51.7,0.806,0.000,0.806,0.356,0,0,20.824,0.102,0.102,sign-off,fll_chip64-first-pass.rst
+release-1.3,2026-12-23,release 1.3 (bc327d8),"make signoff and make atpg, clean clones",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,release-1.3.rst
