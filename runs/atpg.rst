@@ -12,7 +12,7 @@ its testbench are described in the scripts' README (Scan test patterns).
 What changed
 ------------
 
-Release 1.2 gave 99.99% test coverage because it left 6,816 classes in a macro's shadow out of the
+Release 1.2 stated a test coverage that left 6,816 classes in a macro's shadow out of the
 denominator as if they were untestable by structure. They are untestable only because the patterns
 take the macros as unknown, so they are ATPG-untestable and stay in it. By the usual definition the
 release 1.2 figures give 161,602 / (198,133 - 23,446 - 4,744 - 1,232 - 269) = 95.9%. This release
