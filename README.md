@@ -44,7 +44,7 @@ crossing report.
 | Synthesized cells | 30,000 planned, at most 60,000 | 37,398 |
 | Spare cells | 1 to 2% of the cells | 60 groups, 1,020 cells, 2.1% of the 47,520 placed cells |
 | Scan and memory BIST on the final netlist | pass | 8 chains of 725 flops shifted through; BIST clean and each of 11 faulty macros found alone |
-| Stuck-at test coverage | 95% | 95.83% of the collapsed faults, met; **94.62% of the uncollapsed faults, missed** by 0.38 points, because the memories' shadow (14,325 faults) and 2,844 scan-enable faults that the chain test can't be shown to detect stay in the denominator (fault coverage 92.36% and 91.84%) |
+| Stuck-at test coverage | 95% | 95.83% of the collapsed faults, met; **94.62% of the uncollapsed faults, missed** by 0.38 points, because the memories' shadow (14,325 faults) and 2,844 faults blocked in capture that the chain test can't be shown to detect (mostly scan-enable pins) stay in the denominator (fault coverage 92.36% and 91.84%) |
 | Test program | | chain test, 582 capture patterns, 1 reset pattern, 1 functional pattern with `test_mode` low, 17.07 ms per die at 25 MHz (`make atpg`) |
 | Scan and functional patterns on the final netlist | pass | every pattern from the STIL file passes at slow and fast with SDF, no timing-check violation |
 
