@@ -509,4 +509,4 @@ ci:
 	$(MAKE) --no-print-directory early EARLY_DEF=$(BUILD)/global.def
 	$(MAKE) --no-print-directory check-floorplan-bad CHECK_DEF=$(BUILD)/global.def CHECK_GRID_ONLY=1
 	$(MAKE) --no-print-directory function64
-	$(MAKE) --no-print-directory ci-layout CONFIG=fll_chip64
+	$(MAKE) --no-print-directory ci-layout CONFIG=fll_chip64 BUILD=build/fll_chip64
