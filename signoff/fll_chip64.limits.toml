@@ -80,5 +80,7 @@ max = 640
 figure = "bench_update_latency_cycles"
 max = 800
 
-# The outline joins these limits as a goal on die_area_um2 once it is fixed from the 64-channel
-# synthesis.
+# outline at RTL freeze: 52% starting utilization gives a 2,489 x 3,001 um die
+[[goal]]
+figure = "die_area_um2"
+max = 7480000
