@@ -1,6 +1,7 @@
 # Chuncheonite-FLL implementation flow
 
-CONFIG  ?= fll_chip
+# the released 64-channel part; CONFIG=fll_chip builds the 48-channel one
+CONFIG  ?= fll_chip64
 DESIGN   = $(CONFIG)
 BUILD   ?= build/$(DESIGN)
 THREADS ?= 4
@@ -483,30 +484,28 @@ signoff-function:
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-function$(CHECK_SUFFIX)
 
-# CI of a configuration's layout: the flow through global placement with its constraint checks and
-# the floorplan check, sign-off's early checks of the placed layout, and the floorplan check on a
-# spoiled layout (make ci-layout CONFIG=fll_chip64)
-.PHONY: ci-layout
-ci-layout:
-	$(MAKE) --no-print-directory ci-flow
-	$(MAKE) --no-print-directory early EARLY_DEF=$(BUILD)/global.def
-	$(MAKE) --no-print-directory check-floorplan-bad CHECK_DEF=$(BUILD)/global.def CHECK_GRID_ONLY=1
-
-# CI: model, function, the flow through global placement, equivalence and its run on a changed gate,
-# early sign-off, floorplan check, and the pattern generator on its hand-counted circuit; then the
-# 64-channel configuration's vectors and function checks, and its flow through global placement
-# with its constraint, early and floorplan checks
-.PHONY: ci
-ci:
+# CI of one configuration: sign-off's function checks, the flow through global placement with its
+# constraint checks in every mode, equivalence and its run on a changed gate, early sign-off, and the
+# floorplan check on a spoiled layout
+.PHONY: ci-config
+ci-config:
 	@mkdir -p $(BUILD)/logs
-	$(MAKE) --no-print-directory model-check
-	$(MAKE) --no-print-directory atpg-selftest
-	$(MAKE) --no-print-directory atpg-selftest-bad
 	$(MAKE) --no-print-directory signoff-function
 	$(MAKE) --no-print-directory ci-flow
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory equivalence-bad
 	$(MAKE) --no-print-directory early EARLY_DEF=$(BUILD)/global.def
 	$(MAKE) --no-print-directory check-floorplan-bad CHECK_DEF=$(BUILD)/global.def CHECK_GRID_ONLY=1
-	$(MAKE) --no-print-directory function64
-	$(MAKE) --no-print-directory ci-layout CONFIG=fll_chip64 BUILD=build/fll_chip64
+
+# CI: the model, the pattern generator on its hand-counted circuit, the 64-channel vectors against
+# the model, and then each configuration, the released 64-channel part first. Each sub-make names
+# its build folder, since BUILD is exported.
+.PHONY: ci
+ci:
+	@mkdir -p $(BUILD)/logs
+	$(MAKE) --no-print-directory model-check
+	$(MAKE) --no-print-directory atpg-selftest
+	$(MAKE) --no-print-directory atpg-selftest-bad
+	$(MAKE) --no-print-directory cases64-check
+	$(MAKE) --no-print-directory ci-config CONFIG=fll_chip64 BUILD=build/fll_chip64
+	$(MAKE) --no-print-directory ci-config CONFIG=fll_chip BUILD=build/fll_chip
