@@ -456,13 +456,20 @@ picture: $(PICTURE_DEF)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PICTURE_DEF) PICTURE=$(PICTURE) PICTURE_RESOLUTION=$(PICTURE_RESOLUTION) \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/picture.tcl > $(BUILD)/logs/picture.log 2>&1 || (tail -20 $(BUILD)/logs/picture.log; exit 1)
 
-# overview of the final layout for the README: macros, cells, keep-out and the top straps
+# overview of the final layout for the README: pads, macros, keep-out and the placed cells
 OVERVIEW_PICTURE ?= runs/$(if $(CHECK_SUFFIX),$(CONFIG)-)layout.png
 .PHONY: overview-picture
 overview-picture: $(BUILD)/final.def
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$(OVERVIEW_PICTURE) PICTURE_RESOLUTION=6.0 \
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(BUILD)/final.def PICTURE=$(OVERVIEW_PICTURE) PICTURE_RESOLUTION=2.4 \
 	  $(OPENROAD) -threads $(THREADS) -exit flow/overview_picture.tcl > $(BUILD)/logs/overview_picture.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/overview_picture.log; exit 1)
+
+# map of the global route's congestion markers over the macros and blockages, for the run records
+CONGESTION_PICTURE ?= runs/$(CONFIG)-congestion.png
+.PHONY: congestion-picture
+congestion-picture: $(BUILD)/grt.odb
+	python3 -B flow/congestion_map.py $(BUILD)/grt.def $(BUILD)/reports/congestion.rpt $(CONGESTION_PICTURE) \
+	  --lef $(KIT)/sg13g2_sram/lef/*.lef
 
 # pictures of the routed layout: full size in the build folder, a small one for the run records
 .PHONY: route-picture

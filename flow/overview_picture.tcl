@@ -1,4 +1,4 @@
-# Overview picture of the final layout: macros, placed cells, keep-out and the top supply straps
+# Overview picture of the final layout: pads, macros, the keep-out and the placed cells
 # (openroad with QT_QPA_PLATFORM=offscreen)
 
 read_lef $::env(TECH_LEF)
@@ -7,24 +7,21 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# Signal wires, cell rails and the macro straps would hide the placement, so this session's copy
-# drops them and keeps the straps on TopMetal1 and TopMetal2.
+# Wires, the supply grid, fillers and decap cells would hide the placement density, so this
+# session's copy drops them.
 set block [ord::get_db_block]
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
     }
     foreach swire [$net getSWires] {
-        set top_strap 0
-        foreach box [$swire getWires] {
-            if {[$box getTechLayer] ne "NULL" && [[$box getTechLayer] getName] in {TopMetal1 TopMetal2}} {
-                set top_strap 1
-                break
-            }
-        }
-        if {!$top_strap} {
-            odb::dbSWire_destroy $swire
-        }
+        odb::dbSWire_destroy $swire
+    }
+}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[string match sg13g2_fill_* $master] || [string match sg13g2_decap_* $master]} {
+        odb::dbInst_destroy $inst
     }
 }
 
