@@ -114,7 +114,7 @@ $(BUILD)/place.odb: $(BUILD)/place.sum
 # clock trees and their repairs
 .PHONY: cts route eco final gds signoff handoff check-keepout check-keepout-bad
 cts: $(BUILD)/cts.odb $(BUILD)/reports/cts_func.rpt
-$(BUILD)/cts.sum: $(BUILD)/place.odb $(SDC_FILES) flow/setup.tcl flow/clock.tcl
+$(BUILD)/cts.sum: $(BUILD)/place.odb $(SDC_FILES) flow/setup.tcl flow/clock.tcl $(LAYOUT_SETTINGS)
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call run_stage,flow/clock.tcl,clock)
 

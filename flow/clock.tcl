@@ -9,11 +9,11 @@ estimate_parasitics -placement
 # trees of core_clk, link_clk and spi_clk
 # The kit's fanout limit of 8 binds clock nets too, so no buffer of the tree drives more than eight
 # sinks. Sign-off allows 150 ps of clock-pin slew at the typical corner, about 0.7 of the slow
-# corner's, so the leaves aim at 160 ps at slow with a limit of 200 ps. The skew limit of 0.45 ns
-# leaves 0.15 ns of the 0.6 ns target to routing, and up to 0.3 ns of it may be spent on paths,
-# mainly to clock the macros ahead of their capture registers.
+# corner's, so the leaves aim at 160 ps at slow with a limit of 200 ps. The bound on skew, and the
+# share of it that may be spent on paths, are the configuration's layout settings.
+source flow/config/$::env(CONFIG).tcl
 set_cts_config -sink_clustering_size 8 -apply_ndr none
-clock_tree_synthesis -max_skew 0.45 -useful_skew 0.3 -max_slew 0.16 -max_sink_slew 0.2
+clock_tree_synthesis -max_skew $tree_max_skew -useful_skew $tree_useful_skew -max_slew 0.16 -max_sink_slew 0.2
 report_clock_skew -scenes func_slow
 report_clock_latency -scenes func_slow
 

@@ -13,3 +13,8 @@ set loop_pocket_blocked 1
 
 # spare-cell grid, 8 columns and 9 rows over the core
 set spare_pitch 200.0
+
+# clock tree: 0.45 ns of skew leaves 0.15 ns of the 0.6 ns target to routing, and up to 0.3 ns may
+# be spent on data paths, mainly to clock the macros ahead of their capture registers
+set tree_max_skew 0.45
+set tree_useful_skew 0.3

@@ -16,3 +16,13 @@ set loop_pocket_blocked 1
 # The spare-cell grid is coarser than at 48 channels, so that the groups stay under 2% of the cells on
 # the taller core: 7 columns and 9 rows give 53 groups, where 200 um gave 72 groups and 2.7%.
 set spare_pitch 240.0
+
+# clock tree
+# With 0.3 ns that the tree may spend on paths, it spent it over the whole die: the banks and two
+# ring macros came 0.4 to 0.55 ns before the lane strip and the ring bus, and the routed skew with the
+# macro clock pins was 0.559 ns at slow. Without skew on purpose the bound binds: 0.35 ns gave
+# 0.435 ns routed, 0.30 gave 0.314 and 0.25 gave 0.293, but at 0.25 the tighter tree left the bank
+# address pins 30 ps of hold at fast. The macros still arrive up to 0.3 ns before their capture
+# registers at 0.30.
+set tree_max_skew 0.30
+set tree_useful_skew 0
