@@ -26,3 +26,8 @@ synth-64,2026-12-23,64 channels (ff8e180),trial synthesis (area with flops at sc
 fll_chip64-1,2026-12-23,64 channels (8a262ba),"make signoff CONFIG=fll_chip64, whole",50725,820738,51.7,0.709,0.000,0.709,0.297,0,0,20.897,0.094,0.094,sign-off,fll_chip64-first-pass.rst
 fll_chip64-2,2026-12-23,64 channels (78e1300),"make signoff CONFIG=fll_chip64, whole, recorded",51105,821865,51.7,0.806,0.000,0.806,0.356,0,0,20.824,0.102,0.102,sign-off,fll_chip64-first-pass.rst
 release-1.3,2026-12-23,release 1.3 (bc327d8),"make signoff and make atpg, clean clones",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,release-1.3.rst
+cts64-1,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.45 ns, 0.15 ns on paths",,821843,,0.806,0.000,0.806,0.356,0,0,20.824,0.102,0.102,sign-off,clock-tree-64.rst
+cts64-2,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.35 ns, 0 ns on paths",,818710,,0.957,0.000,0.957,0.256,0,0,20.759,0.104,0.104,sign-off,clock-tree-64.rst
+cts64-3,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.25 ns, 0 ns on paths",,815524,,0.732,0.000,0.732,0.316,0,0,21.209,0.030,0.030,sign-off,clock-tree-64.rst
+cts64-4,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.30 ns, 0 ns on paths",,821230,,0.689,0.000,0.689,0.301,0,0,21.082,0.073,0.073,sign-off,clock-tree-64.rst
+cts64-5,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.25 ns, 0 ns on paths, ECO hold margin 0.15 ns",,826392,,0.736,0.000,0.736,0.310,0,0,21.207,0.039,0.039,sign-off,clock-tree-64.rst
