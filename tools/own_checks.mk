@@ -29,6 +29,9 @@ FAULTY_MEMORIES = tb/netlist/faulty_sram_1p.sv tb/netlist/faulty_sram_2p.sv
 # usage: $(call own_sim,top,files and plusargs,log)
 own_sim = $(POPPY) sim -nospecify -DFUNCTIONAL --threads $(OWN_THREADS) --top $(1) $(KIT_MODELS) $(2) > $(3) 2>&1
 
+# the configuration's defines, for a run on the RTL
+RTL_DEFINES = $(addprefix -D,$(DEFINES))
+
 # The run passes on exit 0 with its PASS line, and a planted fault only with its FAIL line.
 # usage: $(call own_pass,log,verdict) and $(call own_caught,log,verdict)
 own_pass = status=$$?; grep -E "^(chain|MISS|faulty|BIST_FAIL|$(2))" $(1) | tail -20; \
