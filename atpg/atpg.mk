@@ -1,5 +1,5 @@
 # Scan test patterns of the final netlist
-ATPG_BUILD ?= build/atpg
+ATPG_BUILD ?= build/atpg$(CHECK_SUFFIX)
 ATPG_THREADS ?= $(THREADS)
 ATPG_SAT_SECONDS ?= 900
 # the faults still aborted after the search are tried once more at this budget
@@ -35,18 +35,18 @@ $(ATPG_BUILD)/summary.json: $(ATPG_BUILD)/model.txt $(ATPG_BUILD)/fsim $(ATPG_PY
 	cat $(ATPG_BUILD)/atpg.out
 
 # The functional pattern (test_mode low, one input frame and its result frame) takes its expected
-# outputs from a recording run on the RTL, with the kit's memory models.
+# outputs from a recording run on the RTL at the configuration's defines, with the kit's memory models.
 ATPG_FUNCTIONAL = $(ATPG_BUILD)/functional
 $(ATPG_FUNCTIONAL)/stimulus.txt: atpg/functional.py
 	mkdir -p $(ATPG_FUNCTIONAL)
 	python3 -B atpg/functional.py stimulus --out $@
 
 $(ATPG_FUNCTIONAL)/probe.stil: $(ATPG_FUNCTIONAL)/stimulus.txt atpg/stil.py
-	python3 -B atpg/stil.py --functional $< --out $@
+	python3 -B atpg/stil.py --functional $< --design $(DESIGN) --out $@
 
-$(ATPG_FUNCTIONAL)/record.txt: $(ATPG_FUNCTIONAL)/probe.stil $(RTL) atpg/stil_tb.sv
+$(ATPG_FUNCTIONAL)/record.txt: $(ATPG_FUNCTIONAL)/probe.stil $(RTL) $(BUILD)/defines.txt atpg/stil_tb.sv
 	rm -f $@
-	$(call own_sim,stil_tb,$(KIT_MEMORIES) $(RTL) atpg/stil_tb.sv +stil=$< +pattern=functional_link \
+	$(call own_sim,stil_tb,$(RTL_DEFINES) $(KIT_MEMORIES) $(RTL) atpg/stil_tb.sv +stil=$< +pattern=functional_link \
 	  +record=$@.new,$(ATPG_FUNCTIONAL)/record.log); status=$$?; tail -2 $(ATPG_FUNCTIONAL)/record.log; \
 	  test $$status -eq 0 && grep -q "^Pattern functional_link: recorded" $(ATPG_FUNCTIONAL)/record.log
 	python3 -B atpg/functional.py check --record $@.new
@@ -54,7 +54,7 @@ $(ATPG_FUNCTIONAL)/record.txt: $(ATPG_FUNCTIONAL)/probe.stil $(RTL) atpg/stil_tb
 
 $(ATPG_STIL): $(ATPG_BUILD)/summary.json $(ATPG_FUNCTIONAL)/record.txt atpg/stil.py
 	python3 -B atpg/stil.py $(ATPG_BUILD)/patterns.txt --model $(ATPG_BUILD)/model.json \
-	  --functional $(ATPG_FUNCTIONAL)/stimulus.txt --functional-record $(ATPG_FUNCTIONAL)/record.txt --out $@ \
+	  --functional $(ATPG_FUNCTIONAL)/stimulus.txt --functional-record $(ATPG_FUNCTIONAL)/record.txt --design $(DESIGN) --out $@ \
 	  > $(ATPG_BUILD)/stil.out 2>&1; status=$$?; cat $(ATPG_BUILD)/stil.out; exit $$status
 
 # Parasitics of the final layout from sign-off's extraction alone, in a folder of their own, so that
@@ -63,7 +63,8 @@ $(ATPG_STIL): $(ATPG_BUILD)/summary.json $(ATPG_FUNCTIONAL)/record.txt atpg/stil
 ATPG_SIGNOFF = build/signoff/$(DESIGN)-parasitics
 ATPG_SDF = $(ATPG_BUILD)/sdf
 $(ATPG_SIGNOFF)/extracted: $(BUILD)/final_or.odb $(BUILD)/final.gds $(BUILD)/synth.v
-	signoff run signoff/$(DESIGN).toml --only parasitics -j $(ATPG_THREADS) --out $(ATPG_SIGNOFF) \
+	mkdir -p $(ATPG_BUILD)
+	signoff run signoff/$(DESIGN).toml --only parasitics -D flow=$(BUILD) -j $(ATPG_THREADS) --out $(ATPG_SIGNOFF) \
 	  > $(ATPG_BUILD)/parasitics.log 2>&1; status=$$?; tail -3 $(ATPG_BUILD)/parasitics.log; test $$status -eq 0
 	test -s $(ATPG_SIGNOFF)/parasitics/slow_1p08V_125C.spef && test -s $(ATPG_SIGNOFF)/parasitics/fast_1p32V_m40C.spef
 	touch $@
