@@ -63,17 +63,19 @@ class Sequences:
         """Steps of the chain test and of the next load, which unloads it: the tester view's test_setup
         (with its reset), the chain test's shift and the shift of the first pattern's load, strobed at
         every scan-out pin"""
-        length = len(chains[0]["flops"])
-        bits = (CHAIN_TEST * length)[:length]
+        length = shift_length(chains)
+        loads = [pad_load(chain_test_bits(chain), length) for chain in chains]
+        unloads = [pad_unload(chain_test_unload(chain), length) for chain in chains]
+        next_loads = [pad_load(bits, length) for bits in next_load]
         steps = [f"sequence {CHAIN_TEST_NUMBER} chain_test"] + self.reset_cycles()
         for cycle in range(length):
-            values = dict(SETUP, **{chain["scan_in"]: bits[cycle] for chain in chains})
+            values = dict(SETUP, **{chain["scan_in"]: loads[index][cycle] for index, chain in enumerate(chains)})
             steps.append(f"frame shift {self.inputs(values)} {self.outputs('shift', {})}")
         for cycle in range(length):
-            values = dict(SETUP, **{chain["scan_in"]: next_load[index][cycle] for index, chain in enumerate(chains)})
-            expected = {chain["scan_out"]: str(int(bits[cycle]) ^ chain["inverted"]) for chain in chains}
+            values = dict(SETUP, **{chain["scan_in"]: next_loads[index][cycle] for index, chain in enumerate(chains)})
+            expected = {chain["scan_out"]: unloads[index][cycle] for index, chain in enumerate(chains)}
             steps.append(f"frame shift {self.inputs(values)} {self.outputs('shift', expected)}")
-        return steps, [chain_test_unload(chains)]
+        return steps, unloads
 
     def reset_patterns(self, chains, count, seed):
         """Loads for the reset patterns: every flop 1 first, then random ones"""
@@ -93,7 +95,25 @@ class Sequences:
         return steps
 
 
-def chain_test_unload(chains):
-    length = len(chains[0]["flops"])
-    bits = (CHAIN_TEST * length)[:length]
-    return ["".join(str(int(bit) ^ chain["inverted"]) for bit in bits) for chain in chains]
+# Every load shifts for the longest chain. A shorter chain takes its bits in the last cycles, so its
+# load is padded in front, and its unload leaves it first, so the cycles after it are not strobed.
+def shift_length(chains):
+    return max(len(chain["flops"]) for chain in chains)
+
+
+def pad_load(bits, length):
+    return "0" * (length - len(bits)) + bits
+
+
+def pad_unload(bits, length):
+    return bits + "X" * (length - len(bits))
+
+
+def chain_test_bits(chain):
+    length = len(chain["flops"])
+    return (CHAIN_TEST * length)[:length]
+
+
+def chain_test_unload(chain):
+    """The chain test comes out as it went in, less any inversion along the chain."""
+    return "".join(str(int(bit) ^ chain["inverted"]) for bit in chain_test_bits(chain))

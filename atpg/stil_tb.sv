@@ -62,6 +62,8 @@ module stil_tb;
   bit is_output [int];
   string groups [string][$];
   int scan_lengths [$];
+  // every load shifts for the longest chain, and the shorter chains' data is padded to it
+  int shift_length = 0;
   // Waveform tables by number. Event times are shared by every table; per table, signal and
   // waveform character, actions holds the event at each time, or "." for none.
   int table_of [string];
@@ -260,9 +262,12 @@ module stil_tb;
           next_line(found);
           if (!found) fail("end of file in ScanChain");
           if (line == "}") break;
-          if (starts(line, "ScanLength ")) scan_lengths.push_back(line.substr(11, line.len() - 2).atoi());
-          else if (!(starts(line, "ScanIn ") || starts(line, "ScanOut ") || starts(line, "ScanInversion ")
-                     || starts(line, "ScanMasterClock "))) fail($sformatf("unparsed scan chain line %s", line));
+          if (starts(line, "ScanLength ")) begin
+            scan_lengths.push_back(line.substr(11, line.len() - 2).atoi());
+            if (scan_lengths[$] <= 0) fail($sformatf("unparsed scan length %s", line));
+            if (scan_lengths[$] > shift_length) shift_length = scan_lengths[$];
+          end else if (!(starts(line, "ScanIn ") || starts(line, "ScanOut ") || starts(line, "ScanInversion ")
+                         || starts(line, "ScanMasterClock "))) fail($sformatf("unparsed scan chain line %s", line));
         end
       end else begin
         fail($sformatf("unparsed line %s", line));
@@ -584,7 +589,7 @@ module stil_tb;
           applying = load_count >= first_load && load_count <= last_load + 1;
           comparing = load_count > first_load && load_count <= last_load + 1;
           foreach (data[source])
-            if (data[source].len() != scan_lengths[0]) fail($sformatf("scan data of %s is not %0d long", source, scan_lengths[0]));
+            if (data[source].len() != shift_length) fail($sformatf("scan data of %s is not %0d long", source, shift_length));
         end else if (name == "capture") begin
           applying = load_count >= first_load && load_count <= last_load;
           comparing = applying;
@@ -600,7 +605,7 @@ module stil_tb;
           string statements [$] = procedures[name];
           foreach (statements[index])
             if (starts(statements[index], "V ")) cycles++;
-            else if (starts(statements[index], "S ")) cycles += scan_lengths[0];
+            else if (starts(statements[index], "S ")) cycles += shift_length;
         end
         if (name == "load_unload") unload_label = label;
         if (load_count > last_load) begin
@@ -666,7 +671,6 @@ module stil_tb;
           if (name == "scan_patterns") begin
             if (!procedures.exists("load_unload") || !procedures.exists("capture")) fail("no load_unload or capture procedure");
             if (scan_lengths.size() == 0) fail("no scan chain");
-            foreach (scan_lengths[index]) if (scan_lengths[index] != scan_lengths[0]) fail("chains of unequal length");
           end
           applying = 1'b1;
           comparing = 1'b1;
