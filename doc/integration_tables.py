@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Writes the generated tables of the integration notes from the final layout and the hand-off check."""
+"""Writes the generated tables of the integration notes from one configuration's final layout and checks."""
 
 import argparse
 import hashlib
@@ -22,6 +22,7 @@ SUPPLY_CELLS = {
     "sg13g2_IOPadIOVdd": "IOVDD",
     "sg13g2_IOPadIOVss": "IOVSS",
 }
+RELEASED = "fll_chip64"
 SIDES = ("south", "east", "north", "west")
 MODES = ("func", "mbist", "scan_shift", "scan_capture")
 PORT_GROUPS = (
@@ -205,25 +206,136 @@ def mode_timing_block(check_dir, check_run):
         "", f"Worst slack in ns over all paths, from the views of {check_run}."]
 
 
-def power_block(report_file, gds_file, signoff_run):
-    """Power and drop from a whole sign-off run of this GDS, or none"""
+POWER_GROUPS = (
+    ("SRAM macros with their full-rate access power, estimate", "macro_power_mw"),
+    ("Clock network", "clock_power_mw"),
+    ("Sequential cells", "sequential_power_mw"),
+    ("Combinational logic", "combinational_power_mw"),
+    ("Pads", "pad_power_mw"),
+)
+
+
+def signoff_report(report_file, gds_file):
+    """The report of a whole sign-off run of this GDS, or None"""
+    if not os.path.exists(report_file):
+        return None
     with open(gds_file, "rb") as gds:
         gds_sum = hashlib.sha256(gds.read()).hexdigest()
-    report = None
-    if os.path.exists(report_file):
-        with open(report_file) as text:
-            report = json.load(text)
-        if report.get("early") or report.get("not_run") or gds_sum not in report.get("inputs", {}).values():
-            report = None
-    figures = report["figures"] if report else {}
+    with open(report_file) as text:
+        report = json.load(text)
+    if report.get("early") or report.get("not_run") or gds_sum not in report.get("inputs", {}).values():
+        return None
+    return report
+
+
+def read_ir_report(ir_file):
+    """Worst drop of each rail at 1.25 times the power, from the IR report"""
+    if not os.path.exists(ir_file):
+        fail(f"no IR report {ir_file}: run make ir-report first")
+    rails = {}
+    limit = None
+    with open(ir_file) as lines:
+        for line in lines:
+            if match := re.search(r"against 2% of 1\.2 V \(([\d.]+) mV\)", line):
+                limit = float(match.group(1))
+            elif match := re.match(r"(VDD|VSS)\s+\d+\s+([\d.]+)\s+([\d.]+)\s+(\d+)%\s+\(([-\d.]+), ([-\d.]+)\)", line):
+                rail, drop, share, of_limit, x, y = match.groups()
+                rails[rail] = {"mv": float(drop), "pct": float(share), "of_limit": int(of_limit), "at": (x, y)}
+    if set(rails) != {"VDD", "VSS"} or limit is None:
+        fail(f"no worst drop of VDD and VSS in {ir_file}")
+    return rails, limit
+
+
+def read_grid_margin(grid_file):
+    if not os.path.exists(grid_file):
+        fail(f"no grid current log {grid_file}: run make grid-current first")
+    with open(grid_file) as text:
+        log = text.read()
+    power = re.search(r"^\s+([\d.]+) mW on the power-virus workload", log, re.M)
+    margin = re.search(r"^Grid current: PASS \(.*smallest margin ([\d.]+)%", log, re.M)
+    if not power or not margin:
+        fail(f"no power or passing margin in {grid_file}")
+    return float(power.group(1)), float(margin.group(1))
+
+
+def power_block(report, ir_file, grid_file, signoff_run):
+    """Power by group at the power virus and the worst drop of each rail"""
+    if not report:
+        return ["No whole sign-off run of this GDS has measured the power yet."]
+    figures = report["figures"]
+    total = figures["power_mw"]
+    groups = [(label, figures[name]) for label, name in POWER_GROUPS]
+    if abs(sum(value for _, value in groups) - total) > 0.05:
+        fail(f"the power groups add up to {sum(value for _, value in groups):.2f} mW, not {total:.2f} mW")
+    rails, limit = read_ir_report(ir_file)
+    worst = max(rail["mv"] for rail in rails.values())
+    if abs(worst / 1.25 - figures["ir_drop_mv"]) > 0.01:
+        fail(f"the IR report's worst drop {worst} mV is not 1.25 times the run's {figures['ir_drop_mv']:.2f} mV")
+    grid_power, margin = read_grid_margin(grid_file)
+    if abs(grid_power - total) > 0.01:
+        fail(f"the grid current log is of {grid_power} mW, the run of {total:.2f} mW")
+
+    rows = [[label, f"{value:.1f}"] for label, value in groups] + [["Total", f"{total:.1f}"]]
+    lines = list_table(["Group", "Power (mW)"], rows, [70, 30])
+    lines.append("")
+    rows = [[f"``{name}``", f"{rail['mv']:.2f}", f"{rail['pct']:.3f}%", f"{rail['of_limit']}%",
+             f"{rail['at'][0]}, {rail['at'][1]}"] for name, rail in sorted(rails.items())]
+    lines += list_table(["Rail", "Worst drop (mV)", "Share of 1.2 V", f"Of {limit:.1f} mV", "At (um)"], rows,
+                        [16, 21, 21, 21, 21])
+    return lines + [""] + prose(
+        f"Power at the power-virus workload from {signoff_run}, and the worst drop of each rail at 1.25 times that "
+        f"power ({1.25 * total:.1f} mW) from its IR report. At that current the grid keeps a smallest margin of {margin:.1f}% to the kit's "
+        "current-density limits.")
+
+
+def macros_block(def_file, lef_dir, layout_run):
+    """SRAM macros with their place and orientation, from the final DEF"""
+    units = None
+    macros = []
+    with open(def_file) as lines:
+        for line in lines:
+            line = line.strip()
+            if match := re.match(r"UNITS DISTANCE MICRONS (\d+) ;", line):
+                units = int(match.group(1))
+            elif line == "END COMPONENTS":
+                break
+            elif match := re.match(r"- (\S+) (RM_IHPSG13_\w+) \+ (?:PLACED|FIXED) \( (\d+) (\d+) \) (\w+) ;", line):
+                name, cell, x, y, orientation = match.groups()
+                macros.append((name.replace("\\", ""), cell, int(x) / units, int(y) / units, orientation))
+    if not macros:
+        fail(f"no SRAM macro in {def_file}")
+
+    sizes = {}
+    for cell in {macro[1] for macro in macros}:
+        path = os.path.join(lef_dir, f"{cell}.lef")
+        if not os.path.exists(path):
+            fail(f"no LEF {path} for the size of {cell}")
+        with open(path) as text:
+            match = re.search(r"^\s*SIZE ([\d.]+) BY ([\d.]+) ;", text.read(), re.M)
+        if not match:
+            fail(f"no SIZE in {path}")
+        sizes[cell] = (float(match.group(1)), float(match.group(2)))
+
+    def bist_bit(name):
+        if match := re.search(r"g_bank\[(\d+)\]", name):
+            return int(match.group(1))
+        if ".u_loop." in name:
+            return 4
+        if match := re.search(r"u_ring\.g_macro\[(\d+)\]", name):
+            return 5 + int(match.group(1))
+        fail(f"macro {name} has no BIST_FAIL bit")
+
     rows = []
-    for label, name, unit in (("Power at the power-virus workload", "power_mw", " mW"),
-                              ("Worst static drop, share of the supply", "ir_drop_pct", "%"),
-                              ("Worst static drop", "ir_drop_mv", " mV")):
-        value = f"{figures[name]:.3g}{unit}" if name in figures else "not measured yet"
-        rows.append([label, value])
-    source = f"From {signoff_run}." if report else "No whole sign-off run of this GDS has measured them yet."
-    return list_table(["Figure", "Value"], rows, [60, 40]) + ["", source]
+    for name, cell, x, y, orientation in sorted(macros, key=lambda macro: bist_bit(macro[0]), reverse=True):
+        width, height = sizes[cell]
+        if orientation in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        rows.append([f"``{name}``", f"``{cell}``", f"{x:.2f}, {y:.2f}", f"{x + width:.2f}, {y + height:.2f}",
+                     orientation, str(bist_bit(name))])
+    return list_table(["Instance", "Type", "Lower left (um)", "Upper right (um)", "Orientation", "``BIST_FAIL`` bit"],
+                      rows, [34, 24, 13, 13, 8, 8]) + [
+        ""] + prose(f"Read from the final DEF of {layout_run}, {len(rows)} macros. The upper right corners add the "
+                    "sizes in the macros' LEF.")
 
 
 def spares_block(def_file, layout_run):
@@ -261,6 +373,9 @@ def spares_block(def_file, layout_run):
         f"Read from the final DEF of {layout_run}: {len(rows)} groups, {total} cells with their tie cells.")
 
 
+BLOCKS = ["outline", "pads", "macros", "chains", "spares", "pin timing", "mode timing", "power"]
+
+
 def replace_block(text, name, lines):
     pattern = re.compile(rf"(\.\. generated {name}\n)(.*?)(\n\.\. end of generated {name}\n)", re.S)
     if not pattern.search(text):
@@ -270,34 +385,53 @@ def replace_block(text, name, lines):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--build", default="build/fll_chip", help="folder of the final layout")
-    parser.add_argument("--check", default="build/handoff-check", help="folder of the hand-off check")
-    parser.add_argument("--signoff", default="build/signoff/fll_chip/report.json")
+    parser.add_argument("--config", default=RELEASED, help="configuration, such as fll_chip for the 48-channel part")
+    parser.add_argument("--build", help="folder of the final layout (build/CONFIG)")
+    parser.add_argument("--check", help="folder of the hand-off check (build/handoff-check-CONFIG)")
+    parser.add_argument("--signoff", help="sign-off report (build/signoff/CONFIG/report.json)")
+    parser.add_argument("--ir", help="IR report (build/ir-report-CONFIG/ir.txt)")
+    parser.add_argument("--grid", help="grid current log (build/grid-current-CONFIG/grid_current.log)")
     parser.add_argument("--layout-run", required=True, help="name of the layout run, such as 'route 3'")
-    parser.add_argument("--check-run", required=True, help="name of the hand-off check run")
+    parser.add_argument("--check-run", help="name of the hand-off check run")
     parser.add_argument("--signoff-run", default="the sign-off run", help="name of the sign-off run")
+    parser.add_argument("--blocks", nargs="+", choices=BLOCKS, default=BLOCKS, help="blocks to write, all by default")
     parser.add_argument("--notes", default=os.path.join(ROOT, "doc", "integration.rst"))
     options = parser.parse_args()
 
-    final_def = os.path.join(options.build, "final.def")
+    # the 48-channel part keeps the folder names from before the second configuration
+    suffix = "" if options.config == "fll_chip" else f"-{options.config}"
+    build = options.build or f"build/{options.config}"
+    check = options.check or f"build/handoff-check{suffix}"
+    report_file = options.signoff or f"build/signoff/{options.config}/report.json"
+    ir_file = options.ir or f"build/ir-report{suffix}/ir.txt"
+    grid_file = options.grid or f"build/grid-current{suffix}/grid_current.log"
+    if {"pin timing", "mode timing"} & set(options.blocks) and not options.check_run:
+        parser.error("--check-run is needed for the timing blocks")
+
+    final_def = os.path.join(build, "final.def")
     die, core, pads = read_layout(final_def)
-    keepout = keepout_box(final_def)
+    writers = {
+        "outline": lambda: outline_block(die, core, keepout_box(final_def), options.layout_run),
+        "pads": lambda: pads_block(pads, options.layout_run),
+        "macros": lambda: macros_block(final_def, os.path.join(build, "lef"), options.layout_run),
+        "chains": lambda: chains_block(os.path.join(build, "final.v"), options.layout_run),
+        "spares": lambda: spares_block(final_def, options.layout_run),
+        "pin timing": lambda: pin_timing_block(check, options.check_run),
+        "mode timing": lambda: mode_timing_block(check, options.check_run),
+        "power": lambda: power_block(signoff_report(report_file, os.path.join(build, "final.gds")), ir_file,
+                                     grid_file, options.signoff_run),
+    }
+
+    # blocks of the released part have bare names, the others carry the configuration's
     with open(options.notes) as notes:
         text = notes.read()
-    blocks = {
-        "outline": outline_block(die, core, keepout, options.layout_run),
-        "pads": pads_block(pads, options.layout_run),
-        "chains": chains_block(os.path.join(options.build, "final.v"), options.layout_run),
-        "spares": spares_block(final_def, options.layout_run),
-        "pin timing": pin_timing_block(options.check, options.check_run),
-        "mode timing": mode_timing_block(options.check, options.check_run),
-        "power": power_block(options.signoff, os.path.join(options.build, "final.gds"), options.signoff_run),
-    }
-    for name, lines in blocks.items():
-        text = replace_block(text, name, lines)
+    for block in options.blocks:
+        name = block if options.config == RELEASED else f"{block} {options.config}"
+        text = replace_block(text, name, writers[block]())
     with open(options.notes, "w") as notes:
         notes.write(text)
-    print(f"integration tables: {len(blocks)} blocks written, {len(pads)} pads, die {die[0]:.2f} x {die[1]:.2f} um")
+    print(f"integration tables of {options.config}: {len(options.blocks)} blocks written, {len(pads)} pads, "
+          f"die {die[0]:.2f} x {die[1]:.2f} um")
 
 
 if __name__ == "__main__":
