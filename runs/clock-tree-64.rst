@@ -13,21 +13,21 @@ Where the skew came from
 We read the arrival at every core clock sink of that run from sign-off's slow SPEF, without
 derates, and grouped them by unit and by the clock gate that each sink hangs behind. Means at slow:
 
-================================================ =========== ===============================
-Sinks                                            Arrival, ns Where
-================================================ =========== ===============================
-Bank macros, all four (A_CLK, B_CLK, BIST clocks) 2.06-2.11  the FFT strip
-Ring macros 0 and 1                              2.07        lowest ring pair
-Ring macros 2 to 7, loop macro                   2.27-2.49   ring column, below the keep-out
-SPI registers, BIST sequencer, input FIFO        2.26-2.33   east half
-Bank capture registers                           2.36        at the banks' pin edges
-Behind the FFT engine's clock gate (922 sinks)   2.53        lanes, crossbar, twiddle, ring bus
-Ring capture registers and ring read bus         2.53-2.60   ring channels, west column
-================================================ =========== ===============================
+================================================= =========== ==================================
+Sinks                                             Arrival, ns Where
+================================================= =========== ==================================
+Bank macros, all four (A_CLK, B_CLK, BIST clocks) 2.06-2.11   the FFT strip
+Ring macros 0 and 1                               2.07        lowest ring pair
+Ring macros 2 to 7, loop macro                    2.27-2.49   ring column, below the keep-out
+SPI registers, BIST sequencer, input FIFO         2.26-2.33   east half
+Bank capture registers                            2.36        at the banks' pin edges
+Behind the FFT engine's clock gate (922 sinks)    2.53        lanes, crossbar, twiddle, ring bus
+Ring capture registers and ring read bus          2.53-2.60   ring channels, west column
+================================================= =========== ==================================
 
 The routed tree had 0.36 ns between its registers (sign-off's own skew figure, which counts
 registers only), and the macros came 0.2 ns before the earliest register. The tree's log showed
-skew spent on purpose: with ``-useful_skew 0.3`` it reported 380 ps of its own before routing, and
+skew spent on purpose: with 0.3 ns allowed for it, the tree reported 380 ps of its own before routing, and
 the lane strip and the ring bus were held back against the banks and the two lowest ring macros.
 The spread was not routing or extraction: routing added less than its estimate of 120 ps, and the
 fast corner read 0.274 ns. We did not repeat the spare-cell case, but a tree that may spend skew

@@ -58,3 +58,33 @@ No marker had to be fixed. The seven Pad.d1R markers that the cut-out run of rel
 the south pad row's own Activ do not appear here, since sign-off reads the kit's pad cells as
 black boxes. The layout changed between the two runs only in the routing of the antenna-repaired
 nets at the memory inputs (765b15a), so the run after is the one that stands for the release.
+
+The 64-channel part
+-------------------
+
+For release 2.0 the variant ``fll_chip64-extra_rules`` (``signoff/fll_chip64_extra_rules.toml``,
+the 64-channel configuration with ``extra_rules = true`` and four times the patience) ran as ``make
+drc-extra-rules`` on the final GDS of the pre-release build of commit a025b91. That GDS equals the
+release 2.0 run's record for record apart from time stamps (``flow/gds_equal.py``: 17,935,954
+records), and both come from the same final DEF and netlist. The run took 101 min on two threads
+beside the release runs, 92 min of it in the extra rules.
+
+============================================= ==========
+Rule group                                    Release 2.0
+============================================= ==========
+Extra rules, all 272 categories               0
+Main deck, front end (41 categories)          0
+Main deck, back end                           0 counted
+Density (7 categories)                        0
+Wells (9 categories)                          0
+============================================= ==========
+
+Its last lines::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 5514.31 seconds
+    PASS  drc          3 of 3 items passed, 6062 s
+
+The back end found the same 813 Pad.fR markers as at 48 channels, where the kit's bond pad meets
+its own I/O cell. The pad ring is the same, so their count is too, and sign-off counts none of them.
+No marker had to be fixed.

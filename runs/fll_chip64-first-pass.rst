@@ -8,6 +8,9 @@ the one derived in the specification (section "Derivative at 64 channels"), 2,48
 
 .. image:: fll_chip64-layout.png
 
+The picture is of the release 2.0 layout, which has this pass's floorplan and a rebuilt clock tree
+(run record "Clock tree at 64 channels").
+
 Placement
 ---------
 

@@ -31,3 +31,5 @@ cts64-2,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to
 cts64-3,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.25 ns, 0 ns on paths",,815524,,0.732,0.000,0.732,0.316,0,0,21.209,0.030,0.030,sign-off,clock-tree-64.rst
 cts64-4,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.30 ns, 0 ns on paths",,821230,,0.689,0.000,0.689,0.301,0,0,21.082,0.073,0.073,sign-off,clock-tree-64.rst
 cts64-5,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.25 ns, 0 ns on paths, ECO hold margin 0.15 ns",,826392,,0.736,0.000,0.736,0.310,0,0,21.207,0.039,0.039,sign-off,clock-tree-64.rst
+release-2.0,2026-12-23,release 2.0 (5453ed3),"make signoff (64 channels) and make atpg, clean clones",51087,821263,51.7,0.689,0.000,0.689,0.301,0,0,21.082,0.073,0.073,sign-off,release-2.0.rst
+release-2.0-fll_chip,2026-12-23,release 2.0 (5453ed3),"make signoff CONFIG=fll_chip, clean clone, layout of release 1.3",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,release-2.0.rst
