@@ -6,7 +6,8 @@ The plan of Chuncheonite-FLL was reviewed before design work by reviewers who
 had only the requirements and the plan. They worked normal operation, limits,
 errors and mode changes, and the area, timing and power budgets through
 concrete cases, and reported only faults they could show. Rows R1 to R19 come
-from that review. A second review of the revised plan added rows S1 to S4.
+from that review. A second review of the revised plan added rows S1 to S4,
+and later reviews of the plan's changes added rows D1 to D7 and O1 to O7.
 All fixes are now part of the design specification and the interface
 specification.
 
@@ -231,11 +232,12 @@ the requirements and the plan.
        passes.
      - The faults observable only through a macro stay in the test coverage
        denominator as ATPG-untestable. Patterns with two or more captures
-       through the functional port were not made. Observation flops on the
-       macro inputs are proposed with their cost and gain.
-     - Scan test pattern record: the macro shadow class (5,704 classes), and
-       the what-if run with the macro inputs observed. Not covered by any
-       test.
+       through the functional port were not made. Observation of the macro
+       inputs by scan is planned for the 64-channel part (rows O1 to O7),
+       and stays a listed limitation of the 48-channel part.
+     - Scan test pattern records: the macro shadow class (5,704 classes at
+       48 channels in release 1.3, 6,680 at 64 channels in release 2.0).
+       Not covered by any test yet.
    * - D2
      - serious
      - A second design, or a second level whose outline comes only after
@@ -243,13 +245,13 @@ the requirements and the plan.
        and leave the repository not signed off although the 48-channel chip
        is unchanged.
      - The derivative is a second configuration of the one design
-       (``CONFIG=fll_chip64``), not a level. ``make signoff`` keeps building
-       the released configuration, and the README gives each
-       configuration's status apart.
-     - ``make signoff`` from a clean checkout on the released configuration
-       (run record "Release 1.3"), and ``make signoff CONFIG=fll_chip64``
-       for the derivative's own status (run record "First full pass at 64
-       channels").
+       (``CONFIG=fll_chip64``), not a level. ``make signoff`` kept building
+       the 48-channel configuration until the 64-channel one passed, and
+       from release 2.0 builds the 64-channel one, with ``CONFIG=fll_chip``
+       for the other. The README gives each configuration's status apart.
+     - Release 2.0: ``make signoff`` and ``make signoff CONFIG=fll_chip``,
+       each from a clean checkout of 5453ed3, both SIGNOFF PASS (run record
+       "Release 2.0").
    * - D3
      - minor
      - A register stage on the ring's read bus in shared RTL would add 64
@@ -300,3 +302,85 @@ the requirements and the plan.
      - ``functional_link`` in the STIL file, simulated on the final netlist
        at slow and fast with SDF in ``make atpg``. It is not fault
        simulated, so its detections are not counted.
+
+Review of the 64-channel release and of the observation of the macros' inputs
+-----------------------------------------------------------------------------
+
+The plan's sections on the release of the 64-channel part and on the observation of the macros'
+functional inputs were reviewed once, before that work, by one reviewer who had only the
+requirements and the plan. Rows O1 to O6 concern the observation points, which are planned for
+release 2.1 and not built yet, so their covering checks have not run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - O1
+     - serious
+     - Trees tapped on the synthesized netlist miss every cell added later
+       between the tap and the pin, the hold padding above all. A stuck
+       output of the second padding cell on address bit 0 of ring macro 7
+       leaves channels 56 to 63 with half of every window wrong while the
+       tree reads the right value.
+     - Each tap sits on the net that ends at the macro pin in the final
+       netlist. Hold repair and the ECO put their delay cells upstream of
+       the tap, or the tap moves onto the pin's net after them.
+     - Not built yet. Planned: fault simulation on the final netlist with a
+       listed fault on a padding cell's output detected, and a check of the
+       final netlist that every functional macro input pin's net drives its
+       tree.
+   * - O2
+     - serious
+     - Observation points in the 48-channel configuration would change its
+       released netlist and chain order, so its rebuild would no longer
+       match release 1.3 and its patterns would no longer fit its chains.
+     - The step is a layout setting, on for ``fll_chip64`` alone.
+     - Not built yet. The 48-channel part's final DEF and netlist rebuild
+       byte for byte equal to release 1.3's (run record "Release 2.0").
+   * - O3
+     - serious
+     - The 64-channel core was sized at exactly 52% without the 41,300 um2
+       of observation cells, so the floorplan would read 53.1%, and a
+       re-derived outline would exceed the die-area goal.
+     - The outline stays the one fixed at RTL freeze. The starting
+       utilization is measured on the freeze netlist, and the floorplan's
+       utilization with the observation points is reported beside it.
+     - Not built yet. Planned: the floorplan check's two figures, sign-off's
+       die-area goal and congestion at global route.
+   * - O4
+     - minor
+     - Sign-off's rtl check and the project's equivalence would find about
+       251 unmatched registers.
+     - The observation flops are listed as inserted test points, compared
+       with ``scan_en`` and ``test_mode`` held at 0, and their capture rests
+       on fault simulation alone.
+     - Not built yet. Planned: sign-off's equiv and rtl checks, and the CI
+       equivalence with its bad-input run.
+   * - O5
+     - minor
+     - The power virus opens every clock gate, but the observation gate
+       stays closed in functional mode, and the trees on the ring macros
+       toggle only at the ring's simulated activity, 1 to 2 mW short.
+     - The gate stays closed as designed, and the trees' power at
+       full-rate macro access joins the fixed macro-power addition.
+     - Not built yet. Planned: the IR report at 1.25 times the power-virus
+       power with the addition stated.
+   * - O6
+     - minor
+     - The plan's section on scan test patterns still said that
+       multi-capture patterns cover the macro inputs, and row D1 named them,
+       although none were made.
+     - One mechanism, observation by scan in the 64-channel part.
+     - This table: row D1 names observation as its planned fix.
+   * - O7
+     - minor
+     - Both parts' hand-off views name their cell ``fll_chip``, so a library
+       that holds both resolves it to whichever was read last.
+     - The integration notes say that an integration library holds one
+       part's views at a time.
+     - Integration notes, section "Hand-off views".

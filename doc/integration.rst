@@ -801,7 +801,8 @@ Faults that only a memory macro can observe or set up count as undetected, and t
 functional inputs are tested by no pattern. ``make atpg`` simulates every pattern from the STIL
 file on the final netlist with its SDF at slow and fast and compares every strobe with a known
 value. Flops that capture a memory output expect X, so their bits of each unload are not
-compared.
+compared. In the release 2.0 run every pattern passed at both corners (3,948,164 bits compared at
+each), the functional pattern too, with no timing-check violation.
 
 Memory BIST
 -----------
@@ -1445,7 +1446,7 @@ Sign-off status
 ===============
 
 The 64-channel part is signed off. The release 2.0 run of ``make signoff`` at commit 5453ed3
-(FIGURE-RELEASE) gave SIGNOFF PASS (FIGURE-RELEASE) on the final layout that these notes describe.
+gave SIGNOFF PASS on the final layout that these notes describe.
 Signals route on Metal1 to Metal5 only, and the project's floorplan check of the final DEF is the
 check of that rule. The bond pads, which are the chip's ports, lie on TopMetal2 by the pad cells'
 own layout.

@@ -1286,6 +1286,9 @@ macros in four facing pairs, so the chip has 13 SRAMs (eight ring macros, four b
 macro) in the same ring of 64 pads. The RTL is shared, and each configuration's design file sets
 the channel count. The timing budgets, modes and pads above hold unchanged.
 
+From release 2.0 the 64-channel part is the released chip and the default configuration of every
+make target, and the 48-channel part is built with ``CONFIG=fll_chip``.
+
 Size
 ----
 
@@ -1373,8 +1376,15 @@ Clock tree
 
 The clock pad stays at the centre of the south side. The farthest sinks are the capture registers
 of the northern pair, about 270 um farther north than at 48 channels, about 2.2 mm above the pad
-and 0.8 mm west of it. The tree's targets are those of the clock tree section, and its insertion
-delay must still stay under 3.5 ns.
+and 0.8 mm west of it. The tree's slew and insertion targets are those of the clock tree section.
+
+The tree differs in one setting. Allowed 0.3 ns to spend on paths, the tree at 64 channels spent it
+over the whole die and held the lane strip and the ring bus back against the banks, which gave
+0.559 ns of routed skew with the macro pins, 41 ps inside the target. The 64-channel tree spends no
+skew on purpose and is bound to 0.30 ns. It routes to 0.314 ns at slow, the macros still arrive
+first (up to about 0.3 ns ahead of the registers that capture their data), and the bank and ring
+macro inputs keep a hold margin at fast (run record "Clock tree at 64 channels"). The 48-channel
+tree keeps 0.45 and 0.3 ns.
 
 Power
 -----

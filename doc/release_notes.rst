@@ -2,6 +2,198 @@
 Chuncheonite-FLL release notes
 ==============================
 
+Release 2.0
+===========
+
+Release 2.0 makes the 64-channel part ``fll_chip64`` the released chip: the same design and pad
+ring at ``NUM_CHANNELS`` = 64, with eight ring macros in four pairs, 13 SRAM macros in all, on a
+die of 2489.28 x 3001.32 um. It is the default of ``make signoff``, ``make atpg``, the hand-off
+targets and every other release target. The 48-channel part of release 1.3 stays buildable and
+signed off as ``CONFIG=fll_chip``, with its RTL, layout and views unchanged. The release was built
+from commit 5453ed3 by ``make signoff``, ``make signoff CONFIG=fll_chip`` and ``make atpg``, each
+from its own clean checkout, and ``make signoff-release`` ran on the 64-channel build (run record
+"Release 2.0").
+
+Verdict
+-------
+
+``make signoff`` gave SIGNOFF PASS at 64 channels with the die-area goal in force, every own check
+passing and each of their bad-input runs failing as it must, and the run with the release bars
+passed on the same build with nothing open. ``make signoff CONFIG=fll_chip`` gave SIGNOFF PASS, and
+the 48-channel final DEF and netlist are byte for byte those of release 1.3. ``make atpg`` reached
+95.25% test coverage of the collapsed faults against the aim of 95%, and 93.96% of the uncollapsed
+ones, which misses the aim by 1.04 points. Every pattern passed from the STIL file on the final
+netlist at slow and fast, and every planted fault failed. The 64-channel part is signed off.
+
+Changes since release 1.3
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - The 64-channel part is released
+     - Its limits hold its outline as a goal (die area at most 7,480,000 um2, 7,471,126 um2 as
+       built). ``CONFIG`` defaults to ``fll_chip64``, and CI checks both configurations alike: the
+       function checks, the flow through global placement with its constraint and early checks, the
+       equivalence of that netlist with the RTL and the floorplan check, each with its bad-input run.
+   * - Outline of the 64-channel die
+     - Core 1,749.12 x 2,260.44 um and die 2,489.28 x 3,001.32 um (1.206:1), derived from the
+       64-channel synthesis by the rule of the design specification, section "Derivative at 64
+       channels". The keep-out is 497.28 x 498.96 um.
+   * - Scan stitching across clock domains
+     - The chains are stitched by location, and a step from a link flop to an SPI flop was timed
+       at the two clocks' closest edges (-0.905 ns). The stitching puts a core flop between such a
+       pair, so each step across domains is a bounded crossing. The 48-channel chains had no such
+       step and are unchanged.
+   * - Clock tree of the 64-channel part
+     - The tree no longer spends skew on data paths and is bound to 0.30 ns. Routed skew with the
+       macro clock pins fell from 0.559 to 0.314 ns at slow, and insertion delay from 2.623 to
+       2.296 ns. Setup went from +0.806 to +0.689 ns and hold at fast from +0.102 to +0.073 ns
+       (run record "Clock tree at 64 channels"). The 48-channel tree keeps its settings.
+   * - Scan test patterns at 64 channels
+     - ``make atpg`` works per configuration (``build/atpg-fll_chip64``) and handles chains of
+       unequal length (781 and 782 flops): every load shifts for the longest chain, a shorter chain
+       is padded in front and its unload ends in don't-care bits. The functional pattern's expected
+       outputs come from the RTL at the configuration's channel count. Equal chains give the same
+       STIL file as before.
+   * - Layout pictures
+     - The README's picture is the 64-channel die, with the placed cells drawn without wires, grid
+       or fillers, and a map of the global route's congestion markers sits beside it in the run
+       records.
+
+Results of the 64-channel part
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 25 30
+
+   * - Target
+     - Limit
+     - Release 2.0
+   * - Setup at slow with OCV, functional and BIST
+     - 0 ns
+     - +0.689 ns
+   * - Setup at slow, scan modes
+     - 0 ns
+     - +21.082 ns
+   * - Hold at slow and fast, every mode
+     - 0 ns
+     - +0.301 / +0.073 ns
+   * - Setup and hold with the metal fill's load
+     - 0 ns
+     - +0.592 / +0.082 ns (worst of both bounds)
+   * - Update interval / latency
+     - 640 / 800 cycles
+     - 550 / 628 cycles
+   * - Core clock skew, macros included, slow / fast
+     - 0.6 ns
+     - 0.314 / 0.138 ns
+   * - Insertion delay at slow
+     - 3.5 ns
+     - 2.296 ns
+   * - Starting utilization (floorplan / final)
+     - 52%
+     - 52.0% / 55.2%
+   * - Die
+     - at most 7,480,000 um2, 1.3:1
+     - 2489.28 x 3001.32 um, 7,471,126 um2, 1.206:1
+   * - Static IR drop at 1.25 times 184.6 mW, VDD / VSS
+     - 2%
+     - 1.067% / 0.958%
+   * - Current density, smallest margin
+     - the kit's limits
+     - 38.2%
+   * - DRC / LVS
+     - no marker
+     - 0 markers, 0 with the extra rules over the whole die / 26 of 26 items
+   * - Stuck-at test coverage, collapsed / uncollapsed
+     - 95%
+     - 95.25% / 93.96%
+   * - Test time at 25 MHz
+     -
+     - 22.86 ms per die
+   * - Synthesized cells
+     - at most 60,000
+     - 39,358
+
+What sign-off's notes leave out
+-------------------------------
+
+Sign-off passed some checks of the release run with a note of what it left out. Each note and what
+covers it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Note
+     - What it leaves out, and what covers it
+   * - coverage, mutants: figures by the design's own bench alone
+     - 99.7% of lines and 99.6% of branches, 93.3% and 90.0% of the mutants, by the design's own
+       bench. The extra bench with checks inside the chip raises the mutants to 100% and 95%. It
+       counts only outside a release.
+   * - mutants: set aside by rule and redrawn (10, 104, 111); survivor 97
+     - The three set aside change only a memory's idle pins, unused reads or scan mode, and were not
+       proved. Survivor 97 (a constant in the memory BIST's start condition) is proved equivalent
+       to the RTL from a reset by ``make mutant-proof`` at 64 channels, which is not part of ``make
+       signoff`` at 64 channels and was run by hand on the release build.
+   * - equiv, rtl: compared with ``scan_en`` = 0 and ``test_mode`` = 0
+     - The scan path is covered by the scan shift simulation through every chain on the final
+       netlist and by the chain test of the patterns.
+   * - rtl: 603 of 22,538 compare points rest on 20,000 random cycles
+     - Our equivalence chain proves the routed netlist equal to the synthesized one register by
+       register, and that one equal to the RTL at every output, memory and pad pin after a reset.
+       Each of the 603 registers' own next state against the RTL still rests on simulation.
+   * - structure, crossings: no Liberty for ``bondpad_70x70``
+     - The bond pads are metal only and are joined to their pad cells by abutment.
+   * - crossings: scan shift not searched, three crossings listed and not verified, structure only
+     - The bench runs ``test_mode``, ``reset_spi`` and ``reset_core`` on the RTL and on the routed
+       netlist cover ``rst_n`` in test mode, the ``spi_cs_n`` clear and the held SPI request. Gray
+       coding and data stability rest on the bench. Open: a core reset during an SPI transfer.
+   * - routing: some LEF58_ENCLOSURE rules skipped by the router's checker
+     - Sign-off's DRC check over the whole GDS found 0 markers.
+   * - antenna: no gate area for the bond pads and output pads
+     - The project's pad antenna check takes the gate area from the kit's pad netlist. The worst net
+       keeps a 2.06x margin. The supply pads' bond pads are judged by nothing.
+   * - power: no glitch power, activity over the power-virus window only
+     - The fixed full-rate access power of every macro (107.2 mW over 13 macros) is added on top
+       of their simulated activity.
+   * - ir: pads' own current left out, IOVDD and IOVSS not analysed, static with ideal supplies
+     - Dynamic drop is not analysed.
+   * - drc: black boxes, extra rules not run, 813 markers inside pad black boxes
+     - The kit's extra rules ran over the whole GDS in ``make drc-extra-rules`` (run record "The
+       kit's extra DRC rules over the whole die"). The 813 markers lie where a bond pad meets its
+       pad cell, inside the kit's own cells.
+   * - lvs: black boxes
+     - Memories, pads and bond pads are compared at their pins.
+   * - corners: nominal extraction rules scaled by 1.12 and 0.88
+     - The fill's load is bounded by the project's fill timing (+0.592 ns setup, +0.082 ns hold).
+   * - electrical: 18 pad pins facing the board judged by their tables' range
+     - The board's load of 5 pF is within the output pads' tables.
+   * - constrained: ``rst_n`` and ``link_rst_n`` timed by a bound alone
+     - Both are asynchronous resets released through synchronizers in their own domains.
+
+Known limitations
+-----------------
+
+- No test reaches the memories' functional inputs (design review row D1). Observation flops on
+  them are planned for the 64-channel part in release 2.1 (rows O1 to O7).
+- The uncollapsed test coverage misses the 95% aim (93.96%), because the memories' shadow (17,011
+  faults) and 3,709 faults blocked in capture only stay in the denominator. Ten faults stay
+  aborted, the functional pattern is not fault simulated, and only stuck-at faults are targeted.
+- The kit gives its current-density limits for 11 years at 105 C and none for 125 C. The grid keeps
+  a smallest margin of 38.2% at 1.25 times the power-virus power (run record "IR drop of the
+  64-channel part").
+- The fill's effect on timing is bounded by our own timing runs, not by sign-off's extraction.
+- The memories' power rests on their typical Liberty data.
+- Scan capture beyond one frame is not simulated, and the timed netlist simulations ran at slow and
+  fast only.
+
+
 Release 1.3
 ===========
 
