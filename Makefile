@@ -89,7 +89,7 @@ LAYOUT_LEFS = $(filter-out $(KIT)/sg13g2_sram/lef/%,$(LEFS)) $(ANTENNA_LEFS)
 # floorplan, scan replacement and power grid
 floorplan: $(BUILD)/grid.odb
 $(BUILD)/floorplan.sum: $(BUILD)/synth.v $(SDC_FILES) flow/setup.tcl flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
-                        $(LAYOUT_SETTINGS) $(ANTENNA_LEFS)
+                        flow/observe.tcl $(LAYOUT_SETTINGS) $(ANTENNA_LEFS)
 $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 	LEFS="$(LAYOUT_LEFS)" $(call run_stage,flow/floorplan.tcl,floorplan)
 $(BUILD)/scan.sum: $(BUILD)/floorplan.odb flow/setup.tcl flow/scan_insert.tcl
@@ -101,25 +101,25 @@ $(BUILD)/grid.odb: $(BUILD)/grid.sum
 
 # global placement and scan stitching
 $(BUILD)/global.sum: $(BUILD)/grid.odb $(SDC_FILES) flow/setup.tcl flow/global_place.tcl flow/scan_stitch.tcl flow/spare_cells.tcl \
-                     $(LAYOUT_SETTINGS)
+                     flow/observe.tcl $(LAYOUT_SETTINGS)
 $(BUILD)/global.odb: $(BUILD)/global.sum
 	$(call run_stage,flow/global_place.tcl,global_place)
 
 # detailed placement
 place: $(BUILD)/place.odb $(BUILD)/reports/place_func.rpt $(BUILD)/reports/place_mbist.rpt
-$(BUILD)/place.sum: $(BUILD)/global.odb $(SDC_FILES) flow/setup.tcl flow/detail_place.tcl
+$(BUILD)/place.sum: $(BUILD)/global.odb $(SDC_FILES) flow/setup.tcl flow/detail_place.tcl flow/observe.tcl $(LAYOUT_SETTINGS)
 $(BUILD)/place.odb: $(BUILD)/place.sum
 	$(call run_stage,flow/detail_place.tcl,detail_place)
 
 # clock trees and their repairs
 .PHONY: cts route eco final gds signoff handoff check-keepout check-keepout-bad
 cts: $(BUILD)/cts.odb $(BUILD)/reports/cts_func.rpt
-$(BUILD)/cts.sum: $(BUILD)/place.odb $(SDC_FILES) flow/setup.tcl flow/clock.tcl $(LAYOUT_SETTINGS)
+$(BUILD)/cts.sum: $(BUILD)/place.odb $(SDC_FILES) flow/setup.tcl flow/clock.tcl flow/observe.tcl $(LAYOUT_SETTINGS)
 $(BUILD)/cts.odb: $(BUILD)/cts.sum
 	$(call run_stage,flow/clock.tcl,clock)
 
 # global route with antenna repair, then fillers and detailed route
-$(BUILD)/grt.sum: $(BUILD)/cts.odb $(SDC_FILES) flow/setup.tcl flow/global_route.tcl
+$(BUILD)/grt.sum: $(BUILD)/cts.odb $(SDC_FILES) flow/setup.tcl flow/global_route.tcl flow/observe.tcl $(LAYOUT_SETTINGS)
 $(BUILD)/grt.odb: $(BUILD)/grt.sum
 	$(call run_stage,flow/global_route.tcl,global_route)
 	@grep -E "GRT-0096|overflow|GRT-0012|ANT-" $(BUILD)/logs/global_route.log | tail -8 || true
@@ -130,7 +130,7 @@ $(BUILD)/route.odb: $(BUILD)/route.sum
 
 # ECO on the routed layout, then the final database
 eco: $(BUILD)/eco.odb $(BUILD)/reports/eco_func.rpt
-$(BUILD)/eco.sum: $(BUILD)/route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl
+$(BUILD)/eco.sum: $(BUILD)/route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl flow/observe.tcl $(LAYOUT_SETTINGS)
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	$(call run_stage,flow/eco.tcl,eco)
 $(BUILD)/final.sum: $(BUILD)/eco.odb flow/setup.tcl flow/final.tcl
@@ -189,7 +189,7 @@ MUTANT_CHECKS = $(if $(CHECK_SUFFIX),,mutant-runs mutant-proof mutant-proof-bad)
 OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad \
               pad-antenna pad-antenna-bad $(MUTANT_CHECKS) \
               equivalence-synth equivalence-final equivalence-final-bad grid-current grid-current-bad \
-              fill-timing fill-timing-bad ir-report
+              fill-timing fill-timing-bad ir-report $(OBSERVE_CHECKS)
 SIGNOFF_THREADS ?= 8
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run's figures. Sign-off refuses it
 # together with --release, so the release bars run afterwards on the same build (signoff-release).
@@ -205,6 +205,29 @@ signoff:
 	    SIGNOFF_OUT=build/signoff/$(DESIGN) || { echo "OWN CHECK FAILED: $$check"; status=1; }; \
 	done; \
 	exit $$status
+
+# Observation trees on the macros' inputs, where the configuration's layout settings have them: the
+# final netlist, and a copy with one tap moved back upstream of the hold padding at its pin
+OBSERVE = $(shell sed -n 's/^set observe_macro_inputs *\([01]\).*/\1/p' $(LAYOUT_SETTINGS))
+OBSERVE_CHECKS = $(if $(filter 1,$(OBSERVE)),observe-taps observe-taps-bad)
+.PHONY: observe-taps observe-taps-bad
+observe-taps: $(OWN_NETLIST)
+	@mkdir -p $(OWN_BUILD)
+	python3 -B signoff/own/observation_taps.py $(OWN_NETLIST) > $(OWN_BUILD)/observe_taps.log; status=$$?; \
+	  cat $(OWN_BUILD)/observe_taps.log; test $$status -eq 0 && grep -q "^Observation taps: PASS$$" $(OWN_BUILD)/observe_taps.log
+observe-taps-bad: $(OWN_NETLIST)
+	@mkdir -p $(OWN_BUILD)
+	python3 -B signoff/own/spoil_observation_taps.py $(OWN_NETLIST) $(OWN_BUILD)/observe_upstream.v
+	python3 -B signoff/own/observation_taps.py $(OWN_BUILD)/observe_upstream.v > $(OWN_BUILD)/observe_upstream.log; \
+	  test $$? -eq 1 && grep "^MISS" $(OWN_BUILD)/observe_upstream.log \
+	  && grep -q "^Observation taps: FAIL$$" $(OWN_BUILD)/observe_upstream.log
+	@echo "The observation check failed on a tap moved upstream of the hold padding at its pin, as it must."
+
+# power of the observation trees at full-rate macro access, for the macro-power addition of the IR run
+.PHONY: observe-power
+observe-power: $(BUILD)/final.def flow/observe_power.tcl
+	$(PNR) flow/observe_power.tcl > $(BUILD)/logs/observe_power.log 2>&1; status=$$?; \
+	  grep -E "^(Observation power|Error)" $(BUILD)/logs/observe_power.log; test $$status -eq 0
 
 # The 48-channel layout rebuilt into a folder of its own, whose final DEF and netlist must equal the
 # released build's byte for byte

@@ -19,7 +19,9 @@ puts -nonewline $sdc_messages$setup_messages
 set unbounded {}
 set unclocked {}
 set other_lines {}
+set held {}
 set section ""
+set endpoints {}
 foreach line [split $setup_messages "\n"] {
     set pin [string trim $line]
     if {$pin eq ""} {
@@ -30,16 +32,45 @@ foreach line [split $setup_messages "\n"] {
     }
     if {[string match "  *" $line] && [llength [get_pins -quiet $pin]] == 1} {
         if {$section eq "unclocked register/latch pins"} {
-            # A register whose clock pin is tied, as a spare cell's, holds its value and needs no clock.
-            if {[sta::pin_sim_logic_value [get_pins $pin]] ni {0 1}} {
+            # A register whose clock pin is constant in this mode holds its value and needs no clock: a
+            # spare flop's pin is tied, and the observation flops' gate is closed while test_mode is low.
+            # Its own pins, and scan data pins that only such registers drive, need no timing either.
+            if {[sta::pin_sim_logic_value [get_pins $pin]] in {0 1}} {
+                dict set held [get_full_name [get_cells -of_objects [get_pins $pin]]] 1
+            } else {
                 lappend unclocked $pin
             }
-        } elseif {[llength [find_timing_paths -to [get_pins $pin] -path_delay max]] == 0} {
-            lappend unbounded $pin
+        } else {
+            lappend endpoints $pin
         }
     } else {
         lappend other_lines $line
     }
+}
+set held_endpoints 0
+foreach pin $endpoints {
+    if {[dict exists $held [get_full_name [get_cells -of_objects [get_pins $pin]]]]} {
+        incr held_endpoints
+        continue
+    }
+    if {[llength [find_timing_paths -to [get_pins $pin] -path_delay max]]} {
+        continue
+    }
+    set starts [get_fanin -to [get_pins $pin] -startpoints_only -flat]
+    set from_held [llength $starts]
+    foreach start $starts {
+        if {[sta::object_type $start] ne "Pin" || ![dict exists $held [get_full_name [get_cells -of_objects $start]]]} {
+            set from_held 0
+        }
+    }
+    if {$from_held} {
+        incr held_endpoints
+    } else {
+        lappend unbounded $pin
+    }
+}
+if {[dict size $held]} {
+    puts "Constraints ($mode): [dict size $held] registers with a constant clock, $held_endpoints endpoints of theirs or fed by them alone"
 }
 if {[regexp {WARNING|ERROR} $sdc_messages] || [llength $unbounded] || [llength $unclocked] || [llength $other_lines]} {
     puts "Constraints ($mode): failed"

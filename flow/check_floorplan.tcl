@@ -76,8 +76,12 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2} {
 }
 
 # cells, utilization and the keep-out
+# The observation points came after the outline was fixed, so the utilization is judged without them
+# and reported with them on a line of its own.
 set cell_area 0.0
 set macro_area 0.0
+set observe_area 0.0
+set observe_cells 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
     set type [$master getType]
@@ -85,6 +89,9 @@ foreach inst [$block getInsts] {
     if {[string match PAD* $type] || $type eq "COVER"} continue
     if {$type eq "BLOCK"} {
         set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+    } elseif {[string match observe_* [$inst getName]]} {
+        set observe_area [expr {$observe_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+        incr observe_cells
     } elseif {![string match *fill* [$master getName]] && ![string match *decap* [$master getName]]} {
         set cell_area [expr {$cell_area + [um [$master getWidth]] * [um [$master getHeight]]}]
     }
@@ -103,6 +110,13 @@ puts [format "Utilization: %.1f%% (cells %.0f um2, macros %.0f um2, core less ke
     $utilization_start $utilization_max]
 if {$utilization > $utilization_max || $utilization < $utilization_start - 1.0} {
     miss [format "utilization %.1f%% outside %.0f to %.0f%%" $utilization [expr {$utilization_start - 1}] $utilization_max]
+}
+if {$observe_cells} {
+    set with_observe [expr {100.0 * ($cell_area + $observe_area + $macro_area) / ([um [$core dx]] * [um [$core dy]] - $keepout_area)}]
+    puts [format "Utilization with the observation points: %.1f%% (%d cells, %.0f um2)" $with_observe $observe_cells $observe_area]
+    if {$with_observe > $utilization_max} {
+        miss [format "utilization with the observation points %.1f%% over %.0f%%" $with_observe $utilization_max]
+    }
 }
 
 # wires, vias and pins in the keep-out

@@ -30,6 +30,8 @@ estimate_parasitics -placement
 repair_design -slew_margin 60
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
+source flow/observe.tcl
+observe_retap "clock tree"
 detailed_placement
 check_placement
 global_connect

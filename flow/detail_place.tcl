@@ -10,6 +10,8 @@ set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement
 repair_design -slew_margin 60
 repair_timing -setup
+source flow/observe.tcl
+observe_retap placement
 detailed_placement
 check_placement
 global_connect

@@ -24,6 +24,8 @@ if {$setup_slack < 0 || $hold_slack < $hold_margin} {
     repair_timing -hold -hold_margin 0.08
     repair_design -slew_margin 60
     repair_timing -setup
+    source flow/observe.tcl
+    observe_retap ECO
     detailed_placement
     filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
     global_connect

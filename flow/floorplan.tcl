@@ -39,6 +39,15 @@ set core_area [expr {$core_width * $core_height}]
 puts [format "Utilization at the floorplan: %.1f%% of the core less the keep-out" \
     [expr {100.0 * ($cell_area + $macro_area) / ($core_area * 15.0 / 16.0)}]]
 
+# The observation points came after the outline was fixed, so they are reported on a line of their own.
+source flow/observe.tcl
+if {[observe_enabled]} {
+    lassign [observe_estimate] observe_pins observe_trees observe_area
+    puts [format "Utilization at the floorplan with the observation points: at most %.1f%% (%d live macro input pins, %d trees, at most %.0f um2)" \
+        [expr {100.0 * ($cell_area + $macro_area + $observe_area) / ($core_area * 15.0 / 16.0)}] \
+        $observe_pins $observe_trees $observe_area]
+}
+
 # The core must hold a ring macro beside the ring column with a 100 um channel.
 set ring_master [[ord::get_db] findMaster RM_IHPSG13_1P_256x64_c2_bm_bist]
 set bank_master [[ord::get_db] findMaster RM_IHPSG13_2P_256x32_c2_bm_bist]

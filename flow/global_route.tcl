@@ -21,6 +21,8 @@ estimate_parasitics -global_routing
 repair_design -slew_margin 60
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
+source flow/observe.tcl
+observe_retap "global route"
 detailed_placement
 check_placement
 

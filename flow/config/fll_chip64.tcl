@@ -26,3 +26,9 @@ set spare_pitch 240.0
 # registers at 0.30.
 set tree_max_skew 0.30
 set tree_useful_skew 0
+
+# observation points
+# Scan flops observe every live macro input through XOR trees of at most eight nets (see the DFT
+# section of the specification). Only this configuration has them, so the 48-channel part keeps
+# its released layout.
+set observe_macro_inputs 1
