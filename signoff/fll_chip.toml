@@ -10,3 +10,10 @@ config = "fll_chip"
 
 [decks]
 extra_rules = false
+
+# Every macro is charged its full-rate access power on top of its simulated activity, because the
+# function cannot access every SRAM in every cycle: a write per cycle on the single-port macros,
+# a read and a write per cycle on the two-port banks (typical Liberty energies).
+[power]
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 8.4
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 7.9

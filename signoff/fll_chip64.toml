@@ -9,3 +9,21 @@ config = "fll_chip64"
 
 [decks]
 extra_rules = false
+
+# Every macro is charged its full-rate access power on top of its simulated activity, because the
+# function cannot access every SRAM in every cycle: a write per cycle on the single-port macros, a
+# read and a write per cycle on the two-port banks (typical Liberty energies). Each macro's
+# observation trees toggle with its inputs, and their gate stays closed in the functional mode, so
+# the largest tree power of each kind of macro at full-rate access, with every tree net toggling in
+# half the cycles, is added too (make observe-power, 3.46 mW over the 13 trees' groups):
+# 8.4 + 0.33 mW on the single-port macros and 7.9 + 0.25 mW on the banks.
+[power]
+macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 8.73
+macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 8.15
+
+# observation flops on the macros' inputs, inserted before global placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = []
+stage = "layout"
+reason = "observation flops on the macros' inputs, whose clock gate is closed while test_mode is low"

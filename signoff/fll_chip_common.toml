@@ -67,11 +67,7 @@ mode = "func"
 workload = "test=workload"
 from_ns = "power_from_ns"
 to_ns = "power_to_ns"
-# Every macro is charged its full-rate access power on top of its simulated activity, because the
-# function cannot access every SRAM in every cycle: a write per cycle on the single-port macros,
-# a read and a write per cycle on the two-port banks (typical Liberty energies).
-macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 8.4
-macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 7.9
+# The macro-power addition is each configuration's, since the 64-channel part adds its observation trees.
 
 # scan stitched by the layout flow
 [[inserted]]
