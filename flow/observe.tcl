@@ -223,6 +223,13 @@ proc observe_build {key tree flop xors nets} {
         incr next
     }
 
+    # A reused XOR cell stays where its old nets had put it, which may be far from the new ones: one
+    # 820 um away broke the slew limit at a bank's data pins. Every cell of a rebuilt tree starts at
+    # its flop, beside the pins, and the detailed placement legalizes it there.
+    foreach xor $xors {
+        $xor setLocation $x $y
+    }
+
     # pairs level by level
     # The timing repair rebuilt the trees into other cells, so the XOR cells are dont_touch.
     set level $nets
@@ -389,9 +396,8 @@ proc observe_retap {{stage ""}} {
 # Trees, flops, ties and one clock gate per macro, before global placement, with the flops beside the
 # pins that they observe. Each macro gets one tree for every eight of its live input pins, so the
 # trees still have room when repairs give every pin a net of its own. Inserted after the global
-# placement, where the engine's placement stayed that of release 2.0, the trees left 0.481 ns of
-# setup after the ECO against 0.674 ns here. Neither global route overflowed (452 congestion
-# markers there, 788 here, 476 in release 2.0).
+# placement instead, the trees left 0.481 ns of setup after the ECO against 0.674 ns when inserted
+# before it, in two runs of one revision; neither global route overflowed.
 proc observe_insert {} {
     if {![observe_enabled]} {
         return
