@@ -15,6 +15,11 @@ import sequence
 
 SRC, XSRC, C0, C1, BUF, NOT, AND, OR, XOR = range(9)
 
+INPUT_SHADOW = "ATPG-untestable: macro shadow, input side"
+READ_SHADOW = "ATPG-untestable: macro shadow, read-data side"
+SCAN_PATH_UNDETECTED = "undetected: scan path, not detected by the chain test"
+RESET_PATH_UNDETECTED = "undetected: blocked in capture, not detected by a reset pattern"
+
 
 def read_model(path):
     types, inputs = [], []
@@ -228,6 +233,7 @@ def main():
 
     macro_reach = reach(info["macro_inputs"])
     spare_reach = reach(info["spare_inputs"])
+    macro_observed = observed | set(info["macro_inputs"])
 
     # A run can start again after the compaction from its saved state, to redo only the sequences.
     if options.resume:
@@ -369,17 +375,23 @@ def main():
                 # there proves the fault untestable even when the three-valued search was aborted.
                 free = Cone(types, inputs, fanout, observed, fault["node"], fault["stuck"], False)
                 found, _ = solve(free, budget)
-                if found is False:
-                    if fault["node"] in macro_reach:
-                        verdict[index] = "macro"
-                    else:
-                        verdict[index] = "spare" if fault["node"] in spare_reach else "redundant"
-                elif answer is None or found is None:
+                # A fault that no pattern shows even so is in the macros' input shadow only if a macro
+                # input would show it. The observation trees leave few of these, such as a net that
+                # reaches one tree twice.
+                seen_at_macro = False
+                if found is False and fault["node"] in macro_reach:
+                    seen_at_macro, _ = solve(Cone(types, inputs, fanout, macro_observed, fault["node"],
+                                                  fault["stuck"], False), budget)
+                if found is False and seen_at_macro:
+                    verdict[index] = "macro_inputs"
+                elif found is False and seen_at_macro is False:
+                    verdict[index] = "spare" if fault["node"] in spare_reach else "redundant"
+                elif answer is None or found is None or seen_at_macro is None:
                     verdict[index] = "aborted: conflict limit"
                     limits[index] = budget
                 else:
                     # detectable only with chosen values on unknown sources, the macros' outputs
-                    verdict[index] = "macro"
+                    verdict[index] = "read_data"
             flush()
         print("solver time: " + ", ".join(f"{name} {seconds:.1f} s" for name, seconds in timing.items()))
         print("solver answers: " + ", ".join(f"{name} {count}" for name, count in merges.items()))
@@ -454,15 +466,17 @@ def main():
     names = {"tied": "untestable: tied", "blocked": "untestable: blocked by the test-mode constants",
              "unused": "untestable: unused output", "redundant": "untestable: redundant",
              "spare": "unobservable: spare flops",
-             "macro": "ATPG-untestable: macro shadow"}
+             "macro_inputs": INPUT_SHADOW, "read_data": READ_SHADOW}
     # A fault that the capture constants block but that a shift or reset cycle can reach is blocked
-    # only in capture. Where the sequences did not detect it, it stays in the denominator.
-    exercised = [info["modes"]["shift"]["reach"][index] or info["modes"]["reset"]["reach"][index]
-                 for index in range(len(classes))]
+    # only in capture. Where the sequences did not detect it, it stays in the denominator. One that
+    # the shift reaches is on the scan path, and only the chain test's simulation credits it.
     final = []
     for index, fault in enumerate(classes):
-        if status[index] < 0 and fault["class"] == "blocked" and exercised[index]:
-            final.append("undetected: blocked in capture, not detected by the chain test or reset pattern")
+        blocked = status[index] < 0 and fault["class"] == "blocked"
+        if blocked and info["modes"]["shift"]["reach"][index]:
+            final.append(SCAN_PATH_UNDETECTED)
+        elif blocked and info["modes"]["reset"]["reach"][index]:
+            final.append(RESET_PATH_UNDETECTED)
         elif status[index] == sequence.CHAIN_TEST_NUMBER:
             final.append("detected: chain test")
         elif status[index] >= len(patterns):
@@ -483,14 +497,29 @@ def main():
 
     # Test coverage leaves out only what no pattern can detect by structure: tied, unused, blocked by
     # the test-mode constants, proved redundant, and the spare flops' faults, which are on no chain.
+    def denominator(table):
+        return sum(count for name, count in table.items() if not name.startswith(("untestable", "unobservable")))
+
     def coverage(table):
-        total = sum(table.values())
-        excluded = sum(count for name, count in table.items() if name.startswith(("untestable", "unobservable")))
         detected = sum(count for name, count in table.items() if name.startswith("detected"))
-        return 100.0 * detected / (total - excluded), 100.0 * detected / total
+        return 100.0 * detected / denominator(table), 100.0 * detected / sum(table.values())
 
     test_collapsed, fault_collapsed = coverage(counts)
     test_full, fault_full = coverage(weighted)
+
+    # both sides of the macro shadow, with the points of test coverage that each costs
+    shadow = {side: {"collapsed": counts[name], "uncollapsed": weighted[name],
+                     "test_coverage_points": 100.0 * counts[name] / denominator(counts),
+                     "test_coverage_points_uncollapsed": 100.0 * weighted[name] / denominator(weighted)}
+              for side, name in (("input side", INPUT_SHADOW), ("read-data side", READ_SHADOW))}
+
+    # scan path: blocked in capture, reached in a shift cycle
+    scan_path = [index for index, fault in enumerate(classes)
+                 if fault["class"] == "blocked" and info["modes"]["shift"]["reach"][index]]
+    credited = Counter(final[index] for index in scan_path)
+    scan_summary = {"classes": len(scan_path), "chain_test": credited["detected: chain test"],
+                    "reset_pattern": credited["detected: reset pattern"],
+                    "undetected": counts[SCAN_PATH_UNDETECTED], "undetected_uncollapsed": weighted[SCAN_PATH_UNDETECTED]}
 
     # spot check of detections against a plain full evaluation
     checked = 0
@@ -516,6 +545,7 @@ def main():
         "counts": dict(counts), "uncollapsed_counts": dict(weighted),
         "test_coverage": test_collapsed, "fault_coverage": fault_collapsed,
         "test_coverage_uncollapsed": test_full, "fault_coverage_uncollapsed": fault_full,
+        "macro_shadow": shadow, "scan_path": scan_summary,
         "checked": checked,
         "seconds": times,
     }
@@ -538,8 +568,15 @@ def main():
         print(f"  {name}: {count} ({weighted[name]} uncollapsed)")
     print(f"test coverage {test_collapsed:.2f}%, fault coverage {fault_collapsed:.2f}% (collapsed)")
     print(f"test coverage {test_full:.2f}%, fault coverage {fault_full:.2f}% (uncollapsed)")
+    for side, figures in shadow.items():
+        print(f"macro shadow, {side}: {figures['collapsed']} collapsed ({figures['uncollapsed']} uncollapsed), "
+              f"{figures['test_coverage_points']:.2f} points of test coverage "
+              f"({figures['test_coverage_points_uncollapsed']:.2f} uncollapsed)")
     blocked = "untestable: blocked by the test-mode constants"
     print(f"blocked by the test-mode constants: {counts[blocked]} collapsed, {weighted[blocked]} uncollapsed")
+    print(f"scan path: {len(scan_path)} classes blocked in capture that a shift cycle reaches, "
+          f"{scan_summary['chain_test']} detected by the chain test, {scan_summary['reset_pattern']} by a reset "
+          f"pattern, {scan_summary['undetected']} undetected ({scan_summary['undetected_uncollapsed']} uncollapsed)")
     print(f"patterns: {random_count} random, {sat_count} from the solver, {len(patterns)} of {before_compaction} "
           f"kept by reverse-order simulation, {len(reset_patterns)} reset patterns")
     for index in sorted(limits):

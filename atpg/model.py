@@ -545,11 +545,12 @@ def main():
     macro_seen = observable(model, order, [None] * len(model.types), macro_inputs)
     spare_seen = observable(model, order, [None] * len(model.types), spare_inputs)
 
-    # "macro": seen or set only through a macro, so untestable while the patterns take the macros as
-    # unknown; "spare": only behind the spare flops, which are on no chain
+    # "macro_inputs": seen only at a macro's inputs; "read_data": set only by a macro's outputs. Both
+    # are untestable only while the patterns take the macros as unknown. "spare": only behind the
+    # spare flops, which are on no chain.
     def structural(node, stuck):
         if model.types[node] == XSRC:
-            return "macro" if node in macro_outputs else "spare"
+            return "read_data" if node in macro_outputs else "spare"
         if tie_value[node] == stuck:
             return "tied"
         if all_value[node] == stuck:
@@ -557,7 +558,7 @@ def main():
         if not all_seen[node]:
             if not free_seen[node]:
                 if macro_seen[node]:
-                    return "macro"
+                    return "macro_inputs"
                 return "spare" if spare_seen[node] else "unused"
             return "tied" if not tie_seen[node] else "blocked"
         return None

@@ -20,8 +20,10 @@ CLASSES = {
     "unused": "untestable: unused output",
     "redundant": "untestable: redundant",
     "spare": "unobservable: spare flops",
-    "macro": "ATPG-untestable: macro shadow",
-    "shift_undetected": "undetected: blocked in capture, not detected by the chain test or reset pattern",
+    "macro_inputs": "ATPG-untestable: macro shadow, input side",
+    "read_data": "ATPG-untestable: macro shadow, read-data side",
+    "scan_path_undetected": "undetected: scan path, not detected by the chain test",
+    "reset_undetected": "undetected: blocked in capture, not detected by a reset pattern",
     "aborted": "aborted",
 }
 FIGURES = (["faults_uncollapsed", "faults_clock", "classes"] + list(CLASSES)
