@@ -359,6 +359,47 @@ def build(netlist_path, liberty_path, mode="capture", observe_macro_inputs=False
     return netlist, model, sites, clock_sites, observe, macro_inputs, spare_inputs, macro_outputs, sources, problems
 
 
+def observation_trees(netlist, test_mode):
+    """Scan flops clocked through a clock gate that test_mode opens, the XOR2 cells of the trees at
+    their D pins, and how many of the untied macro input nets the trees take"""
+    gates = [name for name, cell in netlist.cells.items() if CLOCK_GATE.match(cell)
+             and all(scan_chains.driven_by_port(netlist, netlist.pins[name].get(pin, ""), test_mode)
+                     for pin in ("GATE", "SCE"))]
+    flops = []
+    pending = [netlist.pins[name].get("GCLK") for name in gates]
+    while pending:
+        net = pending.pop()
+        for load, pin in netlist.loads.get(net, []):
+            cell = netlist.cells[load]
+            if SCAN_FLOP.match(cell) and pin == "CLK":
+                flops.append(load)
+            elif cell.startswith(("sg13g2_buf", "sg13g2_inv")) and pin == "A":
+                pending.append(netlist.pins[load].get("X") or netlist.pins[load].get("Y"))
+    xors = set()
+    tapped = set()
+    pending = [netlist.pins[name].get("D") for name in flops]
+    while pending:
+        net = pending.pop()
+        name, _ = netlist.driver.get(net, (None, None))
+        if name and netlist.cells[name].startswith("sg13g2_xor2") and name not in xors:
+            xors.add(name)
+            pending.extend(netlist.pins[name].get(pin) for pin in ("A", "B"))
+        else:
+            tapped.add(net)
+    untied = set()
+    for name, cell in netlist.cells.items():
+        if not cell.startswith("RM_"):
+            continue
+        for pin, value in netlist.pins[name].items():
+            if pin in MACRO_OUTPUTS or pin == "CLK" or pin.endswith("_CLK"):
+                continue
+            for net in bus_nets(value):
+                driver = netlist.driver.get(net)
+                if not driver or not netlist.cells[driver[0]].startswith(("sg13g2_tiehi", "sg13g2_tielo")):
+                    untied.add(net)
+    return len(gates), len(flops), len(xors), len(tapped & untied), len(untied)
+
+
 def topological(model):
     count = len(model.types)
     fanout = [[] for _ in range(count)]
@@ -588,6 +629,8 @@ def main():
         for fault in representatives:
             out.write(f"{fault['node']} {fault['stuck']}\n")
 
+    gates, flops, xors, tapped, untied = observation_trees(netlist, test_mode)
+
     # The shift and reset cycles get models of their own over the same sites and flops, for the
     # sequence simulation of the chain test and the reset patterns.
     modes = {}
@@ -621,6 +664,7 @@ def main():
         json.dump({"names": model.names, "sources": sources, "observe": observe,
                    "macro_inputs": macro_inputs, "spare_inputs": spare_inputs,
                    "chains": chains, "classes": representatives, "modes": modes,
+                   "observation": {"gates": gates, "flops": flops, "xor2": xors, "nets": tapped, "untied": untied},
                    "uncollapsed": len(faults),
                    "uncollapsed_clock": sum(1 for node, _, _ in sites if node in presence) * 2}, out)
 
@@ -635,6 +679,8 @@ def main():
     print("structural: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
     for mode, data in modes.items():
         print(f"{mode} model: {sum(data['reach'])} classes can reach a flop or an output")
+    print(f"observation: {flops} scan flops behind {gates} clock gates that test_mode opens, {xors} XOR2 cells, "
+          f"{tapped} of {untied} untied macro input nets taken")
     for chain, data in enumerate(chains):
         print(f"chain {chain}: {len(data['flops'])} flops, {data['scan_in']} to {data['scan_out']}, "
               f"{sum(data['parity'])} flops loaded inverted")

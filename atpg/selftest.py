@@ -29,7 +29,7 @@ CLASSES = {
 FIGURES = (["faults_uncollapsed", "faults_clock", "classes"] + list(CLASSES)
            + [f"{name}_uncollapsed" for name in CLASSES]
            + ["test_coverage", "fault_coverage", "test_coverage_uncollapsed", "fault_coverage_uncollapsed",
-              "chain_flops", "reset_patterns"])
+              "chain_flops", "reset_patterns", "observation_flops", "observation_xor2", "observation_nets"])
 COVERAGES = {"test_coverage", "fault_coverage", "test_coverage_uncollapsed", "fault_coverage_uncollapsed"}
 
 
@@ -90,7 +90,8 @@ def figures(work, netlist, liberty, fsim, chains, extra):
     with open(os.path.join(work, "summary.json")) as source:
         summary = json.load(source)
     with open(os.path.join(work, "model.json")) as source:
-        chains = json.load(source)["chains"]
+        model = json.load(source)
+    chains = model["chains"]
     got = {name: summary[name] for name in ("faults_uncollapsed", "faults_clock", "classes")}
     got.update(class_counts(summary["counts"], "counts"))
     got.update({f"{name}_uncollapsed": count
@@ -99,6 +100,8 @@ def figures(work, netlist, liberty, fsim, chains, extra):
         got[name] = summary[name]
     got["chain_flops"] = sum(len(chain["flops"]) for chain in chains)
     got["reset_patterns"] = summary["reset_patterns"]
+    for name in ("flops", "xor2", "nets"):
+        got[f"observation_{name}"] = model["observation"][name]
     return got, summary
 
 
