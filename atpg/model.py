@@ -360,10 +360,11 @@ def build(netlist_path, liberty_path, mode="capture", observe_macro_inputs=False
 
 
 def observation_trees(netlist, test_mode):
-    """Scan flops clocked through a clock gate that test_mode opens, the XOR2 cells of the trees at
-    their D pins, and how many of the untied macro input nets the trees take"""
+    """Scan flops clocked through a clock gate whose GATE or SCE follows test_mode, the XOR2 cells of
+    the trees at their D pins, the untied macro input nets that the trees take, and the nets that
+    reach one tree an even number of times, whose faults cancel there"""
     gates = [name for name, cell in netlist.cells.items() if CLOCK_GATE.match(cell)
-             and all(scan_chains.driven_by_port(netlist, netlist.pins[name].get(pin, ""), test_mode)
+             and any(scan_chains.driven_by_port(netlist, netlist.pins[name].get(pin, ""), test_mode)
                      for pin in ("GATE", "SCE"))]
     flops = []
     pending = [netlist.pins[name].get("GCLK") for name in gates]
@@ -376,16 +377,26 @@ def observation_trees(netlist, test_mode):
             elif cell.startswith(("sg13g2_buf", "sg13g2_inv")) and pin == "A":
                 pending.append(netlist.pins[load].get("X") or netlist.pins[load].get("Y"))
     xors = set()
-    tapped = set()
-    pending = [netlist.pins[name].get("D") for name in flops]
-    while pending:
-        net = pending.pop()
-        name, _ = netlist.driver.get(net, (None, None))
-        if name and netlist.cells[name].startswith("sg13g2_xor2") and name not in xors:
-            xors.add(name)
-            pending.extend(netlist.pins[name].get(pin) for pin in ("A", "B"))
-        else:
-            tapped.add(net)
+    taken = set()
+    cancelled = set()
+    for flop in flops:
+        # each path through the tree counts, so a net that arrives twice shows an even count
+        count = defaultdict(int)
+        pending = [netlist.pins[flop].get("D")]
+        steps = 0
+        while pending:
+            net = pending.pop()
+            name, _ = netlist.driver.get(net, (None, None))
+            if name and netlist.cells[name].startswith("sg13g2_xor2"):
+                steps += 1
+                if steps > 4096:
+                    raise ValueError(f"the XOR2 tree at {flop} has more than 4096 cells on its paths")
+                xors.add(name)
+                pending.extend(netlist.pins[name].get(pin) for pin in ("A", "B"))
+            else:
+                count[net] += 1
+        taken.update(net for net, times in count.items() if times % 2)
+        cancelled.update(net for net, times in count.items() if not times % 2)
     untied = set()
     for name, cell in netlist.cells.items():
         if not cell.startswith("RM_"):
@@ -397,7 +408,8 @@ def observation_trees(netlist, test_mode):
                 driver = netlist.driver.get(net)
                 if not driver or not netlist.cells[driver[0]].startswith(("sg13g2_tiehi", "sg13g2_tielo")):
                     untied.add(net)
-    return len(gates), len(flops), len(xors), len(tapped & untied), len(untied)
+    return {"gates": len(gates), "flops": len(flops), "xor2": len(xors), "nets": len(taken & untied),
+            "untied": len(untied), "cancelled": len(cancelled & untied)}
 
 
 def topological(model):
@@ -629,7 +641,12 @@ def main():
         for fault in representatives:
             out.write(f"{fault['node']} {fault['stuck']}\n")
 
-    gates, flops, xors, tapped, untied = observation_trees(netlist, test_mode)
+    try:
+        trees = observation_trees(netlist, test_mode)
+    except ValueError as error:
+        print(f"model: {error}")
+        print("Capture model: FAIL")
+        return 1
 
     # The shift and reset cycles get models of their own over the same sites and flops, for the
     # sequence simulation of the chain test and the reset patterns.
@@ -664,7 +681,7 @@ def main():
         json.dump({"names": model.names, "sources": sources, "observe": observe,
                    "macro_inputs": macro_inputs, "spare_inputs": spare_inputs,
                    "chains": chains, "classes": representatives, "modes": modes,
-                   "observation": {"gates": gates, "flops": flops, "xor2": xors, "nets": tapped, "untied": untied},
+                   "observation": trees,
                    "uncollapsed": len(faults),
                    "uncollapsed_clock": sum(1 for node, _, _ in sites if node in presence) * 2}, out)
 
@@ -679,8 +696,9 @@ def main():
     print("structural: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
     for mode, data in modes.items():
         print(f"{mode} model: {sum(data['reach'])} classes can reach a flop or an output")
-    print(f"observation: {flops} scan flops behind {gates} clock gates that test_mode opens, {xors} XOR2 cells, "
-          f"{tapped} of {untied} untied macro input nets taken")
+    print(f"observation: {trees['flops']} scan flops behind {trees['gates']} clock gates that test_mode opens, "
+          f"{trees['xor2']} XOR2 cells, {trees['nets']} of {trees['untied']} untied macro input nets taken, "
+          f"{trees['cancelled']} reaching a tree an even number of times")
     for chain, data in enumerate(chains):
         print(f"chain {chain}: {len(data['flops'])} flops, {data['scan_in']} to {data['scan_out']}, "
               f"{sum(data['parity'])} flops loaded inverted")

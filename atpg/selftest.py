@@ -29,7 +29,8 @@ CLASSES = {
 FIGURES = (["faults_uncollapsed", "faults_clock", "classes"] + list(CLASSES)
            + [f"{name}_uncollapsed" for name in CLASSES]
            + ["test_coverage", "fault_coverage", "test_coverage_uncollapsed", "fault_coverage_uncollapsed",
-              "chain_flops", "reset_patterns", "observation_flops", "observation_xor2", "observation_nets"])
+              "chain_flops", "reset_patterns", "observation_flops", "observation_xor2", "observation_nets",
+              "observation_cancelled"])
 COVERAGES = {"test_coverage", "fault_coverage", "test_coverage_uncollapsed", "fault_coverage_uncollapsed"}
 
 
@@ -100,7 +101,7 @@ def figures(work, netlist, liberty, fsim, chains, extra):
         got[name] = summary[name]
     got["chain_flops"] = sum(len(chain["flops"]) for chain in chains)
     got["reset_patterns"] = summary["reset_patterns"]
-    for name in ("flops", "xor2", "nets"):
+    for name in ("flops", "xor2", "nets", "cancelled"):
         got[f"observation_{name}"] = model["observation"][name]
     return got, summary
 
