@@ -8,8 +8,8 @@ ATPG_RETRY_SECONDS ?= 900
 ATPG_PYTHON = $(ATPG_BUILD)/venv/bin/python
 ATPG_STIL = $(ATPG_BUILD)/$(DESIGN).stil
 
-.PHONY: atpg atpg-patterns atpg-sim atpg-sim-bad atpg-compaction-bad atpg-chain-bad
-atpg: atpg-sim atpg-sim-bad atpg-compaction-bad atpg-chain-bad
+.PHONY: atpg atpg-patterns atpg-sim atpg-sim-bad atpg-padding-bad atpg-compaction-bad atpg-chain-bad
+atpg: atpg-sim atpg-sim-bad atpg-padding-bad atpg-compaction-bad atpg-chain-bad
 atpg-patterns: $(ATPG_STIL)
 
 $(ATPG_PYTHON):
@@ -141,6 +141,30 @@ atpg-sim-bad: $(ATPG_STIL) $(ATPG_SDF)/written
 	  echo "Functional pattern simulation failed on the flipped result beat, as it must."; \
 	else echo "Functional pattern bad input: FAIL (the run did not fail)"; status=1; fi; \
 	exit $$status
+
+# Planted fault at the hold padding, at slow: the cell that drives A_ADDR[0] of ring macro 7 must be
+# a padding cell whose output faults the patterns both detect. Its output is opened and a tie cell of
+# the value that the first detecting pattern exposes drives the pin's net, and the run of that
+# pattern must fail with a miss.
+ATPG_PADDING_MACRO ?= u_core.u_ring.g_macro[7].u_ram.u_macro
+ATPG_PADDING_PIN ?= A_ADDR[0]
+$(ATPG_BUILD)/padding.v: $(ATPG_BUILD)/summary.json atpg/spoil.py
+	python3 -B atpg/spoil.py stuck-padding $(BUILD)/final.v $@.new --model $(ATPG_BUILD)/model.json \
+	  --classes $(ATPG_BUILD)/classes.txt --macro '$(ATPG_PADDING_MACRO)' --pin '$(ATPG_PADDING_PIN)' \
+	  --run $(ATPG_BUILD)/padding.run > $(ATPG_BUILD)/padding.out 2>&1; status=$$?; cat $(ATPG_BUILD)/padding.out; \
+	  test $$status -eq 0 && test -s $@.new
+	mv $@.new $@
+
+atpg-padding-bad: OWN_THREADS = 1
+atpg-padding-bad: $(ATPG_BUILD)/padding.v $(ATPG_STIL) $(ATPG_SDF)/written
+	( $(call own_sim_timed,stil_tb,slow,$(ATPG_SDF)/slow.sdf,$(KIT_MEMORIES) $(ATPG_BUILD)/padding.v \
+	    tb/netlist/bondpad_70x70.v atpg/stil_tb.sv +stil=$(ATPG_STIL) $$(head -1 $(ATPG_BUILD)/padding.run), \
+	    $(ATPG_BUILD)/bad-padding) ); \
+	label=$$(sed -n 2p $(ATPG_BUILD)/padding.run); log=$(ATPG_BUILD)/bad-padding.log; \
+	grep -E "^MISS|Scan patterns" $$log | head -3; \
+	if test -n "$$label" && grep -q "^MISS $$label," $$log && grep -q "Scan patterns: FAIL" $$log; then \
+	  echo "Pattern simulation failed on the stuck padding cell in $$label, as it must."; \
+	else echo "Padding bad input: FAIL (the run did not fail in $${label:-no pattern})"; exit 1; fi
 
 # The generator's own checks on bad inputs: the compacted set less its last pattern must miss a
 # fault of the full set, and the chain test without chain 3's scan-out strobes must leave that

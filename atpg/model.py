@@ -618,6 +618,7 @@ def main():
 
     classes = {}
     faults = []
+    site_classes = {}
     for node, cell, pin in sites:
         for stuck in (0, 1):
             root = union.find((node, stuck))
@@ -631,6 +632,11 @@ def main():
                     fault.update(node=node, stuck=0, site=[cell, pin])
             faults.append((cell, pin, stuck, root))
     representatives = list(classes.values())
+
+    # collapsed class of each site's stuck-at-0 and stuck-at-1, by the class's line in the lists
+    position = {root: index for index, root in enumerate(classes)}
+    for cell, pin, stuck, root in faults:
+        site_classes.setdefault(f"{cell}/{pin}", [None, None])[stuck] = position[root]
     for fault in representatives:
         fault["class"] = structural(fault["node"], fault["stuck"])
 
@@ -680,7 +686,7 @@ def main():
     with open(os.path.join(options.out, "model.json"), "w") as out:
         json.dump({"names": model.names, "sources": sources, "observe": observe,
                    "macro_inputs": macro_inputs, "spare_inputs": spare_inputs,
-                   "chains": chains, "classes": representatives, "modes": modes,
+                   "chains": chains, "classes": representatives, "site_classes": site_classes, "modes": modes,
                    "observation": trees,
                    "uncollapsed": len(faults),
                    "uncollapsed_clock": sum(1 for node, _, _ in sites if node in presence) * 2}, out)

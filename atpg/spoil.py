@@ -1,10 +1,19 @@
 #!/usr/bin/env python3
 # Planted faults for the pattern simulation: one expected bit flipped in the STIL file's scan or
-# functional pattern, or one inverter of the final netlist made a buffer where the first pattern tests it
+# functional pattern, one inverter of the final netlist made a buffer where the first pattern tests it,
+# or the hold padding cell at a macro pin stuck where the patterns must see it
 import argparse
 import json
+import os
 import re
 import sys
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "signoff", "own"))
+from netlist import Netlist  # noqa: E402
+
+# The router's hold repair names the cells it adds hold<N>.
+HOLD_PREFIX = "hold"
+CHAIN_TEST = "chain test"
 
 
 def flip_bit(source, target):
@@ -83,14 +92,115 @@ def change_gate(source, target, model_path, status_path):
     return 1
 
 
+def read_classes(path, model):
+    """Each collapsed class's verdict and its detecting pattern (None, a number or the chain test)"""
+    lines = [line.rstrip("\n") for line in open(path) if not line.startswith("#")]
+    if len(lines) != len(model["classes"]):
+        raise ValueError(f"{path} lists {len(lines)} classes, the model has {len(model['classes'])}")
+    verdicts = []
+    for index, (line, fault) in enumerate(zip(lines, model["classes"])):
+        fields = line.split(" ", 3)
+        if len(fields) != 4 or fields[0] != model["names"][fault["node"]] or fields[1] != str(fault["stuck"]):
+            raise ValueError(f"{path}: class {index} is not {model['names'][fault['node']]} "
+                             f"stuck-at-{fault['stuck']}: {line[:120]}")
+        match = re.fullmatch(r"(detected|detected: reset pattern) pattern (\d+)", fields[3])
+        if match:
+            verdicts.append((match.group(1), int(match.group(2))))
+        elif fields[3] == "detected: chain test":
+            verdicts.append((fields[3], CHAIN_TEST))
+        else:
+            verdicts.append((fields[3], None))
+    return verdicts
+
+
+def stuck_padding(source, target, model_path, classes_path, macro, pin, run_path):
+    netlist = Netlist(source)
+    instance = next((name for name in (macro, "\\" + macro) if name in netlist.cells), None)
+    if instance is None:
+        print(f"spoil: FAIL (no macro {macro} in {source})")
+        return 1
+    match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
+    value = netlist.pins[instance].get(match.group(1) if match else pin, "")
+    nets = [net.strip() for net in value[1:-1].split(",")] if value.startswith("{") else [value]
+    bit = int(match.group(2)) if match else 0
+    if not value or bit >= len(nets) or (match and not value.startswith("{")):
+        print(f"spoil: FAIL ({instance} has no net at {pin}: {value[:80]!r})")
+        return 1
+    # a concatenation lists the most significant bit first
+    net = nets[len(nets) - 1 - bit]
+    if net not in netlist.driver:
+        print(f"spoil: FAIL (net {net} at {pin} of {instance} has no driver)")
+        return 1
+    driver, output = netlist.driver[net]
+    cell = netlist.cells[driver]
+    print(f"{pin} of {instance} is on net {net}, driven by {cell} {driver} ({output})")
+    if not (cell.startswith("sg13g2_dlygate") or (cell.startswith("sg13g2_buf_") and driver.startswith(HOLD_PREFIX))):
+        print(f"spoil: FAIL ({cell} {driver} drives {pin} of {instance}, and it is no hold padding cell)")
+        return 1
+
+    # both faults of the padding cell's output, through their collapsed classes
+    model = json.load(open(model_path))
+    site = f"{driver}/{output}"
+    if site not in model["site_classes"]:
+        print(f"spoil: FAIL ({site} has no faults in the model)")
+        return 1
+    verdicts = read_classes(classes_path, model)
+    found = []
+    for stuck, index in enumerate(model["site_classes"][site]):
+        verdict, pattern = verdicts[index]
+        representative = model["names"][model["classes"][index]["node"]]
+        print(f"{site} stuck-at-{stuck}: class of {representative} stuck-at-{model['classes'][index]['stuck']}, "
+              f"{verdict}" + (f" pattern {pattern}" if isinstance(pattern, int) else ""))
+        if pattern is not None:
+            found.append((-1 if pattern == CHAIN_TEST else pattern, stuck, pattern))
+    if len(found) != 2:
+        print(f"spoil: FAIL ({2 - len(found)} of the two faults of {site} undetected)")
+        return 1
+
+    # The first detecting pattern picks the stuck value. The padding cell stays, with its output
+    # open, so that the SDF still matches every cell, and a tie cell drives the pin's net.
+    _, stuck, pattern = min(found)
+    text = open(source).read()
+    found_statements = list(re.finditer(rf"^\s*{re.escape(cell)}\s+{re.escape(driver)}\s*\(.*?\);", text,
+                                        flags=re.M | re.S))
+    if len(found_statements) != 1:
+        print(f"spoil: FAIL ({len(found_statements)} statements of {driver} in {source})")
+        return 1
+    statement = found_statements[0]
+    opened, count = re.subn(rf"\.{output}\(\s*{re.escape(net)}\s*\)", f".{output}()", statement.group(0))
+    if count != 1:
+        print(f"spoil: FAIL (no .{output}({net}) in the statement of {driver})")
+        return 1
+    tie = "sg13g2_tiehi planted_stuck_high (.L_HI" if stuck else "sg13g2_tielo planted_stuck_low (.L_LO"
+    open(target, "w").write(text[:statement.start()] + opened + f"\n {tie}({net} ));" + text[statement.end():])
+    if pattern == CHAIN_TEST:
+        loads, label = "+first_load=0 +last_load=0", CHAIN_TEST
+    else:
+        loads, label = f"+first_load={pattern + 1} +last_load={pattern + 1}", f"pattern {pattern}"
+    open(run_path, "w").write(f"{loads}\n{label}\n")
+    print(f"tied {net} to {stuck} in place of {driver}/{output}; {label} detects it first")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["flip-bit", "flip-functional", "change-gate"])
+    parser.add_argument("kind", choices=["flip-bit", "flip-functional", "change-gate", "stuck-padding"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--model")
     parser.add_argument("--status")
+    parser.add_argument("--classes")
+    parser.add_argument("--macro", default="u_core.u_ring.g_macro[7].u_ram.u_macro")
+    parser.add_argument("--pin", default="A_ADDR[0]")
+    parser.add_argument("--run", help="stuck-padding: writes the run's load plusargs and the label of its miss")
     options = parser.parse_args()
+    if options.kind == "stuck-padding":
+        try:
+            return stuck_padding(options.source, options.target, options.model, options.classes, options.macro,
+                                 options.pin, options.run)
+        except (OSError, ValueError, KeyError) as error:
+            print(f"spoil: FAIL ({error})")
+            return 1
     if options.kind == "flip-bit":
         return flip_bit(options.source, options.target)
     if options.kind == "flip-functional":
