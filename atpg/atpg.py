@@ -435,7 +435,13 @@ def main():
     # reset patterns: every reset of a flop that rst_n clears, with the test clock stopped
     started = time.time()
     cycles = sequence.Sequences(work, info, options.fsim, log)
-    candidates = [index for index, value in enumerate(status) if value < 0 and info["modes"]["reset"]["reach"][index]]
+    # The scan path, blocked in capture and reached in a shift cycle, is left to the chain test. A
+    # reset pattern would credit it through its ideal load and unload, which never shift.
+    scan_path = [index for index, fault in enumerate(classes)
+                 if fault["class"] == "blocked" and info["modes"]["shift"]["reach"][index]]
+    on_scan_path = set(scan_path)
+    candidates = [index for index, value in enumerate(status) if value < 0 and info["modes"]["reset"]["reach"][index]
+                  and index not in on_scan_path]
     loads = cycles.reset_patterns(info["chains"], options.reset_patterns, options.seed)
     good = [bits for kind, bits in cycles.run(cycles.reset_steps(loads), "-", path("status.reset_good.txt"), [],
                                               "reset_good") if kind == "unload"]
@@ -513,12 +519,9 @@ def main():
                      "test_coverage_points_uncollapsed": 100.0 * weighted[name] / denominator(weighted)}
               for side, name in (("input side", INPUT_SHADOW), ("read-data side", READ_SHADOW))}
 
-    # scan path: blocked in capture, reached in a shift cycle
-    scan_path = [index for index, fault in enumerate(classes)
-                 if fault["class"] == "blocked" and info["modes"]["shift"]["reach"][index]]
+    # scan path, credited by the chain test alone
     credited = Counter(final[index] for index in scan_path)
     scan_summary = {"classes": len(scan_path), "chain_test": credited["detected: chain test"],
-                    "reset_pattern": credited["detected: reset pattern"],
                     "undetected": counts[SCAN_PATH_UNDETECTED], "undetected_uncollapsed": weighted[SCAN_PATH_UNDETECTED]}
 
     # spot check of detections against a plain full evaluation
@@ -575,8 +578,8 @@ def main():
     blocked = "untestable: blocked by the test-mode constants"
     print(f"blocked by the test-mode constants: {counts[blocked]} collapsed, {weighted[blocked]} uncollapsed")
     print(f"scan path: {len(scan_path)} classes blocked in capture that a shift cycle reaches, "
-          f"{scan_summary['chain_test']} detected by the chain test, {scan_summary['reset_pattern']} by a reset "
-          f"pattern, {scan_summary['undetected']} undetected ({scan_summary['undetected_uncollapsed']} uncollapsed)")
+          f"{scan_summary['chain_test']} detected by the chain test, {scan_summary['undetected']} undetected "
+          f"({scan_summary['undetected_uncollapsed']} uncollapsed)")
     print(f"patterns: {random_count} random, {sat_count} from the solver, {len(patterns)} of {before_compaction} "
           f"kept by reverse-order simulation, {len(reset_patterns)} reset patterns")
     for index in sorted(limits):
