@@ -359,6 +359,59 @@ def build(netlist_path, liberty_path, mode="capture", observe_macro_inputs=False
     return netlist, model, sites, clock_sites, observe, macro_inputs, spare_inputs, macro_outputs, sources, problems
 
 
+def observation_trees(netlist, test_mode):
+    """Scan flops clocked through a clock gate whose GATE or SCE follows test_mode, the XOR2 cells of
+    the trees at their D pins, the untied macro input nets that the trees take, and the nets that
+    reach one tree an even number of times, whose faults cancel there"""
+    gates = [name for name, cell in netlist.cells.items() if CLOCK_GATE.match(cell)
+             and any(scan_chains.driven_by_port(netlist, netlist.pins[name].get(pin, ""), test_mode)
+                     for pin in ("GATE", "SCE"))]
+    flops = []
+    pending = [netlist.pins[name].get("GCLK") for name in gates]
+    while pending:
+        net = pending.pop()
+        for load, pin in netlist.loads.get(net, []):
+            cell = netlist.cells[load]
+            if SCAN_FLOP.match(cell) and pin == "CLK":
+                flops.append(load)
+            elif cell.startswith(("sg13g2_buf", "sg13g2_inv")) and pin == "A":
+                pending.append(netlist.pins[load].get("X") or netlist.pins[load].get("Y"))
+    xors = set()
+    taken = set()
+    cancelled = set()
+    for flop in flops:
+        # each path through the tree counts, so a net that arrives twice shows an even count
+        count = defaultdict(int)
+        pending = [netlist.pins[flop].get("D")]
+        steps = 0
+        while pending:
+            net = pending.pop()
+            name, _ = netlist.driver.get(net, (None, None))
+            if name and netlist.cells[name].startswith("sg13g2_xor2"):
+                steps += 1
+                if steps > 4096:
+                    raise ValueError(f"the XOR2 tree at {flop} has more than 4096 cells on its paths")
+                xors.add(name)
+                pending.extend(netlist.pins[name].get(pin) for pin in ("A", "B"))
+            else:
+                count[net] += 1
+        taken.update(net for net, times in count.items() if times % 2)
+        cancelled.update(net for net, times in count.items() if not times % 2)
+    untied = set()
+    for name, cell in netlist.cells.items():
+        if not cell.startswith("RM_"):
+            continue
+        for pin, value in netlist.pins[name].items():
+            if pin in MACRO_OUTPUTS or pin == "CLK" or pin.endswith("_CLK"):
+                continue
+            for net in bus_nets(value):
+                driver = netlist.driver.get(net)
+                if not driver or not netlist.cells[driver[0]].startswith(("sg13g2_tiehi", "sg13g2_tielo")):
+                    untied.add(net)
+    return {"gates": len(gates), "flops": len(flops), "xor2": len(xors), "nets": len(taken & untied),
+            "untied": len(untied), "cancelled": len(cancelled & untied)}
+
+
 def topological(model):
     count = len(model.types)
     fanout = [[] for _ in range(count)]
@@ -545,11 +598,12 @@ def main():
     macro_seen = observable(model, order, [None] * len(model.types), macro_inputs)
     spare_seen = observable(model, order, [None] * len(model.types), spare_inputs)
 
-    # "macro": seen or set only through a macro, so untestable while the patterns take the macros as
-    # unknown; "spare": only behind the spare flops, which are on no chain
+    # "macro_inputs": seen only at a macro's inputs; "read_data": set only by a macro's outputs. Both
+    # are untestable only while the patterns take the macros as unknown. "spare": only behind the
+    # spare flops, which are on no chain.
     def structural(node, stuck):
         if model.types[node] == XSRC:
-            return "macro" if node in macro_outputs else "spare"
+            return "read_data" if node in macro_outputs else "spare"
         if tie_value[node] == stuck:
             return "tied"
         if all_value[node] == stuck:
@@ -557,13 +611,14 @@ def main():
         if not all_seen[node]:
             if not free_seen[node]:
                 if macro_seen[node]:
-                    return "macro"
+                    return "macro_inputs"
                 return "spare" if spare_seen[node] else "unused"
             return "tied" if not tie_seen[node] else "blocked"
         return None
 
     classes = {}
     faults = []
+    site_classes = {}
     for node, cell, pin in sites:
         for stuck in (0, 1):
             root = union.find((node, stuck))
@@ -577,6 +632,11 @@ def main():
                     fault.update(node=node, stuck=0, site=[cell, pin])
             faults.append((cell, pin, stuck, root))
     representatives = list(classes.values())
+
+    # collapsed class of each site's stuck-at-0 and stuck-at-1, by the class's line in the lists
+    position = {root: index for index, root in enumerate(classes)}
+    for cell, pin, stuck, root in faults:
+        site_classes.setdefault(f"{cell}/{pin}", [None, None])[stuck] = position[root]
     for fault in representatives:
         fault["class"] = structural(fault["node"], fault["stuck"])
 
@@ -586,6 +646,13 @@ def main():
         out.write(f"faults {len(representatives)}\n")
         for fault in representatives:
             out.write(f"{fault['node']} {fault['stuck']}\n")
+
+    try:
+        trees = observation_trees(netlist, test_mode)
+    except ValueError as error:
+        print(f"model: {error}")
+        print("Capture model: FAIL")
+        return 1
 
     # The shift and reset cycles get models of their own over the same sites and flops, for the
     # sequence simulation of the chain test and the reset patterns.
@@ -619,7 +686,8 @@ def main():
     with open(os.path.join(options.out, "model.json"), "w") as out:
         json.dump({"names": model.names, "sources": sources, "observe": observe,
                    "macro_inputs": macro_inputs, "spare_inputs": spare_inputs,
-                   "chains": chains, "classes": representatives, "modes": modes,
+                   "chains": chains, "classes": representatives, "site_classes": site_classes, "modes": modes,
+                   "observation": trees,
                    "uncollapsed": len(faults),
                    "uncollapsed_clock": sum(1 for node, _, _ in sites if node in presence) * 2}, out)
 
@@ -634,6 +702,9 @@ def main():
     print("structural: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
     for mode, data in modes.items():
         print(f"{mode} model: {sum(data['reach'])} classes can reach a flop or an output")
+    print(f"observation: {trees['flops']} scan flops behind {trees['gates']} clock gates that test_mode opens, "
+          f"{trees['xor2']} XOR2 cells, {trees['nets']} of {trees['untied']} untied macro input nets taken, "
+          f"{trees['cancelled']} reaching a tree an even number of times")
     for chain, data in enumerate(chains):
         print(f"chain {chain}: {len(data['flops'])} flops, {data['scan_in']} to {data['scan_out']}, "
               f"{sum(data['parity'])} flops loaded inverted")
