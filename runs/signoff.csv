@@ -20,16 +20,16 @@ fll_chip64,bench_power_from_ns,851131
 fll_chip64,bench_power_to_ns,1.11123e+06
 fll_chip64,bench_update_interval_cycles,550
 fll_chip64,bench_update_latency_cycles,628
-fll_chip64,cell_area_um2,821263
+fll_chip64,cell_area_um2,869210
 fll_chip64,core_area_um2,3.95378e+06
 fll_chip64,die_area_um2,7.47113e+06
-fll_chip64,excepted_endpoints,21128
+fll_chip64,excepted_endpoints,21192
 fll_chip64,exceptions,11
-fll_chip64,hold_slack_ns,0.073139
+fll_chip64,hold_slack_ns,0.087345
 fll_chip64,max_delays_ns,47.519
 fll_chip64,period_ns,7.519
-fll_chip64,power_mw,184.596
-fll_chip64,setup_slack_ns,0.688685
+fll_chip64,power_mw,189.034
+fll_chip64,setup_slack_ns,0.66987
 fll_chip64,synth_cells,39358
-fll_chip64,timed_endpoints,77522
-fll_chip64,wire_length_um,3.20918e+06
+fll_chip64,timed_endpoints,78398
+fll_chip64,wire_length_um,3.37009e+06
