@@ -142,15 +142,16 @@ atpg-sim-bad: $(ATPG_STIL) $(ATPG_SDF)/written
 	else echo "Functional pattern bad input: FAIL (the run did not fail)"; status=1; fi; \
 	exit $$status
 
-# Planted fault at the hold padding, at slow: the cell that drives A_ADDR[0] of ring macro 7 must be
-# a padding cell whose output faults the patterns both detect. Its output is opened and a tie cell of
+# Planted fault at the hold padding, at slow: the first ring macro address pin behind a padding cell
+# (A_ADDR[0] of ring macro 7 first; ATPG_PADDING_MACRO and ATPG_PADDING_PIN name another) must have
+# both output faults of that cell detected by the patterns. Its output is opened and a tie cell of
 # the value that the first detecting pattern exposes drives the pin's net, and the run of that
 # pattern must fail with a miss.
-ATPG_PADDING_MACRO ?= u_core.u_ring.g_macro[7].u_ram.u_macro
-ATPG_PADDING_PIN ?= A_ADDR[0]
+ATPG_PADDING_MACRO ?=
+ATPG_PADDING_PIN ?=
 $(ATPG_BUILD)/padding.v: $(ATPG_BUILD)/summary.json atpg/spoil.py
 	python3 -B atpg/spoil.py stuck-padding $(BUILD)/final.v $@.new --model $(ATPG_BUILD)/model.json \
-	  --classes $(ATPG_BUILD)/classes.txt --macro '$(ATPG_PADDING_MACRO)' --pin '$(ATPG_PADDING_PIN)' \
+	  --classes $(ATPG_BUILD)/classes.txt $(if $(ATPG_PADDING_MACRO),--macro '$(ATPG_PADDING_MACRO)') $(if $(ATPG_PADDING_PIN),--pin '$(ATPG_PADDING_PIN)') \
 	  --run $(ATPG_BUILD)/padding.run > $(ATPG_BUILD)/padding.out 2>&1; status=$$?; cat $(ATPG_BUILD)/padding.out; \
 	  test $$status -eq 0 && test -s $@.new
 	mv $@.new $@

@@ -113,30 +113,59 @@ def read_classes(path, model):
     return verdicts
 
 
-def stuck_padding(source, target, model_path, classes_path, macro, pin, run_path):
-    netlist = Netlist(source)
+def pin_driver(netlist, macro, pin):
+    """The net at a macro's pin and its driver, or a reason why there is none"""
     instance = next((name for name in (macro, "\\" + macro) if name in netlist.cells), None)
     if instance is None:
-        print(f"spoil: FAIL (no macro {macro} in {source})")
-        return 1
+        return None, f"no macro {macro}"
     match = re.fullmatch(r"(\w+)\[(\d+)\]", pin)
     value = netlist.pins[instance].get(match.group(1) if match else pin, "")
     nets = [net.strip() for net in value[1:-1].split(",")] if value.startswith("{") else [value]
     bit = int(match.group(2)) if match else 0
     if not value or bit >= len(nets) or (match and not value.startswith("{")):
-        print(f"spoil: FAIL ({instance} has no net at {pin}: {value[:80]!r})")
-        return 1
+        return None, f"{instance} has no net at {pin}: {value[:80]!r}"
     # a concatenation lists the most significant bit first
     net = nets[len(nets) - 1 - bit]
     if net not in netlist.driver:
-        print(f"spoil: FAIL (net {net} at {pin} of {instance} has no driver)")
-        return 1
+        return None, f"net {net} at {pin} of {instance} has no driver"
     driver, output = netlist.driver[net]
+    return (instance, net, driver, output), None
+
+
+def is_padding(netlist, driver):
     cell = netlist.cells[driver]
-    print(f"{pin} of {instance} is on net {net}, driven by {cell} {driver} ({output})")
-    if not (cell.startswith("sg13g2_dlygate") or (cell.startswith("sg13g2_buf_") and driver.startswith(HOLD_PREFIX))):
-        print(f"spoil: FAIL ({cell} {driver} drives {pin} of {instance}, and it is no hold padding cell)")
+    return cell.startswith("sg13g2_dlygate") or (cell.startswith("sg13g2_buf_") and driver.startswith(HOLD_PREFIX))
+
+
+def stuck_padding(source, target, model_path, classes_path, macro, pin, run_path):
+    netlist = Netlist(source)
+
+    # The given pin, or else the first ring macro address pin behind hold padding, ring macro 7's
+    # bit 0 first: the layout decides which address bits need padding.
+    if pin:
+        candidates = [(macro or "u_core.u_ring.g_macro[7].u_ram.u_macro", pin)]
+    else:
+        candidates = [(f"u_core.u_ring.g_macro[{ring}].u_ram.u_macro", f"A_ADDR[{bit}]")
+                      for ring in range(7, -1, -1) for bit in range(8)]
+    chosen = None
+    for candidate_macro, candidate_pin in candidates:
+        found, reason = pin_driver(netlist, candidate_macro, candidate_pin)
+        if found is None:
+            print(f"spoil: FAIL ({reason})")
+            return 1
+        instance, net, driver, output = found
+        cell = netlist.cells[driver]
+        print(f"{candidate_pin} of {instance} is on net {net}, driven by {cell} {driver} ({output})")
+        if is_padding(netlist, driver):
+            chosen = (candidate_pin, instance, net, driver, output, cell)
+            break
+        if len(candidates) == 1:
+            print(f"spoil: FAIL ({cell} {driver} drives {candidate_pin} of {instance}, and it is no hold padding cell)")
+            return 1
+    if chosen is None:
+        print(f"spoil: FAIL (none of the {len(candidates)} pins is driven by a hold padding cell)")
         return 1
+    pin, instance, net, driver, output, cell = chosen
 
     # both faults of the padding cell's output, through their collapsed classes
     model = json.load(open(model_path))
@@ -190,8 +219,8 @@ def main():
     parser.add_argument("--model")
     parser.add_argument("--status")
     parser.add_argument("--classes")
-    parser.add_argument("--macro", default="u_core.u_ring.g_macro[7].u_ram.u_macro")
-    parser.add_argument("--pin", default="A_ADDR[0]")
+    parser.add_argument("--macro", help="stuck-padding: the macro of --pin, ring macro 7 by default")
+    parser.add_argument("--pin", help="stuck-padding: the pin, such as A_ADDR[0]; without it the ring macros' address pins")
     parser.add_argument("--run", help="stuck-padding: writes the run's load plusargs and the label of its miss")
     options = parser.parse_args()
     if options.kind == "stuck-padding":
