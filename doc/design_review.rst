@@ -230,14 +230,17 @@ the requirements and the plan.
        functional inputs. Address bit 0 of a ring macro stuck at 0 leaves
        its eight channels with half of every window wrong, and every test
        passes.
-     - The faults observable only through a macro stay in the test coverage
-       denominator as ATPG-untestable. Patterns with two or more captures
-       through the functional port were not made. Observation of the macro
-       inputs by scan is planned for the 64-channel part (rows O1 to O7),
-       and stays a listed limitation of the 48-channel part.
-     - Scan test pattern records: the macro shadow class (5,704 classes at
-       48 channels in release 1.3, 6,680 at 64 channels in release 2.0).
-       Not covered by any test yet.
+     - In the 64-channel part, from release 2.1, every live macro input is
+       observed by scan through XOR trees into observation flops (plan,
+       section "Observation of the macros' inputs", and rows O1 to O7). The
+       logic fed by the read data stays ATPG-untestable. In the 48-channel
+       part the faults observable only through a macro stay in the
+       denominator, and D1 stays a listed limitation.
+     - 64 channels: ``make atpg`` of release 2.1 on the final netlist, with
+       the macro shadow split into the input side (1,317 classes left)
+       and the read-data side (3,107), and the planted fault on a
+       padding cell's output detected (row O1). 48 channels: the macro
+       shadow class of release 1.3 (5,704 classes), not covered.
    * - D2
      - serious
      - A second design, or a second level whose outline comes only after
@@ -308,8 +311,9 @@ Review of the 64-channel release and of the observation of the macros' inputs
 
 The plan's sections on the release of the 64-channel part and on the observation of the macros'
 functional inputs were reviewed once, before that work, by one reviewer who had only the
-requirements and the plan. Rows O1 to O6 concern the observation points, which are planned for
-release 2.1 and not built yet, so their covering checks have not run.
+requirements and the plan. Rows O1 to O6 concern the observation points, which release 2.1
+built into the 64-channel part. The last column names the release 2.1 runs that cover them (run
+record "Release 2.1").
 
 .. list-table::
    :header-rows: 1
@@ -330,18 +334,24 @@ release 2.1 and not built yet, so their covering checks have not run.
      - Each tap sits on the net that ends at the macro pin in the final
        netlist. Hold repair and the ECO put their delay cells upstream of
        the tap, or the tap moves onto the pin's net after them.
-     - Not built yet. Planned: fault simulation on the final netlist with a
-       listed fault on a padding cell's output detected, and a check of the
-       final netlist that every functional macro input pin's net drives its
-       tree.
+     - ``make observe-taps`` on the final netlist: all 2,431 live input
+       pins, on 1,487 nets, have their own net read by a tree of their
+       macro; its bad-input run, with one tap moved upstream of the hold
+       padding at a ring macro's address pin, fails. ``make atpg``: both
+       faults on the output of the padding cell ``hold18413`` at
+       ``A_ADDR[5]`` of ring macro 7 are detected, and the STIL file fails
+       on a copy of the netlist with that output stuck. In this layout bit 0
+       of that macro has no padding cell (an inverter drives it), so the
+       planted fault takes the first padded address bit.
    * - O2
      - serious
      - Observation points in the 48-channel configuration would change its
        released netlist and chain order, so its rebuild would no longer
        match release 1.3 and its patterns would no longer fit its chains.
      - The step is a layout setting, on for ``fll_chip64`` alone.
-     - Not built yet. The 48-channel part's final DEF and netlist rebuild
-       byte for byte equal to release 1.3's (run record "Release 2.0").
+     - The 48-channel layout rebuilt with the release 2.1 flow has its final
+       DEF and netlist byte for byte equal to release 1.3's (run record
+       "Release 2.1"). D1 stays a listed limitation of that part.
    * - O3
      - serious
      - The 64-channel core was sized at exactly 52% without the 41,300 um2
@@ -350,8 +360,11 @@ release 2.1 and not built yet, so their covering checks have not run.
      - The outline stays the one fixed at RTL freeze. The starting
        utilization is measured on the freeze netlist, and the floorplan's
        utilization with the observation points is reported beside it.
-     - Not built yet. Planned: the floorplan check's two figures, sign-off's
-       die-area goal and congestion at global route.
+     - The floorplan reports 52.0% on the frozen netlist and at most 53.4%
+       with the observation points; the floorplan check of the placed layout
+       reports 55.4% without them and 56.5% with them in the final layout. Sign-off's die-area goal passed on the unchanged die.
+       The global route had no overflow, with 770 congestion markers
+       against 476 in release 2.0, and the detailed route no violation.
    * - O4
      - minor
      - Sign-off's rtl check and the project's equivalence would find about
@@ -359,8 +372,11 @@ release 2.1 and not built yet, so their covering checks have not run.
      - The observation flops are listed as inserted test points, compared
        with ``scan_en`` and ``test_mode`` held at 0, and their capture rests
        on fault simulation alone.
-     - Not built yet. Planned: sign-off's equiv and rtl checks, and the CI
-       equivalence with its bad-input run.
+     - Sign-off's equiv and rtl checks passed in the release 2.1 run with
+       the flops listed under ``[[inserted]]``. The CI equivalence holds
+       ``scan_en`` and ``test_mode`` at 0 as before, passed on the final
+       netlist and failed on its bad input (``make equivalence-final
+       equivalence-final-bad``).
    * - O5
      - minor
      - The power virus opens every clock gate, but the observation gate
@@ -368,15 +384,18 @@ release 2.1 and not built yet, so their covering checks have not run.
        toggle only at the ring's simulated activity, 1 to 2 mW short.
      - The gate stays closed as designed, and the trees' power at
        full-rate macro access joins the fixed macro-power addition.
-     - Not built yet. Planned: the IR report at 1.25 times the power-virus
-       power with the addition stated.
+     - ``make observe-power``: 3.46 mW over the trees at full-rate access,
+       added as 0.33 mW per single-port macro and 0.25 mW per bank. The IR
+       report of release 2.1 (VDD 1.103% and VSS 0.976% at 1.25 times 189.0 mW) states the addition and that the gate
+       stays closed in functional mode.
    * - O6
      - minor
      - The plan's section on scan test patterns still said that
        multi-capture patterns cover the macro inputs, and row D1 named them,
        although none were made.
      - One mechanism, observation by scan in the 64-channel part.
-     - This table: row D1 names observation as its planned fix.
+     - This table: row D1 names observation by scan as its fix, built in
+       the 64-channel part in release 2.1.
    * - O7
      - minor
      - Both parts' hand-off views name their cell ``fll_chip``, so a library

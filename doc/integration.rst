@@ -11,15 +11,15 @@ specification (Chuncheonite-FLL interface), and how the design works in the desi
 (Chuncheonite-FLL design specification). This page collects what is needed to put the die into a
 package and onto a board.
 
-The released part is the 64-channel configuration ``fll_chip64`` of release 2.0, with 13 SRAM
-macros, and every make target builds it by default. The same design and pad ring also build as the
-48-channel part ``fll_chip`` of release 1.3, with 11 macros, when ``CONFIG=fll_chip`` is given. The
+The released part is the 64-channel configuration ``fll_chip64`` with 13 SRAM macros, released
+from release 2.0 and with observation points on its memories' inputs from release 2.1. Every make
+target builds it by default. The same design and pad ring also build as the 48-channel part ``fll_chip`` of release 1.3, with 11 macros, when ``CONFIG=fll_chip`` is given. The
 sections up to "The 48-channel part" describe the 64-channel die, and that section lists what
 differs at 48 channels.
 
 The tables marked as generated are written by ``doc/integration_tables.py`` from the final layout,
 the hand-off check and the sign-off run of one configuration, and each names the run it was read
-from. For the 64-channel part that is the release 2.0 run. Once a new layout has been through
+from. For the 64-channel part that is the release 2.1 run. Once a new layout has been through
 ``make signoff`` and ``make check-handoff``, the tables are refreshed with::
 
     python3 doc/integration_tables.py --layout-run "route N" --check-run "hand-off N" --signoff-run "sign-off N"
@@ -57,7 +57,7 @@ LEF abstract.
      - 2119.20, 2630.88
      - 497.28 x 498.96
 
-Read from the final DEF of the release 2.0 run.
+Read from the final DEF of the release 2.1 run of make signoff.
 
 .. end of generated outline
 
@@ -67,7 +67,7 @@ cell, wire, via, supply strap or fill on any layer from Metal1 to TopMetal2. Its
 root of a sixteenth of the core area, rounded up to whole sites and rows (design specification,
 section "Derivative at 64 channels"). The core ring runs outside the core, so the supply pads beside
 the corner still feed the core. Every GDS built by the flow is checked for shapes inside the square,
-and the GDS of the release 2.0 run had none on any layer.
+and the GDS of the release 2.1 run had none on any layer.
 
 
 Pads
@@ -511,7 +511,8 @@ and ``link_clk`` at the west end.
      - ``u_pad_in_valid``
      - 105.0, 2625.0
 
-Read from the final DEF of the release 2.0 run: 64 pads, 26 inputs, 18 outputs and 20 supply pads.
+Read from the final DEF of the release 2.1 run of make signoff: 64 pads, 26 inputs, 18 outputs and
+20 supply pads.
 
 .. end of generated pads
 
@@ -549,7 +550,7 @@ The core and the I/O ring have separate supplies.
 The six ``VDD`` and ``VSS`` pairs are spread over all four sides. The drop budget and sign-off's
 drop analysis feed each rail at all six of its pads, so every supply pad must be bonded. The grid
 is cut around the keep-out, so the east pair that faces it feeds the core ring there. At the
-power-virus workload each core rail carries 153.5 mA (release 2.0 run). The slow corner is at 125 C
+power-virus workload each core rail carries 157.2 mA (release 2.1 run). The slow corner is at 125 C
 and the fast corner at -40 C (the SRAM macros' fast views are at -55 C).
 
 
@@ -691,6 +692,12 @@ during shift. The chains are stitched by placement, so their order and length fo
 Where a chain would step between a link flop and an SPI flop, the stitching puts a core flop in
 between, so that every step across clock domains is a bounded crossing with the core.
 
+The chains also hold the 307 observation flops of the memories' inputs (``observe_*_flop``), which
+sit beside each SRAM macro's pin edge and take the parity of up to eight of its input nets through
+an XOR tree at each capture. They have no functional fan-out. Their clock comes through one clock
+gate per macro that only ``test_mode`` opens, so in functional and BIST operation they hold and
+draw no clock power, while their XOR trees toggle with the memories' inputs.
+
 .. generated chains
 
 .. list-table::
@@ -705,45 +712,45 @@ between, so that every step across clock domains is a bounded crossing with the 
    * - 0
      - ``in_data[0]``
      - ``out_data[0]``
-     - 781
+     - 819
      - no
    * - 1
      - ``in_data[1]``
      - ``out_data[1]``
-     - 781
+     - 820
      - no
    * - 2
      - ``in_data[2]``
      - ``out_data[2]``
-     - 781
+     - 819
      - no
    * - 3
      - ``in_data[3]``
      - ``out_data[3]``
-     - 782
+     - 820
      - no
    * - 4
      - ``in_data[4]``
      - ``out_data[4]``
-     - 781
+     - 820
      - no
    * - 5
      - ``in_data[5]``
      - ``out_data[5]``
-     - 781
+     - 819
      - no
    * - 6
      - ``in_data[6]``
      - ``out_data[6]``
-     - 781
+     - 820
      - no
    * - 7
      - ``in_data[7]``
      - ``out_data[7]``
-     - 782
+     - 820
      - no
 
-Traced in the final netlist of the release 2.0 run, 6,250 flops in all.
+Traced in the final netlist of the release 2.1 run of make signoff, 6,557 flops in all.
 
 .. end of generated chains
 
@@ -755,10 +762,10 @@ to ``build/atpg-fll_chip64`` from the final netlist. The file holds the signals,
 two waveform tables, the ``load_unload``, ``capture`` and ``reset`` procedures and the
 ``test_setup`` macro, then two patterns. ``scan_patterns`` holds the chain test, the stuck-at
 capture patterns and a reset pattern. ``functional_link`` holds one functional pattern with
-``test_mode`` low. Every cycle is 40 ns (25 MHz). The figures below are those of the release 2.0
-run of ``make atpg`` at commit 5453ed3.
+``test_mode`` low. Every cycle is 40 ns (25 MHz). The figures below are those of the release 2.1
+run of ``make atpg`` at commit 6c7dbe1.
 
-The chains are not all equally long, so every load shifts for the longest chain, in 782 cycles. A
+The chains are not all equally long, so every load shifts for the longest chain, in 820 cycles. A
 shorter chain takes its bits in the last cycles of the shift. Its load is padded in front with 0,
 and its unload is followed by X, because the padding comes out of its scan-out pin after its own
 bits. The ``ScanLength`` of each chain in the file gives its own length.
@@ -785,23 +792,27 @@ bits. The ``ScanLength`` of each chain in the file gives its own length.
    * - Figure
      - Value
    * - Stuck-at faults, before and after collapsing
-     - 353,090 and 217,682
+     - 366,282 and 226,053
    * - Test coverage (detected over all less the faults untestable by structure)
-     - 95.25% collapsed, 93.96% uncollapsed
+     - 96.63% collapsed, 96.90% uncollapsed
    * - Fault coverage
-     - 91.97% collapsed, 91.38% uncollapsed
+     - 93.26% collapsed, 94.17% uncollapsed
+   * - ATPG-untestable, the memories' read-data side
+     - 3,107 collapsed, 6,416 uncollapsed
+   * - ATPG-untestable, the memories' input side
+     - 1,317 collapsed, 1,337 uncollapsed (1,305 of them tie cells on constant memory pins)
    * - Blocked by the test-mode constants in every cycle
-     - 75 collapsed, 346 uncollapsed
+     - 99 collapsed, 455 uncollapsed
    * - Patterns
-     - the chain test, 724 capture patterns, 1 reset pattern, 1 functional pattern
+     - the chain test, 730 capture patterns, 1 reset pattern, 1 functional pattern
    * - Cycles and test time per die at 25 MHz
-     - 569,970 scan and 1,459 functional cycles, 22.86 ms
+     - 602,528 scan and 1,459 functional cycles, 24.16 ms
 
-Faults that only a memory macro can observe or set up count as undetected, and the macros'
-functional inputs are tested by no pattern. ``make atpg`` simulates every pattern from the STIL
+The observation flops see the memories' inputs, so the logic that drives the memories is tested.
+Faults that only a memory's read data can set up or make visible count as undetected. ``make atpg`` simulates every pattern from the STIL
 file on the final netlist with its SDF at slow and fast and compares every strobe with a known
 value. Flops that capture a memory output expect X, so their bits of each unload are not
-compared. In the release 2.0 run every pattern passed at both corners (3,948,164 bits compared at
+compared. In the release 2.1 run every pattern passed at both corners (4,205,504 bits compared at
 each), the functional pattern too, with no timing-check violation.
 
 Memory BIST
@@ -854,36 +865,36 @@ only a bound of one core period from the pad to their synchronizers.
      - Hold, fast
    * - ``in_data``, ``in_valid``
      - ``link_clk``
-     - +9.07
-     - +3.79
-     - +11.62
-     - +2.71
+     - +8.09
+     - +4.88
+     - +11.13
+     - +3.15
    * - ``out_data``, ``out_valid``
      - ``link_clk``
      - +4.93
-     - +5.23
-     - +8.96
-     - +1.95
+     - +5.29
+     - +8.93
+     - +1.99
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
-     - +56.88
-     - +0.97
-     - +58.63
-     - +0.35
+     - +54.10
+     - +2.66
+     - +57.57
+     - +0.99
    * - ``spi_miso``
      - ``spi_sclk``
-     - +46.70
-     - +7.16
-     - +51.40
-     - +2.80
+     - +46.78
+     - +7.09
+     - +51.42
+     - +2.79
    * - ``rst_n``, ``link_rst_n``
      - bound of 7.519 ns
-     - +4.16
+     - +4.05
      - none
-     - +6.17
+     - +6.10
      - none
 
-Slack in ns in the ``func`` mode, from the views of the release 2.0 hand-off check (netlist, SPEF at
+Slack in ns in the ``func`` mode, from the views of the release 2.1 hand-off check (netlist, SPEF at
 the corner's RC, SDC). None means that no path is timed, because hold is not checked on the resets.
 
 .. end of generated pin timing
@@ -903,27 +914,27 @@ at the fast corner with minimum RC. A negative figure would be an open item.
      - Setup, fast
      - Hold, fast
    * - ``func``
-     - +0.689
-     - +0.301
-     - +4.607
-     - +0.073
+     - +0.670
+     - +0.297
+     - +4.625
+     - +0.087
    * - ``mbist``
-     - +0.689
-     - +0.301
-     - +4.607
-     - +0.073
+     - +0.670
+     - +0.297
+     - +4.625
+     - +0.087
    * - ``scan_shift``
-     - +21.082
-     - +0.301
-     - +26.135
-     - +0.073
+     - +20.390
+     - +0.297
+     - +25.856
+     - +0.087
    * - ``scan_capture``
-     - +21.082
-     - +0.301
-     - +26.135
-     - +0.073
+     - +20.390
+     - +0.297
+     - +25.856
+     - +0.087
 
-Worst slack in ns over all paths, from the views of the release 2.0 hand-off check.
+Worst slack in ns over all paths, from the views of the release 2.1 hand-off check.
 
 .. end of generated mode timing
 
@@ -952,17 +963,17 @@ their access power.
    * - Group
      - Power (mW)
    * - SRAM macros with their full-rate access power, estimate
-     - 132.3
+     - 136.3
    * - Clock network
-     - 12.0
+     - 12.2
    * - Sequential cells
-     - 32.8
+     - 32.9
    * - Combinational logic
-     - 7.1
+     - 7.3
    * - Pads
      - 0.4
    * - Total
-     - 184.6
+     - 189.0
 
 .. list-table::
    :header-rows: 1
@@ -974,19 +985,19 @@ their access power.
      - Of 24.0 mV
      - At (um)
    * - ``VDD``
-     - 12.80
-     - 1.067%
-     - 53%
-     - 797.8, 2090.3
+     - 13.24
+     - 1.103%
+     - 55%
+     - 810.7, 2097.9
    * - ``VSS``
-     - 11.50
-     - 0.958%
-     - 48%
-     - 530.4, 2094.1
+     - 11.71
+     - 0.976%
+     - 49%
+     - 811.9, 2094.1
 
-Power at the power-virus workload from the release 2.0 sign-off run, and the worst drop of each rail
-at 1.25 times that power (230.7 mW) from its IR report. At that current the grid keeps a smallest
-margin of 38.2% to the kit's current-density limits.
+Power at the power-virus workload from the release 2.1 run of make signoff, and the worst drop of
+each rail at 1.25 times that power (236.3 mW) from its IR report. At that current the grid keeps a
+smallest margin of 35.7% to the kit's current-density limits.
 
 .. end of generated power
 
@@ -1092,8 +1103,8 @@ flipped about the x axis. The last column gives the macro's bit in ``BIST_FAIL``
      - N
      - 0
 
-Read from the final DEF of the release 2.0 run, 13 macros. The upper right corners add the sizes in
-the macros' LEF.
+Read from the final DEF of the release 2.1 run of make signoff, 13 macros. The upper right corners
+add the sizes in the macros' LEF.
 
 .. end of generated macros
 
@@ -1110,8 +1121,8 @@ gate. The kit has no flop without a reset pin, so a fix that needs one ties the 
 ``RESET_B`` high. Every input, clock pins included, is tied low through ``tielo`` cells with at most
 eight loads each, and the outputs are open. The groups are ``dont_touch``, so no repair of the flow
 resizes or removes them. A group is moved at most 100 um in x and in y from its grid point, to
-stand outside the macros, their halos and the keep-out. The 901 cells are 1.8% of the 51,087 placed
-cells of the release 2.0 run.
+stand outside the macros, their halos and the keep-out. The 901 cells are 1.7% of the 53,228 placed
+cells of the release 2.1 run.
 
 .. generated spares
 
@@ -1125,18 +1136,18 @@ cells of the release 2.0 run.
      - Cells
      - Contents
    * - ``spare_0_0``
-     - 493.4, 593.5
-     - 571.7, 601.0
+     - 494.9, 593.5
+     - 573.1, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_1``
-     - 492.5, 740.9
-     - 572.6, 748.4
+     - 494.4, 744.7
+     - 575.0, 748.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_2``
-     - 494.9, 1054.6
-     - 573.1, 1062.2
+     - 493.9, 1054.6
+     - 574.6, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_3``
@@ -1145,213 +1156,213 @@ cells of the release 2.0 run.
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_4``
-     - 493.4, 1409.9
-     - 582.7, 1417.5
+     - 492.0, 1406.2
+     - 578.4, 1417.5
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_5``
      - 494.9, 1746.4
-     - 573.6, 1753.9
+     - 573.1, 1757.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_6``
-     - 494.9, 2063.9
-     - 577.0, 2071.4
+     - 495.8, 2063.9
+     - 576.5, 2071.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_8``
      - 494.9, 2483.5
-     - 572.2, 2487.2
+     - 572.6, 2487.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_0``
      - 745.0, 593.5
-     - 822.7, 601.0
+     - 819.4, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_1``
-     - 745.0, 744.7
-     - 822.7, 752.2
+     - 744.0, 744.7
+     - 822.7, 748.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_2``
-     - 744.5, 1054.6
-     - 822.2, 1062.2
+     - 745.0, 1058.4
+     - 822.2, 1066.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_3``
-     - 744.0, 1168.0
-     - 822.7, 1168.0
+     - 745.0, 1164.2
+     - 822.2, 1168.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_4``
-     - 742.6, 1413.7
-     - 828.0, 1417.5
+     - 741.1, 1409.9
+     - 827.0, 1417.5
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_5``
-     - 744.5, 1750.1
-     - 822.7, 1757.7
+     - 745.0, 1750.1
+     - 822.2, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_6``
-     - 743.5, 2063.9
-     - 824.2, 2067.7
+     - 739.7, 2063.9
+     - 822.2, 2067.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_8``
      - 745.0, 2483.5
-     - 822.2, 2487.2
+     - 823.7, 2487.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_0``
-     - 994.6, 593.5
-     - 1075.2, 597.2
+     - 993.1, 593.5
+     - 1073.3, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_1``
-     - 992.6, 740.9
-     - 1071.4, 752.2
+     - 994.1, 740.9
+     - 1073.8, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_2``
-     - 994.6, 1054.6
-     - 1074.7, 1062.2
+     - 991.2, 1050.8
+     - 1071.8, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_3``
-     - 994.1, 1164.2
-     - 1073.3, 1168.0
+     - 994.6, 1164.2
+     - 1079.0, 1168.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_4``
-     - 991.2, 1413.7
-     - 1076.2, 1417.5
+     - 994.1, 1413.7
+     - 1075.2, 1417.5
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_5``
-     - 994.6, 1746.4
-     - 1072.8, 1757.7
+     - 994.6, 1750.1
+     - 1071.8, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_6``
-     - 993.1, 2063.9
-     - 1074.2, 2067.7
+     - 989.3, 2063.9
+     - 1076.2, 2067.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_8``
-     - 994.6, 2483.5
-     - 1072.3, 2483.5
+     - 995.0, 2479.7
+     - 1070.9, 2487.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_0``
-     - 1244.6, 597.2
-     - 1322.9, 601.0
+     - 1237.9, 593.5
+     - 1321.9, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_1``
-     - 1244.6, 744.7
-     - 1324.8, 752.2
+     - 1244.2, 744.7
+     - 1321.9, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_2``
-     - 1224.5, 994.1
+     - 1224.0, 990.4
      - 1301.8, 1001.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_3``
-     - 1281.1, 1243.6
-     - 1362.2, 1255.0
+     - 1282.6, 1247.4
+     - 1361.8, 1255.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_4``
-     - 1283.5, 1496.9
-     - 1362.2, 1504.4
+     - 1284.5, 1496.9
+     - 1361.8, 1504.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_5``
-     - 1244.6, 1742.6
-     - 1321.9, 1757.7
+     - 1244.2, 1750.1
+     - 1322.4, 1757.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_6``
-     - 1274.4, 1958.0
-     - 1362.2, 1965.6
+     - 1283.0, 1954.3
+     - 1364.2, 1965.6
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_8``
      - 1144.8, 2483.5
-     - 1222.1, 2483.5
+     - 1222.1, 2487.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_0``
      - 1494.2, 593.5
-     - 1572.5, 601.0
+     - 1573.9, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_1``
-     - 1493.8, 740.9
-     - 1572.0, 752.2
+     - 1490.9, 744.7
+     - 1575.4, 748.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_2``
-     - 1492.3, 1054.6
-     - 1572.0, 1062.2
+     - 1494.7, 1054.6
+     - 1570.6, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_3``
-     - 1493.8, 1247.4
-     - 1572.0, 1251.2
+     - 1491.8, 1247.4
+     - 1575.8, 1251.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_4``
      - 1493.8, 1496.9
-     - 1572.0, 1504.4
+     - 1579.2, 1508.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_5``
-     - 1492.8, 1746.4
+     - 1494.2, 1746.4
      - 1573.4, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_6``
-     - 1490.9, 1958.0
-     - 1572.0, 1965.6
+     - 1495.7, 1958.0
+     - 1580.2, 1965.6
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_0``
-     - 1745.3, 589.7
-     - 1821.6, 601.0
+     - 1743.8, 593.5
+     - 1822.6, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_1``
-     - 1736.6, 744.7
-     - 1822.6, 748.4
+     - 1743.4, 744.7
+     - 1821.6, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_2``
-     - 1743.8, 1058.4
-     - 1822.1, 1062.2
+     - 1742.4, 1054.6
+     - 1822.6, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_3``
-     - 1744.8, 1247.4
+     - 1745.3, 1247.4
      - 1822.6, 1251.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_4``
-     - 1742.9, 1496.9
-     - 1824.0, 1504.4
+     - 1743.4, 1496.9
+     - 1829.8, 1504.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_5``
-     - 1744.3, 1746.4
-     - 1825.4, 1753.9
+     - 1744.3, 1750.1
+     - 1822.6, 1757.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_6``
-     - 1744.3, 1961.8
-     - 1822.1, 1965.6
+     - 1742.4, 1958.0
+     - 1821.6, 1969.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_0``
@@ -1360,8 +1371,8 @@ cells of the release 2.0 run.
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_1``
-     - 1991.5, 740.9
-     - 2072.2, 752.2
+     - 1991.5, 744.7
+     - 2071.7, 748.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_2``
@@ -1376,21 +1387,22 @@ cells of the release 2.0 run.
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_4``
      - 1994.4, 1496.9
-     - 2072.6, 1500.7
+     - 2071.2, 1504.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_5``
-     - 1993.4, 1750.1
-     - 2074.6, 1753.9
+     - 1993.9, 1746.4
+     - 2071.7, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_6``
-     - 1993.4, 1958.0
-     - 2073.1, 1965.6
+     - 1993.4, 1961.8
+     - 2072.2, 1965.6
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
 
-Read from the final DEF of the release 2.0 run: 53 groups, 901 cells with their tie cells.
+Read from the final DEF of the release 2.1 run of make signoff: 53 groups, 901 cells with their tie
+cells.
 
 .. end of generated spares
 
@@ -1402,7 +1414,7 @@ Hand-off views
 check-handoff`` cross-checks them. Each timing view was written in a layout session with only its
 own corner's libraries loaded. The abstract, the timing models and the SDC files are also kept in
 the repository under ``views/``, and sign-off holds each of them equal to the view that ``make
-signoff`` has just built. The release 2.0 hand-off check found the timing of all 16 mode and corner
+signoff`` has just built. The release 2.1 hand-off check found the timing of all 16 mode and corner
 pairs equal to sign-off's.
 
 .. list-table::
@@ -1445,7 +1457,7 @@ own.
 Sign-off status
 ===============
 
-The 64-channel part is signed off. The release 2.0 run of ``make signoff`` at commit 5453ed3
+The 64-channel part is signed off. The release 2.1 run of ``make signoff`` at commit 6c7dbe1
 gave SIGNOFF PASS on the final layout that these notes describe.
 Signals route on Metal1 to Metal5 only, and the project's floorplan check of the final DEF is the
 check of that rule. The bond pads, which are the chip's ports, lie on TopMetal2 by the pad cells'
@@ -1454,14 +1466,14 @@ own layout.
 Known limitations:
 
 - The kit gives its current-density limits at 105 C and none at 125 C. At 1.25 times the
-  power-virus power the grid keeps a smallest margin of 38.2% to the 105 C limits, on a Metal1
+  power-virus power the grid keeps a smallest margin of 35.7% to the 105 C limits, on a Metal1
   rail.
 - The fill's load on timing is bounded by the project's own timing runs rather than by sign-off's
   extraction.
 - The memories' power, and so the drop, rests on their typical Liberty data.
-- The production test reaches 95.25% test coverage of the collapsed faults and 93.96% of the
-  uncollapsed ones, against an aim of 95%, and the memories' functional inputs are tested by no
-  pattern (section "Scan test patterns").
+- The production test reaches 96.63% test coverage of the collapsed faults and 96.90% of the
+  uncollapsed ones, against an aim of 95%. The logic that only the memories' read data reaches
+  stays untested (section "Scan test patterns").
 
 
 The 48-channel part

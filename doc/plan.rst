@@ -1090,6 +1090,10 @@ Together that is 7 x 8.4 + 4 x 7.9 = 90 mW. It counts the simulated share
 twice (about 6 mW for each bank), which errs on the safe side. These figures
 rest on the memories' typical Liberty data and are estimates.
 
+In the 64-channel part each macro also carries its observation trees (section
+"Observation of the macros' inputs"), so its addition grows by the largest
+tree power of its kind, to 8.73 mW per single-port macro and 8.15 mW per bank.
+
 
 Test
 ====
@@ -1114,8 +1118,12 @@ faults held by a tie cell, those on outputs with no load, those blocked by the
 test-mode constants, those proved redundant, and those behind the spare flops,
 which sit on no chain. A fault that can only be observed through a macro's
 inputs or set up through its outputs is ATPG-untestable while the patterns
-take the macros as unknown, and it stays in the denominator. The faults blocked
-by the test-mode constants are reported on their own line beside the coverage.
+take the macros as unknown, and it stays in the denominator. The report splits
+this macro shadow into the input side, which the observation points of the
+64-channel part reach, and the read-data side, which stays untestable. The
+faults blocked by the test-mode constants are reported on their own line
+beside the coverage, and faults on the scan path that capture can't see count
+as detected only where the fault simulation of the chain test detects them.
 
 The pattern set has four parts:
 
@@ -1140,7 +1148,8 @@ the next one. In each 40 ns cycle of the scan table the inputs change at 0 ns,
 the outputs are strobed at 30 ns and ``clk`` rises at 35 ns and falls at
 39 ns. An input then changes 5 ns after the edge before it, and an output is
 strobed 35 ns after the edge that launched it, so both budgets hold with 5 ns
-to spare. Each load is one cycle that raises ``scan_en`` and 725 shift cycles,
+to spare. Each load is one cycle that raises ``scan_en`` and one shift cycle per flop of the
+longest chain (725 at 48 channels, 820 at 64 with the observation flops),
 each capture is one cycle with ``scan_en`` low, and each reset is one cycle
 with ``rst_n`` low and one to release it. The functional table runs both
 clocks at 25 MHz, ``link_clk`` rising at 15 ns and ``clk`` at 35 ns, so every
@@ -1148,10 +1157,83 @@ crossing has 20 ns, and strobes the outputs at 38 ns, 23 ns after the link
 clock launched them.
 
 The memory BIST reaches the macros through their BIST pins only, and a
-single-capture pattern can't observe a macro input, so the macros' functional
-inputs (address, data, mask and enables) are tested by no pattern. Observation
-flops on the macro inputs would cover them (see the scan test pattern record
-for the cost and the gain).
+single-capture pattern can't observe a macro input. In the 48-channel part the
+macros' inputs (address, data, mask and enables) are therefore tested by no
+pattern. The 64-channel part observes them by scan, as the next section
+describes.
+
+Observation of the macros' inputs
+---------------------------------
+
+In the 64-channel part every net that ends at a live input pin of a macro
+drives one input of an XOR tree of at most eight inputs, all from the same
+macro, and each tree ends in an observation flop. A live pin is any input but
+the clock pins and the pins tied to a constant, so the BIST pins are observed
+as well as the functional ones. At capture the flop takes the parity of its
+nets, so a stuck-at fault in the logic that drives a macro input, its hold
+padding included, reaches a scan output. The observation flop is a
+``sg13g2_sdfrbpq_1`` with its reset tied high and no functional fan-out, and it
+is stitched into the chains by location like every other flop. The flops of
+one macro share a ``sg13g2_slgcp_1`` clock gate on the macros' clock, with
+``GATE`` on ``test_mode`` and ``SCE`` tied low, so they are clocked in scan
+shift and capture only and hold in the functional and BIST modes.
+
+The pattern record gave two sets of nets to tap: the functional inputs alone
+(1,395 pins at 64 channels) or every live input (2,431 pins). We tap every
+live input. The BIST sequencer's address, data and enable nets are in the
+macros' shadow too. In the record's what-if runs at 48 channels, the
+functional inputs alone added 1,797 detected shadow classes and every input
+3,081, and only the second lifted the coverage above the aim in both counts.
+The taps are made per net, and pins
+that share a net share its tap. In the final netlist of release 2.1 the 2,431
+pins sit on 1,489 nets.
+
+Observation is a DFT step of the layout flow beside scan stitching, not RTL,
+and it is a layout setting of the configuration (``observe_macro_inputs`` in
+the 64-channel settings). Each macro gets one tree for every eight of its live
+pins, 307 in all, so the trees still have room when the repairs give every pin
+a net of its own. The cells are inserted before global placement, with each
+flop held beside the group of eight pins that it starts with, on the macro's
+pin edge outside the halo, and the placer puts the XOR cells between the pins
+and the flop. The taps then follow the pins. After each repair (placement,
+clock tree, global route and the ECO) every live pin's net gets exactly one
+tap among its macro's trees, in the tree of its first pin or in the nearest
+one with room. A tree whose nets change is rebuilt as a balanced XOR tree, and
+a buffer left without load is removed. A tap may read its net through a buffer
+that a repair put on the branch to the tree. The XOR cells are dont_touch, since the
+timing repair otherwise folds the trees into other logic. A script checks the
+final netlist (``make observe-taps``): every live pin's own net is read by a
+tree of its macro, each tree has one to eight inputs and ends in an
+observation flop behind a gate on ``test_mode``, and the flop drives the scan
+path alone. Its bad-input run moves one tap from a ring macro's address pin
+back upstream of the hold padding, and must fail.
+
+The outline stays the one fixed at RTL freeze. The floorplan reports the
+starting utilization of the frozen netlist (52.0%) and, on a line of its own,
+the utilization with the observation points at their largest (53.4%, one XOR
+cell for every pin). The floorplan check of the placed layout reports the
+utilization with and without them.
+
+With ``test_mode`` low the gate's clock is constant, so the observation flops
+are neither launched nor captured in the functional and BIST modes, and the
+flow's constraint check accepts registers whose clock is constant in a mode
+together with the scan data pins that only they drive. In the scan modes they
+are timed like every other flop. Sign-off and the project's equivalence
+compare the netlist with ``scan_en`` and ``test_mode`` held at 0, with the
+observation flops listed as inserted test points, so their capture behaviour
+rests on the fault simulation of the patterns on the final netlist, which also
+gives the coverage.
+
+The trees toggle with their macro's inputs in every mode, while the gate stays
+closed in the functional mode and adds no clock power there. Their power at
+the macros' full-rate access, with every tree net toggling in half the cycles,
+is 3.46 mW at the typical corner (``make observe-power`` on the release
+layout), at most 0.33 mW per single-port macro and 0.25 mW per bank. These
+figures join the macro-power addition of the IR run.
+
+The logic fed by a macro's read data stays ATPG-untestable. A test-mode
+bypass from the macro's inputs to its read-data side would put a mux into the
+bank read path of every FFT pass, which the latency bound can't afford.
 
 Memory BIST
 -----------

@@ -2,6 +2,140 @@
 Chuncheonite-FLL release notes
 ==============================
 
+Release 2.1
+===========
+
+Release 2.1 observes the memories' inputs by scan in the 64-channel part ``fll_chip64``. Every net
+that ends at a live input pin of an SRAM macro now drives an XOR tree into an observation flop on
+the scan chains, so the logic that drives the macros, its hold padding included, is tested by the
+production patterns (design review rows D1 and O1 to O7). The RTL is unchanged. The step is part of
+the layout flow and is on for the 64-channel part alone, so the 48-channel part of release 1.3
+keeps its netlist, patterns and sign-off. The release was built from commit 6c7dbe1 by ``make
+signoff`` and ``make atpg``, each from its own clean checkout, and ``make signoff-release`` ran on
+the ``make signoff`` build (run record "Release 2.1").
+
+Verdict
+-------
+
+``make signoff`` gave SIGNOFF PASS with the die-area goal in force, every own check passing and
+each of their bad-input runs failing as it must, the observation check and its run on a tap moved
+upstream of the hold padding among them. The run with the release bars passed on the same build
+with nothing open. ``make atpg`` reached 96.63% test coverage of the collapsed faults and 96.90% of
+the uncollapsed ones, both above the aim of 95%. Every pattern passed from the STIL file on the
+final netlist at slow and fast, and every planted fault failed, the stuck output of the hold padding
+cell at ``A_ADDR[5]`` of ring macro 7 among them. The 48-channel final DEF and netlist rebuilt with
+the release scripts are byte for byte those of release 1.3. The 64-channel part is signed off.
+
+Changes since release 2.0
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - Observation points on the macros' inputs
+     - 307 observation flops, 1,180 XOR2 cells and 13 clock gates opened by ``test_mode`` read all
+       2,431 live macro input pins, functional and BIST, on 1,487 nets (plan, section "Observation
+       of the macros' inputs"). The chains grow from 781 or 782 flops to 819 or 820. The 1,662
+       cells take 38,217 um2, 1.1 points of utilization (55.4% without them, 56.5% with them in
+       the final layout), inside the outline fixed at RTL freeze.
+   * - Taps that follow the pins
+     - After every repair each live pin's net gets exactly one tap among its macro's trees, so the
+       hold padding lies upstream of the tap. ``make observe-taps`` checks the final netlist and
+       its bad-input run, a tap moved upstream of the padding, fails. ``make signoff`` runs both.
+   * - Scan test patterns
+     - The macro shadow is split into an input side and a read-data side. Scan-path faults count
+       as detected only where the chain test's fault simulation finds them. A planted fault on the
+       hold padding at ring macro 7's address pin must be detected and must fail the STIL
+       simulation (``atpg-padding-bad``). The self-test gained a case with an observation tree.
+   * - Macro-power addition of the IR run
+     - Each configuration now gives its own. The 64-channel part adds the trees' power at
+       full-rate access, 0.33 mW per single-port macro and 0.25 mW per bank
+       (``make observe-power``).
+   * - Constraint check of the flow
+     - A register whose clock is constant in a mode, as the observation flops' with ``test_mode``
+       low, needs no timing there, and neither do the scan data pins that only such registers
+       drive.
+
+Results of the 64-channel part
+------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Limit
+     - Release 2.0
+     - Release 2.1
+   * - Setup at slow with OCV, functional and BIST
+     - 0 ns
+     - +0.689 ns
+     - +0.670 ns
+   * - Setup at slow, scan modes
+     - 0 ns
+     - +21.082 ns
+     - +20.390 ns
+   * - Hold at slow and fast, every mode
+     - 0 ns
+     - +0.301 / +0.073 ns
+     - +0.297 / +0.087 ns
+   * - Setup and hold with the metal fill's load
+     - 0 ns
+     - +0.592 / +0.082 ns
+     - +0.597 / +0.087 ns
+   * - Core clock skew, macros included, slow / fast
+     - 0.6 ns
+     - 0.314 / 0.138 ns
+     - 0.243 / 0.176 ns
+   * - Insertion delay at slow
+     - 3.5 ns
+     - 2.296 ns
+     - 2.874 ns
+   * - Utilization, floorplan / final layout
+     - 52% at the start
+     - 52.0% / 55.2%
+     - 52.0% / 55.4%, 56.5% with the observation points
+   * - Static IR drop at 1.25 times the power-virus power, VDD / VSS
+     - 2%
+     - 1.067% / 0.958% (184.6 mW)
+     - 1.103% / 0.976% (189.0 mW)
+   * - Current density, smallest margin
+     - the kit's limits
+     - 38.2%
+     - 35.7%
+   * - DRC / LVS
+     - no marker
+     - 0 / 26 of 26 items
+     - 0 / 26 of 26 items
+   * - Stuck-at test coverage, collapsed / uncollapsed
+     - 95%
+     - 95.25% / 93.96%
+     - 96.63% / 96.90%
+   * - Test time at 25 MHz
+     -
+     - 22.86 ms per die
+     - 24.16 ms per die
+
+The update interval and latency (550 and 628 cycles), the die and the synthesized netlist (39,358
+cells) are unchanged. Setup and the skew at fast lost a little against release 2.0, because the
+clock tree balances the observation flops behind their gates and grew from 9 to 12 levels, which
+put the insertion delay up by 0.58 ns (run record "Release 2.1"). Every figure stays within its
+limit.
+
+Known limitations
+-----------------
+
+- The logic that only a memory's read data reaches stays ATPG-untestable (3,107 collapsed
+  classes), and so do the tie cells on the memories' constant input pins, which no tree reads.
+- The layout equivalence compares a copy of the final netlist without the observation flops' scan
+  connections. Their capture rests on the fault simulation and the pattern simulation.
+- The kit's extra DRC rules were not run on the release 2.1 GDS, and the 64-channel mutant proof
+  was not repeated.
+- The 48-channel part keeps design review row D1 as a limitation.
+
 Release 2.0
 ===========
 

@@ -128,6 +128,11 @@ Test time per die at 25 MHz                 17.07 ms (17.01 ms of scan, 0.06 ms 
 The macros' functional inputs
 -----------------------------
 
+Release 2.1 built the observation flops proposed below into the 64-channel part, on every live
+macro input, and its run record ("Release 2.1") gives the classes and the coverage that they
+reached. What follows is the proposal as it stood at release 1.3, for the 48-channel part, where
+it was not built.
+
 No pattern of this release reaches the macros' functional inputs (review row D1). Patterns with
 two or more captures that write a word through the functional port and read it back need a model
 of each macro's write and read in the generator and a sequential search through the control

@@ -1,6 +1,46 @@
 IR drop of the 64-channel part
 ==============================
 
+Release 2.1
+-----------
+
+Release 2.1 added the observation trees on the memories' inputs (run record "Release 2.1"). Their
+power at the memories' full-rate access, with every tree net toggling in half the cycles, is 3.46
+mW at the typical corner (``make observe-power`` on the release layout). It joins the fixed
+macro-power addition of the IR run as the largest figure of each kind of macro, 0.33 mW on each
+single-port macro and 0.25 mW on each bank, so the addition is 9 x 8.73 + 4 x 8.15 = 111.2 mW
+(107.2 mW in release 2.0). The observation flops' clock gate stays closed in the functional mode,
+so they draw no clock power in the ``workload`` run while their trees toggle there too. The release
+2.1 run of ``make signoff`` (commit 6c7dbe1) gave:
+
+=============================== =========== =========== ======================================
+Group                           2.0 (mW)    2.1 (mW)    Note
+=============================== =========== =========== ======================================
+Memories (13 macros)            132.3       136.3       the addition above included
+Clock tree                      12.0        12.2        every clock gate that the function
+                                                        opens held open; the observation
+                                                        gates closed
+Core logic                      39.9        40.2        registers 32.9, combinational 7.3
+Pads                            0.4         0.4         not part of the drop
+Total                           184.6       189.0
+=============================== =========== =========== ======================================
+
+Static drop at 1.25 times that power (``make ir-report``), against 2% of 1.2 V (24.0 mV) per rail:
+
+====== ============ ============ ========== ================================================
+Rail   2.0 (mV)     2.1 (mV)     2.1 (%)    Where
+====== ============ ============ ========== ================================================
+VDD    12.80        13.24        1.103      (810.7, 2097.9) um, ring pairs 3 and 4, as before
+VSS    11.50        11.71        0.976      (811.9, 2094.1) um, the same region
+====== ============ ============ ========== ================================================
+
+Sign-off's own figure at 1x is 0.883% (10.59 mV) against its limit of 1.6%. The hot spots lie
+where release 2.0's did (ring pairs 3 and 4, the top ring pair, ring macro 1), 0.2 to 0.5 mV
+higher, and none comes near 1.5%, so no fix was needed. The grid current check's smallest margin fell from 38.2% to 35.7%, on a Metal1 rail.
+
+Release 2.0
+-----------
+
 The power and the static drop come from the release 2.0 run of ``make signoff`` (commit 5453ed3,
 run record "Release 2.0"), which simulated the ``workload`` bench run on the final netlist with
 extracted parasitics and fed each rail from its supply pads. ``make ir-report`` made the report and

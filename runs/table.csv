@@ -33,3 +33,8 @@ cts64-4,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to
 cts64-5,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.25 ns, 0 ns on paths, ECO hold margin 0.15 ns",,826392,,0.736,0.000,0.736,0.310,0,0,21.207,0.039,0.039,sign-off,clock-tree-64.rst
 release-2.0,2026-12-23,release 2.0 (5453ed3),"make signoff (64 channels) and make atpg, clean clones",51087,821263,51.7,0.689,0.000,0.689,0.301,0,0,21.082,0.073,0.073,sign-off,release-2.0.rst
 release-2.0-fll_chip,2026-12-23,release 2.0 (5453ed3),"make signoff CONFIG=fll_chip, clean clone, layout of release 1.3",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,release-2.0.rst
+observe-1,2026-12-23,64 channels (release 2.0 flow with observation trees inserted before global placement),flow to the final database; trees' XOR cells left off the trees by the script,,,,0.340,0.000,0.340,0.114,0,,,,,flow,observation-points.rst
+observe-2,2026-12-23,64 channels (trees inserted after global placement),flow to the final database,,,,0.481,0.000,0.481,0.112,0,0,,,,flow,observation-points.rst
+observe-3,2026-12-23,64 channels (trees inserted before global placement),flow to the final database and sign-off's electrical check (6 bank pins over the slew limit),,,,0.674,0.000,0.674,0.117,0,0,,,,flow,observation-points.rst
+observe-4,2026-12-23,64 channels (e61d169 to 0e18b7c: rebuilt trees start at their flop),flow to the final database,,,,0.754,0.000,0.754,0.095,0,0,,,,flow,observation-points.rst
+release-2.1,2026-12-24,release 2.1 (6c7dbe1),"make signoff (64 channels) and make atpg, clean clones",53228,869210,52.9,0.670,0.000,0.670,0.297,0,0,20.390,0.087,0.087,sign-off,release-2.1.rst

@@ -8,72 +8,89 @@ second-order frequency loop per channel. The loop's frequency and phase words go
 correlator on a second link. It is a full IHP SG13G2 chip with 64 channels, 64 pads, 13 SRAM
 macros and about 39,000 synthesized cells, clocked at 132.99 MHz. This part, configuration
 `fll_chip64`, is released from release 2.0 on. The same design at 48 channels with 11 SRAM macros,
-configuration `fll_chip`, was released at 1.3 and is still built and signed off (see below).
+configuration `fll_chip`, was released at 1.3 and is still built and signed off (see below). From
+release 2.1 the 64-channel part observes its memories' inputs by scan: observation flops at the end
+of XOR trees read every net that ends at a memory's input pin, so the production test reaches the
+logic that drives the memories.
 
 ![Final layout of the 64-channel part: the eight ring macros in four pairs down the west side, the loop macro below the empty north-east keep-out, the four FFT banks in the south, and the placed cells between them](runs/fll_chip64-layout.png)
 
 ## Targets and results
 
-This table is the released 64-channel part. Every figure comes from the release 2.0 runs, `make
-signoff` and `make atpg`, each from its own clean checkout of commit 5453ed3 (run record "Release
-2.0"), unless the table names another run. Sign-off is the machine's `signoff` command. Its verdict
+This table is the released 64-channel part. Every figure comes from the release 2.1 runs, `make
+signoff` and `make atpg`, each from its own clean checkout of commit 6c7dbe1 (run record "Release
+2.1"), unless the table names another run. Sign-off is the machine's `signoff` command. Its verdict
 on that run is **SIGNOFF PASS**, so the part is signed off.
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup at slow with 5% OCV, every mode | 132.99 MHz (7.519 ns) | +0.689 ns (func and mbist), +21.082 ns (scan modes, 40 ns) |
-| Hold, slow and fast, every mode | 0 ns | +0.301 ns slow, +0.073 ns fast (worst of all modes) |
+| Core clock, setup at slow with 5% OCV, every mode | 132.99 MHz (7.519 ns) | +0.670 ns (func and mbist), +20.390 ns (scan modes, 40 ns) |
+| Hold, slow and fast, every mode | 0 ns | +0.297 ns slow, +0.087 ns fast (worst of all modes) |
 | Clock uncertainty | setup 0.23 ns, hold 50 ps | applied to every clock in every mode (constraints, checked by sign-off) |
-| Setup and hold with the metal fill's load | 0 ns | +0.592 ns and +0.082 ns (own fill timing, worst of two bounds) |
+| Setup and hold with the metal fill's load | 0 ns | +0.597 ns and +0.087 ns (own fill timing, worst of two bounds) |
 | Update interval | at most 640 cycles | 550 cycles (bench `workload`) |
 | Update latency | at most 800 cycles | 628 cycles (bench `latency`) |
-| Core clock skew, macros included | 0.6 ns | 0.314 ns slow, 0.138 ns fast (own skew script) |
-| Insertion delay | 3.5 ns | 2.296 ns at slow (own skew script); sign-off's latency 2.14 ns |
-| Clock-pin slew at typical | 150 ps | 99 ps |
-| Starting utilization | 52% | 52.0% at the floorplan, 55.2% in the final layout (plan's definition); sign-off 51.7% |
+| Core clock skew, macros included | 0.6 ns | 0.243 ns slow, 0.176 ns fast (own skew script) |
+| Insertion delay | 3.5 ns | 2.874 ns at slow (own skew script); sign-off's latency 2.73 ns |
+| Clock-pin slew at typical | 150 ps | 102 ps |
+| Starting utilization | 52% | 52.0% at the floorplan (at most 53.4% with the observation points); 55.4% in the final layout, 56.5% with the observation points (plan's definition); sign-off 52.9% |
 | Die | at most 7,480,000 um2, at most 1.3:1, taller than wide | 2489.28 x 3001.32 um, 7,471,126 um2, 1.206:1 |
 | North-east keep-out, one sixteenth of the core | clear on every layer | 497.28 x 498.96 um, no shape on any layer of the final GDS (own keep-out check) |
 | Signal routing | Metal1 to Metal5 | no signal wire above Metal5 in the final DEF (own floorplan check) |
-| Static IR drop at 1.25 x power virus | 2% per rail | VDD 1.067%, VSS 0.958% (184.6 mW at 1x) |
-| Current density at 1.25 x power virus | the kit's limits | smallest margin 38.2%, a Metal1 rail (own grid current check) |
-| DRC and LVS | no marker | 0 DRC markers, 0 with the kit's extra rules over the whole die (`make drc-extra-rules`), LVS clean (26 of 26 items) |
+| Static IR drop at 1.25 x power virus | 2% per rail | VDD 1.103%, VSS 0.976% (189.0 mW at 1x) |
+| Current density at 1.25 x power virus | the kit's limits | smallest margin 35.7%, a Metal1 rail (own grid current check) |
+| DRC and LVS | no marker | 0 DRC markers, LVS clean (26 of 26 items); the kit's extra rules over the whole die were last run on the release 2.0 GDS (0 markers) |
 | Antennas at the pads (own check) | the kit's ratios | worst margin 2.06x |
 | Mutants, all / control | 85% / 70% | 100% / 95% in `make signoff`, with the bench's checks inside the chip |
 | Coverage, lines / branches | 90% / 90% | 99.7% / 99.6% |
-| Synthesized cells | about 39,400 planned, at most 60,000 | 39,358 (51,087 placed with scan, tree, repair and spare cells) |
-| Spare cells | 1 to 2% of the cells | 53 groups, 901 cells, 1.99% of the placed cells |
-| Scan and memory BIST on the final netlist | pass | 8 chains of 781 or 782 flops shifted through; BIST clean and each of 13 faulty macros found alone |
-| Stuck-at test coverage | 95% | 95.25% of the collapsed faults, met; **93.96% of the uncollapsed faults, missed** by 1.04 points, because the memories' shadow (17,011 faults) and 3,709 faults blocked in capture only stay in the denominator (fault coverage 91.97% and 91.38%) |
-| Test program | | chain test, 724 capture patterns, 1 reset pattern, 1 functional pattern with `test_mode` low; 569,970 scan cycles, 22.86 ms per die at 25 MHz (`make atpg`) |
-| Scan and functional patterns on the final netlist | pass | every pattern from the STIL file passes at slow and fast with SDF, no timing-check violation |
+| Synthesized cells | about 39,400 planned, at most 60,000 | 39,358 (53,228 placed with scan, observation, tree, repair and spare cells) |
+| Spare cells | 1 to 2% of the cells | 53 groups, 901 cells, 1.69% of the placed cells |
+| Scan and memory BIST on the final netlist | pass | 8 chains of 819 or 820 flops shifted through; BIST clean and each of 13 faulty macros found alone |
+| Memory inputs observed by scan (own observation check) | every live input pin | 2,431 pins on 1,487 nets read by 307 XOR trees of at most 8 inputs into observation flops |
+| Stuck-at test coverage | 95% | 96.63% of the collapsed faults and 96.90% of the uncollapsed ones, met (fault coverage 93.26% and 94.17%) |
+| Test program | | chain test, 730 capture patterns, 1 reset pattern, 1 functional pattern with `test_mode` low; 602,528 scan cycles, 24.16 ms per die at 25 MHz (`make atpg`) |
+| Scan and functional patterns on the final netlist | pass | every pattern from the STIL file passes at slow and fast with SDF (4,205,504 bits compared at each), no timing-check violation, and a planted stuck output of the hold padding cell at a ring macro's address pin fails |
 
 The memories' power and the drop rest on their typical Liberty data and are estimates (run record
 "IR drop of the 64-channel part").
 
 ## Status
 
-Signed off: the release 2.0 run of `make signoff` gave SIGNOFF PASS with the die-area goal in
+Signed off: the release 2.1 run of `make signoff` gave SIGNOFF PASS with the die-area goal in
 force, every own check passed with each bad-input run failing as it must, and the run with the
-release bars (`make signoff-release`) on the same build gave SIGNOFF PASS with nothing open. No
-pending list is left.
+release bars (`make signoff-release`) on the same build gave SIGNOFF PASS with nothing open. No pending list is left.
 The signal-layer rule is held by the project's floorplan check of the final DEF, which `make
 signoff` runs together with its run on a copy with one signal wire moved to TopMetal1.
 
+Against release 2.0, setup in the functional modes is 0.019 ns lower (+0.670 ns against +0.689
+ns), in the scan modes 0.692 ns lower (+20.390 ns against +21.082 ns), and the clock skew at fast
+0.038 ns higher (0.176 ns against 0.138 ns). The clock tree now balances the observation flops
+behind their gates and is three levels deeper, which put its insertion delay up by 0.58 ns at slow
+(run record "Release 2.1"). Hold at fast and the skew at slow improved. All stay inside their
+limits.
+
 Known limitations:
 
-- No test reaches the memories' functional inputs (design review row D1): the memory BIST drives
-  them through their BIST pins and the patterns take every memory as unknown. Observation flops on
-  those inputs are planned for the 64-channel part in a later release (design review rows O1 to O7).
-- The uncollapsed test coverage misses the 95% aim (93.96%), because the memories' shadow and the
-  faults blocked in capture only stay in the denominator.
+- The logic that only a memory's read data reaches stays ATPG-untestable (3,107 collapsed classes,
+  1.42 points of test coverage), as do the tie cells on the memories' constant input pins, which no
+  tree reads (1,305 of the 1,317 classes left on the input side). The other 12 sit on 12 buffers
+  and inverters between two nets that one tree reads together, so the tree's parity hides them.
+- 2,913 classes on the scan path that capture can't see and the chain test does not detect stay
+  undetected, on their own line of the pattern report.
 - The kit gives its current-density limits for 11 years at 105 C and none for 125 C (run record
   "Current density on the supply grid").
 - The fill's effect on timing is bounded by our own timing runs, not by sign-off's extraction.
-- Sign-off's rtl check leaves 603 of 22,538 compare points to random cycles. Our equivalence chain
-  proves the routed netlist equal to the synthesized one register by register, and that one equal
-  to the RTL at the pins.
+- The layout equivalence compares a copy of the final netlist without the observation flops' scan
+  connections, which the functional mode does not use. The observation flops' capture rests on the
+  fault simulation and the pattern simulation alone.
+- Sign-off's rtl check leaves 583 of 22,538 compare points to 20,000 random cycles. Our
+  equivalence chain proves the routed netlist equal to the synthesized one register by register,
+  and that one equal to the RTL at the pins.
+- The kit's extra DRC rules were not run again on the release 2.1 GDS.
 - Scan capture beyond one frame is not simulated, the timed netlist simulations ran at slow and
   fast only, and dynamic drop is not analysed.
+- The 48-channel part keeps release 1.3's limitation: no test reaches its memories' functional
+  inputs (design review row D1).
 
 The release notes (Chuncheonite-FLL release notes) list what changed in each release and what each
 note of sign-off leaves out. The integration notes (Chuncheonite-FLL integration) collect what the
@@ -85,8 +102,10 @@ customer needs to package the die, for both parts. Both parts' hand-off views na
 The 48-channel part is the same design at `NUM_CHANNELS` = 48, with 6 ring macros and 11 SRAMs in
 the same pad ring on a shorter die. It is built with `make signoff CONFIG=fll_chip`. Its RTL,
 constraints, layout and views are those of release 1.3: the release 2.0 run of `make signoff
-CONFIG=fll_chip` from a clean checkout of 5453ed3 gave SIGNOFF PASS, with every own check passing, and its final DEF and
-netlist byte for byte those of release 1.3 (run record "Release 2.0"). Its figures below come from
+CONFIG=fll_chip` from a clean checkout of 5453ed3 gave SIGNOFF PASS, with every own check passing,
+and its final DEF and netlist byte for byte those of release 1.3 (run record "Release 2.0"). The
+observation points are off in its settings, and its layout rebuilt with the release 2.1 flow is
+again byte for byte that of release 1.3 (run record "Release 2.1"). Its figures below come from
 the release 1.3 runs (commit bc327d8), whose layout this is.
 
 ![Final layout of the 48-channel part](runs/layout.png)
@@ -126,8 +145,10 @@ rebuilds every stage from an empty build folder to the filled GDS, builds the
 hand-off views, runs the whole sign-off and then the project's own checks, each with its bad-input
 run: scan, four-state, BIST and timed simulations of the final netlist, clock skew, the floorplan
 and keep-out checks, antennas at the pads, the mutant runs and proof, equivalence of the final
-netlist, current density on the grid, timing with the metal fill, and the IR report (about 45
-minutes on 8 threads). The mutant runs and proof answer the survivors of the 48-channel run and
+netlist, current density on the grid, timing with the metal fill, the IR report, and at 64
+channels the check that every memory input's net feeds an observation tree (about 57 minutes on 8
+threads). `make observe-power` gives the observation trees' power for the IR run's macro-power
+addition. The mutant runs and proof answer the survivors of the 48-channel run and
 run only with `CONFIG=fll_chip`; at 64 channels `make mutant-proof` is run on its own.
 `make signoff-release` then applies the release bars to the same build,
 since sign-off records figures (`SIGNOFF_FLAGS=--record`) only in a run without them. `make handoff
