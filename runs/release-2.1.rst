@@ -173,8 +173,8 @@ Layout
    :alt: Congestion markers of the global route over the macros and blockages
 
 The global route ended without overflow. Its report lists 770 congestion markers against 476 in
-release 2.0 (``GRT-9010``: 1,172 gcell edges over the adjusted capacity by 2,107 tracks, all with
-free tracks), 696 of them beside the banks, most in the gap between banks 0 and 1 where release
+release 2.0 (1,172 gcell edges over the adjusted capacity by 2,107 tracks in all, each with tracks
+still free), 696 of them beside the banks, most in the gap between banks 0 and 1 where release
 2.0 had its markers too. The detailed route and the ECO ended with 0 violations (run record
 "Observation points in the 64-channel layout" compares the placements that were tried).
 
@@ -202,27 +202,21 @@ release 2.0).
 Equivalence
 -----------
 
-The pre-release run's own layout equivalence (``make equivalence-final``) ended inconclusive::
-
-    [eqcheck] diagnosis: 176 points rest on registers without partner and were not compared in full
-    [eqcheck] diagnosis: 532 registers have no partner
-    Verdict: INCONCLUSIVE (exit 2): unmatched-registers
-
-The observation flops have no partner in the synthesized netlist, and the scan data pins of the
-registers after them in the chains are compared with the register pairs. The comparison now takes
-a copy of the netlist in which those 307 scan pins are tied low (``observation_cut.py``), which
-holds nothing functional, since ``scan_en`` and ``test_mode`` are held at 0. The final netlist is
-then proved equal register by register, and the copy with the changed gate is found different::
+The pre-release run's own layout equivalence (``make equivalence-final``) ended inconclusive (exit
+2): 532 registers of the final netlist had no partner in the synthesized one, and 176 compare
+points rested on them and were not compared in full. The observation flops have no partner, and
+the scan data pins of the registers after them in the chains are compared with the register pairs.
+The comparison now takes a copy of the netlist in which those 307 scan pins are tied low
+(``observation_cut.py``), which holds nothing functional, since ``scan_en`` and ``test_mode`` are
+held at 0. The final netlist is then proved equal register by register (exit 0), and the copy with
+the changed gate is found different (exit 1)::
 
     observation cut: 307 observation flops, 307 scan pins tied low
-    Verdict: EQUIVALENT (exit 0): ... mode strict, register by register, assuming inputs held at
-      constants: scan_en=0, test_mode=0
-    Verdict: NOT-EQUIVALENT (exit 1)
     The layout step found the changed gate, as it must.
 
-A mode with free registers proved the uncut netlist equal as well, but on the bad input it ended
-inconclusive (exit 2) instead of finding the gate, so it was not taken. Sign-off's equiv and rtl
-checks list the observation flops as inserted test points and passed.
+A comparison with free registers proved the uncut netlist equal as well, but on the bad input it
+ended inconclusive (exit 2) instead of finding the gate, so it was not taken. Sign-off's equiv and
+rtl checks list the observation flops as inserted test points and passed.
 
 Scan test patterns
 ------------------
