@@ -137,8 +137,8 @@ coverage, mutants), the flow through global placement with its constraint checks
 the equivalence of that netlist with the RTL (in two steps through the synthesized netlist, about
 15 s) together with its run on a netlist with one gate changed, sign-off's early checks on the
 placed layout, and the floorplan check together with its run on a spoiled layout. `.ci/run`
-installs what is missing and calls it. `.ci/run` from a clean clone of commit 5d1a4f0 with an
-empty HOME passed in 14 min on a loaded machine.
+installs what is missing and calls it. `.ci/run` from a clean clone of commit 6c7dbe1 with an
+empty HOME passed in 12 min on a loaded machine.
 
 Every target builds the 64-channel part unless `CONFIG=fll_chip` is given. `make signoff`
 rebuilds every stage from an empty build folder to the filled GDS, builds the
