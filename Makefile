@@ -43,6 +43,16 @@ ifeq ($(CHANNELS),)
 $(error no channel count for configuration $(CONFIG): signoff/$(CONFIG).toml, design file '$(DESIGN_FILE)')
 endif
 LAYOUT_SETTINGS = flow/config/$(CONFIG).tcl
+# A metal-only ECO names the configuration whose final layout it changes, its script and its
+# patches; it builds no layout of its own before that script.
+ECO_BASE := $(shell sed -n 's/^set eco_base *\([A-Za-z0-9_]*\).*/\1/p' $(LAYOUT_SETTINGS))
+ECO_SCRIPT := $(shell sed -n 's/^set eco_script *\([^ ]*\).*/\1/p' $(LAYOUT_SETTINGS))
+ECO_PATCHES := $(shell sed -n 's/^set eco_patches *"\(.*\)".*/\1/p' $(LAYOUT_SETTINGS))
+ECO_BASE_BUILD = build/$(ECO_BASE)
+ECO_SRC = $(BUILD)/src
+ifneq ($(ECO_BASE),)
+RTL = $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.v)))
+endif
 # Folders of checks outside the build folder carry the configuration's name, but for fll_chip.
 CHECK_SUFFIX = $(if $(filter fll_chip,$(CONFIG)),,-$(CONFIG))
 
@@ -133,9 +143,34 @@ eco: $(BUILD)/eco.odb $(BUILD)/reports/eco_func.rpt
 $(BUILD)/eco.sum: $(BUILD)/route.odb $(SDC_FILES) flow/setup.tcl flow/eco.tcl flow/observe.tcl $(LAYOUT_SETTINGS)
 $(BUILD)/eco.odb: $(BUILD)/eco.sum
 	$(call run_stage,flow/eco.tcl,eco)
+ifeq ($(ECO_BASE),)
 $(BUILD)/final.sum: $(BUILD)/eco.odb flow/setup.tcl flow/final.tcl
 $(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/final.sum
 	$(call run_stage,flow/final.tcl,final)
+else
+# The ECO's final database is the base's final one with the ECO script applied. The base is made
+# by its own configuration's flow, which redoes nothing whose inputs are unchanged.
+.PHONY: eco-base
+eco-base:
+	$(MAKE) --no-print-directory final CONFIG=$(ECO_BASE) BUILD=$(ECO_BASE_BUILD)
+$(ECO_BASE_BUILD)/final.odb: eco-base
+$(BUILD)/final.sum: $(ECO_BASE_BUILD)/final.odb $(ECO_SCRIPT) flow/setup.tcl $(LAYOUT_SETTINGS)
+$(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/final.sum
+	ECO_BASE=$(ECO_BASE_BUILD) $(call run_stage,$(ECO_SCRIPT),eco)
+	@grep "^ECO" $(BUILD)/logs/eco.log
+
+# The patched copy of the RTL, model and bench, made afresh whenever a source or a patch changes
+ECO_SOURCES = $(sort $(wildcard rtl/*.v model/*.py tb/*.sv tb/*.py tb/models/*.v))
+$(ECO_SRC)/patched: $(ECO_SOURCES) $(ECO_PATCHES)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
+	touch $@
+$(RTL): $(ECO_SRC)/patched
+.PHONY: eco-sources
+eco-sources: $(ECO_SRC)/patched
+endif
 
 # The layout tool's database can't be read by OpenROAD, so sign-off gets one written from the DEF.
 $(BUILD)/final_or.odb: $(BUILD)/final.def flow/export_openroad.tcl
@@ -208,7 +243,8 @@ signoff:
 
 # Observation trees on the macros' inputs, where the configuration's layout settings have them: the
 # final netlist, and a copy with one tap moved back upstream of the hold padding at its pin
-OBSERVE = $(shell sed -n 's/^set observe_macro_inputs *\([01]\).*/\1/p' $(LAYOUT_SETTINGS))
+OBSERVE = $(shell sed -n 's/^set observe_macro_inputs *\([01]\).*/\1/p' $(LAYOUT_SETTINGS) \
+            $(if $(ECO_BASE),flow/config/$(ECO_BASE).tcl))
 OBSERVE_CHECKS = $(if $(filter 1,$(OBSERVE)),observe-taps observe-taps-bad)
 .PHONY: observe-taps observe-taps-bad
 observe-taps: $(OWN_NETLIST)

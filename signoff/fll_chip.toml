@@ -17,3 +17,12 @@ extra_rules = false
 [power]
 macro_mw.RM_IHPSG13_1P_256x64_c2_bm_bist = 8.4
 macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 7.9
+
+# The bench again with checks inside the chip (synchronizer edges, reset release, idle clock gates),
+# which the design's own bench may not reach. It counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "fll_tb"
+files = ["tb/fll_tb.sv", "tb/inside_checks.sv"]
+defines = ["INSIDE_CHECKS"]
+timescale = "1ns/1ps"
+plusargs = ["+test=smoke", "+test=reset_core", "+test=reset_link", "+test=test_mode"]

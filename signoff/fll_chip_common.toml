@@ -1,5 +1,6 @@
 # Settings that both configurations share (fll_chip at 48 channels, fll_chip64 at 64). Each
-# configuration's own file names its limits, design file, build folder ($flow) and view names ($config).
+# configuration's own file names its limits, design file, build folder ($flow), view names ($config)
+# and the bench with checks inside the chip, whose files an ECO patches.
 
 [files]
 synth = "$flow/synth.v"
@@ -41,15 +42,6 @@ sdc = ["constraints/scan_shift.sdc"]
 [[mode]]
 name = "scan_capture"
 sdc = ["constraints/scan_capture.sdc"]
-
-# The bench again with checks inside the chip (synchronizer edges, reset release, idle clock gates),
-# which the design's own bench may not reach. It counts for coverage and mutants, not at a release.
-[[extra_bench]]
-top = "fll_tb"
-files = ["tb/fll_tb.sv", "tb/inside_checks.sv"]
-defines = ["INSIDE_CHECKS"]
-timescale = "1ns/1ps"
-plusargs = ["+test=smoke", "+test=reset_core", "+test=reset_link", "+test=test_mode"]
 
 # memories, simulated by the project's own models, which can hold a stuck write-data bit for the
 # BIST fault run

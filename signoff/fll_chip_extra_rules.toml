@@ -10,3 +10,12 @@ config = "fll_chip"
 
 [decks]
 extra_rules = true
+
+# The bench again with checks inside the chip (synchronizer edges, reset release, idle clock gates),
+# which the design's own bench may not reach. It counts for coverage and mutants, not at a release.
+[[extra_bench]]
+top = "fll_tb"
+files = ["tb/fll_tb.sv", "tb/inside_checks.sv"]
+defines = ["INSIDE_CHECKS"]
+timescale = "1ns/1ps"
+plusargs = ["+test=smoke", "+test=reset_core", "+test=reset_link", "+test=test_mode"]
