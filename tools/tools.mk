@@ -58,6 +58,7 @@ equivalence-synth: $(BUILD)/synth.v
 # The pads get logic models here, so that the held scan inputs reach the core. The observation
 # flops have no partner in the synthesized netlist, and the scan data pins that they feed held the
 # registers after them out of the pairing, so a copy without those scan connections is compared.
+# After a metal-only ECO, a spare flop that holds a register takes that register's name in the copy.
 EQ_LIBS = $(filter-out %sg13g2_io_slow_1p08V_3p0V_125C.lib,$(SLOW_LIBS)) $(SLOW_MACRO_LIBS)
 equivalence-layout: $(EQ_NETLIST) $(BUILD)/synth.v
 	rm -rf $(EQ_LAYOUT_DIR)
@@ -65,6 +66,8 @@ equivalence-layout: $(EQ_NETLIST) $(BUILD)/synth.v
 	cp $(BUILD)/synth.v $(EQ_LAYOUT_DIR)/in/synth.v
 	grep -v "^ *bondpad_70x70 " $(EQ_NETLIST) > $(EQ_LAYOUT_DIR)/in/net.v
 	$(if $(filter 1,$(OBSERVE)),python3 -B signoff/own/observation_cut.py $(EQ_LAYOUT_DIR)/in/net.v $(EQ_LAYOUT_DIR)/in/net.v)
+	$(if $(ECO_BASE),python3 -B signoff/own/spare_registers.py $(EQ_LAYOUT_DIR)/in/net.v $(EQ_LAYOUT_DIR)/in/synth.v \
+	  $(EQ_LAYOUT_DIR)/in/net.v)
 	cp tools/eqcheck_pads.v $(EQ_LAYOUT_DIR)/in/pads.v
 	$(call eq_run,layout,$(EQ_LAYOUT_DIR),$(EQ_LIBS))
 
