@@ -1,7 +1,8 @@
 # Chuncheonite-FLL implementation flow
 
-# the released 64-channel part; CONFIG=fll_chip builds the 48-channel one
-CONFIG  ?= fll_chip64
+# the released part, the 64-channel one with metal-only ECO 1; CONFIG=fll_chip64 builds its base
+# layout of release 2.1, and CONFIG=fll_chip the 48-channel part
+CONFIG  ?= fll_chip64_eco1
 DESIGN   = $(CONFIG)
 BUILD   ?= build/$(DESIGN)
 THREADS ?= 4
@@ -170,6 +171,26 @@ $(ECO_SRC)/patched: $(ECO_SOURCES) $(ECO_PATCHES)
 $(RTL): $(ECO_SRC)/patched
 .PHONY: eco-sources
 eco-sources: $(ECO_SRC)/patched
+
+# The ECO script on a clock leaf that is full already, the CTRL registers' own, must stop before it
+# routes, with the load count that passes the limit.
+ECO_FULL_LEAF = $(BUILD)-full-leaf
+.PHONY: eco-full-leaf-bad
+eco-full-leaf-bad: $(ECO_BASE_BUILD)/final.odb
+	rm -rf $(ECO_FULL_LEAF)
+	mkdir -p $(ECO_FULL_LEAF)/logs $(ECO_FULL_LEAF)/reports
+	! ECO_BASE=$(ECO_BASE_BUILD) BUILD=$(ECO_FULL_LEAF) ECO1_CLOCK_OF='u_core.u_spi_regs.ctrl_intake_en$$_DFFE_PN0P_' \
+	  $(PNR) $(ECO_SCRIPT) > $(ECO_FULL_LEAF)/logs/eco.log 2>&1
+	grep "^ECO1: tap core clock leaf\|^ECO1: FAIL" $(ECO_FULL_LEAF)/logs/eco.log
+	grep -q "^ECO1: FAIL, .* would drive 9 loads, over the limit of 8" $(ECO_FULL_LEAF)/logs/eco.log
+	test ! -e $(ECO_FULL_LEAF)/final.odb
+	@echo "The ECO script stopped on a full clock leaf before routing, as it must."
+
+# Layer-by-layer comparison of the base's GDS and the ECO's, for the list of changed mask layers
+.PHONY: gds-layers
+gds-layers: $(ECO_BASE_BUILD)/final.gds $(BUILD)/final.gds
+	$(PYTHON_EXE) -B flow/gds_layers.py $^ > $(BUILD)/reports/gds_layers.txt; status=$$?; \
+	  tail -1 $(BUILD)/reports/gds_layers.txt; exit $$status
 endif
 
 # The layout tool's database can't be read by OpenROAD, so sign-off gets one written from the DEF.
@@ -219,17 +240,20 @@ check-keepout-bad: $(BUILD)/final.gds
 # Sign-off from a clean build and its hand-off views, then the project's own checks on the final
 # netlist, DEF and GDS, each with its bad-input run, and the IR report. OWN_CHECKS names their make
 # targets. The mutant runs answer the surviving mutants of sign-off's run at 48 channels, so only
-# fll_chip runs them.
-MUTANT_CHECKS = $(if $(CHECK_SUFFIX),,mutant-runs mutant-proof mutant-proof-bad)
+# fll_chip runs them; the proof answers the survivor of every configuration.
+MUTANT_CHECKS = $(if $(CHECK_SUFFIX),,mutant-runs) mutant-proof mutant-proof-bad
 OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad \
               pad-antenna pad-antenna-bad $(MUTANT_CHECKS) \
               equivalence-synth equivalence-final equivalence-final-bad grid-current grid-current-bad \
-              fill-timing fill-timing-bad ir-report $(OBSERVE_CHECKS)
+              fill-timing fill-timing-bad ir-report $(OBSERVE_CHECKS) $(if $(ECO_BASE),eco-full-leaf-bad)
 SIGNOFF_THREADS ?= 8
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run's figures. Sign-off refuses it
 # together with --release, so the release bars run afterwards on the same build (signoff-release).
 SIGNOFF_FLAGS ?=
+# An ECO configuration first rebuilds and signs off its base, then applies the ECO to that layout.
 signoff:
+	$(if $(ECO_BASE),$(MAKE) --no-print-directory signoff CONFIG=$(ECO_BASE) BUILD=$(ECO_BASE_BUILD) OWN_CHECKS= \
+	  SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) || exit 1)
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory gds final THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory handoff THREADS=$(SIGNOFF_THREADS)
@@ -546,7 +570,7 @@ model-check:
 
 # sign-off of the function: sources, bench, coverage and mutants
 .PHONY: signoff-function
-signoff-function:
+signoff-function: $(if $(ECO_BASE),eco-sources)
 	signoff run signoff/$(DESIGN).toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out build/signoff-function$(CHECK_SUFFIX)
 

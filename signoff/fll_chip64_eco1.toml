@@ -23,11 +23,12 @@ stage = "layout"
 reason = "observation flops on the macros' inputs, whose clock gate is closed while test_mode is low"
 
 # A change of the metal layers alone: every cell, base layer, pin and the outline as in the release
-# 2.1 layout, which make rebuilds byte for byte in the base configuration's build folder.
+# 2.1 layout, which make rebuilds byte for byte in the base configuration's build folder. The layers
+# named here keep every wire and via, so Metal1 to Metal5 and Via1 to Via4 are the ones that change.
 [frozen]
 start = "build/fll_chip64/final_or.odb"
 keep = ["placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5"]
+layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "metal-only ECO on the release 2.1 layout, with spare cells that the die already holds"
 
 [[goal]]
