@@ -346,7 +346,8 @@ whenever ``out_valid`` = 0. Both are launched from flops on the rising edge of
      - Channel number
    * -
      - [7]
-     - Z, set when the window was all zero and the loop held its state
+     - Z, set when the loop held its state (an all-zero window, or the loop
+       hold of the 64-channel part)
    * -
      - [6:3]
      - Block floating point exponent E of the transform (0 to 15)
@@ -361,12 +362,14 @@ whenever ``out_valid`` = 0. Both are launched from flops on the rising edge of
      - Frequency word, bits 15:0
    * - 3
      - [15:0]
-     - Phase at the peak bin, in units of 2^-16 cycle (0 when Z is set)
+     - Phase at the peak bin, in units of 2^-16 cycle (0 for an all-zero
+       window)
 
 The frequency word is signed, in units of 2^-16 bin, where a bin is
-1000/256 Hz. When Z is set it repeats the channel's previous frequency word,
-the phase is 0 and the exponent is 1, because only pass 1 shifts an all-zero
-window.
+1000/256 Hz. When Z is set it repeats the channel's previous frequency word.
+For an all-zero window the phase is 0 and the exponent is 1, because only
+pass 1 shifts an all-zero window. Under the loop hold of the 64-channel part
+the phase and exponent are the transform's (section "Loop hold").
 
 Results leave in the order in which their channels were dispatched, so each
 channel's results come out in order. Results of different channels follow the
@@ -502,7 +505,8 @@ only by a core reset.
      - ``CTRL``
      - RW
      - 0x0000
-     - 0 ``intake_en``, 1 ``cg_force`` (all clock gates held open)
+     - 0 ``intake_en``, 1 ``cg_force`` (all clock gates held open),
+       2 ``loop_hold`` (64-channel part from release 2.2, see "Loop hold")
    * - 0x02
      - ``KP``
      - RW
@@ -845,6 +849,52 @@ cycles, because it tests all macros in parallel. The update interval and
 latency limits are the same, and so is their definition in "Measured
 figures". The scan chains use the same pins, and their lengths follow the
 stitching of the 64-channel layout.
+
+
+Loop hold (64-channel part from release 2.2)
+============================================
+
+From release 2.2 the 64-channel part has a loop hold, ``CTRL`` bit 2
+(``loop_hold``), read-write and cleared by a core reset. A receiver sets it
+while its front end is retuned or while the host sees a burst of
+interference, and the correlator's carrier NCOs coast on the held words. The
+48-channel part and 64-channel dies of release 2.1 or earlier do not have the
+bit. On them it reads back 0 after a write of 1, so software can tell the
+revisions apart by writing ``CTRL`` = 0x0005 and reading it back.
+
+While the bit is 1, every update that reaches the loop keeps its channel's
+loop state. The loop writes no state word, and the result frame repeats the
+channel's previous frequency word with Z set. The exponent and the phase at
+the peak bin are the transform's, as without the hold. When the bit is 0
+again, each channel's next update goes on from its held state, so a channel
+whose updates were all held resumes exactly where it stopped.
+
+Z therefore means that the loop held its state, for either of two reasons:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Cause
+     - Phase
+     - Exponent
+   * - All-zero window
+     - 0
+     - 1
+   * - ``loop_hold`` = 1
+     - the transform's
+     - the transform's
+
+A frame with Z set, phase 0 and exponent 1 is read as an all-zero window,
+whether or not the hold is on, so a host can still tell a channel whose feed
+died during the hold.
+
+A ``CTRL`` write of the bit is taken by the loop when an update's result
+leaves the discriminator. An update that meets the write within a few core
+cycles may be held or updated, and the order is free, as for ``KP`` and
+``KI``. Either outcome leaves a consistent state: the held frame repeats the
+state that the next update reads, and the updated frame carries the state
+that it wrote.
 
 
 Measured figures

@@ -447,7 +447,9 @@ registers ``KP`` and ``KI`` (64 and 4 after reset)::
 Both sums wrap modulo 2^32. The result carries ``freq'`` and the phase, and
 the state is written back. If ``Z`` is set the state is left unchanged, the
 result carries the old ``freq`` and the flag is set in its header. ``freq`` is
-in units of 2^-16 bin.
+in units of 2^-16 bin. From release 2.2 the 64-channel part also sets ``Z``
+while ``CTRL.loop_hold`` is 1 (section "Metal-only ECO 1: loop hold"). The
+phase is forced to 0 for an all-zero window alone.
 
 
 Clocks, resets and modes
@@ -1476,3 +1478,109 @@ added ring macros add 2 x 8.4 mW of full-rate access power, and the added channe
 gated for most of an update, adds about 3 mW. Each rail then carries about 154 mA (193 mA at 1.25
 times the power), and the mesh's share of the drop at the centre is about 1.9 mV, inside the budget
 of the power grid section.
+
+
+Metal-only ECO 1: loop hold
+===========================
+
+Release 2.2 of the 64-channel part adds a loop hold in the metal layers alone, on the release 2.1
+layout, so that wafers held before the metal layers can still take it. A receiver freezes its
+loops while its front end is retuned or during a burst of interference, and the correlator's NCOs
+coast on the held words meanwhile. The interface specification (section "Loop hold") gives what
+the pins and registers show. The 48-channel part does not change.
+
+Function
+--------
+
+``CTRL`` bit 2, ``loop_hold``, is one register in ``spi_regs`` beside the other ``CTRL`` bits,
+cleared by a core reset, loaded with them from the SPI write data, and read back in bit 2 of
+``CTRL``. ``freq_loop`` ORs it into ``zero``, the register that already records an all-zero window
+when a result arrives. That register suppresses the state write and selects the old frequency word
+and the ``Z`` bit, so one sample of the hold per update drives all three together. The phase select
+keeps the all-zero decision alone, so a held frame carries the transform's phase and exponent. The
+register takes the SPI write data like the other ``CTRL`` bits and belongs to their crossing entry
+(a qualified crossing of the request fields).
+
+Configuration and build
+-----------------------
+
+The ECO is the configuration ``fll_chip64_eco1``. The RTL, model and bench of release 2.1 stay as
+they are, so that make rebuilds the 2.1 layout byte for byte. The change is three patches in
+``eco/eco1/`` (RTL, model, bench), which make applies to a copy of ``rtl/``, ``model/`` and ``tb/``
+in ``build/fll_chip64_eco1/src``. That copy is synthesized once, as the reference for equivalence
+and for the choice of gates. Its vectors are ``tests/cases/eco1/channels64``, written by the
+patched generator.
+
+``make final CONFIG=fll_chip64_eco1`` first makes the base layout (``fll_chip64``), then runs
+``flow/eco1.tcl`` on its final database. The script changes connections only. It takes spare
+cells from the nearest groups, lifts their inputs off the tie cells, connects them and routes the
+changed nets again, on Metal2 to Metal5 as the base layout was routed. No cell is added, removed,
+moved or resized, and no repair step runs. The metal fill is made again by the same script as the
+base's, which fills Activ and GatPoly from the cells alone, so only the metal fill near the new
+wires changes.
+
+Gates
+-----
+
+The synthesized copy adds one flop and a few gates to the base. The ECO maps them onto seven
+spare cells:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 22 52
+
+   * - Function
+     - Spare cell
+     - Inputs
+   * - ``loop_hold`` register
+     - ``dfrbp_1``
+     - ``D`` from the mux, ``CLK`` from a leaf of the core clock, ``RESET_B`` from the net of
+       the synchronized core reset that resets ``ctrl_intake_en``
+   * - Load enable
+     - ``mux2_1``
+     - ``S`` on the active-low ``CTRL`` write enable that the other ``CTRL`` bits load with,
+       ``A0`` on write data bit 2, ``A1`` on the register
+   * - Read-back
+     - ``inv_1``, two ``nand2_1``
+     - Bit 2 of the read value OR (``CTRL`` address decode AND the register), into the load
+       logic of ``ack_data[2]``, where bit 2 read 0 at the ``CTRL`` address before
+   * - Hold decision
+     - ``nor2_1``, ``inv_1``
+     - ``res_zero`` OR the register, into the one input of ``zero``'s load logic that takes
+       ``res_zero`` when a result arrives
+
+The first three rows use the group nearest the ``CTRL`` registers and ``ack_data[2]``, and the
+last the group nearest the loop's hold register. The script finds every tapped net by a query on
+the base database (the load net that both ``CTRL`` bits share, the decode that feeds it beside the
+write strobe, the read value among the inputs of ``ack_data[2]``'s load gate, the ``res_zero``
+pin on the path that ends at ``zero`` alone) and stops if the structure is not the one expected.
+
+The kit's fanout limit of eight holds on clocks too, and the clock tree built its leaves of up to
+eight sinks, so the register's clock can't come from the leaf of the other ``CTRL`` bits, which
+has eight. The script follows the ungated core clock from its pad through buffers and inverters
+to its leaves, takes those with at most seven sinks nearest the register, and keeps the first
+whose worst clock-pin slew at typical stays under 135 ps, 90% of the 150 ps limit. The slew is
+the extracted one of the base layout plus the placement estimate's increase for the new pin. The
+script reports every tapped net's load count and the leaf's slew before it routes, and stops if
+a count would pass eight; its run on the full leaf of ``ctrl_intake_en`` must stop so
+(``make eco-full-leaf-bad``). A hold fix on a new path would use spare buffers, and an antenna
+would be fixed by a jump to a higher layer, never by a diode; neither was needed.
+
+Sign-off
+--------
+
+``signoff/fll_chip64_eco1.toml`` includes the 64-channel part's limits under the ECO's name and
+has a ``[frozen]`` table against the base's final layout. It keeps placement, base layers, pins,
+pin order and outline, and holds the top metals and their vias, so that Metal1 to Metal5 and Via1
+to Via4 are the layers that may change. Its goals allow no cell added, removed, moved or resized.
+Its equivalence compares with the patched copy's synthesis. The project's own layout equivalence
+pairs registers by name, so it compares a copy of the ECO netlist in which the spare flop carries
+the name of the register it holds. ``make signoff`` builds and signs off the base, then the ECO
+with the project's own checks.
+
+The new register is a plain flop, so it is on no scan chain. The pattern generator classes it as
+a functional non-scan flop and keeps its faults, and those of the logic that only it reads, in the
+coverage denominator on a line of their own. The functional pattern with ``test_mode`` = 0 writes
+``CTRL`` = 0x0005, reads it back, sends a frame that must come back held, writes 0x0001 and sends
+a frame that must come back updated. Only its detections credit the new logic.
+
