@@ -313,12 +313,9 @@ foreach cell $used_spares {
     $cell setDoNotTouch 0
 }
 set clock_pin [$hold_flop findITerm CLK]
-if {[info exists ::env(ECO1_CLOCK_LEAF)]} {
-    # a named leaf, for the run that must fail on a full one
-    set candidates [list [$block findNet $::env(ECO1_CLOCK_LEAF)]]
-    if {[lindex $candidates 0] eq "NULL"} {
-        fail "no net $::env(ECO1_CLOCK_LEAF)"
-    }
+if {[info exists ::env(ECO1_CLOCK_OF)]} {
+    # the leaf of a named register, for the run that must fail on a full one
+    set candidates [list [pin_net [find_inst $::env(ECO1_CLOCK_OF)] CLK]]
 } else {
     # nearest first, by the leaf's pin closest to the register, since the new wire branches there
     set candidates {}
