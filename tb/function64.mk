@@ -27,3 +27,20 @@ bench64: cases64-check
 function64: cases64-check
 	signoff run signoff/fll_chip64.toml -j $(THREADS) --only lock,design,bench,coverage,mutants \
 	  --out $(FUNCTION64_OUT)
+
+# Vectors of metal-only ECO 1, from the patched generator in the ECO's copy of the sources. The
+# committed vectors must equal a fresh run of it.
+CASES_ECO1       = tests/cases/eco1/channels64
+CASES_ECO1_CHECK ?= build/cases-eco1-check
+
+.PHONY: cases-eco1 cases-eco1-check
+cases-eco1:
+	$(MAKE) --no-print-directory eco-sources CONFIG=fll_chip64_eco1 BUILD=build/fll_chip64_eco1
+	python3 build/fll_chip64_eco1/src/model/gen_cases.py --channels 64 --out $(CASES_ECO1)
+
+cases-eco1-check:
+	$(MAKE) --no-print-directory eco-sources CONFIG=fll_chip64_eco1 BUILD=build/fll_chip64_eco1
+	rm -rf $(CASES_ECO1_CHECK)
+	python3 build/fll_chip64_eco1/src/model/gen_cases.py --channels 64 --out $(CASES_ECO1_CHECK) > /dev/null
+	diff -r $(CASES_ECO1_CHECK) $(CASES_ECO1)
+	@echo "The vectors in $(CASES_ECO1) equal the patched generator's output."
