@@ -33,3 +33,20 @@ fll_chip64,setup_slack_ns,0.66987
 fll_chip64,synth_cells,39358
 fll_chip64,timed_endpoints,78398
 fll_chip64,wire_length_um,3.37009e+06
+fll_chip64_eco1,bench_power_from_ns,851131
+fll_chip64_eco1,bench_power_to_ns,1.11123e+06
+fll_chip64_eco1,bench_update_interval_cycles,550
+fll_chip64_eco1,bench_update_latency_cycles,628
+fll_chip64_eco1,cell_area_um2,869210
+fll_chip64_eco1,core_area_um2,3.95378e+06
+fll_chip64_eco1,die_area_um2,7.47113e+06
+fll_chip64_eco1,excepted_endpoints,21200
+fll_chip64_eco1,exceptions,11
+fll_chip64_eco1,hold_slack_ns,0.087345
+fll_chip64_eco1,max_delays_ns,47.519
+fll_chip64_eco1,period_ns,7.519
+fll_chip64_eco1,power_mw,189.047
+fll_chip64_eco1,setup_slack_ns,0.66987
+fll_chip64_eco1,synth_cells,39339
+fll_chip64_eco1,timed_endpoints,78406
+fll_chip64_eco1,wire_length_um,3.37123e+06

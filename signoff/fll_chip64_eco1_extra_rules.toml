@@ -1,0 +1,20 @@
+# The ECO layout's sign-off with the kit's extra DRC rules over the whole die, which takes over an
+# hour
+include = ["signoff/fll_chip64_eco1.limits.toml", "signoff/fll_chip_common.toml"]
+design = "designs/fll_chip64_eco1.json"
+name = "fll_chip64_eco1-extra_rules"
+patience = 4
+
+[vars]
+flow = "build/fll_chip64_eco1"
+config = "fll_chip64_eco1"
+
+[decks]
+extra_rules = true
+
+[[extra_bench]]
+top = "fll_tb"
+files = ["build/fll_chip64_eco1/src/tb/fll_tb.sv", "build/fll_chip64_eco1/src/tb/inside_checks.sv"]
+defines = ["INSIDE_CHECKS"]
+timescale = "1ns/1ps"
+plusargs = ["+test=smoke", "+test=reset_core", "+test=reset_link", "+test=test_mode"]
