@@ -398,9 +398,9 @@ proc new_net {name} {
     return $net
 }
 
-# The register takes its clock from the first candidate leaf whose slew at typical stays inside the
-# limit with the new pin. The routed slew of the release layout, from extraction, is raised by what
-# the placement estimate adds for the new pin and its wire.
+# The register takes its clock from the candidate leaf whose slew at typical, with the new pin,
+# is lowest, and that must stay inside the limit. The routed slew of the release layout, from
+# extraction, is raised by what the placement estimate adds for the new pin and its wire.
 set clock_pin_limit 150e-12
 set candidates [lrange $candidates 0 9]
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules -for_timing
@@ -409,6 +409,7 @@ foreach net $candidates {
     dict set routed_slew $net [worst_sink_slew $net]
 }
 set chosen_leaf {}
+set chosen_slew 0
 foreach net $candidates {
     report_loads "core clock leaf" $net 1
     estimate_parasitics -placement
@@ -420,15 +421,17 @@ foreach net $candidates {
     puts [format "ECO1: leaf %s, %d sinks, clock-pin slew at typical %.1f ps routed, %.1f ps added by the new pin, %.1f ps expected" \
         [$net getName] [load_count $net] [expr {[dict get $routed_slew $net] * 1e12}] [expr {$added * 1e12}] \
         [expr {$expected * 1e12}]]
-    # A tenth of the limit is kept in hand for the routed wire against the estimate.
-    if {$expected < 0.9 * $clock_pin_limit} {
+    if {$chosen_leaf eq "" || $expected < $chosen_slew} {
         set chosen_leaf $net
-        break
+        set chosen_slew $expected
     }
 }
-if {$chosen_leaf eq ""} {
+# A tenth of the limit is kept in hand for the routed wire against the estimate.
+if {$chosen_slew >= 0.9 * $clock_pin_limit} {
     fail "no leaf of the core clock has a free load and slew headroom"
 }
+rewire $clock_pin $chosen_leaf
+puts [format "ECO1: clock from leaf %s, %.1f ps expected" [$chosen_leaf getName] [expr {$chosen_slew * 1e12}]]
 
 set hold [new_net u_core.u_spi_regs.ctrl_loop_hold]
 set hold_next [new_net eco1_loop_hold_next]
