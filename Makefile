@@ -210,7 +210,8 @@ $(foreach stage,place cts grt route eco final,$(eval $(call stage_timing,$(stage
 # GDS: the layouts of cells, pads and macros merged in, then the seal ring and the fill, and the
 # keep-out checked on the result
 KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-final: $(BUILD)/final.gds $(BUILD)/final_or.odb $(BUILD)/reports/final_func.rpt
+# An ECO's final layout comes with the synthesis of its patched copy, which sign-off compares it with.
+final: $(BUILD)/final.gds $(BUILD)/final_or.odb $(BUILD)/reports/final_func.rpt $(if $(ECO_BASE),$(BUILD)/synth.v)
 gds: $(BUILD)/final.gds
 $(BUILD)/gds.sum: $(BUILD)/final.def flow/gds_merge.py flow/metal_fill.py flow/keepout.py flow/check_keepout.py flow/check_sealring.py
 $(BUILD)/final.gds: $(BUILD)/gds.sum

@@ -502,7 +502,22 @@ check_antennas -report_file $build/reports/eco1_antenna.rpt
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules -for_timing
 puts [format "ECO1: routed leaf %s, clock-pin slew at typical %.1f ps" [$chosen_leaf getName] \
     [expr {[worst_sink_slew $chosen_leaf] * 1e12}]]
-report_checks -path_delay max -through [get_nets {u_core.u_spi_regs.ctrl_loop_hold eco1_*}] -format end -digits 3
+# worst setup and hold, over every mode and corner, of the paths into the three registers that
+# the ECO feeds
+proc worst_slack {pin delay} {
+    set worst {}
+    foreach path_end [find_timing_paths -to [get_pins $pin] -path_delay $delay -group_path_count 4] {
+        if {$worst eq "" || [$path_end slack] < $worst} {
+            set worst [$path_end slack]
+        }
+    }
+    return $worst
+}
+foreach {label pin} [list "loop_hold register" [$hold_flop getName]/D \
+    "ack_data\[2\], the read-back" [$read_flop getName]/D "u_loop.zero, the hold decision" [$zero_flop getName]/D] {
+    puts [format "ECO1: paths into %s: setup %.3f ns, hold %.3f ns" $label \
+        [expr {[worst_slack $pin max] * 1e9}] [expr {[worst_slack $pin min] * 1e9}]]
+}
 report_checks -path_delay max -to [get_pins [$hold_flop getName]/D] -digits 3 -fields {slew cap}
 report_checks -path_delay min -to [get_pins [$hold_flop getName]/D] -digits 3
 report_checks -path_delay max -through [get_nets {eco1_zero_or eco1_read_value}] -digits 3 -fields {slew cap}

@@ -45,8 +45,8 @@ fll_chip64_eco1,exceptions,11
 fll_chip64_eco1,hold_slack_ns,0.087345
 fll_chip64_eco1,max_delays_ns,47.519
 fll_chip64_eco1,period_ns,7.519
-fll_chip64_eco1,power_mw,189.047
+fll_chip64_eco1,power_mw,189.049
 fll_chip64_eco1,setup_slack_ns,0.66987
 fll_chip64_eco1,synth_cells,39339
 fll_chip64_eco1,timed_endpoints,78406
-fll_chip64_eco1,wire_length_um,3.37123e+06
+fll_chip64_eco1,wire_length_um,3.37136e+06
