@@ -8,8 +8,9 @@ ATPG_RETRY_SECONDS ?= 900
 ATPG_PYTHON = $(ATPG_BUILD)/venv/bin/python
 ATPG_STIL = $(ATPG_BUILD)/$(DESIGN).stil
 
-.PHONY: atpg atpg-patterns atpg-sim atpg-sim-bad atpg-padding-bad atpg-compaction-bad atpg-chain-bad
-atpg: atpg-sim atpg-sim-bad atpg-padding-bad atpg-compaction-bad atpg-chain-bad
+.PHONY: atpg atpg-patterns atpg-sim atpg-sim-bad atpg-padding-bad atpg-compaction-bad atpg-chain-bad \
+        atpg-load-enable-bad
+atpg: atpg-sim atpg-sim-bad atpg-padding-bad atpg-compaction-bad atpg-chain-bad atpg-load-enable-bad
 atpg-patterns: $(ATPG_STIL)
 
 $(ATPG_PYTHON):
@@ -28,18 +29,21 @@ $(ATPG_BUILD)/model.txt: $(BUILD)/final.def atpg/model.py signoff/own/netlist.py
 	  > $(ATPG_BUILD)/model.out 2>&1 || { cat $(ATPG_BUILD)/model.out; exit 1; }
 	cat $(ATPG_BUILD)/model.out
 
-$(ATPG_BUILD)/summary.json: $(ATPG_BUILD)/model.txt $(ATPG_BUILD)/fsim $(ATPG_PYTHON) atpg/atpg.py atpg/sequence.py
+$(ATPG_BUILD)/summary.json: $(ATPG_BUILD)/model.txt $(ATPG_BUILD)/fsim $(ATPG_PYTHON) atpg/atpg.py atpg/sequence.py \
+                             $(ATPG_BUILD)/functional/faults.txt
 	ATPG_THREADS=$(ATPG_THREADS) $(ATPG_PYTHON) -B atpg/atpg.py --work $(ATPG_BUILD) --fsim $(ATPG_BUILD)/fsim \
 	  --sat-seconds $(ATPG_SAT_SECONDS) --retry-conflicts $(ATPG_RETRY_CONFLICTS) --retry-seconds $(ATPG_RETRY_SECONDS) \
+	  --functional-faults $(ATPG_BUILD)/functional/faults.json \
 	  > $(ATPG_BUILD)/atpg.out 2>&1 || { cat $(ATPG_BUILD)/atpg.out; exit 1; }
 	cat $(ATPG_BUILD)/atpg.out
 
-# The functional pattern (test_mode low, one input frame and its result frame) takes its expected
-# outputs from a recording run on the RTL at the configuration's defines, with the kit's memory models.
+# The functional pattern (test_mode low, one input frame and its result frame, or the loop hold
+# where the RTL has it) takes its expected outputs from a recording run on the RTL at the
+# configuration's defines, with the kit's memory models.
 ATPG_FUNCTIONAL = $(ATPG_BUILD)/functional
-$(ATPG_FUNCTIONAL)/stimulus.txt: atpg/functional.py
+$(ATPG_FUNCTIONAL)/stimulus.txt: atpg/functional.py $(RTL)
 	mkdir -p $(ATPG_FUNCTIONAL)
-	python3 -B atpg/functional.py stimulus --out $@
+	python3 -B atpg/functional.py stimulus --out $@ --rtl $(RTL)
 
 $(ATPG_FUNCTIONAL)/probe.stil: $(ATPG_FUNCTIONAL)/stimulus.txt atpg/stil.py
 	python3 -B atpg/stil.py --functional $< --design $(DESIGN) --out $@
@@ -49,7 +53,42 @@ $(ATPG_FUNCTIONAL)/record.txt: $(ATPG_FUNCTIONAL)/probe.stil $(RTL) $(BUILD)/def
 	$(call own_sim,stil_tb,$(RTL_DEFINES) $(KIT_MEMORIES) $(RTL) atpg/stil_tb.sv +stil=$< +pattern=functional_link \
 	  +record=$@.new,$(ATPG_FUNCTIONAL)/record.log); status=$$?; tail -2 $(ATPG_FUNCTIONAL)/record.log; \
 	  test $$status -eq 0 && grep -q "^Pattern functional_link: recorded" $(ATPG_FUNCTIONAL)/record.log
-	python3 -B atpg/functional.py check --record $@.new
+	python3 -B atpg/functional.py check --record $@.new --rtl $(RTL)
+	mv $@.new $@
+
+# Serial fault simulation of the functional pattern for the classes that a flop off the chains
+# hides from the scan patterns: one netlist copy per class with its site stuck, runs side by side
+# without timing, and a class is detected where a strobe has the opposite known value. The
+# fault-free netlist must give every recorded value first.
+ATPG_FAULTS = $(ATPG_FUNCTIONAL)/faults
+ATPG_FAULT_RUNS ?= $(ATPG_RUNS)
+# the planted fault: the load enable's select stuck at 1, so that the flop never loads
+ATPG_LOAD_ENABLE_STUCK ?= 1
+ATPG_FAULT_FILES = $(KIT_MEMORIES) tb/netlist/bondpad_70x70.v atpg/stil_tb.sv \
+  +stil=$(ATPG_FUNCTIONAL)/functional.stil +pattern=functional_link
+$(ATPG_FUNCTIONAL)/functional.stil: $(ATPG_FUNCTIONAL)/record.txt atpg/stil.py
+	python3 -B atpg/stil.py --functional $(ATPG_FUNCTIONAL)/stimulus.txt --functional-record $< --design $(DESIGN) --out $@
+
+$(ATPG_FUNCTIONAL)/faults.txt: OWN_THREADS = 1
+$(ATPG_FUNCTIONAL)/faults.txt: $(ATPG_BUILD)/model.txt $(ATPG_FUNCTIONAL)/functional.stil atpg/faultsim.py
+	rm -rf $(ATPG_FAULTS)
+	mkdir -p $(ATPG_FAULTS)
+	python3 -B atpg/faultsim.py list --model $(ATPG_BUILD)/model.json --out $(ATPG_FAULTS)/list.txt
+	$(call own_sim,stil_tb,$(BUILD)/final.v $(ATPG_FAULT_FILES) +record=$(ATPG_FAULTS)/good.txt,$(ATPG_FAULTS)/good.log)
+	count=$$(grep -c "^fault " $(ATPG_FAULTS)/list.txt); first=0; \
+	while [ $$first -lt $$count ]; do \
+	  for fault in $$(seq $$first $$(( first + $(ATPG_FAULT_RUNS) - 1 ))); do \
+	    [ $$fault -lt $$count ] || break; \
+	    ( python3 -B atpg/faultsim.py netlist $(BUILD)/final.v $(ATPG_FAULTS)/$$fault.v --list $(ATPG_FAULTS)/list.txt \
+	        --fault $$fault > $(ATPG_FAULTS)/$$fault.site && \
+	      $(call own_sim,stil_tb,$(ATPG_FAULTS)/$$fault.v $(ATPG_FAULT_FILES) +record=$(ATPG_FAULTS)/$$fault.txt, \
+	        $(ATPG_FAULTS)/$$fault.log); rm -f $(ATPG_FAULTS)/$$fault.v ) & \
+	  done; wait; first=$$(( first + $(ATPG_FAULT_RUNS) )); \
+	done
+	python3 -B atpg/faultsim.py collect --list $(ATPG_FAULTS)/list.txt --stimulus $(ATPG_FUNCTIONAL)/stimulus.txt \
+	  --record $(ATPG_FUNCTIONAL)/record.txt --runs $(ATPG_FAULTS) --out $@.new --json $(ATPG_FUNCTIONAL)/faults.json \
+	  --stuck $(ATPG_LOAD_ENABLE_STUCK) > $(ATPG_FUNCTIONAL)/faults.out 2>&1; \
+	  status=$$?; cat $(ATPG_FUNCTIONAL)/faults.out; test $$status -eq 0
 	mv $@.new $@
 
 $(ATPG_STIL): $(ATPG_BUILD)/summary.json $(ATPG_FUNCTIONAL)/record.txt atpg/stil.py
@@ -166,6 +205,31 @@ atpg-padding-bad: $(ATPG_BUILD)/padding.v $(ATPG_STIL) $(ATPG_SDF)/written
 	if test -n "$$label" && grep -q "^MISS $$label," $$log && grep -q "Scan patterns: FAIL" $$log; then \
 	  echo "Pattern simulation failed on the stuck padding cell in $$label, as it must."; \
 	else echo "Padding bad input: FAIL (the run did not fail in $${label:-no pattern})"; exit 1; fi
+
+# Planted fault at a functional flop off the chains, at slow: the select of its load enable stuck
+# at ATPG_LOAD_ENABLE_STUCK in a copy of the netlist. The fault simulation must have detected it,
+# and the functional pattern of the STIL file must fail with a miss. Without such a flop the
+# target only says so.
+atpg-load-enable-bad: OWN_THREADS = 1
+atpg-load-enable-bad: $(ATPG_FUNCTIONAL)/faults.txt $(ATPG_STIL) $(ATPG_SDF)/written
+	@sed -n '/^Pattern "functional_link"/,$$p' $(ATPG_STIL) > $(ATPG_FAULTS)/stil-block.txt; \
+	sed -n '/^Pattern "functional_link"/,$$p' $(ATPG_FUNCTIONAL)/functional.stil > $(ATPG_FAULTS)/simulated-block.txt; \
+	if cmp -s $(ATPG_FAULTS)/stil-block.txt $(ATPG_FAULTS)/simulated-block.txt; then \
+	  echo "The fault simulation ran the functional pattern of $(ATPG_STIL)."; \
+	else echo "Load enable bad input: FAIL (the fault simulation's functional pattern is not the STIL file's)"; exit 1; fi; \
+	if ! grep -q "^load_enable " $(ATPG_FAULTS)/list.txt; then \
+	  echo "No functional flop with a load enable off the chains: nothing planted."; exit 0; fi; \
+	grep "^load enable .*stuck-at-$(ATPG_LOAD_ENABLE_STUCK):" $(ATPG_FUNCTIONAL)/faults.out; \
+	grep -q "^load enable .*stuck-at-$(ATPG_LOAD_ENABLE_STUCK): class [0-9]*, detected" $(ATPG_FUNCTIONAL)/faults.out || \
+	  { echo "Load enable bad input: FAIL (the fault simulation did not detect it)"; exit 1; }; \
+	python3 -B atpg/faultsim.py netlist $(BUILD)/final.v $(ATPG_BUILD)/load-enable.v --list $(ATPG_FAULTS)/list.txt \
+	  --stuck $(ATPG_LOAD_ENABLE_STUCK) || exit 1; \
+	( $(call own_sim_timed,stil_tb,slow,$(ATPG_SDF)/slow_functional.sdf,$(KIT_MEMORIES) $(ATPG_BUILD)/load-enable.v \
+	    tb/netlist/bondpad_70x70.v atpg/stil_tb.sv +stil=$(ATPG_STIL) +pattern=functional_link,$(ATPG_BUILD)/bad-load-enable) ); \
+	log=$(ATPG_BUILD)/bad-load-enable.log; grep -E "^MISS|Pattern functional_link" $$log | head -3; \
+	if grep -q "^MISS functional_link" $$log && grep -q "Pattern functional_link: FAIL" $$log; then \
+	  echo "Functional pattern simulation failed on the stuck load enable, as it must."; \
+	else echo "Load enable bad input: FAIL (the run did not fail)"; exit 1; fi
 
 # The generator's own checks on bad inputs: the compacted set less its last pattern must miss a
 # fault of the full set, and the chain test without chain 3's scan-out strobes must leave that

@@ -19,6 +19,8 @@ INPUT_SHADOW = "ATPG-untestable: macro shadow, input side"
 READ_SHADOW = "ATPG-untestable: macro shadow, read-data side"
 SCAN_PATH_UNDETECTED = "undetected: scan path, not detected by the chain test"
 RESET_PATH_UNDETECTED = "undetected: blocked in capture, not detected by a reset pattern"
+FUNCTIONAL_UNDETECTED = "undetected: functional flop off the chains, not detected by the functional pattern"
+FUNCTIONAL_DETECTED = "detected: functional pattern"
 
 
 def read_model(path):
@@ -49,11 +51,13 @@ def write_status(path, status):
 class Cone:
     """CNF of one fault in three-valued dual-rail form, the same algebra as the simulator"""
 
-    def __init__(self, types, inputs, fanout, observed, node, stuck, three_valued):
+    def __init__(self, types, inputs, fanout, observed, node, stuck, three_valued, unknown=()):
         self.types, self.inputs = types, inputs
         self.clauses = []
         self.next_var = 1
         self.three_valued = three_valued
+        # unknown sources that stay X in the two-valued model as well
+        self.unknown = unknown
 
         forward = {node}
         stack = [node]
@@ -123,7 +127,7 @@ class Cone:
             self.sources[node] = (one, zero)
             return (one, zero)
         if kind == XSRC:
-            if self.three_valued:
+            if self.three_valued or node in self.unknown:
                 return self.constant(0)[0], self.constant(0)[0]
             one = self.new()
             return (one, -one)
@@ -182,6 +186,7 @@ def main():
     parser.add_argument("--retry-conflicts", type=int, default=2_000_000)
     parser.add_argument("--retry-seconds", type=float, default=1200)
     parser.add_argument("--reset-patterns", type=int, default=2)
+    parser.add_argument("--functional-faults", help="faults.json of the functional pattern's fault simulation")
     parser.add_argument("--drop-before-check", type=int, default=None,
                         help="bad input for the compaction check: drop this pattern of the compacted set first")
     parser.add_argument("--resume", action="store_true", help="start again after the compaction of an earlier run")
@@ -234,6 +239,9 @@ def main():
     macro_reach = reach(info["macro_inputs"])
     spare_reach = reach(info["spare_inputs"])
     macro_observed = observed | set(info["macro_inputs"])
+    functional_reach = reach(info.get("functional_inputs", []))
+    functional_observed = observed | set(info.get("functional_inputs", []))
+    functional_outputs = set(info.get("functional_outputs", []))
 
     # A run can start again after the compaction from its saved state, to redo only the sequences.
     if options.resume:
@@ -382,13 +390,29 @@ def main():
                 if found is False and fault["node"] in macro_reach:
                     seen_at_macro, _ = solve(Cone(types, inputs, fanout, macro_observed, fault["node"],
                                                   fault["stuck"], False), budget)
+                # Or a functional flop off the chains would show it at its D.
+                seen_at_flop = False
+                if found is False and seen_at_macro is False and fault["node"] in functional_reach:
+                    seen_at_flop, _ = solve(Cone(types, inputs, fanout, functional_observed, fault["node"],
+                                                 fault["stuck"], False), budget)
+                # A solution that may rest on a functional flop's Q is tried again with that Q unknown.
+                needs_flop = False
+                if found and functional_outputs.intersection(free.good):
+                    without, _ = solve(Cone(types, inputs, fanout, observed, fault["node"], fault["stuck"], False,
+                                            functional_outputs), budget)
+                    needs_flop = False if without else (None if without is None else True)
                 if found is False and seen_at_macro:
                     verdict[index] = "macro_inputs"
-                elif found is False and seen_at_macro is False:
+                elif found is False and seen_at_flop:
+                    verdict[index] = "functional"
+                elif found is False and seen_at_macro is False and seen_at_flop is False:
                     verdict[index] = "spare" if fault["node"] in spare_reach else "redundant"
-                elif answer is None or found is None or seen_at_macro is None:
+                elif answer is None or found is None or seen_at_macro is None or seen_at_flop is None \
+                        or needs_flop is None:
                     verdict[index] = "aborted: conflict limit"
                     limits[index] = budget
+                elif needs_flop:
+                    verdict[index] = "functional"
                 else:
                     # detectable only with chosen values on unknown sources, the macros' outputs
                     verdict[index] = "read_data"
@@ -471,8 +495,12 @@ def main():
     # classes
     names = {"tied": "untestable: tied", "blocked": "untestable: blocked by the test-mode constants",
              "unused": "untestable: unused output", "redundant": "untestable: redundant",
-             "spare": "unobservable: spare flops",
+             "spare": "unobservable: spare flops", "functional": FUNCTIONAL_UNDETECTED,
              "macro_inputs": INPUT_SHADOW, "read_data": READ_SHADOW}
+    # Only the functional pattern's fault simulation credits the faults that need a functional flop's value.
+    functional_faults = {}
+    if options.functional_faults:
+        functional_faults = {int(index): value for index, value in json.load(open(options.functional_faults)).items()}
     # A fault that the capture constants block but that a shift or reset cycle can reach is blocked
     # only in capture. Where the sequences did not detect it, it stays in the denominator. One that
     # the shift reaches is on the scan path, and only the chain test's simulation credits it.
@@ -489,12 +517,16 @@ def main():
             final.append("detected: reset pattern")
         elif status[index] >= 0:
             final.append("detected")
-        elif fault["class"]:
-            final.append(names[fault["class"]])
-        elif index in verdict:
-            final.append(names.get(verdict[index], verdict[index]))
         else:
-            final.append("aborted: not targeted")
+            if fault["class"]:
+                label = names[fault["class"]]
+            elif index in verdict:
+                label = names.get(verdict[index], verdict[index])
+            else:
+                label = "aborted: not targeted"
+            if label == FUNCTIONAL_UNDETECTED and functional_faults.get(index) == "detected":
+                label = FUNCTIONAL_DETECTED
+            final.append(label)
     counts = Counter(final)
     weighted = Counter()
     for index, fault in enumerate(classes):
@@ -524,6 +556,15 @@ def main():
     scan_summary = {"classes": len(scan_path), "chain_test": credited["detected: chain test"],
                     "undetected": counts[SCAN_PATH_UNDETECTED], "undetected_uncollapsed": weighted[SCAN_PATH_UNDETECTED]}
 
+    # the faults that need a functional flop's value
+    functional_classes = [index for index, name in enumerate(final) if name in (FUNCTIONAL_DETECTED, FUNCTIONAL_UNDETECTED)]
+    functional_summary = {
+        "flops": info.get("functional_flops", []), "classes": len(functional_classes),
+        "uncollapsed": sum(classes[index]["members"] for index in functional_classes),
+        "simulated": sum(1 for index in functional_classes if index in functional_faults),
+        "detected": counts[FUNCTIONAL_DETECTED], "detected_uncollapsed": weighted[FUNCTIONAL_DETECTED],
+        "undetected": counts[FUNCTIONAL_UNDETECTED], "undetected_uncollapsed": weighted[FUNCTIONAL_UNDETECTED]}
+
     # spot check of detections against a plain full evaluation
     checked = 0
     detected_indices = [index for index, name in enumerate(final) if name == "detected"]
@@ -548,7 +589,7 @@ def main():
         "counts": dict(counts), "uncollapsed_counts": dict(weighted),
         "test_coverage": test_collapsed, "fault_coverage": fault_collapsed,
         "test_coverage_uncollapsed": test_full, "fault_coverage_uncollapsed": fault_full,
-        "macro_shadow": shadow, "scan_path": scan_summary,
+        "macro_shadow": shadow, "scan_path": scan_summary, "functional_flops": functional_summary,
         "checked": checked,
         "seconds": times,
     }
@@ -580,6 +621,12 @@ def main():
     print(f"scan path: {len(scan_path)} classes blocked in capture that a shift cycle reaches, "
           f"{scan_summary['chain_test']} detected by the chain test, {scan_summary['undetected']} undetected "
           f"({scan_summary['undetected_uncollapsed']} uncollapsed)")
+    if functional_summary["flops"]:
+        print(f"functional flops off the chains ({', '.join(functional_summary['flops'])}): "
+              f"{functional_summary['classes']} classes ({functional_summary['uncollapsed']} uncollapsed) need their "
+              f"value, {functional_summary['simulated']} fault simulated in the functional pattern, "
+              f"{functional_summary['detected']} detected ({functional_summary['detected_uncollapsed']} uncollapsed), "
+              f"{functional_summary['undetected']} undetected ({functional_summary['undetected_uncollapsed']} uncollapsed)")
     print(f"patterns: {random_count} random, {sat_count} from the solver, {len(patterns)} of {before_compaction} "
           f"kept by reverse-order simulation, {len(reset_patterns)} reset patterns")
     for index in sorted(limits):

@@ -138,6 +138,8 @@ def build(netlist_path, liberty_path, mode="capture", observe_macro_inputs=False
     observe = []
     macro_inputs = []
     spare_inputs = []
+    functional_inputs = []
+    functional_outputs = []
     macro_outputs = set()
     sources = []
     problems = []
@@ -232,12 +234,15 @@ def build(netlist_path, liberty_path, mode="capture", observe_macro_inputs=False
 
         if SCAN_FLOP.match(cell) or PLAIN_FLOP.match(cell):
             scan = bool(SCAN_FLOP.match(cell))
+            functional = not scan and functional_flop(netlist, name)
             clock = pin_node("CLK", clock=True)
             if scan:
                 q = model.add(SRC, name=f"{name}/Q")
                 sources.append((q, "flop", name))
             else:
                 q = model.add(XSRC, name=f"{name}/Q")
+                if functional:
+                    functional_outputs.append(q)
             if pins.get("Q"):
                 driver_node[pins["Q"]] = q
             sites.append((q, name, "Q"))
@@ -255,6 +260,8 @@ def build(netlist_path, liberty_path, mode="capture", observe_macro_inputs=False
                 shifted = model.add(AND, [sce, scd])
                 selected = model.add(OR, [functional, shifted])
                 flop_next[name] = (model.add(AND, [reset, selected], f"{name}/next"), q, clock, reset)
+            elif functional:
+                functional_inputs.extend([d, reset, clock])
             else:
                 spare_inputs.extend([d, reset, clock])
             continue
@@ -356,7 +363,30 @@ def build(netlist_path, liberty_path, mode="capture", observe_macro_inputs=False
             undriven += 1
     if undriven:
         print(f"model: {undriven} cell inputs on undriven nets taken as unknown")
-    return netlist, model, sites, clock_sites, observe, macro_inputs, spare_inputs, macro_outputs, sources, problems
+    return (netlist, model, sites, clock_sites, observe, macro_inputs, spare_inputs, macro_outputs, sources, problems,
+            functional_inputs, functional_outputs)
+
+
+def functional_flop(netlist, name):
+    """A flop off the chains that the design uses: its Q or Q_N drives a load, or a cell other than a
+    tie cell drives its D. The spare flops have their pins on tie cells and their outputs open."""
+    pins = netlist.pins[name]
+    if any(netlist.loads.get(pins.get(pin), []) for pin in ("Q", "Q_N") if pins.get(pin)):
+        return True
+    driver = netlist.driver.get(pins.get("D", ""))
+    return bool(driver) and not netlist.cells[driver[0]].startswith(("sg13g2_tiehi", "sg13g2_tielo"))
+
+
+def load_enable(netlist, name):
+    """The mux2 that holds a functional flop's Q or loads new data, as (cell, select pin), or None"""
+    pins = netlist.pins[name]
+    driver = netlist.driver.get(pins.get("D", ""))
+    if not driver or not netlist.cells[driver[0]].startswith("sg13g2_mux2"):
+        return None
+    mux = netlist.pins[driver[0]]
+    if pins.get("Q") and pins["Q"] in (mux.get("A0"), mux.get("A1")):
+        return driver[0], "S"
+    return None
 
 
 def observation_trees(netlist, test_mode):
@@ -523,14 +553,16 @@ def main():
         print(f"model: {error}")
         print("Capture model: FAIL")
         return 1
-    netlist, model, sites, clock_sites, observe, macro_inputs, spare_inputs, macro_outputs, sources, problems = built
+    (netlist, model, sites, clock_sites, observe, macro_inputs, spare_inputs, macro_outputs, sources, problems,
+     functional_inputs, functional_outputs) = built
     if problems:
         for problem in problems:
             print(f"model: {problem}")
         print("Capture model: FAIL")
         return 1
-    sites, observe, sources, (macro_inputs, spare_inputs, macro_outputs) = renumber(
-        model, sites, observe, sources, (macro_inputs, spare_inputs, sorted(macro_outputs)))
+    sites, observe, sources, (macro_inputs, spare_inputs, macro_outputs, functional_inputs, functional_outputs) = \
+        renumber(model, sites, observe, sources,
+                 (macro_inputs, spare_inputs, sorted(macro_outputs), functional_inputs, functional_outputs))
     macro_outputs = set(macro_outputs)
     order = list(range(len(model.types)))
 
@@ -560,7 +592,7 @@ def main():
     for inputs in model.inputs:
         for source in inputs:
             fanout[source] += 1
-    for node in macro_inputs + spare_inputs:
+    for node in macro_inputs + spare_inputs + functional_inputs:
         for source in model.inputs[node]:
             fanout[source] += 1
     observed = {node for node, _, _ in observe}
@@ -597,15 +629,23 @@ def main():
     all_seen = observable(model, order, all_value, targets)
     macro_seen = observable(model, order, [None] * len(model.types), macro_inputs)
     spare_seen = observable(model, order, [None] * len(model.types), spare_inputs)
+    functional_seen = observable(model, order, [None] * len(model.types), functional_inputs)
+    functional_q = set(functional_outputs)
 
     # "macro_inputs": seen only at a macro's inputs; "read_data": set only by a macro's outputs. Both
-    # are untestable only while the patterns take the macros as unknown. "spare": only behind the
-    # spare flops, which are on no chain.
+    # are untestable only while the patterns take the macros as unknown. "functional": the Q of a
+    # flop off the chains that the design uses, or seen only at its inputs; it stays in the
+    # denominator. "spare": only behind the spare flops, which are on no chain and unused.
     def structural(node, stuck):
         if model.types[node] == XSRC:
+            if node in functional_q:
+                return "functional"
             return "read_data" if node in macro_outputs else "spare"
         if tie_value[node] == stuck:
             return "tied"
+        # The test-mode constants don't hold in the functional pattern, so they block nothing here.
+        if not free_seen[node] and not macro_seen[node] and functional_seen[node]:
+            return "functional"
         if all_value[node] == stuck:
             return "blocked"
         if not all_seen[node]:
@@ -639,6 +679,35 @@ def main():
         site_classes.setdefault(f"{cell}/{pin}", [None, None])[stuck] = position[root]
     for fault in representatives:
         fault["class"] = structural(fault["node"], fault["stuck"])
+
+    # Faults for the functional pattern's fault simulation: those seen only at a functional flop's
+    # inputs, its Q, the logic that its Q reaches, and every node whose paths to the observe points
+    # all pass through that logic. The set is a structural superset of the faults that need the
+    # flop's value to be seen.
+    reached = set(functional_outputs)
+    for node in order:
+        if any(source in reached for source in model.inputs[node]):
+            reached.add(node)
+    around = [False] * len(model.types)
+    for node in targets:
+        if node not in reached:
+            around[node] = True
+    for node in reversed(order):
+        if around[node]:
+            for source in model.inputs[node]:
+                if source not in reached:
+                    around[source] = True
+    candidates = [index for index, fault in enumerate(representatives)
+                  if fault["class"] == "functional" or (fault["class"] is None and (
+                      fault["node"] in reached or (free_seen[fault["node"]] and not around[fault["node"]])))]
+    flops = [name for name, cell in netlist.cells.items()
+             if PLAIN_FLOP.match(cell) and functional_flop(netlist, name)]
+    selects = []
+    for flop in flops:
+        found = load_enable(netlist, flop)
+        if found:
+            selects.append({"flop": flop, "site": f"{found[0]}/{found[1]}",
+                            "classes": site_classes[f"{found[0]}/{found[1]}"]})
 
     os.makedirs(options.out, exist_ok=True)
     write_model(os.path.join(options.out, "model.txt"), model, sources, observe)
@@ -686,6 +755,9 @@ def main():
     with open(os.path.join(options.out, "model.json"), "w") as out:
         json.dump({"names": model.names, "sources": sources, "observe": observe,
                    "macro_inputs": macro_inputs, "spare_inputs": spare_inputs,
+                   "functional_flops": flops, "functional_inputs": functional_inputs,
+                   "functional_outputs": functional_outputs, "functional_candidates": candidates,
+                   "load_enable": selects,
                    "chains": chains, "classes": representatives, "site_classes": site_classes, "modes": modes,
                    "observation": trees,
                    "uncollapsed": len(faults),
@@ -702,6 +774,12 @@ def main():
     print("structural: " + ", ".join(f"{kind} {count}" for kind, count in sorted(kinds.items())))
     for mode, data in modes.items():
         print(f"{mode} model: {sum(data['reach'])} classes can reach a flop or an output")
+    print(f"functional flops off the chains: {len(flops)} ({', '.join(flops) or 'none'}), "
+          f"{kinds['functional']} classes behind them by structure, {len(candidates)} classes for the "
+          f"functional pattern's fault simulation")
+    for select in selects:
+        print(f"load enable of {select['flop']}: {select['site']}, classes {select['classes'][0]} (stuck-at-0) and "
+              f"{select['classes'][1]} (stuck-at-1)")
     print(f"observation: {trees['flops']} scan flops behind {trees['gates']} clock gates that test_mode opens, "
           f"{trees['xor2']} XOR2 cells, {trees['nets']} of {trees['untied']} untied macro input nets taken, "
           f"{trees['cancelled']} reaching a tree an even number of times")

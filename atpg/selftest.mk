@@ -15,6 +15,14 @@ ATPG_SELFTEST_DEPS = $(ATPG_SELFTEST_BUILD)/fsim $(ATPG_PYTHON) atpg/selftest.py
 atpg_selftest_padding = python3 -B atpg/spoil.py stuck-padding tests/cases/atpg_observe/atpg_observe.v $(1)/padding.v \
   --model $(1)/model.json --classes $(2) --pin '$(3)' --run $(1)/padding.run > $(4) 2>&1
 
+# The flops off the chains of tests/cases/atpg_functional: the model's lines must begin as the
+# uncommented lines of its expected.txt.
+# usage: $(call atpg_selftest_functional,netlist,work folder,log)
+atpg_selftest_functional = mkdir -p $(2); python3 -B atpg/model.py $(1) --liberty $(LIBS)/sg13g2_stdcell_typ_1p20V_25C.lib \
+  --out $(2) --chains 1 > $(3) 2>&1 && grep -v "^\#" tests/cases/atpg_functional/expected.txt | \
+  while read -r line; do grep -qF "$$line" $(3) || { echo "MISS $$line"; exit 1; }; done
+ATPG_SELFTEST_DEPS += tests/cases/atpg_functional/atpg_functional.v tests/cases/atpg_functional/expected.txt
+
 # the simulator built from the current source, apart from the chip run's copy
 $(ATPG_SELFTEST_BUILD)/fsim: atpg/fsim.cpp
 	mkdir -p $(ATPG_SELFTEST_BUILD)
@@ -32,6 +40,10 @@ atpg-selftest: $(ATPG_SELFTEST_DEPS)
 	if grep -qx "pattern [0-9]*" $$work/padding.run && grep -q "planted_stuck" $$work/padding.v; then \
 	  echo "Padding lookup: PASS (hold1 found at A_ADDR[0], both faults detected)"; \
 	else echo "Padding lookup: FAIL"; status=1; fi; \
+	work=$(ATPG_SELFTEST_BUILD)/atpg_functional; \
+	if $(call atpg_selftest_functional,tests/cases/atpg_functional/atpg_functional.v,$$work,$$work.log); then \
+	  echo "Functional flops: PASS (hold_reg off the chain with 15 classes, its load enable hold_mux/S)"; \
+	else echo "Functional flops: FAIL (see $$work.log)"; status=1; fi; \
 	exit $$status
 
 # The same check against a copy of each case's expected figures with the detected count one higher:
@@ -60,4 +72,9 @@ atpg-selftest-bad: $(ATPG_SELFTEST_DEPS)
 	if test $$result -eq 1 && grep -q "^spoil: FAIL (1 of the two faults of hold1/X undetected)" \
 	  $$work/padding-aborted.log; then echo "Padding lookup, bad input: PASS (an undetected stuck-at-0 is refused)"; \
 	else echo "Padding lookup, bad input: FAIL (the undetected fault was not reported)"; status=1; fi; \
+	work=$(ATPG_SELFTEST_BUILD)/bad/atpg_functional; mkdir -p $$work; \
+	sed -e 's/\.D(hd)/.D(t0)/' -e 's/\.Q(hq)/.Q()/' tests/cases/atpg_functional/atpg_functional.v > $$work/spare.v; \
+	if $(call atpg_selftest_functional,$$work/spare.v,$$work,$$work.log); then \
+	  echo "Functional flops, bad input: FAIL (hold_reg on tie cells was still taken)"; status=1; \
+	else echo "Functional flops, bad input: PASS (hold_reg on tie cells is a spare flop)"; fi; \
 	exit $$status
