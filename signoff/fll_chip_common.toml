@@ -209,15 +209,36 @@ output_ns = [0.0, 10.0]
 name = ["u_pad_out_data_*/pad", "u_pad_out_valid/pad", "u_pad_spi_miso/pad"]
 reason = "every output drives the correlator's input pin (about 3 pF with package, pad and ESD) over about 20 mm of board trace (about 2 pF); the 5 pF exceed the pads' Liberty capacitance limits but lie inside their delay tables"
 
-# hand-off views, committed in views/ and rebuilt by make handoff
+# hand-off views, committed in views/ and rebuilt by make handoff, each named in full, because a
+# pattern on one configuration's name would also take the views of an ECO named after it
 [[rebuilt]]
 committed = "views/$config.lef"
 built = "build/handoff/$config.lef"
 
 [[rebuilt]]
-committed = "views/${config}_*.lib"
-built = "build/handoff/${config}_*.lib"
+committed = "views/${config}_slow.lib"
+built = "build/handoff/${config}_slow.lib"
 
 [[rebuilt]]
-committed = "views/${config}_*.sdc"
-built = "build/handoff/${config}_*.sdc"
+committed = "views/${config}_typ.lib"
+built = "build/handoff/${config}_typ.lib"
+
+[[rebuilt]]
+committed = "views/${config}_fast.lib"
+built = "build/handoff/${config}_fast.lib"
+
+[[rebuilt]]
+committed = "views/${config}_func.sdc"
+built = "build/handoff/${config}_func.sdc"
+
+[[rebuilt]]
+committed = "views/${config}_mbist.sdc"
+built = "build/handoff/${config}_mbist.sdc"
+
+[[rebuilt]]
+committed = "views/${config}_scan_shift.sdc"
+built = "build/handoff/${config}_scan_shift.sdc"
+
+[[rebuilt]]
+committed = "views/${config}_scan_capture.sdc"
+built = "build/handoff/${config}_scan_capture.sdc"
