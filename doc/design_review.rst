@@ -7,7 +7,8 @@ had only the requirements and the plan. They worked normal operation, limits,
 errors and mode changes, and the area, timing and power budgets through
 concrete cases, and reported only faults they could show. Rows R1 to R19 come
 from that review. A second review of the revised plan added rows S1 to S4,
-and later reviews of the plan's changes added rows D1 to D7 and O1 to O7.
+and later reviews of the plan's changes added rows D1 to D7, O1 to O7 and
+E1 to E5.
 All fixes are now part of the design specification and the interface
 specification.
 
@@ -403,3 +404,93 @@ record "Release 2.1").
      - The integration notes say that an integration library holds one
        part's views at a time.
      - Integration notes, section "Hand-off views".
+
+Review of metal-only ECO 1 (loop hold)
+--------------------------------------
+
+The plan's section on metal-only ECO 1 was reviewed once, before that work, by one reviewer who had
+the requirements, the plan and the project as released at 2.1, but not its database. The hold was
+worked through the loop's pipeline cycle by cycle and held: one sample of the hold per update drives
+the state write, the old frequency word and Z together. The last column names the release 2.2 runs
+that cover each row (run record "Release 2.2").
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - E1
+     - serious
+     - The pattern generator takes every non-scan ``dfrbp_1`` for a spare
+       flop, so the new register and the logic that only feeds it drop out
+       of the coverage denominator, and the functional pattern writes only
+       ``CTRL`` = 0x0001. A die whose load enable never loads passes every
+       test, and ``CTRL`` reads back 0x0001 as on an old die.
+     - A non-scan flop with live pins is a functional flop whose faults, and
+       those of the logic only it reads, stay in the denominator on a line
+       of their own. The functional pattern writes 0x0005, reads it back,
+       sends a frame that must come back held, writes 0x0001 and sends a
+       frame that must come back updated, then reads ``CTRL`` again after a
+       ``KP`` write with bit 2 set. It is fault simulated, and only its
+       detections credit the new logic.
+     - ``make atpg`` of release 2.2: the register's 22 classes (31 faults)
+       stay in the denominator, and the pattern's fault simulation detects
+       20 of them (29 faults), both stuck values of the load enable's
+       select among them. The load enable's select is
+       on the active-low CTRL write enable, so "never loads" is the select
+       stuck at 1: the fault simulation detects it, and the pattern's STIL
+       simulation at slow fails on a netlist with it planted
+       (``atpg-load-enable-bad``). The pattern passes at slow and fast.
+   * - E2
+     - serious
+     - The kit's fanout limit of eight holds on clocks, and the clock tree
+       built leaves of up to eight sinks. The leaf of the other ``CTRL``
+       bits would get nine, and a long new wire could pass the 150 ps
+       clock-pin slew. Reset, write-data and write-enable taps meet the same
+       limit.
+     - Every tapped net is chosen by a query on the 2.1 database, the clock
+       from the ten nearest leaves of the ungated core clock with at most
+       seven sinks, taking the one with the lowest expected slew. The
+       script reports each tap's loads and the leaf's slew before it routes
+       and stops past eight.
+     - The ECO script's report (the leaf ``clknet_leaf_272`` at 8 sinks, 74
+       ps expected and 72 ps routed; write enable 5, decode 4, write data 4,
+       reset 8 loads) and its run on ``ctrl_intake_en``'s full leaf, which
+       stops at nine loads (``make eco-full-leaf-bad``). Sign-off's
+       electrical and clocks checks passed (clock-pin slew 101.5 ps at
+       typical).
+   * - E3
+     - minor
+     - Z meant "the window was all zero" with phase 0 and exponent 1. Under
+       the hold a live channel gives Z with a real phase and exponent, which
+       a check written from the interface rejects, and a host that reads Z
+       as "no signal" marks every channel lost.
+     - Z means that the loop held its state, for an all-zero window or the
+       hold. Phase 0 with exponent 1 stays the all-zero window's.
+     - Interface specification, section "Loop hold"; the bench's ``spi``
+       run checks held frames with the transform's phase and exponent and a
+       held all-zero window with phase 0 and exponent 1, against the model.
+   * - E4
+     - minor
+     - The bench already has the twelve runs that sign-off allows, so a
+       thirteenth run for the hold fails the design check.
+     - The hold test is folded into the ``spi``, ``tracking`` and
+       ``reset_core`` runs.
+     - Sign-off's design and bench checks of ``fll_chip64_eco1`` passed
+       (twelve runs).
+   * - E5
+     - minor
+     - The project's layout equivalence pairs registers by name. The
+       resynthesized reference names the register and the layout keeps the
+       spare's instance name, so both stay unpaired and the points that read
+       them end inconclusive.
+     - The compared copy names the spare flop after the register that drives
+       the same net in the reference.
+     - ``make equivalence-final`` of the ECO: equivalent register by
+       register (6,256 registers paired), and the copy with one gate changed
+       not equivalent.
+

@@ -11,15 +11,18 @@ specification (Chuncheonite-FLL interface), and how the design works in the desi
 (Chuncheonite-FLL design specification). This page collects what is needed to put the die into a
 package and onto a board.
 
-The released part is the 64-channel configuration ``fll_chip64`` with 13 SRAM macros, released
-from release 2.0 and with observation points on its memories' inputs from release 2.1. Every make
-target builds it by default. The same design and pad ring also build as the 48-channel part ``fll_chip`` of release 1.3, with 11 macros, when ``CONFIG=fll_chip`` is given. The
-sections up to "The 48-channel part" describe the 64-channel die, and that section lists what
-differs at 48 channels.
+The released part is the 64-channel configuration with 13 SRAM macros, released from release 2.0,
+with observation points on its memories' inputs from release 2.1 and with metal-only ECO 1, the
+loop hold, from release 2.2 (configuration ``fll_chip64_eco1``, section "Metal-only ECO 1"). Every
+make target builds it by default. The ECO changed only wiring layers, so the outline, pads, macros,
+chains, spare-cell places and supplies in the sections below are those of release 2.1. The same
+design and pad ring also build as the 48-channel part ``fll_chip`` of release 1.3, with 11 macros,
+when ``CONFIG=fll_chip`` is given. The sections up to "The 48-channel part" describe the 64-channel
+die, and that section lists what differs at 48 channels.
 
 The tables marked as generated are written by ``doc/integration_tables.py`` from the final layout,
 the hand-off check and the sign-off run of one configuration, and each names the run it was read
-from. For the 64-channel part that is the release 2.1 run. Once a new layout has been through
+from. For the 64-channel part that is the release 2.2 run. Once a new layout has been through
 ``make signoff`` and ``make check-handoff``, the tables are refreshed with::
 
     python3 doc/integration_tables.py --layout-run "route N" --check-run "hand-off N" --signoff-run "sign-off N"
@@ -57,7 +60,7 @@ LEF abstract.
      - 2119.20, 2630.88
      - 497.28 x 498.96
 
-Read from the final DEF of the release 2.1 run of make signoff.
+Read from the final DEF of release 2.2.
 
 .. end of generated outline
 
@@ -67,7 +70,7 @@ cell, wire, via, supply strap or fill on any layer from Metal1 to TopMetal2. Its
 root of a sixteenth of the core area, rounded up to whole sites and rows (design specification,
 section "Derivative at 64 channels"). The core ring runs outside the core, so the supply pads beside
 the corner still feed the core. Every GDS built by the flow is checked for shapes inside the square,
-and the GDS of the release 2.1 run had none on any layer.
+and the GDS of the release 2.2 run had none on any layer.
 
 
 Pads
@@ -511,8 +514,7 @@ and ``link_clk`` at the west end.
      - ``u_pad_in_valid``
      - 105.0, 2625.0
 
-Read from the final DEF of the release 2.1 run of make signoff: 64 pads, 26 inputs, 18 outputs and
-20 supply pads.
+Read from the final DEF of release 2.2: 64 pads, 26 inputs, 18 outputs and 20 supply pads.
 
 .. end of generated pads
 
@@ -550,8 +552,8 @@ The core and the I/O ring have separate supplies.
 The six ``VDD`` and ``VSS`` pairs are spread over all four sides. The drop budget and sign-off's
 drop analysis feed each rail at all six of its pads, so every supply pad must be bonded. The grid
 is cut around the keep-out, so the east pair that faces it feeds the core ring there. At the
-power-virus workload each core rail carries 157.2 mA (release 2.1 run). The slow corner is at 125 C
-and the fast corner at -40 C (the SRAM macros' fast views are at -55 C).
+power-virus workload each core rail carries about 157 mA (189.0 mW at 1.2 V, release 2.2 run). The
+slow corner is at 125 C and the fast corner at -40 C (the SRAM macros' fast views are at -55 C).
 
 
 Clocks
@@ -645,7 +647,9 @@ byte, two data bytes). Unlike most mode 0 slaves, ``spi_miso`` is launched on th
 given in the interface specification (section "SPI") and the register map in section "Register
 map". Reading ``ID`` at address 0x00 returns 0xF11C, and ``CHANNELS`` at 0x0E returns 0x0040, which
 makes a quick first check of the board's SPI wiring and tells the two parts apart. The code phases
-of the 64 channels are at 0x80 to 0xBF.
+of the 64 channels are at 0x80 to 0xBF. ``CTRL`` bit 2 is the loop hold of release 2.2. A die of
+release 2.1 or earlier reads it back as 0, so writing ``CTRL`` = 0x0005 and reading it back tells
+the revisions apart.
 
 
 Test
@@ -750,20 +754,21 @@ draw no clock power, while their XOR trees toggle with the memories' inputs.
      - 820
      - no
 
-Traced in the final netlist of the release 2.1 run of make signoff, 6,557 flops in all.
+Traced in the final netlist of release 2.2, 6,557 flops in all.
 
 .. end of generated chains
 
 Scan test patterns
 ------------------
 
-The production test patterns are in ``fll_chip64.stil`` (IEEE 1450-1999), which ``make atpg`` writes
-to ``build/atpg-fll_chip64`` from the final netlist. The file holds the signals, the eight chains,
+The production test patterns are in ``fll_chip64_eco1.stil`` (IEEE 1450-1999), which ``make atpg``
+writes to ``build/atpg-fll_chip64_eco1`` from the final netlist. The file holds the signals, the eight chains,
 two waveform tables, the ``load_unload``, ``capture`` and ``reset`` procedures and the
 ``test_setup`` macro, then two patterns. ``scan_patterns`` holds the chain test, the stuck-at
 capture patterns and a reset pattern. ``functional_link`` holds one functional pattern with
-``test_mode`` low. Every cycle is 40 ns (25 MHz). The figures below are those of the release 2.1
-run of ``make atpg`` at commit 6c7dbe1.
+``test_mode`` low, which sets the loop hold, reads ``CTRL`` and ``KP`` back, takes a held and an
+updated result frame and reads ``CTRL`` once more after a ``KP`` write. Every cycle is 40 ns (25
+MHz). The figures below are those of the release 2.2 run of ``make atpg`` at commit adb1edf.
 
 The chains are not all equally long, so every load shifts for the longest chain, in 820 cycles. A
 shorter chain takes its bits in the last cycles of the shift. Its load is padded in front with 0,
@@ -792,11 +797,13 @@ bits. The ``ScanLength`` of each chain in the file gives its own length.
    * - Figure
      - Value
    * - Stuck-at faults, before and after collapsing
-     - 366,282 and 226,053
+     - 366,282 and 226,045
    * - Test coverage (detected over all less the faults untestable by structure)
      - 96.63% collapsed, 96.90% uncollapsed
    * - Fault coverage
-     - 93.26% collapsed, 94.17% uncollapsed
+     - 93.27% collapsed, 94.18% uncollapsed
+   * - The loop hold register, off the chains
+     - 22 collapsed (31 uncollapsed), 20 (29) detected by the functional pattern's fault simulation
    * - ATPG-untestable, the memories' read-data side
      - 3,107 collapsed, 6,416 uncollapsed
    * - ATPG-untestable, the memories' input side
@@ -804,16 +811,16 @@ bits. The ``ScanLength`` of each chain in the file gives its own length.
    * - Blocked by the test-mode constants in every cycle
      - 99 collapsed, 455 uncollapsed
    * - Patterns
-     - the chain test, 730 capture patterns, 1 reset pattern, 1 functional pattern
+     - the chain test, 743 capture patterns, 1 reset pattern, 1 functional pattern
    * - Cycles and test time per die at 25 MHz
-     - 602,528 scan and 1,459 functional cycles, 24.16 ms
+     - 613,214 scan and 3,318 functional cycles, 24.53 ms
 
 The observation flops see the memories' inputs, so the logic that drives the memories is tested.
 Faults that only a memory's read data can set up or make visible count as undetected. ``make atpg`` simulates every pattern from the STIL
 file on the final netlist with its SDF at slow and fast and compares every strobe with a known
 value. Flops that capture a memory output expect X, so their bits of each unload are not
-compared. In the release 2.1 run every pattern passed at both corners (4,205,504 bits compared at
-each), the functional pattern too, with no timing-check violation.
+compared. In the release 2.2 run every pattern passed at both corners (4,280,018 bits of the scan
+patterns and 59,724 of the functional pattern compared at each), with no timing-check violation.
 
 Memory BIST
 -----------
@@ -894,8 +901,8 @@ only a bound of one core period from the pad to their synchronizers.
      - +6.10
      - none
 
-Slack in ns in the ``func`` mode, from the views of the release 2.1 hand-off check (netlist, SPEF at
-the corner's RC, SDC). None means that no path is timed, because hold is not checked on the resets.
+Slack in ns in the ``func`` mode, from the views of release 2.2 (netlist, SPEF at the corner's RC,
+SDC). None means that no path is timed, because hold is not checked on the resets.
 
 .. end of generated pin timing
 
@@ -915,26 +922,26 @@ at the fast corner with minimum RC. A negative figure would be an open item.
      - Hold, fast
    * - ``func``
      - +0.670
-     - +0.297
+     - +0.295
      - +4.625
      - +0.087
    * - ``mbist``
      - +0.670
-     - +0.297
+     - +0.295
      - +4.625
      - +0.087
    * - ``scan_shift``
      - +20.390
-     - +0.297
+     - +0.295
      - +25.856
      - +0.087
    * - ``scan_capture``
      - +20.390
-     - +0.297
+     - +0.295
      - +25.856
      - +0.087
 
-Worst slack in ns over all paths, from the views of the release 2.1 hand-off check.
+Worst slack in ns over all paths, from the views of release 2.2.
 
 .. end of generated mode timing
 
@@ -995,9 +1002,9 @@ their access power.
      - 49%
      - 811.9, 2094.1
 
-Power at the power-virus workload from the release 2.1 run of make signoff, and the worst drop of
-each rail at 1.25 times that power (236.3 mW) from its IR report. At that current the grid keeps a
-smallest margin of 35.7% to the kit's current-density limits.
+Power at the power-virus workload from release 2.2, and the worst drop of each rail at 1.25 times
+that power (236.3 mW) from its IR report. At that current the grid keeps a smallest margin of 35.7%
+to the kit's current-density limits.
 
 .. end of generated power
 
@@ -1103,8 +1110,8 @@ flipped about the x axis. The last column gives the macro's bit in ``BIST_FAIL``
      - N
      - 0
 
-Read from the final DEF of the release 2.1 run of make signoff, 13 macros. The upper right corners
-add the sizes in the macros' LEF.
+Read from the final DEF of release 2.2, 13 macros. The upper right corners add the sizes in the
+macros' LEF.
 
 .. end of generated macros
 
@@ -1401,20 +1408,99 @@ cells of the release 2.1 run.
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
 
-Read from the final DEF of the release 2.1 run of make signoff: 53 groups, 901 cells with their tie
-cells.
+Read from the final DEF of release 2.2: 53 groups, 901 cells with their tie cells.
 
 .. end of generated spares
+
+
+Metal-only ECO 1
+================
+
+Release 2.2 adds the loop hold (interface specification, section "Loop hold") by a change of the
+metal layers alone on the release 2.1 layout. No cell was added, removed, moved or resized, and the
+outline, pads, bond pads and pin shapes are those of release 2.1 (sign-off's frozen check of the
+release 2.2 run). Seven spare cells of two groups carry the function:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Spare cell
+     - Kit cell
+     - Function
+   * - ``spare_5_4_flop_a``
+     - ``sg13g2_dfrbp_1``
+     - the ``CTRL.loop_hold`` register, clocked from ``clknet_leaf_272`` of the core clock and reset
+       by the synchronized core reset
+   * - ``spare_5_4_mux``
+     - ``sg13g2_mux2_1``
+     - its load enable
+   * - ``spare_5_4_inv_a``, ``spare_5_4_nand_a``, ``spare_5_4_nand_b``
+     - ``sg13g2_inv_1``, ``sg13g2_nand2_1``
+     - read-back in bit 2 of ``CTRL``
+   * - ``spare_5_3_nor_a``, ``spare_5_3_inv_a``
+     - ``sg13g2_nor2_1``, ``sg13g2_inv_1``
+     - the OR of the hold into the loop's hold decision
+
+The register is a plain flop, so it is on no scan chain, and the chain lengths are those of release
+2.1. The production test reaches it through the functional pattern with ``test_mode`` low (section
+"Scan test patterns"). The other 894 spare cells are still free.
+
+The mask layers whose shapes changed, from a layer-by-layer comparison of the release 2.1 and 2.2
+GDS (``make gds-layers``, release 2.2 build), are these, with their fill where it has one:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Layer
+     - GDS layer
+     - Change
+   * - Metal1
+     - 8/0
+     - via pads of new Via1 cuts only; Metal1 fill (8/22) unchanged
+   * - Via1
+     - 19/0
+     - new and moved cuts
+   * - Metal2, Metal2 fill
+     - 10/0, 10/22
+     - new wires, and fill moved around them
+   * - Via2
+     - 29/0
+     - new and moved cuts
+   * - Metal3, Metal3 fill
+     - 30/0, 30/22
+     - new wires, and fill moved around them
+   * - Via3
+     - 49/0
+     - new and moved cuts
+   * - Metal4, Metal4 fill
+     - 50/0, 50/22
+     - new wires, and fill moved around them
+   * - Via4
+     - 66/0
+     - new and moved cuts
+   * - Metal5, Metal5 fill
+     - 67/0, 67/22
+     - new wires, and fill moved around them
+
+Every other layer is unchanged: Activ and GatPoly with their fill, Cont, the pin and label layers,
+TopVia1, TopMetal1, TopVia2, TopMetal2, the pad and seal-ring layers. So wafers made to the front
+end of release 2.1, held before Metal1, take the change with new masks for Metal1 to Metal5 and
+Via1 to Via4.
 
 
 Hand-off views
 ==============
 
+From release 2.2 the released part's views are named ``fll_chip64_eco1.*``. The tables below name
+them ``fll_chip64.*`` as in release 2.1, whose views stay buildable with ``CONFIG=fll_chip64``.
+
 ``make handoff`` builds every view from the final routed database into ``build/handoff``, and ``make
 check-handoff`` cross-checks them. Each timing view was written in a layout session with only its
 own corner's libraries loaded. The abstract, the timing models and the SDC files are also kept in
 the repository under ``views/``, and sign-off holds each of them equal to the view that ``make
-signoff`` has just built. The release 2.1 hand-off check found the timing of all 16 mode and corner
+signoff`` has just built. The release 2.2 hand-off check found the timing of all 16 mode and corner
 pairs equal to sign-off's.
 
 .. list-table::
@@ -1457,8 +1543,8 @@ own.
 Sign-off status
 ===============
 
-The 64-channel part is signed off. The release 2.1 run of ``make signoff`` at commit 6c7dbe1
-gave SIGNOFF PASS on the final layout that these notes describe.
+The 64-channel part is signed off. The release 2.2 run of ``make signoff`` at commit adb1edf gave
+SIGNOFF PASS on the release 2.1 layout and on the layout with ECO 1 that these notes describe.
 Signals route on Metal1 to Metal5 only, and the project's floorplan check of the final DEF is the
 check of that rule. The bond pads, which are the chip's ports, lie on TopMetal2 by the pad cells'
 own layout.

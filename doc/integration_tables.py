@@ -22,7 +22,7 @@ SUPPLY_CELLS = {
     "sg13g2_IOPadIOVdd": "IOVDD",
     "sg13g2_IOPadIOVss": "IOVSS",
 }
-RELEASED = "fll_chip64"
+RELEASED = "fll_chip64_eco1"
 SIDES = ("south", "east", "north", "west")
 MODES = ("func", "mbist", "scan_shift", "scan_capture")
 PORT_GROUPS = (
@@ -392,6 +392,7 @@ def main():
     parser.add_argument("--ir", help="IR report (build/ir-report-CONFIG/ir.txt)")
     parser.add_argument("--grid", help="grid current log (build/grid-current-CONFIG/grid_current.log)")
     parser.add_argument("--layout-run", required=True, help="name of the layout run, such as 'route 3'")
+    parser.add_argument("--lef", help="folder of the macros' run-time LEF copies (BUILD/lef); an ECO's are its base's")
     parser.add_argument("--check-run", help="name of the hand-off check run")
     parser.add_argument("--signoff-run", default="the sign-off run", help="name of the sign-off run")
     parser.add_argument("--blocks", nargs="+", choices=BLOCKS, default=BLOCKS, help="blocks to write, all by default")
@@ -413,7 +414,7 @@ def main():
     writers = {
         "outline": lambda: outline_block(die, core, keepout_box(final_def), options.layout_run),
         "pads": lambda: pads_block(pads, options.layout_run),
-        "macros": lambda: macros_block(final_def, os.path.join(build, "lef"), options.layout_run),
+        "macros": lambda: macros_block(final_def, options.lef or os.path.join(build, "lef"), options.layout_run),
         "chains": lambda: chains_block(os.path.join(build, "final.v"), options.layout_run),
         "spares": lambda: spares_block(final_def, options.layout_run),
         "pin timing": lambda: pin_timing_block(check, options.check_run),

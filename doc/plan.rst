@@ -1558,9 +1558,10 @@ pin on the path that ends at ``zero`` alone) and stops if the structure is not t
 The kit's fanout limit of eight holds on clocks too, and the clock tree built its leaves of up to
 eight sinks, so the register's clock can't come from the leaf of the other ``CTRL`` bits, which
 has eight. The script follows the ungated core clock from its pad through buffers and inverters
-to its leaves, takes those with at most seven sinks nearest the register, and keeps the first
-whose worst clock-pin slew at typical stays under 135 ps, 90% of the 150 ps limit. The slew is
-the extracted one of the base layout plus the placement estimate's increase for the new pin. The
+to its leaves, takes the ten with at most seven sinks whose pins come nearest the register, and
+keeps the one whose worst clock-pin slew at typical, with the new pin, is lowest. That slew must
+stay under 135 ps, 90% of the 150 ps limit. It is the extracted slew of the base layout plus the
+placement estimate's increase for the new pin and its wire. The
 script reports every tapped net's load count and the leaf's slew before it routes, and stops if
 a count would pass eight; its run on the full leaf of ``ctrl_intake_en`` must stop so
 (``make eco-full-leaf-bad``). A hold fix on a new path would use spare buffers, and an antenna

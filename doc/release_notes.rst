@@ -2,6 +2,141 @@
 Chuncheonite-FLL release notes
 ==============================
 
+Release 2.2
+===========
+
+Release 2.2 adds a loop hold to the 64-channel part, made as a change of the metal layers alone on
+the release 2.1 layout, so that wafers held before the metal layers can still take it. ``CTRL`` bit
+2, ``loop_hold``, freezes every channel's loop state while it is set, and the result frames repeat
+the held frequency words with Z set (interface specification, section "Loop hold"). The part is
+configuration ``fll_chip64_eco1``, the default of every make target. Its RTL, model and bench are
+those of release 2.1 with the patches of ``eco/eco1/`` applied, and its layout is the release 2.1
+final database with ``flow/eco1.tcl`` applied, which wires seven spare cells (plan, section
+"Metal-only ECO 1: loop hold"). The 48-channel part does not change. The release was built from
+commit adb1edf by ``make signoff`` and ``make atpg``, each from its own clean checkout, and ``make
+signoff-release`` ran on the ``make signoff`` build (run record "Release 2.2").
+
+Verdict
+-------
+
+``make signoff`` rebuilt the release 2.1 layout byte for byte and gave SIGNOFF PASS for it, then
+applied the ECO and gave SIGNOFF PASS for ``fll_chip64_eco1``, with every own check passing and each
+bad-input run failing as it must. Sign-off's frozen check found no cell added, removed, moved or
+resized, and the base layers, pins and outline of release 2.1. The run with the release bars passed
+on the ECO build with nothing open. The 64-channel part with ECO 1 is signed off.
+
+Changes since release 2.1
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - ``CTRL.loop_hold``
+     - Bit 2 of ``CTRL``, read-write, cleared by a core reset. While it is set, every update keeps
+       its channel's state and the result frame repeats the previous frequency word with Z set.
+       Exponent and phase stay the transform's, so phase 0 with exponent 1 still marks an all-zero
+       window. A die of release 2.1 or earlier reads the bit back as 0.
+   * - Metal-only ECO
+     - Seven spare cells (a ``dfrbp_1``, a ``mux2_1``, two ``inv_1``, two ``nand2_1`` and a
+       ``nor2_1``) in the groups ``spare_5_4`` and ``spare_5_3`` take the function. Every tapped net
+       is found by a query on the 2.1 database, and the register's clock comes from a leaf of the
+       core clock with a free load (``clknet_leaf_272``, 72 ps of clock-pin slew at typical after
+       the ECO). 21 nets were routed, and the mask layers Metal1 to Metal5 and Via1 to Via4 changed
+       with their fill (integration notes, section "Metal-only ECO 1").
+   * - Bench and model
+     - The runs ``spi``, ``tracking`` and ``reset_core`` test the hold in mid-traffic, a held
+       all-zero window, the release of the hold, the read-back and the reset of the bit, and 17
+       writes across an update's loop step, each of whose outcomes is accepted and followed. The
+       ECO's vectors are ``tests/cases/eco1/channels64``.
+   * - Equivalence
+     - The layout equivalence pairs the spare flop with the register of the patched RTL's
+       synthesis by the net that both drive. The ECO's netlist is equal to that synthesis register
+       by register, and the synthesis to the patched RTL.
+   * - Scan test patterns
+     - A flop off the chains with live pins is a functional flop, whose faults stay in the
+       denominator on a line of their own. The functional pattern sets the hold, reads it back,
+       sends a held frame and an updated one, and checks the read-back once more after a ``KP``
+       write with bit 2 set. It is fault simulated on the netlist for the new logic, and a
+       planted stuck select of the load enable must fail its simulation.
+   * - Mutant proof at 64 channels
+     - ``make signoff`` now runs the proof of the BIST element mutant for every configuration.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Limit
+     - Release 2.1
+     - Release 2.2
+   * - Setup at slow with OCV, functional and BIST
+     - 0 ns
+     - +0.670 ns
+     - +0.670 ns
+   * - Setup at slow, scan modes
+     - 0 ns
+     - +20.390 ns
+     - +20.390 ns
+   * - Hold at slow and fast, every mode
+     - 0 ns
+     - +0.297 / +0.087 ns
+     - +0.295 / +0.087 ns
+   * - New paths, setup / hold (ECO script's extraction)
+     - 0 ns
+     -
+     - into ``loop_hold`` +4.528 / +0.226 ns, into ``ack_data[2]`` +2.769 / +0.294 ns, into
+       ``u_loop.zero`` +5.474 / +0.327 ns
+   * - Core clock skew, macros included, slow / fast
+     - 0.6 ns
+     - 0.243 / 0.176 ns
+     - 0.243 / 0.175 ns
+   * - Insertion delay at slow
+     - 3.5 ns
+     - 2.874 ns
+     - 2.874 ns
+   * - Clock-pin slew at typical
+     - 150 ps
+     - 102 ps
+     - 101.5 ps
+   * - Power at the power-virus workload
+     -
+     - 189.0 mW
+     - 189.0 mW
+   * - Static IR drop at 1.25 times the power-virus power, VDD / VSS
+     - 2%
+     - 1.103% / 0.976%
+     - 1.103% / 0.976%
+   * - Current density, smallest margin
+     - the kit's limits
+     - 35.7%
+     - 35.7%
+   * - DRC / LVS
+     - no marker
+     - 0 / 26 of 26 items
+     - 0 / 26 of 26 items
+   * - Stuck-at test coverage, collapsed / uncollapsed
+     - 95%
+     - 96.63% / 96.90%
+     - 96.63% / 96.90%
+
+The update interval and latency (550 and 628 cycles), the die and the placed cells (53,228) are
+unchanged. The hold at slow lost 2 ps on the clock leaf that gained the new register.
+
+Known limitations
+-----------------
+
+- Two faults of the new register stay undetected: ``RESET_B`` stuck at 1 and the zero-window input
+  of the new OR stuck at 0, which the functional pattern can't reach.
+- The new register is tested only by the functional pattern, with zero-delay fault simulation.
+- The logic that only a memory's read data reaches stays ATPG-untestable.
+- The 48-channel part keeps design review row D1 as a limitation.
+
 Release 2.1
 ===========
 

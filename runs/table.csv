@@ -38,3 +38,6 @@ observe-2,2026-12-23,64 channels (trees inserted after global placement),flow to
 observe-3,2026-12-23,64 channels (trees inserted before global placement),flow to the final database and sign-off's electrical check (6 bank pins over the slew limit),,,,0.674,0.000,0.674,0.117,0,0,,,,flow,observation-points.rst
 observe-4,2026-12-23,64 channels (e61d169 to 0e18b7c: rebuilt trees start at their flop),flow to the final database,,,,0.754,0.000,0.754,0.095,0,0,,,,flow,observation-points.rst
 release-2.1,2026-12-24,release 2.1 (6c7dbe1),"make signoff (64 channels) and make atpg, clean clones",53228,869210,52.9,0.670,0.000,0.670,0.297,0,0,20.390,0.087,0.087,sign-off,release-2.1.rst
+eco1-1,2026-12-24,release 2.2 patched RTL (e2be264 to d5e2b7a),"ECO 1 on the release 2.1 final database and sign-off, nearest clock leaf under 135 ps (clknet_leaf_265, clock-pin slew 131.9 ps)",53228,869210,52.9,0.670,0.000,0.670,0.297,0,0,20.390,0.087,0.087,sign-off,release-2.2.rst
+eco1-2,2026-12-24,release 2.2 patched RTL (5fac16b),"ECO 1 and sign-off, clock leaf with the lowest expected slew (clknet_leaf_272, clock-pin slew 101.5 ps)",53228,869210,52.9,0.670,0.000,0.670,0.295,0,0,20.390,0.087,0.087,sign-off,release-2.2.rst
+release-2.2,2026-12-24,release 2.2 (adb1edf),"make signoff (release 2.1 base and ECO 1) and make atpg, clean clones",53228,869210,52.9,0.670,0.000,0.670,0.295,0,0,20.390,0.087,0.087,sign-off,release-2.2.rst
