@@ -4,7 +4,7 @@
 
 MUTANT_DIR ?= build/mutant-copies
 MUTANT_KIT ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref
-MUTANT_RTL ?= $(sort $(wildcard rtl/*.v))
+MUTANT_RTL ?= $(sort $(wildcard $(SOURCE_DIR)rtl/*.v))
 POPPY      ?= poppy
 GATESYN    ?= gatesyn
 EQCHECK    ?= eqcheck
@@ -15,11 +15,11 @@ YOSYS      ?= yosys
 # The bench on the RTL copy in folder $(1), run $(2), into log $(4); $(3) is 'inside' for the bench
 # built with the checks inside the chip, else 'pins'.
 mutant_bench = $(POPPY) sim -nospecify -DFUNCTIONAL --timescale 1ns/1ps --threads 4 --top fll_tb \
-	$$(test $(3) = inside && echo -DINSIDE_CHECKS tb/inside_checks.sv) \
+	$$(test $(3) = inside && echo -DINSIDE_CHECKS $(SOURCE_DIR)tb/inside_checks.sv) \
 	$(MUTANT_KIT)/sg13g2_stdcell/verilog/sg13g2_udp.v $(MUTANT_KIT)/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
 	$(MUTANT_KIT)/sg13g2_io/verilog/sg13g2_io.v \
-	tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
-	$(patsubst rtl/%,$(1)/rtl/%,$(MUTANT_RTL)) tb/fll_tb.sv +test=$(2) +period_ns=7.519 > $(4) 2>&1
+	$(SOURCE_DIR)tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(SOURCE_DIR)tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v \
+	$(patsubst $(SOURCE_DIR)rtl/%,$(1)/rtl/%,$(MUTANT_RTL)) $(SOURCE_DIR)tb/fll_tb.sv +test=$(2) +period_ns=7.519 > $(4) 2>&1
 
 # mutant, run, bench and the failure that the run must report
 MUTANT_CASES = \
@@ -32,9 +32,9 @@ MUTANT_CASES = \
 
 mutant-runs:
 	@mkdir -p $(MUTANT_DIR)/logs
-	python3 -B tb/mutant_copies.py $(MUTANT_DIR) $(sort $(foreach case,$(MUTANT_CASES),$(firstword $(subst /, ,$(case)))))
+	python3 -B $(SOURCE_DIR)tb/mutant_copies.py $(MUTANT_DIR) $(sort $(foreach case,$(MUTANT_CASES),$(firstword $(subst /, ,$(case)))))
 	@for run in smoke reset_core test_mode; do \
-	  $(call mutant_bench,.,$$run,inside,$(MUTANT_DIR)/logs/unmutated.$$run.log); status=$$?; \
+	  $(call mutant_bench,$(or $(SOURCE_ROOT),.),$$run,inside,$(MUTANT_DIR)/logs/unmutated.$$run.log); status=$$?; \
 	  tail -1 $(MUTANT_DIR)/logs/unmutated.$$run.log | grep -q "^BENCH PASS" && test $$status -eq 0 || \
 	    { echo "unmutated RTL, $$run: no BENCH PASS"; exit 1; }; \
 	  echo "unmutated RTL, $$run: BENCH PASS"; \
@@ -55,7 +55,7 @@ mutant-runs:
 # which golden_x: dont_care allows. RING_MACROS follows the configuration's channel count (8 channels a ring macro).
 # usage: $(call mutant_proof,copy,folder)
 mutant_proof = rm -rf $(2) && mkdir -p $(2)/in && dir=$$(realpath $(2)) && \
-	$(GATESYN) ref --top mbist -G RING_MACROS=$(MUTANT_RING_MACROS) -o $$dir/in/golden.v --findings $$dir/in/golden.findings rtl/mbist.v \
+	$(GATESYN) ref --top mbist -G RING_MACROS=$(MUTANT_RING_MACROS) -o $$dir/in/golden.v --findings $$dir/in/golden.findings $(SOURCE_DIR)rtl/mbist.v \
 	  > $$dir/ref.log 2>&1 && \
 	TMPDIR=/tmp $(YOSYS) -q -p "read_verilog -sv $(1)/rtl/mbist.v; chparam -set RING_MACROS $(MUTANT_RING_MACROS) mbist; hierarchy -top mbist; \
 	  proc; flatten; techmap; setundef -zero; opt_clean; write_verilog -noattr -noexpr $$dir/in/mutant.v" \
@@ -68,7 +68,7 @@ MUTANT_RING_MACROS = $$(( $(CHANNELS) / 8 ))
 
 # Only exit 0 with its EQUIVALENT verdict is a proof.
 mutant-proof:
-	python3 -B tb/mutant_copies.py $(MUTANT_DIR) bist_element_start
+	python3 -B $(SOURCE_DIR)tb/mutant_copies.py $(MUTANT_DIR) bist_element_start
 	-@$(call mutant_proof,$(MUTANT_DIR)/bist_element_start,$(MUTANT_DIR)/proof/bist_element_start)
 	test "$$(cat $(MUTANT_DIR)/proof/bist_element_start/status)" = 0
 	grep -q "Verdict: EQUIVALENT (exit 0)" $(MUTANT_DIR)/proof/bist_element_start/run.log
@@ -76,7 +76,7 @@ mutant-proof:
 
 # The same job on a mutant that the bench catches must find a difference (exit 1), not merely fail.
 mutant-proof-bad:
-	python3 -B tb/mutant_copies.py $(MUTANT_DIR) bist_element_step
+	python3 -B $(SOURCE_DIR)tb/mutant_copies.py $(MUTANT_DIR) bist_element_step
 	-@$(call mutant_proof,$(MUTANT_DIR)/bist_element_step,$(MUTANT_DIR)/proof/bist_element_step)
 	test "$$(cat $(MUTANT_DIR)/proof/bist_element_step/status)" = 1
 	grep -q "Verdict: NOT-EQUIVALENT (exit 1)" $(MUTANT_DIR)/proof/bist_element_step/run.log
