@@ -6,7 +6,7 @@ CONFIG  ?= fll_chip64_eco1
 DESIGN   = $(CONFIG)
 BUILD   ?= build/$(DESIGN)
 THREADS ?= 4
-RTL     ?= $(sort $(wildcard rtl/*.v))
+RTL     ?= $(sort $(wildcard $(SOURCE_DIR)rtl/*.v))
 OPENROAD ?= openroad
 
 # process kit
@@ -50,9 +50,15 @@ ECO_BASE := $(shell sed -n 's/^set eco_base *\([A-Za-z0-9_]*\).*/\1/p' $(LAYOUT_
 ECO_SCRIPT := $(shell sed -n 's/^set eco_script *\([^ ]*\).*/\1/p' $(LAYOUT_SETTINGS))
 ECO_PATCHES := $(shell sed -n 's/^set eco_patches *"\(.*\)".*/\1/p' $(LAYOUT_SETTINGS))
 ECO_BASE_BUILD = build/$(ECO_BASE)
+# A released configuration builds from the frozen copy of its release's RTL, model and bench that its
+# layout settings name (source_root), so that its layout rebuilds byte for byte; an ECO patches a
+# copy of its base's. The others build from the project's own folders.
+SOURCE_ROOT := $(shell sed -n 's/^set source_root *\([^ ]*\).*/\1/p' $(LAYOUT_SETTINGS) \
+                 $(if $(ECO_BASE),flow/config/$(ECO_BASE).tcl))
+SOURCE_DIR = $(if $(SOURCE_ROOT),$(SOURCE_ROOT)/)
 ECO_SRC = $(BUILD)/src
 ifneq ($(ECO_BASE),)
-RTL = $(addprefix $(ECO_SRC)/,$(sort $(wildcard rtl/*.v)))
+RTL = $(patsubst $(SOURCE_DIR)%,$(ECO_SRC)/%,$(sort $(wildcard $(SOURCE_DIR)rtl/*.v)))
 endif
 # Folders of checks outside the build folder carry the configuration's name, but for fll_chip.
 CHECK_SUFFIX = $(if $(filter fll_chip,$(CONFIG)),,-$(CONFIG))
@@ -161,11 +167,11 @@ $(BUILD)/final.odb $(BUILD)/final.def: $(BUILD)/final.sum
 	@grep "^ECO" $(BUILD)/logs/eco.log
 
 # The patched copy of the RTL, model and bench, made afresh whenever a source or a patch changes
-ECO_SOURCES = $(sort $(wildcard rtl/*.v model/*.py tb/*.sv tb/*.py tb/models/*.v))
+ECO_SOURCES = $(sort $(wildcard $(addprefix $(SOURCE_DIR),rtl/*.v model/*.py tb/*.sv tb/*.py tb/models/*.v)))
 $(ECO_SRC)/patched: $(ECO_SOURCES) $(ECO_PATCHES)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
-	cp -r rtl model tb $(ECO_SRC)/
+	cp -r $(SOURCE_DIR)rtl $(SOURCE_DIR)model $(SOURCE_DIR)tb $(ECO_SRC)/
 	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SRC) < $$patch || exit 1; done
 	touch $@
 $(RTL): $(ECO_SRC)/patched
@@ -211,8 +217,26 @@ $(foreach stage,place cts grt route eco final,$(eval $(call stage_timing,$(stage
 # keep-out checked on the result
 KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
 # An ECO's final layout comes with the synthesis of its patched copy, which sign-off compares it with.
-final: $(BUILD)/final.gds $(BUILD)/final_or.odb $(BUILD)/reports/final_func.rpt $(if $(ECO_BASE),$(BUILD)/synth.v)
+final: $(BUILD)/final.gds $(BUILD)/final_or.odb $(BUILD)/reports/final_func.rpt $(if $(ECO_BASE),$(BUILD)/synth.v) \
+       $(if $(RELEASE_HASHES),release-hashes)
 gds: $(BUILD)/final.gds
+
+# A released layout rebuilds byte for byte: its final DEF and netlist must have the hashes recorded
+# at its release, or the build fails. The bad-input run gives the check a copy of the DEF with one
+# cell moved by one site.
+RELEASE_HASHES = $(wildcard frozen/hashes/$(CONFIG).sha256)
+.PHONY: release-hashes release-hashes-bad
+release-hashes: $(BUILD)/final.def $(BUILD)/final.v
+	cd $(BUILD) && sha256sum --check $(abspath $(RELEASE_HASHES))
+release-hashes-bad: $(BUILD)/final.def $(BUILD)/final.v
+	rm -rf $(BUILD)/hashes-bad
+	mkdir -p $(BUILD)/hashes-bad
+	cp $(BUILD)/final.v $(BUILD)/hashes-bad/final.v
+	awk '!moved && / PLACED \( [0-9]+ [0-9]+ \) N ;$$/ { $$(NF-4) += 480; moved = 1 } { print }' \
+	  $(BUILD)/final.def > $(BUILD)/hashes-bad/final.def
+	! cmp -s $(BUILD)/final.def $(BUILD)/hashes-bad/final.def || { echo "no cell was moved"; exit 1; }
+	! (cd $(BUILD)/hashes-bad && sha256sum --check $(abspath $(RELEASE_HASHES)))
+	@echo "The hash check failed on a final DEF with one cell moved, as it must."
 $(BUILD)/gds.sum: $(BUILD)/final.def flow/gds_merge.py flow/metal_fill.py flow/keepout.py flow/check_keepout.py flow/check_sealring.py
 $(BUILD)/final.gds: $(BUILD)/gds.sum
 	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final.def $(BUILD)/merged.gds > $(BUILD)/logs/gds_merge.log 2>&1 \
@@ -246,7 +270,8 @@ MUTANT_CHECKS = $(if $(CHECK_SUFFIX),,mutant-runs) mutant-proof mutant-proof-bad
 OWN_CHECKS ?= own-checks own-checks-bad check-floorplan check-floorplan-bad check-keepout check-keepout-bad \
               pad-antenna pad-antenna-bad $(MUTANT_CHECKS) \
               equivalence-synth equivalence-final equivalence-final-bad grid-current grid-current-bad \
-              fill-timing fill-timing-bad ir-report $(OBSERVE_CHECKS) $(if $(ECO_BASE),eco-full-leaf-bad)
+              fill-timing fill-timing-bad ir-report $(OBSERVE_CHECKS) $(if $(ECO_BASE),eco-full-leaf-bad) \
+              $(if $(RELEASE_HASHES),release-hashes release-hashes-bad)
 SIGNOFF_THREADS ?= 8
 # SIGNOFF_FLAGS=--record rewrites runs/signoff.csv from the run's figures. Sign-off refuses it
 # together with --release, so the release bars run afterwards on the same build (signoff-release).

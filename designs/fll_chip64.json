@@ -1,33 +1,33 @@
 {
   "top": "fll_chip",
   "files": [
-    "rtl/sync_cell.v",
-    "rtl/reset_sync.v",
-    "rtl/clock_gate.v",
-    "rtl/clock_mux.v",
-    "rtl/reset_mux.v",
-    "rtl/cdc_fifo.v",
-    "rtl/link_rx.v",
-    "rtl/link_tx.v",
-    "rtl/spi_slave.v",
-    "rtl/spi_regs.v",
-    "rtl/sram_sp_256x64.v",
-    "rtl/sram_tp_256x32.v",
-    "rtl/ring_buffer.v",
-    "rtl/intake.v",
-    "rtl/fft_twiddle.v",
-    "rtl/fft_points.v",
-    "rtl/fft_lane.v",
-    "rtl/fft_xbar.v",
-    "rtl/fft_engine.v",
-    "rtl/disc_squarer.v",
-    "rtl/disc_divider.v",
-    "rtl/disc_cordic.v",
-    "rtl/discriminator.v",
-    "rtl/freq_loop.v",
-    "rtl/mbist.v",
-    "rtl/fll_core.v",
-    "rtl/fll_chip.v"
+    "frozen/release-2.1/rtl/sync_cell.v",
+    "frozen/release-2.1/rtl/reset_sync.v",
+    "frozen/release-2.1/rtl/clock_gate.v",
+    "frozen/release-2.1/rtl/clock_mux.v",
+    "frozen/release-2.1/rtl/reset_mux.v",
+    "frozen/release-2.1/rtl/cdc_fifo.v",
+    "frozen/release-2.1/rtl/link_rx.v",
+    "frozen/release-2.1/rtl/link_tx.v",
+    "frozen/release-2.1/rtl/spi_slave.v",
+    "frozen/release-2.1/rtl/spi_regs.v",
+    "frozen/release-2.1/rtl/sram_sp_256x64.v",
+    "frozen/release-2.1/rtl/sram_tp_256x32.v",
+    "frozen/release-2.1/rtl/ring_buffer.v",
+    "frozen/release-2.1/rtl/intake.v",
+    "frozen/release-2.1/rtl/fft_twiddle.v",
+    "frozen/release-2.1/rtl/fft_points.v",
+    "frozen/release-2.1/rtl/fft_lane.v",
+    "frozen/release-2.1/rtl/fft_xbar.v",
+    "frozen/release-2.1/rtl/fft_engine.v",
+    "frozen/release-2.1/rtl/disc_squarer.v",
+    "frozen/release-2.1/rtl/disc_divider.v",
+    "frozen/release-2.1/rtl/disc_cordic.v",
+    "frozen/release-2.1/rtl/discriminator.v",
+    "frozen/release-2.1/rtl/freq_loop.v",
+    "frozen/release-2.1/rtl/mbist.v",
+    "frozen/release-2.1/rtl/fll_core.v",
+    "frozen/release-2.1/rtl/fll_chip.v"
   ],
   "inc": [],
   "defines": {
@@ -65,7 +65,7 @@
   "bench": {
     "top": "fll_tb",
     "files": [
-      "tb/fll_tb.sv"
+      "frozen/release-2.1/tb/fll_tb.sv"
     ],
     "inc": [],
     "defines": {
@@ -92,7 +92,7 @@
     ]
   },
   "spec": "doc/plan.rst",
-  "model": "model/fll_model.py",
+  "model": "frozen/release-2.1/model/fll_model.py",
   "macros": [
     "RM_IHPSG13_1P_256x64_c2_bm_bist",
     "RM_IHPSG13_2P_256x32_c2_bm_bist"

@@ -22,7 +22,17 @@ macro_mw.RM_IHPSG13_2P_256x32_c2_bm_bist = 7.9
 # which the design's own bench may not reach. It counts for coverage and mutants, not at a release.
 [[extra_bench]]
 top = "fll_tb"
-files = ["tb/fll_tb.sv", "tb/inside_checks.sv"]
+files = ["frozen/release-2.1/tb/fll_tb.sv", "frozen/release-2.1/tb/inside_checks.sv"]
 defines = ["INSIDE_CHECKS"]
 timescale = "1ns/1ps"
 plusargs = ["+test=smoke", "+test=reset_core", "+test=reset_link", "+test=test_mode"]
+
+# memories, simulated by the project's own models, which can hold a stuck write-data bit for the
+# BIST fault run
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["frozen/release-2.1/tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["frozen/release-2.1/tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]

@@ -54,3 +54,13 @@ files = ["build/fll_chip64_eco1/src/tb/fll_tb.sv", "build/fll_chip64_eco1/src/tb
 defines = ["INSIDE_CHECKS"]
 timescale = "1ns/1ps"
 plusargs = ["+test=smoke", "+test=reset_core", "+test=reset_link", "+test=test_mode"]
+
+# memories, simulated by the project's own models, which can hold a stuck write-data bit for the
+# BIST fault run
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["build/fll_chip64_eco1/src/tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+model = ["build/fll_chip64_eco1/src/tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]

@@ -1,6 +1,6 @@
-# Settings that both configurations share (fll_chip at 48 channels, fll_chip64 at 64). Each
-# configuration's own file names its limits, design file, build folder ($flow), view names ($config)
-# and the bench with checks inside the chip, whose files an ECO patches.
+# Settings that every configuration shares. Each configuration's own file names its limits, design
+# file, build folder ($flow), view names ($config), the bench with checks inside the chip and the
+# memories' simulation models, which come from the sources that it builds from.
 
 [files]
 synth = "$flow/synth.v"
@@ -42,16 +42,6 @@ sdc = ["constraints/scan_shift.sdc"]
 [[mode]]
 name = "scan_capture"
 sdc = ["constraints/scan_capture.sdc"]
-
-# memories, simulated by the project's own models, which can hold a stuck write-data bit for the
-# BIST fault run
-[[macro]]
-name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
-
-[[macro]]
-name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
-model = ["tb/models/RM_IHPSG13_2P_256x32_c2_bm_bist.v"]
 
 # power-virus workload
 [power]

@@ -8,14 +8,15 @@ BENCH64_OUT    ?= build/signoff/fll_chip64-bench
 
 .PHONY: cases64 cases64-check bench64 function64
 
-# vectors from the reference model
+# vectors from the reference model of release 2.1, in the frozen copy of its sources
+CASES64_GENERATOR = frozen/release-2.1/model/gen_cases.py
 cases64:
-	python3 model/gen_cases.py --channels 64 --out $(CASES64)
+	python3 $(CASES64_GENERATOR) --channels 64 --out $(CASES64)
 
 # The committed vectors must equal a fresh run of the generator.
 cases64-check:
 	rm -rf $(CASES64_CHECK)
-	python3 model/gen_cases.py --channels 64 --out $(CASES64_CHECK) > /dev/null
+	python3 $(CASES64_GENERATOR) --channels 64 --out $(CASES64_CHECK) > /dev/null
 	diff -r $(CASES64_CHECK) $(CASES64)
 	@echo "The vectors in $(CASES64) equal the generator's output."
 

@@ -18,3 +18,6 @@ set spare_pitch 200.0
 # be spent on data paths, mainly to clock the macros ahead of their capture registers
 set tree_max_skew 0.45
 set tree_useful_skew 0.3
+
+# sources: the frozen copy of release 2.1, which rebuilds this layout byte for byte
+set source_root frozen/release-2.1

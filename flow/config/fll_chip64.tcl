@@ -32,3 +32,6 @@ set tree_useful_skew 0
 # section of the specification). Only this configuration has them, so the 48-channel part keeps
 # its released layout.
 set observe_macro_inputs 1
+
+# sources: the frozen copy of release 2.1, which rebuilds this layout byte for byte
+set source_root frozen/release-2.1

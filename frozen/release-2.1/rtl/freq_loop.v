@@ -1,0 +1,201 @@
+// Second-order frequency loop. Each result reads its channel's state word
+// {rate, freq} from the loop SRAM, applies rate += (e*ki) >>> 12 and
+// freq += rate + (e*kp) >>> 8, writes the word back and queues the output
+// frame. One 18x16 multiplier serves both gains in consecutive cycles.
+
+module freq_loop (
+    input  wire        clk,
+    input  wire        rst_n,
+    input  wire        cg_force,
+    input  wire        scan_en,
+
+    input  wire [15:0] kp,
+    input  wire [15:0] ki,
+
+    input  wire        res_valid,
+    input  wire [7:0]  res_channel,
+    input  wire [17:0] res_error,
+    input  wire [15:0] res_phase,
+    input  wire [3:0]  res_exponent,
+    input  wire        res_zero,
+
+    output wire        wr_en,
+    output reg  [60:0] wr_data,
+    input  wire        wr_full,
+
+    output wire        cnt_update,
+    output wire        cnt_tx_dropped,
+    output wire        loop_idle,
+
+    input  wire        bist_en,
+    input  wire        bist_port,
+    input  wire        bist_we,
+    input  wire        bist_re,
+    input  wire [7:0]  bist_addr,
+    input  wire        bist_data,
+    input  wire        bist_check,
+    input  wire        bist_clear,
+    output wire        bist_fail
+);
+
+    wire        gated_clk;
+    wire [63:0] ram_rdata;
+
+    reg         ram_en;
+    reg         ram_we;
+    reg   [7:0] ram_addr;
+    reg  [63:0] ram_wdata;
+
+    reg   [7:0] channel;
+    reg  [17:0] error;
+    reg  [15:0] phase;
+    reg   [3:0] exponent;
+    reg         zero;
+
+    reg         stage1;
+    reg         stage2;
+    reg         stage3;
+    reg         stage4;
+    reg         stage5;
+    reg         push;
+
+    reg signed [18:0] low_part;
+    reg signed [26:0] high_part;
+    reg signed [26:0] product;
+
+    reg  [31:0] freq_old;
+    reg  [31:0] rate_new;
+    reg  [31:0] freq_partial;
+
+    // clock gate
+    assign loop_idle = !(stage1 || stage2 || stage3 || stage4 || stage5 || push);
+
+    clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (cg_force | res_valid | !loop_idle),
+        .test_enable (scan_en),
+        .gated_clk   (gated_clk)
+    );
+
+    // state memory
+    sram_sp_256x64 u_state_ram (
+        .clk        (clk),
+        .en         (ram_en),
+        .we         (ram_we),
+        .addr       (ram_addr),
+        .wmask      ({64{1'b1}}),
+        .wdata      (ram_wdata),
+        .rdata      (ram_rdata),
+        .bist_en    (bist_en),
+        .bist_port  (bist_port),
+        .bist_we    (bist_we),
+        .bist_re    (bist_re),
+        .bist_addr  (bist_addr),
+        .bist_data  (bist_data),
+        .bist_check (bist_check),
+        .bist_clear (bist_clear),
+        .bist_fail  (bist_fail)
+    );
+
+    // gain multiplier, ki in stage 1 and kp in stage 2
+    wire        [15:0] gain = stage2 ? kp : ki;
+    wire signed [17:0] error_signed = error;
+    wire signed  [8:0] gain_low = {1'b0, gain[7:0]};
+    wire signed  [8:0] gain_high = {1'b0, gain[15:8]};
+    /* verilator lint_off UNUSEDSIGNAL */
+    wire signed [26:0] partial_low = error_signed * gain_low;
+    /* verilator lint_on UNUSEDSIGNAL */
+    wire signed [26:0] partial_high = error_signed * gain_high;
+
+    // product holds (e * gain) >>> 8, which is exactly high + (low >>> 8),
+    // so the low byte of e * gain[7:0] is dropped before the adder.
+    wire signed [26:0] product_sum = high_part + {{8{low_part[18]}}, low_part};
+
+    wire [31:0] integral_step = {{9{product[26]}}, product[26:4]};
+    wire [31:0] proportional_step = {{5{product[26]}}, product};
+    wire [31:0] freq_new = freq_partial + proportional_step;
+
+    // A held loop (zero window) skips the write, so the state stays as read.
+    always @(posedge gated_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            channel <= 8'd0;
+            error <= 18'd0;
+            phase <= 16'd0;
+            exponent <= 4'd0;
+            zero <= 1'b0;
+            stage1 <= 1'b0;
+            stage2 <= 1'b0;
+            stage3 <= 1'b0;
+            stage4 <= 1'b0;
+            stage5 <= 1'b0;
+            push <= 1'b0;
+            ram_en <= 1'b0;
+            ram_we <= 1'b0;
+            ram_addr <= 8'd0;
+            ram_wdata <= 64'd0;
+            low_part <= 19'sd0;
+            high_part <= 27'sd0;
+            product <= 27'sd0;
+            freq_old <= 32'd0;
+            rate_new <= 32'd0;
+            freq_partial <= 32'd0;
+            wr_data <= 61'd0;
+        end else begin
+            stage1 <= res_valid;
+            stage2 <= stage1;
+            stage3 <= stage2;
+            stage4 <= stage3;
+            stage5 <= stage4;
+            push <= stage5;
+
+            if (res_valid) begin
+                channel <= res_channel;
+                error <= res_error;
+                phase <= res_zero ? 16'd0 : res_phase;
+                exponent <= res_exponent;
+                zero <= res_zero;
+            end
+
+            // state read, then write five cycles later
+            if (res_valid) begin
+                ram_en <= 1'b1;
+                ram_we <= 1'b0;
+                ram_addr <= res_channel;
+            end else if (stage5) begin
+                ram_en <= !zero;
+                ram_we <= !zero;
+                ram_wdata <= {rate_new, freq_new};
+            end else begin
+                ram_en <= 1'b0;
+                ram_we <= 1'b0;
+            end
+
+            if (stage1 || stage2) begin
+                low_part <= partial_low[26:8];
+                high_part <= partial_high;
+            end
+            if (stage2 || stage3) begin
+                product <= product_sum;
+            end
+
+            if (stage3) begin
+                freq_old <= ram_rdata[31:0];
+                rate_new <= ram_rdata[63:32] + integral_step;
+            end
+
+            if (stage4) begin
+                freq_partial <= freq_old + rate_new;
+            end
+
+            if (stage5) begin
+                wr_data <= {channel, zero, exponent, zero ? freq_old : freq_new, phase};
+            end
+        end
+    end
+
+    // output frame
+    assign wr_en = push && !wr_full;
+    assign cnt_update = push && !wr_full;
+    assign cnt_tx_dropped = push && wr_full;
+
+endmodule
