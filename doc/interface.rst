@@ -576,6 +576,13 @@ only by a core reset.
      - R
      - ``NUM_CHANNELS`` (0x0030)
      -
+   * - 0x0F
+     - ``REVISION``
+     - R
+     - 0x0020
+     - Revision B of the 64-channel part only (earlier dies read 0): bits 7:4
+       all-layer revision (2), bits 3:0 metal revision (0 at release 3.0),
+       bits 15:8 read 0
    * - 0x80 + c
      - ``CODE_PHASE[c]``
      - RW
@@ -586,6 +593,13 @@ only by a core reset.
 ``CODE_PHASE[c]`` exists for c = 0 to ``NUM_CHANNELS`` - 1 (0x80 to 0xAF for
 48 channels), and the addresses above it up to 0xFF are unlisted. Bits of
 ``BIST_FAIL`` above the last ring macro (15:11 at 48 channels) read 0.
+
+A host tells the 64-channel dies apart by ``REVISION`` first and then by
+``CTRL`` bit 2. Revision B reads 0x0020 (or 0x002m after a metal-only change
+m). A die of release 2.2 reads ``REVISION`` as 0, and a write of 0x0005 to
+``CTRL`` reads back as 0x0005. A die of release 2.1 or earlier reads
+``REVISION`` as 0 and the same ``CTRL`` write back as 0x0001. ``REVISION`` is
+not cleared or changed by any reset.
 
 ``STATUS`` bits are synchronized or registered in the core and follow their
 sources within 3 core cycles. ``engine_busy`` is 1 from a dispatch until the

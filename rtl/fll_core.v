@@ -108,6 +108,7 @@ module fll_core #(
     // register outputs
     wire        ctrl_intake_en;
     wire        ctrl_cg_force;
+    wire        ctrl_loop_hold;
     wire [15:0] kp;
     wire [15:0] ki;
     wire [7:0]  cp_channel;
@@ -435,6 +436,7 @@ module fll_core #(
         .scan_en        (scan_en),
         .kp             (kp),
         .ki             (ki),
+        .loop_hold      (ctrl_loop_hold),
         .res_valid      (res_valid),
         .res_channel    (res_channel),
         .res_error      (res_error),
@@ -531,6 +533,7 @@ module fll_core #(
         .req_rst_n        (req_rst_n),
         .ctrl_intake_en   (ctrl_intake_en),
         .ctrl_cg_force    (ctrl_cg_force),
+        .ctrl_loop_hold   (ctrl_loop_hold),
         .kp               (kp),
         .ki               (ki),
         .cp_channel       (cp_channel),

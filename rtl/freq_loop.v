@@ -11,6 +11,7 @@ module freq_loop (
 
     input  wire [15:0] kp,
     input  wire [15:0] ki,
+    input  wire        loop_hold,
 
     input  wire        res_valid,
     input  wire [7:0]  res_channel,
@@ -115,7 +116,8 @@ module freq_loop (
     wire [31:0] proportional_step = {{5{product[26]}}, product};
     wire [31:0] freq_new = freq_partial + proportional_step;
 
-    // A held loop (zero window) skips the write, so the state stays as read.
+    // A held loop (zero window or loop hold) skips the write, so the state stays as read. The
+    // phase keeps the zero-window decision alone.
     always @(posedge gated_clk or negedge rst_n) begin
         if (!rst_n) begin
             channel <= 8'd0;
@@ -153,7 +155,7 @@ module freq_loop (
                 error <= res_error;
                 phase <= res_zero ? 16'd0 : res_phase;
                 exponent <= res_exponent;
-                zero <= res_zero;
+                zero <= res_zero | loop_hold;
             end
 
             // state read, then write five cycles later

@@ -21,6 +21,7 @@ module spi_regs #(
 
     output reg         ctrl_intake_en,
     output reg         ctrl_cg_force,
+    output reg         ctrl_loop_hold,
     output reg  [15:0] kp,
     output reg  [15:0] ki,
     input  wire [7:0]  cp_channel,
@@ -61,6 +62,7 @@ module spi_regs #(
     localparam [7:0] ADDR_COALESCED = 8'h0C;
     localparam [7:0] ADDR_TX_DROPPED = 8'h0D;
     localparam [7:0] ADDR_CHANNELS = 8'h0E;
+    localparam [7:0] ADDR_REVISION = 8'h0F;
     localparam [7:0] ADDR_CODE_PHASE = 8'h80;
     localparam [15:0] CHIP_ID = 16'hF11C;
     localparam [15:0] KP_RESET = 16'h0040;
@@ -114,12 +116,14 @@ module spi_regs #(
         if (!rst_n) begin
             ctrl_intake_en <= 1'b0;
             ctrl_cg_force <= 1'b0;
+            ctrl_loop_hold <= 1'b0;
             kp <= KP_RESET;
             ki <= KI_RESET;
         end else if (write_strobe) begin
             if (req_addr == ADDR_CTRL) begin
                 ctrl_intake_en <= req_wdata[0];
                 ctrl_cg_force <= req_wdata[1];
+                ctrl_loop_hold <= req_wdata[2];
             end
             if (req_addr == ADDR_KP) begin
                 kp <= req_wdata;
@@ -208,6 +212,22 @@ module spi_regs #(
         end
     endgenerate
 
+    // Revision, all-layer in bits 7:4 and metal in bits 3:0
+    localparam [7:0] REVISION = 8'h20;
+
+    wire [7:0] revision;
+
+    genvar revision_bit;
+    generate
+        for (revision_bit = 0; revision_bit < 8; revision_bit = revision_bit + 1) begin : g_revision
+            revision_tie #(
+                .VALUE (REVISION[revision_bit])
+            ) u_tie (
+                .value (revision[revision_bit])
+            );
+        end
+    endgenerate
+
     // Read ports
     reg [4:0] cp_lookup;
     reg [4:0] spi_lookup;
@@ -234,7 +254,7 @@ module spi_regs #(
     always @(*) begin
         case (req_addr)
             ADDR_ID: read_value = CHIP_ID;
-            ADDR_CTRL: read_value = {14'd0, ctrl_cg_force, ctrl_intake_en};
+            ADDR_CTRL: read_value = {13'd0, ctrl_loop_hold, ctrl_cg_force, ctrl_intake_en};
             ADDR_KP: read_value = kp;
             ADDR_KI: read_value = ki;
             ADDR_STATUS: read_value = {11'd0, bist_busy, in_fifo_overflow, queue_nonempty, engine_busy, mem_ready};
@@ -247,6 +267,7 @@ module spi_regs #(
             ADDR_COALESCED: read_value = coalesced;
             ADDR_TX_DROPPED: read_value = tx_dropped;
             ADDR_CHANNELS: read_value = CHANNEL_COUNT;
+            ADDR_REVISION: read_value = {8'd0, revision};
             default: read_value = {11'd0, spi_lookup};
         endcase
     end

@@ -1,0 +1,21 @@
+# Layout settings of fll_chip64b, revision B of the 64-channel part (all-layer respin)
+
+# outline, pad ring and grid of release 2.1, so that the die is a drop-in replacement
+set core_width 1749.12
+set core_height 2260.44
+
+# ring macros
+set ring_pairs 4
+
+# the pocket north of the loop macro takes no cells, as at release 2.1
+set loop_pocket_blocked 1
+
+# spare groups on the release 2.1 grid of 7 columns and 9 rows
+set spare_pitch 240.0
+
+# clock tree, bounded as at release 2.1
+set tree_max_skew 0.30
+set tree_useful_skew 0
+
+# observation points on every live macro input, as at release 2.1
+set observe_macro_inputs 1
