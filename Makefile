@@ -277,9 +277,14 @@ SIGNOFF_THREADS ?= 8
 # together with --release, so the release bars run afterwards on the same build (signoff-release).
 SIGNOFF_FLAGS ?=
 # An ECO configuration first rebuilds and signs off its base, then applies the ECO to that layout.
+# A respin first rebuilds the released layout that its [frozen] table compares pins and outline
+# with (frozen_base in its layout settings), whose hashes that build checks.
+FROZEN_BASE := $(shell sed -n 's/^set frozen_base *\([A-Za-z0-9_]*\).*/\1/p' $(LAYOUT_SETTINGS))
 signoff:
 	$(if $(ECO_BASE),$(MAKE) --no-print-directory signoff CONFIG=$(ECO_BASE) BUILD=$(ECO_BASE_BUILD) OWN_CHECKS= \
 	  SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) || exit 1)
+	$(if $(FROZEN_BASE),$(MAKE) --no-print-directory final CONFIG=$(FROZEN_BASE) BUILD=build/$(FROZEN_BASE) \
+	  THREADS=$(SIGNOFF_THREADS) || exit 1)
 	rm -rf $(BUILD) build/signoff/$(DESIGN)
 	$(MAKE) --no-print-directory gds final THREADS=$(SIGNOFF_THREADS)
 	$(MAKE) --no-print-directory handoff THREADS=$(SIGNOFF_THREADS)

@@ -133,6 +133,78 @@ for {set column 0} {$column < $columns} {incr column} {
     }
 }
 
+# Revision tie pairs
+# Where the settings ask for them, the tie-high and tie-low cell of each REVISION bit stand side by
+# side in one group at the free place nearest the register file's cells, so that a metal-only change
+# can move a bit's net to the other cell of its pair. Repairs leave them and their nets alone.
+if {[info exists revision_tie_group] && $revision_tie_group} {
+    set register_x 0.0
+    set register_y 0.0
+    set register_count 0
+    set revision_pairs {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[regexp {^u_core\.u_spi_regs\.g_revision\\?\[([0-9]+)\\?\]\.u_tie\.u_(high|low)$} $name -> bit side]} {
+            dict set revision_pairs $bit $side $inst
+        } elseif {[string match u_core.u_spi_regs.* $name] && [$inst isPlaced]} {
+            lassign [$inst getLocation] x y
+            set register_x [expr {$register_x + $x}]
+            set register_y [expr {$register_y + $y}]
+            incr register_count
+        }
+    }
+    if {[dict size $revision_pairs] != 8 || $register_count == 0} {
+        error "revision tie group: [dict size $revision_pairs] of 8 tie pairs and $register_count register-file cells found"
+    }
+    set revision_span [expr {16 * [$tie_master getWidth]}]
+    set x0 [expr {$register_x / $register_count}]
+    set y0 [expr {$register_y / $register_count}]
+    set found 0
+    foreach offset $spare_offsets {
+        lassign $offset dx dy
+        set x [expr {round($x0 + $dx * $dbu)}]
+        set y [expr {round($y0 + $dy * $dbu)}]
+        if {[spare_point_free $x $y] && [spare_point_free [expr {$x + $revision_span}] $y]} {
+            set found 1
+            break
+        }
+    }
+    if {!$found} {
+        error "revision tie group: no free place within 100 um of the register file"
+    }
+
+    # The group goes onto the sites of one row and is held there (FIRM), so that legalization keeps
+    # each pair side by side.
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {$y >= [$box yMin] && $y < [$box yMax] && $x >= [$box xMin] && $x + $revision_span <= [$box xMax]} {
+            set site_width [[$row getSite] getWidth]
+            set x [expr {[$box xMin] + round(double($x - [$box xMin]) / $site_width) * $site_width}]
+            set y [$box yMin]
+            set orient [$row getOrient]
+            break
+        }
+    }
+    set cursor $x
+    foreach bit [lsort -integer -decreasing [dict keys $revision_pairs]] {
+        foreach side {high low} {
+            set inst [dict get $revision_pairs $bit $side]
+            $inst setOrient $orient
+            $inst setLocation $cursor $y
+            $inst setPlacementStatus FIRM
+            set cursor [expr {$cursor + [[$inst getMaster] getWidth]}]
+            lappend spare_objects $inst
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    lappend spare_objects [$iterm getNet]
+                }
+            }
+        }
+    }
+    puts [format "Revision tie group: 8 pairs at (%.2f, %.2f) um, beside %d register-file cells" \
+        [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] $register_count]
+}
+
 # Repairs must leave the groups as they are, so their cells and tie nets are dont_touch, once the
 # supplies are joined.
 global_connect

@@ -19,3 +19,9 @@ set tree_useful_skew 0
 
 # observation points on every live macro input, as at release 2.1
 set observe_macro_inputs 1
+
+# REVISION tie pairs in one group beside the register file (flow/spare_cells.tcl)
+set revision_tie_group 1
+
+# the released layout whose pins, pin order and outline sign-off holds this one to
+set frozen_base fll_chip64
