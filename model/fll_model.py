@@ -16,6 +16,9 @@ KP_RESET = 64
 KI_RESET = 4
 CHIP_ID = 0xF11C
 
+# all-layer revision in bits 7:4, metal revision in bits 3:0
+REVISION = 0x0020
+
 # register addresses
 REG_ID = 0x00
 REG_CTRL = 0x01
@@ -32,6 +35,7 @@ REG_UPDATES = 0x0B
 REG_COALESCED = 0x0C
 REG_TX_DROPPED = 0x0D
 REG_CHANNELS = 0x0E
+REG_REVISION = 0x0F
 REG_CODE_PHASE = 0x80
 
 COUNTER_REGISTERS = {
@@ -213,26 +217,30 @@ def discriminate(bins):
 
 # frequency loop
 
-def loop_update(state, error, zero, kp, ki):
+def loop_update(state, error, zero, kp, ki, hold=False):
     """Return (new_state, output_freq) for state = (freq, rate)."""
     freq, rate = state
-    if zero:
+    if zero or hold:
         return state, freq
     rate = to_signed(rate + ((error * ki) >> 12), 32)
     freq = to_signed(freq + rate + ((error * kp) >> 8), 32)
     return (freq, rate), freq
 
 
-def process_window(window, state, kp, ki):
-    """One update: return (new_state, output) with output a dict."""
+def process_window(window, state, kp, ki, hold=False):
+    """One update: return (new_state, output) with output a dict.
+
+    The loop hold keeps the state and sets Z as an all-zero window does, but the exponent and
+    the phase stay the transform's.
+    """
     points, exponent = fft256(window)
     error, phase, zero = discriminate(spectrum(points))
-    new_state, freq = loop_update(state, error, zero, kp, ki)
+    new_state, freq = loop_update(state, error, zero, kp, ki, hold)
     return new_state, {
         "exponent": exponent,
         "error": error,
         "phase": phase,
-        "zero": zero,
+        "zero": zero or hold,
         "freq": freq,
     }
 
@@ -269,6 +277,8 @@ class Chip:
         self.code_phase = [0] * self.num_channels
         self.intake_enable = False
         self.clock_gate_force = False
+        self.loop_hold = False
+        self.other_state = {}
         self.bist_status = 0
         self.counters = dict.fromkeys(COUNTER_REGISTERS.values(), 0)
 
@@ -276,6 +286,7 @@ class Chip:
         # the clear after a BIST run leaves the write pointers alone
         self.ring = [[(0, 0)] * RING_DEPTH for _ in range(self.num_channels)]
         self.loop_state = [(0, 0)] * self.num_channels
+        self.other_state = {}
 
     def count(self, name):
         self.counters[name] = (self.counters[name] + 1) & 0xFFFF
@@ -316,20 +327,36 @@ class Chip:
 
     # dispatch and update
 
-    def dispatch(self):
-        """Pop one channel, run its update; return (channel, result)."""
+    def dispatch(self, other_hold=None):
+        """Pop one channel, run its update; return (channel, result).
+
+        A CTRL write that meets the update may take effect before or after it. other_hold is then
+        the loop hold of the outcome in which the update saw the old value. From there on the
+        channel has a second loop state, and result["other"] gives that outcome's frame for this
+        update and each later one of the channel.
+        """
         channel = self.queue.popleft()
         self.pending[channel] = False
-        state, result = process_window(self.window(channel), self.loop_state[channel],
-                                       self.kp, self.ki)
+        window = self.window(channel)
+        state, result = process_window(window, self.loop_state[channel], self.kp, self.ki,
+                                       self.loop_hold)
+        hold = self.loop_hold
+        if other_hold is not None:
+            assert channel not in self.other_state, "second write met on channel %d" % channel
+            self.other_state[channel] = self.loop_state[channel]
+            hold = other_hold
+        if channel in self.other_state:
+            self.other_state[channel], result["other"] = process_window(
+                window, self.other_state[channel], self.kp, self.ki, hold)
         self.loop_state[channel] = state
         self.count("updates")
         return channel, result
 
-    def dispatch_all(self):
+    def dispatch_all(self, other_hold=None):
+        assert other_hold is None or len(self.queue) == 1
         results = []
         while self.queue:
-            results.append(self.dispatch())
+            results.append(self.dispatch(other_hold))
         return results
 
     def idle(self):
@@ -341,7 +368,8 @@ class Chip:
         if address == REG_ID:
             return CHIP_ID
         if address == REG_CTRL:
-            return int(self.intake_enable) | (int(self.clock_gate_force) << 1)
+            return int(self.intake_enable) | (int(self.clock_gate_force) << 1) \
+                | (int(self.loop_hold) << 2)
         if address == REG_KP:
             return self.kp
         if address == REG_KI:
@@ -357,6 +385,8 @@ class Chip:
             return self.counters[COUNTER_REGISTERS[address]]
         if address == REG_CHANNELS:
             return self.num_channels
+        if address == REG_REVISION:
+            return REVISION
         if REG_CODE_PHASE <= address < REG_CODE_PHASE + self.num_channels:
             return self.code_phase[address - REG_CODE_PHASE]
         return 0
@@ -365,6 +395,7 @@ class Chip:
         if address == REG_CTRL:
             self.intake_enable = bool(data & 1)
             self.clock_gate_force = bool(data & 2)
+            self.loop_hold = bool(data & 4)
         elif address == REG_KP:
             self.kp = data & 0xFFFF
         elif address == REG_KI:

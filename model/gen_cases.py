@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write the testbench vectors of every bench run into tests/cases."""
+"""Write the testbench vectors of every bench run."""
 
 import argparse
 import math
@@ -48,6 +48,7 @@ class Run:
         self.checking = True
         self.link_time = 0
         self.extra_files = {}
+        self.other = []
         self.epoch = [0] * num_channels
         self.last_freq = [0] * num_channels
         self.outputs = []
@@ -123,18 +124,29 @@ class Run:
                     "%s: channel %d gets %d subsums in one burst but only %d updates queue "
                     "ahead of it" % (self.name, channel, len(times), position))
 
-    def settle(self):
+    def settle(self, other_hold=None):
         """Every queued channel is dispatched; record the outputs."""
         self.check_burst()
         self.start_burst()
-        for channel, result in self.chip.dispatch_all():
+        for channel, result in self.chip.dispatch_all(other_hold):
             self.last_freq[channel] = result["freq"]
             self.outputs.append((channel, result))
             if self.checking:
                 self.expect.append(output_words(channel, result))
+                if "other" in result:
+                    self.other.append((len(self.expect), output_words(channel, result["other"])))
 
     def drain(self):
         self.settle()
+        self.control(OP_DRAIN, len(self.expect))
+
+    def write_meets_update(self, wait, data):
+        """A CTRL write whose handover meets the one queued update."""
+        assert len(self.chip.queue) == 1 and self.checking
+        old_hold = self.chip.loop_hold
+        self.wait(wait)
+        self.spi_write(model.REG_CTRL, data)
+        self.settle(other_hold=old_hold)
         self.control(OP_DRAIN, len(self.expect))
 
     # control entries
@@ -210,6 +222,11 @@ def write_run(run, out_directory):
               for h, f_high, f_low, phase in run.expect]
     write_hex(os.path.join(directory, "expect.hex"), expect,
               "output frames {header, freq high, freq low, phase}")
+    other = []
+    for index, (h, f_high, f_low, phase) in run.other:
+        other += [index, (h << 48) | (f_high << 32) | (f_low << 16) | phase]
+    write_hex(os.path.join(directory, "other.hex"), other,
+              "other outcome of updates met by a CTRL write {expect.hex entry}, {frame}")
     for name, (words, comment) in run.extra_files.items():
         write_hex(os.path.join(directory, name), words, comment)
 
@@ -320,6 +337,7 @@ TRACKING_CHANNELS = [
     (45, 4000, 0xC8000000, int(-3.70 * 65536), 150),
 ]
 TRACKING_EPOCHS = 64
+TRACKING_HOLD = range(24, 32)
 TRACKING_KP = 0x0600
 TRACKING_KI = 0x0004
 
@@ -361,6 +379,10 @@ def make_tracking(num_channels):
 
     residuals = {correlator.channel: [] for correlator in correlators}
     for epoch in range(TRACKING_EPOCHS):
+        if epoch == TRACKING_HOLD.start:
+            run.spi_write(model.REG_CTRL, 0x0005)
+        if epoch == TRACKING_HOLD.stop:
+            run.spi_write(model.REG_CTRL, 0x0001)
         for correlator in correlators:
             channel = correlator.channel
             nco = run.last_freq[channel]
@@ -393,10 +415,9 @@ def make_spi(num_channels):
     run.spi_read(model.REG_KP)
     run.spi_write(model.REG_KI, 0x5A3C)
     run.spi_read(model.REG_KI)
-    run.spi_write(model.REG_CTRL, 0xFFFC)
-    run.spi_read(model.REG_CTRL)
-    run.spi_write(model.REG_CTRL, 0x0002)
-    run.spi_read(model.REG_CTRL)
+    for value in (0xFFFC, 0x0005, 0x0003, 0x0002):
+        run.spi_write(model.REG_CTRL, value)
+        run.spi_read(model.REG_CTRL)
     for address in (model.REG_ID, model.REG_FRAMES_OK, model.REG_CHANNELS, 0x0F,
                     0x80 + num_channels):
         run.spi_write(address, 0xFFFF)
@@ -420,10 +441,69 @@ def make_spi(num_channels):
     for epoch in range(5):
         tone_epoch(run, channels, signals, first_gap=4)
         run.drain()
+    loop_hold_traffic(run, channels, signals)
     run.read_counters()
     run.spi_read(model.REG_STATUS, mask=0x001F)
     run.finish()
     return run
+
+
+# A CTRL write that starts w link cycles after a subsum is handed over about 3.25 w + 423 core
+# cycles after its last beat, and the loop step of its update comes about 600 cycles after it. These
+# waits sweep the handover across the loop step.
+RACE_WAITS = range(46, 63)
+
+
+def loop_hold_traffic(run, channels, signals):
+    """Loop hold set and cleared in mid-traffic, and CTRL writes that meet an update."""
+    generator = random.Random(808)
+    num_channels = run.num_channels
+    blocker_channels = [channel for channel in range(0, num_channels, 8)
+                        if channel not in channels][:8]
+    zero_channel = channels[-1]
+    used = set(channels) | set(blocker_channels)
+    race_channels = [channel for channel in range(1, num_channels)
+                     if channel not in used][:len(RACE_WAITS)]
+    signals = dict(signals)
+    signals.update(random_signals(blocker_channels + race_channels, generator))
+
+    # set while the epoch's updates are in the engine, well before their loop steps
+    tone_epoch(run, channels, signals, first_gap=4)
+    run.spi_write(model.REG_CTRL, 0x0005)
+    run.drain()
+    tone_epoch(run, channels, signals, first_gap=4)
+    run.drain()
+
+    # all-zero window of a channel with history, during the hold
+    blockers(run, blocker_channels, signals)
+    for n in range(64):
+        run.frame(zero_channel, 0, 0)
+    run.drain()
+    run.spi_read(model.REG_CTRL)
+
+    # cleared the same way, the loops go on from their held states
+    tone_epoch(run, channels, signals, first_gap=4)
+    run.spi_write(model.REG_CTRL, 0x0001)
+    run.drain()
+    for epoch in range(2):
+        tone_epoch(run, channels, signals, first_gap=4)
+        run.drain()
+
+    # Each write meets the update of a channel of its own and comes one link cycle later after
+    # the subsum than the write before. The writes set and clear the hold in turn.
+    tone_epoch(run, race_channels, signals, first_gap=4)
+    run.drain()
+    for k, channel in enumerate(race_channels):
+        setting = k % 2 == 0
+        if not setting:
+            run.spi_write(model.REG_CTRL, 0x0005)
+        tone_epoch(run, [channel], signals, first_gap=4)
+        run.write_meets_update(RACE_WAITS[k], 0x0005 if setting else 0x0001)
+        if setting:
+            run.spi_write(model.REG_CTRL, 0x0001)
+    for epoch in range(2):
+        tone_epoch(run, race_channels, signals, first_gap=4)
+        run.drain()
 
 
 def standard_config(run, channels, generator, kp=0x0200, ki=0x0008):
@@ -468,12 +548,20 @@ def make_reset_core(num_channels):
         run.drain()
     run.read_counters()
 
+    # loop hold, then a core reset that clears it
+    run.spi_write(model.REG_CTRL, 0x0005)
+    tone_epoch(run, checked, signals, first_gap=3)
+    run.drain()
+    run.spi_read(model.REG_CTRL)
+
     # SPI access in the first cycle after a reset
     run.core_reset(0)
     run.wait(40)
     run.core_reset(1)
     run.spi_read(model.REG_KP)
     run.spi_poll(model.REG_STATUS, 0x0001, 0x0001)
+    run.spi_read(model.REG_CTRL)
+    run.spi_read(model.REG_REVISION)
     run.reconfigure()
     run.epoch = [0] * num_channels
     for epoch in range(2):
@@ -681,16 +769,16 @@ RUNS = {
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--out", default="tests/cases")
-    parser.add_argument("--channels", type=int, default=model.NUM_CHANNELS,
-                        choices=(48, 56, 64, 72))
+    parser.add_argument("--out", help="default tests/cases/revb/channels<N>")
+    parser.add_argument("--channels", type=int, default=64, choices=(48, 56, 64, 72))
     parser.add_argument("--only", nargs="*", choices=sorted(RUNS))
     parser.add_argument("--verbose", action="store_true")
     arguments = parser.parse_args()
+    out = arguments.out or "tests/cases/revb/channels%d" % arguments.channels
 
     for name in arguments.only or RUNS:
         run = RUNS[name](arguments.channels)
-        write_run(run, arguments.out)
+        write_run(run, out)
         zero = sum(1 for _, result in run.outputs if result["zero"])
         print("%-10s %4d entries %4d checked outputs %4d updates %3d zero"
               % (name, len(run.entries), len(run.expect), len(run.outputs), zero))

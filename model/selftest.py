@@ -110,6 +110,60 @@ def check_directed():
     state, freq = model.loop_update((1234, -5), error, zero, 64, 4)
     expect(state == (1234, -5) and freq == 1234, "loop holds on zero")
 
+    # loop hold: state kept, Z set, the transform's exponent and phase
+    window = tone_window(5.3, 9000)
+    points, exponent = model.fft256(window)
+    error, phase, zero = model.discriminate(model.spectrum(points))
+    state, result = model.process_window(window, (1234, -5), 64, 4, hold=True)
+    expect(state == (1234, -5) and result["freq"] == 1234 and result["zero"]
+           and (result["exponent"], result["phase"]) == (exponent, phase) and phase != 0,
+           "loop hold")
+    state, result = model.process_window([(0, 0)] * 64, (1234, -5), 64, 4, hold=True)
+    expect(state == (1234, -5) and result["zero"] and (result["exponent"], result["phase"])
+           == (1, 0), "loop hold on an all-zero window")
+
+    # a CTRL write met by an update gives both outcomes from then on
+    chip = model.Chip()
+    chip.write_register(model.REG_CTRL, 0x0005)
+    expect(chip.read_register(model.REG_CTRL) == 0x0005, "CTRL loop_hold read back")
+    chip.receive_run(3, model.input_header(9, 0), 3000, -2000)
+    _, result = chip.dispatch(other_hold=False)
+    other_freq = result["other"]["freq"]
+    expect(result["zero"] and result["freq"] == 0 and not result["other"]["zero"]
+           and other_freq != 0, "outcomes of the update met by the write")
+    chip.receive_run(3, model.input_header(9, 1), 6000, -2000)
+    _, result = chip.dispatch()
+    expect(result["zero"] and result["other"]["zero"] and result["freq"] == 0
+           and result["other"]["freq"] == other_freq, "both outcomes held")
+    chip.write_register(model.REG_CTRL, 0x0001)
+    chip.receive_run(3, model.input_header(9, 2), 500, 700)
+    _, result = chip.dispatch()
+    expect(not result["zero"] and not result["other"]["zero"]
+           and result["freq"] != result["other"]["freq"], "both outcomes after the hold")
+    chip.reset_core()
+    expect(chip.read_register(model.REG_CTRL) == 0 and not chip.other_state,
+           "core reset clears loop_hold")
+
+    # revision, kept by a reset
+    expect(chip.read_register(model.REG_REVISION) == 0x0020, "REVISION")
+    chip.write_register(model.REG_REVISION, 0xFFFF)
+    expect(chip.read_register(model.REG_REVISION) == 0x0020, "REVISION ignores writes")
+
+    # The memory clear zeroes the ring, so one zero subsum after a core reset gives an all-zero
+    # window, even on a channel that had history before the reset.
+    chip = model.Chip(64)
+    chip.write_register(model.REG_CTRL, 0x0001)
+    for epoch, (i_value, q_value) in enumerate([(1000, 0), (0, 1000)]):
+        chip.receive_run(3, model.input_header(9, epoch), i_value, q_value)
+        _, result = chip.dispatch()
+    expect(not result["zero"] and result["freq"] == 0x1DB3, "history before the reset")
+    chip.reset_core()
+    chip.write_register(model.REG_CTRL, 0x0001)
+    chip.receive_run(3, model.input_header(9, 0), 0, 0)
+    _, result = chip.dispatch()
+    expect(result["zero"] and (result["exponent"], result["phase"], result["freq"]) == (1, 0, 0),
+           "zero subsum after a core reset gives an all-zero window")
+
     # interpolation corners
     flat = [(100, 0)] * 256
     expect(model.discriminate(flat)[0] == 0, "flat spectrum: lowest bin, zero denominator")

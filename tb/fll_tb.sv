@@ -113,6 +113,12 @@ module fll_tb;
   int reset_releases = 0;
   int clock_gates = 0;
   int rtl_synchronizers = 0;
+  int zero_probes = 0;
+  int loop_results = 0;
+  logic [7:0] probe_channel = 8'd0;
+  logic probe_decision = 1'b0;
+  logic probe_zero = 1'b0;
+  real probe_ns = 0.0;
 
   always @(posedge clk) clk_rise_ns = $realtime;
   always @(posedge link_clk) link_clk_rise_ns = $realtime;
@@ -135,12 +141,13 @@ module fll_tb;
     if (synchronizer_stages == 0 && reset_releases == 0 && clock_gates == 0
         && rtl_synchronizers == 0) begin
       $display("inside checks: none, no kit cell of the RTL is instantiated (a netlist)");
-    end else if (synchronizer_stages == 0 || reset_releases != 2 || clock_gates != 5) begin
-      fail($sformatf("inside checks: %0d synchronizer stages, %0d reset releases and %0d clock gates, expected 2 releases and 5 gates",
-                     synchronizer_stages, reset_releases, clock_gates));
+    end else if (synchronizer_stages == 0 || reset_releases != 2 || clock_gates != 5
+                 || rtl_synchronizers != 0 && zero_probes != 1) begin
+      fail($sformatf("inside checks: %0d synchronizer stages, %0d reset releases, %0d clock gates and %0d loop probes, expected 2 releases, 5 gates and 1 probe in the RTL",
+                     synchronizer_stages, reset_releases, clock_gates, zero_probes));
     end else begin
-      $display("inside checks: %0d synchronizer stages, %0d reset releases, %0d clock gates",
-               synchronizer_stages, reset_releases, clock_gates);
+      $display("inside checks: %0d synchronizer stages, %0d reset releases, %0d clock gates, %0d loop probes",
+               synchronizer_stages, reset_releases, clock_gates, zero_probes);
       if (gates_forced) begin
         $display("inside checks: CTRL.cg_force set, so the clock gates were not judged");
       end
@@ -180,9 +187,11 @@ module fll_tb;
   logic [63:0] expect_words [0:MAX_ENTRIES - 1];
   logic [63:0] sine_words [0:MAX_ENTRIES - 1];
   logic [63:0] channel_words [0:MAX_ENTRIES - 1];
+  logic [63:0] other_words [0:MAX_ENTRIES - 1];
   int config_count;
   int frame_count;
   int expect_count;
+  int other_count;
 
   function automatic logic file_exists(input string path);
     int handle;
@@ -200,14 +209,11 @@ module fll_tb;
   localparam int EXPECT_FILE = 2;
   localparam int SINE_FILE = 3;
   localparam int CHANNELS_FILE = 4;
+  localparam int OTHER_FILE = 5;
 
-  // The 48-channel vectors stand in tests/cases itself, those of another channel count in
-  // tests/cases/channels<N>.
+  // Revision B's vectors stand apart from those of the earlier releases, which stay as released.
   function automatic string cases_folder();
-    if (NUM_CHANNELS == 48) begin
-      return "tests/cases/";
-    end
-    return $sformatf("tests/cases/channels%0d/", NUM_CHANNELS);
+    return $sformatf("tests/cases/revb/channels%0d/", NUM_CHANNELS);
   endfunction
 
   task automatic read_vectors(input string name, input int kind, output int count);
@@ -243,6 +249,10 @@ module fll_tb;
       SINE_FILE: begin
         $readmemh(path, sine_words);
         first = sine_words[0];
+      end
+      OTHER_FILE: begin
+        $readmemh(path, other_words);
+        first = other_words[0];
       end
       default: begin
         $readmemh(path, channel_words);
@@ -374,6 +384,16 @@ module fll_tb;
   real epoch_last [0:MAX_EPOCHS - 1];
   int epoch_results [0:MAX_EPOCHS - 1];
 
+  // An update that a CTRL write meets may see the old or the new value. other.hex gives the
+  // frame of the old-value outcome for that update and each later one of its channel, and the
+  // first frame of the channel picks the outcome that its later frames are checked against.
+  localparam int OUTCOME_OPEN = 0;
+  localparam int OUTCOME_NEW = 1;
+  localparam int OUTCOME_OLD = 2;
+  int other_of [0:MAX_ENTRIES - 1];
+  int outcome [0:255];
+  logic write_sets_hold [0:255];
+
   function automatic int find_expect(input int channel, input int from);
     for (int k = from; k <= expect_count; k++) begin
       if (int'(expect_words[k][63:56]) == channel) begin
@@ -389,6 +409,19 @@ module fll_tb;
       results_seen[channel] = 0;
       unchecked_seen[channel] = 0;
       last_frequency[channel] = 32'h0;
+      outcome[channel] = OUTCOME_OPEN;
+    end
+    for (int k = 0; k < MAX_ENTRIES; k++) begin
+      other_of[k] = 0;
+    end
+    for (int k = 1; k + 1 <= other_count; k += 2) begin
+      if (other_words[k] == 64'd0 || other_words[k] > 64'(expect_count)
+          || int'(other_words[k + 1][63:56]) != int'(expect_words[other_words[k]][63:56])) begin
+        fail($sformatf("other.hex entry %0d names expect.hex entry %0d of another channel", k,
+                       other_words[k]));
+      end else begin
+        other_of[other_words[k]] = k + 1;
+      end
     end
     for (int epoch = 0; epoch < MAX_EPOCHS; epoch++) begin
       epoch_results[epoch] = 0;
@@ -402,6 +435,9 @@ module fll_tb;
     int channel;
     int position;
     int epoch;
+    logic [63:0] expected;
+    logic [63:0] other;
+    string write;
 
     channel = int'(frame[63:56]);
     latest_result = frame;
@@ -422,10 +458,30 @@ module fll_tb;
       fail($sformatf("channel %0d: extra result frame %h", channel, frame));
       return;
     end
-    if (frame !== expect_words[position]) begin
+    expected = expect_words[position];
+    if (other_of[position] != 0 && outcome[channel] == OUTCOME_OPEN) begin
+      other = other_words[other_of[position]];
+      outcome[channel] = (frame === other) ? OUTCOME_OLD : OUTCOME_NEW;
+      write_sets_hold[channel] = expected[55];
+      write = "clearing";
+      if (expected[55]) begin
+        write = "setting";
+      end
+      $display("channel %0d: a CTRL write %s the hold met its update, which saw the %s value (%0.1f ns)",
+               channel, write, frame === other ? "old" : "new", $realtime);
+      if (frame !== expected && frame !== other) begin
+        fail($sformatf("channel %0d result %0d (expect.hex entry %0d) met by a CTRL write: got %h, expected %h with the new value or %h with the old",
+                       channel, results_seen[channel], position, frame, expected, other));
+      end
+    end else if (other_of[position] != 0 && outcome[channel] == OUTCOME_OLD) begin
+      expected = other_words[other_of[position]];
+      if (frame !== expected) begin
+        fail($sformatf("channel %0d result %0d (other.hex, for expect.hex entry %0d): got %h, expected %h",
+                       channel, results_seen[channel], position, frame, expected));
+      end
+    end else if (frame !== expected) begin
       fail($sformatf("channel %0d result %0d (expect.hex entry %0d): got %h, expected %h",
-                     channel, results_seen[channel], position, frame,
-                     expect_words[position]));
+                     channel, results_seen[channel], position, frame, expected));
     end
     next_expect[channel] = find_expect(channel, position + 1);
     last_frequency[channel] = frame[47:16];
@@ -867,6 +923,99 @@ module fll_tb;
     wait_mem_ready("after the reset");
   endtask
 
+  // One zero subsum right after a core reset
+  //
+  // The memory clear after a core reset writes zeros into every ring and loop state, so the first
+  // window of a channel is 63 zeros and its newest subsum. We first give the channel subsums and a
+  // frequency word that are not zero, then reset the core, enable the intake and send one frame of
+  // zero subsums as the first frame after the reset. Its result must be that of an all-zero window
+  // (Z set, exponent 1, phase 0) and repeat the cleared loop's frequency word, 0. A subsum that the
+  // clear missed shows as Z clear, and a missed loop state as a frequency word other than 0.
+  localparam int ZERO_CHANNEL = 9;
+
+  function automatic logic [63:0] subsum_frame(input int channel, input int epoch,
+                                               input logic [15:0] i_value,
+                                               input logic [15:0] q_value);
+    return {4'h0, 12'd1, 8'(channel), 5'(epoch), 3'b101, i_value, q_value};
+  endfunction
+
+  task automatic history_result(input logic [63:0] frame, input string what);
+    int outputs;
+    outputs = outputs_seen();
+    send_frame(frame);
+    wait_outputs(outputs + 1, what);
+    if (latest_result[63:56] !== 8'(ZERO_CHANNEL) || latest_result[55] !== 1'b0) begin
+      fail($sformatf("%s: result %h, expected channel %0d with Z clear", what, latest_result,
+                     ZERO_CHANNEL));
+    end
+`ifdef INSIDE_CHECKS
+    if (zero_probes != 0 && probe_decision !== 1'b0) begin
+      fail($sformatf("%s: the discriminator decided on a zero window", what));
+    end
+`endif
+  endtask
+
+  task automatic zero_window_after_reset();
+    logic [63:0] expected;
+    logic [31:0] frequency;
+    real released;
+    real write_edge;
+    int outputs;
+    int results;
+
+    checking = 1'b0;
+    spi_write(REG_CTRL, 16'h0001);
+    history_result(subsum_frame(ZERO_CHANNEL, 0, 16'd1000, 16'd0), "zero window, first history");
+    history_result(subsum_frame(ZERO_CHANNEL, 1, 16'd0, 16'd1000), "zero window, second history");
+    frequency = latest_result[47:16];
+    if (frequency == 32'd0) begin
+      fail("zero window: the history left the frequency word at 0");
+    end
+
+    rst_n = 1'b0;
+    wait_cycles(12);
+    rst_n = 1'b1;
+    released = $realtime;
+    spi_write(REG_CTRL, 16'h0001);
+    write_edge = spi_rise_ns;
+    outputs = outputs_seen();
+    results = loop_results;
+    send_frame(subsum_frame(ZERO_CHANNEL, 0, 16'd0, 16'd0));
+    wait_outputs(outputs + 1, "zero window after a core reset");
+    wait_cycles(40);
+
+    expected = {8'(ZERO_CHANNEL), 1'b1, 4'd1, 3'b011, 32'd0, 16'd0};
+    $display("zero window: channel %0d, rst_n rose at %0.1f ns, CTRL write's 32nd SPI edge %0d core cycles later, zero frame's last beat sampled %0d core cycles later, result %h with its last beat %0d core cycles after that (frequency word before the reset %h)",
+             ZERO_CHANNEL, released, int'($floor((write_edge - released) / core_period)),
+             int'($floor((last_input_edge[ZERO_CHANNEL] - released) / core_period)),
+             latest_result,
+             int'($ceil((latest_result_edge - last_input_edge[ZERO_CHANNEL]) / core_period)),
+             frequency);
+    if (outputs_seen() != outputs + 1) begin
+      fail($sformatf("zero window after a core reset: %0d result frames, expected 1",
+                     outputs_seen() - outputs));
+    end else if (latest_result !== expected) begin
+      fail($sformatf("zero window after a core reset: result %h, expected %h (Z, exponent 1, frequency 0, phase 0)",
+                     latest_result, expected));
+    end
+    spi_check(REG_FRAMES_OK, 16'hFFFF, 16'h0001, "zero window after a core reset");
+    spi_check(REG_UPDATES, 16'hFFFF, 16'h0001, "zero window after a core reset");
+
+`ifdef INSIDE_CHECKS
+    if (zero_probes == 0) begin
+      $display("zero window: no probe in the loop (a netlist or a flat copy), pins alone");
+    end else if (loop_results != results + 1 || probe_channel !== 8'(ZERO_CHANNEL)
+                 || probe_decision !== 1'b1 || probe_zero !== 1'b1) begin
+      fail($sformatf("zero window after a core reset: %0d results reached the loop, the last of channel %0d with res_zero %b and the loop's zero %b, expected one of channel %0d with both set",
+                     loop_results - results, probe_channel, probe_decision, probe_zero,
+                     ZERO_CHANNEL));
+    end else begin
+      $display("zero window: res_zero set for channel %0d at %0.1f ns, %0d core cycles after rst_n rose, and taken into the loop's zero",
+               probe_channel, probe_ns, int'($floor((probe_ns - released) / core_period)));
+    end
+`endif
+  endtask
+
   // A result that finishes while a link reset holds the output FIFO cleared
   // is dropped and counted. A link reset during a result frame cuts it.
   task automatic link_reset_against_results();
@@ -1157,12 +1306,29 @@ module fll_tb;
     spi_check(REG_UPDATES, 16'hFFFF, updates + 16'd4, "updates after the BIST run");
   endtask
 
-  // Unlisted addresses and BIST_CTRL read 0. The code phase file ends at
-  // 0x80 + NUM_CHANNELS - 1.
-  task automatic unlisted_addresses();
+  // REVISION holds its value against writes. CTRL reads back its three bits as written, so
+  // loop_hold (bit 2) can be told from the others. Unlisted addresses and BIST_CTRL read 0, and
+  // the code phase file ends at 0x80 + NUM_CHANNELS - 1.
+  localparam logic [7:0] REG_REVISION = 8'h0F;
+  localparam logic [15:0] REVISION = 16'h0020;
+
+  task automatic register_map();
+    logic [15:0] values [0:4];
+
     spi_check(REG_CHANNELS, 16'hFFFF, 16'(NUM_CHANNELS), "CHANNELS");
+    spi_check(REG_REVISION, 16'hFFFF, REVISION, "REVISION");
+    spi_write(REG_REVISION, ~REVISION);
+    spi_check(REG_REVISION, 16'hFFFF, REVISION, "REVISION after a write");
+
+    values = '{16'h0004, 16'hFFFB, 16'h0006, 16'hFFFF, 16'h0000};
+    foreach (values[k]) begin
+      spi_write(REG_CTRL, values[k]);
+      spi_check(REG_CTRL, 16'hFFFF, values[k] & 16'h0007, $sformatf("CTRL after a write of %04h",
+                                                                     values[k]));
+    end
+
     spi_check(REG_BIST_CTRL, 16'hFFFF, 16'h0000, "BIST_CTRL");
-    for (int address = 'h0F; address < 'h100; address++) begin
+    for (int address = 'h10; address < 'h100; address++) begin
       if (address < REG_CODE_PHASE || address >= int'(REG_CODE_PHASE) + NUM_CHANNELS) begin
         spi_check(8'(address), 16'hFFFF, 16'h0000, "unlisted address");
       end
@@ -1332,6 +1498,27 @@ module fll_tb;
     monitor_on = 1'b1;
   endtask
 
+  // The writes that meet an update are swept across its loop step, so each kind of write must
+  // have been seen with both outcomes. A chip that never holds passes every write that clears the
+  // hold as new and every one that sets it as old.
+  task automatic write_outcomes();
+    int seen [0:1][0:1];
+    if (other_count == 0) begin
+      return;
+    end
+    seen = '{'{0, 0}, '{0, 0}};
+    for (int channel = 0; channel < 256; channel++) begin
+      if (outcome[channel] != OUTCOME_OPEN) begin
+        seen[write_sets_hold[channel]][outcome[channel] == OUTCOME_NEW]++;
+      end
+    end
+    $display("CTRL writes that met an update: setting the hold %0d new and %0d old, clearing it %0d new and %0d old",
+             seen[1][1], seen[1][0], seen[0][1], seen[0][0]);
+    if (seen[1][1] == 0 || seen[1][0] == 0 || seen[0][1] == 0 || seen[0][0] == 0) begin
+      fail("CTRL writes that met an update: the sweep missed the loop step for a kind of write");
+    end
+  endtask
+
   task automatic report_figures();
     if (test_name == "latency") begin
       $display("FIGURE update_latency_cycles %0d", latency_worst);
@@ -1373,6 +1560,7 @@ module fll_tb;
     read_vectors("config.hex", CONFIG_FILE, config_count);
     read_vectors("frames.hex", FRAMES_FILE, frame_count);
     read_vectors("expect.hex", EXPECT_FILE, expect_count);
+    read_vectors("other.hex", OTHER_FILE, other_count);
     for (int channel = 0; channel < 256; channel++) begin
       tracked[channel] = 0;
       code_phase[channel] = 5'd0;
@@ -1432,11 +1620,12 @@ module fll_tb;
     end
 
     case (test_name)
-      "spi": unlisted_addresses();
+      "spi": register_map();
       "reset_core": begin
         overflow_after_core_reset();
         mem_ready_after_reset(MEM_READY_EDGE - 1);
         mem_ready_after_reset(MEM_READY_EDGE);
+        zero_window_after_reset();
       end
       "reset_link": link_reset_against_results();
       "errors": channel_sweep();
@@ -1448,6 +1637,7 @@ module fll_tb;
     endcase
     $display("%s: %0d checked and %0d unchecked result frames, %0d cut by link resets, %0.1f us",
              test_name, checked_received, unchecked_received, frames_cut, $realtime / 1000.0);
+    write_outcomes();
     report_figures();
     finish_run();
   end

@@ -1,4 +1,4 @@
-# Vectors and function checks of the 64-channel configuration (fll_chip64)
+# Vectors and function checks of the 64-channel configurations
 
 THREADS ?= 4
 CASES64       = tests/cases/channels64
@@ -45,3 +45,18 @@ cases-eco1-check:
 	python3 build/fll_chip64_eco1/src/model/gen_cases.py --channels 64 --out $(CASES_ECO1_CHECK) > /dev/null
 	diff -r $(CASES_ECO1_CHECK) $(CASES_ECO1)
 	@echo "The vectors in $(CASES_ECO1) equal the patched generator's output."
+
+# Vectors of revision B, from the project's own generator. The committed vectors must equal a fresh
+# run of it.
+CASES_REVB       = tests/cases/revb/channels64
+CASES_REVB_CHECK ?= build/cases-revb-check
+
+.PHONY: cases-revb cases-revb-check
+cases-revb:
+	python3 model/gen_cases.py --channels 64 --out $(CASES_REVB)
+
+cases-revb-check:
+	rm -rf $(CASES_REVB_CHECK)
+	python3 model/gen_cases.py --channels 64 --out $(CASES_REVB_CHECK) > /dev/null
+	diff -r $(CASES_REVB_CHECK) $(CASES_REVB)
+	@echo "The vectors in $(CASES_REVB) equal the generator's output."

@@ -125,6 +125,40 @@ module clock_gate_check (
 
 endmodule
 
+// What the loop takes from each result: the discriminator's zero-window decision (res_zero) and
+// the loop's own zero register, which also holds for CTRL.loop_hold. The result is one cycle long
+// and the register loads at the next edge, so both are read in the middle of the cycle. The
+// reset_core run reads them for its zero window. The flat copy of the RTL has no freq_loop, so no
+// probe comes up there.
+module loop_zero_probe (
+  input wire       clk,
+  input wire       res_valid,
+  input wire [7:0] res_channel,
+  input wire       res_zero,
+  input wire       zero
+);
+
+  logic last_valid = 1'b0;
+
+  initial begin
+    fll_tb.zero_probes++;
+  end
+
+  always @(negedge clk) begin
+    if (last_valid) begin
+      fll_tb.probe_zero = zero;
+    end
+    if (res_valid === 1'b1 && !last_valid) begin
+      fll_tb.loop_results++;
+      fll_tb.probe_channel = res_channel;
+      fll_tb.probe_decision = res_zero;
+      fll_tb.probe_ns = $realtime;
+    end
+    last_valid = res_valid === 1'b1;
+  end
+
+endmodule
+
 // present only where the RTL's hierarchy stands
 module rtl_marker;
 
@@ -138,3 +172,6 @@ bind sg13g2_dfrbp_1 synchronizer_stage_check u_stage_check (.CLK(CLK));
 bind sg13g2_mux2_2 reset_release_check u_release_check (.A1(A1), .X(X));
 bind sg13g2_slgcp_1 clock_gate_check u_gate_check (.GCLK(GCLK));
 bind sync_cell rtl_marker u_rtl_marker ();
+bind freq_loop loop_zero_probe u_zero_probe (.clk(clk), .res_valid(res_valid),
+                                             .res_channel(res_channel), .res_zero(res_zero),
+                                             .zero(zero));

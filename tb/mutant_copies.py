@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Writes copies of rtl/ that carry one of sign-off's mutants each, for bad-input runs of the bench
-and for the equivalence proof of a mutant that no bench can tell apart.
+"""Writes copies of rtl/ that carry one mutant each, most of them sign-off's, for bad-input runs of
+the bench and for the equivalence proof of a mutant that no bench can tell apart.
 
 usage: mutant_copies.py OUT [NAME...]   (OUT/NAME/rtl/ for each name, all names by default)
        mutant_copies.py --list
@@ -74,6 +74,16 @@ MUTANTS = {
              "                    if (bist_start && start_ok) begin\n"
              "                        state <= ST_MARCH;\n"
              "                        phase_b <= 1'b0;\n"),
+        ],
+    ),
+    # not one of sign-off's: the fault that the functional test pattern leaves undetected, which
+    # the zero window of the reset_core run shows in Z alone
+    "loop_zero_input_stuck": (
+        "rtl/freq_loop.v: res_zero stuck at 0 at the input of the loop's zero register",
+        [
+            ("freq_loop.v",
+             "zero <= res_zero | loop_hold;",
+             "zero <= loop_hold;"),
         ],
     ),
     # caught by the bench; the proof job must find it
