@@ -618,10 +618,10 @@ ci-config:
 	$(MAKE) --no-print-directory early EARLY_DEF=$(BUILD)/global.def
 	$(MAKE) --no-print-directory check-floorplan-bad CHECK_DEF=$(BUILD)/global.def CHECK_GRID_ONLY=1
 
-# CI: the model, the pattern generator on its hand-counted circuit, the 64-channel vectors and the
-# ECO's against their generators, sign-off's function checks of the ECO's patched copy, and then
-# each configuration with a layout of its own, the 64-channel part first. Each sub-make names its
-# build folder, since BUILD is exported.
+# CI: the model, the pattern generator on its hand-counted circuit, the vectors of the 64-channel
+# parts against their generators, sign-off's function checks of the ECO's patched copy and of the
+# release 2.1 base, and then revision B and the 48-channel part through global placement. Each
+# sub-make names its build folder, since BUILD is exported.
 .PHONY: ci
 ci:
 	@mkdir -p $(BUILD)/logs
@@ -630,6 +630,8 @@ ci:
 	$(MAKE) --no-print-directory atpg-selftest-bad
 	$(MAKE) --no-print-directory cases64-check
 	$(MAKE) --no-print-directory cases-eco1-check
+	$(MAKE) --no-print-directory cases-revb-check
 	$(MAKE) --no-print-directory signoff-function CONFIG=fll_chip64_eco1 BUILD=build/fll_chip64_eco1
-	$(MAKE) --no-print-directory ci-config CONFIG=fll_chip64 BUILD=build/fll_chip64
+	$(MAKE) --no-print-directory signoff-function CONFIG=fll_chip64 BUILD=build/fll_chip64
+	$(MAKE) --no-print-directory ci-config CONFIG=fll_chip64b BUILD=build/fll_chip64b
 	$(MAKE) --no-print-directory ci-config CONFIG=fll_chip BUILD=build/fll_chip
