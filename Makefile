@@ -314,6 +314,13 @@ observe-taps-bad: $(OWN_NETLIST)
 	  && grep -q "^Observation taps: FAIL$$" $(OWN_BUILD)/observe_upstream.log
 	@echo "The observation check failed on a tap moved upstream of the hold padding at its pin, as it must."
 
+# levels of the core clock tree per kind of sink, and where each observation gate hangs in it
+CLOCK_DB ?= $(BUILD)/cts.odb
+.PHONY: clock-levels
+clock-levels: $(CLOCK_DB)
+	CLOCK_DB=$(CLOCK_DB) $(PNR) flow/clock_levels.tcl > $(BUILD)/logs/clock_levels.log 2>&1; status=$$?; \
+	  grep -v "^\[" $(BUILD)/logs/clock_levels.log; exit $$status
+
 # power of the observation trees at full-rate macro access, for the macro-power addition of the IR run
 .PHONY: observe-power
 observe-power: $(BUILD)/final.def flow/observe_power.tcl

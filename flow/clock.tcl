@@ -12,8 +12,11 @@ estimate_parasitics -placement
 # corner's, so the leaves aim at 160 ps at slow with a limit of 200 ps. The bound on skew, and the
 # share of it that may be spent on paths, are the configuration's layout settings.
 source flow/config/$::env(CONFIG).tcl
+source flow/observe.tcl
+observe_detach_gates
 set_cts_config -sink_clustering_size 8 -apply_ndr none
 clock_tree_synthesis -max_skew $tree_max_skew -useful_skew $tree_useful_skew -max_slew 0.16 -max_sink_slew 0.2
+observe_attach_gates
 report_clock_skew -scenes func_slow
 report_clock_latency -scenes func_slow
 
@@ -30,7 +33,6 @@ estimate_parasitics -placement
 repair_design -slew_margin 60
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.1
-source flow/observe.tcl
 observe_retap "clock tree"
 detailed_placement
 check_placement

@@ -551,3 +551,60 @@ proc observe_estimate {} {
         + $macros * ([dict get $area sg13g2_slgcp_1] + [dict get $area sg13g2_tielo])}]
     list $pins $trees $total
 }
+
+# Gates fed from the clock root, a layout setting (observe_gates_near_root) on top of the
+# observation points. Left on the core clock net, the gates are sinks of its tree, and the builder
+# balances every other sink against each gate and the two buffer levels behind it. With the setting
+# the gates leave the net before the tree is built, and get a tree of their own from the clock pad
+# once it stands, so that the core tree no longer waits for them. Their flops then come before
+# their macro's clock pin, or at most about 30 ps after it.
+proc observe_root_fed {} {
+    source flow/config/$::env(CONFIG).tcl
+    expr {[observe_enabled] && [info exists observe_gates_near_root] && $observe_gates_near_root}
+}
+
+proc observe_detach_gates {} {
+    if {![observe_root_fed]} {
+        return
+    }
+    set block [ord::get_db_block]
+    foreach macro [observe_macros] {
+        [[$block findInst observe_[observe_key $macro]_gate] findITerm CLK] disconnect
+    }
+}
+
+proc observe_attach_gates {} {
+    if {![observe_root_fed]} {
+        return
+    }
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set root [[[$block findInst u_pad_clk] findITerm p2c] getNet]
+
+    # The gates' own buffer stands beside the first buffer of the core clock tree, so that the pad's
+    # net stays short. Placed by the tool, it went to the middle of the gates, and its wire slowed
+    # the pad's edge into the whole tree by 0.14 ns.
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [[$iterm getInst] getLocation] x y
+        }
+    }
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+
+    # gates on the clock pad's net, then that buffer between
+    set pins {}
+    set gated {}
+    foreach macro [observe_macros] {
+        set key [observe_key $macro]
+        [[$block findInst observe_${key}_gate] findITerm CLK] connect $root
+        lappend pins [get_pins -of_objects [get_cells observe_${key}_gate] -filter "name == CLK"]
+        lappend gated observe_${key}_clock
+    }
+    set buffer [insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins -location $location \
+        -buffer_name observe_root_buffer -net_name observe_root]
+    set root_net [get_full_name [get_nets -of_objects [get_pins -of_objects $buffer -filter "direction == output"]]]
+    puts "Observation gates: [llength $pins] on $root_net, behind [get_full_name $buffer] at $location um"
+
+    # a tree of their own from that buffer to the gates, and one behind each gate
+    clock_tree_synthesis -clk_nets [concat [list $root_net] $gated] -max_slew 0.16 -max_sink_slew 0.2
+}

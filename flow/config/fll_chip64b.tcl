@@ -25,3 +25,7 @@ set revision_tie_group 1
 
 # the released layout whose pins, pin order and outline sign-off holds this one to
 set frozen_base fll_chip64
+
+# observation gates on a tree of their own from the clock pad, so that they no longer sit below
+# their macros' clock pins and deepen the whole tree (flow/observe.tcl)
+set observe_gates_near_root 1
