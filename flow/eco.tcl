@@ -15,7 +15,31 @@ puts [format "ECO: before, setup %.3f ns, hold %.3f ns" [expr {$setup_slack * 1e
 # Sign-off read hold 0.012 ns better and 0.019 ns worse than this extraction on two layouts, so
 # the ECO keeps 0.08 ns of hold in hand and runs whenever less is left.
 set hold_margin 0.08e-9
-if {$setup_slack < 0 || $hold_slack < $hold_margin} {
+
+# Enable of the observation gates
+# test_mode is a constant in every mode, so the repairs leave the nets that carry it to the
+# observation gates alone, while sign-off still judges their slew (3.18 ns at slow against 2.51 on
+# an inv_1 that reached two gates across the ring column in revision B's first layout). Where the
+# settings ask for it, every single-drive inverter or buffer on such a net is replaced by the
+# four-times cell of its function before the repairs, which then legalize and route it.
+source flow/config/$::env(CONFIG).tcl
+set enable_drivers_resized 0
+if {[info exists eco_gate_enable_drive] && $eco_gate_enable_drive} {
+    foreach gate [get_cells observe_*_gate] {
+        set gate_inst [[ord::get_db_block] findInst [get_full_name $gate]]
+        set net [[$gate_inst findITerm GATE] getNet]
+        foreach iterm [$net getITerms] {
+            set driver [$iterm getInst]
+            set master [[$driver getMaster] getName]
+            if {[$iterm isOutputSignal] && [regexp {^sg13g2_(inv|buf)_1$} $master -> function]} {
+                puts "ECO: [$driver getName] $master drives the gate enable [$net getName], now sg13g2_${function}_4"
+                replace_cell [get_cells [$driver getName]] sg13g2_${function}_4
+                incr enable_drivers_resized
+            }
+        }
+    }
+}
+if {$enable_drivers_resized || $setup_slack < 0 || $hold_slack < $hold_margin} {
     # The fillers make way for the new cells and are placed again once these stand.
     remove_fillers
     global_route -start_incremental

@@ -81,5 +81,21 @@ foreach inst [concat $ring $banks $loop] {
         [expr {max([$core yMin], [$box yMin] - $below)}] [expr {min([$core xMax], [$box xMax] + $side)}] \
         [expr {min([$core yMax], [$box yMax] + $above)}]
 }
+
+# channel between the upper banks
+# Most wires from the lane strip to the logic north of the banks pass between banks 0 and 1 on Metal2
+# and Metal4, and cells placed there add wires of their own. Where the settings give a density in
+# percent, the global placement keeps the channel to it. The legalizer takes a partial blockage for a
+# full one, so the channel then ends with no cells.
+if {[info exists bank_channel_density]} {
+    set west [[lindex $banks 0] getBBox]
+    set east [[lindex $banks 1] getBBox]
+    set channel [odb::dbBlockage_create $block [expr {[$west xMax] + round(40.0 * $dbu)}] \
+        [expr {[$west yMin] - round(10.0 * $dbu)}] [expr {[$east xMin] - round(40.0 * $dbu)}] \
+        [expr {[$west yMax] + round(40.0 * $dbu)}]]
+    $channel setMaxDensity $bank_channel_density
+    puts [format "Bank channel: cells up to %.0f%% between x %.1f and %.1f" $bank_channel_density \
+        [expr {[$west xMax] / double($dbu) + 40.0}] [expr {[$east xMin] / double($dbu) - 40.0}]]
+}
 puts [format "Macros: ring column from y %.1f, lane strip %.1f um, banks at y %.1f and %.1f" \
     $column_y $lane_strip $lower_y $upper_y]

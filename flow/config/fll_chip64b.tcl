@@ -29,3 +29,12 @@ set frozen_base fll_chip64
 # observation gates on a tree of their own from the clock pad, so that they no longer sit below
 # their macros' clock pins and deepen the whole tree (flow/observe.tcl)
 set observe_gates_near_root 1
+
+# channel between banks 0 and 1
+# Most wires from the lane strip to the logic north of the banks pass here on Metal2 and Metal4. A
+# density cap of 20% keeps global placement out of it, and legalization then leaves it without cells
+# (flow/macros.tcl).
+set bank_channel_density 20
+
+# routed layout: the inverter that drives the observation gates' enable is sized up (flow/eco.tcl)
+set eco_gate_enable_drive 1
