@@ -1,8 +1,9 @@
 # Chuncheonite-FLL implementation flow
 
-# the released part, the 64-channel one with metal-only ECO 1; CONFIG=fll_chip64 builds its base
-# layout of release 2.1, and CONFIG=fll_chip the 48-channel part
-CONFIG  ?= fll_chip64_eco1
+# the released part, revision B of the 64-channel one; CONFIG=fll_chip64_eco1 builds the release 2.2
+# part (metal-only ECO 1 on the release 2.1 layout), CONFIG=fll_chip64 that release 2.1 layout, and
+# CONFIG=fll_chip the 48-channel part
+CONFIG  ?= fll_chip64b
 DESIGN   = $(CONFIG)
 BUILD   ?= build/$(DESIGN)
 THREADS ?= 4
@@ -216,7 +217,9 @@ $(foreach stage,place cts grt route eco final,$(eval $(call stage_timing,$(stage
 # GDS: the layouts of cells, pads and macros merged in, then the seal ring and the fill, and the
 # keep-out checked on the result
 KLAYOUT_KIT = $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout
-# An ECO's final layout comes with the synthesis of its patched copy, which sign-off compares it with.
+# An ECO's final layout comes with the synthesis of its patched copy, which sign-off compares it with,
+# and a released layout with the check of its hashes (below).
+RELEASE_HASHES = $(wildcard frozen/hashes/$(CONFIG).sha256)
 final: $(BUILD)/final.gds $(BUILD)/final_or.odb $(BUILD)/reports/final_func.rpt $(if $(ECO_BASE),$(BUILD)/synth.v) \
        $(if $(RELEASE_HASHES),release-hashes)
 gds: $(BUILD)/final.gds
@@ -224,7 +227,6 @@ gds: $(BUILD)/final.gds
 # A released layout rebuilds byte for byte: its final DEF and netlist must have the hashes recorded
 # at its release, or the build fails. The bad-input run gives the check a copy of the DEF with one
 # cell moved by one site.
-RELEASE_HASHES = $(wildcard frozen/hashes/$(CONFIG).sha256)
 .PHONY: release-hashes release-hashes-bad
 release-hashes: $(BUILD)/final.def $(BUILD)/final.v
 	cd $(BUILD) && sha256sum --check $(abspath $(RELEASE_HASHES))
