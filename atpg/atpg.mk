@@ -9,8 +9,9 @@ ATPG_PYTHON = $(ATPG_BUILD)/venv/bin/python
 ATPG_STIL = $(ATPG_BUILD)/$(DESIGN).stil
 
 .PHONY: atpg atpg-patterns atpg-sim atpg-sim-bad atpg-padding-bad atpg-compaction-bad atpg-chain-bad \
-        atpg-load-enable-bad
-atpg: atpg-sim atpg-sim-bad atpg-padding-bad atpg-compaction-bad atpg-chain-bad atpg-load-enable-bad
+        atpg-load-enable-bad atpg-revision-bad
+atpg: atpg-sim atpg-sim-bad atpg-padding-bad atpg-compaction-bad atpg-chain-bad atpg-load-enable-bad \
+      atpg-revision-bad
 atpg-patterns: $(ATPG_STIL)
 
 $(ATPG_PYTHON):
@@ -205,6 +206,27 @@ atpg-padding-bad: $(ATPG_BUILD)/padding.v $(ATPG_STIL) $(ATPG_SDF)/written
 	if test -n "$$label" && grep -q "^MISS $$label," $$log && grep -q "Scan patterns: FAIL" $$log; then \
 	  echo "Pattern simulation failed on the stuck padding cell in $$label, as it must."; \
 	else echo "Padding bad input: FAIL (the run did not fail in $${label:-no pattern})"; exit 1; fi
+
+# Planted fault at a revision bit, at slow: where the RTL reads REVISION from tie cells, the first bit
+# on a whole tie pair (or ATPG_REVISION_BIT) has its net moved to the other cell of its pair in a copy
+# of the netlist, as a metal change would do. The tie output stuck at the other value must be
+# detected, and the run of its first detecting pattern must fail with a miss.
+ATPG_REVISION_BIT ?=
+atpg-revision-bad: OWN_THREADS = 1
+atpg-revision-bad: $(ATPG_BUILD)/summary.json $(ATPG_STIL) $(ATPG_SDF)/written
+	@if ! grep -q "revision_tie" $(RTL); then echo "No REVISION tie cells in the RTL: nothing planted."; exit 0; fi; \
+	python3 -B atpg/spoil.py stuck-revision $(BUILD)/final.v $(ATPG_BUILD)/revision.v --model $(ATPG_BUILD)/model.json \
+	  --classes $(ATPG_BUILD)/classes.txt $(if $(ATPG_REVISION_BIT),--bit $(ATPG_REVISION_BIT)) \
+	  --run $(ATPG_BUILD)/revision.run > $(ATPG_BUILD)/revision.out 2>&1; status=$$?; cat $(ATPG_BUILD)/revision.out; \
+	test $$status -eq 0 || { echo "Revision bad input: FAIL (no revision bit planted)"; exit 1; }; \
+	( $(call own_sim_timed,stil_tb,slow,$(ATPG_SDF)/slow.sdf,$(KIT_MEMORIES) $(ATPG_BUILD)/revision.v \
+	    tb/netlist/bondpad_70x70.v atpg/stil_tb.sv +stil=$(ATPG_STIL) $$(head -1 $(ATPG_BUILD)/revision.run), \
+	    $(ATPG_BUILD)/bad-revision) ); \
+	label=$$(sed -n 2p $(ATPG_BUILD)/revision.run); log=$(ATPG_BUILD)/bad-revision.log; \
+	grep -E "^MISS|Scan patterns" $$log | head -3; \
+	if test -n "$$label" && grep -q "^MISS $$label," $$log && grep -q "Scan patterns: FAIL" $$log; then \
+	  echo "Pattern simulation failed on the moved revision bit in $$label, as it must."; \
+	else echo "Revision bad input: FAIL (the run did not fail in $${label:-no pattern})"; exit 1; fi
 
 # Planted fault at a functional flop off the chains, at slow: the select of its load enable stuck
 # at ATPG_LOAD_ENABLE_STUCK in a copy of the netlist. The fault simulation must have detected it,

@@ -11,6 +11,8 @@ INPUTS = ["rst_n", "link_rst_n", "spi_sclk", "spi_cs_n", "spi_mosi", "scan_en", 
 OUTPUTS = ["out_valid", "spi_miso"] + [f"out_data[{bit}]" for bit in range(16)]
 
 RESET_CYCLES = 4
+# a core reset alone must stay low for 8 link cycles
+CORE_RESET_CYCLES = 8
 # the memory clear takes 258 core cycles after the reset synchronizer
 CLEAR_CYCLES = 300
 SPI_HALF_CYCLES = 2
@@ -22,14 +24,20 @@ KP_BIT_2 = 0x0044
 INTAKE_EN = 0x0001
 LOOP_HOLD = 0x0004
 FRAME = [0x0005, 0x1234, 0x4321]   # channel 0, epoch 0, tag 101; I; Q
+ZERO_FRAME = [0x0005, 0x0000, 0x0000]
 WAIT_CYCLES = 1000
 
 # The plain pattern writes CTRL.intake_en and sends one frame. Where the RTL has CTRL.loop_hold,
 # the pattern sets it with intake_en, reads CTRL back, sends a frame that must come back held,
 # clears it and sends the frame again, which must come back updated. Two more reads test the
 # bit's load enable and read-back: KP while the hold is set must read its reset value, and CTRL
-# after a KP write with bit 2 set must still read intake_en alone.
+# after a KP write with bit 2 set must still read intake_en alone. The pattern then sets the hold
+# again and pulses the core reset, after which CTRL must read 0, and sends a frame of zero subsums.
+# The memory clear after the reset has zeroed the ring, so that frame gives an all-zero window,
+# which sets Z through the zero-window input of the hold's OR.
 HOLD_READ_BACK = INTAKE_EN | LOOP_HOLD
+# beat 0 of an all-zero window's result: Z, exponent 1 and the result tag
+ZERO_WINDOW = 0x80 | 1 << 3 | 0b011
 # a read: command 0x80, the address, the turnaround byte and 16 data bits
 READ_EDGES = 40
 FLAG_EDGE = 24
@@ -75,8 +83,8 @@ def stimulus(kind="frame"):
         spi([0x00, address, value >> 8, value & 0xFF])
 
     # input frame, one beat per link cycle
-    def frame():
-        for word in FRAME:
+    def frame(words=FRAME):
+        for word in words:
             add(1, in_valid="1", **{f"in_data[{bit}]": str(word >> bit & 1) for bit in range(16)})
         add(WAIT_CYCLES, in_valid="0", **{f"in_data[{bit}]": "0" for bit in range(16)})
 
@@ -98,6 +106,17 @@ def stimulus(kind="frame"):
         marks["last_frame"] = len(cycles)
         write(ADDRESS_KP, KP_BIT_2)
         marks["read_after"] = spi([0x80, ADDRESS_CTRL, 0x00, 0x00, 0x00])
+
+        # core reset with the hold set
+        write(ADDRESS_CTRL, HOLD_READ_BACK)
+        add(CORE_RESET_CYCLES, rst_n="0")
+        add(CLEAR_CYCLES, rst_n="1")
+        marks["read_reset"] = spi([0x80, ADDRESS_CTRL, 0x00, 0x00, 0x00])
+
+        # zero subsums into the cleared ring
+        write(ADDRESS_CTRL, INTAKE_EN)
+        marks["zero"] = len(cycles)
+        frame(ZERO_FRAME)
     return ["".join(values[name] for name in INPUTS) for values in cycles], marks
 
 
@@ -166,9 +185,10 @@ def check_frame(rows, cycles):
 def check_loop_hold(rows, cycles, marks):
     """CTRL reads back intake_en and loop_hold, the frame sent while the loop is held comes back with
     Z set and the cleared state's frequency word, and the frame sent after the release comes back
-    with Z clear and a new frequency word"""
+    with Z clear and a new frequency word. After the core reset CTRL reads 0, and the frame of zero
+    subsums comes back as an all-zero window: Z set, exponent 1, phase 0 and frequency word 0."""
     for mark, name, expected in (("read", "CTRL", HOLD_READ_BACK), ("read_kp", "KP", KP_RESET),
-                                 ("read_after", "CTRL", INTAKE_EN)):
+                                 ("read_after", "CTRL", INTAKE_EN), ("read_reset", "CTRL after the core reset", 0)):
         flag, value = read_back(rows, marks[mark])
         if flag != 0 or value != expected:
             got = "unknown bits" if value is None else f"flag {flag}, {value:04x}"
@@ -178,7 +198,9 @@ def check_loop_hold(rows, cycles, marks):
     frames = result_frames(rows[RESET_CYCLES + 2:], RESET_CYCLES + 2)
     held = [frame for frame in frames if marks["held"] <= frame[0] < marks["release"]]
     updated = [frame for frame in frames if marks["updated"] <= frame[0] < marks["last_frame"]]
-    if len(frames) != 2 or len(held) != 1 or len(updated) != 1 or not all(is_result(words) for _, words in frames):
+    zero = [frame for frame in frames if marks["zero"] <= frame[0]]
+    if len(frames) != 3 or len(held) != 1 or len(updated) != 1 or len(zero) != 1 \
+       or not all(is_result(words) for _, words in frames):
         print(f"functional pattern: FAIL (expected a result frame of channel {FRAME[0] >> 8} after each input frame, "
               f"got {shown(frames)} at cycles {[start for start, _ in frames]})")
         return 1
@@ -191,9 +213,15 @@ def check_loop_hold(rows, cycles, marks):
         print(f"functional pattern: FAIL (the frame sent after the release came back as "
               f"{' '.join(shown(updated)[0])}, expected Z clear and a new frequency word)")
         return 1
+    zero_words = zero[0][1]
+    if zero_words != [FRAME[0] & 0xFF00 | ZERO_WINDOW, 0, 0, 0]:
+        print(f"functional pattern: FAIL (the frame of zero subsums after the core reset came back as "
+              f"{' '.join(shown(zero)[0])}, expected Z set, exponent 1, frequency word 00000000 and phase 0)")
+        return 1
     print(f"functional pattern: PASS (CTRL read back as {HOLD_READ_BACK:04x}, KP as {KP_RESET:04x} and CTRL "
           f"after the KP write as {INTAKE_EN:04x}; held frame {' '.join(shown(held)[0])} "
-          f"at cycle {held[0][0]}, updated frame {' '.join(shown(updated)[0])} at cycle {updated[0][0]} "
+          f"at cycle {held[0][0]}, updated frame {' '.join(shown(updated)[0])} at cycle {updated[0][0]}, "
+          f"CTRL after the core reset 0000, zero window {' '.join(shown(zero)[0])} at cycle {zero[0][0]} "
           f"of {len(cycles)})")
     return 0
 

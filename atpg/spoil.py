@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 # Planted faults for the pattern simulation: one expected bit flipped in the STIL file's scan or
 # functional pattern, one inverter of the final netlist made a buffer where the first pattern tests it,
-# or the hold padding cell at a macro pin stuck where the patterns must see it
+# the hold padding cell at a macro pin stuck where the patterns must see it, or a revision bit moved
+# to the other tie cell of its pair
 import argparse
 import json
 import os
@@ -14,6 +15,8 @@ from netlist import Netlist  # noqa: E402
 # The router's hold repair names the cells it adds hold<N>.
 HOLD_PREFIX = "hold"
 CHAIN_TEST = "chain test"
+REVISION_TIE = re.compile(r"\\?u_core\.u_spi_regs\.g_revision\[(\d+)\]\.u_tie\.u_(high|low)")
+TIE_OUTPUT = {"high": "L_HI", "low": "L_LO"}
 
 
 def flip_bit(source, target):
@@ -211,9 +214,90 @@ def stuck_padding(source, target, model_path, classes_path, macro, pin, run_path
     return 0
 
 
+def stuck_revision(source, target, model_path, classes_path, bit, run_path):
+    netlist = Netlist(source)
+    pairs = {}
+    for name in netlist.cells:
+        match = REVISION_TIE.fullmatch(name)
+        if match:
+            pairs.setdefault(int(match.group(1)), {})[match.group(2)] = name
+    if not pairs:
+        print(f"spoil: FAIL (no revision tie cells in {source})")
+        return 1
+
+    # The bit's net is on the tie cell of its value, and the other cell's output is open. A bit
+    # whose pair is not whole, or whose nets say otherwise, is reported and passed over.
+    chosen = None
+    for number in sorted(pairs) if bit is None else [bit]:
+        pair = pairs.get(number, {})
+        nets = {side: netlist.pins[name].get(TIE_OUTPUT[side], "") for side, name in pair.items()}
+        loaded = [side for side, net in nets.items() if net and netlist.loads.get(net)]
+        if len(pair) != 2 or len(loaded) != 1:
+            print(f"revision bit {number}: " + ", ".join(f"{pair[side]} on {nets[side] or 'nothing'} "
+                                                        f"with {len(netlist.loads.get(nets[side], []))} loads"
+                                                        for side in sorted(pair)) +
+                  (" (no pair)" if not pair else "") + ", passed over")
+            if bit is not None:
+                print(f"spoil: FAIL (revision bit {number} is not on a whole tie pair with one loaded output)")
+                return 1
+            continue
+        value_side = loaded[0]
+        other_side = "low" if value_side == "high" else "high"
+        chosen = (number, value_side, pair[value_side], nets[value_side], pair[other_side], nets[other_side])
+        break
+    if chosen is None:
+        print(f"spoil: FAIL (none of the {len(pairs)} revision bits is on a whole tie pair)")
+        return 1
+    number, value_side, value_cell, net, other_cell, other_net = chosen
+    value = int(value_side == "high")
+    loads = ", ".join(f"{load}/{pin}" for load, pin in netlist.loads[net])
+    print(f"revision bit {number} reads {value}: {value_cell} drives {net} ({loads}), {other_cell} is open")
+
+    # The bit's tie output stuck at the other value must be detected.
+    model = json.load(open(model_path))
+    site = f"{value_cell}/{TIE_OUTPUT[value_side]}"
+    if site not in model["site_classes"]:
+        print(f"spoil: FAIL ({site} has no faults in the model)")
+        return 1
+    index = model["site_classes"][site][1 - value]
+    verdict, pattern = read_classes(classes_path, model)[index]
+    representative = model["names"][model["classes"][index]["node"]]
+    print(f"{site} stuck-at-{1 - value}: class of {representative} stuck-at-{model['classes'][index]['stuck']}, "
+          f"{verdict}" + (f" pattern {pattern}" if isinstance(pattern, int) else ""))
+    if pattern is None:
+        print(f"spoil: FAIL ({site} stuck-at-{1 - value} undetected)")
+        return 1
+
+    # The two cells swap their nets, as a metal change of the bit would do, so that every cell stays
+    # for the SDF and the bit's loads see the other value.
+    text = open(source).read()
+    for cell, pin, old, new in ((value_cell, TIE_OUTPUT[value_side], net, other_net),
+                                (other_cell, TIE_OUTPUT[other_side], other_net, net)):
+        found = list(re.finditer(rf"^\s*\w+\s+{re.escape(cell)}\s*\(.*?\);", text, flags=re.M | re.S))
+        if len(found) != 1:
+            print(f"spoil: FAIL ({len(found)} statements of {cell} in {source})")
+            return 1
+        statement = found[0].group(0)
+        changed, count = re.subn(rf"\.{pin}\(\s*{re.escape(old)}\s*\)", f".{pin}({new})", statement)
+        if count != 1:
+            print(f"spoil: FAIL (no .{pin}({old}) in the statement of {cell})")
+            return 1
+        text = text[:found[0].start()] + changed + text[found[0].end():]
+    open(target, "w").write(text)
+    if pattern == CHAIN_TEST:
+        loads, label = "+first_load=0 +last_load=0", CHAIN_TEST
+    else:
+        loads, label = f"+first_load={pattern + 1} +last_load={pattern + 1}", f"pattern {pattern}"
+    open(run_path, "w").write(f"{loads}\n{label}\n")
+    print(f"moved {net} from {value_cell} to {other_cell}, so revision bit {number} reads {1 - value}; "
+          f"{label} detects it first")
+    return 0
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("kind", choices=["flip-bit", "flip-functional", "change-gate", "stuck-padding"])
+    parser.add_argument("kind", choices=["flip-bit", "flip-functional", "change-gate", "stuck-padding",
+                                         "stuck-revision"])
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--model")
@@ -221,10 +305,15 @@ def main():
     parser.add_argument("--classes")
     parser.add_argument("--macro", help="stuck-padding: the macro of --pin, ring macro 7 by default")
     parser.add_argument("--pin", help="stuck-padding: the pin, such as A_ADDR[0]; without it the ring macros' address pins")
-    parser.add_argument("--run", help="stuck-padding: writes the run's load plusargs and the label of its miss")
+    parser.add_argument("--bit", type=int, help="stuck-revision: the revision bit, else the first on a whole tie pair")
+    parser.add_argument("--run", help="stuck-padding and stuck-revision: writes the run's load plusargs and the "
+                                      "label of its miss")
     options = parser.parse_args()
-    if options.kind == "stuck-padding":
+    if options.kind in ("stuck-padding", "stuck-revision"):
         try:
+            if options.kind == "stuck-revision":
+                return stuck_revision(options.source, options.target, options.model, options.classes, options.bit,
+                                      options.run)
             return stuck_padding(options.source, options.target, options.model, options.classes, options.macro,
                                  options.pin, options.run)
         except (OSError, ValueError, KeyError) as error:
