@@ -7,8 +7,8 @@ had only the requirements and the plan. They worked normal operation, limits,
 errors and mode changes, and the area, timing and power budgets through
 concrete cases, and reported only faults they could show. Rows R1 to R19 come
 from that review. A second review of the revised plan added rows S1 to S4,
-and later reviews of the plan's changes added rows D1 to D7, O1 to O7 and
-E1 to E5.
+and later reviews of the plan's changes added rows D1 to D7, O1 to O7,
+E1 to E5 and, for revision B of the 64-channel part, B1 to B6.
 All fixes are now part of the design specification and the interface
 specification.
 
@@ -493,4 +493,67 @@ that cover each row (run record "Release 2.2").
      - ``make equivalence-final`` of the ECO: equivalent register by
        register (6,256 registers paired), and the copy with one gate changed
        not equivalent.
-
+   * - B1
+     - serious
+     - With the loop hold in the RTL, the ECO patch, written against the
+       release 2.1 text, no longer applies, so the release 2.2 part does not
+       build. A rebuilt base that is only equivalent would let the ECO script,
+       which finds its taps and spares by query, wire other nets on other
+       cells, and the 2.2 metal layers would no longer match the held wafers.
+     - The older parts build from a frozen copy of the release 2.1 RTL, model
+       and bench, every revision B flow change is a setting of
+       ``fll_chip64b`` alone, and each older build fails if its final DEF or
+       netlist differs from the hashes recorded at its release.
+     - The hash check in ``make final`` of each older part, with
+       ``make release-hashes-bad`` failing on a DEF with one cell moved, and
+       the release 3.0 runs of ``make signoff CONFIG=fll_chip64_eco1`` and
+       ``CONFIG=fll_chip`` (run record "Release 3.0").
+   * - B2
+     - serious
+     - The plan blamed one observation clock gate spanning the core, but
+       release 2.1 has 13, one per macro. Each gate and the level behind it
+       sit below the deepest ungated point, and the builder balances every
+       sink to that depth. Cluster gates would need the same depth, and
+       leaving their branches out of the balance would put the observation
+       flops about 0.26 ns late at fast against their chain neighbours.
+     - The gates leave the core clock before the tree is built and get a
+       tree of their own from the clock pad, balanced by the second build and
+       the hold repairs of every mode.
+     - The clock stage's levels per branch (run record "Clock tree of
+       revision B"), the own skew script at slow and sign-off's scan-mode
+       hold at fast in the release run.
+   * - B3
+     - serious
+     - Moving a bank's observation flops to its far side drags the XOR cells
+       and up to eight tap nets per tree around the bank, where only Metal5 is
+       free, and lengthens the bank's input nets.
+     - The trees and their flops stay at the pin edges. The congestion
+       between banks 0 and 1 is fixed by a density cap in the channel.
+     - Global route's markers against release 2.1's 770 (run record
+       "Congestion of revision B") and sign-off's slew check.
+   * - B4
+     - minor
+     - The plan left the 2.2 part's zero-window fault as needing 64 zero
+       subsums, but the memory clear after a core reset zeroes the ring.
+     - One frame of zero subsums right after a reset, which the bench shows
+       to give an all-zero window, joins the 2.2 functional pattern with the
+       reset step.
+     - The bench's ``reset_core`` run and the fault simulation of the 2.2
+       functional pattern.
+   * - B5
+     - minor
+     - Dropping the revision tie cells' faults from the denominator would let
+       a die with a broken revision bit pass production test, since an output
+       stuck at the opposite value is detectable by reading ``REVISION``.
+     - Only the stuck-at at a tie's own value leaves the denominator; the
+       others stay and are targeted.
+     - ``make atpg`` on revision B, with ``make atpg-revision-bad`` detecting
+       a planted stuck revision bit and failing the pattern simulation.
+   * - B6
+     - minor
+     - A bank moved for the congestion fix would take its Metal5 straps, via
+       stacks and the finer FFT-strip strap pitch with it, so the grid would
+       no longer be release 2.1's.
+     - No bank moved (the fix is a density cap), so the grid is release
+       2.1's and the IR hot spots keep their places.
+     - Sign-off's grid and IR checks of revision B in the release run.

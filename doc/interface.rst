@@ -874,7 +874,9 @@ while its front end is retuned or while the host sees a burst of
 interference, and the correlator's carrier NCOs coast on the held words. The
 48-channel part and 64-channel dies of release 2.1 or earlier do not have the
 bit. On them it reads back 0 after a write of 1, so software can tell the
-revisions apart by writing ``CTRL`` = 0x0005 and reading it back.
+revisions apart by writing ``CTRL`` = 0x0005 and reading it back. Revision B
+of the 64-channel part (release 3.0) has the same bit, and reads ``REVISION``
+as 0x0020 besides (section "Register map").
 
 While the bit is 1, every update that reaches the loop keeps its channel's
 loop state. The loop writes no state word, and the result frame repeats the

@@ -1585,3 +1585,105 @@ coverage denominator on a line of their own. The functional pattern with ``test_
 ``CTRL`` = 0x0005, reads it back, sends a frame that must come back held, writes 0x0001 and sends
 a frame that must come back updated. Only its detections credit the new logic.
 
+
+
+Revision B: all-layer respin of the 64-channel part
+===================================================
+
+Release 3.0 is the next full mask set of the 64-channel part, revision B (configuration
+``fll_chip64b``). It carries the loop hold of ECO 1 in its RTL, adds a ``REVISION`` register that a
+later metal-only change can set, places the spare cells again and rebuilds the clock tree so that
+the observation clock gates no longer deepen it. It replaces the release 2.2 die in the same
+package and on the same board: outline, pad ring, pin shapes, pin order and pinout are those of
+release 2.1, and sign-off holds the pins, their order and the outline to the release 2.1 layout
+(its ``[frozen]`` table).
+
+Function
+--------
+
+``CTRL.loop_hold`` behaves as in section "Metal-only ECO 1: loop hold" and in the interface
+specification (section "Loop hold"). It is now an ordinary register of ``spi_regs``, reset with the
+other ``CTRL`` bits, and it is a scan flop on the chains like them. ``freq_loop`` ORs it into its
+``zero`` register as the ECO did.
+
+``REVISION`` at 0x0F reads 0x0020. Bits 7:4 count the full mask sets (2 for revision B) and bits
+3:0 the metal-only changes on top of them (0 at release 3.0). Each of bits 7:0 comes from its own
+``revision_tie`` instance, one ``sg13g2_tiehi`` and one ``sg13g2_tielo`` whose bit net is on the
+cell of its value, and the eight values go through the read mux like any other register. Both
+cells of a pair carry ``dont_touch``, so synthesis keeps the unread one, and the layout holds the
+sixteen cells on one row beside the register file (section "Spare cells" below). A metal-only
+change that moves a bit's net to the other cell of its pair flips that bit, on Metal1 and Metal2
+alone, so the metal revision can follow every ECO without a spare cell. The interface
+specification (section "Register map") gives how a host tells the 2.1, 2.2 and revision B dies apart.
+
+Older parts
+-----------
+
+The 48-channel part, the release 2.1 base and the release 2.2 ECO must still rebuild their
+released layouts byte for byte, because the wafers held before metal can only take a further
+metal-only ECO that starts from the exact 2.1 database, and the ECO script finds its taps and
+spares by query on it. They build from ``frozen/release-2.1``, a copy of the release 2.1 RTL,
+model and bench that their layout settings name (``source_root``), and the ECO patches a copy of
+it. Their vectors stay where they were released. Every flow change of revision B is a setting that
+only ``flow/config/fll_chip64b.tcl`` turns on, so the older settings run exactly the commands they
+ran before. The ``final`` target of each older configuration compares its final DEF and netlist
+with the sha256 recorded at its release (``frozen/hashes``) and fails on any difference.
+
+Layout
+------
+
+Outline, pad ring, pin shapes, macro places and power grid are release 2.1's, and
+``flow/config/fll_chip64b.tcl`` starts from release 2.1's settings. Cells and wires are placed and
+routed again, and four settings turn on what revision B changes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Setting
+     - Effect
+   * - ``revision_tie_group``
+     - The sixteen ``REVISION`` tie cells stand in pairs, tie-high beside tie-low, on one row at the
+       free place nearest the register file's cells, held there (``flow/spare_cells.tcl``)
+   * - ``observe_gates_near_root``
+     - The 13 observation clock gates get a tree of their own from one buffer at the clock pad
+       (``flow/clock.tcl``, ``flow/observe.tcl``)
+   * - ``bank_channel_density``
+     - A density cap of 20% over the channel between banks 0 and 1, which legalization leaves
+       without cells (``flow/macros.tcl``)
+   * - ``eco_gate_enable_drive``
+     - The routed layout's ECO stage sizes up the single-drive cells that carry ``test_mode`` to the
+       observation gates (``flow/eco.tcl``)
+
+The spare groups are placed again by the same script, with release 2.1's contents and pitch, and
+all of them are free. No bank moved, so the grid, its Metal5 straps over the macros and the FFT
+strip's strap pitch are release 2.1's.
+
+Clock tree. At release 2.1 the builder took each observation gate as a sink of the core clock and
+hung it two levels above its macro's clock pin, and the gate and the buffer level behind it put the
+observation flops one level below the deepest ungated sink, which the rest of the tree was balanced
+to (run record "Clock tree of revision B"). Revision B takes the gates' clock pins off the core
+clock before the tree is built and gives them a tree of their own from one ``sg13g2_buf_8`` beside
+the first tree buffer at the clock pad. Each gate stays beside its flops with ``test_mode`` on its
+enable, so the observation flops are still no sinks in the functional modes, and their clock in the
+scan modes is balanced against the core tree by the second tree build and the hold repairs of every
+mode.
+
+Congestion. The channel between banks 0 and 1 carries most wires from the lane strip to the logic
+north of the banks on Metal2 and Metal4, and at release 2.1 it also held cells over half of its
+free area (run record "Congestion of revision B"). The density cap keeps cells out of it, while the
+observation trees and their flops stay at their macros' pin edges.
+
+Sign-off
+--------
+
+``signoff/fll_chip64b.toml`` includes the 64-channel part's limits under revision B's name. Its
+``[frozen]`` table compares the final layout with the release 2.1 final layout and keeps pins, pin
+order and outline only, so the drop-in compatibility is signed off. ``make signoff`` first rebuilds
+the release 2.1 layout (whose hashes it checks) and then revision B.
+
+Test. The loop-hold register is a scan flop, so the class of functional non-scan flops is empty. A
+revision tie output stuck at the opposite value is detected by a capture of the read mux at address
+0x0F, so those faults stay in the denominator, and only the stuck-at at a tie cell's own value
+leaves it. ``make atpg-revision-bad`` moves one bit's net to the other cell of its pair in a copy of
+the netlist and requires the patterns to fail.

@@ -41,3 +41,6 @@ release-2.1,2026-12-24,release 2.1 (6c7dbe1),"make signoff (64 channels) and mak
 eco1-1,2026-12-24,release 2.2 patched RTL (e2be264 to d5e2b7a),"ECO 1 on the release 2.1 final database and sign-off, nearest clock leaf under 135 ps (clknet_leaf_265, clock-pin slew 131.9 ps)",53228,869210,52.9,0.670,0.000,0.670,0.297,0,0,20.390,0.087,0.087,sign-off,release-2.2.rst
 eco1-2,2026-12-24,release 2.2 patched RTL (5fac16b),"ECO 1 and sign-off, clock leaf with the lowest expected slew (clknet_leaf_272, clock-pin slew 101.5 ps)",53228,869210,52.9,0.670,0.000,0.670,0.295,0,0,20.390,0.087,0.087,sign-off,release-2.2.rst
 release-2.2,2026-12-24,release 2.2 (adb1edf),"make signoff (release 2.1 base and ECO 1) and make atpg, clean clones",53228,869210,52.9,0.670,0.000,0.670,0.295,0,0,20.390,0.087,0.087,sign-off,release-2.2.rst
+revb-1,2026-12-24,revision B (e785cb1),"first revision B layout, release 2.1 settings, sign-off trial",52597,860664,52.7,0.685,0.000,0.685,0.059,0,0,20.572,0.059,0.059,sign-off,release-3.0.rst
+revb-2,2026-12-24,revision B (800c0e6 and the bank channel's cap),"gates' own clock tree and the bank channel's cap; sign-off's timing and electrical groups only (slew of the gate enable 3.18 ns)",,,,0.663,0.000,0.663,0.098,0,,21.363,0.098,0.098,sign-off,release-3.0.rst
+revb-3,2026-12-24,revision B (2439148),"as revb-2 with the gate enable's drivers sized up in the ECO stage, full sign-off before the release (only the rebuilt check failed, no views yet)",52823,865356,52.8,0.663,0.000,0.663,0.099,0,0,21.363,0.099,0.099,sign-off,release-3.0.rst
