@@ -11,18 +11,21 @@ specification (Chuncheonite-FLL interface), and how the design works in the desi
 (Chuncheonite-FLL design specification). This page collects what is needed to put the die into a
 package and onto a board.
 
-The released part is the 64-channel configuration with 13 SRAM macros, released from release 2.0,
-with observation points on its memories' inputs from release 2.1 and with metal-only ECO 1, the
-loop hold, from release 2.2 (configuration ``fll_chip64_eco1``, section "Metal-only ECO 1"). Every
-make target builds it by default. The ECO changed only wiring layers, so the outline, pads, macros,
-chains, spare-cell places and supplies in the sections below are those of release 2.1. The same
-design and pad ring also build as the 48-channel part ``fll_chip`` of release 1.3, with 11 macros,
-when ``CONFIG=fll_chip`` is given. The sections up to "The 48-channel part" describe the 64-channel
-die, and that section lists what differs at 48 channels.
+The released part is revision B of the 64-channel configuration, with 13 SRAM macros, released at
+3.0 (configuration ``fll_chip64b``), and every make target builds it by default. It replaces the
+release 2.2 die in the same outline, pad ring, pin shapes, pin order and package, which sign-off's
+frozen check holds to the release 2.1 layout. The die tables below are revision B's. The release
+2.2 die (``fll_chip64_eco1``, the loop hold as metal-only ECO 1 on the release 2.1 layout, section
+"Metal-only ECO 1") has the same outline, pads and supplies; its chains, spare-cell places and
+timing at the pins are those of release 2.1, whose generated tables stand in the integration notes
+of release 2.2 (commit 0d85f50). The same design and pad ring also build as the 48-channel part
+``fll_chip`` of release 1.3, with 11 macros, when ``CONFIG=fll_chip`` is given. The sections up to
+"The 48-channel part" describe the 64-channel die, and that section lists what differs at 48
+channels.
 
 The tables marked as generated are written by ``doc/integration_tables.py`` from the final layout,
 the hand-off check and the sign-off run of one configuration, and each names the run it was read
-from. For the 64-channel part that is the release 2.2 run. Once a new layout has been through
+from. For the 64-channel part that is the release 3.0 run of revision B. Once a new layout has been through
 ``make signoff`` and ``make check-handoff``, the tables are refreshed with::
 
     python3 doc/integration_tables.py --layout-run "route N" --check-run "hand-off N" --signoff-run "sign-off N"
@@ -60,7 +63,7 @@ LEF abstract.
      - 2119.20, 2630.88
      - 497.28 x 498.96
 
-Read from the final DEF of release 2.2.
+Read from the final DEF of release 3.0.
 
 .. end of generated outline
 
@@ -514,7 +517,7 @@ and ``link_clk`` at the west end.
      - ``u_pad_in_valid``
      - 105.0, 2625.0
 
-Read from the final DEF of release 2.2: 64 pads, 26 inputs, 18 outputs and 20 supply pads.
+Read from the final DEF of release 3.0: 64 pads, 26 inputs, 18 outputs and 20 supply pads.
 
 .. end of generated pads
 
@@ -726,7 +729,7 @@ draw no clock power, while their XOR trees toggle with the memories' inputs.
    * - 2
      - ``in_data[2]``
      - ``out_data[2]``
-     - 819
+     - 820
      - no
    * - 3
      - ``in_data[3]``
@@ -736,12 +739,12 @@ draw no clock power, while their XOR trees toggle with the memories' inputs.
    * - 4
      - ``in_data[4]``
      - ``out_data[4]``
-     - 820
+     - 819
      - no
    * - 5
      - ``in_data[5]``
      - ``out_data[5]``
-     - 819
+     - 820
      - no
    * - 6
      - ``in_data[6]``
@@ -754,7 +757,7 @@ draw no clock power, while their XOR trees toggle with the memories' inputs.
      - 820
      - no
 
-Traced in the final netlist of release 2.2, 6,557 flops in all.
+Traced in the final netlist of release 3.0, 6,558 flops in all.
 
 .. end of generated chains
 
@@ -872,36 +875,36 @@ only a bound of one core period from the pad to their synchronizers.
      - Hold, fast
    * - ``in_data``, ``in_valid``
      - ``link_clk``
-     - +8.09
-     - +4.88
-     - +11.13
-     - +3.15
+     - +9.37
+     - +3.32
+     - +11.69
+     - +2.45
    * - ``out_data``, ``out_valid``
      - ``link_clk``
      - +4.93
-     - +5.29
-     - +8.93
-     - +1.99
+     - +4.94
+     - +8.96
+     - +1.84
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
-     - +54.10
-     - +2.66
-     - +57.57
-     - +0.99
+     - +56.86
+     - +1.02
+     - +58.62
+     - +0.37
    * - ``spi_miso``
      - ``spi_sclk``
-     - +46.78
-     - +7.09
-     - +51.42
-     - +2.79
+     - +47.05
+     - +6.86
+     - +51.54
+     - +2.68
    * - ``rst_n``, ``link_rst_n``
      - bound of 7.519 ns
-     - +4.05
+     - +4.12
      - none
-     - +6.10
+     - +6.15
      - none
 
-Slack in ns in the ``func`` mode, from the views of release 2.2 (netlist, SPEF at the corner's RC,
+Slack in ns in the ``func`` mode, from the views of release 3.0 (netlist, SPEF at the corner's RC,
 SDC). None means that no path is timed, because hold is not checked on the resets.
 
 .. end of generated pin timing
@@ -921,27 +924,27 @@ at the fast corner with minimum RC. A negative figure would be an open item.
      - Setup, fast
      - Hold, fast
    * - ``func``
-     - +0.670
-     - +0.295
-     - +4.625
-     - +0.087
+     - +0.663
+     - +0.303
+     - +4.669
+     - +0.099
    * - ``mbist``
-     - +0.670
-     - +0.295
-     - +4.625
-     - +0.087
+     - +0.663
+     - +0.303
+     - +4.669
+     - +0.099
    * - ``scan_shift``
-     - +20.390
-     - +0.295
-     - +25.856
-     - +0.087
+     - +21.363
+     - +0.303
+     - +26.238
+     - +0.099
    * - ``scan_capture``
-     - +20.390
-     - +0.295
-     - +25.856
-     - +0.087
+     - +21.363
+     - +0.303
+     - +26.238
+     - +0.099
 
-Worst slack in ns over all paths, from the views of release 2.2.
+Worst slack in ns over all paths, from the views of release 3.0.
 
 .. end of generated mode timing
 
@@ -972,15 +975,15 @@ their access power.
    * - SRAM macros with their full-rate access power, estimate
      - 136.3
    * - Clock network
-     - 12.2
+     - 11.7
    * - Sequential cells
-     - 32.9
+     - 33.1
    * - Combinational logic
-     - 7.3
+     - 7.5
    * - Pads
      - 0.4
    * - Total
-     - 189.0
+     - 188.9
 
 .. list-table::
    :header-rows: 1
@@ -993,17 +996,17 @@ their access power.
      - At (um)
    * - ``VDD``
      - 13.24
-     - 1.103%
+     - 1.104%
      - 55%
-     - 810.7, 2097.9
+     - 687.8, 2135.7
    * - ``VSS``
-     - 11.71
-     - 0.976%
+     - 11.69
+     - 0.974%
      - 49%
-     - 811.9, 2094.1
+     - 717.1, 2086.6
 
-Power at the power-virus workload from release 2.2, and the worst drop of each rail at 1.25 times
-that power (236.3 mW) from its IR report. At that current the grid keeps a smallest margin of 35.7%
+Power at the power-virus workload from release 3.0, and the worst drop of each rail at 1.25 times
+that power (236.1 mW) from its IR report. At that current the grid keeps a smallest margin of 30.5%
 to the kit's current-density limits.
 
 .. end of generated power
@@ -1110,7 +1113,7 @@ flipped about the x axis. The last column gives the macro's bit in ``BIST_FAIL``
      - N
      - 0
 
-Read from the final DEF of release 2.2, 13 macros. The upper right corners add the sizes in the
+Read from the final DEF of release 3.0, 13 macros. The upper right corners add the sizes in the
 macros' LEF.
 
 .. end of generated macros
@@ -1143,18 +1146,18 @@ cells of the release 2.1 run.
      - Cells
      - Contents
    * - ``spare_0_0``
-     - 494.9, 593.5
-     - 573.1, 601.0
+     - 489.6, 589.7
+     - 572.6, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_1``
-     - 494.4, 744.7
-     - 575.0, 748.4
+     - 494.4, 740.9
+     - 572.2, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_2``
-     - 493.9, 1054.6
-     - 574.6, 1062.2
+     - 495.4, 1050.8
+     - 572.2, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_3``
@@ -1163,213 +1166,213 @@ cells of the release 2.1 run.
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_4``
-     - 492.0, 1406.2
-     - 578.4, 1417.5
+     - 485.8, 1406.2
+     - 582.7, 1417.5
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_5``
-     - 494.9, 1746.4
-     - 573.1, 1757.7
+     - 492.0, 1750.1
+     - 572.2, 1757.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_6``
-     - 495.8, 2063.9
-     - 576.5, 2071.4
+     - 493.0, 2063.9
+     - 580.3, 2067.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_8``
-     - 494.9, 2483.5
-     - 572.6, 2487.2
+     - 492.0, 2483.5
+     - 572.2, 2487.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_0``
-     - 745.0, 593.5
-     - 819.4, 601.0
+     - 740.6, 593.5
+     - 824.6, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_1``
-     - 744.0, 744.7
-     - 822.7, 748.4
+     - 745.0, 740.9
+     - 827.5, 748.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_2``
-     - 745.0, 1058.4
-     - 822.2, 1066.0
+     - 744.5, 1058.4
+     - 825.6, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_3``
-     - 745.0, 1164.2
-     - 822.2, 1168.0
+     - 744.5, 1164.2
+     - 824.6, 1168.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_4``
-     - 741.1, 1409.9
+     - 739.7, 1413.7
      - 827.0, 1417.5
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_5``
      - 745.0, 1750.1
-     - 822.2, 1753.9
+     - 824.6, 1757.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_6``
-     - 739.7, 2063.9
-     - 822.2, 2067.7
+     - 742.6, 2063.9
+     - 830.9, 2067.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_8``
-     - 745.0, 2483.5
-     - 823.7, 2487.2
+     - 744.5, 2479.7
+     - 822.2, 2491.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_0``
-     - 993.1, 593.5
-     - 1073.3, 601.0
+     - 994.6, 593.5
+     - 1071.8, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_1``
-     - 994.1, 740.9
-     - 1073.8, 752.2
+     - 995.0, 744.7
+     - 1076.6, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_2``
-     - 991.2, 1050.8
-     - 1071.8, 1062.2
+     - 993.1, 1054.6
+     - 1072.8, 1058.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_3``
-     - 994.6, 1164.2
-     - 1079.0, 1168.0
+     - 990.7, 1164.2
+     - 1075.7, 1168.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_4``
-     - 994.1, 1413.7
-     - 1075.2, 1417.5
+     - 993.6, 1402.4
+     - 1078.6, 1417.5
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_5``
-     - 994.6, 1750.1
+     - 994.1, 1746.4
      - 1071.8, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_6``
-     - 989.3, 2063.9
-     - 1076.2, 2067.7
+     - 991.2, 2063.9
+     - 1074.2, 2067.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_8``
-     - 995.0, 2479.7
+     - 994.6, 2483.5
      - 1070.9, 2487.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_0``
-     - 1237.9, 593.5
-     - 1321.9, 601.0
+     - 1241.8, 593.5
+     - 1321.4, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_1``
-     - 1244.2, 744.7
-     - 1321.9, 752.2
+     - 1244.6, 744.7
+     - 1321.9, 756.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_2``
-     - 1224.0, 990.4
-     - 1301.8, 1001.7
+     - 1246.1, 1054.6
+     - 1324.3, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_3``
-     - 1282.6, 1247.4
-     - 1361.8, 1255.0
+     - 1283.5, 1247.4
+     - 1361.8, 1251.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_4``
-     - 1284.5, 1496.9
-     - 1361.8, 1504.4
+     - 1291.2, 1496.9
+     - 1363.2, 1504.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_5``
-     - 1244.2, 1750.1
-     - 1322.4, 1757.7
+     - 1237.0, 1746.4
+     - 1321.9, 1757.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_6``
-     - 1283.0, 1954.3
-     - 1364.2, 1965.6
+     - 1284.0, 1958.0
+     - 1363.7, 1969.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_8``
-     - 1144.8, 2483.5
-     - 1222.1, 2487.2
+     - 1144.8, 2479.7
+     - 1220.2, 2483.5
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_0``
-     - 1494.2, 593.5
-     - 1573.9, 601.0
+     - 1493.3, 593.5
+     - 1571.0, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_1``
-     - 1490.9, 744.7
-     - 1575.4, 748.4
+     - 1492.8, 744.7
+     - 1573.9, 748.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_2``
-     - 1494.7, 1054.6
-     - 1570.6, 1062.2
+     - 1495.2, 1054.6
+     - 1573.0, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_3``
-     - 1491.8, 1247.4
-     - 1575.8, 1251.2
+     - 1494.7, 1251.2
+     - 1572.0, 1251.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_4``
-     - 1493.8, 1496.9
-     - 1579.2, 1508.2
+     - 1493.3, 1496.9
+     - 1578.2, 1508.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_5``
-     - 1494.2, 1746.4
-     - 1573.4, 1753.9
+     - 1491.8, 1746.4
+     - 1572.5, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_6``
-     - 1495.7, 1958.0
-     - 1580.2, 1965.6
+     - 1494.7, 1958.0
+     - 1572.0, 1965.6
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_0``
-     - 1743.8, 593.5
-     - 1822.6, 601.0
+     - 1743.8, 589.7
+     - 1825.0, 597.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_1``
-     - 1743.4, 744.7
-     - 1821.6, 752.2
+     - 1745.8, 744.7
+     - 1822.6, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_2``
-     - 1742.4, 1054.6
-     - 1822.6, 1062.2
+     - 1744.3, 1054.6
+     - 1824.0, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_3``
-     - 1745.3, 1247.4
-     - 1822.6, 1251.2
+     - 1742.4, 1247.4
+     - 1823.5, 1255.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_4``
-     - 1743.4, 1496.9
-     - 1829.8, 1504.4
+     - 1743.8, 1496.9
+     - 1822.1, 1504.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_5``
-     - 1744.3, 1750.1
-     - 1822.6, 1757.7
+     - 1743.8, 1746.4
+     - 1821.6, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_6``
-     - 1742.4, 1958.0
-     - 1821.6, 1969.4
+     - 1741.9, 1958.0
+     - 1821.6, 1965.6
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_0``
@@ -1378,8 +1381,8 @@ cells of the release 2.1 run.
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_1``
-     - 1991.5, 744.7
-     - 2071.7, 748.4
+     - 1987.2, 744.7
+     - 2071.2, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_2``
@@ -1393,24 +1396,116 @@ cells of the release 2.1 run.
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_4``
-     - 1994.4, 1496.9
-     - 2071.2, 1504.4
+     - 1993.9, 1496.9
+     - 2075.0, 1504.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_5``
-     - 1993.9, 1746.4
-     - 2071.7, 1753.9
+     - 1990.1, 1750.1
+     - 2070.2, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_6``
-     - 1993.4, 1961.8
+     - 1993.0, 1958.0
      - 2072.2, 1965.6
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
 
-Read from the final DEF of release 2.2: 53 groups, 901 cells with their tie cells.
+Read from the final DEF of release 3.0: 53 groups, 901 cells with their tie cells.
 
 .. end of generated spares
+
+
+REVISION and its tie cells
+==========================
+
+Revision B reads ``REVISION`` (address 0x0F) as 0x0020: bits 7:4 count the full mask sets (2) and
+bits 3:0 the metal-only changes made on top of them (0 at release 3.0). A host tells the 64-channel
+dies apart by that register and then by ``CTRL`` bit 2 (interface specification, section "Register
+map"):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 48
+
+   * - Die
+     - ``REVISION``
+     - ``CTRL`` after a write of 0x0005
+   * - Release 2.1 or earlier
+     - 0x0000
+     - 0x0001
+   * - Release 2.2 (ECO 1)
+     - 0x0000
+     - 0x0005
+   * - Revision B, release 3.0
+     - 0x0020
+     - 0x0005
+
+Each bit comes from its own pair of tie cells, ``u_core.u_spi_regs.g_revision[i].u_tie.u_high``
+(``sg13g2_tiehi``) and ``.u_low`` (``sg13g2_tielo``), placed side by side, tie-high on the west.
+The bit's net is on the cell of its value, and the other cell's output pin is open. The sixteen
+cells stand on one row beside the register file, held in place (``FIXED``), and they and the bit
+nets are ``dont_touch``. Their places in the final layout of the pre-release run, whose final DEF
+and netlist the release run rebuilt byte for byte (run record "Release 3.0"), in um of the die:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 26 26 24
+
+   * - Bit
+     - Reads
+     - ``u_high`` at x
+     - ``u_low`` at x
+     - Row at y
+   * - 7
+     - 0
+     - 1714.08
+     - 1716.00
+     - 1443.96
+   * - 6
+     - 0
+     - 1717.92
+     - 1719.84
+     - 1443.96
+   * - 5
+     - 1
+     - 1721.76
+     - 1723.68
+     - 1443.96
+   * - 4
+     - 0
+     - 1725.60
+     - 1727.52
+     - 1443.96
+   * - 3
+     - 0
+     - 1729.44
+     - 1731.36
+     - 1443.96
+   * - 2
+     - 0
+     - 1733.28
+     - 1735.20
+     - 1443.96
+   * - 1
+     - 0
+     - 1737.12
+     - 1739.04
+     - 1443.96
+   * - 0
+     - 0
+     - 1740.96
+     - 1742.88
+     - 1443.96
+
+A metal-only change that moves the metal revision flips the bits it needs. For each bit it takes
+the bit's net off the output pin of the loaded cell (``L_HI`` or ``L_LO``) and puts it on the
+output pin of the other cell of the pair, 1.92 um away, on Metal1 and Metal2 alone, then routes
+the net again. No cell is added, moved or resized, so the change stays within the mask layers that
+an ECO of the metal layers already changes. The scan patterns detect every revision tie output
+stuck at the value opposite to its cell's (section "Scan test patterns"), and after
+such a change they must be made again for the new netlist, since the bit's expected read value
+changes with it.
 
 
 Metal-only ECO 1

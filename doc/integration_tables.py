@@ -22,7 +22,7 @@ SUPPLY_CELLS = {
     "sg13g2_IOPadIOVdd": "IOVDD",
     "sg13g2_IOPadIOVss": "IOVSS",
 }
-RELEASED = "fll_chip64_eco1"
+RELEASED = "fll_chip64b"
 SIDES = ("south", "east", "north", "west")
 MODES = ("func", "mbist", "scan_shift", "scan_capture")
 PORT_GROUPS = (

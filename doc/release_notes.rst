@@ -2,6 +2,153 @@
 Chuncheonite-FLL release notes
 ==============================
 
+Release 3.0
+===========
+
+Release 3.0 is revision B of the 64-channel part (configuration ``fll_chip64b``), an all-layer
+respin that replaces the release 2.2 die in the same outline, pad ring, pins and package. It
+carries the loop hold in its RTL, adds the ``REVISION`` register (0x0F, reads 0x0020), places the
+spare cells again, gives the observation clock gates a tree of their own and keeps cells out of the
+channel between FFT banks 0 and 1 (plan, section "Revision B: all-layer respin of the 64-channel
+part"). It is the default of every make target. The release 2.2 part, its release 2.1 base and the
+48-channel part build from frozen sources and compare their final DEF and netlist with the hashes
+recorded at their release. The sign-off runs were built from commit b564af8 and the scan patterns from 83a3702, which
+differs only in ``atpg/``, each in its own clean checkout (run record "Release 3.0").
+
+Verdict
+-------
+
+``make signoff`` gave SIGNOFF PASS for ``fll_chip64b`` (31 checks), after rebuilding the release 2.1
+layout to its recorded hashes, and sign-off's frozen check found the pins, pin order and outline of
+release 2.1. ``make signoff CONFIG=fll_chip64_eco1`` rebuilt the 2.1 base and the 2.2 ECO to their
+hashes and gave SIGNOFF PASS for both, and ``make signoff CONFIG=fll_chip`` rebuilt the 48-channel
+part to its hashes and gave SIGNOFF PASS with every own check passing. Revision B is signed off.
+The README's status gives the state of the own checks, the release bars and the scan-pattern
+simulations as of its commit.
+
+Changes since release 2.2
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - ``CTRL.loop_hold`` in the RTL
+     - The register of ECO 1, now in ``spi_regs`` and on the scan chains, with the same behaviour
+       (interface specification, section "Loop hold").
+   * - ``REVISION``
+     - Read-only at 0x0F, 0x0020 on revision B and 0 on every earlier die. Each bit comes from its
+       own tie-cell pair, so a later metal-only change can set the metal revision without a spare
+       cell (integration notes, section "REVISION and its tie cells").
+   * - Frozen sources of the older parts
+     - ``frozen/release-2.1`` holds the release 2.1 RTL, model and bench. The 48-channel part, the
+       2.1 base and the 2.2 ECO build from it, and their final targets check the recorded hashes
+       (``frozen/hashes``), with ``make release-hashes-bad`` failing on a DEF with one cell moved.
+   * - Clock tree
+     - The 13 observation gates leave the core clock before the tree is built and get a tree of
+       their own from the clock pad (run record "Clock tree of revision B").
+   * - Congestion
+     - A density cap keeps cells out of the channel between banks 0 and 1: 337 global-route
+       markers against 770, no overflow (run record "Congestion of revision B").
+   * - Spare cells
+     - Placed again with release 2.1's contents and pitch, all free, and the 16 ``REVISION`` tie
+       cells held in one row beside the register file.
+   * - Gate enable of the observation points
+     - The routed layout's ECO stage sizes up the single-drive cells on the ``test_mode`` net to
+       the observation gates, which the repairs leave alone as a constant (sign-off read 3.18 ns of
+       slew at slow before).
+   * - Bench, model and vectors
+     - The loop hold is ordinary code, the ``spi`` run reads ``REVISION``, and ``reset_core`` sends
+       one frame of zero subsums right after a core reset, which gives an all-zero window.
+       Revision B's vectors are ``tests/cases/revb/channels64``.
+   * - Scan test patterns
+     - ``make atpg-revision-bad`` moves a ``REVISION`` bit to the other cell of its pair and must
+       fail the pattern simulation. The 2.2 part's functional pattern gains a core reset with the
+       hold set and a frame of zero subsums (design review row B4).
+   * - CI
+     - Revision B's vectors, function checks and flow through global placement replace the 2.1
+       base's flow, whose layout ``make signoff`` holds to its hashes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Limit
+     - Release 2.2
+     - Release 3.0
+   * - Setup at slow with OCV, functional and BIST
+     - 0 ns
+     - +0.670 ns
+     - +0.663 ns
+   * - Setup at slow, scan modes
+     - 0 ns
+     - +20.390 ns
+     - +21.363 ns
+   * - Hold at slow and fast, every mode
+     - 0 ns
+     - +0.295 / +0.087 ns
+     - +0.303 / +0.099 ns
+   * - Core clock skew, macros included, slow / fast (own skew script)
+     - 0.6 ns
+     - 0.243 / 0.175 ns
+     - 0.250 / 0.115 ns
+   * - Insertion delay at slow (own skew script)
+     - 3.5 ns
+     - 2.874 ns
+     - 1.990 ns
+   * - Clock-pin slew at typical
+     - 150 ps
+     - 101.5 ps
+     - 101.1 ps
+   * - Clock power (sign-off, power-virus workload)
+     -
+     - 12.21 mW (the 2.1 base in this release's run)
+     - 11.65 mW
+   * - Power at the power-virus workload
+     -
+     - 189.0 mW
+     - 188.9 mW
+   * - Static IR drop at 1.25 times the power-virus power, VDD / VSS
+     - 2%
+     - 1.103% / 0.976%
+     - 1.104% / 0.974%
+   * - Global-route congestion markers
+     - no overflow
+     - 770
+     - 337
+   * - Placed cells / cell area
+     -
+     - 53,228 / 869,210 um2
+     - 52,823 / 865,356 um2
+   * - DRC / LVS
+     - no marker
+     - 0 / 26 of 26 items
+     - 0 / 26 of 26 items
+   * - Stuck-at test coverage, collapsed / uncollapsed
+     - 95%
+     - 96.63% / 96.90%
+     - 96.48% / 96.77%
+
+The update interval and latency (550 and 628 cycles) and the die are unchanged.
+
+Known limitations
+-----------------
+
+- The clock tree's level aim (at most 10) is missed: the builder counts 12 levels, and the flops
+  behind two functional clock gates sit at level 11. Functional setup is 7 ps short of release
+  2.2's +0.670 ns.
+- 337 congestion markers remain, about 190 of them at the ring column beside the loop macro.
+- A ``REVISION`` tie output stuck at its own value, and the open output of each pair, leave the
+  denominator by the usual rule; the opposite stuck value of every bit is detected.
+- The logic that only a memory's read data reaches stays ATPG-untestable.
+- The 48-channel part keeps design review row D1 as a limitation.
+
 Release 2.2
 ===========
 
