@@ -32,23 +32,27 @@ Step                                        Wall time    Result
 =========================================== ============ ==========================================
 ``make signoff``, first attempt             48 min       exit 2: sign-off's process killed for want
                                                          of memory during DRC and LVS (above)
-``make signoff`` (revision B)               running   SIGNOFF PASS for ``fll_chip64b`` (31
-                                                         checks) after the 2.1 layout rebuilt to its
-                                                         hashes; own checks still running when this record was committed, none failed by then
-``make signoff CONFIG=fll_chip64_eco1``     running    SIGNOFF PASS for ``fll_chip64`` (30 checks)
-                                                         and ``fll_chip64_eco1`` (31), both rebuilt
-                                                         to their hashes; own checks still running when this record was committed, none failed by then
+``make signoff`` (revision B)               104 min      exit 0, SIGNOFF PASS for ``fll_chip64b``
+                                                         (31 checks) after the 2.1 layout rebuilt
+                                                         to its hashes; every own check passed and
+                                                         every bad-input run failed as it must
+``make signoff CONFIG=fll_chip64_eco1``     running      SIGNOFF PASS for ``fll_chip64`` (30
+                                                         checks) and ``fll_chip64_eco1`` (31), both
+                                                         rebuilt to their hashes; own checks still
+                                                         running at this record, none failed by
+                                                         then
 ``make signoff CONFIG=fll_chip``            68 min       exit 0, SIGNOFF PASS (30 checks), rebuilt
                                                          to the release 1.3 hashes, every own check
                                                          passed and every bad-input run failed as
                                                          it must, the mutant runs among them
-``make signoff-release`` (revision B)       running  every check passed so far, still running when this record was committed
+``make signoff-release`` (revision B)       running      every check passed so far, still running
+                                                         at this record
 ``make check-handoff check-handoff-bad``    about 6 min  exit 0; the abstract without ``spi_miso``
                                                          failed as it must
 ``make atpg`` (revision B, 83a3702)         not ended    generation and fault simulation done, the
-                                                         functional pattern passed at slow and fast,
-                                                         the STIL simulations still running at this
-                                                         record
+                                                         functional pattern passed at slow and
+                                                         fast, the STIL simulations still running
+                                                         at this record
 ``make atpg CONFIG=fll_chip64_eco1``        not ended    as above
 Extra DRC rules, pre-release GDS            144 min      PASS (drc 3 of 3 items), no marker outside
                                                          the kit's black boxes
@@ -96,7 +100,7 @@ hops into and out of the observation flops among them), clock-pin slew 101.1 ps 
 188.9 mW at the power-virus workload (11.65 mW of it in the clock network), IR drop 0.883%,
 utilization 52.8%, 52,823 placed cells and 865,356 um2 of cell area.
 
-The project's own checks on the final netlist, DEF and GDS: scan shift at slow and fast (8 of 8 chains, 6,558 flops), four-state, BIST with each of 13 faulty macros found alone, timed runs without a timing-check violation, skew (0.250 ns and 1.990 ns at slow, 0.115 and 0.856 ns at fast), the floorplan and keep-out checks, pad antennas (worst margin 2.06x), the mutant proof, equivalence of the final netlist, grid current (smallest margin 30.5%), the IR report (VDD 1.104%, VSS 0.974%), fill timing (+0.604 ns setup and +0.101 ns hold, worst of two bounds) and the observation taps (2,431 pins on 1,469 nets, 307 trees) passed where they had run, each bad-input run failing as it must; the rest were still running when this record was committed.
+The project's own checks on the final netlist, DEF and GDS: scan shift at slow and fast (8 of 8 chains, 6,558 flops), four-state, BIST with each of 13 faulty macros found alone, timed runs without a timing-check violation, skew (0.250 ns and 1.990 ns at slow, 0.115 and 0.856 ns at fast), the floorplan and keep-out checks, pad antennas (worst margin 2.06x), the mutant proof, equivalence of the final netlist, grid current (smallest margin 30.5%), the IR report (VDD 1.104%, VSS 0.974%), fill timing (+0.604 ns setup and +0.101 ns hold, worst of two bounds) and the observation taps (2,431 pins on 1,469 nets, 307 trees) passed, each bad-input run failing as it must.
 
 Before and after against release 2.2
 ------------------------------------

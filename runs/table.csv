@@ -44,3 +44,4 @@ release-2.2,2026-12-24,release 2.2 (adb1edf),"make signoff (release 2.1 base and
 revb-1,2026-12-24,revision B (e785cb1),"first revision B layout, release 2.1 settings, sign-off trial",52597,860664,52.7,0.685,0.000,0.685,0.059,0,0,20.572,0.059,0.059,sign-off,release-3.0.rst
 revb-2,2026-12-24,revision B (800c0e6 and the bank channel's cap),"gates' own clock tree and the bank channel's cap; sign-off's timing and electrical groups only (slew of the gate enable 3.18 ns)",,,,0.663,0.000,0.663,0.098,0,,21.363,0.098,0.098,sign-off,release-3.0.rst
 revb-3,2026-12-24,revision B (2439148),"as revb-2 with the gate enable's drivers sized up in the ECO stage, full sign-off before the release (only the rebuilt check failed, no views yet)",52823,865356,52.8,0.663,0.000,0.663,0.099,0,0,21.363,0.099,0.099,sign-off,release-3.0.rst
+release-3.0,2026-12-24,release 3.0 (b564af8),"make signoff (revision B, after the 2.1 layout), clean clone",52823,865356,52.8,0.663,0.000,0.663,0.099,0,0,21.363,0.099,0.099,sign-off,release-3.0.rst
