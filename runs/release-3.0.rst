@@ -36,11 +36,11 @@ Step                                        Wall time    Result
                                                          (31 checks) after the 2.1 layout rebuilt
                                                          to its hashes; every own check passed and
                                                          every bad-input run failed as it must
-``make signoff CONFIG=fll_chip64_eco1``     running      SIGNOFF PASS for ``fll_chip64`` (30
-                                                         checks) and ``fll_chip64_eco1`` (31), both
-                                                         rebuilt to their hashes; own checks still
-                                                         running at this record, none failed by
-                                                         then
+``make signoff CONFIG=fll_chip64_eco1``     164 min      exit 0, SIGNOFF PASS for ``fll_chip64``
+                                                         (30 checks) and ``fll_chip64_eco1`` (31),
+                                                         both rebuilt to their hashes; every own
+                                                         check passed and every bad-input run
+                                                         failed as it must
 ``make signoff CONFIG=fll_chip``            68 min       exit 0, SIGNOFF PASS (30 checks), rebuilt
                                                          to the release 1.3 hashes, every own check
                                                          passed and every bad-input run failed as

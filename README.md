@@ -135,7 +135,7 @@ final database with `flow/eco1.tcl` applied. `make signoff CONFIG=fll_chip64_eco
 DEF and netlist with the hashes recorded at release 2.1 and 2.2 (`frozen/hashes`) and fails on any
 difference. In the release 3.0 run of `make signoff CONFIG=fll_chip64_eco1` from a
 clean checkout of b564af8, the 2.1 base and the ECO rebuilt to their recorded hashes and both gave
-SIGNOFF PASS (30 and 31 checks); its own checks were still running when this README was committed, with none failed by then. Its figures are those of the release 2.2 runs (run record "Release 2.2"):
+SIGNOFF PASS (30 and 31 checks), and every own check passed with each bad-input run failing as it must (exit 0 after 164 min). Its figures are those of the release 2.2 runs (run record "Release 2.2"):
 setup +0.670 ns, hold +0.087 ns at fast, skew 0.243 ns and insertion 2.874 ns at slow, IR drop VDD
 1.103% and VSS 0.976%, and test coverage 96.63% collapsed and 96.90% uncollapsed. A die of
 release 2.2 reads `REVISION` as 0 and `CTRL` bit 2 back as written; a die of release 2.1 reads
