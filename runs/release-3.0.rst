@@ -166,6 +166,12 @@ What was not run or not met
 - The STIL simulations of the capture patterns on both timed netlists, and the planted-fault runs
   of ``make atpg`` after them (``atpg-revision-bad`` among them), had not ended when this record
   was written; the session that ran them ended first. They are open.
+- On the first revision B layout (revb-1) a whole ``make atpg`` from the same ``atpg/`` had ended
+  with exit 0 in 224 min: every pattern passed at slow and fast with SDF (4,045,404 bits, 579,512
+  cycles, no timing-check violation), and ``atpg-revision-bad`` failed pattern 128 on the moved bit
+  (``MISS pattern 128, cycle 107144: out_data[3] expected 0, got 1``), as it must. That layout had
+  lost the open tie cells of bits 0 and 3 in placement, before the layout held the pairs
+  (``revision_tie_group``); the release layout has all sixteen.
 - CI was last timed on commit 0763ecf (19 min 53 s), before the layout settings of revision B;
   the release commit adds no CI step.
 - The extra DRC ran on the pre-release GDS, which equals the release GDS record for record.

@@ -95,7 +95,10 @@ Not finished at this record: the STIL simulations of both scan-pattern runs (rev
 on their timed netlists and the planted-fault runs that follow them in `make atpg`. The pattern
 generation, the fault simulation and the functional pattern's timed runs had passed; the detection
 of every `REVISION` bit's opposite stuck value (pattern 143) is read from the generator's class
-list, but the planted bit's own run had not run.
+list, but the planted bit's own run had not run on it. On the first revision B layout (run table,
+revb-1, the same RTL and pattern generator) the whole `make atpg` had passed: every pattern at slow
+and fast with SDF, and `make atpg-revision-bad` failing the simulation of pattern 128 on the moved
+bit, as it must.
 
 Known limitations:
 
