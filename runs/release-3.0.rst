@@ -45,8 +45,8 @@ Step                                        Wall time    Result
                                                          to the release 1.3 hashes, every own check
                                                          passed and every bad-input run failed as
                                                          it must, the mutant runs among them
-``make signoff-release`` (revision B)       running      every check passed so far, still running
-                                                         at this record
+``make signoff-release`` (revision B)       54 min       exit 0, SIGNOFF PASS with the release bars
+                                                         (31 checks), nothing open
 ``make check-handoff check-handoff-bad``    about 6 min  exit 0; the abstract without ``spi_miso``
                                                          failed as it must
 ``make atpg`` (revision B, 83a3702)         not ended    generation and fault simulation done, the

@@ -85,7 +85,7 @@ settings the first revision B layout read +0.685 ns and +0.059 ns of hold at fas
 ## Status
 
 Signed off: the release 3.0 run of `make signoff` gave SIGNOFF PASS for revision B; every own check passed and every bad-input run failed as it must (exit 0 after 104 min). The
-run with the release bars (`make signoff-release`) on that build was still running when this README was committed, with every check passed by then. No pending list is left
+run with the release bars (`make signoff-release`) on that build gave SIGNOFF PASS with the release bars (31 checks), nothing open. No pending list is left
 for sign-off. The older parts rebuilt to their recorded hashes and were signed off again in the
 same form: release 2.2 and its 2.1 base (SIGNOFF PASS each) and the 48-channel part (SIGNOFF PASS,
 every own check passing). The figures of this README come from commit b564af8 (release runs) and
