@@ -855,7 +855,7 @@ stable 12.4 ns before the next one. SPI inputs change at most 40 ns after a risi
 ``spi_sclk``, and ``spi_miso`` must be stable 45 ns before the next one. The chip was timed against
 these budgets with every input driven by a buffer like ``sg13g2_buf_4``, every output loaded with
 5 pF, 0.23 ns of setup and 0.05 ns of hold uncertainty, and 5% on-chip variation. The board load must
-stay within 5 pF. That is above the output pads' own Liberty limits (2.1 pF at 16 mA and 2.6 pF at
+stay within 5 pF. That is above the output pads' own Liberty limits (2.1 pF at 16 mA and 0.66 pF at
 4 mA) but inside their delay tables.
 
 Positive slack is margin beyond the budget. ``rst_n`` and ``link_rst_n`` are asynchronous and carry

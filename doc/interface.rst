@@ -259,8 +259,9 @@ rises.
        for an idle beat (see "Where requests meet").
      - Unchanged
    * - Output pins
-     - A result frame already started is completed. A frame can still start
-       in the first two link cycles of the reset, but no later.
+     - A result frame already started is completed. A frame can still
+       start, with its header launched at the first or second rising edge of
+       ``link_clk`` after ``rst_n`` falls, but no later.
      - ``out_valid`` and ``out_data`` go to 0 at once, so a frame being sent
        is cut short.
      - Unchanged
@@ -470,7 +471,8 @@ of a read and the 32nd of a write.
 - The turnaround flag, launched at edge 23, uses the sample taken at edge 21.
   If that sample shows the core in reset, the read returns 0 with
   ``core_in_reset`` = 1. Otherwise the read returns the value taken by the
-  core, with the flag 0.
+  core, with the flag 0. A read that was not handed over returns 0 with
+  ``core_in_reset`` = 1, whatever the sample at edge 21 shows.
 
 So a read returns either the register's value at the moment the core took it
 or 0 with the flag set, never a mix. For example, a core reset of 200 ns that
@@ -570,7 +572,9 @@ only by a core reset.
      - ``TX_DROPPED``
      - R
      - 0
-     - Results dropped because the output FIFO was full or cleared
+     - Results that finished while a link reset held the output FIFO's
+       core side cleared. Results already in the FIFO when it is cleared
+       count in ``UPDATES`` only.
    * - 0x0E
      - ``CHANNELS``
      - R
@@ -603,8 +607,9 @@ not cleared or changed by any reset.
 
 ``STATUS`` bits are synchronized or registered in the core and follow their
 sources within 3 core cycles. ``engine_busy`` is 1 from a dispatch until the
-transform's last pass has been written. ``queue_nonempty`` is 1 while any
-channel waits for dispatch.
+transform's last pass has been written. Between back-to-back transforms
+``engine_busy`` stays 1. ``queue_nonempty`` is 1 while any channel waits for
+dispatch.
 
 A write to ``CODE_PHASE[c]``, ``KP`` or ``KI`` applies to each frame or
 update that uses the register after the write has taken effect. A frame or
@@ -770,7 +775,9 @@ may be seen one edge later.
        clear is on, ``link_rx`` ignores every beat and drops the run in
        progress. After it ends, ``link_rx`` takes a header only after it has
        sampled a beat with ``in_valid`` = 0, so a run that began during the
-       clear is lost whole.
+       clear is lost whole. The earliest header it can take is the beat
+       sampled at the third rising edge of ``link_clk`` after ``rst_n``
+       rises.
    * - Frames after a core reset
      - Frames wait in the input FIFO until ``mem_ready`` rises (up to 8, see
        "Input FIFO full"). Then the intake reads them and drops them
@@ -778,10 +785,10 @@ may be seen one edge later.
        written with 1.
    * - Frames during a link reset
      - Frames are lost. After the release ``link_rx`` ignores the beats
-       sampled at the first two rising edges of ``link_clk`` after
+       sampled at the first three rising edges of ``link_clk`` after
        ``link_rst_n`` rises, and takes a header only after a beat with
-       ``in_valid`` = 0 sampled at the third edge or later. The earliest
-       header it can take is the beat sampled at the fourth edge.
+       ``in_valid`` = 0 sampled at the fourth edge or later. The earliest
+       header it can take is the beat sampled at the fifth edge.
    * - Output FIFO full
      - Cannot occur in operation, because an update takes at least 549 core
        cycles and ``link_tx`` sends a result every 5 link cycles. A link

@@ -513,8 +513,8 @@ running domain therefore never sees an asynchronous change, and no pointer
 survives on one side only. ``link_rx`` writes nothing while its side is
 cleared. The start of a clear drops the run in progress and disarms
 ``link_rx``, and it takes a header only after it has sampled a beat with
-``in_valid`` low since then. That beat may come during the clear, so a frame
-whose run ends after the clear is taken. The valid input register of
+``in_valid`` low since then. The idle beat must be sampled after the clear
+has ended, so a run that began during the clear is lost whole. The valid input register of
 ``link_rx`` resets to 1, so the value held in a link reset never counts as
 that beat. The core side of the input FIFO also stays cleared until the memory
 clear after a core reset has finished (``mem_ready``). During a BIST run it is
