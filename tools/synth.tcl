@@ -21,7 +21,9 @@ foreach define $::env(SYNTH_DEFINES) {
     lappend defines -define $define
 }
 read_rtl -top fll_chip {*}$defines {*}$::env(RTL)
-read_sdc $::env(SYNTH_SDC)
+# A released configuration's mode file sits beside its frozen sources and sources the shared files
+# in constraints/, which the reader must be allowed into.
+read_sdc -read_dir constraints $::env(SYNTH_SDC)
 
 synthesize -stages $::env(SYNTH_STAGES)
 report_results

@@ -18,6 +18,9 @@ $(BUILD)/synth.v: $(BUILD)/synth.sum
 	SLOW_LIBS="$(SLOW_LIBS)" SLOW_MACRO_LIBS="$(SLOW_MACRO_LIBS)" TECH_LEF=$(TECH_LEF) \
 	SYNTH_STAGES=$(BUILD)/synth_stages SYNTH_NETLIST=$@ \
 	  $(GATESYN) tools/synth.tcl > $(BUILD)/logs/synth.log 2>&1 || (tail -30 $(BUILD)/logs/synth.log; exit 1)
+	@# A constraint command that fails is only a warning to the synthesis tool, and would leave the
+	@# netlist built for area alone.
+	@if grep "SDC-002" $(BUILD)/logs/synth.log; then rm -f $@; exit 1; fi
 	@grep -E "FLOW-040|FLOW-04[12]" $(BUILD)/logs/synth.log || true
 
 # a layout stage: one flow script in a fresh session, with its log
