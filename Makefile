@@ -64,8 +64,12 @@ endif
 # Folders of checks outside the build folder carry the configuration's name, but for fll_chip.
 CHECK_SUFFIX = $(if $(filter fll_chip,$(CONFIG)),,-$(CONFIG))
 
-SDC_FILES = $(wildcard constraints/*.sdc constraints/*.tcl)
-SYNTH_SDC = constraints/func.sdc
+# A released configuration times its modes with the mode files it was released with, kept beside its
+# frozen sources; the files that they source stay in constraints/.
+MODE_CONSTRAINTS = $(if $(wildcard $(SOURCE_DIR)constraints/func.sdc),$(SOURCE_DIR)constraints,constraints)
+SDC_FILES = $(wildcard $(MODE_CONSTRAINTS)/*.sdc constraints/*.tcl)
+SYNTH_SDC = $(MODE_CONSTRAINTS)/func.sdc
+export MODE_CONSTRAINTS
 MODES     = func mbist scan_shift scan_capture
 
 .PHONY: synth floorplan place ci-flow check-floorplan check-floorplan-bad early picture
@@ -322,6 +326,12 @@ CLOCK_DB ?= $(BUILD)/cts.odb
 clock-levels: $(CLOCK_DB)
 	CLOCK_DB=$(CLOCK_DB) $(PNR) flow/clock_levels.tcl > $(BUILD)/logs/clock_levels.log 2>&1; status=$$?; \
 	  grep -v "^\[" $(BUILD)/logs/clock_levels.log; exit $$status
+
+# the one-cycle path from mbist to the macros' BIST enables on the final layout, for every configuration
+.PHONY: bist-enable-timing
+bist-enable-timing: $(BUILD)/final.odb flow/bist_enable_timing.tcl constraints/bist_enables.tcl
+	CHANNELS=$(CHANNELS) $(PNR) flow/bist_enable_timing.tcl > $(BUILD)/logs/bist_enable_timing.log 2>&1; status=$$?; \
+	  grep -E "^(BIST enable|  *u_core|u_core|Error)" $(BUILD)/logs/bist_enable_timing.log; exit $$status
 
 # power of the observation trees at full-rate macro access, for the macro-power addition of the IR run
 .PHONY: observe-power

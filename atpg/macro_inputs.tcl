@@ -11,7 +11,7 @@ foreach lef $::env(LEFS) {
 }
 read_def $::env(MACRO_DEF)
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(MODE_CONSTRAINTS)/func.sdc
 read_spef $::env(MACRO_SPEF)
 
 # functional inputs: address, data, mask and the enables, not the BIST pins, delays or clocks

@@ -1,7 +1,6 @@
 # Memory BIST mode
 
-# memory BIST on
-# The BIST pins of every macro are selected, so BIST address, data and controls are timed at the core clock.
-set_case_analysis 1 [get_pins *.u_macro/*_BIST_EN]
-
+# The macros' checks on their BIST pins depend on the BIST memory, write and read enables alone, so
+# this mode times the same paths as func, the BIST pins at the core clock among them.
 source constraints/functional.tcl
+source constraints/bist_enables.tcl

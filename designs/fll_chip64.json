@@ -101,7 +101,7 @@
   "flow": {
     "config": "flow/setup.tcl",
     "sdc": [
-      "constraints/func.sdc"
+      "frozen/release-2.1/constraints/func.sdc"
     ]
   },
   "goal": {

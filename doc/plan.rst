@@ -438,18 +438,42 @@ Frequency loop
 
 Each channel has a 64-bit state word at loop macro address ``c``, with
 ``freq`` in bits 31:0 and ``rate`` in bits 63:32, both signed 32-bit and zero
-after the memory clear. The gains ``kp`` and ``ki`` are the unsigned 16-bit
-registers ``KP`` and ``KI`` (64 and 4 after reset)::
+after the memory clear. ``freq`` is in units of 2^-16 bin and ``rate`` in units
+of 2^-28 bin per update, so the integral path keeps every bit of its product.
+The gains ``kp`` and ``ki`` are the unsigned 16-bit registers ``KP`` and
+``KI`` (64 and 4 after reset)::
 
-    rate' = rate + ((e * ki) >>> 12)
-    freq' = freq + rate' + ((e * kp) >>> 8)
+    rate' = sat32(rate + e * ki)
+    freq' = freq + ((rate' + 16 * e * kp + 2^11) >>> 12)
 
-Both sums wrap modulo 2^32. The result carries ``freq'`` and the phase, and
-the state is written back. If ``Z`` is set the state is left unchanged, the
-result carries the old ``freq`` and the flag is set in its header. ``freq`` is
-in units of 2^-16 bin. From release 2.2 the 64-channel part also sets ``Z``
-while ``CTRL.loop_hold`` is 1 (section "Metal-only ECO 1: loop hold"). The
+``e * ki`` takes 34 bits and the sum before ``sat32`` 35, and ``sat32``
+limits it to the signed 32-bit range, which is 8 bins per update, far beyond
+any Doppler rate. The sum that is rounded takes 39 bits, and ``freq'`` wraps
+modulo 2^32. The proportional step (``e * kp`` in 2^-24 bin) and the rate
+are added in ``rate``'s unit and rounded once to nearest, halves upwards, so
+the step into ``freq`` has no dead zone on one side of zero, and a
+proportional step below one unit of ``freq`` still counts together with the
+rate. With ``ki`` > 0 every nonzero ``e`` moves ``rate`` (until it saturates,
+when ``freq`` moves by 8 bins an update), so the only rest state of the loop
+on a constant tone is ``e`` = 0, and a frequency ramp is followed with no
+standing error. With ``ki`` = 0 ``rate`` keeps the value it had when ``KI``
+was last written with 0, and adds that to ``freq`` every update. If ``ki``
+has been 0 since the memory clear the loop is first order and rests where
+``e * kp`` lies from -2^7 up to but not including 2^7.
+
+The result carries ``freq'`` and the phase, and the state is written back. If
+``Z`` is set the state is left unchanged, the result carries the old ``freq``
+and the flag is set in its header. The 64-channel part also sets ``Z`` while
+``CTRL.loop_hold`` is 1 (section "Metal-only ECO 1: loop hold"). The
 phase is forced to 0 for an all-zero window alone.
+
+The 48-channel part and releases 2.1 and 2.2 of the 64-channel part update with
+``rate' = rate + ((e * ki) >>> 12)``, ``rate`` in units of 2^-16 bin, and
+``freq' = freq + rate' + ((e * kp) >>> 8)``. Both shifts floor, so with ``ki`` > 0
+a positive error below 4096 / ``ki`` units of ``e`` never moves ``rate``, and
+such an error can stand for ever (up to 1,023 units, about 4 bins, at the reset
+``KI`` of 4, and 0.25 bins at ``KI`` = 64). Their frozen sources keep this
+arithmetic, because it is what their silicon does.
 
 
 Clocks, resets and modes
@@ -470,12 +494,12 @@ the core and link clocks is 3.25, but the design does not rely on it.
    * - ``func``
      - ``core_clk`` 7.519 ns, ``link_clk`` 24.437 ns, ``spi_clk`` 100 ns,
        asynchronous to each other
-     - ``test_mode`` = 0, ``scan_en`` = 0, BIST enables of the macro
-       wrappers = 0
+     - ``test_mode`` = 0, ``scan_en`` = 0
    * - ``mbist``
      - As in ``func``
-     - BIST enables = 1, so the macros' BIST pins are timed at the core
-       clock
+     - As in ``func``. The macros' checks on their BIST pins depend on the
+       BIST memory, write and read enables alone, so both modes time them at
+       the core clock
    * - ``scan_shift``
      - ``scan_clk`` 40 ns (25 MHz) on ``clk``. The link and SPI domains take
        ``clk`` through ``u_link_clk_mux`` and ``u_spi_clk_mux``.
@@ -1268,7 +1292,29 @@ Memory clear
 After each core reset and BIST run, ``mbist`` writes zero into all 256
 words of the ring and loop macros through the BIST pins, 256 cycles. Without
 it the ring and loop memories would hold random contents after power-up.
-``mem_ready`` rises once the clear after a reset has finished, and stays low
+
+Each macro port's ``BIST_EN`` pin selects its BIST pins inside the macro, and
+the macros' Liberty has no check on it. ``mbist`` raises the enable at the
+edge that puts the first operation of a clear or a March on the bus, so the
+enable has one core period to settle before the macro takes that operation.
+The constraints bound the path from the flop's clock pin to 5.36 ns, a period
+less the setup uncertainty, the largest setup time of the BIST pins (0.974 ns
+at slow, characterized up to a slew of 0.595 ns, which bounds the pin's slew),
+the skew limit of 0.6 ns and 5% on-chip variation on both branches of the tree
+(0.35 ns). The enable falls at the edge after the one at which the macro takes
+the last operation, so it never changes at an edge at which the macro takes
+an access and has no hold requirement. A core reset alone drops the enables
+at once, in the middle of a clear or a March, which does no harm because the
+clear that follows the reset writes every word again.
+
+Counted in rising edges of ``clk`` after ``rst_n`` rises, the core reset is
+released after edge 2, the clear puts address 0 on the bus at edge 3 and
+address 255 at edge 258, when ``mem_ready`` also rises. The macros take the
+last write at edge 259, the single-port enable falls at edge 260, and the
+earliest ring write of the intake is taken at edge 262. A check inside the
+chip holds every bench run to the enable's rule.
+
+``mem_ready`` rises with the last write of the clear after a reset, and stays low
 during a BIST run and its clear. The intake writes nothing into the ring while
 it is low, and after a core reset the core side of the input FIFO stays
 cleared until it rises. It rises at the 258th rising edge of ``clk`` after

@@ -5,7 +5,7 @@ source flow/setup.tcl
 
 set mode $::env(MODE)
 with_output_to_variable sdc_messages {
-    read_sdc constraints/$mode.sdc
+    read_sdc $::env(MODE_CONSTRAINTS)/$mode.sdc
 }
 with_output_to_variable setup_messages {
     check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks
@@ -72,7 +72,24 @@ foreach pin $endpoints {
 if {[dict size $held]} {
     puts "Constraints ($mode): [dict size $held] registers with a constant clock, $held_endpoints endpoints of theirs or fed by them alone"
 }
-if {[regexp {WARNING|ERROR} $sdc_messages] || [llength $unbounded] || [llength $unclocked] || [llength $other_lines]} {
+# A bound to a pin that ends no path makes it an end, and the timer warns that paths through it are
+# cut there. The macros' BIST enables lead nowhere onwards, so that warning alone passes.
+set sdc_problems {}
+foreach line [split $sdc_messages "\n"] {
+    if {[regexp {STA-3441\].*paths end at '([^']+)'} $line -> pin] && [string match "*.u_macro/*_BIST_EN" $pin]} {
+        continue
+    }
+    if {[regexp {WARNING|ERROR} $line]} {
+        lappend sdc_problems $line
+    }
+}
+if {[llength $sdc_problems] || [llength $unbounded] || [llength $unclocked] || [llength $other_lines]} {
+    foreach line $sdc_problems {
+        puts "Constraints ($mode): $line"
+    }
+    foreach pin [concat $unbounded $unclocked] {
+        puts "Constraints ($mode): no bound or clock at $pin"
+    }
     puts "Constraints ($mode): failed"
     exit 1
 }

@@ -24,7 +24,7 @@ report_clock_latency -scenes func_slow
 # constraints are read again with the tree built.
 set ::clock_tree_built 1
 foreach mode $::all_modes {
-    read_sdc -mode $mode constraints/$mode.sdc
+    read_sdc -mode $mode $::env(MODE_CONSTRAINTS)/$mode.sdc
 }
 set_mode func
 estimate_parasitics -placement

@@ -94,7 +94,7 @@ foreach lib [concat $::env(SLOW_LIBS) $::env(SLOW_MACRO_LIBS)] {
 }
 source $::env(PLATFORM)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/scan_shift.sdc
+read_sdc $::env(MODE_CONSTRAINTS)/scan_shift.sdc
 unset_timing_derate
 set_routing_layers -signal Metal2-Metal5
 estimate_parasitics -placement

@@ -130,7 +130,7 @@ if {$view eq "lef"} {
 
 } elseif {$view eq "sdc"} {
     set mode $::env(MODE)
-    read_sdc constraints/$mode.sdc
+    read_sdc $::env(MODE_CONSTRAINTS)/$mode.sdc
     write_sdc $out/${view_name}_$mode.sdc
     stamp $out/${view_name}_$mode.sdc # ""
 

@@ -8,7 +8,7 @@ foreach lib [concat $::env(TYP_LIBS) $::env(TYP_MACRO_LIBS)] {
 }
 source $::env(PLATFORM)/setRC.tcl
 set ::clock_tree_built 1
-read_sdc constraints/func.sdc
+read_sdc $::env(MODE_CONSTRAINTS)/func.sdc
 extract_parasitics -ext_model_file $::env(PLATFORM)/rcx_patterns.rules -for_timing
 
 # the clock's period in seconds, from the constraints' nanoseconds

@@ -17,7 +17,7 @@ source $::env(PLATFORM)/setRC.tcl
 # scene, so hold in the scan modes is padded as well as in the functional ones.
 proc read_modes {modes} {
     foreach mode $modes {
-        read_sdc -mode $mode constraints/$mode.sdc
+        read_sdc -mode $mode $::env(MODE_CONSTRAINTS)/$mode.sdc
     }
     foreach mode $modes {
         define_scene ${mode}_slow -mode $mode -liberty $::slow_libs

@@ -222,8 +222,8 @@ def loop_update(state, error, zero, kp, ki, hold=False):
     freq, rate = state
     if zero or hold:
         return state, freq
-    rate = to_signed(rate + ((error * ki) >> 12), 32)
-    freq = to_signed(freq + rate + ((error * kp) >> 8), 32)
+    rate = max(-(1 << 31), min((1 << 31) - 1, rate + error * ki))
+    freq = to_signed(freq + ((rate + 16 * error * kp + (1 << 11)) >> 12), 32)
     return (freq, rate), freq
 
 

@@ -361,21 +361,38 @@ class Correlator:
         return i_value, q_value
 
 
-def make_tracking(num_channels):
-    run = Run("tracking", num_channels)
-    phases = {6: 4, 45: 17}
-    run.set_config([(model.REG_KP, TRACKING_KP), (model.REG_KI, TRACKING_KI)]
-                   + code_phase_writes(phases) + [(model.REG_CTRL, 0x0001)])
-    correlators = [Correlator(*parameters) for parameters in TRACKING_CHANNELS]
-
+def closed_loop_files(run, tracked):
+    """channels.hex and sine.hex, from which the bench rebuilds the tracked channels' frames."""
     channel_words = []
-    for channel, amplitude, phase, frequency, drift in TRACKING_CHANNELS:
+    for channel, amplitude, phase, frequency, drift in tracked:
         channel_words.append((channel << 56) | (amplitude << 32) | phase)
         channel_words.append(((frequency & 0xFFFFFFFF) << 32) | (drift & 0xFFFFFFFF))
     run.extra_files["channels.hex"] = (
         channel_words, "tracked channels {channel, 0, amplitude, phase}, {frequency, drift}")
     run.extra_files["sine.hex"] = ([value & 0xFFFF for value in SINE_TABLE],
                                    "S[t] = round(16384 sin(2 pi t / 256))")
+    return [Correlator(*parameters) for parameters in tracked]
+
+
+def closed_loop_epoch(run, correlators, residuals):
+    """One frame per tracked channel from its latest frequency word, then a DRAIN."""
+    for correlator in correlators:
+        channel = correlator.channel
+        nco = run.last_freq[channel]
+        residuals[channel].append((correlator.frequency - nco) / 65536.0)
+        i_value, q_value = correlator.subsum(nco)
+        if model.code_bit(run.chip.code_phase[channel], run.epoch[channel]):
+            i_value, q_value = -i_value, -q_value
+        run.frame(channel, i_value, q_value)
+    run.drain()
+
+
+def make_tracking(num_channels):
+    run = Run("tracking", num_channels)
+    phases = {6: 4, 45: 17}
+    run.set_config([(model.REG_KP, TRACKING_KP), (model.REG_KI, TRACKING_KI)]
+                   + code_phase_writes(phases) + [(model.REG_CTRL, 0x0001)])
+    correlators = closed_loop_files(run, TRACKING_CHANNELS)
 
     residuals = {correlator.channel: [] for correlator in correlators}
     for epoch in range(TRACKING_EPOCHS):
@@ -383,18 +400,55 @@ def make_tracking(num_channels):
             run.spi_write(model.REG_CTRL, 0x0005)
         if epoch == TRACKING_HOLD.stop:
             run.spi_write(model.REG_CTRL, 0x0001)
-        for correlator in correlators:
-            channel = correlator.channel
-            nco = run.last_freq[channel]
-            residuals[channel].append((correlator.frequency - nco) / 65536.0)
-            i_value, q_value = correlator.subsum(nco)
-            if model.code_bit(run.chip.code_phase[channel], run.epoch[channel]):
-                i_value, q_value = -i_value, -q_value
-            run.frame(channel, i_value, q_value)
-        run.drain()
+        closed_loop_epoch(run, correlators, residuals)
     run.residuals = residuals
     run.finish()
     return run
+
+
+# Pull-in from a constant tone on one channel. The tone lies on the positive side, where the
+# floored integral of releases 2.1 and 2.2 leaves an error below 4096 / KI standing for ever.
+PULL_IN_CHANNEL = 22
+PULL_IN_CODE_PHASE = 13
+PULL_IN_TONE = (PULL_IN_CHANNEL, 12000, 0x9C000000, int(3.9 * 65536), 0)
+PULL_IN_KP = 0x0400
+PULL_IN_EPOCHS = 1500
+
+# The bench holds the same two numbers.
+PULL_IN_SETTLED_EPOCH = 1300
+PULL_IN_RESIDUAL_LIMIT = 0.02
+
+
+def pull_in(name, num_channels, ki):
+    run = Run(name, num_channels)
+    run.set_config([(model.REG_KP, PULL_IN_KP), (model.REG_KI, ki),
+                    (model.REG_CODE_PHASE + PULL_IN_CHANNEL, PULL_IN_CODE_PHASE),
+                    (model.REG_CTRL, 0x0001)])
+    correlators = closed_loop_files(run, [PULL_IN_TONE])
+
+    residuals = {PULL_IN_CHANNEL: []}
+    for epoch in range(PULL_IN_EPOCHS):
+        closed_loop_epoch(run, correlators, residuals)
+    run.residuals = residuals
+    run.finish()
+
+    settled = residuals[PULL_IN_CHANNEL][PULL_IN_SETTLED_EPOCH:]
+    worst = max(settled, key=abs)
+    run.worst_residual = worst
+    if abs(worst) >= PULL_IN_RESIDUAL_LIMIT:
+        epoch = PULL_IN_SETTLED_EPOCH + settled.index(worst)
+        raise AssertionError("%s: the model's residual is %.4f bin at epoch %d, limit %.2f bin "
+                             "from epoch %d on" % (name, worst, epoch, PULL_IN_RESIDUAL_LIMIT,
+                                                   PULL_IN_SETTLED_EPOCH))
+    return run
+
+
+def make_pull_in(num_channels):
+    return pull_in("pull_in", num_channels, 0x0040)
+
+
+def make_pull_in_ki0(num_channels):
+    return pull_in("pull_in_ki0", num_channels, 0x0000)
 
 
 def make_spi(num_channels):
@@ -689,6 +743,42 @@ def blockers(run, channels, signals):
     tone_epoch(run, channels, signals, first_gap=2)
 
 
+# Strong constant tones far above and below 0 bins at KI = 0xFFFF, on two channels that the run does
+# not use otherwise. The generator refuses to write vectors in which rate does not reach both
+# limits and stay there for at least one more update.
+RATE_LIMIT_TONES = {36: (100.3, 20000, 0.1), 37: (-100.3, 20000, 0.6)}
+RATE_LIMIT_EPOCHS = 5
+RATE_MAX = (1 << 31) - 1
+RATE_MIN = -(1 << 31)
+
+
+def rate_limits(run):
+    """Drive one channel's rate into each limit; return the updates limited per channel."""
+    channels = list(RATE_LIMIT_TONES)
+    high, low = channels
+    limit = {high: RATE_MAX, low: RATE_MIN}
+    run.spi_write(model.REG_KI, 0xFFFF)
+
+    rate = {channel: run.chip.loop_state[channel][1] for channel in channels}
+    limited = dict.fromkeys(channels, 0)
+    for epoch in range(RATE_LIMIT_EPOCHS):
+        first = len(run.outputs)
+        tone_epoch(run, channels, RATE_LIMIT_TONES, first_gap=2)
+        run.drain()
+        for channel, result in run.outputs[first:]:
+            unlimited = rate[channel] + result["error"] * run.chip.ki
+            rate[channel] = run.chip.loop_state[channel][1]
+            if unlimited != rate[channel] == limit[channel]:
+                limited[channel] += 1
+
+    if rate != limit or min(limited.values()) < 2:
+        raise AssertionError("%s: rate ends at %d and %d after %d and %d limited updates, "
+                             "expected %d and %d after at least 2 each"
+                             % (run.name, rate[high], rate[low], limited[high], limited[low],
+                                RATE_MAX, RATE_MIN))
+    return limited
+
+
 def make_errors(num_channels):
     run = Run("errors", num_channels)
     generator = random.Random(707)
@@ -749,6 +839,8 @@ def make_errors(num_channels):
     run.drain()
 
     run.read_counters()
+
+    run.rate_limited = rate_limits(run)
     run.finish()
     return run
 
@@ -764,6 +856,8 @@ RUNS = {
     "reset_spi": make_reset_spi,
     "mbist": make_mbist,
     "errors": make_errors,
+    "pull_in": make_pull_in,
+    "pull_in_ki0": make_pull_in_ki0,
 }
 
 
@@ -780,12 +874,18 @@ def main():
         run = RUNS[name](arguments.channels)
         write_run(run, out)
         zero = sum(1 for _, result in run.outputs if result["zero"])
-        print("%-10s %4d entries %4d checked outputs %4d updates %3d zero"
+        print("%-11s %4d entries %4d checked outputs %4d updates %3d zero"
               % (name, len(run.entries), len(run.expect), len(run.outputs), zero))
         if name == "tracking" and arguments.verbose:
             for channel, values in run.residuals.items():
                 print("  channel %d residual (bins): %s"
                       % (channel, " ".join("%.2f" % value for value in values[::4])))
+        if name == "errors":
+            print("  rate limited: %s" % ", ".join("channel %d %d updates" % item
+                                                   for item in run.rate_limited.items()))
+        if name.startswith("pull_in"):
+            print("  worst residual from epoch %d on: %+.4f bin"
+                  % (PULL_IN_SETTLED_EPOCH, run.worst_residual))
     return 0
 
 

@@ -156,7 +156,7 @@ def check_directed():
     for epoch, (i_value, q_value) in enumerate([(1000, 0), (0, 1000)]):
         chip.receive_run(3, model.input_header(9, epoch), i_value, q_value)
         _, result = chip.dispatch()
-    expect(not result["zero"] and result["freq"] == 0x1DB3, "history before the reset")
+    expect(not result["zero"] and result["freq"] == 0x1DB7, "history before the reset")
     chip.reset_core()
     chip.write_register(model.REG_CTRL, 0x0001)
     chip.receive_run(3, model.input_header(9, 0), 0, 0)
@@ -189,8 +189,15 @@ def check_directed():
            "CORDIC at -90 degrees")
     print("CORDIC against atan2: worst %d LSB of 2^-16 cycle" % worst)
 
-    # loop arithmetic, floor shifts and wrap
-    expect(model.loop_update((0, 0), -1, False, 64, 4) == ((-2, -1), -2), "loop floor shifts")
+    # loop arithmetic: exact integral, one rounding, saturation and wrap
+    expect(model.loop_update((0, 0), -1, False, 64, 4) == ((0, -4), 0), "loop integral exact")
+    expect(model.loop_update((0, 0), 1, False, 0, 1) == ((0, 1), 0), "smallest error moves rate")
+    expect(model.loop_update((0, 0), 1, False, 128, 0) == ((1, 0), 1), "half rounds up")
+    expect(model.loop_update((0, 0), -1, False, 128, 0) == ((0, 0), 0), "minus half rounds up")
+    expect(model.loop_update((0, 2048), 0, False, 0, 0) == ((1, 2048), 1), "rate half rounds up")
+    expect(model.loop_update((0, 1024), 1, False, 64, 0) == ((1, 1024), 1), "steps rounded together")
+    expect(model.loop_update((0, 0x7FFFFFF0), 1000, False, 0, 65535)[0][1] == 0x7FFFFFFF,
+           "rate saturates")
     state, freq = model.loop_update((0x7FFFFFFF, 0), 256, False, 256, 0)
     expect(freq == -0x80000000 + 255, "loop wraps mod 2^32")
 

@@ -1,7 +1,8 @@
 // Second-order frequency loop. Each result reads its channel's state word
-// {rate, freq} from the loop SRAM, applies rate += (e*ki) >>> 12 and
-// freq += rate + (e*kp) >>> 8, writes the word back and queues the output
-// frame. One 18x16 multiplier serves both gains in consecutive cycles.
+// {rate, freq} from the loop SRAM, adds e*ki to rate with saturation, adds
+// rate and 16*e*kp, rounded once to freq's unit, to freq, writes the word back
+// and queues the output frame. One 18x16 multiplier serves both gains in
+// consecutive cycles.
 
 module freq_loop (
     input  wire        clk,
@@ -60,13 +61,15 @@ module freq_loop (
     reg         stage5;
     reg         push;
 
-    reg signed [18:0] low_part;
+    reg signed [26:0] low_part;
     reg signed [26:0] high_part;
-    reg signed [26:0] product;
+    reg signed [34:0] product;
 
     reg  [31:0] freq_old;
     reg  [31:0] rate_new;
-    reg  [31:0] freq_partial;
+    /* verilator lint_off UNUSEDSIGNAL */
+    reg  [38:0] step_sum;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     // clock gate
     assign loop_idle = !(stage1 || stage2 || stage3 || stage4 || stage5 || push);
@@ -103,18 +106,22 @@ module freq_loop (
     wire signed [17:0] error_signed = error;
     wire signed  [8:0] gain_low = {1'b0, gain[7:0]};
     wire signed  [8:0] gain_high = {1'b0, gain[15:8]};
-    /* verilator lint_off UNUSEDSIGNAL */
     wire signed [26:0] partial_low = error_signed * gain_low;
-    /* verilator lint_on UNUSEDSIGNAL */
     wire signed [26:0] partial_high = error_signed * gain_high;
 
-    // product holds (e * gain) >>> 8, which is exactly high + (low >>> 8),
-    // so the low byte of e * gain[7:0] is dropped before the adder.
-    wire signed [26:0] product_sum = high_part + {{8{low_part[18]}}, low_part};
+    // product holds e * gain in full
+    wire signed [34:0] product_sum = {high_part, 8'd0} + {{8{low_part[26]}}, low_part};
 
-    wire [31:0] integral_step = {{9{product[26]}}, product[26:4]};
-    wire [31:0] proportional_step = {{5{product[26]}}, product};
-    wire [31:0] freq_new = freq_partial + proportional_step;
+    // rate saturates at the signed 32-bit limits
+    wire signed [31:0] rate_old = ram_rdata[63:32];
+    wire signed [35:0] rate_sum = {{4{rate_old[31]}}, rate_old} + {product[34], product};
+    wire rate_high = !rate_sum[35] && (rate_sum[34:31] != 4'b0000);
+    wire rate_low = rate_sum[35] && (rate_sum[34:31] != 4'b1111);
+    wire [31:0] rate_limited = rate_high ? 32'h7FFF_FFFF : rate_low ? 32'h8000_0000 : rate_sum[31:0];
+
+    // Both steps are summed in rate's unit and rounded once, so that a
+    // proportional step below one unit of freq still counts.
+    wire [31:0] freq_new = freq_old + {{5{step_sum[38]}}, step_sum[38:12]};
 
     // A held loop (zero window or loop hold) skips the write, so the state stays as read. The
     // phase keeps the zero-window decision alone.
@@ -135,12 +142,12 @@ module freq_loop (
             ram_we <= 1'b0;
             ram_addr <= 8'd0;
             ram_wdata <= 64'd0;
-            low_part <= 19'sd0;
+            low_part <= 27'sd0;
             high_part <= 27'sd0;
-            product <= 27'sd0;
+            product <= 35'sd0;
             freq_old <= 32'd0;
             rate_new <= 32'd0;
-            freq_partial <= 32'd0;
+            step_sum <= 39'd0;
             wr_data <= 61'd0;
         end else begin
             stage1 <= res_valid;
@@ -173,7 +180,7 @@ module freq_loop (
             end
 
             if (stage1 || stage2) begin
-                low_part <= partial_low[26:8];
+                low_part <= partial_low;
                 high_part <= partial_high;
             end
             if (stage2 || stage3) begin
@@ -182,11 +189,11 @@ module freq_loop (
 
             if (stage3) begin
                 freq_old <= ram_rdata[31:0];
-                rate_new <= ram_rdata[63:32] + integral_step;
+                rate_new <= rate_limited;
             end
 
             if (stage4) begin
-                freq_partial <= freq_old + rate_new;
+                step_sum <= {{7{rate_new[31]}}, rate_new} + {product, 4'd0} + 39'd2048;
             end
 
             if (stage5) begin

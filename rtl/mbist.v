@@ -202,8 +202,10 @@ module mbist #(
             bist_check <= 1'b0;
             bist_clear <= 1'b0;
         end else begin
-            single_port_bist_en <= next_single_en;
-            two_port_bist_en <= next_two_en;
+            // An enable falls one cycle after the last operation on the bus, never at the edge that
+            // takes it, because the macros time no hold on their BIST enable.
+            single_port_bist_en <= next_single_en | (single_port_bist_en & (bist_we | bist_re));
+            two_port_bist_en <= next_two_en | (two_port_bist_en & (bist_we | bist_re));
             bist_port <= phase_b;
             bist_we <= next_we;
             bist_re <= next_re;

@@ -7,6 +7,7 @@ design = "design.json"
 [vars]
 flow = "build/fll_chip"
 config = "fll_chip"
+mode_constraints = "frozen/release-2.1/constraints"
 
 [decks]
 extra_rules = false

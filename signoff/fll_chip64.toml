@@ -6,6 +6,7 @@ design = "designs/fll_chip64.json"
 [vars]
 flow = "build/fll_chip64"
 config = "fll_chip64"
+mode_constraints = "frozen/release-2.1/constraints"
 
 [decks]
 extra_rules = false

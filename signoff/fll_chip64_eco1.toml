@@ -7,6 +7,7 @@ design = "designs/fll_chip64_eco1.json"
 [vars]
 flow = "build/fll_chip64_eco1"
 config = "fll_chip64_eco1"
+mode_constraints = "frozen/release-2.1/constraints"
 
 [decks]
 extra_rules = false

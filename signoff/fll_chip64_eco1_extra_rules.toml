@@ -8,6 +8,7 @@ patience = 4
 [vars]
 flow = "build/fll_chip64_eco1"
 config = "fll_chip64_eco1"
+mode_constraints = "frozen/release-2.1/constraints"
 
 [decks]
 extra_rules = true

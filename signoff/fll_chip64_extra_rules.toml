@@ -8,6 +8,7 @@ patience = 4
 [vars]
 flow = "build/fll_chip64"
 config = "fll_chip64"
+mode_constraints = "frozen/release-2.1/constraints"
 
 [decks]
 extra_rules = true

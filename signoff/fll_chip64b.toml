@@ -6,6 +6,7 @@ design = "designs/fll_chip64b.json"
 [vars]
 flow = "build/fll_chip64b"
 config = "fll_chip64b"
+mode_constraints = "constraints"
 
 [decks]
 extra_rules = false
@@ -37,7 +38,15 @@ top = "fll_tb"
 files = ["tb/fll_tb.sv", "tb/inside_checks.sv"]
 defines = ["INSIDE_CHECKS"]
 timescale = "1ns/1ps"
-plusargs = ["+test=smoke", "+test=reset_core", "+test=reset_link", "+test=test_mode"]
+plusargs = ["+test=smoke", "+test=reset_core", "+test=reset_link", "+test=test_mode", "+test=mbist"]
+
+# closed-loop pull-in from a constant tone, with and without the integral path, which the main
+# bench has no room for
+[[extra_bench]]
+top = "fll_tb"
+files = ["tb/fll_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+test=pull_in", "+test=pull_in_ki0"]
 
 # memories, simulated by the project's own models, which can hold a stuck write-data bit for the
 # BIST fault run

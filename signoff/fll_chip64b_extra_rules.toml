@@ -7,6 +7,7 @@ patience = 4
 [vars]
 flow = "build/fll_chip64b"
 config = "fll_chip64b"
+mode_constraints = "constraints"
 
 [decks]
 extra_rules = true

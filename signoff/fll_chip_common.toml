@@ -1,6 +1,7 @@
 # Settings that every configuration shares. Each configuration's own file names its limits, design
-# file, build folder ($flow), view names ($config), the bench with checks inside the chip and the
-# memories' simulation models, which come from the sources that it builds from.
+# file, build folder ($flow), view names ($config), the folder of its mode constraints
+# ($mode_constraints), the bench with checks inside the chip and the memories' simulation models,
+# which come from the sources that it builds from.
 
 [files]
 synth = "$flow/synth.v"
@@ -29,19 +30,19 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["$mode_constraints/func.sdc"]
 
 [[mode]]
 name = "mbist"
-sdc = ["constraints/mbist.sdc"]
+sdc = ["$mode_constraints/mbist.sdc"]
 
 [[mode]]
 name = "scan_shift"
-sdc = ["constraints/scan_shift.sdc"]
+sdc = ["$mode_constraints/scan_shift.sdc"]
 
 [[mode]]
 name = "scan_capture"
-sdc = ["constraints/scan_capture.sdc"]
+sdc = ["$mode_constraints/scan_capture.sdc"]
 
 # power-virus workload
 [power]

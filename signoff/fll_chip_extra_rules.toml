@@ -7,6 +7,7 @@ patience = 4
 [vars]
 flow = "build/fll_chip"
 config = "fll_chip"
+mode_constraints = "frozen/release-2.1/constraints"
 
 [decks]
 extra_rules = true

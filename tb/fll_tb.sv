@@ -72,6 +72,15 @@ module fll_tb;
     void'($value$plusargs("period_ns=%f", core_period));
   end
 
+  function automatic logic pull_in_run();
+    return test_name == "pull_in" || test_name == "pull_in_ki0";
+  endfunction
+
+  // runs whose frames the bench rebuilds from the chip's frequency words
+  function automatic logic closed_loop();
+    return test_name == "tracking" || pull_in_run();
+  endfunction
+
   // Every reset, spi_cs_n included, starts inactive and is asserted before
   // the first clock edge, so that the asynchronous clears see an edge
   // whatever state the flops start in.
@@ -170,11 +179,15 @@ module fll_tb;
   // overall limit only catches a script that never ends.
   localparam real STALL_NS = 150000.0;
   localparam real RUN_LIMIT_NS = 5.0e6;
+  localparam real PULL_IN_RUN_LIMIT_NS = 12.0e6;
   real progress_ns = 0.0;
 
   initial begin
-    #(RUN_LIMIT_NS);
-    fail("watchdog: run limit reached");
+    real limit_ns;
+    #0.2;
+    limit_ns = pull_in_run() ? PULL_IN_RUN_LIMIT_NS : RUN_LIMIT_NS;
+    #(limit_ns - 0.2);
+    fail($sformatf("watchdog: run limit of %0.1f ms reached", limit_ns / 1.0e6));
     finish_run();
   end
 
@@ -394,6 +407,11 @@ module fll_tb;
   int outcome [0:255];
   logic write_sets_hold [0:255];
 
+  // Once a channel of a closed-loop run misses expect.hex, its next frames are built from the
+  // wrong frequency word, so every later result differs too. Only its first mismatch is reported
+  // and the rest are counted, which lets the run reach its own checks.
+  int loop_mismatches [0:255];
+
   function automatic int find_expect(input int channel, input int from);
     for (int k = from; k <= expect_count; k++) begin
       if (int'(expect_words[k][63:56]) == channel) begin
@@ -410,6 +428,7 @@ module fll_tb;
       unchecked_seen[channel] = 0;
       last_frequency[channel] = 32'h0;
       outcome[channel] = OUTCOME_OPEN;
+      loop_mismatches[channel] = 0;
     end
     for (int k = 0; k < MAX_ENTRIES; k++) begin
       other_of[k] = 0;
@@ -480,8 +499,13 @@ module fll_tb;
                        channel, results_seen[channel], position, frame, expected));
       end
     end else if (frame !== expected) begin
-      fail($sformatf("channel %0d result %0d (expect.hex entry %0d): got %h, expected %h",
-                     channel, results_seen[channel], position, frame, expected));
+      if (closed_loop()) begin
+        loop_mismatches[channel]++;
+      end
+      if (loop_mismatches[channel] <= 1) begin
+        fail($sformatf("channel %0d result %0d (expect.hex entry %0d): got %h, expected %h",
+                       channel, results_seen[channel], position, frame, expected));
+      end
     end
     next_expect[channel] = find_expect(channel, position + 1);
     last_frequency[channel] = frame[47:16];
@@ -616,6 +640,31 @@ module fll_tb;
     end
   endtask
 
+  // residual limit of the pull-in runs, from the settled epoch on
+  localparam int PULL_IN_SETTLED_EPOCH = 1300;
+  localparam real PULL_IN_RESIDUAL_LIMIT = 0.02;
+  int settled_epochs = 0;
+  real worst_residual = 0.0;
+  int worst_residual_epoch = 0;
+
+  function automatic real magnitude(input real value);
+    return value < 0.0 ? -value : value;
+  endfunction
+
+  // residual in bins, from the correlator's tone and the chip's latest frequency word
+  task automatic judge_residual(input int channel);
+    int difference;
+    real residual;
+
+    difference = track_frequency[channel] - last_frequency[channel];
+    residual = real'(difference) / 65536.0;
+    if (settled_epochs == 0 || magnitude(residual) > magnitude(worst_residual)) begin
+      worst_residual = residual;
+      worst_residual_epoch = track_epoch[channel];
+    end
+    settled_epochs++;
+  endtask
+
   // Rebuilds a tracking frame from the chip's latest frequency word
   task automatic track_frame(inout logic [63:0] entry);
     int channel;
@@ -638,6 +687,9 @@ module fll_tb;
                      channel, track_epoch[channel], rebuilt, entry));
     end
     entry = rebuilt;
+    if (pull_in_run() && track_epoch[channel] >= PULL_IN_SETTLED_EPOCH) begin
+      judge_residual(channel);
+    end
     track_phase[channel] += (track_frequency[channel] - last_frequency[channel]) << 8;
     track_frequency[channel] += track_drift[channel];
     track_epoch[channel]++;
@@ -647,7 +699,7 @@ module fll_tb;
     int run_length;
     int gap;
 
-    if (test_name == "tracking" && tracked[entry[47:40]] != 0) begin
+    if (closed_loop() && tracked[entry[47:40]] != 0) begin
       track_frame(entry);
     end
     run_length = (entry[63:60] == 4'd0) ? 3 : int'(entry[63:60]);
@@ -1551,6 +1603,22 @@ module fll_tb;
         $display("FIGURE power_to_ns %0d", int'($ceil(epoch_last[last_epoch])));
       end
     end
+    if (pull_in_run()) begin
+      if (settled_epochs == 0) begin
+        fail($sformatf("pull-in: the run ended before epoch %0d, so no residual was judged",
+                       PULL_IN_SETTLED_EPOCH));
+      end else begin
+        $display("pull-in: worst residual %0.4f bin at epoch %0d, over epochs %0d to %0d",
+                 worst_residual, worst_residual_epoch, PULL_IN_SETTLED_EPOCH,
+                 PULL_IN_SETTLED_EPOCH + settled_epochs - 1);
+        $display("FIGURE pull_in_residual_bins %0.4f", magnitude(worst_residual));
+        if (magnitude(worst_residual) >= PULL_IN_RESIDUAL_LIMIT) begin
+          fail($sformatf("pull-in residual %0.4f bin at epoch %0d, limit %0.2f bin from epoch %0d on: the loop did not pull in",
+                         worst_residual, worst_residual_epoch, PULL_IN_RESIDUAL_LIMIT,
+                         PULL_IN_SETTLED_EPOCH));
+        end
+      end
+    end
   endtask
 
   initial begin
@@ -1566,7 +1634,7 @@ module fll_tb;
       code_phase[channel] = 5'd0;
       last_input_edge[channel] = 0.0;
     end
-    if (test_name == "tracking") begin
+    if (closed_loop()) begin
       load_tracking();
     end
     arm_expectations();
@@ -1637,6 +1705,12 @@ module fll_tb;
     endcase
     $display("%s: %0d checked and %0d unchecked result frames, %0d cut by link resets, %0.1f us",
              test_name, checked_received, unchecked_received, frames_cut, $realtime / 1000.0);
+    for (int channel = 0; channel < 256; channel++) begin
+      if (loop_mismatches[channel] > 1) begin
+        fail($sformatf("channel %0d: %0d more results differ from expect.hex after its first mismatch",
+                       channel, loop_mismatches[channel] - 1));
+      end
+    end
     write_outcomes();
     report_figures();
     finish_run();

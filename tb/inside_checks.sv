@@ -2,8 +2,9 @@
 //
 // The checkers are bound to the kit cells that the RTL instantiates. Sign-off simulates a netlist
 // as one flat module in which every standard cell has become its Liberty function, so these cells
-// are not instantiated there and the checks stay out of netlist runs. The flat copy of the RTL
-// that carries sign-off's mutants keeps them under the RTL's instance names.
+// are not instantiated there and their checks stay out of netlist runs. The memory macros remain
+// instances in a netlist, and their checker comes up there too. The flat copy of the RTL that
+// carries sign-off's mutants keeps the cells under the RTL's instance names.
 
 package inside_names;
 
@@ -15,6 +16,14 @@ package inside_names;
     end
     return 1'b0;
   endfunction
+
+endpackage
+
+// counts of the memory port checkers
+package inside_counts;
+
+  int single_port_macros = 0;
+  int two_port_ports = 0;
 
 endpackage
 
@@ -159,6 +168,92 @@ module loop_zero_probe (
 
 endmodule
 
+// A memory port's BIST enable switches the macro between its functional and BIST pins. The macros'
+// Liberty times no hold on it, and the constraints give it only a maximum delay, so it may change
+// right after an edge only if the port took no access at that edge: the enable sampled at an edge
+// with MEN or BIST_MEN set must equal the one sampled at the next. A rise ahead of an access is
+// the setup side, which timing analysis bounds. Both wrappers tie the BIST clock to the functional
+// one. A core reset drops the enable away from any edge, so the edge after it is not judged, and
+// an unknown pin fails from the second edge after rst_n rises, when the core reset is released.
+module bist_enable_check #(
+  parameter string PORT = "A",
+  parameter bit TWO_PORT = 1'b0
+) (
+  input wire CLK,
+  input wire MEN,
+  input wire BIST_EN,
+  input wire BIST_MEN
+);
+
+  int edges = 0;
+  logic reset_seen = 1'b0;
+  logic last_known = 1'b0;
+  logic last_enable = 1'b0;
+  logic last_access = 1'b0;
+  string last_kind = "";
+  real last_ns = 0.0;
+
+  initial begin
+    if (TWO_PORT) begin
+      inside_counts::two_port_ports++;
+    end else begin
+      inside_counts::single_port_macros++;
+    end
+  end
+
+  always @(posedge CLK or negedge fll_tb.rst_n) begin
+    if (!fll_tb.rst_n) begin
+      edges = 0;
+      reset_seen = 1'b1;
+      last_known = 1'b0;
+    end else if (reset_seen) begin
+      if (edges < 2) begin
+        edges++;
+      end
+
+      // judge the edge before
+      if (last_known && last_access && BIST_EN !== last_enable) begin
+        fll_tb.fail($sformatf("BIST enable of port %s at %m went from %b to %b after the %s access at %0.3f ns",
+                              PORT, last_enable, BIST_EN, last_kind, last_ns));
+      end
+
+      // unknown pins
+      last_known = !$isunknown({MEN, BIST_EN, BIST_MEN});
+      if (!last_known && edges == 2) begin
+        fll_tb.fail($sformatf("port %s at %m has MEN %b, BIST_EN %b, BIST_MEN %b after the core reset",
+                              PORT, MEN, BIST_EN, BIST_MEN));
+      end
+      last_enable = BIST_EN;
+      last_access = MEN || BIST_MEN;
+      last_kind = MEN && BIST_MEN ? "functional and BIST" : MEN ? "functional" : "BIST";
+      last_ns = $realtime;
+    end
+  end
+
+endmodule
+
+// Bound to the bench, because a run with no macro has no checker to count. A ring macro holds eight
+// channels, and the loop's state memory adds one.
+module bist_enable_census;
+
+  int single_port_expected;
+
+  initial begin
+    #1.0;
+    single_port_expected = fll_tb.NUM_CHANNELS / 8 + 1;
+    if (inside_counts::single_port_macros != single_port_expected
+        || inside_counts::two_port_ports != 8) begin
+      fll_tb.fail($sformatf("inside checks: BIST enable checked on %0d single-port macros and %0d two-port ports, expected %0d and 8",
+                            inside_counts::single_port_macros, inside_counts::two_port_ports,
+                            single_port_expected));
+    end else begin
+      $display("inside checks: BIST enable checked on %0d single-port macros and %0d two-port ports",
+               inside_counts::single_port_macros, inside_counts::two_port_ports);
+    end
+  end
+
+endmodule
+
 // present only where the RTL's hierarchy stands
 module rtl_marker;
 
@@ -175,3 +270,10 @@ bind sync_cell rtl_marker u_rtl_marker ();
 bind freq_loop loop_zero_probe u_zero_probe (.clk(clk), .res_valid(res_valid),
                                              .res_channel(res_channel), .res_zero(res_zero),
                                              .zero(zero));
+bind RM_IHPSG13_1P_256x64_c2_bm_bist bist_enable_check
+  u_bist_enable_check (.CLK(A_CLK), .MEN(A_MEN), .BIST_EN(A_BIST_EN), .BIST_MEN(A_BIST_MEN));
+bind RM_IHPSG13_2P_256x32_c2_bm_bist bist_enable_check #(.TWO_PORT(1'b1))
+  u_bist_enable_check_a (.CLK(A_CLK), .MEN(A_MEN), .BIST_EN(A_BIST_EN), .BIST_MEN(A_BIST_MEN));
+bind RM_IHPSG13_2P_256x32_c2_bm_bist bist_enable_check #(.PORT("B"), .TWO_PORT(1'b1))
+  u_bist_enable_check_b (.CLK(B_CLK), .MEN(B_MEN), .BIST_EN(B_BIST_EN), .BIST_MEN(B_BIST_MEN));
+bind fll_tb bist_enable_census u_bist_enable_census ();

@@ -27,7 +27,7 @@ if {[catch {
     }
     read_def $::env(CLOCK_DEF)
     set ::clock_tree_built 1
-    read_sdc constraints/func.sdc
+    read_sdc $::env(MODE_CONSTRAINTS)/func.sdc
     read_spef $::env(CLOCK_SPEF)
 
     # The targets are the tree's own, so the derates of the sign-off constraints are taken off.

@@ -28,7 +28,7 @@ read_db $signoff/layout/final.odb
 # The clocks are propagated and the parasitics read behind the SDC, as in sign-off, so that every
 # net's load includes the board loads that the SDC sets.
 set ::clock_tree_built 1
-if {[catch {read_sdc constraints/$mode.sdc} message]} {
+if {[catch {read_sdc $::env(MODE_CONSTRAINTS)/$mode.sdc} message]} {
     fail $run "SDC: $message"
 }
 set_operating_conditions -analysis_type on_chip_variation
