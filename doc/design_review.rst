@@ -8,7 +8,7 @@ errors and mode changes, and the area, timing and power budgets through
 concrete cases, and reported only faults they could show. Rows R1 to R19 come
 from that review. A second review of the revised plan added rows S1 to S4,
 and later reviews of the plan's changes added rows D1 to D7, O1 to O7,
-E1 to E5 and, for revision B of the 64-channel part, B1 to B6.
+E1 to E5 and, for revision B of the 64-channel part, B1 to B6 and L1 to L6.
 All fixes are now part of the design specification and the interface
 specification.
 
@@ -557,3 +557,85 @@ that cover each row (run record "Release 2.2").
      - No bank moved (the fix is a density cap), so the grid is release
        2.1's and the IR hot spots keep their places.
      - Sign-off's grid and IR checks of revision B in the release run.
+
+Review of revision B's loop arithmetic and BIST enables
+--------------------------------------------------------
+
+Revision B's frequency loop floored both of its steps, so a positive error below 4096 / ``KI``
+units stood for ever, and the macros' BIST enables had no timing bound in any mode. The plan's
+new sections "Frequency loop" and "Memory clear" and the constraints of the BIST enables were
+reviewed once, before their layout, by one reviewer who had the requirements, those sections and
+the macros' Liberty. The loop was worked with a model of its arithmetic on constant tones and
+ramps, and the enables edge by edge through the memory clear and the March runs. The units and
+the 8-bin range of ``rate``, the rest states with ``KI`` > 0, the ramps, the enables' rise and the
+order of the two ports' March runs held.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 9 32 30 24
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - L1
+     - minor
+     - With ``KI`` written to 0 after the loop has tracked a ramp, ``rate``
+       keeps adding to ``freq``, so the loop does not rest where ``e * kp``
+       rounds to 0 as the section said (1 Hz/s ramp, ``KP`` = 64: it rests
+       at ``e`` = -67).
+     - The section says that ``rate`` keeps its last value, and gives the
+       first-order rest band only for ``KI`` = 0 since the memory clear.
+     - The text alone. No run writes ``KI`` with 0 while ``rate`` is not
+       0; ``pull_in_ki0`` covers the first-order loop from the clear.
+   * - L2
+     - minor
+     - With the two steps rounded apart, ``e * kp`` below 2^7 moves
+       nothing, so at the reset gains (``KP`` 64, ``KI`` 4) the loop near
+       lock is a double integrator without damping. From a tone 1 bin away
+       it cycles for ever with ``e`` in -1 to 1 and ``freq`` within
+       ±384 units.
+     - ``rate'`` and ``16 * e * kp`` are summed in ``rate``'s unit and
+       rounded once. A model of the loop then rests at ``e`` = 0 at the
+       reset gains.
+     - The model's check of the single rounding; the ``pull_in`` and
+       ``tracking`` runs against the model.
+   * - L3
+     - minor
+     - The widths of the sums were not stated. Rounding ``rate'`` =
+       2^31 - 1 in a 32-bit adder wraps, and ``freq`` steps 16 bins the
+       wrong way.
+     - The section gives 34 bits for ``e * ki``, 35 before ``sat32`` and
+       39 for the rounded sum, as the RTL has them.
+     - The ``errors`` run, which holds ``rate`` at both limits.
+   * - L4
+     - minor
+     - The largest setup time of the BIST pins is 0.9738 ns (``BIST_MEN``,
+       slow), not 0.97 ns, the bound was rounded up, and that figure holds
+       only for slews up to 0.595 ns.
+     - The bound uses 0.974 ns and is rounded down, and the report of the
+       enables fails on a slew beyond 0.595 ns.
+     - ``make bist-enable-timing`` on every configuration.
+   * - L5
+     - minor
+     - A bound that ignores clock latency and budgets only the skew limit
+       misses the on-chip variation of both branches of the tree: with
+       0.6 ns of skew and a 1 ns common trunk the launch clock is 0.82 ns
+       later, and a path at the bound fails by 0.225 ns.
+     - 0.35 ns comes off the bound for 5% on both branches of a tree of at
+       most 3.5 ns, so it is 5.36 ns.
+     - Sign-off's timing of the bound; the own skew script's skew over
+       every sink of the core clock.
+   * - L6
+     - remark
+     - "One cycle after the last operation" can be read as the edge that
+       takes it, and ``mem_ready`` rises one edge before the clear's last
+       write is taken. A core reset drops the enables at once, which the
+       rule does not cover.
+     - The section counts the edges after ``rst_n`` rises (last write on
+       the bus at 258, taken at 259, enable falls at 260, first ring write
+       of the intake at 262) and states the reset case.
+     - The check inside the chip on every macro port in the bench runs with
+       inside checks.
+
