@@ -108,6 +108,24 @@ set_max_delay -ignore_clock_latency\
 set_max_delay -ignore_clock_latency\
     -from [list [get_ports {link_rst_n}]\
            [get_ports {rst_n}]] 7.5190
+set_max_delay -ignore_clock_latency\
+    -to [list [get_pins {u_core.u_fft.g_bank[0].u_bank.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_fft.g_bank[0].u_bank.u_macro/B_BIST_EN}]\
+           [get_pins {u_core.u_fft.g_bank[1].u_bank.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_fft.g_bank[1].u_bank.u_macro/B_BIST_EN}]\
+           [get_pins {u_core.u_fft.g_bank[2].u_bank.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_fft.g_bank[2].u_bank.u_macro/B_BIST_EN}]\
+           [get_pins {u_core.u_fft.g_bank[3].u_bank.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_fft.g_bank[3].u_bank.u_macro/B_BIST_EN}]\
+           [get_pins {u_core.u_loop.u_state_ram.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_ring.g_macro[0].u_ram.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_ring.g_macro[1].u_ram.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_ring.g_macro[2].u_ram.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_ring.g_macro[3].u_ram.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_ring.g_macro[4].u_ram.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_ring.g_macro[5].u_ram.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_ring.g_macro[6].u_ram.u_macro/A_BIST_EN}]\
+           [get_pins {u_core.u_ring.g_macro[7].u_ram.u_macro/A_BIST_EN}]] 5.3600
 set_false_path -hold\
     -from [get_clocks {core_clk}]\
     -to [list [get_clocks {link_clk}]\
@@ -166,23 +184,6 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -
 set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {in_data[2]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {in_data[1]}]
 set_driving_cell -lib_cell sg13g2_buf_4 -pin {X} -input_transition_rise 0.0000 -input_transition_fall 0.0000 [get_ports {in_data[0]}]
-set_case_analysis 0 [get_pins {u_core.u_fft.g_bank[0].u_bank.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_fft.g_bank[0].u_bank.u_macro/B_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_fft.g_bank[1].u_bank.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_fft.g_bank[1].u_bank.u_macro/B_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_fft.g_bank[2].u_bank.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_fft.g_bank[2].u_bank.u_macro/B_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_fft.g_bank[3].u_bank.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_fft.g_bank[3].u_bank.u_macro/B_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_loop.u_state_ram.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_ring.g_macro[0].u_ram.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_ring.g_macro[1].u_ram.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_ring.g_macro[2].u_ram.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_ring.g_macro[3].u_ram.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_ring.g_macro[4].u_ram.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_ring.g_macro[5].u_ram.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_ring.g_macro[6].u_ram.u_macro/A_BIST_EN}]
-set_case_analysis 0 [get_pins {u_core.u_ring.g_macro[7].u_ram.u_macro/A_BIST_EN}]
 set_case_analysis 0 [get_ports {scan_en}]
 set_case_analysis 0 [get_ports {test_mode}]
 set_timing_derate -early 0.9500
