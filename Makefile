@@ -243,7 +243,9 @@ release-hashes-bad: $(BUILD)/final.def $(BUILD)/final.v
 	! cmp -s $(BUILD)/final.def $(BUILD)/hashes-bad/final.def || { echo "no cell was moved"; exit 1; }
 	! (cd $(BUILD)/hashes-bad && sha256sum --check $(abspath $(RELEASE_HASHES)))
 	@echo "The hash check failed on a final DEF with one cell moved, as it must."
-$(BUILD)/gds.sum: $(BUILD)/final.def flow/gds_merge.py flow/metal_fill.py flow/keepout.py flow/check_keepout.py flow/check_sealring.py
+FILL_WIRE_CLEARANCE := $(shell sed -n 's/^set fill_wire_clearance *\([0-9.]*\).*/\1/p' $(LAYOUT_SETTINGS))
+$(BUILD)/gds.sum: $(BUILD)/final.def flow/gds_merge.py flow/metal_fill.py flow/keepout.py flow/check_keepout.py flow/check_sealring.py \
+                  $(LAYOUT_SETTINGS)
 $(BUILD)/final.gds: $(BUILD)/gds.sum
 	$(PYTHON_EXE) flow/gds_merge.py $(BUILD)/final.def $(BUILD)/merged.gds > $(BUILD)/logs/gds_merge.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/gds_merge.log; exit 1)
@@ -254,7 +256,8 @@ $(BUILD)/final.gds: $(BUILD)/gds.sum
 	  -rd width=$${size#* } -rd height=$${size% *} -rd input=$(BUILD)/merged.gds -rd output=$(BUILD)/sealed.gds \
 	  > $(BUILD)/logs/sealring.log 2>&1 || (tail -20 $(BUILD)/logs/sealring.log; exit 1)
 	$(PYTHON_EXE) flow/check_sealring.py $(BUILD)/sealed.gds $(BUILD)/final.def
-	$(PYTHON_EXE) flow/metal_fill.py $(BUILD)/sealed.gds $(BUILD)/final.def $(BUILD)/filled.gds > $(BUILD)/logs/fill.log 2>&1 \
+	FILL_WIRE_CLEARANCE=$(FILL_WIRE_CLEARANCE) \
+	  $(PYTHON_EXE) flow/metal_fill.py $(BUILD)/sealed.gds $(BUILD)/final.def $(BUILD)/filled.gds > $(BUILD)/logs/fill.log 2>&1 \
 	  || (tail -20 $(BUILD)/logs/fill.log; exit 1)
 	@tail -10 $(BUILD)/logs/fill.log
 	$(PYTHON_EXE) flow/check_keepout.py $(BUILD)/filled.gds $(BUILD)/final.def

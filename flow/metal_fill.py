@@ -92,9 +92,14 @@ def outlines(table, key):
 gaps = [(2.0, 2.0, 2.5, 2.5, 0.0, 0.0), (1.1, 1.1, 1.6, 1.6, 0.0, 0.0)]
 metal_passes = [(4.0, 4.0, 5.0, 5.0, 0.0, 0.0)] + gaps
 dense_passes = [(4.5, 4.5, 5.0, 5.0, 0.0, 0.0)] + gaps
+# A configuration's layout settings may bring the fill of Metal1 and Metal2 closer to the wiring,
+# down to the kit's filler space of 0.42 um (fill_wire_clearance).
+dense_clearance = float(os.environ.get("FILL_WIRE_CLEARANCE") or 0.5)
+if dense_clearance < 0.42:
+    sys.exit(f"fill clearance of {dense_clearance} um is below the kit's filler space of 0.42 um")
 metal = [
     # (layer, passes, space to the layer's shapes, space between fills)
-    (8, dense_passes, 0.5, 0.5), (10, dense_passes, 0.5, 0.5), (30, metal_passes, 0.5, 0.5),
+    (8, dense_passes, dense_clearance, 0.5), (10, dense_passes, dense_clearance, 0.5), (30, metal_passes, 0.5, 0.5),
     (50, metal_passes, 0.5, 0.5), (67, metal_passes, 0.5, 0.5),
     (126, [(9.5, 5.0, 12.5, 8.0, 0.0, 0.0), (5.0, 5.0, 8.0, 8.0, 0.0, 0.0)], 3.0, 3.0),
     (134, [(5.0, 9.5, 8.0, 12.5, 0.0, 0.0), (5.0, 5.0, 8.0, 8.0, 0.0, 0.0)], 3.0, 3.0),

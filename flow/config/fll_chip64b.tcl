@@ -38,3 +38,9 @@ set bank_channel_density 20
 
 # routed layout: the inverter that drives the observation gates' enable is sized up (flow/eco.tcl)
 set eco_gate_enable_drive 1
+
+# metal fill
+# Metal1 and Metal2 fill comes to the kit's filler space of 0.42 um from the wiring instead of
+# 0.5 um, because the window of the logic east of the ring column held Metal2 at 24.95% of its area
+# with the wider space, below the kit's 25% (flow/metal_fill.py).
+set fill_wire_clearance 0.42
