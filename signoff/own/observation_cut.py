@@ -6,7 +6,7 @@ import re
 import sys
 
 from netlist import Netlist
-from observation_taps import TREE_CELL, is_buffer, plain
+from observation_taps import TREE_CELL, is_buffer, is_inverter, plain
 
 
 def main():
@@ -26,13 +26,16 @@ def main():
         print("observation cut: FAIL (no observation flop)")
         return 1
 
-    # the scan path runs on through hold padding, so the pins at its end are the ones cut
+    # The scan path runs on through hold padding and repair buffers, inverters among them, so the
+    # pins at its end are the ones cut.
     ends = []
     nets = sorted(outputs)
     for net in nets:
         for name, pin in netlist.loads.get(net, []):
             if pin == "A" and is_buffer(netlist.cells[name]):
                 nets.append(netlist.pins[name]["X"])
+            elif pin == "A" and is_inverter(netlist.cells[name]):
+                nets.append(netlist.pins[name]["Y"])
             else:
                 ends.append((net, name, pin))
 
