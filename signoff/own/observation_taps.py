@@ -145,11 +145,16 @@ class Check:
         return None, None, inversions
 
     def scan_only(self, flop):
-        """Loads of the flop's Q through buffers: scan data pins and the scan-out muxes alone"""
-        for net in self.seen_through_buffers(self.netlist.pins[flop].get("Q")):
+        """Loads of the flop's Q through buffers and inverters, which hold and timing repairs put on
+        the scan path: scan data pins and the scan-out muxes alone"""
+        nets = [self.netlist.pins[flop].get("Q")]
+        for net in nets:
             for name, pin in self.netlist.loads.get(net, []):
                 cell = self.netlist.cells[name]
-                if is_buffer(cell):
+                if pin == "A" and (is_buffer(cell) or is_inverter(cell)) and len(nets) < 64:
+                    output = self.netlist.pins[name].get("Y" if is_inverter(cell) else "X")
+                    if output:
+                        nets.append(output)
                     continue
                 if pin == "SCD" and cell.startswith("sg13g2_sdf"):
                     continue
