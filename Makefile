@@ -441,7 +441,8 @@ fill-timing:
 	rm -rf $(FILL_OUT)
 	mkdir -p $(FILL_OUT)/logs
 	$(PYTHON_EXE) -B signoff/own/fill_bound.py density --gds $(FILL_GDS) --def $(SIGNOFF_OUT)/layout/final.def \
-	  --rules $(FILL_RULES) --out $(FILL_OUT)/density --boxes $(FILL_OUT)/fill_boxes.txt $(FILL_SPEFS) \
+	  --rules $(FILL_RULES) --out $(FILL_OUT)/density --boxes $(FILL_OUT)/fill_boxes.txt \
+	  $(if $(FILL_WIRE_CLEARANCE),--fill-space $(FILL_WIRE_CLEARANCE)) $(FILL_SPEFS) \
 	  > $(FILL_OUT)/logs/density.log 2>&1; status=$$?; cat $(FILL_OUT)/logs/density.log; exit $$status
 	for fill in plain filled; do \
 	  FILL_BOXES=$$(test $$fill = filled && echo $(FILL_OUT)/fill_boxes.txt) FILL_SPEF=$(FILL_OUT)/$$fill.spef \
@@ -469,6 +470,7 @@ fill-timing-bad:
 	mkdir -p $(FILL_BAD)
 	$(PYTHON_EXE) -B signoff/own/fill_bound.py density --scale $(FILL_BAD_SCALE) --gds $(FILL_GDS) \
 	  --def $(SIGNOFF_OUT)/layout/final.def --rules $(FILL_RULES) --out $(FILL_BAD) \
+	  $(if $(FILL_WIRE_CLEARANCE),--fill-space $(FILL_WIRE_CLEARANCE)) \
 	  $(SIGNOFF_OUT)/parasitics/slow_1p08V_125C.spef > $(FILL_BAD)/density.log 2>&1 || { cat $(FILL_BAD)/density.log; exit 1; }
 	grep "added" $(FILL_BAD)/density.log
 	! $(call fill_timing,bad,slow,func,$(FILL_BAD),,$(FILL_BAD)/bad.slow.func.log)

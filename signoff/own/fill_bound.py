@@ -17,8 +17,10 @@ RULE_LEVEL = {"Metal1": 1, "Metal2": 2, "Metal3": 3, "Metal4": 4, "Metal5": 5}
 METALS = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67, "TopMetal1": 126, "TopMetal2": 134}
 FILL_DATATYPE = 22
 # The fill keeps 0.5 um from every shape of its layer (the fill run record, "What we changed in the
-# fill script"), so the band starts there and is as wide again.
-FILL_SPACE = 0.5
+# fill script"), or the configuration's own clearance on Metal1 and Metal2 (--fill-space), so the
+# band starts there and is 0.5 um wide.
+FILL_SPACE = {layer: 0.5 for layer in LAYERS}
+NEAR_WIRING = ("Metal1", "Metal2")
 BAND = 0.5
 SECTIONS = ("*CONN", "*CAP", "*RES", "*INDUC", "*END")
 
@@ -134,7 +136,7 @@ def read_rules(path):
     return tables
 
 
-def neighbour_load(tables, level):
+def neighbour_load(tables, level, space):
     """Load per um that a grounded neighbour at the fill's spacing adds to one side of a wire, in fF/um.
 
     Beyond the minimum spacing the rules give no coupling of their own (second column 0) and keep the
@@ -146,7 +148,7 @@ def neighbour_load(tables, level):
     for (table_level, context), rows in tables.items():
         if table_level != level or context.startswith(("DIAGUNDER", "RESOVER")):
             continue
-        near = [row for row in rows if row[0] <= FILL_SPACE + 1e-9]
+        near = [row for row in rows if row[0] <= space + 1e-9]
         if not near:
             continue
         spacing, coupling, fringe = near[-1]
@@ -156,7 +158,7 @@ def neighbour_load(tables, level):
             worst = {"context": f"Metal {level} {context}", "spacing_um": spacing, "coupling": coupling,
                      "fringe": fringe, "alone": alone, "load_ff_per_um": load}
     if worst is None:
-        sys.exit(f"no rules table of Metal {level} has a spacing at or below {FILL_SPACE} um")
+        sys.exit(f"no rules table of Metal {level} has a spacing at or below {space} um")
     return worst
 
 
@@ -196,13 +198,13 @@ def fill_density(gds, units, boxes, rules, boxes_file=None):
         if position > 0:
             neighbours += fills[names[position - 1]]
         covered = (wires & neighbours).area() / wires.area() if wires.area() else 0.0
-        inner = wires.sized(round(FILL_SPACE * units))
-        band = wires.sized(round((FILL_SPACE + BAND) * units)) - inner
+        inner = wires.sized(round(FILL_SPACE[layer] * units))
+        band = wires.sized(round((FILL_SPACE[layer] + BAND) * units)) - inner
         band_area = band.area() / units ** 2
         fill_area = (fill & band).area() / units ** 2
         near = (fill & inner).area() / units ** 2
         density = fill_area / band_area if band_area else None
-        load = neighbour_load(rules, RULE_LEVEL[layer])
+        load = neighbour_load(rules, RULE_LEVEL[layer], FILL_SPACE[layer])
         result[layer] = {"fill_mm2": fill.area() / units ** 2 / 1e6, "band_mm2": band_area / 1e6, "covered": covered,
                          "fill_in_band_mm2": fill_area / 1e6, "fill_inside_space_um2": near, "density": density,
                          "rule": load, "c_fill_ff_per_um": 2 * (density or 0.0) * load["load_ff_per_um"]}
@@ -336,6 +338,8 @@ def net_totals(path):
 
 
 def density_bound(args):
+    for layer in NEAR_WIRING:
+        FILL_SPACE[layer] = args.fill_space
     os.makedirs(args.out, exist_ok=True)
     start = time.time()
     units, nets, boxes = read_def(args.def_file)
@@ -353,7 +357,7 @@ def density_bound(args):
               f"{density:>8} {entry['covered']:10.3f} {rule['context'] + ' at ' + str(rule['spacing_um']):>26} "
               f"{rule['load_ff_per_um']:8.4f} {entry['c_fill_ff_per_um']:8.4f}")
         if entry["fill_inside_space_um2"] > 1.0:
-            sys.exit(f"{layer}: {entry['fill_inside_space_um2']:.1f} um2 of fill lie closer than {FILL_SPACE} um "
+            sys.exit(f"{layer}: {entry['fill_inside_space_um2']:.1f} um2 of fill lie closer than {FILL_SPACE[layer]} um "
                      "to a signal wire, so the band misses them")
 
     c_fill = {layer: entry["c_fill_ff_per_um"] for layer, entry in layers.items()}
@@ -425,6 +429,8 @@ def main():
     density.add_argument("--rules", required=True, help="extraction rules that sign-off uses")
     density.add_argument("--out", required=True, help="folder for the bounded SPEF and fill_bound.json")
     density.add_argument("--scale", type=float, default=1.0, help="factor on c_fill, for the bad-input run")
+    density.add_argument("--fill-space", type=float, default=0.5,
+                         help="the Metal1 and Metal2 fill's clearance from the wiring (um)")
     density.add_argument("--boxes", help="list of the fill's boxes on every metal, for the extraction")
     density.add_argument("spef", nargs="+", help="sign-off SPEF files")
     extraction = commands.add_parser("extracted", help="corner copies of the extraction with the fill")
