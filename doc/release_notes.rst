@@ -2,6 +2,141 @@
 Chuncheonite-FLL release notes
 ==============================
 
+Release 3.1
+===========
+
+Release 3.1 lays revision B of the 64-channel part (``fll_chip64b``) out again with two mends of
+its RTL and constraints, and replaces the revision B database of release 3.0. The outline, pad ring,
+pins, pin order and package are still those of the release 2.2 die. The release was built from
+commit 8ad9df9 by ``make signoff`` in a clean checkout, and the scan patterns by ``make atpg`` in
+another clean checkout of 76e65f4, whose layout 8ad9df9 keeps (run record "Revision B: the loop's
+rest state and the BIST enables' bound").
+
+Verdict
+-------
+
+``make signoff`` rebuilt the release 2.1 layout to its hashes and gave SIGNOFF PASS for
+``fll_chip64b`` (30 checks, figures recorded), with the frozen check holding pins, pin order and
+outline to release 2.1. Every own check passed but the fill timing and its bad-input run, which
+refused the fill laid 0.42 um from the wiring; with the bound taking the configuration's clearance
+(da0944e) both passed on the same build, so the run itself ended with exit 2 and no later whole run
+was made. ``make atpg`` ended with exit 0: every pattern passed at slow and fast with SDF, and each
+planted fault failed as it must. ``make signoff CONFIG=fll_chip`` gave SIGNOFF PASS with every own
+check passing. Revision B is signed off; the release bars (``make signoff-release``) were not run
+on this build.
+
+Changes since release 3.0
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - Frequency loop arithmetic
+     - ``rate`` is now in 2^-28 bin and takes ``e * ki`` in full, with saturation at the signed
+       32-bit range, and ``rate'`` and ``16 * e * kp`` are rounded once to nearest into ``freq``
+       (design specification, section "Frequency loop"). Release 3.0 floored both steps, so a
+       positive error below 4096 / ``KI`` units stood for ever (up to 4 bins at the reset ``KI``).
+       With ``KI`` > 0 the only rest state on a constant tone is now a zero error, and the loop
+       settles at the reset gains. ``KP``, ``KI`` and the state word keep their meaning and size.
+   * - BIST enables of the macros
+     - The path from the BIST sequencer to the 17 ``BIST_EN`` pins is bounded to 5.36 ns in the
+       ``func`` and ``mbist`` modes, where the case analysis that held the pins constant left it
+       untimed. The sequencer drops an enable at the edge after the one that takes the last
+       operation, so the pin never changes at an edge at which its macro takes an access.
+   * - Bench
+     - The closed-loop runs ``pull_in`` (``KI`` = 64) and ``pull_in_ki0`` (``KI`` = 0) with
+       ``KP`` = 1024 must bring the residual below 0.02 bins from epoch 1,300 on, the ``errors``
+       run holds ``rate`` at both limits, and a check inside the chip holds every macro port's
+       BIST enable to its rule.
+   * - Fill
+     - Revision B's Metal1 and Metal2 fill keeps 0.42 um from the wiring instead of 0.5 um, which
+       lifts the one 800 um window that held 24.95% of Metal2 to 25.59%.
+   * - Released parts' constraints
+     - The 48-channel part, the 2.1 base and the 2.2 ECO time their modes with the mode files they
+       were released with, in ``frozen/release-2.1/constraints``, and all three rebuild to their
+       recorded hashes.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Limit
+     - Release 3.0
+     - Release 3.1
+   * - Setup at slow with OCV, functional and BIST
+     - 0 ns
+     - +0.663 ns
+     - +0.993 ns
+   * - Hold at slow and fast, every mode
+     - 0 ns
+     - +0.303 / +0.099 ns
+     - +0.314 / +0.098 ns
+   * - Skew and insertion at slow (own skew script)
+     - 0.6 / 3.5 ns
+     - 0.250 / 1.990 ns
+     - 0.337 / 2.696 ns
+   * - Power at the power-virus workload, clock network
+     -
+     - 188.9 mW, 11.65 mW
+     - 189.5 mW, 12.81 mW
+   * - Static IR drop at 1.25 times the power-virus power, VDD / VSS
+     - 2%
+     - 1.104% / 0.974%
+     - 1.107% / 0.986%
+   * - Global-route congestion markers
+     - no overflow
+     - 337
+     - 199
+   * - Placed cells / cell area
+     -
+     - 52,823 / 865,356 um2
+     - 53,244 / 869,890 um2
+   * - DRC / LVS
+     - no marker
+     - 0 / 26 of 26 items
+     - 0 / 26 of 26 items
+   * - Stuck-at test coverage, collapsed / uncollapsed
+     - 95%
+     - 96.48% / 96.77%
+     - 96.67% / 96.98%
+
+The update interval and latency (550 and 628 cycles) and the die are unchanged.
+
+Dies of the earlier releases
+----------------------------
+
+The dies of releases 1.3 (48 channels), 2.1 and 2.2 keep the floored loop arithmetic of their
+silicon, and their frozen sources keep it too. With ``KI`` > 0 a positive frequency error below
+4096 / ``KI`` units of 2^-8 bin never moves ``rate``, so the loop can stand off a constant tone for
+ever on the positive side: up to 1,023 units, about 4 bins (15.6 Hz), at the reset ``KI`` of 4, and
+0.25 bins at ``KI`` = 64. In the closed-loop run with ``KP`` = 1024 and ``KI`` = 64 the floored
+loop held 0.074 bins above a tone 3.9 bins off, where revision B holds 0.0044 bins. A host can
+reduce the standing error by raising ``KI``, at the cost of the loop's damping. Their BIST enables
+met the 5.36 ns bound by 2.99 ns (64 channels) and 3.19 ns (48 channels) at slow on their final
+databases, and the enables' fall after the memory clear, which coincides there with the last
+write, reaches the macros 27 ps (2.1 and 2.2) and 125 ps (48 channels) after the write enables'
+hold requirement at fast.
+
+Known limitations
+-----------------
+
+- The dies of the earlier releases keep the floored loop, as above.
+- Revision B's insertion aim of 2.4 ns is missed (2.696 ns), and the builder counts 11 levels of the
+  core tree against the aim of 10, though no sink lies deeper than level 10.
+- The kit's extra DRC rules were not run over this layout.
+- A ``REVISION`` tie output stuck at its own value, and the open output of each pair, leave the
+  denominator by the usual rule; the opposite stuck value of every bit is detected.
+- The logic that only a memory's read data reaches stays ATPG-untestable.
+- The 48-channel part keeps design review row D1 as a limitation.
+
+
 Release 3.0
 ===========
 

@@ -45,3 +45,7 @@ revb-1,2026-12-24,revision B (e785cb1),"first revision B layout, release 2.1 set
 revb-2,2026-12-24,revision B (800c0e6 and the bank channel's cap),"gates' own clock tree and the bank channel's cap; sign-off's timing and electrical groups only (slew of the gate enable 3.18 ns)",,,,0.663,0.000,0.663,0.098,0,,21.363,0.098,0.098,sign-off,release-3.0.rst
 revb-3,2026-12-24,revision B (2439148),"as revb-2 with the gate enable's drivers sized up in the ECO stage, full sign-off before the release (only the rebuilt check failed, no views yet)",52823,865356,52.8,0.663,0.000,0.663,0.099,0,0,21.363,0.099,0.099,sign-off,release-3.0.rst
 release-3.0,2026-12-24,release 3.0 (b564af8),"make signoff (revision B, after the 2.1 layout), clean clone",52823,865356,52.8,0.663,0.000,0.663,0.099,0,0,21.363,0.099,0.099,sign-off,release-3.0.rst
+revb-4,2026-12-25,revision B (loop steps rounded apart; BIST enable bound 6.31 ns with the launch latency),"flow to the final database, the flow's own timing report",,869036,,0.018,0.000,0.018,0.258,0,,,0.116,,flow,loop-and-bist-enables.rst
+revb-5,2026-12-25,revision B (as revb-4; bound 5.72 ns on the data path),"flow to the final database, the flow's own timing report",,866871,,0.691,0.000,0.691,0.293,0,,,0.116,,flow,loop-and-bist-enables.rst
+revb-6,2026-12-25,revision B (76e65f4),"make signoff from a clean checkout before the release (rebuilt, record and one Metal2 density window failed)",53244,869890,53.0,0.993,0.000,0.993,0.314,0,1,20.630,0.098,0.098,sign-off,loop-and-bist-enables.rst
+release-3.1,2026-12-25,release 3.1 (8ad9df9),"make signoff (revision B, after the 2.1 layout), clean clone; fill timing rerun at da0944e",53244,869890,53.0,0.993,0.000,0.993,0.314,0,0,20.630,0.098,0.098,sign-off,loop-and-bist-enables.rst

@@ -9,109 +9,108 @@ correlator on a second link. It is a full IHP SG13G2 chip with 64 channels, 64 p
 macros and about 39,000 synthesized cells, clocked at 132.99 MHz.
 
 The released part is revision B of the 64-channel chip, configuration `fll_chip64b`, released at
-3.0 and the default of every make target. It is an all-layer respin of the release 2.2 die in the
+3.1 and the default of every make target. It is an all-layer respin of the release 2.2 die in the
 same outline, pad ring, pins and package. It carries the loop hold (`CTRL` bit 2) in its RTL, adds
 a `REVISION` register at 0x0F (0x0020) whose bits come from tie-cell pairs that a metal-only change
 can flip, places the spare cells again, gives the observation clock gates a tree of their own and
-keeps cells out of the channel between FFT banks 0 and 1. The earlier parts stay buildable and
-signed off, each rebuilt byte for byte from frozen sources: release 2.2 (`fll_chip64_eco1`, the
-loop hold as metal-only ECO 1 on the release 2.1 layout), its release 2.1 base (`fll_chip64`) and
-the 48-channel part of release 1.3 (`fll_chip`).
+keeps cells out of the channel between FFT banks 0 and 1. Release 3.1 carries its frequency loop's
+integral at full precision with one rounding into the frequency word, so that the loop has no
+standing error on a constant tone, and bounds the path to the memories' BIST enables. The earlier
+parts stay buildable and signed off, each rebuilt byte for byte from frozen sources: release 2.2
+(`fll_chip64_eco1`, the loop hold as metal-only ECO 1 on the release 2.1 layout), its release 2.1
+base (`fll_chip64`) and the 48-channel part of release 1.3 (`fll_chip`). Their loops keep the
+floored arithmetic of their silicon, which can stand off a tone by up to 4 bins (see "Dies of the
+earlier releases" below).
 
 ![Final layout of revision B: the eight ring macros in four pairs down the west side, the loop macro below the empty north-east keep-out, the four FFT banks in the south, and the placed cells between them](runs/fll_chip64b-layout.png)
 
 ## Targets and results
 
-This table is the released part, revision B. Every figure comes from the release 3.0 runs, each
-from its own clean checkout of commit b564af8 (scan patterns: 83a3702, which differs only in `atpg/`) (run record "Release 3.0"), unless the table names
-another run. Sign-off is the machine's `signoff` command. Its verdict on the
-release run of `make signoff` is **SIGNOFF PASS** for `fll_chip64b` (31 checks passed, with
-[frozen] holding pins, pin order and outline to the rebuilt release 2.1 layout), so revision B is
-signed off.
+This table is the released part, revision B at release 3.1. Every figure comes from the release
+run of `make signoff` from a clean checkout of commit 8ad9df9 (scan patterns: `make atpg` from a
+clean checkout of 76e65f4, whose layout 8ad9df9 keeps byte for byte), unless the table names another
+run (run record "Revision B: the loop's rest state and the BIST enables' bound"). Sign-off is the
+machine's `signoff` command. Its verdict on that run is **SIGNOFF PASS** for `fll_chip64b` (30
+checks passed, figures recorded, [frozen] holding pins, pin order and outline to the rebuilt release
+2.1 layout), so revision B is signed off. Every own check of the run passed but the fill timing and
+its bad-input run, which stopped on the fill's new clearance; with that fixed in da0944e both passed
+on the same build (see Status).
 
 | Target | Limit | Measured |
 |---|---|---|
-| Core clock, setup at slow with 5% OCV, every mode | 132.99 MHz (7.519 ns) | +0.663 ns (func and mbist; the aim of +0.670 ns from release 2.2 is missed by 7 ps), +21.363 ns (scan modes, 40 ns) |
-| Hold, slow and fast, every mode | 0 ns | +0.303 ns slow, +0.099 ns fast (worst of all modes; release 2.2: +0.087 ns) |
+| Core clock, setup at slow with 5% OCV, every mode | 132.99 MHz (7.519 ns) | +0.993 ns (func and mbist), +20.630 ns (scan modes, 40 ns) |
+| Hold, slow and fast, every mode | 0 ns | +0.314 ns slow, +0.098 ns fast (worst of all modes) |
 | Clock uncertainty | setup 0.23 ns, hold 50 ps | applied to every clock in every mode (constraints, checked by sign-off) |
-| Setup and hold with the metal fill's load | 0 ns | +0.604 ns and +0.101 ns (own fill timing, worst of two bounds) |
+| Path to the memories' BIST enables (own report, `make bist-enable-timing`) | 5.36 ns from the flop's clock pin | +3.082 ns slow, +4.442 ns fast; worst slew 0.220 ns against the setup tables' 0.595 ns |
+| Setup and hold with the metal fill's load | 0 ns | +0.822 ns and +0.091 ns (own fill timing, worst of two bounds, rerun at da0944e) |
 | Update interval | at most 640 cycles | 550 cycles (bench `workload`) |
 | Update latency | at most 800 cycles | 628 cycles (bench `latency`) |
-| Core clock skew, macros included | 0.6 ns | 0.250 ns slow, 0.115 ns fast (own skew script) |
-| Insertion delay | 3.5 ns | 1.990 ns at slow (own skew script); sign-off's latency 1.88 ns from the pad's output |
-| Clock-pin slew at typical | 150 ps | 101.1 ps |
+| Loop residual after pull-in, `KP` = 1024 | below 0.02 bins from epoch 1,300 | 0.0044 bins (`KI` = 64), 0.0073 bins (`KI` = 0) (bench `pull_in`, `pull_in_ki0`) |
+| Core clock skew, macros included | 0.6 ns | 0.337 ns slow, 0.191 ns fast (own skew script) |
+| Insertion delay | 3.5 ns | 2.696 ns at slow (own skew script); sign-off's latency 2.48 ns |
+| Clock-pin slew at typical | 150 ps | 97.5 ps |
 | Pins, pin order and outline of release 2.1 | kept | kept (sign-off's frozen check against the rebuilt 2.1 layout, 3 of 3 items); the abstract equals release 2.2's byte for byte |
-| Starting utilization | 52% | 52.0% at the floorplan (at most 53.4% with the observation points); sign-off 52.8% |
+| Starting utilization | 52% | 52.0% at the floorplan; sign-off 53.0% |
 | Die | at most 7,480,000 um2, at most 1.3:1, taller than wide | 2489.28 x 3001.32 um, 7,471,126 um2, 1.206:1 |
 | North-east keep-out, one sixteenth of the core | clear on every layer | 497.28 x 498.96 um, no shape on any layer of the final GDS (own keep-out check) |
 | Signal routing | Metal1 to Metal5 | no signal wire above Metal5 in the final DEF (own floorplan check) |
-| Static IR drop at 1.25 x power virus | 2% per rail | VDD 1.104%, VSS 0.974% (own IR report) (188.9 mW at 1x; sign-off 0.883%) |
-| Current density at 1.25 x power virus | the kit's limits | smallest margin 30.5% (own grid current check) |
-| DRC and LVS | no marker | 0 DRC markers, LVS clean (26 of 26 items); 0 with the kit's extra rules over the whole die (run on the pre-release GDS, equal to the release GDS record for record) |
+| Static IR drop at 1.25 x power virus | 2% per rail | VDD 1.107%, VSS 0.986% (own IR report) (189.5 mW at 1x; sign-off 0.886%) |
+| Current density at 1.25 x power virus | the kit's limits | smallest margin 39.2% (own grid current check) |
+| DRC and LVS | no marker | 0 DRC markers, LVS clean (26 of 26 items); the kit's extra rules were not run on this layout |
 | Antennas at the pads (own check) | the kit's ratios | worst margin 2.06x |
-| Mutants, all / control | 85% / 70% | 100% / 95% (30 of 30, 19 of 20; the survivor is proved equal to the RTL) |
+| Mutants, all / control | 85% / 70% | 100% / 95% (the survivor is proved equal to the RTL) |
 | Coverage, lines / branches | 90% / 90% | 99.7% / 99.6% |
-| Synthesized cells | about 39,400 planned, at most 60,000 | 39,254 (52,823 placed with scan, observation, tree, repair and spare cells) |
+| Synthesized cells | about 39,400 planned, at most 60,000 | 39,532 (53,244 placed with scan, observation, tree, repair and spare cells) |
 | Spare cells | 1 to 2% of the cells | 53 groups, 901 cells, all free; the 16 `REVISION` tie cells in one row beside the register file |
-| Scan and memory BIST on the final netlist | pass | 8 chains of 819 or 820 flops shifted through at slow and fast; BIST clean and each of 13 faulty macros found alone |
-| Memory inputs observed by scan (own observation check) | every live input pin | 2,431 pins on 1,469 nets read by 307 XOR trees of at most 8 inputs into observation flops |
-| Stuck-at test coverage | 95% | 96.48% of the collapsed faults and 96.77% of the uncollapsed ones, met (fault coverage 93.11% and 94.04%; release 2.2: 96.63% and 96.90%); no functional flop off the chains |
-| Test program | | chain test, 708 capture patterns, 1 reset pattern, 1 functional pattern with `test_mode` low (5,117 cycles); 584,444 cycles, 23.38 ms per die at 25 MHz (`make atpg`) |
-| Scan patterns on the final netlist | pass | not finished at this record (see Status); the functional pattern passes at slow and fast with SDF (92,106 bits, 5,117 cycles) |
+| Scan and memory BIST on the final netlist | pass | 8 chains of 821 or 822 flops shifted through at slow and fast; BIST clean and each of 13 faulty macros found alone |
+| Memory inputs observed by scan (own observation check) | every live input pin | 2,431 pins on 1,473 nets read by 307 XOR trees of at most 8 inputs into observation flops |
+| Stuck-at test coverage | 95% | 96.67% of the collapsed faults and 96.98% of the uncollapsed ones, met (fault coverage 93.29% and 94.24%); no functional flop off the chains; each `REVISION` bit's opposite stuck value detected (pattern 205) |
+| Test program | | chain test, 718 capture patterns, 1 reset pattern, 1 functional pattern with `test_mode` low (5,117 cycles); 594,106 cycles, 23.76 ms per die at 25 MHz (`make atpg`) |
+| Scan patterns on the final netlist | pass | every pattern passes at slow and fast with SDF and no timing-check violation (4,145,228 bits each); the moved `REVISION` bit fails pattern 205, as it must (`make atpg`, exit 0 in 178 min) |
 
 The memories' power and the drop rest on their typical Liberty data and are estimates (run record
 "IR drop of the 64-channel part").
 
-Revision B's own aims against release 2.2, from the same runs (run record "Release 3.0" has the
-whole table):
+Revision B's own aims against release 2.2, from the same runs:
 
-| Aim | Release 2.2 | Revision B |
-|---|---|---|
-| Insertion at slow at most 2.4 ns (own skew script) | 2.874 ns | 1.990 ns |
-| Skew at slow at most 0.35 ns, macros included | 0.243 ns | 0.250 ns |
-| At most 10 levels of the core clock tree | 12 (tree builder's count), deepest sink at level 10 | 12 (tree builder's count), deepest sink at level 11 behind the discriminator's clock gate; observation flops at level 7 |
-| Hold at fast no worse than +0.087 ns | +0.087 ns | +0.099 ns |
-| Functional setup at least +0.670 ns | +0.670 ns | +0.663 ns |
-| Global-route congestion markers, no overflow | 770 | 337, no overflow |
+| Aim | Release 2.2 | Release 3.0 | Release 3.1 |
+|---|---|---|---|
+| Insertion at slow at most 2.4 ns (own skew script) | 2.874 ns | 1.990 ns | 2.696 ns |
+| Skew at slow at most 0.35 ns, macros included | 0.243 ns | 0.250 ns | 0.337 ns |
+| At most 10 levels of the core clock tree | 12 (builder), deepest sink 10 | 12 (builder), deepest sink 11 | 11 (builder), deepest sink 10 |
+| Hold at fast no worse than +0.087 ns | +0.087 ns | +0.099 ns | +0.098 ns |
+| Functional setup at least +0.670 ns | +0.670 ns | +0.663 ns | +0.993 ns |
+| Global-route congestion markers, no overflow | 770 | 337 | 199, no overflow |
 
-The insertion and skew aims are met. The level aim is missed after three attempts on the clock tree
-(run record "Clock tree of revision B"): the observation flops now hang at level 7, above the
-ungated depth of 9, but the builder still counts 12 levels, and the flops behind the discriminator's
-and the code-phase file's clock gates sit at level 11, one deeper than any sink of release 2.1, while the
-ungated branches keep their 9 levels. Setup misses its aim by 7 ps on a path inside FFT lane 1
-(`square_a` to `p2_low[23]`), whose logic revision B does not change; with the release 2.1
-settings the first revision B layout read +0.685 ns and +0.059 ns of hold at fast.
+The skew, hold, setup and congestion aims are met. The insertion aim, met at release 3.0, is
+missed on this layout: with the same tree settings its ungated flops arrive 0.7 ns later at the
+tree stage, and we did not tune the tree in this release. The builder still counts 11 levels,
+although no sink lies deeper than level 10.
 
 ## Status
 
-Signed off: the release 3.0 run of `make signoff` gave SIGNOFF PASS for revision B; every own check passed and every bad-input run failed as it must (exit 0 after 104 min). The
-run with the release bars (`make signoff-release`) on that build gave SIGNOFF PASS with the release bars (31 checks), nothing open. No pending list is left
-for sign-off. The older parts rebuilt to their recorded hashes and were signed off again in the
-same form: release 2.2 and its 2.1 base (SIGNOFF PASS each) and the 48-channel part (SIGNOFF PASS,
-every own check passing). The figures of this README come from commit b564af8 (release runs) and
-83a3702 (scan patterns).
-
-Not finished at this record: the STIL simulations of both scan-pattern runs (revision B and 2.2)
-on their timed netlists and the planted-fault runs that follow them in `make atpg`. The pattern
-generation, the fault simulation and the functional pattern's timed runs had passed; the detection
-of every `REVISION` bit's opposite stuck value (pattern 143) is read from the generator's class
-list, but the planted bit's own run had not run on it. On the first revision B layout (run table,
-revb-1, the same RTL and pattern generator) the whole `make atpg` had passed: every pattern at slow
-and fast with SDF, and `make atpg-revision-bad` failing the simulation of pattern 128 on the moved
-bit, as it must.
+Signed off: the release run of `make signoff` from a clean checkout of 8ad9df9 gave SIGNOFF PASS for
+revision B (30 checks, figures recorded into `runs/signoff.csv`), after rebuilding the release 2.1
+layout to its hashes. Every own check passed and every bad-input run failed as it must, but the
+fill timing and its bad-input run: the fill's density bound refused the fill that revision B now
+lays 0.42 um from the wiring, where the bound's band began at 0.5 um. The bound takes the
+configuration's clearance since da0944e, and both runs then passed on the same build (every slack
+positive in 24 runs, and both bad inputs failing). That run's `make signoff` itself ended with exit 2
+for those two checks, and no later whole run was made. `make signoff CONFIG=fll_chip` from a clean
+checkout of 8ad9df9 rebuilt the 48-channel part to its hashes, gave SIGNOFF PASS (30 checks) and
+passed every own check (exit 0, 84 min). The 2.1 base rebuilt to its hashes inside the revision B
+run, and the 2.2 ECO to its hashes at 76e65f4; `make signoff CONFIG=fll_chip64_eco1` was not rerun
+for this release. `make signoff-release` was not run on this build.
 
 Known limitations:
 
+- The dies of the earlier releases keep the floored loop, as below.
+- The insertion aim of 2.4 ns is missed, as above; the specification's 3.5 ns holds.
+- The kit's extra DRC rules were not run over this layout, and CI was not timed again after the
+  pull-in runs joined sign-off's coverage and mutant checks (last timed at 0763ecf, 19 min 53 s).
 - The logic that only a memory's read data reaches stays ATPG-untestable, as do the tie cells on
   the memories' constant input pins, which no tree reads.
-- The STIL simulations of revision B's and the 2.2 part's patterns on their final netlists with
-  SDF, and the planted-fault runs after them (`make atpg-revision-bad` among them), had not finished
-  when this record was written, so revision B's patterns are generated and fault simulated but not
-  yet seen to pass on the timed netlist (run record "Release 3.0").
-- The insertion and level aims of revision B's clock tree are missed, as above, and functional
-  setup is 7 ps short of release 2.2's +0.670 ns.
-- 337 congestion markers remain, about 190 of them at the ring column beside the loop macro, which
-  revision B does not touch.
+- 199 congestion markers remain, most of them at the ring column beside the loop macro.
 - The kit gives its current-density limits for 11 years at 105 C and none for 125 C (run record
   "Current density on the supply grid").
 - The fill's effect on timing is bounded by our own timing runs, not by sign-off's extraction.
@@ -128,6 +127,21 @@ customer needs to package the die, tell the dies apart by `REVISION` and move a 
 metal-only change. The hand-off views of every part name their cell `fll_chip`, so an integration
 library holds one part's views at a time.
 
+## Dies of the earlier releases
+
+The dies of release 1.3 (48 channels), 2.1 and 2.2 keep the floored loop arithmetic that their
+frozen sources hold: `rate' = rate + ((e * ki) >>> 12)` and `freq' = freq + rate' + ((e * kp) >>>
+8)`. With `KI` > 0 a positive frequency error below 4096 / `KI` units of 2^-8 bin never moves
+`rate`, so the loop can stand off a constant tone for ever on the positive side: up to 1,023 units,
+about 4 bins (15.6 Hz), at the reset `KI` of 4, and 0.25 bins at `KI` = 64. In the bench's
+closed-loop run with `KP` = 1024, `KI` = 64 and a tone 3.9 bins off, the floored RTL stays 0.074
+bins above the tone, where revision B comes within 0.0044 bins. Their BIST enables had no timing
+bound either; timed on their final databases they meet revision B's bound by 2.993 ns (2.1 and
+2.2) and 3.188 ns (48 channels) at slow, and the enables' fall, which on these dies comes at the
+edge that takes the memory clear's last write, reaches the macros 27 ps (2.1 and 2.2) and 125 ps
+(48 channels) after that write's hold requirement at fast (`make bist-enable-timing`, run record
+"Revision B: the loop's rest state and the BIST enables' bound").
+
 ## The release 2.2 part (`fll_chip64_eco1`) and its release 2.1 base (`fll_chip64`)
 
 Release 2.2 is the loop hold as metal-only ECO 1 on the release 2.1 layout, with seven spare cells
@@ -136,8 +150,9 @@ that the die already held. Its sources are the release 2.1 RTL, model and bench 
 final database with `flow/eco1.tcl` applied. `make signoff CONFIG=fll_chip64_eco1` rebuilds the
 2.1 layout, signs it off, applies the ECO and signs that off. Each final target compares the final
 DEF and netlist with the hashes recorded at release 2.1 and 2.2 (`frozen/hashes`) and fails on any
-difference. In the release 3.0 run of `make signoff CONFIG=fll_chip64_eco1` from a
-clean checkout of b564af8, the 2.1 base and the ECO rebuilt to their recorded hashes and both gave
+difference. Both time their modes with the mode files of their release, kept in
+`frozen/release-2.1/constraints`, and both rebuilt to their hashes at 76e65f4. In the release 3.0
+run of `make signoff CONFIG=fll_chip64_eco1` from a clean checkout of b564af8, the 2.1 base and the ECO rebuilt to their recorded hashes and both gave
 SIGNOFF PASS (30 and 31 checks), and every own check passed with each bad-input run failing as it must (exit 0 after 164 min). Its figures are those of the release 2.2 runs (run record "Release 2.2"):
 setup +0.670 ns, hold +0.087 ns at fast, skew 0.243 ns and insertion 2.874 ns at slow, IR drop VDD
 1.103% and VSS 0.976%, and test coverage 96.63% collapsed and 96.90% uncollapsed. A die of
@@ -156,9 +171,10 @@ and its final DEF and netlist byte for byte those of release 1.3 (run record "Re
 observation points are off in its settings, and its layout rebuilt with the release 2.1 flow is
 again byte for byte that of release 1.3 (run record "Release 2.1"), and so it is with the release
 2.2 scripts (run record "Release 2.2"). It now builds from the frozen release 2.1 sources, and its
-final target checks the release 1.3 hashes; in the release 3.0 run of `make signoff CONFIG=fll_chip`
-from a clean checkout of b564af8 it rebuilt to them, gave SIGNOFF PASS (30 checks) and passed
-every own check, each bad-input run failing as it must (run record "Release 3.0"). Its figures below come from
+final target checks the release 1.3 hashes; in the release 3.1 run of `make signoff CONFIG=fll_chip`
+from a clean checkout of 8ad9df9 it rebuilt to them, gave SIGNOFF PASS (30 checks) and passed
+every own check, each bad-input run failing as it must (exit 0, 84 min). It times its modes with
+the mode files of its release, kept in `frozen/release-2.1/constraints`. Its figures below come from
 the release 1.3 runs (commit bc327d8), whose layout this is.
 
 ![Final layout of the 48-channel part](runs/layout.png)
