@@ -26,11 +26,11 @@ synth-64,2026-12-23,64 channels (ff8e180),trial synthesis (area with flops at sc
 fll_chip64-1,2026-12-23,64 channels (8a262ba),"make signoff CONFIG=fll_chip64, whole",50725,820738,51.7,0.709,0.000,0.709,0.297,0,0,20.897,0.094,0.094,sign-off,fll_chip64-first-pass.rst
 fll_chip64-2,2026-12-23,64 channels (78e1300),"make signoff CONFIG=fll_chip64, whole, recorded",51105,821865,51.7,0.806,0.000,0.806,0.356,0,0,20.824,0.102,0.102,sign-off,fll_chip64-first-pass.rst
 release-1.3,2026-12-23,release 1.3 (bc327d8),"make signoff and make atpg, clean clones",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,release-1.3.rst
-cts64-1,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.45 ns, 0.15 ns on paths",,821843,,0.806,0.000,0.806,0.356,0,0,20.824,0.102,0.102,sign-off,clock-tree-64.rst
-cts64-2,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.35 ns, 0 ns on paths",,818710,,0.957,0.000,0.957,0.256,0,0,20.759,0.104,0.104,sign-off,clock-tree-64.rst
-cts64-3,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.25 ns, 0 ns on paths",,815524,,0.732,0.000,0.732,0.316,0,0,21.209,0.030,0.030,sign-off,clock-tree-64.rst
-cts64-4,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.30 ns, 0 ns on paths",,821230,,0.689,0.000,0.689,0.301,0,0,21.082,0.073,0.073,sign-off,clock-tree-64.rst
-cts64-5,2026-12-23,64 channels (b391870 flow, tree settings of the row),"flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.25 ns, 0 ns on paths, ECO hold margin 0.15 ns",,826392,,0.736,0.000,0.736,0.310,0,0,21.207,0.039,0.039,sign-off,clock-tree-64.rst
+cts64-1,2026-12-23,"64 channels (b391870 flow, tree settings of the row)","flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.45 ns, 0.15 ns on paths",,821843,,0.806,0.000,0.806,0.356,0,0,20.824,0.102,0.102,sign-off,clock-tree-64.rst
+cts64-2,2026-12-23,"64 channels (b391870 flow, tree settings of the row)","flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.35 ns, 0 ns on paths",,818710,,0.957,0.000,0.957,0.256,0,0,20.759,0.104,0.104,sign-off,clock-tree-64.rst
+cts64-3,2026-12-23,"64 channels (b391870 flow, tree settings of the row)","flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.25 ns, 0 ns on paths",,815524,,0.732,0.000,0.732,0.316,0,0,21.209,0.030,0.030,sign-off,clock-tree-64.rst
+cts64-4,2026-12-23,"64 channels (b391870 flow, tree settings of the row)","flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.30 ns, 0 ns on paths",,821230,,0.689,0.000,0.689,0.301,0,0,21.082,0.073,0.073,sign-off,clock-tree-64.rst
+cts64-5,2026-12-23,"64 channels (b391870 flow, tree settings of the row)","flow to GDS and sign-off's parasitics, slack and clocks; tree bound 0.25 ns, 0 ns on paths, ECO hold margin 0.15 ns",,826392,,0.736,0.000,0.736,0.310,0,0,21.207,0.039,0.039,sign-off,clock-tree-64.rst
 release-2.0,2026-12-23,release 2.0 (5453ed3),"make signoff (64 channels) and make atpg, clean clones",51087,821263,51.7,0.689,0.000,0.689,0.301,0,0,21.082,0.073,0.073,sign-off,release-2.0.rst
 release-2.0-fll_chip,2026-12-23,release 2.0 (5453ed3),"make signoff CONFIG=fll_chip, clean clone, layout of release 1.3",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,release-2.0.rst
 observe-1,2026-12-23,64 channels (release 2.0 flow with observation trees inserted before global placement),flow to the final database; trees' XOR cells left off the trees by the script,,,,0.340,0.000,0.340,0.114,0,,,,,flow,observation-points.rst
@@ -49,3 +49,5 @@ revb-4,2026-12-25,revision B (loop steps rounded apart; BIST enable bound 6.31 n
 revb-5,2026-12-25,revision B (as revb-4; bound 5.72 ns on the data path),"flow to the final database, the flow's own timing report",,866871,,0.691,0.000,0.691,0.293,0,,,0.116,,flow,loop-and-bist-enables.rst
 revb-6,2026-12-25,revision B (76e65f4),"make signoff from a clean checkout before the release (rebuilt, record and one Metal2 density window failed)",53244,869890,53.0,0.993,0.000,0.993,0.314,0,1,20.630,0.098,0.098,sign-off,loop-and-bist-enables.rst
 release-3.1,2026-12-25,release 3.1 (8ad9df9),"make signoff (revision B, after the 2.1 layout), clean clone; fill timing rerun at da0944e",53244,869890,53.0,0.993,0.000,0.993,0.314,0,0,20.630,0.098,0.098,sign-off,loop-and-bist-enables.rst
+release-3.1-signoff,2026-12-25,release 3.1 (b32e9f5),"make signoff (revision B, after the 2.1 layout) and make signoff-release, clean clone, exit 0",53244,869890,53.0,0.993,0.000,0.993,0.314,0,0,20.630,0.098,0.098,sign-off,loop-and-bist-enables.rst
+release-2.2-at-3.1,2026-12-25,release 2.2 (b32e9f5),"make signoff CONFIG=fll_chip64_eco1 (2.1 base and ECO 1 rebuilt to their hashes), clean clone, exit 0",53228,869210,52.9,0.670,0.000,0.670,0.295,0,0,20.390,0.087,0.087,sign-off,loop-and-bist-enables.rst
