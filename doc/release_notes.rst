@@ -7,23 +7,23 @@ Release 3.1
 
 Release 3.1 lays revision B of the 64-channel part (``fll_chip64b``) out again with two mends of
 its RTL and constraints, and replaces the revision B database of release 3.0. The outline, pad ring,
-pins, pin order and package are still those of the release 2.2 die. The release was built from
-commit 8ad9df9 by ``make signoff`` in a clean checkout, and the scan patterns by ``make atpg`` in
-another clean checkout of 76e65f4, whose layout 8ad9df9 keeps (run record "Revision B: the loop's
-rest state and the BIST enables' bound").
+pins, pin order and package are still those of the release 2.2 die. The release is signed off by
+``make signoff`` in a clean checkout of commit b32e9f5, and its scan patterns come from ``make
+atpg`` in a clean checkout of 76e65f4, whose final DEF and netlist equal those of 8ad9df9; no later
+commit changed an input of the layout (run record "Revision B: the loop's rest state and the BIST
+enables' bound").
 
 Verdict
 -------
 
 ``make signoff`` rebuilt the release 2.1 layout to its hashes and gave SIGNOFF PASS for
 ``fll_chip64b`` (30 checks, figures recorded), with the frozen check holding pins, pin order and
-outline to release 2.1. Every own check passed but the fill timing and its bad-input run, which
-refused the fill laid 0.42 um from the wiring; with the bound taking the configuration's clearance
-(da0944e) both passed on the same build, so the run itself ended with exit 2 and no later whole run
-was made. ``make atpg`` ended with exit 0: every pattern passed at slow and fast with SDF, and each
-planted fault failed as it must. ``make signoff CONFIG=fll_chip`` gave SIGNOFF PASS with every own
-check passing. Revision B is signed off; the release bars (``make signoff-release``) were not run
-on this build.
+outline to release 2.1, and every own check passed with each bad-input run failing as it must
+(exit 0). ``make signoff-release`` on the same build gave SIGNOFF PASS with the release bars (31
+checks). ``make atpg`` ended with exit 0: every pattern passed at slow and fast with SDF, and each
+planted fault failed as it must. ``make signoff CONFIG=fll_chip64_eco1`` at b32e9f5 and ``make
+signoff CONFIG=fll_chip`` at 8ad9df9 rebuilt the earlier parts to their hashes and gave SIGNOFF
+PASS with every own check passing (exit 0). Revision B is signed off.
 
 Changes since release 3.0
 -------------------------

@@ -165,8 +165,7 @@ check passed but the fill timing and its bad-input run, which stopped at::
 since the density bound's band began at the old clearance. With the band starting at the
 configuration's clearance (da0944e), both ran on the same build: every slack positive in 24 runs
 (worst setup +0.822 ns on the extracted fill, worst hold +0.091 ns on the density bound), the bound
-taken 20 times failed setup and the bound given as sign-off's failed the comparison. No later whole
-run was made.
+taken 20 times failed setup and the bound given as sign-off's failed the comparison.
 
 ``make atpg THREADS=6 ATPG_RUNS=4`` from a clean checkout of 76e65f4 (exit 0 after 178 min): 718
 capture patterns and 1 reset pattern, 594,106 cycles or 23.76 ms per die at 25 MHz, test coverage
@@ -180,9 +179,42 @@ functional pattern too (92,106 bits), and each planted fault failed as it must; 
 ``make signoff CONFIG=fll_chip`` from a clean checkout of 8ad9df9 rebuilt the 48-channel part to
 its hashes and gave SIGNOFF PASS (30 checks) with every own check passing (exit 0 after 84 min).
 
+The sign-off runs at b32e9f5
+----------------------------
+
+Since 8ad9df9 the commits changed the fill timing's density bound, its make rule and the documents,
+and no input of the layout. Two whole runs were made from clean checkouts of b32e9f5, side by side
+(8 and 6 threads). Revision B's final DEF and netlist in that build have these SHA-256 sums::
+
+    5f352c45ce52f27c4f16438af5ac0b0d25cfbd61880ab8e3bd1185a4fd47c436  final.def
+    59173b55ac21036e1edffbb5de6c6d12ab87b37d948c9df21192525344b0b632  final.v
+
+
+``make signoff SIGNOFF_FLAGS=--record`` (exit 0 after 114 min): the 2.1 base rebuilt to its hashes,
+and sign-off gave SIGNOFF PASS for revision B, 30 checks, among them ``frozen`` (3 of 3 items),
+``drc``, ``lvs`` (26 of 26), ``slack`` in every mode and corner and ``rebuilt`` (8 of 8 committed
+views equal to the build's). The 17 figures it wrote into ``runs/signoff.csv`` equal those already
+recorded there. Every own check passed and every bad-input run failed as it must, the fill timing
+among them::
+
+    Fill timing: PASS, every slack positive in 24 runs
+    Clock skew slow: PASS (skew 0.337 ns, insertion delay 2.696 ns)
+    IR map: build/ir-report-fll_chip64b/VDD.png, 312 x 376 pixels of 8 um, red at 2% drop, worst 1.107%
+    Observation taps: PASS
+
+``make signoff-release`` on that build afterwards (53 min): SIGNOFF PASS with the release bars, 31
+checks, its ``record`` check finding the run's figures equal to the recorded ones (19 of 19
+items).
+
+``make signoff CONFIG=fll_chip64_eco1 SIGNOFF_FLAGS=--record`` (exit 0 after 175 min): the 2.1
+base rebuilt to its hashes and gave SIGNOFF PASS (29 checks; its ``frozen`` check has nothing to
+compare), ECO 1 on it rebuilt to the release 2.2 hashes and gave SIGNOFF PASS (30 checks), and
+every own check of the ECO passed, with each bad-input run failing as it must, the ECO script's
+stop on a full clock leaf and the hash check on a moved cell among them. Both wrote the figures
+already recorded: setup +0.670 ns, hold +0.295 ns at slow and +0.087 ns at fast, skew 0.243 ns and
+insertion 2.874 ns at slow (own skew script), grid current margin 35.7%.
+
 What was not run
 ----------------
 
-``make signoff-release`` was not run on this build, nor ``make signoff CONFIG=fll_chip64_eco1``
-(the 2.2 ECO rebuilt to its hashes at 76e65f4 and was timed by ``make bist-enable-timing``). The
-kit's extra DRC rules were not run over this layout, and CI was not timed again.
+The kit's extra DRC rules were not run over revision B's layout.

@@ -26,15 +26,15 @@ earlier releases" below).
 
 ## Targets and results
 
-This table is the released part, revision B at release 3.1. Every figure comes from the release
-run of `make signoff` from a clean checkout of commit 8ad9df9 (scan patterns: `make atpg` from a
-clean checkout of 76e65f4, whose layout 8ad9df9 keeps byte for byte), unless the table names another
+This table is the released part, revision B at release 3.1. Every figure comes from the run of
+`make signoff` from a clean checkout of commit b32e9f5 (scan patterns: `make atpg` from a clean
+checkout of 76e65f4, whose final DEF and netlist equal those of 8ad9df9; no later commit changed an
+input of the layout), unless the table names another
 run (run record "Revision B: the loop's rest state and the BIST enables' bound"). Sign-off is the
 machine's `signoff` command. Its verdict on that run is **SIGNOFF PASS** for `fll_chip64b` (30
-checks passed, figures recorded, [frozen] holding pins, pin order and outline to the rebuilt release
-2.1 layout), so revision B is signed off. Every own check of the run passed but the fill timing and
-its bad-input run, which stopped on the fill's new clearance; with that fixed in da0944e both passed
-on the same build (see Status).
+checks passed, [frozen] holding pins, pin order and outline to the rebuilt release 2.1 layout), and
+every own check of the run passed with each bad-input run failing as it must (exit 0), so revision
+B is signed off.
 
 | Target | Limit | Measured |
 |---|---|---|
@@ -42,7 +42,7 @@ on the same build (see Status).
 | Hold, slow and fast, every mode | 0 ns | +0.314 ns slow, +0.098 ns fast (worst of all modes) |
 | Clock uncertainty | setup 0.23 ns, hold 50 ps | applied to every clock in every mode (constraints, checked by sign-off) |
 | Path to the memories' BIST enables (own report, `make bist-enable-timing`) | 5.36 ns from the flop's clock pin | +3.082 ns slow, +4.442 ns fast; worst slew 0.220 ns against the setup tables' 0.595 ns |
-| Setup and hold with the metal fill's load | 0 ns | +0.822 ns and +0.091 ns (own fill timing, worst of two bounds, rerun at da0944e) |
+| Setup and hold with the metal fill's load | 0 ns | +0.822 ns and +0.091 ns (own fill timing, worst of two bounds) |
 | Update interval | at most 640 cycles | 550 cycles (bench `workload`) |
 | Update latency | at most 800 cycles | 628 cycles (bench `latency`) |
 | Loop residual after pull-in, `KP` = 1024 | below 0.02 bins from epoch 1,300 | 0.0044 bins (`KI` = 64), 0.0073 bins (`KI` = 0) (bench `pull_in`, `pull_in_ki0`) |
@@ -89,18 +89,14 @@ although no sink lies deeper than level 10.
 
 ## Status
 
-Signed off: the release run of `make signoff` from a clean checkout of 8ad9df9 gave SIGNOFF PASS for
-revision B (30 checks, figures recorded into `runs/signoff.csv`), after rebuilding the release 2.1
-layout to its hashes. Every own check passed and every bad-input run failed as it must, but the
-fill timing and its bad-input run: the fill's density bound refused the fill that revision B now
-lays 0.42 um from the wiring, where the bound's band began at 0.5 um. The bound takes the
-configuration's clearance since da0944e, and both runs then passed on the same build (every slack
-positive in 24 runs, and both bad inputs failing). That run's `make signoff` itself ended with exit 2
-for those two checks, and no later whole run was made. `make signoff CONFIG=fll_chip` from a clean
-checkout of 8ad9df9 rebuilt the 48-channel part to its hashes, gave SIGNOFF PASS (30 checks) and
-passed every own check (exit 0, 84 min). The 2.1 base rebuilt to its hashes inside the revision B
-run, and the 2.2 ECO to its hashes at 76e65f4; `make signoff CONFIG=fll_chip64_eco1` was not rerun
-for this release. `make signoff-release` was not run on this build.
+Signed off: `make signoff` from a clean checkout of b32e9f5 rebuilt the release 2.1 layout to its
+hashes, gave SIGNOFF PASS for revision B (30 checks, figures recorded into `runs/signoff.csv`) and
+passed every own check, each bad-input run failing as it must (exit 0, 114 min); `make
+signoff-release` on that build then gave SIGNOFF PASS with the release bars (31 checks, the
+recorded figures among them). `make signoff CONFIG=fll_chip64_eco1` from a clean checkout of b32e9f5 signed off the release 2.1 base and the
+release 2.2 ECO, both rebuilt to their hashes, with every own check passing (exit 0, 175 min).
+`make signoff CONFIG=fll_chip` from a clean checkout of 8ad9df9 rebuilt the 48-channel part to its
+hashes, gave SIGNOFF PASS (30 checks) and passed every own check (exit 0, 84 min).
 
 Known limitations:
 
@@ -151,11 +147,14 @@ final database with `flow/eco1.tcl` applied. `make signoff CONFIG=fll_chip64_eco
 2.1 layout, signs it off, applies the ECO and signs that off. Each final target compares the final
 DEF and netlist with the hashes recorded at release 2.1 and 2.2 (`frozen/hashes`) and fails on any
 difference. Both time their modes with the mode files of their release, kept in
-`frozen/release-2.1/constraints`, and both rebuilt to their hashes at 76e65f4. In the release 3.0
-run of `make signoff CONFIG=fll_chip64_eco1` from a clean checkout of b564af8, the 2.1 base and the ECO rebuilt to their recorded hashes and both gave
-SIGNOFF PASS (30 and 31 checks), and every own check passed with each bad-input run failing as it must (exit 0 after 164 min). Its figures are those of the release 2.2 runs (run record "Release 2.2"):
-setup +0.670 ns, hold +0.087 ns at fast, skew 0.243 ns and insertion 2.874 ns at slow, IR drop VDD
-1.103% and VSS 0.976%, and test coverage 96.63% collapsed and 96.90% uncollapsed. A die of
+`frozen/release-2.1/constraints`. The run of `make signoff CONFIG=fll_chip64_eco1` from a clean
+checkout of b32e9f5 rebuilt the 2.1 base and the ECO to their recorded hashes, both gave SIGNOFF
+PASS (29 and 30 checks), and every own check passed with each bad-input run failing as it must
+(exit 0 after 175 min; run record "Revision B: the loop's rest state and the BIST enables'
+bound"). Its figures equal those of the release 2.2 runs (run record "Release 2.2"): setup
++0.670 ns, hold +0.087 ns at fast, skew 0.243 ns and insertion 2.874 ns at slow, IR drop VDD
+1.103% and VSS 0.976%. Its test coverage, from the release 2.2 runs, is 96.63% collapsed and
+96.90% uncollapsed. A die of
 release 2.2 reads `REVISION` as 0 and `CTRL` bit 2 back as written; a die of release 2.1 reads
 both as 0. The 2.2 part's functional pattern gains the core-reset
 read of `CTRL` and a frame of zero subsums into the cleared ring (design review row B4); its
