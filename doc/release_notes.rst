@@ -21,9 +21,9 @@ Verdict
 outline to release 2.1, and every own check passed with each bad-input run failing as it must
 (exit 0). ``make signoff-release`` on the same build gave SIGNOFF PASS with the release bars (31
 checks). ``make atpg`` ended with exit 0: every pattern passed at slow and fast with SDF, and each
-planted fault failed as it must. ``make signoff CONFIG=fll_chip64_eco1`` at b32e9f5 and ``make
-signoff CONFIG=fll_chip`` at 8ad9df9 rebuilt the earlier parts to their hashes and gave SIGNOFF
-PASS with every own check passing (exit 0). Revision B is signed off.
+planted fault failed as it must. ``make signoff CONFIG=fll_chip64_eco1`` and ``make signoff
+CONFIG=fll_chip`` at b32e9f5 rebuilt the earlier parts to their hashes and gave SIGNOFF PASS with
+every own check passing (exit 0). Revision B is signed off.
 
 Changes since release 3.0
 -------------------------

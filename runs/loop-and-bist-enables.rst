@@ -183,8 +183,9 @@ The sign-off runs at b32e9f5
 ----------------------------
 
 Since 8ad9df9 the commits changed the fill timing's density bound, its make rule and the documents,
-and no input of the layout. Two whole runs were made from clean checkouts of b32e9f5, side by side
-(8 and 6 threads). Revision B's final DEF and netlist in that build have these SHA-256 sums::
+and no input of the layout. Revision B and release 2.2 were signed off from clean checkouts of
+b32e9f5 side by side (8 and 6 threads), and the 48-channel part after them. Revision B's final DEF
+and netlist in that build have these SHA-256 sums::
 
     5f352c45ce52f27c4f16438af5ac0b0d25cfbd61880ab8e3bd1185a4fd47c436  final.def
     59173b55ac21036e1edffbb5de6c6d12ab87b37d948c9df21192525344b0b632  final.v
@@ -213,6 +214,15 @@ every own check of the ECO passed, with each bad-input run failing as it must, t
 stop on a full clock leaf and the hash check on a moved cell among them. Both wrote the figures
 already recorded: setup +0.670 ns, hold +0.295 ns at slow and +0.087 ns at fast, skew 0.243 ns and
 insertion 2.874 ns at slow (own skew script), grid current margin 35.7%.
+
+``make signoff CONFIG=fll_chip`` from a clean checkout of b32e9f5 (exit 0 after 75 min, 6 threads):
+the 48-channel part rebuilt to the release 1.3 hashes, SIGNOFF PASS (30 checks), and every own
+check passed with each bad-input run failing as it must, its mutant runs among them.
+
+``.ci/run`` from a clean clone of b32e9f5 with an empty HOME passed in 40 min 18 s, beside a
+6-thread ``make signoff CONFIG=fll_chip``. Sign-off's function checks ran for the ECO's patched
+copy, the 2.1 base, revision B and the 48-channel part in turn, and their mutant checks took 481,
+438, 603 and 362 s. CI thus misses its aim of 20 minutes.
 
 What was not run
 ----------------

@@ -95,15 +95,17 @@ passed every own check, each bad-input run failing as it must (exit 0, 114 min);
 signoff-release` on that build then gave SIGNOFF PASS with the release bars (31 checks, the
 recorded figures among them). `make signoff CONFIG=fll_chip64_eco1` from a clean checkout of b32e9f5 signed off the release 2.1 base and the
 release 2.2 ECO, both rebuilt to their hashes, with every own check passing (exit 0, 175 min).
-`make signoff CONFIG=fll_chip` from a clean checkout of 8ad9df9 rebuilt the 48-channel part to its
-hashes, gave SIGNOFF PASS (30 checks) and passed every own check (exit 0, 84 min).
+`make signoff CONFIG=fll_chip` from a clean checkout of b32e9f5 rebuilt the 48-channel part to its
+hashes, gave SIGNOFF PASS (30 checks) and passed every own check (exit 0, 75 min).
 
 Known limitations:
 
 - The dies of the earlier releases keep the floored loop, as below.
 - The insertion aim of 2.4 ns is missed, as above; the specification's 3.5 ns holds.
-- The kit's extra DRC rules were not run over this layout, and CI was not timed again after the
-  pull-in runs joined sign-off's coverage and mutant checks (last timed at 0763ecf, 19 min 53 s).
+- The kit's extra DRC rules were not run over this layout.
+- CI misses its aim of 20 minutes: 40 min 18 s at b32e9f5 on a loaded machine. Sign-off's function
+  checks of the four configurations run one after another, and their mutant checks alone took 362
+  to 603 s each, 31 min together, in that run.
 - The logic that only a memory's read data reaches stays ATPG-untestable, as do the tie cells on
   the memories' constant input pins, which no tree reads.
 - 199 congestion markers remain, most of them at the ring column beside the loop macro.
@@ -170,9 +172,9 @@ and its final DEF and netlist byte for byte those of release 1.3 (run record "Re
 observation points are off in its settings, and its layout rebuilt with the release 2.1 flow is
 again byte for byte that of release 1.3 (run record "Release 2.1"), and so it is with the release
 2.2 scripts (run record "Release 2.2"). It now builds from the frozen release 2.1 sources, and its
-final target checks the release 1.3 hashes; in the release 3.1 run of `make signoff CONFIG=fll_chip`
-from a clean checkout of 8ad9df9 it rebuilt to them, gave SIGNOFF PASS (30 checks) and passed
-every own check, each bad-input run failing as it must (exit 0, 84 min). It times its modes with
+final target checks the release 1.3 hashes; in the run of `make signoff CONFIG=fll_chip` from a
+clean checkout of b32e9f5 it rebuilt to them, gave SIGNOFF PASS (30 checks) and passed every own
+check, each bad-input run failing as it must (exit 0, 75 min). It times its modes with
 the mode files of its release, kept in `frozen/release-2.1/constraints`. Its figures below come from
 the release 1.3 runs (commit bc327d8), whose layout this is.
 
@@ -206,8 +208,9 @@ part, it runs sign-off's function checks, the flow through global placement with
 checks in every mode, the equivalence of that netlist with the RTL (in two steps through the
 synthesized netlist) together with its run on a netlist with one gate changed, sign-off's early
 checks on the placed layout, and the floorplan check together with its run on a spoiled layout.
-`.ci/run` installs what is missing and calls it. `.ci/run` from a clean clone of commit 0763ecf,
-which has this test command, with an empty HOME passed in 19 min 53 s on a loaded machine.
+`.ci/run` installs what is missing and calls it. `.ci/run` from a clean clone of commit b32e9f5,
+which has this test command, with an empty HOME passed in 40 min 18 s, with a 6-thread sign-off
+run of the 48-channel part beside it on the machine.
 
 Every target builds the released part, revision B (`fll_chip64b`), unless `CONFIG=fll_chip64_eco1`
 (release 2.2), `CONFIG=fll_chip64` (its release 2.1 base) or `CONFIG=fll_chip` (the 48-channel
