@@ -51,3 +51,4 @@ revb-6,2026-12-25,revision B (76e65f4),"make signoff from a clean checkout befor
 release-3.1,2026-12-25,release 3.1 (8ad9df9),"make signoff (revision B, after the 2.1 layout), clean clone; fill timing rerun at da0944e",53244,869890,53.0,0.993,0.000,0.993,0.314,0,0,20.630,0.098,0.098,sign-off,loop-and-bist-enables.rst
 release-3.1-signoff,2026-12-25,release 3.1 (b32e9f5),"make signoff (revision B, after the 2.1 layout) and make signoff-release, clean clone, exit 0",53244,869890,53.0,0.993,0.000,0.993,0.314,0,0,20.630,0.098,0.098,sign-off,loop-and-bist-enables.rst
 release-2.2-at-3.1,2026-12-25,release 2.2 (b32e9f5),"make signoff CONFIG=fll_chip64_eco1 (2.1 base and ECO 1 rebuilt to their hashes), clean clone, exit 0",53228,869210,52.9,0.670,0.000,0.670,0.295,0,0,20.390,0.087,0.087,sign-off,loop-and-bist-enables.rst
+release-1.3-at-3.1,2026-12-25,release 1.3 layout (b32e9f5),"make signoff CONFIG=fll_chip (rebuilt to the release 1.3 hashes), clean clone, exit 0",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,loop-and-bist-enables.rst
