@@ -117,7 +117,7 @@ $(BUILD)/floorplan.odb: $(BUILD)/floorplan.sum
 $(BUILD)/scan.sum: $(BUILD)/floorplan.odb flow/setup.tcl flow/scan_insert.tcl
 $(BUILD)/scan.odb: $(BUILD)/scan.sum
 	$(call run_stage,flow/scan_insert.tcl,scan_insert)
-$(BUILD)/grid.sum: $(BUILD)/scan.odb flow/setup.tcl flow/power_grid.tcl
+$(BUILD)/grid.sum: $(BUILD)/scan.odb flow/setup.tcl flow/power_grid.tcl $(LAYOUT_SETTINGS)
 $(BUILD)/grid.odb: $(BUILD)/grid.sum
 	$(call run_stage,flow/power_grid.tcl,power_grid)
 

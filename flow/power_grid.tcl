@@ -16,9 +16,13 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid
 # The ring sits in the 50 um between core and pads and takes the pads' supply pins, so the supply pads
-# beside the keep-out still feed it.
+# beside the keep-out still feed it. The released layouts space its lines 4 um apart.
+source flow/config/$::env(CONFIG).tcl
+if {![info exists ring_spacing]} {
+    set ring_spacing 4.0
+}
 define_pdn_grid -name core_grid -voltage_domains CORE
-add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 4.0 -core_offsets 8.0 \
+add_pdn_ring -grid core_grid -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings $ring_spacing -core_offsets 8.0 \
     -connect_to_pads
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 set strap_width 6.0

@@ -44,3 +44,10 @@ set eco_gate_enable_drive 1
 # 0.5 um, because the window of the logic east of the ring column held Metal2 at 24.95% of its area
 # with the wider space, below the kit's 25% (flow/metal_fill.py).
 set fill_wire_clearance 0.42
+
+# core ring
+# Its TopMetal2 lines on the north and south sides are 10 um wide and run the core's width side by
+# side, so the kit's recommended space of 5 um beside a line over 5 um wide on a run over 50 um
+# (TM2.bR) holds between them, not the 4 um of the released layouts. The ring grows by 1 um into
+# the 50 um between core and pads (flow/power_grid.tcl).
+set ring_spacing 5.0
