@@ -11,6 +11,9 @@ mode_constraints = "constraints"
 
 [decks]
 extra_rules = true
+# The kit's TM2.bR checks TopMetal2 against its own wide part with shielding on, which hides two wide
+# lines side by side, such as the core ring's, so our own deck checks that rule without shielding.
+own = ["signoff/rules/topmetal2_wide_space.drc"]
 
 [[extra_bench]]
 top = "fll_tb"
