@@ -10,9 +10,10 @@ mode_constraints = "constraints"
 
 [decks]
 extra_rules = false
-# The kit's TM2.bR checks TopMetal2 against its own wide part with shielding on, which hides two wide
-# lines side by side, such as the core ring's, so our own deck checks that rule without shielding.
-own = ["signoff/rules/topmetal2_wide_space.drc"]
+# The kit's deck checks the space beside wide lines (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) with shielding on,
+# which hides two wide lines side by side, such as the core ring's, so our own deck checks them
+# without shielding.
+own = ["signoff/rules/wide_line_space.drc"]
 
 # full-rate access power of each macro and the largest observation-tree power of its kind, added as
 # at release 2.1, whose macros and observation trees revision B keeps

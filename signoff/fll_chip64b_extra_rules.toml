@@ -11,9 +11,10 @@ mode_constraints = "constraints"
 
 [decks]
 extra_rules = true
-# The kit's TM2.bR checks TopMetal2 against its own wide part with shielding on, which hides two wide
-# lines side by side, such as the core ring's, so our own deck checks that rule without shielding.
-own = ["signoff/rules/topmetal2_wide_space.drc"]
+# The kit's deck checks the space beside wide lines (M1.e, M1.f, Mn.e, Mn.f, TM2.bR) with shielding on,
+# which hides two wide lines side by side, such as the core ring's, so our own deck checks them
+# without shielding.
+own = ["signoff/rules/wide_line_space.drc"]
 
 [[extra_bench]]
 top = "fll_tb"
