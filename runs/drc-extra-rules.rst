@@ -88,3 +88,34 @@ Its last lines::
 The back end found the same 813 Pad.fR markers as at 48 channels, where the kit's bond pad meets
 its own I/O cell. The pad ring is the same, so their count is too, and sign-off counts none of them.
 No marker had to be fixed.
+
+Revision B
+----------
+
+For release 3.2 the variant ``fll_chip64b-extra_rules`` (``signoff/fll_chip64b_extra_rules.toml``,
+revision B's configuration with ``extra_rules = true``, four times the patience and the own deck on
+space beside wide lines) ran as ``make drc-extra-rules`` on the final GDS of the build of a74cbc5.
+That GDS equals the release 3.2 run's record for record apart from time stamps
+(``flow/gds_equal.py``: 18,211,122 records), and both come from the same final DEF and netlist. The
+run took 81 min on two threads beside the release runs, 74 min of it in the extra rules.
+
+============================================= ==========
+Rule group                                    Release 3.2
+============================================= ==========
+Extra rules, all categories                   0
+Main deck, front end                          0
+Main deck, back end                           0 counted
+Density                                       0
+Wells                                         0
+Own deck, space beside wide lines (11 rules)  0
+============================================= ==========
+
+Its last lines::
+
+    Number of DRC errors for maximum rule set: 0
+    KLayout DRC run for maximum ruleSet completed in 4457.56 seconds
+    PASS  drc          4 of 4 items passed, 4871 s
+
+The back end found the same 813 Pad.fR markers inside the pad cells' black boxes, which sign-off
+does not count. On the release 3.0 layout they had run on its pre-release GDS (run record "Release
+3.0"), and on the release 3.1 layout they did not finish.

@@ -54,16 +54,16 @@ fll_chip64b,bench_power_from_ns,851131
 fll_chip64b,bench_power_to_ns,1.11123e+06
 fll_chip64b,bench_update_interval_cycles,550
 fll_chip64b,bench_update_latency_cycles,628
-fll_chip64b,cell_area_um2,869890
+fll_chip64b,cell_area_um2,869324
 fll_chip64b,core_area_um2,3.95378e+06
 fll_chip64b,die_area_um2,7.47113e+06
-fll_chip64b,excepted_endpoints,21070
+fll_chip64b,excepted_endpoints,21046
 fll_chip64b,exceptions,10
-fll_chip64b,hold_slack_ns,0.097528
+fll_chip64b,hold_slack_ns,0.019122
 fll_chip64b,max_delays_ns,52.879
 fll_chip64b,period_ns,7.519
-fll_chip64b,power_mw,189.519
-fll_chip64b,setup_slack_ns,0.993297
+fll_chip64b,power_mw,189.079
+fll_chip64b,setup_slack_ns,0.695709
 fll_chip64b,synth_cells,39532
-fll_chip64b,timed_endpoints,78548
-fll_chip64b,wire_length_um,3.3906e+06
+fll_chip64b,timed_endpoints,78556
+fll_chip64b,wire_length_um,3.38828e+06

@@ -52,3 +52,7 @@ release-3.1,2026-12-25,release 3.1 (8ad9df9),"make signoff (revision B, after th
 release-3.1-signoff,2026-12-25,release 3.1 (b32e9f5),"make signoff (revision B, after the 2.1 layout) and make signoff-release, clean clone, exit 0",53244,869890,53.0,0.993,0.000,0.993,0.314,0,0,20.630,0.098,0.098,sign-off,loop-and-bist-enables.rst
 release-2.2-at-3.1,2026-12-25,release 2.2 (b32e9f5),"make signoff CONFIG=fll_chip64_eco1 (2.1 base and ECO 1 rebuilt to their hashes), clean clone, exit 0",53228,869210,52.9,0.670,0.000,0.670,0.295,0,0,20.390,0.087,0.087,sign-off,loop-and-bist-enables.rst
 release-1.3-at-3.1,2026-12-25,release 1.3 layout (b32e9f5),"make signoff CONFIG=fll_chip (rebuilt to the release 1.3 hashes), clean clone, exit 0",47520,769055,51.9,0.702,0.000,0.702,0.276,0,0,20.456,0.110,0.110,sign-off,loop-and-bist-enables.rst
+ring-1,2026-12-26,revision B (3355a02; core ring lines 5 um apart),"make gds, clean clone, 4 threads; own wide-line DRC deck on the final GDS: 0 markers (release 3.1 layout: 2 of TM2.bR)",53400,869324,,,,,,0,0,,,,own deck,ring-space-revb.rst
+wide-space-bad,2026-12-26,release 2.1 layout (a74cbc5 configuration),"sign-off drc of revision B's configuration on the rebuilt 2.1 layout, the own deck's bad-input run (fails as it must)",,,,,,,,,2,,,,sign-off,ring-space-revb.rst
+revb-7,2026-12-26,revision B (a74cbc5),"make signoff from a clean clone, stopped during sign-off: rebuilt failed on the three Liberty views of the new layout",53400,869324,52.9,,,,,0,,,,,sign-off,ring-space-revb.rst
+release-3.2,2026-12-26,release 3.2 (2c3620c),"make signoff (revision B, after the 2.1 layout) and make signoff-release, clean clone, exit 0",53400,869324,52.9,0.696,0.000,0.696,0.125,0,0,21.001,0.019,0.019,sign-off,ring-space-revb.rst
