@@ -12,7 +12,7 @@ specification (Chuncheonite-FLL interface), and how the design works in the desi
 package and onto a board.
 
 The released part is revision B of the 64-channel configuration, with 13 SRAM macros, released at
-3.0 (configuration ``fll_chip64b``), and every make target builds it by default. It replaces the
+3.2 (configuration ``fll_chip64b``), and every make target builds it by default. It replaces the
 release 2.2 die in the same outline, pad ring, pin shapes, pin order and package, which sign-off's
 frozen check holds to the release 2.1 layout. The die tables below are revision B's. The release
 2.2 die (``fll_chip64_eco1``, the loop hold as metal-only ECO 1 on the release 2.1 layout, section
@@ -25,7 +25,7 @@ channels.
 
 The tables marked as generated are written by ``doc/integration_tables.py`` from the final layout,
 the hand-off check and the sign-off run of one configuration, and each names the run it was read
-from. For the 64-channel part that is the release 3.0 run of revision B. Once a new layout has been through
+from. For the 64-channel part that is the release 3.2 run of revision B. Once a new layout has been through
 ``make signoff`` and ``make check-handoff``, the tables are refreshed with::
 
     python3 doc/integration_tables.py --layout-run "route N" --check-run "hand-off N" --signoff-run "sign-off N"
@@ -63,7 +63,7 @@ LEF abstract.
      - 2119.20, 2630.88
      - 497.28 x 498.96
 
-Read from the final DEF of release 3.0.
+Read from the final DEF of release 3.2.
 
 .. end of generated outline
 
@@ -517,7 +517,7 @@ and ``link_clk`` at the west end.
      - ``u_pad_in_valid``
      - 105.0, 2625.0
 
-Read from the final DEF of release 3.0: 64 pads, 26 inputs, 18 outputs and 20 supply pads.
+Read from the final DEF of release 3.2: 64 pads, 26 inputs, 18 outputs and 20 supply pads.
 
 .. end of generated pads
 
@@ -719,45 +719,45 @@ draw no clock power, while their XOR trees toggle with the memories' inputs.
    * - 0
      - ``in_data[0]``
      - ``out_data[0]``
-     - 819
+     - 821
      - no
    * - 1
      - ``in_data[1]``
      - ``out_data[1]``
-     - 820
+     - 821
      - no
    * - 2
      - ``in_data[2]``
      - ``out_data[2]``
-     - 820
+     - 821
      - no
    * - 3
      - ``in_data[3]``
      - ``out_data[3]``
-     - 820
+     - 821
      - no
    * - 4
      - ``in_data[4]``
      - ``out_data[4]``
-     - 819
+     - 821
      - no
    * - 5
      - ``in_data[5]``
      - ``out_data[5]``
-     - 820
+     - 821
      - no
    * - 6
      - ``in_data[6]``
      - ``out_data[6]``
-     - 820
+     - 821
      - no
    * - 7
      - ``in_data[7]``
      - ``out_data[7]``
-     - 820
+     - 822
      - no
 
-Traced in the final netlist of release 3.0, 6,558 flops in all.
+Traced in the final netlist of release 3.2, 6,569 flops in all.
 
 .. end of generated chains
 
@@ -875,36 +875,36 @@ only a bound of one core period from the pad to their synchronizers.
      - Hold, fast
    * - ``in_data``, ``in_valid``
      - ``link_clk``
-     - +9.37
-     - +3.32
-     - +11.69
-     - +2.45
+     - +9.75
+     - +3.14
+     - +11.84
+     - +2.41
    * - ``out_data``, ``out_valid``
      - ``link_clk``
-     - +4.93
-     - +4.94
-     - +8.96
-     - +1.84
+     - +4.74
+     - +5.32
+     - +8.86
+     - +2.00
    * - ``spi_cs_n``, ``spi_mosi``
      - ``spi_sclk``
-     - +56.86
-     - +1.02
-     - +58.62
-     - +0.37
+     - +56.83
+     - +1.53
+     - +58.66
+     - +0.53
    * - ``spi_miso``
      - ``spi_sclk``
-     - +47.05
-     - +6.86
-     - +51.54
-     - +2.68
+     - +46.82
+     - +7.06
+     - +51.41
+     - +2.79
    * - ``rst_n``, ``link_rst_n``
      - bound of 7.519 ns
-     - +4.12
+     - +4.29
      - none
-     - +6.15
+     - +6.26
      - none
 
-Slack in ns in the ``func`` mode, from the views of release 3.0 (netlist, SPEF at the corner's RC,
+Slack in ns in the ``func`` mode, from the views of release 3.2 (netlist, SPEF at the corner's RC,
 SDC). None means that no path is timed, because hold is not checked on the resets.
 
 .. end of generated pin timing
@@ -924,27 +924,27 @@ at the fast corner with minimum RC. A negative figure would be an open item.
      - Setup, fast
      - Hold, fast
    * - ``func``
-     - +0.663
-     - +0.303
-     - +4.669
-     - +0.099
+     - +0.696
+     - +0.125
+     - +4.543
+     - +0.019
    * - ``mbist``
-     - +0.663
-     - +0.303
-     - +4.669
-     - +0.099
+     - +0.696
+     - +0.125
+     - +4.543
+     - +0.019
    * - ``scan_shift``
-     - +21.363
-     - +0.303
-     - +26.238
-     - +0.099
+     - +21.001
+     - +0.125
+     - +26.072
+     - +0.019
    * - ``scan_capture``
-     - +21.363
-     - +0.303
-     - +26.238
-     - +0.099
+     - +21.001
+     - +0.125
+     - +26.072
+     - +0.019
 
-Worst slack in ns over all paths, from the views of release 3.0.
+Worst slack in ns over all paths, from the views of release 3.2.
 
 .. end of generated mode timing
 
@@ -975,15 +975,15 @@ their access power.
    * - SRAM macros with their full-rate access power, estimate
      - 136.3
    * - Clock network
-     - 11.7
+     - 12.4
    * - Sequential cells
-     - 33.1
+     - 33.0
    * - Combinational logic
-     - 7.5
+     - 7.0
    * - Pads
      - 0.4
    * - Total
-     - 188.9
+     - 189.1
 
 .. list-table::
    :header-rows: 1
@@ -995,18 +995,18 @@ their access power.
      - Of 24.0 mV
      - At (um)
    * - ``VDD``
-     - 13.24
-     - 1.104%
+     - 13.20
+     - 1.100%
      - 55%
-     - 687.8, 2135.7
+     - 627.4, 2135.7
    * - ``VSS``
-     - 11.69
-     - 0.974%
+     - 11.77
+     - 0.981%
      - 49%
-     - 717.1, 2086.6
+     - 611.5, 2139.2
 
-Power at the power-virus workload from release 3.0, and the worst drop of each rail at 1.25 times
-that power (236.1 mW) from its IR report. At that current the grid keeps a smallest margin of 30.5%
+Power at the power-virus workload from release 3.2, and the worst drop of each rail at 1.25 times
+that power (236.3 mW) from its IR report. At that current the grid keeps a smallest margin of 39.9%
 to the kit's current-density limits.
 
 .. end of generated power
@@ -1113,7 +1113,7 @@ flipped about the x axis. The last column gives the macro's bit in ``BIST_FAIL``
      - N
      - 0
 
-Read from the final DEF of release 3.0, 13 macros. The upper right corners add the sizes in the
+Read from the final DEF of release 3.2, 13 macros. The upper right corners add the sizes in the
 macros' LEF.
 
 .. end of generated macros
@@ -1146,233 +1146,233 @@ cells of the release 2.1 run.
      - Cells
      - Contents
    * - ``spare_0_0``
-     - 489.6, 589.7
-     - 572.6, 601.0
+     - 489.6, 593.5
+     - 573.1, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_1``
-     - 494.4, 740.9
-     - 572.2, 752.2
+     - 493.4, 744.7
+     - 573.1, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_2``
-     - 495.4, 1050.8
-     - 572.2, 1062.2
+     - 494.9, 1054.6
+     - 573.1, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_3``
-     - 494.9, 1168.0
+     - 487.7, 1164.2
      - 572.2, 1168.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_4``
-     - 485.8, 1406.2
-     - 582.7, 1417.5
+     - 486.2, 1406.2
+     - 575.5, 1417.5
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_5``
-     - 492.0, 1750.1
-     - 572.2, 1757.7
+     - 494.9, 1750.1
+     - 572.2, 1750.1
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_6``
-     - 493.0, 2063.9
-     - 580.3, 2067.7
+     - 489.6, 2063.9
+     - 573.1, 2067.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_0_8``
-     - 492.0, 2483.5
-     - 572.2, 2487.2
+     - 491.5, 2483.5
+     - 572.6, 2487.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_0``
-     - 740.6, 593.5
-     - 824.6, 601.0
+     - 746.4, 593.5
+     - 822.2, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_1``
-     - 745.0, 740.9
-     - 827.5, 748.4
+     - 740.2, 744.7
+     - 822.7, 748.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_2``
-     - 744.5, 1058.4
-     - 825.6, 1062.2
+     - 744.0, 1054.6
+     - 822.7, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_3``
-     - 744.5, 1164.2
-     - 824.6, 1168.0
+     - 737.8, 1164.2
+     - 822.2, 1168.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_4``
-     - 739.7, 1413.7
-     - 827.0, 1417.5
+     - 741.1, 1409.9
+     - 829.0, 1417.5
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_5``
-     - 745.0, 1750.1
-     - 824.6, 1757.7
+     - 743.0, 1750.1
+     - 822.2, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_6``
-     - 742.6, 2063.9
-     - 830.9, 2067.7
+     - 744.0, 2063.9
+     - 822.2, 2067.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_1_8``
-     - 744.5, 2479.7
-     - 822.2, 2491.0
+     - 744.5, 2483.5
+     - 822.2, 2483.5
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_0``
-     - 994.6, 593.5
-     - 1071.8, 601.0
+     - 993.1, 593.5
+     - 1072.3, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_1``
-     - 995.0, 744.7
-     - 1076.6, 752.2
+     - 994.6, 744.7
+     - 1072.3, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_2``
      - 993.1, 1054.6
-     - 1072.8, 1058.4
+     - 1071.4, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_3``
-     - 990.7, 1164.2
-     - 1075.7, 1168.0
+     - 994.6, 1168.0
+     - 1072.3, 1168.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_4``
-     - 993.6, 1402.4
-     - 1078.6, 1417.5
+     - 991.2, 1413.7
+     - 1075.7, 1417.5
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_5``
-     - 994.1, 1746.4
-     - 1071.8, 1753.9
+     - 995.0, 1746.4
+     - 1074.7, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_6``
-     - 991.2, 2063.9
-     - 1074.2, 2067.7
+     - 991.7, 2063.9
+     - 1073.3, 2067.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_2_8``
-     - 994.6, 2483.5
+     - 995.0, 2479.7
      - 1070.9, 2487.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_0``
-     - 1241.8, 593.5
-     - 1321.4, 601.0
+     - 1242.2, 593.5
+     - 1323.4, 601.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_1``
-     - 1244.6, 744.7
-     - 1321.9, 756.0
+     - 1243.7, 744.7
+     - 1322.9, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_2``
-     - 1246.1, 1054.6
-     - 1324.3, 1062.2
+     - 1242.7, 1054.6
+     - 1321.9, 1066.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_3``
-     - 1283.5, 1247.4
-     - 1361.8, 1251.2
+     - 1284.0, 1247.4
+     - 1363.7, 1255.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_4``
-     - 1291.2, 1496.9
-     - 1363.2, 1504.4
+     - 1282.6, 1496.9
+     - 1361.3, 1504.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_5``
-     - 1237.0, 1746.4
-     - 1321.9, 1757.7
+     - 1244.6, 1746.4
+     - 1319.5, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_6``
-     - 1284.0, 1958.0
+     - 1284.5, 1958.0
      - 1363.7, 1969.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_3_8``
-     - 1144.8, 2479.7
-     - 1220.2, 2483.5
+     - 1145.3, 2479.7
+     - 1225.4, 2491.0
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_0``
-     - 1493.3, 593.5
-     - 1571.0, 601.0
+     - 1494.7, 589.7
+     - 1573.4, 597.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_1``
-     - 1492.8, 744.7
-     - 1573.9, 748.4
+     - 1494.2, 744.7
+     - 1572.0, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_2``
-     - 1495.2, 1054.6
-     - 1573.0, 1062.2
+     - 1494.7, 1054.6
+     - 1574.4, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_3``
-     - 1494.7, 1251.2
+     - 1493.3, 1247.4
      - 1572.0, 1251.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_4``
-     - 1493.3, 1496.9
-     - 1578.2, 1508.2
+     - 1494.2, 1496.9
+     - 1573.4, 1504.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_5``
-     - 1491.8, 1746.4
-     - 1572.5, 1753.9
+     - 1494.2, 1750.1
+     - 1574.4, 1757.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_4_6``
-     - 1494.7, 1958.0
+     - 1495.7, 1958.0
      - 1572.0, 1965.6
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_0``
-     - 1743.8, 589.7
-     - 1825.0, 597.2
+     - 1743.4, 589.7
+     - 1823.5, 597.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_1``
-     - 1745.8, 744.7
-     - 1822.6, 752.2
+     - 1742.4, 744.7
+     - 1826.9, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_2``
-     - 1744.3, 1054.6
-     - 1824.0, 1062.2
+     - 1743.8, 1054.6
+     - 1825.0, 1062.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_3``
-     - 1742.4, 1247.4
-     - 1823.5, 1255.0
+     - 1743.8, 1247.4
+     - 1824.0, 1251.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_4``
-     - 1743.8, 1496.9
-     - 1822.1, 1504.4
+     - 1744.3, 1496.9
+     - 1823.5, 1504.4
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_5``
-     - 1743.8, 1746.4
-     - 1821.6, 1753.9
+     - 1740.5, 1746.4
+     - 1821.6, 1757.7
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_5_6``
-     - 1741.9, 1958.0
-     - 1821.6, 1965.6
+     - 1742.4, 1961.8
+     - 1822.1, 1965.6
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_0``
@@ -1381,8 +1381,8 @@ cells of the release 2.1 run.
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_1``
-     - 1987.2, 744.7
-     - 2071.2, 752.2
+     - 1994.4, 744.7
+     - 2071.7, 752.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_2``
@@ -1396,22 +1396,22 @@ cells of the release 2.1 run.
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_4``
-     - 1993.9, 1496.9
-     - 2075.0, 1504.4
+     - 1993.0, 1496.9
+     - 2071.7, 1508.2
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_5``
-     - 1990.1, 1750.1
-     - 2070.2, 1753.9
+     - 1994.4, 1750.1
+     - 2073.6, 1753.9
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
    * - ``spare_6_6``
-     - 1993.0, 1958.0
-     - 2072.2, 1965.6
+     - 1994.4, 1958.0
+     - 2079.4, 1965.6
      - 17
      - buf_1, buf_4, 2 dfrbp_1, dfrbpq_1, inv_1, inv_4, mux2_1, 2 nand2_1, 2 nor2_1, slgcp_1, 4 tielo
 
-Read from the final DEF of release 3.0: 53 groups, 901 cells with their tie cells.
+Read from the final DEF of release 3.2: 53 groups, 901 cells with their tie cells.
 
 .. end of generated spares
 
@@ -1420,7 +1420,7 @@ REVISION and its tie cells
 ==========================
 
 Revision B reads ``REVISION`` (address 0x0F) as 0x0020: bits 7:4 count the full mask sets (2) and
-bits 3:0 the metal-only changes made on top of them (0 at release 3.0). A host tells the 64-channel
+bits 3:0 the metal-only changes made on top of them (0 in releases 3.0 to 3.2). A host tells the 64-channel
 dies apart by that register and then by ``CTRL`` bit 2 (interface specification, section "Register
 map"):
 
@@ -1437,7 +1437,7 @@ map"):
    * - Release 2.2 (ECO 1)
      - 0x0000
      - 0x0005
-   * - Revision B, release 3.0
+   * - Revision B, release 3.0 or later
      - 0x0020
      - 0x0005
 
@@ -1445,8 +1445,8 @@ Each bit comes from its own pair of tie cells, ``u_core.u_spi_regs.g_revision[i]
 (``sg13g2_tiehi``) and ``.u_low`` (``sg13g2_tielo``), placed side by side, tie-high on the west.
 The bit's net is on the cell of its value, and the other cell's output pin is open. The sixteen
 cells stand on one row beside the register file, held in place (``FIXED``), and they and the bit
-nets are ``dont_touch``. Their places in the final layout of the pre-release run, whose final DEF
-and netlist the release run rebuilt byte for byte (run record "Release 3.0"), in um of the die:
+nets are ``dont_touch``. Their places in the final layout of release 3.2 (run record "Revision B:
+space between the core ring's TopMetal2 lines"), in um of the die, lower left corner of each cell:
 
 .. list-table::
    :header-rows: 1
@@ -1459,44 +1459,44 @@ and netlist the release run rebuilt byte for byte (run record "Release 3.0"), in
      - Row at y
    * - 7
      - 0
-     - 1714.08
-     - 1716.00
-     - 1443.96
+     - 1492.32
+     - 1494.24
+     - 1447.74
    * - 6
      - 0
-     - 1717.92
-     - 1719.84
-     - 1443.96
+     - 1496.16
+     - 1498.08
+     - 1447.74
    * - 5
      - 1
-     - 1721.76
-     - 1723.68
-     - 1443.96
+     - 1500.00
+     - 1501.92
+     - 1447.74
    * - 4
      - 0
-     - 1725.60
-     - 1727.52
-     - 1443.96
+     - 1503.84
+     - 1505.76
+     - 1447.74
    * - 3
      - 0
-     - 1729.44
-     - 1731.36
-     - 1443.96
+     - 1507.68
+     - 1509.60
+     - 1447.74
    * - 2
      - 0
-     - 1733.28
-     - 1735.20
-     - 1443.96
+     - 1511.52
+     - 1513.44
+     - 1447.74
    * - 1
      - 0
-     - 1737.12
-     - 1739.04
-     - 1443.96
+     - 1515.36
+     - 1517.28
+     - 1447.74
    * - 0
      - 0
-     - 1740.96
-     - 1742.88
-     - 1443.96
+     - 1519.20
+     - 1521.12
+     - 1447.74
 
 A metal-only change that moves the metal revision flips the bits it needs. For each bit it takes
 the bit's net off the output pin of the loaded cell (``L_HI`` or ``L_LO``) and puts it on the

@@ -1037,6 +1037,13 @@ bank pins draw the densest current. The keep-out removes the grid nearest the
 northeast output pads, so the east pads facing the keep-out feed the ring
 there.
 
+The ring's VDD and VSS lines are 10 um wide, 8 um outside the core. On the
+north and south sides the two TopMetal2 lines run the core's width side by
+side, so revision B spaces them 5 um apart, the kit's recommended space
+beside a TopMetal2 line over 5 um wide on a run over 50 um (TM2.bR). The
+dies of releases 1.3, 2.1 and 2.2 space them 4 um apart and break that rule
+at two places each.
+
 The limit is 2% of 1.2 V per rail at 1.25 times the power-virus power. Static
 drop is linear in current, so the sign-off limit is 2% / 1.25 = 1.6% at the
 power-virus power itself, that is 19.2 mV per rail. We expected 150 to 190 mW

@@ -2,6 +2,124 @@
 Chuncheonite-FLL release notes
 ==============================
 
+Release 3.2
+===========
+
+Release 3.2 lays revision B of the 64-channel part (``fll_chip64b``) out again with its core ring's
+lines 5 um apart instead of 4 um, and replaces the revision B database of release 3.1. RTL,
+constraints, outline, pad ring, pins, pin order, LEF abstract and package are those of release 3.1.
+The release is signed off by ``make signoff`` in a clean checkout of commit 2c3620c, and its scan
+patterns come from ``make atpg`` in a clean checkout of ee51342, whose final DEF and netlist equal
+those of 2c3620c; no later commit changed an input of the layout (run record "Revision B: space
+between the core ring's TopMetal2 lines").
+
+Verdict
+-------
+
+``make signoff`` rebuilt the release 2.1 layout to its hashes and gave SIGNOFF PASS for
+``fll_chip64b`` (30 checks, figures recorded), with the frozen check holding pins, pin order and
+outline to release 2.1 and the drc check running the own deck on space beside wide lines, and every
+own check passed with each bad-input run failing as it must (exit 0). ``make signoff-release`` on
+the same build gave SIGNOFF PASS with the release bars (31 checks). ``make atpg`` ended with exit 0:
+every pattern passed at slow and fast with SDF, and each planted fault failed as it must. The kit's
+extra DRC rules over the final GDS found no marker (``make drc-extra-rules``). The layouts of
+releases 1.3, 2.1 and 2.2 rebuilt to their hashes at 3355a02. Revision B is signed off.
+
+Changes since release 3.1
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Change
+     - Reason and effect
+   * - Core ring
+     - The ring's VDD and VSS lines, 10 um wide, run side by side on TopMetal2 for 1,785 um along
+       the north and south sides. They were 4 um apart in every earlier layout, against the kit's
+       recommended 5 um beside a TopMetal2 line over 5 um wide on a run over 50 um (TM2.bR), and
+       are now 5 um apart. The outer line lies 1 um further out, 17.44 um from the pad cells. The
+       grid stage comes early, so the whole layout was placed and routed again.
+   * - DRC
+     - The kit's deck checks TM2.bR and its rules on space beside wide Metal1 to Metal5 lines
+       (M1.e, M1.f, Mn.e, Mn.f) with shielding on, which hides two wide lines side by side, so its
+       runs passed the 4 um ring. Revision B's sign-off now runs an own deck for these 11 rules
+       without shielding (``signoff/rules/wide_line_space.drc``).
+   * - Hand-off views
+     - The Liberty views are those of the new layout. The LEF abstract is unchanged.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Target
+     - Limit
+     - Release 3.1
+     - Release 3.2
+   * - Setup at slow with OCV, functional and BIST
+     - 0 ns
+     - +0.993 ns
+     - +0.696 ns
+   * - Hold at slow and fast, every mode
+     - 0 ns
+     - +0.314 / +0.098 ns
+     - +0.125 / +0.019 ns
+   * - Skew and insertion at slow (own skew script)
+     - 0.6 / 3.5 ns
+     - 0.337 / 2.696 ns
+     - 0.255 / 2.418 ns
+   * - Power at the power-virus workload, clock network
+     -
+     - 189.5 mW, 12.81 mW
+     - 189.1 mW, 12.35 mW
+   * - Static IR drop at 1.25 times the power-virus power, VDD / VSS
+     - 2%
+     - 1.107% / 0.986%
+     - 1.100% / 0.981%
+   * - Global-route congestion markers
+     - no overflow
+     - 199
+     - 198
+   * - Placed cells / cell area
+     -
+     - 53,244 / 869,890 um2
+     - 53,400 / 869,324 um2
+   * - DRC / LVS
+     - no marker
+     - 0 (TM2.bR: 2 outside sign-off) / 26 of 26 items
+     - 0 (own deck included) / 26 of 26 items
+   * - Stuck-at test coverage, collapsed / uncollapsed
+     - 95%
+     - 96.67% / 96.98%
+     - 96.68% / 96.98%
+
+The update interval and latency (550 and 628 cycles) and the die are unchanged. Revision B's own
+aims of no worse than +0.087 ns of hold at fast and at most 2.4 ns of insertion are missed on this
+layout (+0.019 ns and 2.418 ns), and its skew, setup and congestion aims are met.
+
+Dies of the earlier releases
+----------------------------
+
+The dies of releases 1.3, 2.1 and 2.2 keep their 4 um ring and break TM2.bR at two places each,
+the middle of the north and south sides of the ring. Their layouts are frozen, so this stays on
+those dies. Everything else said of them under release 3.1 holds.
+
+Known limitations
+-----------------
+
+- The dies of the earlier releases keep the floored loop and the 4 um ring, as above.
+- Revision B's hold aim at fast (+0.019 ns against +0.087 ns) and insertion aim (2.418 ns against
+  2.4 ns) are missed; the builder counts 11 levels of the core tree against the aim of 10, though
+  no sink lies deeper than level 9.
+- A ``REVISION`` tie output stuck at its own value, and the open output of each pair, leave the
+  denominator by the usual rule; the opposite stuck value of every bit is detected.
+- The logic that only a memory's read data reaches stays ATPG-untestable.
+- The 48-channel part keeps design review row D1 as a limitation.
+
+
 Release 3.1
 ===========
 
