@@ -47,7 +47,6 @@ set fill_wire_clearance 0.42
 
 # core ring
 # Its TopMetal2 lines on the north and south sides are 10 um wide and run the core's width side by
-# side, so the kit's recommended space of 5 um beside a line over 5 um wide on a run over 50 um
-# (TM2.bR) holds between them, not the 4 um of the released layouts. The ring grows by 1 um into
-# the 50 um between core and pads (flow/power_grid.tcl).
+# side, so they keep the kit's recommended space of 5 um beside a line over 5 um wide on a run over
+# 50 um (TM2.bR). The released layouts keep 4 um (flow/power_grid.tcl).
 set ring_spacing 5.0

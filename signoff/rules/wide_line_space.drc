@@ -6,9 +6,9 @@ deep
 
 # The kit's deck checks each of these rules as the space from a layer to its own wide part, with
 # shielding on. Where both lines are wide, the wide part's edge on the near line coincides with the
-# layer's own and shields the pair, so two wide lines side by side pass unseen (the core ring's
-# TopMetal2 lines at 4 um did). Shielding is off here. Two wide lines then give the pair from each
-# side, and the merged pairs give one marker per place.
+# layer's own and shields the pair, so two wide lines side by side pass unseen. Shielding is off
+# here. Two wide lines then give the pair from each side, and the merged pairs give one marker per
+# place.
 def wide_space(layer, half_width, run, space, name)
   wide = layer.sized(-half_width.um).sized(half_width.um)
   close = layer.sep(wide, space.um, projection_limits((run + 0.001).um, nil), transparent)
