@@ -10,8 +10,9 @@ lines 5 um apart instead of 4 um, and replaces the revision B database of releas
 constraints, outline, pad ring, pins, pin order, LEF abstract and package are those of release 3.1.
 The release is signed off by ``make signoff`` in a clean checkout of commit 2c3620c, and its scan
 patterns come from ``make atpg`` in a clean checkout of ee51342, whose final DEF and netlist equal
-those of 2c3620c; no later commit changed an input of the layout (run record "Revision B: space
-between the core ring's TopMetal2 lines").
+those of 2c3620c. Later commits changed only comments among the layout's inputs, and a build of
+865d798 gave the same final DEF and netlist (run record "Revision B: space between the core ring's
+TopMetal2 lines").
 
 Verdict
 -------

@@ -134,6 +134,11 @@ pattern 473, which also detects the opposite stuck value of each of the eight bi
 
     MISS pattern 473, cycle 391740: out_data[4] expected 0, got 1
 
+Commit 865d798 changed only comments, in revision B's layout settings and in the own deck. Its
+build in the release folder (``make gds final THREADS=8``) gave the sums above again, and sign-off's
+drc check with that deck passed on it (``signoff run signoff/fll_chip64b.toml --only drc -j 8``
+into its own folder, 4 of 4 items, 17 min).
+
 The kit's extra rules
 ---------------------
 

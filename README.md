@@ -27,15 +27,15 @@ earlier releases" below).
 
 ## Targets and results
 
-This table is the released part, revision B at release 3.2. Every figure comes from the run of
-`make signoff` from a clean checkout of commit 2c3620c (scan patterns: `make atpg` from a clean
-checkout of ee51342, whose final DEF and netlist equal those of 2c3620c; no later commit changed an
-input of the layout), unless the table names another run (run record "Revision B: space between
-the core ring's TopMetal2 lines"). Sign-off is the
-machine's `signoff` command. Its verdict on that run is **SIGNOFF PASS** for `fll_chip64b` (30
-checks passed, [frozen] holding pins, pin order and outline to the rebuilt release 2.1 layout), and
-every own check of the run passed with each bad-input run failing as it must (exit 0), so revision
-B is signed off.
+This table is the released part, revision B at release 3.2. Every figure comes from the run of `make
+signoff` from a clean checkout of commit 2c3620c (scan patterns: `make atpg` from a clean checkout
+of ee51342, whose final DEF and netlist equal those of 2c3620c; later commits changed only comments
+among the layout's inputs, and a build of 865d798 gave the same final DEF and netlist), unless the
+table names another run (run record "Revision B: space between the core ring's TopMetal2 lines").
+Sign-off is the machine's `signoff` command. Its verdict on that run is **SIGNOFF PASS** for
+`fll_chip64b` (30 checks passed, [frozen] holding pins, pin order and outline to the rebuilt release
+2.1 layout), and every own check of the run passed with each bad-input run failing as it must (exit
+0), so revision B is signed off.
 
 | Target | Limit | Measured |
 |---|---|---|
